@@ -1,0 +1,403 @@
+Adrastea-SRE plan
+=================
+
+Adrastea-SRE sits between the lookup pipeline and the memory controller of a router forwarding ASIC. It protects two
+external lookup SRAM devices with (72,64) SEC-DED, scrubs them in idle request slots, repairs correctable errors by
+read-modify-write, and patches words whose repair is pending or has failed. The 512-bit parser header bus passes
+through it on the way north. It is one flat ASAP7 block of about 47,000 placed cells and 12 SRAM macros, signed off at
+1,066 MHz (938 ps) and closed at 1,100 MHz (909 ps) by timing ECO on the routed database.
+
+What you see at the ports and registers is specified in the interface document. This plan gives the design behind it.
+
+Block diagram
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Function
+     - Storage
+   * - ``sre_channel``
+     - ``u_channel0``, ``u_channel1``
+     - One channel, holding the units below
+     -
+   * - ``sre_request``
+     - ``u_request``
+     - 2-entry skid on the lookup request, encoder, strict-priority pick, 2-entry output register toward the controller
+     - flops
+   * - ``sre_hazard``
+     - ``u_hazard``
+     - ``HAZARD_DEPTH`` entries of repair state, address, cancel bit and 288-bit codeword
+     - flops, one clock gate per entry
+   * - ``sre_repair_queue``
+     - ``u_queue``
+     - FIFO of 64 word addresses with their own check bits
+     - ``fakeregfile_64x64``
+   * - ``sre_scrub``
+     - ``u_scrub``
+     - Scrub address counter, interval counter and pass bit
+     - flops
+   * - ``sre_readcheck``
+     - ``u_readcheck``
+     - Fixed-latency return path: syndromes, patch choice, correction, decisions
+     - flops
+   * - ``sre_shadow``
+     - ``u_shadow``
+     - Four ways of 128 sets, write forwarding, shadow clear after reset
+     - 4 x ``fakeregfile_128x64``
+   * - ``sre_errlog``
+     - ``u_errlog``
+     - 8-entry write FIFO and circular log of 256 entries
+     - ``fakeram_256x64``
+   * - ``sre_passthru``
+     - ``u_passthru``
+     - Two register stages of the header bus
+     - flops
+   * - ``sre_apb``
+     - ``u_apb``
+     - APB slave in the ``apb_clk`` domain, request/acknowledge handshake to the core
+     - flops
+   * - ``sre_regs``
+     - ``u_regs``
+     - Registers, counters and log window in the ``core_clk`` domain
+     - flops
+
+Wrappers keep the kit's cells out of the units: ``sre_sram_1r1w_128x64``, ``sre_sram_1r1w_64x64`` and
+``sre_sram_sp_256x64`` for the macros, ``sre_clock_gate`` for ``ICGx1_ASAP7_75t_R``, ``sre_sync2`` for data
+synchronizers and ``sre_reset_sync`` for the reset synchronizers.
+
+Parameters
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Note
+   * - ``HAZARD_DEPTH``
+     - 8
+     - Hazard entries per channel, 4 to 16. Set from the cell count of the first synthesis.
+   * - Read-check latency
+     - 5 cycles
+     - From ``mcN_rd_valid`` to ``lkN_rsp_valid``. At most 6 by the requirements.
+   * - Repair queue depth
+     - 64
+     - One ``fakeregfile_64x64``.
+   * - Log FIFO depth
+     - 8
+     -
+
+Request path
+------------
+
+``sre_request`` takes lookup requests into a 2-entry skid buffer, so that ``lkN_req_ready`` is a register output:
+``lkN_req_ready`` is 1 when the skid will have a free entry in the next cycle and the channel is out of reset and
+clear. The head of the skid is encoded into four codewords and registered in the encode stage (E). In each cycle in
+which the output register can take a request, the pick chooses one source in strict priority:
+
+#. the live request in E,
+#. a repair write for a hazard entry in data ready without cancel,
+#. a repair read for the head of the repair queue, if a hazard entry is free and ``REPAIR_EN`` is set,
+#. a verify read for a hazard entry in verify due,
+#. a scrub read, if the scrub unit offers one.
+
+Picking a request is issuing it. The output register toward the controller has two entries (an output register and a
+skid register), and the pick sees a registered count of free entries, so no path runs from ``mcN_req_ready`` to the
+pick. Requests leave in pick order.
+
+Among hazard entries, the lowest index in the needed state is chosen.
+
+Hazard window
+~~~~~~~~~~~~~
+
+Each entry holds a state, a cancel bit, the word address and the 288-bit codeword for the repair write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Entered when
+     - Left when
+   * - free
+     - reset, or the verify read returns
+     - a repair read is picked for this entry (the entry is allocated in the pick cycle)
+   * - read issued
+     - allocation
+     - the repair read returns: its corrected 288 bits are stored, next state data ready
+   * - data ready
+     - the repair read returned
+     - the repair write is picked (next state verify due), or the cancel bit is set (next state verify due)
+   * - verify due
+     - repair write picked, or cancelled after the read returned
+     - the verify read is picked (next state verify issued)
+   * - verify issued
+     - verify read picked
+     - the verify read returns (next state free)
+
+A live write that is picked compares its address with every entry in read issued or data ready, in the pick cycle,
+and sets the cancel bit of each that matches. Only the request side writes the cancel bit, and only the return side
+writes the state on a return, so a return and a cancel in one cycle both take effect. The cancel bit is cleared when
+the entry is allocated. Entries in verify due or verify issued are not cancelled, because their repair write was
+picked before the live write.
+
+Only one request is picked per cycle, so an allocation, a repair write and a live write never meet in one cycle. The
+next pick sees every state change of the previous cycle.
+
+The codeword register of each entry is loaded only when its repair read returns, through its own clock gate.
+
+Repair queue
+~~~~~~~~~~~~
+
+The queue is a 64-entry FIFO in one ``fakeregfile_64x64``. A word holds the address in bits 19:0 and, in bits 27:20,
+the Hsiao check bits of the address extended with zeros to 64 bits. Bits 63:28 are 0. The head is read ahead into a
+register. A popped word whose check bits do not match is dropped, counted in ``CNT_QUEUE_CHECK`` and logged with kind
+6. The shadow entry then stays queued, and the scrub pushes the word again in its next pass.
+
+Only the read-check pushes, at most one word per cycle. It decides a push in cycle 3 of a return from the registered
+count of queued words and the push still in flight, so a push that it decides is never refused later. A refused push
+leaves the entry's queued bit clear.
+
+Scrub
+~~~~~
+
+The scrub unit holds the next scrub address, the pass bit and an interval counter. When ``SCRUB_EN`` is set and the
+interval has passed since the last scrub read, it offers a read. When the pick takes it, the address advances, and at
+the wrap from ``0xFFFFF`` to 0 the pass bit toggles. The scrub read carries the pass bit in ``tag[0]``.
+
+Return path
+-----------
+
+Count cycle 0 as the cycle in which ``mcN_rd_valid`` is high at the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+     - Registered at its end
+   * - 0
+     - Return at the east edge
+     - C0: valid, address, tag, 288 bits
+   * - 1
+     - Raw syndrome of each codeword from C0. Shadow banks take the read address ``addr[6:0]``. Hazard match of a
+       repair or verify return.
+     - C1: C0 and the four raw syndromes, match and entry index. Banks: the set.
+   * - 2
+     - Ways leave the banks. Parity check, tag compare, hit select, forwarding of older shadow writes. Patched
+       syndrome ``r ^ p`` and the choice of syndrome for each codeword.
+     - C2: C1, hit way or free way, the entry, the chosen syndromes
+   * - 3
+     - Correction of each codeword. Decisions: new shadow entry, queue push, hazard fill or free, log event, counters
+     - C3: corrected 288 bits, flags, shadow write, push, hazard command, log event
+   * - 4
+     - Shadow write, push and hazard update take effect at the end of this cycle. Data crosses to the west edge.
+     - Response register
+   * - 5
+     - ``lkN_rsp_valid`` is high
+     -
+
+The path has no stall. It drops every return while the core is in reset or clearing the shadow.
+
+Shadow entry
+~~~~~~~~~~~~
+
+Each of the four ways of a set is one 64-bit word of one bank. The patch of a codeword is stored as the H-matrix
+column of its bit position, which names the position exactly. A zero column means no patch, so the patched syndrome
+is ``r ^ p`` with no table lookup on the bank read path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - valid
+   * - 1
+     - queued: the word is in the repair queue or the hazard window
+   * - 2
+     - scrub pass bit when the word was queued
+   * - 15:3
+     - tag, ``addr[19:7]``
+   * - 47:16
+     - patch column of codeword ``i`` in bits ``16+8*i+7:16+8*i``
+   * - 51:48
+     - failed bit of codeword ``i`` in bit ``48+i``
+   * - 59:52
+     - log level of codeword ``i`` in bits ``52+2*i+1:52+2*i`` (0 none, 1 correction logged, 2 second upset or
+       uncorrectable logged)
+   * - 62:60
+     - 0
+   * - 63
+     - even parity over bits 62:0
+
+An entry with a parity error reads as a free way and is counted in ``CNT_PARITY``. An entry that is left with no
+patch, no queued bit and all log levels 0 is written back invalid.
+
+Patch choice and decisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For codeword ``i`` with raw syndrome ``r`` and patch ``p`` of the hit entry (0 without a hit), the choice in cycle 2 is:
+
+#. ``r == 0``: clean.
+#. ``p != 0`` and ``r ^ p == 0``: corrected by the patch.
+#. ``r`` odd and a column: corrected at ``r``. If ``p != 0`` the patch is stale.
+#. ``p != 0``, ``r ^ p`` odd and a column: corrected at ``p`` and at ``r ^ p`` (second upset).
+#. otherwise uncorrectable.
+
+``r`` and ``r ^ p`` differ by a column of odd weight, so at most one of them is odd. The zero syndrome is chosen first
+and then the odd one.
+
+The decisions in cycle 3 apply to every return that is handled (live, scrub, repair and verify), per codeword:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Choice
+     - Patch
+     - Push wanted
+     - Severity
+   * - clean
+     - a pending patch (failed bit 0) is cleared, a failed patch is kept
+     - no
+     - 0 (the log level is cleared)
+   * - corrected by the patch
+     - kept
+     - yes if the patch is pending (the word still needs its repair)
+     - 1
+   * - corrected at ``r``, no patch
+     - ``r`` is stored, pending
+     - yes
+     - 1
+   * - corrected at ``r``, stale patch
+     - replaced by ``r``, pending (failed bit cleared)
+     - yes
+     - 1
+   * - second upset
+     - kept
+     - yes
+     - 2
+   * - uncorrectable
+     - kept, never stored new
+     - no
+     - 2
+
+A push is made if any codeword wants one and the entry is not queued, or, on a scrub return, if the entry is queued
+with a pass bit other than the return's. An accepted push sets the queued bit and the pass bit to the current scrub
+pass. A refused push (full queue) leaves the queued bit clear and is counted.
+
+A codeword whose severity is above its log level starts a new condition: its bit is set in the event mask and its
+log level is raised to the severity. A return with an error in some codeword and no new condition is counted as a
+repeat.
+
+A return that needs an entry (a patch to store, or a new condition to record) and finds no hit allocates the lowest
+free way. With no free way, nothing is stored, and the event is logged as shadow set full.
+
+Verify returns are decided as above with the queued bit taken as 0 (the repair round is over). In addition, a
+codeword with a pending patch whose verify read is corrected by the patch gets its failed bit set, and the event
+``verify failed`` is logged. A verify read with no such codeword counts as repaired. In both cases the hazard entry
+is freed.
+
+A repair read return stores its corrected 288 bits into its hazard entry. Each corrected codeword is the raw
+codeword with the patch bit and the decoded bit flipped, so its check bits stay those of the stored word, not a fresh
+encoding. An uncorrectable codeword is stored exactly as read. No patch is ever stored for an uncorrectable
+codeword, so the word stays poisoned until a live update rewrites it.
+
+Forwarding
+~~~~~~~~~~
+
+The shadow write of a return takes effect at the end of its cycle 4, and the banks are read at the end of cycle 1. A
+return one, two or three cycles younger in the same set would therefore miss it. In cycle 2 the younger return takes
+the way from the youngest older write to its set instead of from the bank: from the decision of the return in cycle
+3 (one ahead), from the C3 write register (two ahead), or from a register that holds the write of the previous cycle
+(three ahead). The path from the C2 register through the decision into the younger return's choice is the longest
+of the forwarding paths, and is timed.
+
+Shadow clear
+~~~~~~~~~~~~
+
+After the core reset ends, ``sre_shadow`` writes 0 into set 0 to 127 of all four banks, one set per cycle. The reset
+epoch bit toggles in the first cycle of the clear. Until the clear ends, ``lkN_req_ready`` stays 0 and returns are
+dropped. The epoch register has no reset, so it keeps its value across the reset.
+
+Error log
+~~~~~~~~~
+
+The read-check sends at most one event per return to ``sre_errlog``, with the entry already built. Events wait in an
+8-entry FIFO. The log memory is single port. An APB read of the log, requested by ``sre_regs``, gets the port in the
+core cycle after it is asked for, and the FIFO writes in every other cycle. An event that finds the FIFO full is
+counted in ``CNT_LOG_LOST`` and sets the lost bit of ``IRQ_STATUS``.
+
+Registers and APB
+-----------------
+
+``sre_apb`` runs on ``apb_clk`` and turns each access into a four-phase request and acknowledge with ``sre_regs`` on
+``core_clk``. The request carries the address, direction and write data, held stable while the request is high. Each
+side synchronizes the other's level through ``sre_sync2``. The core side acts on the rising edge of the synchronized
+request, holds the read data with its acknowledge, and drops the acknowledge when the request falls. The core side's
+record of the last request level resets to 1, so a request still high across a core reset is never taken as new.
+
+The core reset state (the synchronized internal reset, or the clear not yet done) is synchronized into the APB
+domain. An access that starts or waits while it is set ends with ``apb_pslverr``.
+
+After its own reset, ``sre_apb`` waits 4 cycles and then until the synchronized acknowledge is 0 before it takes an
+access.
+
+Clocks and resets
+-----------------
+
+``core_clk`` clocks both channels, the pass-through, ``sre_regs`` and the core side of the handshake. ``apb_clk``
+clocks ``sre_apb`` only. Every crossing is a ``sre_sync2`` or data held stable and qualified by one, bounded by
+``set_max_delay`` of 0.9 ns.
+
+Each reset passes through ``sre_reset_sync``: two flops with asynchronous clear (asynchronous assertion, synchronous
+release), then two flops with no reset, whose output is the synchronous reset of the domain. The extra flops make the
+assertion synchronous as well, so no register samples a reset that changes inside its setup window. While
+``test_mode`` is high, the port drives the synchronous reset directly. The four asynchronous-clear flops are the only
+ones that do not map to a scan flop.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``sre_clock_gate``, with the test enable on ``scan_en``. In the
+``shift`` mode both clocks run at 10 ns, and 17 chains (16 on ``core_clk``, 1 on ``apb_clk``) are stitched by location
+after global placement. No chain mixes clocks, and none ends on a synchronizer's first stage.
+
+Budgets
+-------
+
+The RTL is pipelined for 909 ps, so the base clock of 938 ps keeps about 29 ps for the ECO. Setup uncertainty is 3%
+(28 ps at 938 ps) and OCV derates are 5%. At SS a flop's clock-to-output and setup take about 80 ps, which leaves
+about 750 ps of logic and wire between registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Estimate
+   * - Shadow bank read, parity, tag compare, way select, patched syndrome, choice (cycle 2)
+     - 240 ps macro clock-to-output with 10% derate, about 300 ps of logic
+   * - Forwarding from the C2 register through the older decision into the younger choice
+     - about 450 ps
+   * - Hazard codeword mux and pick into the output register
+     - about 300 ps, plus the wire from the west-middle to the east strip
+   * - Pass-through stage to stage (about 180 um)
+     - about 150 ps buffered
+
+The port budgets at 1,066 MHz leave 555 ps for controller ports, 460 ps for lookup ports and 410 ps for the
+pass-through, so port registers stand within 20 um of their pins.
+
+Floorplan
+---------
+
+Channel 0 occupies the south half and channel 1 the north half. Lookup pins are on the west edge and controller pins
+on the east edge of each half, so each datapath runs west to east and back. The request and response registers stand
+along the west edge, the encoder and hazard storage in the west-middle, the read-check stages in the middle and the
+controller registers in a strip along the east edge. Per channel, the four shadow banks stand in one row, in R0 with
+their pins facing west, east of the middle, and the repair queue and the error log in a second row beside them.
+Every pin face opens onto a cell channel at least 10 um wide. The pass-through pins take the middle 80 um of the south
+and north edges in the same bit order. APB and scan pins take the ends of the north edge, and ``core_clk`` enters at
+the middle of the east edge.
+
+The outline is sized from the first synthesis: synthesized standard-cell area with scan flops, plus macro area,
+divided by the starting utilization of 54%, with height 1.4 times width. The figures of that synthesis and the
+derived outline are recorded in the run records.
