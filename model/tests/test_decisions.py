@@ -1,0 +1,385 @@
+# Patch choice and return decisions
+
+import pytest
+
+import sre_model as model
+
+ADDRESS = 0x12345
+DATA = 0x0123456789ABCDEF_FEDCBA9876543210_0F1E2D3C4B5A6978_8796A5B4C3D2E1F0
+COLUMN = model.COLUMNS
+
+
+def new_channel(data=DATA, address=ADDRESS):
+    channel = model.Channel(0)
+    channel.control = 0
+    channel.lookup_write(address, data)
+    return channel
+
+
+def entry_of(channel, address=ADDRESS):
+    return channel.find_entry(address)[1]
+
+
+def place(channel, address=ADDRESS, **fields):
+    entry = model.ShadowEntry(address >> 7)
+    for name, value in fields.items():
+        setattr(entry, name, value)
+    ways = channel.shadow[address % model.SETS]
+    ways[ways.index(None)] = entry
+    return entry
+
+
+def read(channel, address=ADDRESS, source=model.LIVE, return_pass=0):
+    return channel.handle_return(address, channel.device.read(address), source, return_pass)
+
+
+# Choice order
+@pytest.mark.parametrize(
+    "raw, patch, choice",
+    [
+        (0x00, 0x00, model.CLEAN),
+        (0x00, 0x07, model.CLEAN),
+        (0x07, 0x07, model.BY_PATCH),
+        (0x0B, 0x00, model.AT_RAW),
+        (0x0B, 0x07, model.AT_RAW),
+        (0x01, 0x00, model.AT_RAW),
+        (0x0B ^ 0x0D, 0x0B, model.SECOND_UPSET),
+        (0x0B ^ 0x0D, 0x00, model.UNCORRECTABLE),
+        (0x5B, 0x00, model.UNCORRECTABLE),
+        (0x7F, 0x00, model.UNCORRECTABLE),
+        (0x06, 0x70, model.UNCORRECTABLE),
+    ],
+)
+def test_choice(raw, patch, choice):
+    assert model.choose(raw, patch)[0] == choice
+
+
+def test_patch_equal_to_raw_is_corrected_by_the_patch():
+    choice, chosen = model.choose(0x0E, 0x0E)
+    assert (choice, chosen) == (model.BY_PATCH, 0)
+
+
+# Decision table rows
+def test_corrected_at_raw_stores_a_pending_patch_and_pushes():
+    channel = new_channel()
+    channel.device.flip(ADDRESS, 72 + 5)
+    result = read(channel)
+    entry = entry_of(channel)
+    assert result.choices[1] == model.AT_RAW
+    assert result.data == DATA and result.corrected and not result.poisoned
+    assert entry.patches == [0, COLUMN[5], 0, 0]
+    assert entry.failed == [False] * 4
+    assert entry.levels == [0, 1, 0, 0]
+    assert entry.queued and result.pushed
+    assert list(channel.queue) == [(ADDRESS, True)]
+    assert model.unpack_log_entry(result.log_entry) == {
+        "address": ADDRESS, "mask": 0b0010, "syndrome": COLUMN[5], "kind": model.KIND_CORRECTED, "timestamp": 0}
+
+
+def test_corrected_by_pending_patch_pushes_only_when_not_queued():
+    channel = new_channel()
+    channel.device.flip(ADDRESS, 9)
+    place(channel, patches=[COLUMN[9], 0, 0, 0], levels=[1, 0, 0, 0])
+    result = read(channel)
+    assert result.choices[0] == model.BY_PATCH and result.pushed
+    assert result.log_entry is None and channel.counters["CNT_REPEAT"] == 1
+
+    result = read(channel)
+    assert not result.pushed and len(channel.queue) == 1
+
+
+def test_corrected_by_failed_patch_does_not_push():
+    channel = new_channel()
+    channel.device.flip(ADDRESS, 9)
+    place(channel, patches=[COLUMN[9], 0, 0, 0], failed=[True, False, False, False])
+    result = read(channel)
+    assert result.choices[0] == model.BY_PATCH and not result.pushed
+    assert result.new_mask == 0b0001 and result.log_entry is not None
+
+
+def test_clean_clears_a_pending_patch_and_keeps_a_failed_one():
+    channel = new_channel()
+    place(channel, patches=[COLUMN[1], COLUMN[2], 0, 0], failed=[False, True, False, False], levels=[1, 1, 0, 0])
+    result = read(channel)
+    entry = entry_of(channel)
+    assert result.choices == [model.CLEAN] * 4 and not result.corrected
+    assert entry.patches == [0, COLUMN[2], 0, 0]
+    assert entry.levels == [0, 0, 0, 0]
+    assert channel.counters["CNT_REPEAT"] == 0
+
+
+def test_empty_entry_is_written_back_invalid():
+    channel = new_channel()
+    place(channel, patches=[COLUMN[1], 0, 0, 0], levels=[1, 0, 0, 0])
+    read(channel)
+    assert entry_of(channel) is None
+
+
+def test_stale_patch_is_replaced_and_failed_bit_cleared():
+    channel = new_channel()
+    channel.device.flip(ADDRESS, 1)
+    place(channel, patches=[COLUMN[0], 0, 0, 0], failed=[True, False, False, False], levels=[1, 0, 0, 0])
+    result = read(channel)
+    entry = entry_of(channel)
+    assert result.choices[0] == model.AT_RAW and result.data == DATA
+    assert entry.patches[0] == COLUMN[1] and entry.failed[0] is False
+    assert result.pushed and result.new_mask == 0
+
+
+def test_second_upset_keeps_the_patch_and_pushes():
+    channel = new_channel()
+    channel.device.flip(ADDRESS, 2 * 72 + 1)
+    channel.device.flip(ADDRESS, 2 * 72 + 2)
+    place(channel, patches=[0, 0, COLUMN[1], 0], levels=[0, 0, 1, 0])
+    result = read(channel)
+    entry = entry_of(channel)
+    assert result.choices[2] == model.SECOND_UPSET
+    assert result.data == DATA and result.corrected
+    assert entry.patches[2] == COLUMN[1] and entry.levels[2] == 2
+    assert result.pushed
+    fields = model.unpack_log_entry(result.log_entry)
+    assert (fields["kind"], fields["mask"], fields["syndrome"]) == (model.KIND_SECOND_UPSET, 0b0100, COLUMN[2])
+
+
+def test_uncorrectable_records_its_level_but_no_patch():
+    channel = new_channel()
+    channel.device.flip(ADDRESS, 3 * 72 + 10)
+    channel.device.flip(ADDRESS, 3 * 72 + 11)
+    result = read(channel)
+    entry = entry_of(channel)
+    assert result.poisoned and not result.corrected and not result.pushed
+    assert entry.patches == [0] * 4 and entry.levels == [0, 0, 0, 2] and not entry.queued
+    assert (result.data >> 192) == ((DATA >> 192) ^ (0b11 << 10))
+    assert channel.irq_uncorrectable
+
+    result = read(channel)
+    assert result.log_entry is None and channel.counters["CNT_REPEAT"] == 1
+    assert channel.counters["CNT_UNCORRECTABLE"] == 2
+
+
+def test_kind_priority_and_mask():
+    channel = new_channel()
+    channel.device.flip(ADDRESS, 72 + 3)
+    channel.device.flip(ADDRESS, 2 * 72 + 4)
+    channel.device.flip(ADDRESS, 2 * 72 + 5)
+    result = read(channel)
+    fields = model.unpack_log_entry(result.log_entry)
+    assert fields["kind"] == model.KIND_UNCORRECTABLE
+    assert fields["mask"] == 0b0110
+    assert fields["syndrome"] == COLUMN[3]
+    assert result.corrected and result.poisoned and result.pushed
+
+
+def test_uncorrectable_lowest_codeword_logs_raw_syndrome():
+    channel = new_channel()
+    channel.device.flip(ADDRESS, 4)
+    channel.device.flip(ADDRESS, 5)
+    fields = model.unpack_log_entry(read(channel).log_entry)
+    assert fields["syndrome"] == COLUMN[4] ^ COLUMN[5] and fields["mask"] == 0b0001
+
+
+# Shadow sets
+def test_allocation_takes_the_lowest_free_way():
+    channel = new_channel()
+    neighbours = [ADDRESS + 0x80 * k for k in range(1, 4)]
+    for address in neighbours:
+        channel.lookup_write(address, DATA)
+    place(channel, address=neighbours[0], levels=[2, 0, 0, 0])
+    place(channel, address=neighbours[1], levels=[2, 0, 0, 0])
+    channel.shadow[ADDRESS % model.SETS][0] = None
+    channel.device.flip(ADDRESS, 0)
+    read(channel)
+    assert channel.find_entry(ADDRESS)[0] == 0
+
+
+def test_set_full_is_logged_once_for_each_address_in_a_row():
+    channel = new_channel()
+    addresses = [ADDRESS + 0x80 * k for k in range(6)]
+    for address in addresses:
+        channel.lookup_write(address, DATA)
+        channel.device.flip(address, 17)
+    kinds = []
+    for address in addresses[:4] + [addresses[4]] * 3 + [addresses[5], addresses[4]]:
+        result = read(channel, address)
+        kinds.append(None if result.log_entry is None else model.unpack_log_entry(result.log_entry)["kind"])
+    assert kinds == [0, 0, 0, 0, 5, None, None, 5, 5]
+    assert channel.counters["CNT_SET_DROP"] == 5
+    assert channel.find_entry(addresses[4]) == (None, None)
+    assert len(channel.queue) == 4
+
+
+def test_push_into_full_queue_is_refused():
+    channel = new_channel()
+    channel.queue.extend((0x80000 + k, True) for k in range(model.QUEUE_DEPTH))
+    channel.device.flip(ADDRESS, 30)
+    result = read(channel)
+    entry = entry_of(channel)
+    assert result.refused and not result.pushed and not entry.queued
+    assert model.unpack_log_entry(result.log_entry)["kind"] == model.KIND_QUEUE_FULL
+    assert channel.counters["CNT_QUEUE_DROP"] == 1
+
+    # A refused push without a new condition is not logged
+    result = read(channel)
+    assert result.refused and result.log_entry is None
+    assert channel.counters["CNT_QUEUE_DROP"] == 2 and channel.counters["CNT_REPEAT"] == 1
+
+
+def test_scrub_pushes_again_from_an_earlier_pass():
+    channel = new_channel()
+    channel.device.flip(ADDRESS, 30)
+    place(channel, patches=[COLUMN[30], 0, 0, 0], levels=[1, 0, 0, 0], queued=True, scrub_pass=0)
+    assert not read(channel, source=model.SCRUB, return_pass=0).pushed
+    assert not read(channel, source=model.LIVE).pushed
+    result = read(channel, source=model.SCRUB, return_pass=1)
+    assert result.pushed and len(channel.queue) == 1
+
+
+def test_scrub_reads_only_while_enabled():
+    channel = new_channel()
+    assert channel.scrub(4) == [] and channel.scrub_address == 0
+    channel.write_register(0x00, 0x2)
+    channel.write_register(0x08, ADDRESS - 1)
+    channel.device.flip(ADDRESS, 100)
+    results = channel.scrub(2)
+    assert [r.corrected for r in results] == [False, True]
+    assert channel.scrub_address == ADDRESS + 1 and list(channel.queue) == [(ADDRESS, True)]
+
+
+def test_scrub_address_wraps_and_toggles_the_pass():
+    channel = new_channel()
+    channel.scrub_address = 0xFFFFF
+    channel.scrub_read()
+    assert channel.scrub_address == 0 and channel.scrub_pass == 1
+    assert channel.read_register(0x08) == 1 << 31
+
+
+# Repair and verify
+def test_repair_writes_corrected_bits_and_keeps_uncorrectable_codewords():
+    channel = new_channel()
+    encoded = model.encode_word(DATA)
+    channel.device.flip(ADDRESS, 70)
+    channel.device.flip(ADDRESS, 3 * 72 + 8)
+    channel.device.flip(ADDRESS, 3 * 72 + 9)
+    read(channel)
+    channel.control = 1
+    channel.drain()
+    stored = model.split_word(channel.device.words[ADDRESS])
+    assert stored[0] == model.split_word(encoded)[0]
+    assert stored[3] == model.split_word(encoded)[3] ^ (0b11 << 8)
+    assert channel.counters["CNT_REPAIRED"] == 1
+    assert read(channel).poisoned
+
+
+def test_verify_with_pending_patch_marks_it_failed():
+    channel = new_channel()
+    bit = 72 + 40
+    level = ((model.encode_word(DATA) >> bit) & 1) ^ 1
+    channel.device.stick(ADDRESS, bit, level)
+    read(channel)
+    channel.control = 1
+    logged, _ = channel.drain()
+    entry = entry_of(channel)
+    assert entry.failed == [False, True, False, False] and not entry.queued
+    assert channel.counters["CNT_FAILED"] == 1 and channel.counters["CNT_REPAIRED"] == 0
+    assert channel.irq_failed
+    assert [(e["kind"], e["mask"]) for e in logged] == [(model.KIND_VERIFY_FAILED, 0b0010)]
+
+    # A failed patch is never queued again
+    assert not read(channel).pushed
+
+
+def test_verify_clean_counts_repaired_and_frees_the_entry():
+    channel = new_channel()
+    channel.device.flip(ADDRESS, 200)
+    read(channel)
+    channel.control = 1
+    channel.drain()
+    assert entry_of(channel) is None
+    assert channel.counters["CNT_REPAIRED"] == 1 and not channel.queue
+
+
+def test_queue_word_check_error_is_dropped_and_logged():
+    channel = new_channel()
+    channel.device.flip(ADDRESS, 200)
+    read(channel)
+    channel.corrupt_queue_word(0)
+    channel.control = 1
+    logged, _ = channel.drain()
+    assert [(e["kind"], e["mask"], e["syndrome"]) for e in logged] == [(model.KIND_QUEUE_CHECK, 0, 0)]
+    assert channel.counters["CNT_QUEUE_CHECK"] == 1
+    assert entry_of(channel).queued
+
+
+def test_repair_waits_for_repair_enable():
+    channel = new_channel()
+    channel.device.flip(ADDRESS, 200)
+    read(channel)
+    channel.drain()
+    assert len(channel.queue) == 1
+    channel.write_register(0x00, 1)
+    channel.drain()
+    assert not channel.queue
+
+
+# Registers and log
+def test_register_reset_values():
+    block = model.Block()
+    assert block.apb_read(0x000) == 0x53524501
+    assert block.apb_read(0x00C) == 0x3F
+    assert block.apb_read(0x100) == 0x1 and block.apb_read(0x200) == 0x1
+    assert block.apb_read(0x104) == 0x100
+    assert block.apb_read(0x0F0) == 0 and block.apb_read(0x360) == 0 and block.apb_read(0x160) == 0
+
+
+def test_counters_saturate_and_clear_on_write():
+    block = model.Block()
+    channel = block.channels[1]
+    channel.counters["CNT_REPEAT"] = 0xFFFF
+    channel.count("CNT_REPEAT")
+    assert block.apb_read(0x228) == 0xFFFF
+    block.apb_write(0x228, 0)
+    assert block.apb_read(0x228) == 0
+
+
+def test_irq_status_is_write_one_to_clear():
+    block = model.Block()
+    block.channels[1].irq_uncorrectable = True
+    block.channels[0].irq_failed = True
+    assert block.apb_read(0x008) == 0x18 and block.irq
+    block.apb_write(0x00C, 0x20)
+    assert not block.irq
+    block.apb_write(0x008, 0x08)
+    assert block.apb_read(0x008) == 0x10
+
+
+def test_log_window_and_overflow():
+    channel = model.Channel(0)
+    for k in range(model.LOG_ENTRIES + 2):
+        channel.write_log(model.pack_log_entry(k, 1, k & 0xFF, 0, timestamp=k))
+    assert channel.counters["CNT_LOG_OVERFLOW"] == 2
+    assert channel.read_register(0x10) == 2 | (256 << 8)
+    assert channel.read_register(0x14) == 2
+    low = channel.read_register(0x18)
+    high = channel.read_register(0x1C)
+    assert model.unpack_log_entry(low | (high << 32))["address"] == 2
+    assert channel.read_register(0x14) == 3 and channel.read_register(0x10) >> 8 == 255
+
+
+def test_shadow_entry_parity_is_even():
+    entry = model.ShadowEntry(0x1ABC, queued=True, scrub_pass=1, patches=[0x07, 0, 0x1F, 0x80],
+                              failed=[False, True, False, False], levels=[1, 2, 0, 1])
+    word = entry.pack()
+    assert bin(word).count("1") % 2 == 0
+    assert (word >> 3) & 0x1FFF == 0x1ABC and (word >> 16) & 0xFF == 0x07 and (word >> 49) & 1 == 1
+
+
+def test_stale_patch_with_two_new_upsets_is_miscorrected():
+    # The residual weakness of a stale pending patch: bits 1 and 2 upset under a patch at bit 0 decode as bit 0
+    # and check bit 0, so the word must be read once between the rewrite and the second upset
+    channel = new_channel()
+    channel.device.flip(ADDRESS, 1)
+    channel.device.flip(ADDRESS, 2)
+    place(channel, patches=[COLUMN[0], 0, 0, 0], levels=[1, 0, 0, 0], queued=True)
+    result = read(channel)
+    assert result.choices[0] == model.SECOND_UPSET and result.corrected and not result.poisoned
+    assert result.data != DATA
