@@ -1,0 +1,20 @@
+// Error log RAM, 256 x 64
+module sre_sram_sp_256x64 (
+  input  logic        clk,
+  input  logic        en,
+  input  logic        write,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (en),
+    .we_in   (write),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
