@@ -326,7 +326,7 @@ condition ends when the codeword is read clean.
    * - 23:20
      - Mask of the codewords that the event concerns
    * - 31:24
-     - Syndrome of the lowest codeword in the mask (the chosen one, or the raw one if uncorrectable)
+     - Raw syndrome of the lowest codeword in the mask (0 for kind 6)
    * - 34:32
      - Kind: 0 corrected, 1 second upset, 2 uncorrectable, 3 verify failed, 4 queue full, 5 shadow set full,
        6 queue word check error
@@ -451,7 +451,7 @@ Channel registers (channel ``N`` at base ``0x100 + 0x100*N``)
      - ``CNT_REPEAT``
      - RC
      - 0
-     - Returns with an error that started no new condition.
+     - Returns with a nonzero raw syndrome in some codeword that started no new condition and logged nothing.
    * - ``0x2C``
      - ``CNT_REPAIRED``
      - RC
@@ -503,7 +503,9 @@ Channel registers (channel ``N`` at base ``0x100 + 0x100*N``)
      - 0
      - Shadow entries read with a parity error and dropped.
 
-RC means read-only, cleared by a write of any value.
+RC means read-only, cleared by a write of any value. The error counters and the uncorrectable bit of ``IRQ_STATUS`` count
+every return that the read-check handles: live, scrub, repair and verify. Writing ``LOG_RD_PTR`` leaves the count of
+unread entries unchanged.
 
 When the log holds 256 unread entries, a new entry overwrites the oldest one, ``LOG_RD_PTR`` advances past it, and
 ``CNT_LOG_OVERFLOW`` counts it.

@@ -295,6 +295,12 @@ repeat.
 A return that needs an entry (a patch to store, or a new condition to record) and finds no hit allocates the lowest
 free way. With no free way, nothing is stored, and the event is logged as shadow set full.
 
+A few cases follow from these rules and are stated here so that the RTL, the reference model and the testbench
+agree. A return that finds a full set makes no push, because no entry can hold the queued bit. The scrub re-push of a
+word queued in an earlier pass needs no other reason to push. A verify return that sets a failed bit makes no push
+for that codeword, so a stuck bit is not repaired again and again. The log entry carries the raw syndrome of the
+lowest codeword in its mask.
+
 Verify returns are decided as above with the queued bit taken as 0 (the repair round is over). In addition, a
 codeword with a pending patch whose verify read is corrected by the patch gets its failed bit set, and the event
 ``verify failed`` is logged. A verify read with no such codeword counts as repaired. In both cases the hazard entry

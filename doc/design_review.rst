@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan was reviewed before design work began, by reading it against the requirements and working concrete cases
+through it. A second review of the plan added five cases (S1 to S5). This table keeps each finding with its failing
+case, its severity, the fix that the specification now carries, and the test or run that covers it. Bench runs are
+named as ``signoff`` names them (``test=NAME``), model runs by their file under ``model/murphi``, and flow runs by
+their record in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A repair read returns into an entry in the cycle in which a live update to the same word issues. With one state
+       field written by both, either the cancel is lost and the repair write later overwrites the update, or the entry
+       never frees.
+     - serious
+     - The cancel is a separate sticky bit that only the request side sets. The return writes only the state.
+     - ``test=cancel`` (update swept from 3 cycles before to 3 after the return), ``cycle.m``
+   * - R2
+     - A cancelled repair leaves its pending patch for ever, and a stale patch with two new upsets can be miscorrected.
+     - serious
+     - A cancelled entry goes to verify due once its read has returned, so the word is read after the update and the
+       patch is settled.
+     - ``test=cancel`` (cancel in each hazard state, shadow settled), ``messages.m``
+   * - R3
+     - Freeing an entry at the repair write loses the verify address when the window is full and the entry is reused.
+     - serious
+     - The entry is kept through verify due and verify issued and freed when the verify read returns.
+     - ``test=full`` (full window with a queue backlog, each verify read checked against its write), ``messages.m``
+   * - R4
+     - A push refused by a full queue, or a queue word corrupted in the macro, leaves a word marked queued with nothing
+       queued, so it is never repaired.
+     - serious
+     - A refused push leaves the queued bit clear. Queue words carry check bits, and a failing word is dropped and
+       counted. A scrub read that finds a word queued in the previous pass pushes it again.
+     - ``test=full`` (queue full with errors arriving), ``test=scrub`` (queue word corrupted through the macro model)
+   * - R5
+     - The single-port log cannot take a write every cycle and APB reads, and a 64-bit entry read as two words can
+       tear.
+     - serious
+     - Only new conditions are logged, one entry per return, through an 8-entry FIFO. APB gets the port in the next
+       cycle. A refused entry is counted and raises ``irq``. The entry is captured at the low-word read.
+     - ``test=log``
+   * - R6
+     - In a word with a failed patch, a new upset in another codeword is corrected on every read but never patched or
+       queued, and a second upset there makes the word uncorrectable.
+     - serious
+     - Decisions are made per codeword. A nonzero chosen syndrome fills an empty slot and pushes the word, whatever
+       the entry's state.
+     - ``test=errors``, ``test=vectors`` (scenario ``stuck``)
+   * - R7
+     - The shadow banks hold random bits after power-up and after scan shift, so false entries block repairs and fill
+       sets.
+     - serious
+     - All 128 sets of the four banks are cleared after each core reset, with ``lkN_req_ready`` low and returns
+       dropped meanwhile.
+     - ``test=core_reset``, and every gate-level run, which starts from random memory contents
+   * - R8
+     - A repair read issued before a core reset returns after it into a reused entry, writing one word's data into
+       another with valid check bits.
+     - serious
+     - An internal return is taken only by an entry waiting for it, with the same address and reset epoch.
+     - ``test=core_reset`` (late returns after the reset and after reuse), ``messages.m``
+   * - R9
+     - A 2 by 2 bank block per channel does not fit the half height, and pin faces open onto other macros.
+     - serious
+     - The macro plan is drawn to scale, and every pin face opens onto a cell channel at least 10 um wide.
+     - First floorplan and placement run, with the layout picture and ``scripts/check_floorplan.py``
+   * - R10
+     - The core was sized from the area after repair, so utilization started at 49.6%.
+     - serious
+     - The core is sized from the synthesized cells with scan flops and the macros at 54%.
+     - First synthesis run, the outline derived from it, and ``scripts/check_floorplan.py``
+   * - R11
+     - Hold buffers at macro inputs were missing from the cell and area budgets.
+     - medium
+     - Macro clock pins are taken from an earlier point of the tree, write masks are tied off, and hold buffers are
+       budgeted near each pin face.
+     - First clock-tree and hold-repair run (not yet made)
+   * - R12
+     - The stages as first planned answered in cycle 6.
+     - medium
+     - The raw syndrome is computed during the bank read and the patch choice is merged into the tag-compare stage,
+       giving 5 cycles.
+     - Every bench run asserts the 5-cycle latency on every response
+   * - S1
+     - A word with one correctable and one uncorrectable codeword is repaired. Writing the repair through the encoder
+       puts valid check bits on the wrong data, and later reads return it unflagged.
+     - serious
+     - The repair write sends the stored 288 bits without encoding. An uncorrectable codeword is written back as it
+       was read, and no patch is stored for it.
+     - ``test=errors``, ``test=vectors`` (scenario ``partial``)
+   * - S2
+     - A stale patch is kept when a new upset is corrected from the raw syndrome, so a further upset is decoded
+       through the patch and returned wrong but marked corrected.
+     - serious
+     - When the raw syndrome is chosen while a patch is stored, the patch is replaced by the raw syndrome's column.
+     - ``test=errors``, ``test=vectors`` (scenario ``stale``)
+   * - S3
+     - The reset synchronizer's output falls asynchronously into the synchronous reset logic, so flops can sample it
+       inside their setup window and disagree on a handshake.
+     - serious
+     - Two more flops without reset follow each reset synchronizer, and their output drives the synchronous resets.
+     - ``test=core_reset``, ``test=apb_reset`` (assertion just before a clock edge mid-traffic), unit test of
+       ``sre_reset_sync``
+   * - S4
+     - A word whose push was refused by a full queue is never pushed again, because its patch explains the raw
+       syndrome and the chosen syndrome is zero.
+     - serious
+     - A word is also pushed when a pending patch explains a nonzero raw syndrome and the word is not queued.
+     - ``test=full``, ``test=vectors`` (scenario ``refused``)
+   * - S5
+     - New upsets in a queued word are never logged, and one uncorrectable word read repeatedly overwrites the whole
+       log.
+     - serious
+     - Each codeword keeps a log level in its shadow entry, and only a new condition is logged. Repeats are counted.
+     - ``test=log``, ``test=vectors`` (scenario ``log``)

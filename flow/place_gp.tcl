@@ -1,0 +1,32 @@
+# Global placement
+source flow/settings.tcl
+set read_views 0
+source flow/platform.tcl
+read_db $flow_dir/4_scan_swap.odb
+set_vt_plan
+read_sdc constraints/func.sdc
+set_flow_rc
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Buffer every port before placement, so that the placer spreads the buffers at the crowded edges. buffer_ports
+# skips inputs under case analysis, so the test pins are freed for it.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# place timing- and routability-driven
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+
+# join new buffers to the supplies
+global_connect
+
+# report
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area
+
+write_db $flow_dir/5_place_global.odb

@@ -1,0 +1,675 @@
+// Return path of one channel
+module sre_readcheck
+  import sre_pkg::*;
+#(
+  parameter int HAZARD_DEPTH = 8
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         scan_en,
+
+  // controller return
+  input  logic                         mc_rd_valid,
+  input  logic [19:0]                  mc_rd_addr,
+  input  logic [13:0]                  mc_rd_tag,
+  input  logic [287:0]                 mc_rd_data,
+
+  // lookup response
+  output logic                         lk_rsp_valid,
+  output logic [11:0]                  lk_rsp_tag,
+  output logic [255:0]                 lk_rsp_data,
+  output logic                         lk_rsp_corrected,
+  output logic                         lk_rsp_poisoned,
+
+  // hazard window
+  input  logic [HAZARD_DEPTH-1:0]      hz_read_wait,
+  input  logic [HAZARD_DEPTH-1:0]      hz_verify_wait,
+  input  logic [HAZARD_DEPTH-1:0][19:0] hz_addr,
+  output logic                         hz_fill_valid,
+  output logic [3:0]                   hz_fill_index,
+  output logic [287:0]                 hz_fill_data,
+  output logic                         hz_free_valid,
+  output logic [3:0]                   hz_free_index,
+
+  // repair queue, scrub and cycle counter
+  input  logic [6:0]                   q_count,
+  output logic                         q_push_valid,
+  output logic [19:0]                  q_push_addr,
+  input  logic                         scrub_pass,
+  input  logic [27:0]                  timestamp,
+
+  // shadow
+  input  logic                         ready,
+  input  logic                         epoch,
+  output logic                         sh_lookup_valid,
+  output logic [6:0]                   sh_lookup_set,
+  output logic [19:0]                  sh_check_addr,
+  input  logic [3:0][3:0][7:0]         sh_way_patch,
+  input  logic [3:0]                   sh_hit_way,
+  input  logic                         sh_hit,
+  input  logic                         sh_free,
+  input  logic [1:0]                   sh_way,
+  input  logic                         sh_parity_error,
+  input  logic                         sh_queued,
+  input  logic                         sh_pass,
+  input  logic [3:0][7:0]              sh_patch,
+  input  logic [3:0]                   sh_failed,
+  input  logic [3:0][1:0]              sh_level,
+  output logic                         sh_update_forward,
+  output logic                         sh_update_write,
+  output logic [1:0]                   sh_update_way,
+  output logic [19:0]                  sh_update_addr,
+  output logic                         sh_update_valid,
+  output logic                         sh_update_queued,
+  output logic                         sh_update_pass,
+  output logic [3:0][7:0]              sh_update_patch,
+  output logic [3:0]                   sh_update_failed,
+  output logic [3:0][1:0]              sh_update_level,
+
+  // error log
+  output logic                         log_valid,
+  output logic [63:0]                  log_entry,
+
+  // events
+  output logic                         ev_corrected,
+  output logic                         ev_uncorrectable,
+  output logic                         ev_repeat,
+  output logic                         ev_repaired,
+  output logic                         ev_failed,
+  output logic                         ev_queue_drop,
+  output logic                         ev_set_drop,
+  output logic                         ev_return_drop,
+  output logic                         ev_parity
+);
+
+  localparam int CODEWORDS = 4;
+  localparam int WAYS = 4;
+
+  // log kinds
+  localparam logic [2:0] KIND_CORRECTED = 3'd0;
+  localparam logic [2:0] KIND_SECOND    = 3'd1;
+  localparam logic [2:0] KIND_UNCORRECT = 3'd2;
+  localparam logic [2:0] KIND_VERIFY    = 3'd3;
+  localparam logic [2:0] KIND_QUEUE     = 3'd4;
+  localparam logic [2:0] KIND_SET_FULL  = 3'd5;
+
+  // H-matrix columns and rows as constants
+  // The tables are built once from the package functions, so the simulator
+  // does not evaluate the column list inside every decoder.
+  function automatic logic [71:0][7:0] column_table();
+    logic [71:0][7:0] table_value;
+    for (int pos = 0; pos < 72; pos++) begin
+      table_value[pos] = h_column(pos);
+    end
+    return table_value;
+  endfunction
+
+  function automatic logic [7:0][63:0] row_table();
+    logic [7:0][63:0] table_value;
+    for (int row = 0; row < 8; row++) begin
+      table_value[row] = h_row(row);
+    end
+    return table_value;
+  endfunction
+
+  localparam logic [71:0][7:0] COLUMN = column_table();
+  localparam logic [7:0][63:0] ROW = row_table();
+
+  function automatic logic [7:0] syndrome_of(input logic [71:0] codeword);
+    logic [7:0] syndrome;
+    for (int row = 0; row < 8; row++) begin
+      syndrome[row] = ^(codeword[63:0] & ROW[row]) ^ codeword[64 + row];
+    end
+    return syndrome;
+  endfunction
+
+  // one-hot bit that a syndrome names, zero when it names none
+  function automatic logic [71:0] position_of(input logic [7:0] syndrome);
+    logic [71:0] hit;
+    for (int pos = 0; pos < 72; pos++) begin
+      hit[pos] = syndrome == COLUMN[pos];
+    end
+    return hit;
+  endfunction
+
+  // Every column has odd weight, so naming a bit also covers the odd test.
+  function automatic logic names_bit(input logic [7:0] syndrome);
+    return |position_of(syndrome);
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Cycle 0: return register C0
+  // -------------------------------------------------------------------------
+
+  logic         c0_valid;
+  logic         c0_clear_drop;
+  logic [19:0]  c0_addr;
+  logic [13:0]  c0_tag;
+  logic [287:0] c0_data;
+  logic         c0_clk;
+
+  // Drop returns while the shadow is not ready
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c0_valid <= 1'b0;
+      c0_clear_drop <= 1'b0;
+    end else begin
+      c0_valid <= mc_rd_valid & ready;
+      c0_clear_drop <= mc_rd_valid & ~ready & mc_rd_tag[13];
+    end
+  end
+
+  sre_clock_gate u_c0_gate (
+    .clk         (clk),
+    .enable      (mc_rd_valid),
+    .test_enable (scan_en),
+    .gated_clk   (c0_clk)
+  );
+
+  always_ff @(posedge c0_clk) begin
+    c0_addr <= mc_rd_addr;
+    c0_tag <= mc_rd_tag;
+    c0_data <= mc_rd_data;
+  end
+
+  // -------------------------------------------------------------------------
+  // Cycle 1: raw syndromes, hazard match, bank read
+  // -------------------------------------------------------------------------
+
+  logic [CODEWORDS-1:0][7:0] raw_syndrome;
+  logic [CODEWORDS-1:0]      raw_zero;
+  logic [CODEWORDS-1:0]      raw_column;
+  logic [HAZARD_DEPTH-1:0]   hazard_waiting;
+  logic                      hazard_match;
+  logic                      c0_taken;
+
+  always_comb begin
+    for (int cw = 0; cw < CODEWORDS; cw++) begin
+      raw_syndrome[cw] = syndrome_of(c0_data[72*cw +: 72]);
+      raw_zero[cw] = raw_syndrome[cw] == 8'd0;
+      raw_column[cw] = names_bit(raw_syndrome[cw]);
+    end
+  end
+
+  // Match a repair or verify return with the entry that waits for it
+  assign hazard_waiting = c0_tag[12] ? hz_verify_wait : hz_read_wait;
+
+  always_comb begin
+    hazard_match = 1'b0;
+    for (int index = 0; index < HAZARD_DEPTH; index++) begin
+      if (c0_tag[3:0] == 4'(index) && hazard_waiting[index] && hz_addr[index] == c0_addr) begin
+        hazard_match = 1'b1;
+      end
+    end
+  end
+
+  assign c0_taken = ~c0_tag[13] | (hazard_match & (c0_tag[4] == epoch));
+
+  // Read the set in every bank
+  assign sh_lookup_valid = c0_valid;
+  assign sh_lookup_set = c0_addr[6:0];
+
+  logic                      c1_valid;
+  logic [19:0]               c1_addr;
+  logic [13:0]               c1_tag;
+  logic [287:0]              c1_data;
+  logic [CODEWORDS-1:0][7:0] c1_raw_syndrome;
+  logic [CODEWORDS-1:0]      c1_raw_zero;
+  logic [CODEWORDS-1:0]      c1_raw_column;
+  logic                      c1_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c1_valid <= 1'b0;
+      ev_return_drop <= 1'b0;
+    end else begin
+      c1_valid <= c0_valid & c0_taken;
+      ev_return_drop <= (c0_valid & ~c0_taken) | c0_clear_drop;
+    end
+  end
+
+  sre_clock_gate u_c1_gate (
+    .clk         (clk),
+    .enable      (c0_valid),
+    .test_enable (scan_en),
+    .gated_clk   (c1_clk)
+  );
+
+  always_ff @(posedge c1_clk) begin
+    c1_addr <= c0_addr;
+    c1_tag <= c0_tag;
+    c1_data <= c0_data;
+    c1_raw_syndrome <= raw_syndrome;
+    c1_raw_zero <= raw_zero;
+    c1_raw_column <= raw_column;
+  end
+
+  // -------------------------------------------------------------------------
+  // Cycle 2: patch choice
+  // -------------------------------------------------------------------------
+
+  logic [WAYS-1:0][CODEWORDS-1:0] way_equal;
+  logic [WAYS-1:0][CODEWORDS-1:0] way_column;
+  logic [CODEWORDS-1:0]           select_equal;
+  logic [CODEWORDS-1:0]           select_column;
+  logic [CODEWORDS-1:0]           choice_clean;
+  logic [CODEWORDS-1:0]           choice_patch;
+  logic [CODEWORDS-1:0]           choice_raw;
+  logic [CODEWORDS-1:0]           choice_second;
+  logic [CODEWORDS-1:0]           choice_uncorrectable;
+  logic [CODEWORDS-1:0]           patch_nonzero;
+
+  assign sh_check_addr = c1_addr;
+
+  // Classify r ^ p for every way, then select by the hit way
+  // The bank data arrives late in this cycle, so the patched syndrome is
+  // formed and classified in every way in parallel with the tag compare.
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      for (int cw = 0; cw < CODEWORDS; cw++) begin
+        way_equal[way][cw] = c1_raw_syndrome[cw] == sh_way_patch[way][cw];
+        way_column[way][cw] = names_bit(c1_raw_syndrome[cw] ^ sh_way_patch[way][cw]);
+      end
+    end
+  end
+
+  always_comb begin
+    select_equal = '0;
+    select_column = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      if (sh_hit_way[way]) begin
+        select_equal = select_equal | way_equal[way];
+        select_column = select_column | way_column[way];
+      end
+    end
+  end
+
+  // Choose the zero syndrome first, then the odd one
+  assign choice_clean = c1_raw_zero;
+  assign choice_patch = ~c1_raw_zero & select_equal;
+  assign choice_raw = ~c1_raw_zero & ~select_equal & c1_raw_column;
+  assign choice_second = ~c1_raw_zero & ~select_equal & ~c1_raw_column & select_column;
+  assign choice_uncorrectable = ~c1_raw_zero & ~select_equal & ~c1_raw_column & ~select_column;
+
+  always_comb begin
+    for (int cw = 0; cw < CODEWORDS; cw++) begin
+      patch_nonzero[cw] = |sh_patch[cw];
+    end
+  end
+
+  logic                      c2_valid;
+  logic [19:0]               c2_addr;
+  logic [13:0]               c2_tag;
+  logic [287:0]              c2_data;
+  logic [CODEWORDS-1:0][7:0] c2_raw_syndrome;
+  logic [CODEWORDS-1:0]      c2_clean;
+  logic [CODEWORDS-1:0]      c2_by_patch;
+  logic [CODEWORDS-1:0]      c2_at_raw;
+  logic [CODEWORDS-1:0]      c2_second;
+  logic [CODEWORDS-1:0]      c2_uncorrectable;
+  logic                      c2_hit;
+  logic                      c2_free;
+  logic [1:0]                c2_way;
+  logic                      c2_parity_error;
+  logic                      c2_queued;
+  logic                      c2_pass;
+  logic [CODEWORDS-1:0][7:0] c2_patch;
+  logic [CODEWORDS-1:0]      c2_patch_nonzero;
+  logic [CODEWORDS-1:0]      c2_failed;
+  logic [CODEWORDS-1:0][1:0] c2_level;
+  logic                      c2_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c2_valid <= 1'b0;
+    end else begin
+      c2_valid <= c1_valid;
+    end
+  end
+
+  sre_clock_gate u_c2_gate (
+    .clk         (clk),
+    .enable      (c1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (c2_clk)
+  );
+
+  always_ff @(posedge c2_clk) begin
+    c2_addr <= c1_addr;
+    c2_tag <= c1_tag;
+    c2_data <= c1_data;
+    c2_raw_syndrome <= c1_raw_syndrome;
+    c2_clean <= choice_clean;
+    c2_by_patch <= choice_patch;
+    c2_at_raw <= choice_raw;
+    c2_second <= choice_second;
+    c2_uncorrectable <= choice_uncorrectable;
+    c2_hit <= sh_hit;
+    c2_free <= sh_free;
+    c2_way <= sh_way;
+    c2_parity_error <= sh_parity_error;
+    c2_queued <= sh_queued;
+    c2_pass <= sh_pass;
+    c2_patch <= sh_patch;
+    c2_patch_nonzero <= patch_nonzero;
+    c2_failed <= sh_failed;
+    c2_level <= sh_level;
+  end
+
+  // -------------------------------------------------------------------------
+  // Cycle 3: correction
+  // -------------------------------------------------------------------------
+
+  logic [CODEWORDS-1:0][7:0] chosen_syndrome;
+  logic [CODEWORDS-1:0]      use_patch;
+  logic [287:0]              corrected_data;
+
+  // Flip the bit that the chosen syndrome names and, through a patch, the
+  // patched bit. The check bits stay as read, so a repair writes back the
+  // codeword as stored plus the corrections.
+  always_comb begin
+    for (int cw = 0; cw < CODEWORDS; cw++) begin
+      use_patch[cw] = c2_by_patch[cw] | c2_second[cw];
+      if (use_patch[cw]) begin
+        chosen_syndrome[cw] = c2_raw_syndrome[cw] ^ c2_patch[cw];
+        corrected_data[72*cw +: 72] = c2_data[72*cw +: 72] ^ position_of(chosen_syndrome[cw]) ^ position_of(c2_patch[cw]);
+      end else begin
+        chosen_syndrome[cw] = c2_raw_syndrome[cw];
+        corrected_data[72*cw +: 72] = c2_data[72*cw +: 72] ^ position_of(chosen_syndrome[cw]);
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Cycle 3: decisions
+  // -------------------------------------------------------------------------
+
+  logic                      source_live;
+  logic                      source_scrub;
+  logic                      source_repair;
+  logic                      source_verify;
+  logic                      queued_now;
+  logic [CODEWORDS-1:0]      verify_fail;
+  logic [CODEWORDS-1:0]      keep_patch;
+  logic [CODEWORDS-1:0]      severity_one;
+  logic [CODEWORDS-1:0]      severity_two;
+  logic [CODEWORDS-1:0]      new_condition;
+  logic [CODEWORDS-1:0]      want_push;
+  logic [CODEWORDS-1:0][7:0] new_patch;
+  logic [CODEWORDS-1:0]      new_patch_nonzero;
+  logic [CODEWORDS-1:0]      new_failed;
+  logic [CODEWORDS-1:0][1:0] new_level;
+  logic                      any_error;
+  logic                      any_corrected;
+  logic                      need_entry;
+  logic                      allocate;
+  logic                      set_full;
+  logic                      entry_kept;
+  logic                      repush;
+  logic                      push;
+  logic                      queue_room;
+  logic                      push_accept;
+  logic                      push_refuse;
+  logic                      new_queued;
+  logic                      new_pass;
+  logic                      new_valid;
+  logic                      entry_changed;
+
+  assign source_live = c2_tag[13:12] == SRC_LIVE;
+  assign source_scrub = c2_tag[13:12] == SRC_SCRUB;
+  assign source_repair = c2_tag[13:12] == SRC_REPAIR;
+  assign source_verify = c2_tag[13:12] == SRC_VERIFY;
+
+  // Take the queued bit as 0 on a verify return
+  assign queued_now = c2_queued & ~source_verify;
+
+  // Decide each codeword
+  // A verify that is corrected by a pending patch marks it failed first, so
+  // the failed patch asks for no further push.
+  always_comb begin
+    for (int cw = 0; cw < CODEWORDS; cw++) begin
+      verify_fail[cw] = source_verify & c2_by_patch[cw] & ~c2_failed[cw];
+      new_failed[cw] = ~c2_at_raw[cw] & (c2_failed[cw] | verify_fail[cw]);
+      keep_patch[cw] = ~(c2_clean[cw] & ~c2_failed[cw]);
+      new_patch_nonzero[cw] = c2_at_raw[cw] | (keep_patch[cw] & c2_patch_nonzero[cw]);
+      if (c2_at_raw[cw]) begin
+        new_patch[cw] = c2_raw_syndrome[cw];
+      end else if (keep_patch[cw]) begin
+        new_patch[cw] = c2_patch[cw];
+      end else begin
+        new_patch[cw] = 8'd0;
+      end
+      severity_one[cw] = c2_by_patch[cw] | c2_at_raw[cw];
+      severity_two[cw] = c2_second[cw] | c2_uncorrectable[cw];
+      new_condition[cw] = (severity_two[cw] & ~c2_level[cw][1]) | (severity_one[cw] & (c2_level[cw] == 2'd0));
+      if (c2_clean[cw]) begin
+        new_level[cw] = 2'd0;
+      end else if (severity_two[cw]) begin
+        new_level[cw] = 2'd2;
+      end else if (c2_level[cw] == 2'd0) begin
+        new_level[cw] = 2'd1;
+      end else begin
+        new_level[cw] = c2_level[cw];
+      end
+      want_push[cw] = c2_at_raw[cw] | c2_second[cw] | (c2_by_patch[cw] & ~c2_failed[cw] & ~source_verify);
+    end
+  end
+
+  assign any_error = ~&c2_clean;
+  assign any_corrected = |(c2_by_patch | c2_at_raw | c2_second);
+
+  // Allocate the lowest free way for a patch or a new condition
+  assign need_entry = |c2_at_raw | |new_condition;
+  assign allocate = ~c2_hit & need_entry & c2_free;
+  assign set_full = ~c2_hit & need_entry & ~c2_free;
+  assign entry_kept = c2_hit | allocate;
+
+  // Push unless queued, or again if a scrub finds it queued in another pass
+  assign repush = source_scrub & c2_queued & (c2_pass != c2_tag[0]);
+  assign push = entry_kept & ((|want_push & ~queued_now) | repush);
+  assign queue_room = q_push_valid ? (q_count < 7'd63) : (q_count < 7'd64);
+  assign push_accept = push & queue_room;
+  assign push_refuse = push & ~queue_room;
+
+  // Build the new entry
+  assign new_queued = push ? push_accept : queued_now;
+  assign new_pass = push_accept ? scrub_pass : c2_pass;
+  assign new_valid = any_error | |new_patch_nonzero | new_queued;
+  assign entry_changed = ~new_valid
+                       | (new_queued != c2_queued)
+                       | (new_pass != c2_pass)
+                       | (new_patch != c2_patch)
+                       | (new_failed != c2_failed)
+                       | (new_level != c2_level);
+
+  // Forward every kept entry, write only a changed one
+  // An unchanged entry forwarded to a younger return equals what the banks
+  // and the older writes give it, so the compare stays off the forward path.
+  assign sh_update_forward = c2_valid & entry_kept;
+  assign sh_update_write = c2_valid & (allocate | (c2_hit & entry_changed));
+  assign sh_update_way = c2_way;
+  assign sh_update_addr = c2_addr;
+  assign sh_update_valid = new_valid;
+  assign sh_update_queued = new_queued;
+  assign sh_update_pass = new_pass;
+  assign sh_update_patch = new_patch;
+  assign sh_update_failed = new_failed;
+  assign sh_update_level = new_level;
+
+  // -------------------------------------------------------------------------
+  // Cycle 3: log event
+  // -------------------------------------------------------------------------
+
+  logic                 last_full_valid;
+  logic [19:0]          last_full_addr;
+  logic                 full_repeat;
+  logic [CODEWORDS-1:0] condition_mask;
+  logic [CODEWORDS-1:0] event_mask;
+  logic [2:0]           event_kind;
+  logic [7:0]           event_syndrome;
+
+  // Log a full set once for each address in a row
+  assign full_repeat = set_full & last_full_valid & (last_full_addr == c2_addr);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_full_valid <= 1'b0;
+    end else if (c2_valid && set_full) begin
+      last_full_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (c2_valid && set_full && !full_repeat) begin
+      last_full_addr <= c2_addr;
+    end
+  end
+
+  // Drop the whole entry of a full-set repeat, whatever its kind
+  assign condition_mask = new_condition & ~{CODEWORDS{full_repeat}};
+  assign event_mask = condition_mask | verify_fail;
+
+  // Rank the kinds
+  always_comb begin
+    if (|(condition_mask & c2_uncorrectable)) begin
+      event_kind = KIND_UNCORRECT;
+    end else if (|verify_fail) begin
+      event_kind = KIND_VERIFY;
+    end else if (set_full && !full_repeat) begin
+      event_kind = KIND_SET_FULL;
+    end else if (push_refuse && |condition_mask) begin
+      event_kind = KIND_QUEUE;
+    end else if (|(condition_mask & c2_second)) begin
+      event_kind = KIND_SECOND;
+    end else begin
+      event_kind = KIND_CORRECTED;
+    end
+  end
+
+  // Report the raw syndrome of the lowest codeword in the mask
+  always_comb begin
+    event_syndrome = 8'd0;
+    for (int cw = CODEWORDS - 1; cw >= 0; cw--) begin
+      if (event_mask[cw]) begin
+        event_syndrome = c2_raw_syndrome[cw];
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // C3 register
+  // -------------------------------------------------------------------------
+
+  logic                 c3_live;
+  logic [11:0]          c3_tag;
+  logic [19:0]          c3_addr;
+  logic [287:0]         c3_data;
+  logic                 c3_corrected;
+  logic                 c3_poisoned;
+  logic [CODEWORDS-1:0] c3_log_mask;
+  logic [2:0]           c3_log_kind;
+  logic [7:0]           c3_log_syndrome;
+  logic [27:0]          c3_log_time;
+  logic                 c3_clk;
+  logic                 c3_data_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c3_live <= 1'b0;
+      hz_fill_valid <= 1'b0;
+      hz_free_valid <= 1'b0;
+      q_push_valid <= 1'b0;
+      log_valid <= 1'b0;
+      ev_corrected <= 1'b0;
+      ev_uncorrectable <= 1'b0;
+      ev_repeat <= 1'b0;
+      ev_repaired <= 1'b0;
+      ev_failed <= 1'b0;
+      ev_queue_drop <= 1'b0;
+      ev_set_drop <= 1'b0;
+      ev_parity <= 1'b0;
+    end else begin
+      c3_live <= c2_valid & source_live;
+      hz_fill_valid <= c2_valid & source_repair;
+      hz_free_valid <= c2_valid & source_verify;
+      q_push_valid <= c2_valid & push_accept;
+      log_valid <= c2_valid & |event_mask;
+      ev_corrected <= c2_valid & any_corrected;
+      ev_uncorrectable <= c2_valid & |c2_uncorrectable;
+      ev_repeat <= c2_valid & any_error & ~|new_condition & ~|verify_fail;
+      ev_repaired <= c2_valid & source_verify & ~|verify_fail;
+      ev_failed <= c2_valid & source_verify & |verify_fail;
+      ev_queue_drop <= c2_valid & push_refuse;
+      ev_set_drop <= c2_valid & set_full;
+      ev_parity <= c2_valid & c2_parity_error;
+    end
+  end
+
+  sre_clock_gate u_c3_gate (
+    .clk         (clk),
+    .enable      (c2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (c3_clk)
+  );
+
+  always_ff @(posedge c3_clk) begin
+    c3_tag <= c2_tag[11:0];
+    c3_addr <= c2_addr;
+    c3_corrected <= any_corrected;
+    c3_poisoned <= |c2_uncorrectable;
+    c3_log_mask <= event_mask;
+    c3_log_kind <= event_kind;
+    c3_log_syndrome <= event_syndrome;
+    c3_log_time <= timestamp;
+  end
+
+  // Load the corrected data only for a response or a hazard fill
+  sre_clock_gate u_c3_data_gate (
+    .clk         (clk),
+    .enable      (c2_valid & (source_live | source_repair)),
+    .test_enable (scan_en),
+    .gated_clk   (c3_data_clk)
+  );
+
+  always_ff @(posedge c3_data_clk) begin
+    c3_data <= corrected_data;
+  end
+
+  // -------------------------------------------------------------------------
+  // Cycle 4: hazard, queue and log outputs, response register
+  // -------------------------------------------------------------------------
+
+  assign hz_fill_index = c3_tag[3:0];
+  assign hz_fill_data = c3_data;
+  assign hz_free_index = c3_tag[3:0];
+  assign q_push_addr = c3_addr;
+  assign log_entry = {c3_log_time, 1'b0, c3_log_kind, c3_log_syndrome, c3_log_mask, c3_addr};
+
+  logic rsp_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lk_rsp_valid <= 1'b0;
+    end else begin
+      lk_rsp_valid <= c3_live;
+    end
+  end
+
+  // Load the response only when a lookup leaves, so it holds in between
+  sre_clock_gate u_rsp_gate (
+    .clk         (clk),
+    .enable      (c3_live),
+    .test_enable (scan_en),
+    .gated_clk   (rsp_clk)
+  );
+
+  always_ff @(posedge rsp_clk) begin
+    lk_rsp_tag <= c3_tag;
+    lk_rsp_corrected <= c3_corrected;
+    lk_rsp_poisoned <= c3_poisoned;
+    for (int cw = 0; cw < CODEWORDS; cw++) begin
+      lk_rsp_data[64*cw +: 64] <= c3_data[72*cw +: 64];
+    end
+  end
+
+endmodule

@@ -1,0 +1,34 @@
+# Adrastea-SRE base revision
+include = "signoff/adrastea_sre.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/adrastea_sre/1_synth.v"
+odb = "build/adrastea_sre/6_final.odb"
+gds = "build/adrastea_sre/6_final.gds"
+
+# functional mode, the main one
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+# scan shift at 100 MHz on both clocks
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# shadow banks
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# repair queues
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/sre_macro_hooks_pkg.sv", "tb/models/fakeregfile_64x64.sv"]
+
+# error logs
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]

@@ -1,0 +1,1253 @@
+// Adrastea-SRE testbench runs
+
+  // ---------------------------------------------------------------------------
+  // Shared steps
+  // ---------------------------------------------------------------------------
+
+  function automatic int find_pending(int c, logic [1:0] source, logic [19:0] addr, bit held_only);
+    foreach (pending[c][index]) begin
+      if ((pending[c][index].tag[13:12] == source) && (pending[c][index].addr == addr) &&
+          (!held_only || pending[c][index].held)) return index;
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_pending(int c, logic [1:0] source, logic [19:0] addr, string what);
+    int waited = 0;
+    while (find_pending(c, source, addr, 1'b1) < 0) begin
+      @(negedge core_clk);
+      if (++waited > 2000) begin
+        fail($sformatf("%s: no %s read of %05h reached the device", what, source_name(source), addr));
+        return;
+      end
+    end
+  endtask
+
+  // return a held read in exactly the given cycle
+  function automatic void release_at(int c, int index, longint cycle);
+    pending[c][index].held = 1'b0;
+    pending[c][index].release_at = cycle;
+  endfunction
+
+  function automatic void release_held(int c, logic [1:0] source);
+    foreach (pending[c][index]) begin
+      if (pending[c][index].held && (pending[c][index].tag[13:12] == source)) begin
+        pending[c][index].held = 1'b0;
+        pending[c][index].due = cyc + 1;
+      end
+    end
+  endfunction
+
+  task automatic wait_until_cycle(longint cycle);
+    while (cyc < cycle) @(negedge core_clk);
+  endtask
+
+  task automatic set_repair(int c, bit enabled);
+    reg_write(c, CH_CTRL, {31'h0, enabled});
+  endtask
+
+  // stored word back to its truth, or a failure
+  function automatic void expect_clean(int c, logic [19:0] addr, string what);
+    if (!word_clean(c, addr)) begin
+      fail($sformatf("%s: ch%0d word %05h not repaired: stored %072h, truth %072h", what, c, addr,
+                     memory[c][addr], truth[c][addr]));
+    end
+  endfunction
+
+  function automatic void expect_dirty(int c, logic [19:0] addr, string what);
+    if (word_clean(c, addr)) fail($sformatf("%s: ch%0d word %05h was written back, but must not be", what, c, addr));
+  endfunction
+
+  task automatic expect_register(int c, logic [11:0] offset, logic [31:0] want, logic [31:0] mask, string what);
+    apb_expect(channel_reg(c, offset), want, mask, what);
+  endtask
+
+  task automatic clear_register(int c, logic [11:0] offset);
+    reg_write(c, offset, 32'h0);
+  endtask
+
+  // random lookups on the other channel, so that every directed run is
+  // also a run in mid-traffic
+  task automatic background(int c);
+    traffic_stop[c] = 1'b0;
+    fork
+      begin
+        while (!traffic_stop[c]) traffic(c, 200, 60, 30, 20'hA0000 + 20'(c * 4096), 96);
+      end
+    join_none
+  endtask
+
+  task automatic stop_background(int c);
+    traffic_stop[c] = 1'b1;
+    wait_cycles(2);
+    drain(c);
+  endtask
+
+  // timestamp against the bench's cycle count
+  task automatic check_timestamp(string what);
+    logic [31:0] first;
+    logic [31:0] second;
+    longint first_cycle;
+    longint second_cycle;
+    longint expected;
+    first_cycle = cyc;
+    apb_read(REG_TIMESTAMP, first);
+    second_cycle = cyc;
+    expected = first_cycle - reset_release_cycle;
+    if ((longint'(first) < expected - 8) || (longint'(first) > second_cycle - reset_release_cycle)) begin
+      fail($sformatf("%s: TIMESTAMP %0d, expected between %0d and %0d", what, first, expected - 8,
+                     second_cycle - reset_release_cycle));
+    end
+    wait_cycles(50);
+    apb_read(REG_TIMESTAMP, second);
+    if (second <= first) fail($sformatf("%s: TIMESTAMP did not advance (%0d, then %0d)", what, first, second));
+  endtask
+
+  // log entry fields against an expectation; time within a few cycles of
+  // the decision, which is 3 cycles after the return
+  function automatic void expect_entry(logic [63:0] entry, logic [19:0] addr, logic [3:0] mask, logic [7:0] syndrome_value,
+                                       int kind, longint return_cycle, string what);
+    longint stamp;
+    if ((entry[19:0] != addr) || (entry[23:20] != mask) || (entry[31:24] != syndrome_value) || (entry[34:32] != kind) ||
+        entry[35]) begin
+      fail($sformatf("%s: log entry %s, expected addr %05h mask %04b syndrome %02h kind %0d", what, entry_text(entry),
+                     addr, mask, syndrome_value, kind));
+    end
+    if (return_cycle >= 0) begin
+      stamp = (return_cycle + 3) - reset_release_cycle;
+      if ((longint'(entry[63:36]) < stamp - 8) || (longint'(entry[63:36]) > stamp + 2)) begin
+        fail($sformatf("%s: log entry time %0d, the return was decided in cycle %0d (about %0d)", what,
+                       entry[63:36], return_cycle + 3, stamp - 4));
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // workload: both channels full rate, measured window
+  // ---------------------------------------------------------------------------
+
+  task automatic stream(int c, int read_percent);
+    logic [19:0] addr;
+    while (!traffic_stop[c]) begin
+      @(negedge core_clk);
+      while (lk_pending[c].size() < 3) begin
+        addr = 20'h40000 + 20'($urandom_range(1023)) * 20'd5;
+        if ($urandom_range(99) < read_percent) void'(enqueue_read(c, addr));
+        else enqueue_write(c, addr, random_data());
+      end
+    end
+  endtask
+
+  task automatic test_workload();
+    localparam int WINDOW = 1000;
+    real requests;
+    real returns;
+    cycle_limit = 6000;
+
+    // Build a backlog of reads in the controller, so that it can return
+    // one every cycle while the mix of reads and writes goes on
+    for (int c = 0; c < 2; c++) begin
+      return_pause[c] = 1'b1;
+      upset_rate[c] = 40;
+      double_rate[c] = 4;
+      latency_min[c] = 2;
+      latency_max[c] = 2;
+    end
+    traffic_stop = 2'b00;
+    fork
+      stream(0, 75);
+      stream(1, 75);
+    join_none
+    fork
+      check_timestamp("workload");
+    join_none
+    wait_cycles(420);
+    note($sformatf("backlog of %0d and %0d reads in the controller", pending[0].size(), pending[1].size()));
+    return_pause = '{default: 1'b0};
+    wait_cycles(20);
+
+    // Measure
+    for (int c = 0; c < 2; c++) begin
+      window_taken[c] = 0;
+      window_responses[c] = 0;
+      window_returns[c] = 0;
+    end
+    measuring = 1'b1;
+    wait_cycles(WINDOW);
+    measuring = 1'b0;
+    requests = real'((window_taken[0] < window_taken[1]) ? window_taken[0] : window_taken[1]) / WINDOW;
+    returns = real'((window_responses[0] < window_responses[1]) ? window_responses[0] : window_responses[1]) / WINDOW;
+    note($sformatf("window of %0d cycles: taken %0d and %0d, returns %0d and %0d, responses %0d and %0d", WINDOW,
+                   window_taken[0], window_taken[1], window_returns[0], window_returns[1],
+                   window_responses[0], window_responses[1]));
+    $display("FIGURE requests_per_cycle %0.3f", requests);
+    $display("FIGURE returns_per_cycle %0.3f", returns);
+    if (requests < 1.0) fail($sformatf("lookup requests taken at %0.3f per cycle with the controller always ready", requests));
+    if (returns < 1.0) fail($sformatf("returns answered at %0.3f per cycle with a return offered every cycle", returns));
+
+    // Wind down and check the counters
+    traffic_stop = 2'b11;
+    upset_rate = '{default: 0};
+    double_rate = '{default: 0};
+    drain_both();
+    for (int c = 0; c < 2; c++) check_counters(c, "workload");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // errors: injected upsets, doubles, stuck bits, stale patch
+  // ---------------------------------------------------------------------------
+
+  task automatic test_errors();
+    int c = 0;
+    logic [19:0] addr;
+    logic [19:0] singles [4];
+    logic [31:0] value;
+    int stuck_position;
+    int x;
+    int y;
+    int z;
+    cycle_limit = 14000;
+    background(1);
+
+    // Single upsets in each codeword, the last in a check bit
+    note("errors: single upsets in each codeword");
+    for (int index = 0; index < 4; index++) begin
+      singles[index] = fresh_address(c, index);
+      write_word(c, singles[index], random_data());
+      flip_bit(c, singles[index], 72 * index + ((index == 3) ? 69 : 7 + 17 * index));
+      expect_read(c, singles[index], 1, 0, "single upset");
+    end
+    drain(c);
+    for (int index = 0; index < 4; index++) expect_clean(c, singles[index], "single upset repaired");
+    for (int index = 0; index < 4; index++) expect_read(c, singles[index], 0, 0, "read after repair");
+
+    // Double upset: poisoned, never written back
+    note("errors: double upset");
+    addr = fresh_address(c, 4);
+    write_word(c, addr, random_data());
+    flip_bit(c, addr, 72 + 3);
+    flip_bit(c, addr, 72 + 40);
+    expect_read(c, addr, 0, 1, "double upset");
+    expect_read(c, addr, 0, 1, "double upset read again");
+    drain(c);
+    expect_dirty(c, addr, "double upset");
+    write_word(c, addr, random_data());
+    expect_read(c, addr, 0, 0, "double upset rewritten");
+
+    // One correctable and one uncorrectable codeword: the repair keeps it poisoned
+    note("errors: partly uncorrectable word");
+    addr = fresh_address(c, 5);
+    write_word(c, addr, random_data());
+    flip_bit(c, addr, 9);
+    flip_bit(c, addr, 72 * 3 + 2);
+    flip_bit(c, addr, 72 * 3 + 60);
+    expect_read(c, addr, 1, 1, "partly uncorrectable word");
+    drain(c);
+    if (!codeword_clean(c, addr, 0)) fail("partly uncorrectable word: codeword 0 not repaired");
+    if (codeword_clean(c, addr, 3)) fail("partly uncorrectable word: uncorrectable codeword 3 written back as clean");
+    expect_read(c, addr, 0, 1, "partly uncorrectable word after repair");
+    expect_read(c, addr, 0, 1, "partly uncorrectable word after repair, again");
+    write_word(c, addr, random_data());
+    expect_read(c, addr, 0, 0, "partly uncorrectable word rewritten");
+
+    // Stuck bit: the repair cannot fix it, so the patch stays as failed
+    note("errors: stuck bit and later upsets");
+    addr = fresh_address(c, 6);
+    write_word(c, addr, random_data());
+    stuck_position = 17;
+    stick_bit(c, addr, stuck_position, ~truth[c][addr][stuck_position]);
+    expect_read(c, addr, 1, 0, "stuck bit");
+    drain(c);
+    reg_read(c, CH_CNT_FAILED, value);
+    if (value == 0) fail("stuck bit: CNT_FAILED is 0 after the verify read");
+    apb_read(REG_IRQ_STATUS, value);
+    if (!value[4]) fail($sformatf("stuck bit: IRQ_STATUS %02h without verify failed on channel 0", value));
+    expect_read(c, addr, 1, 0, "stuck bit after the failed repair");
+
+    // new upset in another codeword of the failed word: patched and repaired
+    flip_bit(c, addr, 72 * 2 + 30);
+    expect_read(c, addr, 1, 0, "upset in another codeword of a failed word");
+    drain(c);
+    if (!codeword_clean(c, addr, 2)) fail("upset in another codeword of a failed word was not repaired");
+
+    // new upset in the codeword of the stuck bit: corrected through the failed patch
+    flip_bit(c, addr, 40);
+    expect_read(c, addr, 1, 0, "upset beside the stuck bit");
+    drain(c);
+    if (!codeword_clean(c, addr, 0)) fail("upset beside the stuck bit was not repaired");
+
+    // two upsets, one read apart, in another codeword of the failed word
+    set_repair(c, 1'b0);
+    flip_bit(c, addr, 72 * 2 + 5);
+    expect_read(c, addr, 1, 0, "first upset in codeword 2 of a failed word");
+    flip_bit(c, addr, 72 * 2 + 50);
+    expect_read(c, addr, 1, 0, "second upset in codeword 2 of a failed word");
+    set_repair(c, 1'b1);
+    drain(c);
+    if (!codeword_clean(c, addr, 2)) fail("two upsets in codeword 2 of a failed word were not repaired");
+    release_bit(c, addr, stuck_position);
+    write_word(c, addr, random_data());
+    expect_read(c, addr, 0, 0, "stuck bit released and rewritten");
+
+    // Stale patch: patched, rewritten, then new upsets in the same codeword
+    note("errors: stale patch");
+    set_repair(c, 1'b0);
+    addr = fresh_address(c, 7);
+    write_word(c, addr, random_data());
+    x = 72 + 10;
+    y = 72 + 20;
+    flip_bit(c, addr, x);
+    expect_read(c, addr, 1, 0, "upset before the rewrite");
+    write_word(c, addr, random_data());
+    flip_bit(c, addr, y);
+    expect_read(c, addr, 1, 0, "upset after the rewrite, stale patch");
+
+    // pick a third bit that the stale patch would not turn into a column,
+    // so that a patch left at x makes the word poisoned
+    z = -1;
+    for (int position = 0; position < 72; position++) begin
+      if ((position == 10) || (position == 20)) continue;
+      if (column_position(column_table[10] ^ column_table[20] ^ column_table[position]) < 0) begin
+        z = 72 + position;
+        break;
+      end
+    end
+    flip_bit(c, addr, z);
+    expect_read(c, addr, 1, 0, "second upset on the replaced patch");
+    set_repair(c, 1'b1);
+    drain(c);
+    expect_clean(c, addr, "stale patch word");
+
+    // Counters and interrupt
+    check_counters(c, "errors");
+    apb_read(REG_IRQ_STATUS, value);
+    if (value[5:0] != 6'b010100) fail($sformatf("errors: IRQ_STATUS %02h, expected uncorrectable and verify failed on channel 0",
+                                                value));
+    wait_cycles(40);
+    if (!irq) fail("errors: irq low with IRQ_STATUS set");
+    apb_write(REG_IRQ_STATUS, 32'h3F);
+    apb_expect(REG_IRQ_STATUS, 32'h0, 32'h3F, "IRQ_STATUS after write-one-to-clear");
+    wait_cycles(40);
+    if (irq) fail("errors: irq still high after IRQ_STATUS was cleared");
+    stop_background(1);
+    check_counters(1, "errors, background channel");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // cancel: live update against a repair in every hazard state
+  // ---------------------------------------------------------------------------
+
+  // cycles from a lookup taken to its controller request on an idle channel
+  task automatic calibrate_issue(int c, output int latency);
+    logic [19:0] addr;
+    addr = fresh_address(c, 120);
+    write_word(c, addr, random_data());
+    latency = int'(live_write_cycle[c][addr] - last_taken_cycle[c]);
+    note($sformatf("ch%0d: a lookup taken in cycle k leaves in cycle k+%0d", c, latency));
+    wait_cycles(10);
+  endtask
+
+  task automatic offer_burst(int c, int count);
+    for (int index = 0; index < count; index++) void'(enqueue_read(c, fresh_address(c, 121)));
+  endtask
+
+  // variant 0: update swept against the repair read return by offset
+  // variant 1: update behind a burst of reads that keeps the entry in data ready
+  // variant 2: update behind a burst that starts after the repair write
+  // variant 3: update while the verify read is held in the device
+  task automatic cancel_point(int c, int issue_latency, int offset, int variant, bit check_again);
+    logic [19:0] addr;
+    logic [255:0] update;
+    int index;
+    longint taken_at;
+    longint return_at;
+    bit wrote_back;
+    string what;
+
+    what = (variant == 0) ? $sformatf("cancel offset %0d", offset) : $sformatf("cancel variant %0d", variant);
+    addr = fresh_address(c, 30 + offset + 8 * variant);
+    write_word(c, addr, random_data());
+    flip_bit(c, addr, 72 + 33);
+    hold_sources[c] = (variant == 3) ? 4'b1100 : 4'b0100;
+    expect_read(c, addr, 1, 0, $sformatf("%s, set-up read", what));
+    wait_pending(c, SRC_REPAIR, addr, what);
+    index = find_pending(c, SRC_REPAIR, addr, 1'b1);
+    update = random_data();
+
+    case (variant)
+      0: begin
+        hold_sources[c] = 4'b0000;
+        taken_at = cyc + 14;
+        return_at = taken_at + issue_latency - offset;
+        release_at(c, index, return_at);
+        wait_until_cycle(taken_at - 1);
+        enqueue_write(c, addr, update);
+      end
+      1: begin
+        hold_sources[c] = 4'b0000;
+        taken_at = cyc + 4;
+        return_at = taken_at + issue_latency - 1 - 5 + 6;
+        release_at(c, index, return_at);
+        wait_until_cycle(taken_at - 1);
+        offer_burst(c, 12);
+        enqueue_write(c, addr, update);
+      end
+      2: begin
+        hold_sources[c] = 4'b0000;
+        return_at = cyc + 6;
+        release_at(c, index, return_at);
+        taken_at = return_at + 7 - issue_latency;
+        wait_until_cycle(taken_at - 1);
+        offer_burst(c, 12);
+        enqueue_write(c, addr, update);
+      end
+      default: begin
+        hold_sources[c] = 4'b1000;
+        return_at = cyc + 4;
+        release_at(c, index, return_at);
+        wait_pending(c, SRC_VERIFY, addr, what);
+        write_word(c, addr, update);
+        wait_cycles(3);
+        hold_sources[c] = 4'b0000;
+        release_held(c, SRC_VERIFY);
+      end
+    endcase
+    wait_issued(c);
+    wrote_back = 1'b0;
+    for (int epoch = 0; epoch < 2; epoch++) begin
+      for (int entry = 0; entry < 16; entry++) begin
+        if ((entries[c][epoch][entry].addr == addr) && entries[c][epoch][entry].written) wrote_back = 1'b1;
+      end
+    end
+    note($sformatf("%s: update issued in cycle %0d, repair read returned in cycle %0d (%0d), repair write %s",
+                   what, live_write_cycle[c][addr], return_at, live_write_cycle[c][addr] - return_at,
+                   wrote_back ? "issued before the update" : "cancelled"));
+    drain(c);
+
+    // the update survives and the word reads clean
+    expect_clean(c, addr, $sformatf("%s, update overwritten", what));
+    if (truth[c][addr] != encode_word(update)) fail($sformatf("%s: the update never reached the device", what));
+    expect_read(c, addr, 0, 0, $sformatf("%s, read after the update", what));
+
+    // the word is repaired again after a new upset, so no patch or entry was left behind
+    if (check_again) begin
+      flip_bit(c, addr, 72 * 2 + 7);
+      expect_read(c, addr, 1, 0, $sformatf("%s, new upset", what));
+      drain(c);
+      expect_clean(c, addr, $sformatf("%s, new upset", what));
+    end
+  endtask
+
+  task automatic test_cancel();
+    int c = 1;
+    int issue_latency;
+    cycle_limit = 12000;
+    background(0);
+    calibrate_issue(c, issue_latency);
+    for (int offset = -3; offset <= 8; offset++) begin
+      cancel_point(c, issue_latency, offset, 0, (offset >= 3) && (offset <= 6));
+    end
+    for (int variant = 1; variant <= 3; variant++) cancel_point(c, issue_latency, 0, variant, 1'b1);
+    expect_register(c, CH_LEVELS, 32'h0, 32'h1F7F, "LEVELS after the cancel runs");
+    check_counters(c, "cancel");
+    stop_background(0);
+    check_counters(0, "cancel, background channel");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // full: repair queue, hazard window and shadow set at their limits
+  // ---------------------------------------------------------------------------
+
+  task automatic test_full();
+    int c = 0;
+    logic [19:0] words [$];
+    logic [19:0] set_words [5];
+    logic [11:0] tags [$];
+    logic [31:0] value;
+    logic [63:0] entry;
+    response_t response;
+    int hazard_max;
+    cycle_limit = 14000;
+    background(1);
+    set_repair(c, 1'b0);
+
+    // Seventy corrupted words with repair off: 64 queued, 6 refused
+    note("full: 70 words pushed into the 64-word repair queue");
+    for (int index = 0; index < 70; index++) begin
+      words.push_back(fresh_address(c, index));
+      enqueue_write(c, words[index], random_data());
+    end
+    wait_issued(c);
+    for (int index = 0; index < 70; index++) flip_bit(c, words[index], 72 * (index % 4) + (index * 7) % 72);
+    for (int index = 0; index < 70; index++) tags.push_back(enqueue_read(c, words[index]));
+    for (int index = 0; index < 70; index++) begin
+      wait_response(c, tags[index], response);
+      if (!response.corrected || response.poisoned) fail($sformatf("full: word %0d corrected %0d poisoned %0d",
+                                                                   index, response.corrected, response.poisoned));
+    end
+    wait_cycles(20);
+    expect_register(c, CH_LEVELS, 32'h40, 32'h1F7F, "LEVELS with a full queue and repair off");
+    expect_register(c, CH_CNT_QUEUE_DROP, 32'd6, 32'hFFFF, "CNT_QUEUE_DROP after 70 pushes");
+    expect_register(c, CH_LOG_WR_PTR, 32'h4646, 32'h1FFFF, "LOG_WR_PTR after 70 events");
+
+    // first entry and the refused ones
+    read_log_entry(c, entry);
+    expect_entry(entry, words[0], 4'b0001, column_table[0], KIND_CORRECTED, -1, "first queued word");
+    reg_write(c, CH_LOG_RD_PTR, 32'd64);
+    for (int index = 64; index < 70; index++) begin
+      read_log_entry(c, entry);
+      expect_entry(entry, words[index], 4'b0001 << (index % 4), column_table[(index * 7) % 72], KIND_QUEUE_FULL, -1,
+                   $sformatf("refused word %0d", index));
+    end
+
+    // Repair with long internal latency, so that every hazard entry fills
+    // while the queue still holds words
+    note("full: repair with a full hazard window");
+    latency_min[c] = 24;
+    latency_max[c] = 24;
+    set_repair(c, 1'b1);
+    hazard_max = 0;
+    for (int poll = 0; poll < 4; poll++) begin
+      reg_read(c, CH_LEVELS, value);
+      if (value[12:8] > hazard_max) hazard_max = value[12:8];
+      note($sformatf("full: LEVELS shows %0d queued words, %0d hazard entries", value[6:0], value[12:8]));
+    end
+    drain(c);
+    latency_min[c] = 4;
+    latency_max[c] = 4;
+    if (hazard_max == 0) fail("full: LEVELS never showed a hazard entry in use during the backlog");
+    note($sformatf("full: at most %0d hazard entries busy at the controller", entries_busy_max[c]));
+    for (int index = 0; index < 64; index++) expect_clean(c, words[index], "queued word");
+    for (int index = 64; index < 70; index++) expect_dirty(c, words[index], "word refused by the full queue");
+
+    // The refused words are pushed again by a later read
+    note("full: refused words read again");
+    for (int index = 64; index < 70; index++) expect_read(c, words[index], 1, 0, "refused word read again");
+    drain(c);
+    for (int index = 64; index < 70; index++) expect_clean(c, words[index], "refused word after a later read");
+    expect_register(c, CH_LEVELS, 32'h0, 32'h1F7F, "LEVELS after the backlog");
+
+    // Five patched words in one shadow set
+    note("full: five patched words in one shadow set");
+    set_repair(c, 1'b0);
+    for (int index = 0; index < 5; index++) begin
+      set_words[index] = fresh_address(c, 99);
+      enqueue_write(c, set_words[index], random_data());
+    end
+    wait_issued(c);
+    for (int index = 0; index < 5; index++) flip_bit(c, set_words[index], 72 + 11 + index);
+    clear_register(c, CH_CNT_SET_DROP);
+    for (int index = 0; index < 5; index++) expect_read(c, set_words[index], 1, 0, "word in a full set");
+    wait_cycles(10);
+    expect_register(c, CH_CNT_SET_DROP, 32'd1, 32'hFFFF, "CNT_SET_DROP after the fifth word");
+    reg_read(c, CH_LOG_WR_PTR, value);
+    reg_write(c, CH_LOG_RD_PTR, {24'h0, value[7:0] - 8'd1});
+    read_log_entry(c, entry);
+    expect_entry(entry, set_words[4], 4'b0010, column_table[11 + 4], KIND_SET_FULL, -1, "fifth word in one set");
+
+    // a patched word takes a second upset, the unpatched one is poisoned
+    flip_bit(c, set_words[0], 72 + 50);
+    expect_read(c, set_words[0], 1, 0, "second upset in a patched word of a full set");
+    flip_bit(c, set_words[4], 72 + 50);
+    expect_read(c, set_words[4], 0, 1, "second upset in the word that found its set full");
+    set_repair(c, 1'b1);
+    drain(c);
+    for (int index = 0; index < 4; index++) expect_clean(c, set_words[index], "word of the full set");
+    expect_dirty(c, set_words[4], "uncorrectable word of the full set");
+    write_word(c, set_words[4], random_data());
+    expect_read(c, set_words[4], 0, 0, "uncorrectable word rewritten");
+    drain(c);
+    check_counters(c, "full");
+    stop_background(1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // core_reset: core reset alone in mid-traffic
+  // ---------------------------------------------------------------------------
+
+  task automatic test_core_reset();
+    logic [19:0] words [4];
+    int index;
+    int held_live;
+    int released;
+    longint predicted;
+    logic [31:0] value;
+    bit first_error;
+    bit first_aborted;
+    logic [31:0] first_data;
+    cycle_limit = 9000;
+
+    // Repair reads outstanding on channel 0, held in the device
+    hold_sources[0] = 4'b0100;
+    for (int word = 0; word < 4; word++) begin
+      words[word] = fresh_address(0, word);
+      enqueue_write(0, words[word], random_data());
+    end
+    wait_issued(0);
+    for (int word = 0; word < 4; word++) flip_bit(0, words[word], 72 * word + 12);
+    for (int word = 0; word < 4; word++) expect_read(0, words[word], 1, 0, "upset before the core reset");
+    for (int word = 0; word < 4; word++) wait_pending(0, SRC_REPAIR, words[word], "repair before the core reset");
+
+    // Traffic on both channels; channel 0 returns stop 20 cycles before the reset
+    traffic_stop = 2'b00;
+    fork
+      traffic(0, 700, 70, 0, 20'h60000, 64);
+      traffic(1, 700, 70, 0, 20'h60000, 64);
+    join_none
+    wait_cycles(40);
+    hold_sources[0] = 4'b0101;
+    wait_cycles(20);
+
+    // APB accesses during the reset and in the first cycle after it
+    fork
+      begin
+        wait (core_rst_n == 1'b0);
+        #(40.0);
+        apb_access(1'b1, channel_reg(1, CH_CTRL), 32'h3, first_data, first_error, first_aborted);
+        if (!first_error || (first_data != 0)) fail($sformatf("APB write during the core reset: pslverr %0d prdata %08h",
+                                                              first_error, first_data));
+        wait (core_rst_n == 1'b1);
+        apb_access(1'b1, channel_reg(1, CH_SCRUB_INTERVAL), 32'h123, first_data, first_error, first_aborted);
+        note($sformatf("APB write in the first cycle after the core reset: pslverr %0d", first_error));
+        repeat (6) @(posedge apb_clk);
+        apb_expect(REG_STATUS, 32'h0, 32'h0, "APB read during the shadow clear");
+      end
+    join_none
+
+    predicted = 0;
+    pulse_core_reset(80);
+    predicted = reset_release_cycle + clear_latency;
+
+    // Half the held returns arrive during the clear and are dropped; one live
+    // return arrives in the first cycle after the clear
+    wait_cycles(20);
+    held_live = 0;
+    foreach (pending[0][slot]) if (pending[0][slot].held && (pending[0][slot].tag[13:12] == SRC_LIVE)) held_live++;
+    released = 0;
+    foreach (pending[0][slot]) begin
+      if (pending[0][slot].held && (pending[0][slot].tag[13:12] == SRC_LIVE)) begin
+        if (released < held_live / 2) begin
+          release_at(0, slot, cyc + 2 + released);
+          released++;
+        end else if (released == held_live / 2) begin
+          release_at(0, slot, predicted);
+          released++;
+        end
+      end
+    end
+    note($sformatf("core_reset: %0d live returns held, %0d released during the clear, one due in cycle %0d",
+                   held_live, held_live / 2, predicted));
+    wait_ready("core reset");
+    if ((ready_cycle[0] != predicted) || (ready_cycle[1] != predicted)) begin
+      fail($sformatf("core_reset: shadow clear ended in cycles %0d and %0d, the first reset gave %0d", ready_cycle[0],
+                     ready_cycle[1], predicted));
+    end
+    for (int c = 0; c < 2; c++) begin
+      if (first_taken_cycle[c] != ready_cycle[c]) begin
+        fail($sformatf("ch%0d: lookup offered in cycle %0d, the first with lk_req_ready, taken in cycle %0d", c,
+                       ready_cycle[c], first_taken_cycle[c]));
+      end
+    end
+
+    // Registers came out of reset
+    expect_register(1, CH_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after the core reset");
+    reg_read(1, CH_SCRUB_INTERVAL, value);
+    if ((value != 32'h123) && (value != 32'h100)) fail($sformatf("SCRUB_INTERVAL %08h after the first APB write", value));
+    if (first_error && (value != 32'h100)) fail("APB write ended with pslverr but took effect");
+    if (!first_error && (value != 32'h123)) fail("APB write ended without pslverr but did not take effect");
+
+    // The word of an old repair read is repaired again in the new epoch,
+    // and the old return arrives while the new entry waits for it
+    hold_sources[0] = 4'b0100;
+    write_word(0, words[0], random_data());
+    flip_bit(0, words[0], 72 + 3);
+    expect_read(0, words[0], 1, 0, "upset after the core reset");
+    wait_pending(0, SRC_REPAIR, words[0], "repair after the core reset");
+    for (int word = 0; word < 4; word++) begin
+      foreach (pending[0][slot]) begin
+        if (pending[0][slot].held && (pending[0][slot].tag[13:12] == SRC_REPAIR) &&
+            (pending[0][slot].addr == words[word]) && (pending[0][slot].tag[4] != epoch_seen[0])) begin
+          release_at(0, slot, cyc + 2 + word);
+          break;
+        end
+      end
+    end
+    wait_cycles(20);
+    hold_sources[0] = 4'b0000;
+    release_held(0, SRC_LIVE);
+    release_held(0, SRC_REPAIR);
+
+    traffic_stop = 2'b11;
+    drain_both();
+    expect_clean(0, words[0], "word repaired after the core reset");
+    for (int word = 1; word < 4; word++) expect_read(0, words[word], 1, 0, "word whose repair the reset lost");
+    drain_both();
+    for (int word = 0; word < 4; word++) expect_clean(0, words[word], "word repaired after the core reset");
+    for (int c = 0; c < 2; c++) check_counters(c, "core_reset");
+    if (tally[0].drop_min < 4) fail($sformatf("core_reset: only %0d old repair returns reached the block", tally[0].drop_min));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // apb_reset: APB reset alone in mid-traffic
+  // ---------------------------------------------------------------------------
+
+  task automatic test_apb_reset();
+    logic [19:0] addr;
+    logic [31:0] value;
+    logic [31:0] interval;
+    logic [31:0] update;
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    longint started;
+    real phase [3] = '{12.0, 27.0, 41.0};
+    cycle_limit = 9000;
+
+    // Register reset values
+    apb_expect(REG_ID, BLOCK_ID, 32'hFFFF_FFFF, "ID");
+    apb_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS reset value");
+    apb_expect(REG_IRQ_ENABLE, 32'h3F, 32'hFFFF_FFFF, "IRQ_ENABLE reset value");
+    for (int c = 0; c < 2; c++) begin
+      expect_register(c, CH_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL reset value");
+      expect_register(c, CH_SCRUB_INTERVAL, 32'h100, 32'hFFFF_FFFF, "SCRUB_INTERVAL reset value");
+      expect_register(c, CH_SCRUB_ADDR, 32'h0, 32'hFFFF_FFFF, "SCRUB_ADDR reset value");
+      expect_register(c, CH_LOG_WR_PTR, 32'h0, 32'hFFFF_FFFF, "LOG_WR_PTR reset value");
+      expect_register(c, CH_LOG_RD_PTR, 32'h0, 32'hFFFF_FFFF, "LOG_RD_PTR reset value");
+    end
+    apb_write(12'h0F0, 32'hFFFF_FFFF);
+    apb_expect(12'h0F0, 32'h0, 32'hFFFF_FFFF, "unmapped global address");
+    apb_write(channel_reg(0, 12'h54), 32'hFFFF_FFFF);
+    apb_expect(channel_reg(0, 12'h54), 32'h0, 32'hFFFF_FFFF, "unmapped channel address");
+    apb_expect(12'h300, 32'h0, 32'hFFFF_FFFF, "unmapped page");
+    apb_expect(REG_ID | 12'h3, BLOCK_ID, 32'hFFFF_FFFF, "ID with paddr[1:0] set");
+    check_timestamp("apb_reset");
+
+    // An uncorrectable read raises irq
+    addr = fresh_address(1, 3);
+    write_word(1, addr, random_data());
+    flip_bit(1, addr, 4);
+    flip_bit(1, addr, 44);
+    expect_read(1, addr, 0, 1, "uncorrectable word for irq");
+    wait_cycles(60);
+    if (!irq) fail("apb_reset: irq low after an uncorrectable read");
+
+    // Traffic on both channels through the APB resets
+    traffic_stop = 2'b00;
+    fork
+      traffic(0, 4000, 60, 10, 20'h70000, 128);
+      traffic(1, 4000, 60, 10, 20'h70000, 128);
+    join_none
+    interval = 32'h100;
+
+    for (int round = 0; round < 3; round++) begin
+      update = {16'h0, 16'($urandom_range(16'hFFFF, 16'h0200))};
+      fork
+        begin
+          if (round == 0) begin
+            note_register_write(channel_reg(0, CH_SCRUB_INTERVAL), update);
+            apb_access(1'b1, channel_reg(0, CH_SCRUB_INTERVAL), update, data, error, aborted);
+          end else begin
+            apb_access(1'b0, (round == 1) ? channel_reg(0, CH_SCRUB_INTERVAL) : REG_TIMESTAMP, 32'h0, data, error, aborted);
+          end
+          note($sformatf("apb_reset round %0d: access %s", round, aborted ? "abandoned" : "completed"));
+        end
+        begin
+          pulse_apb_reset(5, phase[round]);
+        end
+      join
+
+      // the first access after the reset, in its first cycle
+      started = apb_cyc;
+      apb_access(1'b0, REG_ID, 32'h0, data, error, aborted);
+      if (error || aborted || (data != BLOCK_ID)) begin
+        fail($sformatf("apb_reset round %0d: first read after the APB reset gave %08h pslverr %0d", round, data, error));
+      end
+      if (apb_done_cycle - apb_reset_release_cycle < 5) begin
+        fail($sformatf("apb_reset round %0d: first access ended %0d cycles after apb_rst_n rose", round,
+                       apb_done_cycle - apb_reset_release_cycle));
+      end
+      reg_read(0, CH_SCRUB_INTERVAL, value);
+      if ((value != interval) && !((round == 0) && (value == update))) begin
+        fail($sformatf("apb_reset round %0d: SCRUB_INTERVAL %08h, expected %08h or the abandoned write", round, value, interval));
+      end
+      interval = value;
+      note_register_write(channel_reg(0, CH_SCRUB_INTERVAL), value);
+      wait_cycles(60);
+      if (!irq) fail($sformatf("apb_reset round %0d: irq did not return after the APB reset", round));
+    end
+
+    // Interrupt enable and clear
+    apb_write(REG_IRQ_ENABLE, 32'h0);
+    wait_cycles(60);
+    if (irq) fail("irq high with IRQ_ENABLE 0");
+    apb_write(REG_IRQ_ENABLE, 32'h3F);
+    wait_cycles(60);
+    if (!irq) fail("irq low with IRQ_ENABLE restored");
+    apb_write(REG_IRQ_STATUS, 32'h08);
+    apb_expect(REG_IRQ_STATUS, 32'h0, 32'h08, "IRQ_STATUS after clearing bit 3");
+    wait_cycles(60);
+    if (irq) fail("irq high after IRQ_STATUS was cleared");
+
+    traffic_stop = 2'b11;
+    drain_both();
+    for (int c = 0; c < 2; c++) check_counters(c, "apb_reset");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // log: entries, repeats, and a sustained burst with APB reads
+  // ---------------------------------------------------------------------------
+
+  task automatic test_log();
+    int c = 1;
+    logic [19:0] w0;
+    logic [19:0] w1;
+    logic [19:0] w2;
+    logic [19:0] w3;
+    logic [19:0] ways [4];
+    logic [19:0] hot [2];
+    logic [63:0] entry;
+    logic [31:0] value;
+    logic [31:0] lost;
+    logic [31:0] overflow;
+    logic [31:0] pointers;
+    logic [31:0] read_pointer;
+    logic [31:0] set_drops;
+    longint returns [7];
+    response_t response;
+    int burst;
+    int issued;
+    int low_reads;
+    int high_reads;
+    int unread_before;
+    longint events;
+    longint written;
+    longint last_stamp;
+    bit burst_done;
+    cycle_limit = 16000;
+    background(0);
+    set_repair(c, 1'b0);
+
+    // Entries of single conditions
+    note("log: entries of single conditions");
+    w0 = fresh_address(c, 10);
+    w1 = fresh_address(c, 11);
+    w2 = fresh_address(c, 12);
+    w3 = fresh_address(c, 13);
+    enqueue_write(c, w0, random_data());
+    enqueue_write(c, w1, random_data());
+    enqueue_write(c, w2, random_data());
+    enqueue_write(c, w3, random_data());
+    wait_issued(c);
+
+    flip_bit(c, w0, 72 + 21);
+    read_word(c, w0, response);
+    returns[0] = response.cycle - 5;
+    expect_read(c, w0, 1, 0, "repeat of a correction");
+    expect_read(c, w0, 1, 0, "repeat of a correction");
+
+    flip_bit(c, w1, 5);
+    flip_bit(c, w1, 72 * 2 + 44);
+    read_word(c, w1, response);
+    returns[1] = response.cycle - 5;
+
+    flip_bit(c, w2, 72 * 3 + 1);
+    flip_bit(c, w2, 72 * 3 + 33);
+    read_word(c, w2, response);
+    returns[2] = response.cycle - 5;
+    expect_read(c, w2, 0, 1, "uncorrectable word read again");
+    expect_read(c, w2, 0, 1, "uncorrectable word read a third time");
+
+    // second upset in a queued word, and a new upset in another codeword of one
+    flip_bit(c, w0, 72 + 50);
+    read_word(c, w0, response);
+    returns[3] = response.cycle - 5;
+    if (!response.corrected || response.poisoned) fail("log: second upset in a patched codeword not corrected");
+    flip_bit(c, w1, 72 * 3 + 12);
+    read_word(c, w1, response);
+    returns[4] = response.cycle - 5;
+
+    // a condition that a clean read ends, then starts again
+    flip_bit(c, w3, 72 * 2 + 7);
+    read_word(c, w3, response);
+    returns[5] = response.cycle - 5;
+    write_word(c, w3, random_data());
+    expect_read(c, w3, 0, 0, "rewritten word");
+    flip_bit(c, w3, 72 * 2 + 7);
+    read_word(c, w3, response);
+    returns[6] = response.cycle - 5;
+    wait_cycles(20);
+
+    expect_register(c, CH_LOG_WR_PTR, 32'h0707, 32'h1FFFF, "LOG_WR_PTR after seven events");
+    expect_register(c, CH_CNT_REPEAT, 32'd4, 32'hFFFF, "CNT_REPEAT");
+    expect_register(c, CH_CNT_UNCORRECTABLE, 32'd3, 32'hFFFF, "CNT_UNCORRECTABLE");
+    read_log_entry(c, entry);
+    expect_entry(entry, w0, 4'b0010, column_table[21], KIND_CORRECTED, returns[0], "first correction");
+    read_log_entry(c, entry);
+    expect_entry(entry, w1, 4'b0101, column_table[5], KIND_CORRECTED, returns[1], "corrections in two codewords");
+    read_log_entry(c, entry);
+    expect_entry(entry, w2, 4'b1000, column_table[1] ^ column_table[33], KIND_UNCORRECTABLE, returns[2],
+                 "uncorrectable codeword");
+    read_log_entry(c, entry);
+    expect_entry(entry, w0, 4'b0010, column_table[50], KIND_SECOND_UPSET, returns[3], "second upset");
+    read_log_entry(c, entry);
+    expect_entry(entry, w1, 4'b1000, column_table[12], KIND_CORRECTED, returns[4], "new upset in a queued word");
+    read_log_entry(c, entry);
+    expect_entry(entry, w3, 4'b0100, column_table[7], KIND_CORRECTED, returns[5], "condition before a clean read");
+    read_log_entry(c, entry);
+    expect_entry(entry, w3, 4'b0100, column_table[7], KIND_CORRECTED, returns[6], "condition after a clean read");
+    expect_register(c, CH_LOG_WR_PTR, 32'h0007, 32'h1FFFF, "LOG_WR_PTR after reading seven entries");
+    expect_register(c, CH_LOG_RD_PTR, 32'h7, 32'hFF, "LOG_RD_PTR after reading seven entries");
+    apb_read(REG_IRQ_STATUS, value);
+    if (!value[3]) fail($sformatf("log: IRQ_STATUS %02h without uncorrectable on channel 1", value));
+
+    // Fill one shadow set, then read two more words of it in turn every
+    // cycle: every return is a new set-full event
+    note("log: sustained burst of events with APB log reads");
+    for (int way = 0; way < 4; way++) ways[way] = fresh_address(c, 40);
+    hot[0] = fresh_address(c, 40);
+    hot[1] = fresh_address(c, 40);
+    for (int way = 0; way < 4; way++) enqueue_write(c, ways[way], random_data());
+    enqueue_write(c, hot[0], random_data());
+    enqueue_write(c, hot[1], random_data());
+    wait_issued(c);
+    for (int way = 0; way < 4; way++) flip_bit(c, ways[way], 3 * way + 1);
+    flip_bit(c, hot[0], 72 + 60);
+    flip_bit(c, hot[1], 72 * 2 + 61);
+    for (int way = 0; way < 4; way++) expect_read(c, ways[way], 1, 0, "word filling the set");
+    wait_cycles(10);
+    clear_register(c, CH_CNT_LOG_LOST);
+    clear_register(c, CH_CNT_LOG_OVERFLOW);
+    clear_register(c, CH_CNT_SET_DROP);
+    apb_write(REG_IRQ_STATUS, 32'h3F);
+    reg_read(c, CH_LOG_WR_PTR, pointers);
+    unread_before = pointers[16:8];
+
+    burst = 1100;
+    issued = 0;
+    low_reads = 0;
+    high_reads = 0;
+    burst_done = 1'b0;
+    last_stamp = 0;
+    fork
+      begin
+        while (issued < burst) begin
+          @(negedge core_clk);
+          while ((lk_pending[c].size() < 3) && (issued < burst)) begin
+            void'(enqueue_read(c, hot[issued % 2]));
+            issued++;
+          end
+        end
+        wait_issued(c);
+        wait_cycles(10);
+        burst_done = 1'b1;
+      end
+      begin
+        while (!burst_done) begin
+          logic [31:0] low;
+          logic [31:0] high;
+          reg_read(c, CH_LOG_DATA_LO, low);
+          low_reads++;
+          reg_read(c, CH_LOG_DATA_LO, low);
+          low_reads++;
+          reg_read(c, CH_LOG_DATA_HI, high);
+          high_reads++;
+          entry = {high, low};
+          if (!(((entry[34:32] == KIND_SET_FULL) && ((entry[19:0] == hot[0]) || (entry[19:0] == hot[1]))) ||
+                ((entry[34:32] == KIND_CORRECTED) && ((entry[19:0] == ways[0]) || (entry[19:0] == ways[1]) ||
+                                                      (entry[19:0] == ways[2]) || (entry[19:0] == ways[3]))))) begin
+            fail($sformatf("log burst: unexpected entry %s", entry_text(entry)));
+          end
+          if (longint'(entry[63:36]) < last_stamp) fail($sformatf("log burst: entry time went back: %s", entry_text(entry)));
+          last_stamp = entry[63:36];
+        end
+      end
+    join
+    drain(c);
+    reg_read(c, CH_CNT_LOG_LOST, lost);
+    reg_read(c, CH_CNT_LOG_OVERFLOW, overflow);
+    reg_read(c, CH_LOG_WR_PTR, pointers);
+    reg_read(c, CH_LOG_RD_PTR, read_pointer);
+    reg_read(c, CH_CNT_SET_DROP, set_drops);
+    events = burst;
+    written = longint'(pointers[16:8]) - unread_before + high_reads + overflow;
+    note($sformatf("log burst: %0d events, %0d entries written, %0d lost, %0d overwritten, %0d low and %0d high reads, %0d unread",
+                   events, written, lost, overflow, low_reads, high_reads, pointers[16:8]));
+    if (written + lost != events) fail($sformatf("log burst: %0d written and %0d lost for %0d events", written, lost, events));
+    if ((low_reads >= 10) && (lost == 0)) fail("log burst: no entry lost although APB reads took the log port ten times");
+    if ((overflow > 0) && ((pointers[16:8] != 256) || (read_pointer[7:0] != pointers[7:0]))) begin
+      fail($sformatf("log burst: after overflow LOG_WR_PTR %05h and LOG_RD_PTR %02h", pointers, read_pointer));
+    end
+    if (set_drops != events) fail($sformatf("log burst: CNT_SET_DROP %0d for %0d returns into a full set", set_drops, events));
+    apb_read(REG_IRQ_STATUS, value);
+    if ((lost > 0) && !value[1]) fail($sformatf("log burst: IRQ_STATUS %02h without the lost bit of channel 1", value));
+    wait_cycles(40);
+    if ((lost > 0) && !irq) fail("log burst: irq low after lost entries");
+    apb_write(REG_IRQ_STATUS, 32'h3F);
+    wait_cycles(40);
+    if (irq) fail("log: irq high after IRQ_STATUS was cleared");
+
+    set_repair(c, 1'b1);
+    drain(c);
+    for (int way = 0; way < 4; way++) expect_clean(c, ways[way], "word of the burst set");
+    expect_clean(c, hot[0], "hot word");
+    expect_clean(c, hot[1], "hot word");
+    stop_background(0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // vectors: reference-model scenarios
+  // ---------------------------------------------------------------------------
+
+  logic [319:0] vector_ops [0:4095];
+  logic [271:0] vector_lines [0:4095];
+
+  task automatic replay(string name);
+    logic [319:0] op;
+    logic [7:0] opcode;
+    int c;
+    logic [19:0] addr;
+    logic [11:0] apb_addr;
+    logic [31:0] data;
+    int count;
+    for (int index = 0; index < 4096; index++) begin
+      vector_ops[index] = '1;
+      vector_lines[index] = '1;
+    end
+    $readmemh({"tb/vectors/", name, ".ops.hex"}, vector_ops);
+    $readmemh({"tb/vectors/", name, ".exp.hex"}, vector_lines);
+    if (vector_ops[0] === {320{1'b1}}) begin
+      fail($sformatf("vectors: tb/vectors/%s.ops.hex is missing or empty", name));
+      return;
+    end
+    for (int ch = 0; ch < 2; ch++) vector_expect[ch].delete();
+    count = 0;
+    for (int index = 0; index < 4096; index++) begin
+      if (vector_lines[index] === {272{1'b1}}) break;
+      if ($isunknown(vector_lines[index])) begin
+        fail($sformatf("vectors: %s.exp.hex line %0d unreadable", name, index + 1));
+        break;
+      end
+      vector_expect[vector_lines[index][271]].push_back(vector_lines[index]);
+      count++;
+    end
+    note($sformatf("vectors: scenario %s, %0d expected responses", name, count));
+
+    for (int index = 0; index < 4096; index++) begin
+      op = vector_ops[index];
+      opcode = op[319:312];
+      c = op[304];
+      addr = op[303:284];
+      apb_addr = op[295:284];
+      data = op[31:0];
+      case (opcode)
+        8'h01: begin
+          enqueue_write(c, addr, op[255:0]);
+          while (lk_pending[c].size() > 0) @(negedge core_clk);
+        end
+        8'h02: begin
+          enqueue(c, 1'b0, addr, op[283:272], '0);
+          while (lk_pending[c].size() > 0) @(negedge core_clk);
+        end
+        8'h03: begin
+          wait_issued(c);
+          flip_bit(c, addr, op[280:272]);
+        end
+        8'h04: begin
+          wait_issued(c);
+          if (op[257]) release_bit(c, addr, op[280:272]);
+          else stick_bit(c, addr, op[280:272], op[256]);
+        end
+        8'h05: wait_cycles(op[271:256]);
+        8'h06: drain(c);
+        8'h07: begin
+          note_register_write(apb_addr, data);
+          apb_write(apb_addr, data);
+          note_register_written(apb_addr, data);
+        end
+        8'h08: apb_expect(apb_addr, data, op[63:32], $sformatf("vectors %s op %0d", name, index + 1));
+        8'hFF: break;
+        default: begin
+          fail($sformatf("vectors: %s op %0d has opcode %02h", name, index + 1, opcode));
+          break;
+        end
+      endcase
+    end
+    drain_both();
+    for (int ch = 0; ch < 2; ch++) begin
+      if (vector_expect[ch].size() != 0) begin
+        fail($sformatf("vectors: %s ended with %0d expected responses of ch%0d not seen", name, vector_expect[ch].size(), ch));
+      end
+      vector_expect[ch].delete();
+    end
+  endtask
+
+  task automatic test_vectors();
+    string names [8] = '{"patch", "codec", "stuck", "stale", "partial", "refused", "log", "setfull"};
+    cycle_limit = 30000;
+    vector_mode = 1'b1;
+    pt_random = 1'b0;
+    for (int scenario = 0; scenario < 8; scenario++) begin
+      if (scenario > 0) begin
+        pulse_core_reset(8);
+        wait_ready("vectors");
+        for (int c = 0; c < 2; c++) clear_device(c);
+      end
+      replay(names[scenario]);
+    end
+    vector_mode = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // random: traffic, latency, reordering, backpressure and upsets
+  // ---------------------------------------------------------------------------
+
+  task automatic random_registers(int cycles);
+    logic [31:0] value;
+    longint stop_cycle = cyc + cycles;
+    while (cyc < stop_cycle) begin
+      case ($urandom_range(5))
+        0: apb_expect(REG_STATUS, 32'h3, 32'hFFFF_FFFF, "STATUS in traffic");
+        1: reg_read($urandom_range(1), CH_LEVELS, value);
+        2: reg_read($urandom_range(1), CH_CNT_CORRECTED + 12'(4 * $urandom_range(12)), value);
+        3: apb_expect(REG_ID, BLOCK_ID, 32'hFFFF_FFFF, "ID in traffic");
+        4: apb_read(REG_TIMESTAMP, value);
+        default: reg_read($urandom_range(1), CH_SCRUB_ADDR, value);
+      endcase
+      wait_cycles($urandom_range(40));
+    end
+  endtask
+
+  task automatic test_random();
+    int scrub_channel;
+    logic [19:0] base [2];
+    response_t response;
+    cycle_limit = 14000;
+    for (int c = 0; c < 2; c++) begin
+      ready_mode[c] = 1;
+      ready_percent[c] = $urandom_range(100, 55);
+      latency_min[c] = $urandom_range(4, 1);
+      latency_max[c] = $urandom_range(40, 8);
+      reorder[c] = 1'b1;
+      upset_rate[c] = $urandom_range(80, 30);
+      double_rate[c] = 4;
+      base[c] = 20'h30000 + 20'($urandom_range(255)) * 20'h100;
+      note($sformatf("random ch%0d: ready %0d%%, latency %0d to %0d, upsets %0d per 10000 cycles, pool at %05h", c,
+                     ready_percent[c], latency_min[c], latency_max[c], upset_rate[c], base[c]));
+    end
+    scrub_channel = seed % 2;
+    reg_write(scrub_channel, CH_SCRUB_INTERVAL, $urandom_range(48, 8));
+    reg_write(scrub_channel, CH_SCRUB_ADDR, base[scrub_channel] - 20'd40);
+    reg_write(scrub_channel, CH_CTRL, 32'h3);
+
+    traffic_stop = 2'b00;
+    fork
+      traffic(0, 2600, 65, 15, base[0], 192);
+      traffic(1, 2600, 65, 15, base[1], 192);
+      begin
+        random_registers(900);
+        set_repair(1 - scrub_channel, 1'b0);
+        random_registers(400);
+        set_repair(1 - scrub_channel, 1'b1);
+        random_registers(900);
+      end
+    join
+    reg_write(scrub_channel, CH_CTRL, 32'h1);
+    for (int c = 0; c < 2; c++) begin
+      upset_rate[c] = 0;
+      double_rate[c] = 0;
+      ready_mode[c] = 0;
+    end
+    drain_both();
+
+    // Read every word of the pools back
+    for (int c = 0; c < 2; c++) begin
+      for (int index = 0; index < 192; index++) void'(enqueue_read(c, base[c] + 20'(index)));
+    end
+    drain_both();
+    for (int c = 0; c < 2; c++) check_counters(c, "random");
+    note($sformatf("random: %0d scrub reads on ch%0d", scrub_count[scrub_channel], scrub_channel));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // scrub: scrub across the wrap, repairs found by it, queue word check error
+  // ---------------------------------------------------------------------------
+
+  task automatic wait_scrub_past(int c, logic [19:0] addr, longint wraps, string what);
+    int waited = 0;
+    while ((scrub_wraps[c] < wraps) || (scrub_next[c] <= addr) || (scrub_next[c] > 20'h80000)) begin
+      @(negedge core_clk);
+      if (++waited > 4000) begin
+        fail($sformatf("%s: scrub did not pass %05h", what, addr));
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_scrub();
+    int c = 0;
+    logic [19:0] near [4] = '{20'hFFFF4, 20'hFFFFC, 20'h00002, 20'h00006};
+    logic [19:0] double_word = 20'hFFFFE;
+    logic [19:0] queued = 20'h00009;
+    logic [31:0] value;
+    logic [63:0] entry;
+    cycle_limit = 12000;
+    background(1);
+    scrub_spacing_check[c] = 1'b1;
+
+    // Words with upsets on both sides of the wrap
+    for (int index = 0; index < 4; index++) enqueue_write(c, near[index], random_data());
+    enqueue_write(c, double_word, random_data());
+    wait_issued(c);
+    for (int index = 0; index < 4; index++) flip_bit(c, near[index], 72 * index + 30 + index);
+    flip_bit(c, double_word, 72 + 1);
+    flip_bit(c, double_word, 72 + 2);
+
+    reg_write(c, CH_SCRUB_INTERVAL, 4);
+    reg_write(c, CH_SCRUB_ADDR, 20'hFFFF0);
+    reg_write(c, CH_CTRL, 32'h3);
+    wait_scrub_past(c, 20'h00010, 1, "first pass");
+    reg_read(c, CH_SCRUB_ADDR, value);
+    if (!value[31]) fail($sformatf("scrub: SCRUB_ADDR %08h without the pass bit after the wrap", value));
+    if ((value[19:0] < 20'h00010) || (value[19:0] > 20'h00080)) fail($sformatf("scrub: SCRUB_ADDR %08h", value));
+    reg_write(c, CH_CTRL, 32'h1);
+    drain(c);
+    for (int index = 0; index < 4; index++) expect_clean(c, near[index], "word repaired by the scrub");
+    expect_dirty(c, double_word, "uncorrectable word found by the scrub");
+    check_counters(c, "scrub");
+
+    // A repair queue word corrupted in the macro is dropped, and the word
+    // is pushed again by the scrub of the next pass
+    note("scrub: repair queue word corrupted in the macro");
+    write_word(c, queued, random_data());
+    flip_bit(c, queued, 72 * 2 + 9);
+    wait_cycles(2);
+    sre_macro_hooks_pkg::queue_flip_bit = 3;
+    sre_macro_hooks_pkg::queue_flip_pending = 1'b1;
+    expect_read(c, queued, 1, 0, "word pushed through the corrupted queue word");
+    drain(c);
+    if (sre_macro_hooks_pkg::queue_flip_pending) fail("scrub: no repair queue write consumed the fault");
+    sre_macro_hooks_pkg::queue_flip_pending = 1'b0;
+    expect_register(c, CH_CNT_QUEUE_CHECK, 32'd1, 32'hFFFF, "CNT_QUEUE_CHECK after the corrupted word");
+    expect_dirty(c, queued, "word whose queue word was dropped");
+    reg_read(c, CH_LOG_WR_PTR, value);
+    reg_write(c, CH_LOG_RD_PTR, {24'h0, value[7:0] - 8'd1});
+    read_log_entry(c, entry);
+    if (entry[34:32] != KIND_QUEUE_CHECK) fail($sformatf("scrub: last log entry %s, expected a queue word check error",
+                                                         entry_text(entry)));
+
+    // a live read does not push the word again, it is still queued
+    expect_read(c, queued, 1, 0, "word still marked queued");
+    drain(c);
+    expect_dirty(c, queued, "word still marked queued");
+
+    reg_write(c, CH_SCRUB_ADDR, 20'hFFFF8);
+    reg_write(c, CH_CTRL, 32'h3);
+    wait_scrub_past(c, queued, 2, "second pass");
+    reg_write(c, CH_CTRL, 32'h1);
+    drain(c);
+    expect_clean(c, queued, "word pushed again by the next scrub pass");
+    reg_read(c, CH_SCRUB_ADDR, value);
+    if (value[31]) fail($sformatf("scrub: SCRUB_ADDR %08h, the pass bit did not toggle at the second wrap", value));
+    check_counters(c, "scrub");
+    stop_background(1);
+  endtask

@@ -1,0 +1,5 @@
+`verilator_config
+// Lint own code only, not the kit cell models or the shared package
+lint_off -file "*/asap7sc7p5t_SEQ_*"
+lint_off -rule UNUSEDPARAM -file "*/sre_pkg.sv"
+lint_off -rule UNUSEDSIGNAL -file "*/sre_pkg.sv"

@@ -1,0 +1,1770 @@
+// Return side unit tests
+`timescale 1ns/1ps
+
+module return_tb;
+  import sre_pkg::*;
+
+  localparam int HAZARD_DEPTH = 8;
+  localparam real PERIOD = 1.0;
+
+  // -------------------------------------------------------------------------
+  // Harness
+  // -------------------------------------------------------------------------
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
+
+  always #(PERIOD / 2) clk = ~clk;
+
+  logic         mc_rd_valid = 1'b0;
+  logic [19:0]  mc_rd_addr = '0;
+  logic [13:0]  mc_rd_tag = '0;
+  logic [287:0] mc_rd_data = '0;
+
+  logic         lk_rsp_valid;
+  logic [11:0]  lk_rsp_tag;
+  logic [255:0] lk_rsp_data;
+  logic         lk_rsp_corrected;
+  logic         lk_rsp_poisoned;
+
+  logic [HAZARD_DEPTH-1:0]       hz_read_wait = '0;
+  logic [HAZARD_DEPTH-1:0]       hz_verify_wait = '0;
+  logic [HAZARD_DEPTH-1:0][19:0] hz_addr = '0;
+  logic         hz_fill_valid;
+  logic [3:0]   hz_fill_index;
+  logic [287:0] hz_fill_data;
+  logic         hz_free_valid;
+  logic [3:0]   hz_free_index;
+
+  logic [6:0]   q_count = '0;
+  logic         q_push_valid;
+  logic [19:0]  q_push_addr;
+  logic         scrub_pass = 1'b0;
+  logic [27:0]  timestamp = '0;
+  logic         q_check_error = 1'b0;
+  logic [19:0]  q_check_addr = '0;
+
+  logic         ready;
+  logic         epoch;
+
+  logic         rc_log_valid;
+  logic [63:0]  rc_log_entry;
+  logic         log_override = 1'b0;
+  logic         tb_log_valid = 1'b0;
+  logic [63:0]  tb_log_entry = '0;
+  logic         log_valid;
+  logic [63:0]  log_entry;
+  logic         log_rd_req = 1'b0;
+  logic         log_rd_ack;
+  logic [63:0]  log_rd_data;
+  logic         log_rd_ptr_wr = 1'b0;
+  logic [7:0]   log_rd_ptr_wdata = '0;
+  logic         log_rd_advance = 1'b0;
+  logic [7:0]   log_rd_ptr;
+  logic [7:0]   log_wr_ptr;
+  logic [8:0]   log_unread;
+
+  logic ev_corrected;
+  logic ev_uncorrectable;
+  logic ev_repeat;
+  logic ev_repaired;
+  logic ev_failed;
+  logic ev_queue_drop;
+  logic ev_set_drop;
+  logic ev_return_drop;
+  logic ev_parity;
+  logic ev_log_lost;
+  logic ev_log_overflow;
+
+  // shadow bus
+  logic                 sh_lookup_valid;
+  logic [6:0]           sh_lookup_set;
+  logic [19:0]          sh_check_addr;
+  logic [3:0][3:0][7:0] sh_way_patch;
+  logic [3:0]           sh_hit_way;
+  logic                 sh_hit;
+  logic                 sh_free;
+  logic [1:0]           sh_way;
+  logic                 sh_parity_error;
+  logic                 sh_queued;
+  logic                 sh_pass;
+  logic [3:0][7:0]      sh_patch;
+  logic [3:0]           sh_failed;
+  logic [3:0][1:0]      sh_level;
+  logic                 sh_update_forward;
+  logic                 sh_update_write;
+  logic [1:0]           sh_update_way;
+  logic [19:0]          sh_update_addr;
+  logic                 sh_update_valid;
+  logic                 sh_update_queued;
+  logic                 sh_update_pass;
+  logic [3:0][7:0]      sh_update_patch;
+  logic [3:0]           sh_update_failed;
+  logic [3:0][1:0]      sh_update_level;
+
+  sre_readcheck #(.HAZARD_DEPTH(HAZARD_DEPTH)) u_readcheck (
+    .clk, .rst_n, .scan_en,
+    .mc_rd_valid, .mc_rd_addr, .mc_rd_tag, .mc_rd_data,
+    .lk_rsp_valid, .lk_rsp_tag, .lk_rsp_data, .lk_rsp_corrected, .lk_rsp_poisoned,
+    .hz_read_wait, .hz_verify_wait, .hz_addr,
+    .hz_fill_valid, .hz_fill_index, .hz_fill_data, .hz_free_valid, .hz_free_index,
+    .q_count, .q_push_valid, .q_push_addr, .scrub_pass, .timestamp,
+    .ready, .epoch,
+    .sh_lookup_valid, .sh_lookup_set, .sh_check_addr, .sh_way_patch, .sh_hit_way, .sh_hit,
+    .sh_free, .sh_way, .sh_parity_error, .sh_queued, .sh_pass, .sh_patch, .sh_failed, .sh_level,
+    .sh_update_forward, .sh_update_write, .sh_update_way, .sh_update_addr, .sh_update_valid,
+    .sh_update_queued, .sh_update_pass, .sh_update_patch, .sh_update_failed, .sh_update_level,
+    .log_valid (rc_log_valid), .log_entry (rc_log_entry),
+    .ev_corrected, .ev_uncorrectable, .ev_repeat, .ev_repaired, .ev_failed, .ev_queue_drop,
+    .ev_set_drop, .ev_return_drop, .ev_parity
+  );
+
+  sre_shadow u_shadow (
+    .clk, .rst_n, .scan_en, .ready, .epoch,
+    .sh_lookup_valid, .sh_lookup_set, .sh_check_addr, .sh_way_patch, .sh_hit_way, .sh_hit,
+    .sh_free, .sh_way, .sh_parity_error, .sh_queued, .sh_pass, .sh_patch, .sh_failed, .sh_level,
+    .sh_update_forward, .sh_update_write, .sh_update_way, .sh_update_addr, .sh_update_valid,
+    .sh_update_queued, .sh_update_pass, .sh_update_patch, .sh_update_failed, .sh_update_level
+  );
+
+  assign log_valid = log_override ? tb_log_valid : rc_log_valid;
+  assign log_entry = log_override ? tb_log_entry : rc_log_entry;
+
+  sre_errlog u_errlog (
+    .clk, .rst_n, .scan_en, .timestamp,
+    .log_valid, .log_entry, .q_check_error, .q_check_addr,
+    .log_rd_req, .log_rd_ack, .log_rd_data, .log_rd_ptr_wr, .log_rd_ptr_wdata, .log_rd_advance,
+    .log_rd_ptr, .log_wr_ptr, .log_unread,
+    .ev_log_lost, .ev_log_overflow
+  );
+
+  // -------------------------------------------------------------------------
+  // Checks
+  // -------------------------------------------------------------------------
+
+  int check_count = 0;
+  int error_count = 0;
+  string test_name = "none";
+
+  task automatic check(input bit condition, input string message);
+    check_count++;
+    if (!condition) begin
+      error_count++;
+      if (error_count <= 20) begin
+        $display("  FAIL cycle %0d: %s", cycle, message);
+      end
+    end
+  endtask
+
+  task automatic finish_test();
+    if (error_count == 0 && check_count > 0) begin
+      $display("TEST PASS %s (%0d checks)", test_name, check_count);
+    end else begin
+      $display("TEST FAIL %s (%0d of %0d checks failed)", test_name, error_count, check_count);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    #200000;
+    error_count++;
+    $display("  FAIL: watchdog expired");
+    finish_test();
+  end
+
+  // -------------------------------------------------------------------------
+  // Cycle count and output record
+  // -------------------------------------------------------------------------
+
+  // A return driven in cycle k has its C3 outputs in cycle k+4, its
+  // response in cycle k+5 and a drop pulse in cycle k+2.
+  typedef struct {
+    bit           rsp;
+    logic [11:0]  rsp_tag;
+    logic [255:0] rsp_data;
+    bit           rsp_corrected;
+    bit           rsp_poisoned;
+    bit           log;
+    logic [63:0]  log_entry;
+    logic [8:0]   events;
+    bit           push;
+    logic [19:0]  push_addr;
+    bit           fill;
+    logic [3:0]   fill_index;
+    logic [287:0] fill_data;
+    bit           free;
+    logic [3:0]   free_index;
+    bit           write;
+    logic [1:0]   write_way;
+    logic [6:0]   write_set;
+    logic [63:0]  write_word;
+    bit           drop;
+    logic [27:0]  stamp;
+  } result_t;
+
+  int cycle = 0;
+  result_t record [int];
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    timestamp <= timestamp + 28'd1;
+  end
+
+  // Sample registered outputs in the middle of each cycle
+  always @(negedge clk) begin
+    result_t entry;
+    entry = '{default: '0};
+    entry.rsp = lk_rsp_valid;
+    entry.rsp_tag = lk_rsp_tag;
+    entry.rsp_data = lk_rsp_data;
+    entry.rsp_corrected = lk_rsp_corrected;
+    entry.rsp_poisoned = lk_rsp_poisoned;
+    entry.log = rc_log_valid;
+    entry.log_entry = rc_log_entry;
+    entry.events = {ev_corrected, ev_uncorrectable, ev_repeat, ev_repaired, ev_failed,
+                    ev_queue_drop, ev_set_drop, ev_parity, 1'b0};
+    entry.push = q_push_valid;
+    entry.push_addr = q_push_addr;
+    entry.fill = hz_fill_valid;
+    entry.fill_index = hz_fill_index;
+    entry.fill_data = hz_fill_data;
+    entry.free = hz_free_valid;
+    entry.free_index = hz_free_index;
+    entry.write = u_shadow.write_valid;
+    entry.write_way = u_shadow.write_way;
+    entry.write_set = u_shadow.write_set;
+    entry.write_word = u_shadow.write_word;
+    entry.drop = ev_return_drop;
+    entry.stamp = timestamp;
+    record[cycle] = entry;
+  end
+
+  // Gather what one return produced
+  function automatic result_t result_of(input int start);
+    result_t at_c3;
+    result_t at_rsp;
+    result_t result;
+    at_c3 = record[start + 4];
+    at_rsp = record[start + 5];
+    result = at_c3;
+    result.rsp = at_rsp.rsp;
+    result.rsp_tag = at_rsp.rsp_tag;
+    result.rsp_data = at_rsp.rsp_data;
+    result.rsp_corrected = at_rsp.rsp_corrected;
+    result.rsp_poisoned = at_rsp.rsp_poisoned;
+    result.drop = record[start + 2].drop;
+    if (!at_c3.log) begin
+      result.log_entry = '0;
+    end
+    if (!at_c3.push) begin
+      result.push_addr = '0;
+    end
+    if (!at_c3.fill) begin
+      result.fill_index = '0;
+      result.fill_data = '0;
+    end
+    if (!at_c3.free) begin
+      result.free_index = '0;
+    end
+    if (!at_c3.write) begin
+      result.write_way = '0;
+      result.write_set = '0;
+      result.write_word = '0;
+    end
+    if (!at_rsp.rsp) begin
+      result.rsp_tag = '0;
+      result.rsp_data = '0;
+      result.rsp_corrected = 1'b0;
+      result.rsp_poisoned = 1'b0;
+    end
+    return result;
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Stimulus helpers
+  // -------------------------------------------------------------------------
+
+  localparam int EV_CORRECTED = 8;
+  localparam int EV_UNCORRECTABLE = 7;
+  localparam int EV_REPEAT = 6;
+  localparam int EV_REPAIRED = 5;
+  localparam int EV_FAILED = 4;
+  localparam int EV_QUEUE_DROP = 3;
+  localparam int EV_SET_DROP = 2;
+  localparam int EV_PARITY = 1;
+
+  // Build the code tables once from the package
+  function automatic logic [71:0][7:0] column_table();
+    logic [71:0][7:0] table_value;
+    for (int pos = 0; pos < 72; pos++) begin
+      table_value[pos] = h_column(pos);
+    end
+    return table_value;
+  endfunction
+
+  function automatic logic [7:0][63:0] row_table();
+    logic [7:0][63:0] table_value;
+    for (int row = 0; row < 8; row++) begin
+      table_value[row] = h_row(row);
+    end
+    return table_value;
+  endfunction
+
+  localparam logic [71:0][7:0] COLUMN = column_table();
+  localparam logic [7:0][63:0] ROW = row_table();
+
+  function automatic logic [7:0] col(input int pos);
+    return COLUMN[pos];
+  endfunction
+
+  function automatic logic [287:0] encode_word(input logic [255:0] data);
+    logic [287:0] word;
+    for (int cw = 0; cw < 4; cw++) begin
+      word[72*cw +: 64] = data[64*cw +: 64];
+      for (int row = 0; row < 8; row++) begin
+        word[72*cw + 64 + row] = ^(data[64*cw +: 64] & ROW[row]);
+      end
+    end
+    return word;
+  endfunction
+
+  function automatic logic [255:0] data_of(input logic [287:0] word);
+    logic [255:0] data;
+    for (int cw = 0; cw < 4; cw++) begin
+      data[64*cw +: 64] = word[72*cw +: 64];
+    end
+    return data;
+  endfunction
+
+  function automatic logic [287:0] flip(input logic [287:0] word, input int cw, input int pos);
+    logic [287:0] result;
+    result = word;
+    result[72*cw + pos] = ~result[72*cw + pos];
+    return result;
+  endfunction
+
+  function automatic logic [13:0] live_tag(input logic [11:0] tag);
+    return {SRC_LIVE, tag};
+  endfunction
+
+  function automatic logic [13:0] scrub_tag(input logic pass);
+    return {SRC_SCRUB, 11'd0, pass};
+  endfunction
+
+  function automatic logic [13:0] internal_tag(input logic [1:0] source, input int index, input logic epoch_bit);
+    return {source, 7'd0, epoch_bit, 4'(index)};
+  endfunction
+
+  function automatic logic [63:0] make_entry(input bit valid, input bit queued, input bit pass,
+                                             input logic [19:0] addr, input logic [3:0][7:0] patch,
+                                             input logic [3:0] failed, input logic [3:0][1:0] level);
+    logic [63:0] word;
+    word = '0;
+    word[0] = valid;
+    word[1] = queued;
+    word[2] = pass;
+    word[15:3] = addr[19:7];
+    word[47:16] = patch;
+    word[51:48] = failed;
+    word[59:52] = level;
+    word[63] = ^word[62:0];
+    return word;
+  endfunction
+
+  function automatic logic [63:0] expected_log(input logic [19:0] addr, input logic [3:0] mask,
+                                               input logic [7:0] syndrome, input logic [2:0] kind);
+    return {28'd0, 1'b0, kind, syndrome, mask, addr};
+  endfunction
+
+  // Drive one return for one cycle; returns the cycle it was driven in
+  task automatic send(input logic [19:0] addr, input logic [13:0] tag, input logic [287:0] data,
+                      output int start);
+    mc_rd_valid = 1'b1;
+    mc_rd_addr = addr;
+    mc_rd_tag = tag;
+    mc_rd_data = data;
+    start = cycle;
+    @(negedge clk);
+    mc_rd_valid = 1'b0;
+    mc_rd_addr = $urandom;
+    mc_rd_tag = $urandom;
+    mc_rd_data = {9{$urandom}};
+  endtask
+
+  task automatic idle(input int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  // Send one return and wait until all its outputs are out
+  task automatic send_wait(input logic [19:0] addr, input logic [13:0] tag, input logic [287:0] data,
+                           output result_t result);
+    int start;
+    send(addr, tag, data, start);
+    idle(6);
+    result = result_of(start);
+  endtask
+
+  task automatic reset_and_clear();
+    @(negedge clk);
+    rst_n = 1'b0;
+    idle(4);
+    rst_n = 1'b1;
+    wait (ready === 1'b1);
+    @(negedge clk);
+  endtask
+
+  function automatic logic [63:0] bank_word(input int way, input int set);
+    case (way)
+      0: return u_shadow.g_bank[0].u_bank.u_macro.mem[set];
+      1: return u_shadow.g_bank[1].u_bank.u_macro.mem[set];
+      2: return u_shadow.g_bank[2].u_bank.u_macro.mem[set];
+      default: return u_shadow.g_bank[3].u_bank.u_macro.mem[set];
+    endcase
+  endfunction
+
+  task automatic set_bank_word(input int way, input int set, input logic [63:0] word);
+    case (way)
+      0: u_shadow.g_bank[0].u_bank.u_macro.mem[set] = word;
+      1: u_shadow.g_bank[1].u_bank.u_macro.mem[set] = word;
+      2: u_shadow.g_bank[2].u_bank.u_macro.mem[set] = word;
+      default: u_shadow.g_bank[3].u_bank.u_macro.mem[set] = word;
+    endcase
+  endtask
+
+  // Compare the parts of a result that a test names
+  task automatic expect_rsp(input result_t result, input logic [255:0] data, input bit corrected,
+                            input bit poisoned, input string label);
+    check(result.rsp, {label, ": response missing"});
+    check(result.rsp_data === data, {label, ": response data"});
+    check(result.rsp_corrected === corrected, {label, ": corrected flag"});
+    check(result.rsp_poisoned === poisoned, {label, ": poisoned flag"});
+  endtask
+
+  task automatic expect_log(input result_t result, input bit valid, input logic [63:0] entry,
+                            input string label);
+    check(result.log === valid, $sformatf("%s: log valid %0b", label, result.log));
+    if (valid) begin
+      check({28'd0, result.log_entry[35:0]} === entry,
+            $sformatf("%s: log entry %h, expected %h", label, result.log_entry[35:0], entry[35:0]));
+    end
+  endtask
+
+  task automatic expect_write(input result_t result, input bit valid, input logic [63:0] word,
+                              input string label);
+    check(result.write === valid, $sformatf("%s: shadow write %0b", label, result.write));
+    if (valid) begin
+      check(result.write_word === word,
+            $sformatf("%s: shadow word %h, expected %h", label, result.write_word, word));
+    end
+  endtask
+
+  task automatic expect_events(input result_t result, input logic [8:0] events, input string label);
+    check(result.events === events, $sformatf("%s: events %b, expected %b", label, result.events, events));
+  endtask
+
+  function automatic logic [8:0] ev(input int a = 0, input int b = 0, input int c = 0);
+    logic [8:0] bits;
+    bits = '0;
+    if (a != 0) bits[a] = 1'b1;
+    if (b != 0) bits[b] = 1'b1;
+    if (c != 0) bits[c] = 1'b1;
+    return bits;
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Test: choice table
+  // -------------------------------------------------------------------------
+
+  task automatic test_choice();
+    logic [19:0]     addr;
+    logic [255:0]    data;
+    logic [287:0]    word;
+    logic [287:0]    bad;
+    logic [3:0][7:0] patch;
+    logic [3:0]      failed;
+    logic [3:0][1:0] level;
+    logic [7:0]      raw;
+    result_t         result;
+
+    addr = 20'h1_2345;
+    data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    word = encode_word(data);
+    scrub_pass = 1'b1;
+    patch = '0;
+    failed = '0;
+    level = '0;
+
+    $display("  clean read, no entry");
+    send_wait(addr, live_tag(12'h101), word, result);
+    expect_rsp(result, data, 0, 0, "clean");
+    check(result.rsp_tag === 12'h101, "clean: response tag");
+    expect_log(result, 0, '0, "clean");
+    expect_write(result, 0, '0, "clean");
+    expect_events(result, '0, "clean");
+    check(!result.push, "clean: no push");
+
+    $display("  corrected at r, no patch");
+    send_wait(addr, live_tag(12'h102), flip(word, 0, 5), result);
+    expect_rsp(result, data, 1, 0, "at r");
+    expect_log(result, 1, expected_log(addr, 4'b0001, col(5), 3'd0), "at r");
+    patch[0] = col(5);
+    level[0] = 2'd1;
+    expect_write(result, 1, make_entry(1, 1, 1, addr, patch, failed, level), "at r");
+    check(result.push && result.push_addr === addr, "at r: push");
+    expect_events(result, ev(EV_CORRECTED), "at r");
+
+    $display("  corrected by the patch, queued");
+    send_wait(addr, live_tag(12'h103), flip(word, 0, 5), result);
+    expect_rsp(result, data, 1, 0, "by patch");
+    expect_log(result, 0, '0, "by patch");
+    expect_write(result, 0, '0, "by patch");
+    check(!result.push, "by patch: no push while queued");
+    expect_events(result, ev(EV_CORRECTED, EV_REPEAT), "by patch");
+
+    $display("  second upset");
+    send_wait(addr, live_tag(12'h104), flip(flip(word, 0, 5), 0, 9), result);
+    expect_rsp(result, data, 1, 0, "second");
+    expect_log(result, 1, expected_log(addr, 4'b0001, col(5) ^ col(9), 3'd1), "second");
+    level[0] = 2'd2;
+    expect_write(result, 1, make_entry(1, 1, 1, addr, patch, failed, level), "second");
+    check(!result.push, "second: no push while queued");
+    expect_events(result, ev(EV_CORRECTED), "second");
+
+    $display("  second upset again");
+    send_wait(addr, live_tag(12'h105), flip(flip(word, 0, 5), 0, 9), result);
+    expect_rsp(result, data, 1, 0, "second again");
+    expect_log(result, 0, '0, "second again");
+    expect_write(result, 0, '0, "second again");
+    expect_events(result, ev(EV_CORRECTED, EV_REPEAT), "second again");
+
+    $display("  clean read clears a pending patch");
+    send_wait(addr, live_tag(12'h106), word, result);
+    expect_rsp(result, data, 0, 0, "clear pending");
+    patch[0] = 8'd0;
+    level[0] = 2'd0;
+    expect_write(result, 1, make_entry(1, 1, 1, addr, patch, failed, level), "clear pending");
+    expect_events(result, '0, "clear pending");
+
+    $display("  corrected at r with a stale patch");
+    send_wait(addr, live_tag(12'h107), flip(word, 0, 9), result);
+    patch[0] = col(9);
+    level[0] = 2'd1;
+    expect_write(result, 1, make_entry(1, 1, 1, addr, patch, failed, level), "store 9");
+    send_wait(addr, live_tag(12'h108), flip(word, 0, 70), result);
+    expect_rsp(result, data, 1, 0, "stale");
+    expect_log(result, 0, '0, "stale");
+    patch[0] = col(70);
+    expect_write(result, 1, make_entry(1, 1, 1, addr, patch, failed, level), "stale");
+    expect_events(result, ev(EV_CORRECTED, EV_REPEAT), "stale");
+
+    $display("  uncorrectable codeword beside a patched one");
+    bad = flip(flip(flip(word, 0, 70), 1, 3), 1, 40);
+    raw = col(3) ^ col(40);
+    send_wait(addr, live_tag(12'h109), bad, result);
+    expect_rsp(result, {data[255:128], data_of(bad)[127:64], data[63:0]}, 1, 1, "uncorrectable");
+    expect_log(result, 1, expected_log(addr, 4'b0010, raw, 3'd2), "uncorrectable");
+    level[1] = 2'd2;
+    expect_write(result, 1, make_entry(1, 1, 1, addr, patch, failed, level), "uncorrectable");
+    expect_events(result, ev(EV_CORRECTED, EV_UNCORRECTABLE), "uncorrectable");
+
+    $display("  uncorrectable again");
+    send_wait(addr, live_tag(12'h10A), bad, result);
+    expect_rsp(result, {data[255:128], data_of(bad)[127:64], data[63:0]}, 1, 1, "uncorrectable again");
+    expect_log(result, 0, '0, "uncorrectable again");
+    expect_write(result, 0, '0, "uncorrectable again");
+    expect_events(result, ev(EV_CORRECTED, EV_UNCORRECTABLE, EV_REPEAT), "uncorrectable again");
+
+    $display("  verify still needs the pending patch");
+    hz_verify_wait[2] = 1'b1;
+    hz_addr[2] = addr;
+    send_wait(addr, internal_tag(SRC_VERIFY, 2, epoch), flip(word, 0, 70), result);
+    check(!result.rsp, "verify: no response");
+    check(result.free && result.free_index == 4'd2, "verify: entry freed");
+    expect_log(result, 1, expected_log(addr, 4'b0001, col(70), 3'd3), "verify failed");
+    failed[0] = 1'b1;
+    level[1] = 2'd0;
+    expect_write(result, 1, make_entry(1, 0, 1, addr, patch, failed, level), "verify failed");
+    check(!result.push, "verify failed: no push");
+    expect_events(result, ev(EV_CORRECTED, EV_FAILED), "verify failed");
+
+    $display("  failed patch stays on a clean read");
+    send_wait(addr, live_tag(12'h10B), word, result);
+    expect_rsp(result, data, 0, 0, "failed clean");
+    level[0] = 2'd0;
+    expect_write(result, 1, make_entry(1, 0, 1, addr, patch, failed, level), "failed clean");
+
+    $display("  verify that needs no pending patch");
+    send_wait(addr, internal_tag(SRC_VERIFY, 2, epoch), word, result);
+    check(result.free, "repaired: entry freed");
+    expect_log(result, 0, '0, "repaired");
+    expect_write(result, 0, '0, "repaired");
+    expect_events(result, ev(EV_REPAIRED), "repaired");
+    hz_verify_wait[2] = 1'b0;
+
+    $display("  new upset beside a failed patch");
+    scrub_pass = 1'b0;
+    send_wait(addr, live_tag(12'h10C), flip(flip(word, 0, 70), 2, 17), result);
+    expect_rsp(result, data, 1, 0, "failed plus new");
+    expect_log(result, 1, expected_log(addr, 4'b0101, col(70), 3'd0), "failed plus new");
+    patch[2] = col(17);
+    level[0] = 2'd1;
+    level[2] = 2'd1;
+    expect_write(result, 1, make_entry(1, 1, 0, addr, patch, failed, level), "failed plus new");
+    check(result.push && result.push_addr === addr, "failed plus new: push");
+
+    $display("  scrub finds the word queued in the other pass");
+    send_wait(addr, scrub_tag(1'b1), flip(word, 0, 70), result);
+    check(!result.rsp, "repush: no response");
+    check(result.push, "repush: push");
+    level[2] = 2'd0;
+    patch[2] = 8'd0;
+    expect_write(result, 1, make_entry(1, 1, 0, addr, patch, failed, level), "repush");
+    send_wait(addr, scrub_tag(1'b0), flip(word, 0, 70), result);
+    check(!result.push, "same pass: no push");
+    expect_write(result, 0, '0, "same pass");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Test: verify decisions, allocation and full sets
+  // -------------------------------------------------------------------------
+
+  task automatic test_decisions();
+    logic [19:0]     addr;
+    logic [255:0]    data;
+    logic [287:0]    word;
+    logic [287:0]    bad;
+    logic [3:0][7:0] patch;
+    logic [3:0]      failed;
+    logic [3:0][1:0] level;
+    logic [19:0]     words [6];
+    result_t         result;
+
+    addr = 20'h2_0456;
+    data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    word = encode_word(data);
+    scrub_pass = 1'b0;
+    patch = '0;
+    failed = '0;
+    level = '0;
+    hz_verify_wait[3] = 1'b1;
+    hz_addr[3] = addr;
+
+    $display("  verify with a second upset pushes again");
+    send_wait(addr, live_tag(12'h1), flip(word, 0, 5), result);
+    patch[0] = col(5);
+    level[0] = 2'd1;
+    expect_write(result, 1, make_entry(1, 1, 0, addr, patch, failed, level), "first patch");
+    scrub_pass = 1'b1;
+    send_wait(addr, internal_tag(SRC_VERIFY, 3, epoch), flip(flip(word, 0, 5), 0, 9), result);
+    check(result.free && result.free_index == 4'd3 && !result.rsp, "second upset: entry freed, no response");
+    check(result.push && result.push_addr === addr, "second upset: pushed again");
+    expect_log(result, 1, expected_log(addr, 4'b0001, col(5) ^ col(9), 3'd1), "second upset");
+    level[0] = 2'd2;
+    expect_write(result, 1, make_entry(1, 1, 1, addr, patch, failed, level), "second upset");
+    expect_events(result, ev(EV_CORRECTED, EV_REPAIRED), "second upset");
+
+    $display("  verify corrected at r replaces the stale patch");
+    send_wait(addr, internal_tag(SRC_VERIFY, 3, epoch), flip(word, 0, 9), result);
+    check(result.push, "at r: pushed again");
+    expect_log(result, 0, '0, "at r: no new condition");
+    patch[0] = col(9);
+    expect_write(result, 1, make_entry(1, 1, 1, addr, patch, failed, level), "at r");
+    expect_events(result, ev(EV_CORRECTED, EV_REPAIRED, EV_REPEAT), "at r");
+
+    $display("  verify fails one codeword while another wants a push");
+    scrub_pass = 1'b0;
+    send_wait(addr, internal_tag(SRC_VERIFY, 3, epoch), flip(flip(word, 0, 9), 1, 20), result);
+    check(result.push, "fail and new: the new codeword pushes");
+    expect_log(result, 1, expected_log(addr, 4'b0011, col(9), 3'd3), "fail and new");
+    failed[0] = 1'b1;
+    patch[1] = col(20);
+    level[1] = 2'd1;
+    expect_write(result, 1, make_entry(1, 1, 0, addr, patch, failed, level), "fail and new");
+    expect_events(result, ev(EV_CORRECTED, EV_FAILED), "fail and new");
+
+    $display("  verify through a failed patch");
+    send_wait(addr, internal_tag(SRC_VERIFY, 3, epoch), flip(word, 0, 9), result);
+    check(!result.push, "failed patch: no push");
+    expect_log(result, 0, '0, "failed patch");
+    patch[1] = 8'd0;
+    level[1] = 2'd0;
+    expect_write(result, 1, make_entry(1, 0, 0, addr, patch, failed, level), "failed patch");
+    expect_events(result, ev(EV_CORRECTED, EV_REPAIRED, EV_REPEAT), "failed patch");
+    hz_verify_wait[3] = 1'b0;
+
+    $display("  live read through a failed patch");
+    send_wait(addr, live_tag(12'h2), flip(word, 0, 9), result);
+    expect_rsp(result, data, 1, 0, "failed patch live");
+    check(!result.push, "failed patch live: no push");
+    expect_log(result, 0, '0, "failed patch live");
+    expect_write(result, 0, '0, "failed patch live");
+    expect_events(result, ev(EV_CORRECTED, EV_REPEAT), "failed patch live");
+
+    $display("  uncorrectable word without an entry");
+    addr = 20'h2_0457;
+    bad = flip(flip(word, 2, 0), 2, 1);
+    send_wait(addr, live_tag(12'h3), bad, result);
+    expect_rsp(result, data_of(bad), 0, 1, "uncorrectable");
+    check(!result.push, "uncorrectable: no push");
+    expect_log(result, 1, expected_log(addr, 4'b0100, col(0) ^ col(1), 3'd2), "uncorrectable");
+    patch = '0;
+    failed = '0;
+    level = '0;
+    level[2] = 2'd2;
+    expect_write(result, 1, make_entry(1, 0, 0, addr, patch, failed, level), "uncorrectable");
+    check(result.write_way == 2'd0, "uncorrectable: lowest free way");
+    expect_events(result, ev(EV_UNCORRECTABLE), "uncorrectable");
+
+    $display("  full set logged once for each address in a row");
+    for (int index = 0; index < 6; index++) begin
+      words[index] = {13'(40 + index), 7'h3C};
+    end
+    for (int index = 0; index < 4; index++) begin
+      send_wait(words[index], live_tag(12'(index)), flip(word, 1, index), result);
+      check(result.write && result.write_way == 2'(index), $sformatf("word %0d takes way %0d", index, index));
+    end
+    send_wait(words[4], live_tag(12'h10), flip(word, 1, 30), result);
+    expect_log(result, 1, expected_log(words[4], 4'b0010, col(30), 3'd5), "first full");
+    expect_events(result, ev(EV_CORRECTED, EV_SET_DROP), "first full");
+    check(!result.push && !result.write, "first full: no push, no write");
+    send_wait(words[4], live_tag(12'h11), flip(word, 1, 30), result);
+    expect_log(result, 0, '0, "same address again");
+    expect_events(result, ev(EV_CORRECTED, EV_SET_DROP), "same address again");
+    send_wait(words[5], live_tag(12'h12), flip(word, 3, 31), result);
+    expect_log(result, 1, expected_log(words[5], 4'b1000, col(31), 3'd5), "other address");
+    send_wait(words[4], live_tag(12'h13), flip(word, 1, 30), result);
+    expect_log(result, 1, expected_log(words[4], 4'b0010, col(30), 3'd5), "first address after the other");
+    bad = flip(flip(word, 0, 3), 0, 4);
+    send_wait(words[4], live_tag(12'h14), bad, result);
+    expect_log(result, 0, '0, "uncorrectable repeat of the same address");
+    expect_events(result, ev(EV_UNCORRECTABLE, EV_SET_DROP), "uncorrectable repeat");
+    send_wait(words[5], live_tag(12'h15), bad, result);
+    expect_log(result, 1, expected_log(words[5], 4'b0001, col(3) ^ col(4), 3'd2), "uncorrectable in a full set");
+    expect_events(result, ev(EV_UNCORRECTABLE, EV_SET_DROP), "uncorrectable in a full set");
+    send_wait(words[5], live_tag(12'h16), word, result);
+    expect_log(result, 0, '0, "clean read in a full set");
+    expect_events(result, '0, "clean read in a full set");
+    expect_write(result, 0, '0, "clean read in a full set");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Test: forwarding between returns to one set
+  // -------------------------------------------------------------------------
+
+  task automatic test_forward();
+    logic [255:0] data;
+    logic [287:0] word;
+    result_t      first;
+    result_t      second;
+    int           start_first;
+    int           start_second;
+    logic [19:0]  addr;
+    logic [19:0]  other;
+    int           starts [8];
+    result_t      results [8];
+
+    data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    word = encode_word(data);
+    scrub_pass = 1'b0;
+
+    for (int distance = 1; distance <= 4; distance++) begin
+      $display("  same word, %0d cycles apart", distance);
+      addr = {13'(distance * 3), 7'h11};
+      send(addr, live_tag(12'h200), flip(word, 1, 33), start_first);
+      idle(distance - 1);
+      send(addr, live_tag(12'h201), flip(word, 1, 33), start_second);
+      idle(8);
+      first = result_of(start_first);
+      second = result_of(start_second);
+      expect_log(first, 1, expected_log(addr, 4'b0010, col(33), 3'd0), "older");
+      check(first.push, "older: push");
+      check(first.write, "older: write");
+      expect_rsp(second, data, 1, 0, "younger");
+      expect_log(second, 0, '0, "younger sees the patch");
+      check(!second.push, "younger sees the queued bit");
+      expect_write(second, 0, '0, "younger unchanged");
+      expect_events(second, ev(EV_CORRECTED, EV_REPEAT), "younger");
+    end
+
+    for (int distance = 1; distance <= 3; distance++) begin
+      $display("  five words of one set, %0d cycles apart", distance);
+      for (int index = 0; index < 5; index++) begin
+        send({13'(100 * distance + index), 7'h22}, live_tag(12'(index)), flip(word, 3, index), starts[index]);
+        idle(distance - 1);
+      end
+      idle(8);
+      for (int index = 0; index < 4; index++) begin
+        results[index] = result_of(starts[index]);
+        check(results[index].write && results[index].write_way == 2'(index),
+              $sformatf("word %0d takes way %0d (got %0b way %0d)", index, index, results[index].write,
+                        results[index].write_way));
+      end
+      results[4] = result_of(starts[4]);
+      expect_write(results[4], 0, '0, "fifth word finds the set full");
+      expect_log(results[4], 1, expected_log({13'(100 * distance + 4), 7'h22}, 4'b1000, col(4), 3'd5),
+                 "set full");
+      expect_events(results[4], ev(EV_CORRECTED, EV_SET_DROP), "set full");
+      check(!results[4].push, "set full: no push");
+
+      // free the ways again
+      for (int index = 0; index < 4; index++) begin
+        hz_verify_wait[index] = 1'b1;
+        hz_addr[index] = {13'(100 * distance + index), 7'h22};
+      end
+      for (int index = 0; index < 4; index++) begin
+        send({13'(100 * distance + index), 7'h22}, internal_tag(SRC_VERIFY, index, epoch), word, starts[index]);
+      end
+      idle(8);
+      hz_verify_wait = '0;
+      for (int index = 0; index < 4; index++) begin
+        results[index] = result_of(starts[index]);
+        expect_write(results[index], 1, '0, "verify empties the entry");
+      end
+    end
+
+    $display("  entry emptied one cycle ahead of a new word");
+    addr = 20'h3_0055;
+    other = 20'h4_0055;
+    hz_verify_wait[1] = 1'b1;
+    hz_addr[1] = addr;
+    send_wait(addr, live_tag(12'h300), flip(word, 2, 7), first);
+    check(first.write && first.write_way == 2'd0, "first entry in way 0");
+    send(addr, internal_tag(SRC_VERIFY, 1, epoch), word, start_first);
+    send(other, live_tag(12'h301), flip(word, 2, 8), start_second);
+    idle(8);
+    first = result_of(start_first);
+    second = result_of(start_second);
+    expect_write(first, 1, '0, "verify empties the entry");
+    check(second.write && second.write_way == 2'd0, "new word reuses way 0");
+    hz_verify_wait[1] = 1'b0;
+
+    $display("  read of a way written at the same edge");
+    addr = 20'h5_0066;
+    send(addr, live_tag(12'h400), flip(word, 0, 1), start_first);
+    idle(2);
+    send(addr, live_tag(12'h401), flip(word, 0, 1), start_second);
+    send(addr, live_tag(12'h402), flip(word, 0, 1), starts[0]);
+    send(addr, live_tag(12'h403), word, starts[1]);
+    send(addr, live_tag(12'h404), flip(word, 0, 1), starts[2]);
+    idle(8);
+    second = result_of(start_second);
+    expect_log(second, 0, '0, "3 apart sees the patch");
+    results[0] = result_of(starts[0]);
+    expect_log(results[0], 0, '0, "4 apart sees the patch");
+    results[1] = result_of(starts[1]);
+    check(results[1].write, "clean read clears the patch");
+    results[2] = result_of(starts[2]);
+    expect_log(results[2], 1, expected_log(addr, 4'b0001, col(1), 3'd0), "new condition after the clear");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Reference model of the return decisions
+  // -------------------------------------------------------------------------
+
+  typedef enum int {CLEAN, BY_PATCH, AT_RAW, SECOND, UNCORRECTABLE} choice_t;
+
+  logic [63:0] model_bank [4][128];
+  bit          model_full_valid;
+  logic [19:0] model_full_addr;
+
+  task automatic model_reset();
+    for (int way = 0; way < 4; way++) begin
+      for (int set = 0; set < 128; set++) begin
+        model_bank[way][set] = '0;
+      end
+    end
+    model_full_valid = 1'b0;
+    model_full_addr = '0;
+  endtask
+
+  function automatic logic [7:0] syndrome_of(input logic [71:0] codeword);
+    logic [7:0] syndrome;
+    for (int row = 0; row < 8; row++) begin
+      syndrome[row] = ^(codeword[63:0] & ROW[row]) ^ codeword[64 + row];
+    end
+    return syndrome;
+  endfunction
+
+  // bit named by a syndrome, -1 when it names none
+  function automatic int bit_of(input logic [7:0] syndrome);
+    for (int pos = 0; pos < 72; pos++) begin
+      if (COLUMN[pos] == syndrome) begin
+        return pos;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Decide one return in return order, as the plan describes it
+  task automatic model_return(input logic [19:0] addr, input logic [13:0] tag, input logic [287:0] data,
+                              output result_t expected);
+    logic [1:0]      source;
+    logic [6:0]      set;
+    bit              hit;
+    bit              free;
+    bit              parity;
+    int              hit_way;
+    int              free_way;
+    logic [63:0]     old_word;
+    logic [63:0]     new_word;
+    bit              queued;
+    bit              pass;
+    logic [3:0][7:0] patch;
+    logic [3:0]      failed;
+    logic [3:0][1:0] level;
+    logic [3:0][7:0] raw;
+    choice_t         choice [4];
+    logic [287:0]    fixed;
+    logic [3:0]      new_mask;
+    logic [3:0]      fail_mask;
+    logic [3:0]      log_mask;
+    bit              push_wanted;
+    bit              patch_stored;
+    bit              kept;
+    bit              allocate;
+    bit              set_full;
+    bit              full_repeat;
+    bit              repush;
+    bit              push;
+    bit              refused;
+    bit              any_error;
+    int              way;
+    int              severity;
+    int              lowest;
+    logic [2:0]      kind;
+
+    expected = '{default: '0};
+    source = tag[13:12];
+
+    // drop an internal return that no entry waits for
+    if (tag[13]) begin
+      bit taken;
+      taken = 1'b0;
+      if (int'(tag[3:0]) < HAZARD_DEPTH) begin
+        taken = ((source == SRC_VERIFY) ? hz_verify_wait[tag[3:0]] : hz_read_wait[tag[3:0]])
+                && hz_addr[tag[3:0]] == addr && tag[4] == epoch;
+      end
+      if (!taken) begin
+        expected.drop = 1'b1;
+        return;
+      end
+    end
+
+    // look up the set
+    set = addr[6:0];
+    hit = 1'b0;
+    free = 1'b0;
+    parity = 1'b0;
+    hit_way = 0;
+    free_way = 0;
+    for (int index = 0; index < 4; index++) begin
+      logic [63:0] word;
+      bit          usable;
+      word = model_bank[index][set];
+      usable = word[0] && !(^word);
+      if (^word) begin
+        parity = 1'b1;
+      end
+      if (usable && word[15:3] == addr[19:7] && !hit) begin
+        hit = 1'b1;
+        hit_way = index;
+      end
+      if (!usable && !free) begin
+        free = 1'b1;
+        free_way = index;
+      end
+    end
+    old_word = hit ? model_bank[hit_way][set] : 64'd0;
+    queued = old_word[1];
+    pass = old_word[2];
+    patch = old_word[47:16];
+    failed = old_word[51:48];
+    level = old_word[59:52];
+
+    // decide each codeword
+    fixed = data;
+    new_mask = '0;
+    fail_mask = '0;
+    push_wanted = 1'b0;
+    patch_stored = 1'b0;
+    any_error = 1'b0;
+    for (int cw = 0; cw < 4; cw++) begin
+      logic [7:0] p;
+      logic [7:0] r;
+      r = syndrome_of(data[72*cw +: 72]);
+      p = patch[cw];
+      raw[cw] = r;
+      if (r == 0) begin
+        choice[cw] = CLEAN;
+      end else if (p != 0 && r == p) begin
+        choice[cw] = BY_PATCH;
+      end else if (bit_of(r) >= 0) begin
+        choice[cw] = AT_RAW;
+      end else if (p != 0 && bit_of(r ^ p) >= 0) begin
+        choice[cw] = SECOND;
+      end else begin
+        choice[cw] = UNCORRECTABLE;
+      end
+      if (r != 0) begin
+        any_error = 1'b1;
+      end
+      case (choice[cw])
+        CLEAN: begin
+          if (!failed[cw]) begin
+            patch[cw] = 8'd0;
+          end
+          severity = 0;
+        end
+        BY_PATCH: begin
+          fixed[72*cw + bit_of(p)] ^= 1'b1;
+          if (!failed[cw]) begin
+            if (source == SRC_VERIFY) begin
+              failed[cw] = 1'b1;
+              fail_mask[cw] = 1'b1;
+            end else begin
+              push_wanted = 1'b1;
+            end
+          end
+          severity = 1;
+        end
+        AT_RAW: begin
+          fixed[72*cw + bit_of(r)] ^= 1'b1;
+          patch[cw] = r;
+          failed[cw] = 1'b0;
+          patch_stored = 1'b1;
+          push_wanted = 1'b1;
+          severity = 1;
+        end
+        SECOND: begin
+          fixed[72*cw + bit_of(p)] ^= 1'b1;
+          fixed[72*cw + bit_of(r ^ p)] ^= 1'b1;
+          push_wanted = 1'b1;
+          severity = 2;
+        end
+        default: begin
+          severity = 2;
+        end
+      endcase
+      if (severity > int'(level[cw])) begin
+        new_mask[cw] = 1'b1;
+        level[cw] = 2'(severity);
+      end else if (severity == 0) begin
+        level[cw] = 2'd0;
+      end
+    end
+
+    // find or allocate the way
+    kept = hit;
+    way = hit_way;
+    allocate = 1'b0;
+    set_full = 1'b0;
+    if (!hit && (patch_stored || new_mask != 0)) begin
+      if (free) begin
+        kept = 1'b1;
+        allocate = 1'b1;
+        way = free_way;
+      end else begin
+        set_full = 1'b1;
+      end
+    end
+
+    // push; a refused push leaves the queued bit clear
+    if (source == SRC_VERIFY) begin
+      queued = 1'b0;
+    end
+    repush = source == SRC_SCRUB && old_word[1] && pass != tag[0];
+    push = 1'b0;
+    refused = 1'b0;
+    if (kept && ((push_wanted && !queued) || repush)) begin
+      if (q_count < 7'd64) begin
+        push = 1'b1;
+        queued = 1'b1;
+        pass = scrub_pass;
+      end else begin
+        refused = 1'b1;
+        queued = 1'b0;
+      end
+    end
+
+    // build the entry
+    new_word = '0;
+    if (queued || patch != 0 || level != 0) begin
+      new_word[0] = 1'b1;
+      new_word[1] = queued;
+      new_word[2] = pass;
+      new_word[15:3] = addr[19:7];
+      new_word[47:16] = patch;
+      new_word[51:48] = failed;
+      new_word[59:52] = level;
+      new_word[63] = ^new_word[62:0];
+    end
+    if (kept && (allocate || new_word != old_word)) begin
+      expected.write = 1'b1;
+      expected.write_way = 2'(way);
+      expected.write_set = set;
+      expected.write_word = new_word;
+      model_bank[way][set] = new_word;
+    end
+
+    // log event
+    full_repeat = set_full && model_full_valid && model_full_addr == addr;
+    log_mask = (full_repeat ? 4'd0 : new_mask) | fail_mask;
+    kind = 3'd0;
+    if (log_mask != 0) begin
+      bit new_uncorrectable;
+      bit new_second;
+      new_uncorrectable = 1'b0;
+      new_second = 1'b0;
+      for (int cw = 0; cw < 4; cw++) begin
+        if (new_mask[cw] && choice[cw] == UNCORRECTABLE) begin
+          new_uncorrectable = 1'b1;
+        end
+        if (new_mask[cw] && choice[cw] == SECOND) begin
+          new_second = 1'b1;
+        end
+      end
+      if (new_uncorrectable) begin
+        kind = 3'd2;
+      end else if (fail_mask != 0) begin
+        kind = 3'd3;
+      end else if (set_full) begin
+        kind = 3'd5;
+      end else if (refused && new_mask != 0) begin
+        kind = 3'd4;
+      end else if (new_second) begin
+        kind = 3'd1;
+      end
+      lowest = 0;
+      while (!log_mask[lowest]) begin
+        lowest++;
+      end
+      expected.log = 1'b1;
+      expected.log_entry = {28'd0, 1'b0, kind, raw[lowest], log_mask, addr};
+    end
+    if (set_full && !full_repeat) begin
+      model_full_valid = 1'b1;
+      model_full_addr = addr;
+    end
+
+    // counters
+    expected.events[EV_CORRECTED] = choice.or() with (item == BY_PATCH || item == AT_RAW || item == SECOND);
+    expected.events[EV_UNCORRECTABLE] = choice.or() with (item == UNCORRECTABLE);
+    expected.events[EV_REPEAT] = any_error && new_mask == 0 && fail_mask == 0;
+    expected.events[EV_REPAIRED] = source == SRC_VERIFY && fail_mask == 0;
+    expected.events[EV_FAILED] = source == SRC_VERIFY && fail_mask != 0;
+    expected.events[EV_QUEUE_DROP] = refused;
+    expected.events[EV_SET_DROP] = set_full;
+    expected.events[EV_PARITY] = parity;
+
+    // outputs of the source
+    if (push) begin
+      expected.push = 1'b1;
+      expected.push_addr = addr;
+    end
+    if (source == SRC_REPAIR) begin
+      expected.fill = 1'b1;
+      expected.fill_index = tag[3:0];
+      expected.fill_data = fixed;
+    end
+    if (source == SRC_VERIFY) begin
+      expected.free = 1'b1;
+      expected.free_index = tag[3:0];
+    end
+    if (source == SRC_LIVE) begin
+      expected.rsp = 1'b1;
+      expected.rsp_tag = tag[11:0];
+      expected.rsp_data = data_of(fixed);
+      expected.rsp_corrected = expected.events[EV_CORRECTED];
+      expected.rsp_poisoned = expected.events[EV_UNCORRECTABLE];
+    end
+  endtask
+
+  // Compare one return with the model, the log time with the decision cycle
+  task automatic compare_return(input int index, input int start, input result_t expected, input string label);
+    result_t actual;
+    actual = result_of(start);
+    if (expected.log) begin
+      expected.log_entry[63:36] = record[start + 3].stamp;
+    end
+    if (!same_result(expected, actual)) begin
+      check(1'b0, $sformatf("%s: return %0d differs: rsp %0b/%0b log %0b/%0b %h/%h events %b/%b push %0b/%0b fill %0b/%0b write %0b/%0b %h/%h way %0d/%0d drop %0b/%0b",
+                            label, index, expected.rsp, actual.rsp, expected.log, actual.log,
+                            expected.log_entry, actual.log_entry, expected.events, actual.events,
+                            expected.push, actual.push, expected.fill, actual.fill,
+                            expected.write, actual.write, expected.write_word, actual.write_word,
+                            expected.write_way, actual.write_way, expected.drop, actual.drop));
+    end else begin
+      check(1'b1, "");
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Test: random returns against the model, spaced and back to back
+  // -------------------------------------------------------------------------
+
+  typedef struct {
+    logic [19:0]  addr;
+    logic [13:0]  tag;
+    logic [287:0] data;
+  } return_t;
+
+  function automatic bit same_result(input result_t a, input result_t b);
+    return a.rsp === b.rsp && a.rsp_tag === b.rsp_tag && a.rsp_data === b.rsp_data
+        && a.rsp_corrected === b.rsp_corrected && a.rsp_poisoned === b.rsp_poisoned
+        && a.log === b.log && a.log_entry === b.log_entry && a.events === b.events
+        && a.push === b.push && a.push_addr === b.push_addr
+        && a.fill === b.fill && a.fill_index === b.fill_index && a.fill_data === b.fill_data
+        && a.free === b.free && a.free_index === b.free_index
+        && a.write === b.write && a.write_way === b.write_way && a.write_set === b.write_set
+        && a.write_word === b.write_word && a.drop === b.drop;
+  endfunction
+
+  // Send a list of returns; gap_mode 0 back to back, 1 four idle cycles, 2 random 0 to 3
+  task automatic run_against_model(input return_t returns [$], input int gap_mode, input string label);
+    int      starts [$];
+    int      start;
+    result_t expected;
+
+    reset_and_clear();
+    model_reset();
+    foreach (returns[index]) begin
+      return_t item;
+      item = returns[index];
+      if (item.tag[13] && item.tag[3:0] != 4'd9) begin
+        item.tag[4] = epoch;
+      end
+      returns[index] = item;
+      send(item.addr, item.tag, item.data, start);
+      starts.push_back(start);
+      if (gap_mode == 1) begin
+        idle(4);
+      end else if (gap_mode == 2) begin
+        idle($urandom_range(0, 3));
+      end
+    end
+    idle(10);
+    foreach (returns[index]) begin
+      model_return(returns[index].addr, returns[index].tag, returns[index].data, expected);
+      compare_return(index, starts[index], expected, label);
+    end
+    for (int way = 0; way < 4; way++) begin
+      for (int set = 0; set < 128; set++) begin
+        check(bank_word(way, set) === model_bank[way][set],
+              $sformatf("%s: way %0d set %0d holds %h, model %h", label, way, set, bank_word(way, set),
+                        model_bank[way][set]));
+      end
+    end
+  endtask
+
+  task automatic test_random();
+    return_t      returns [$];
+    logic [255:0] base [16];
+    logic [19:0]  addrs [16];
+    int           stuck [16][4];
+
+    // sixteen words in three sets, stuck bits in some codewords
+    for (int index = 0; index < 16; index++) begin
+      base[index] = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      addrs[index] = {13'($urandom_range(0, 5)), 7'(8 + index % 3)};
+      for (int cw = 0; cw < 4; cw++) begin
+        stuck[index][cw] = ($urandom_range(0, 4) == 0) ? $urandom_range(0, 71) : -1;
+      end
+    end
+
+    // hazard entries wait for words 0 to 3
+    for (int index = 0; index < 4; index++) begin
+      hz_read_wait[index] = 1'b1;
+      hz_addr[index] = addrs[index];
+      hz_verify_wait[4 + index] = 1'b1;
+      hz_addr[4 + index] = addrs[index];
+    end
+
+    for (int count = 0; count < 500; count++) begin
+      return_t item;
+      int      pick;
+      int      source;
+      pick = $urandom_range(0, 15);
+      item.addr = addrs[pick];
+      item.data = encode_word(base[pick]);
+      for (int cw = 0; cw < 4; cw++) begin
+        int draw;
+        draw = $urandom_range(0, 19);
+        if (stuck[pick][cw] >= 0 && draw < 15) begin
+          item.data = flip(item.data, cw, stuck[pick][cw]);
+        end
+        if (draw == 0 || draw == 1) begin
+          item.data = flip(item.data, cw, $urandom_range(0, 71));
+        end else if (draw == 2) begin
+          item.data = flip(flip(item.data, cw, $urandom_range(0, 35)), cw, $urandom_range(36, 71));
+        end
+      end
+      source = $urandom_range(0, 9);
+      if (source < 5 || pick >= 4) begin
+        item.tag = (source >= 8) ? scrub_tag(1'($urandom)) : live_tag(12'($urandom));
+      end else if (source < 7) begin
+        item.tag = internal_tag(SRC_REPAIR, pick, 1'b0);
+      end else if (source < 9) begin
+        item.tag = internal_tag(SRC_VERIFY, 4 + pick, 1'b0);
+      end else begin
+        item.tag = internal_tag(SRC_REPAIR, 9, 1'b0);
+      end
+      returns.push_back(item);
+    end
+
+    for (int room = 0; room < 2; room++) begin
+      q_count = (room == 0) ? 7'd0 : 7'd64;
+      scrub_pass = 1'(room);
+      $display("  500 returns spaced 5 cycles apart, %s queue", room == 0 ? "empty" : "full");
+      run_against_model(returns, 1, "spaced");
+      $display("  500 returns back to back, %s queue", room == 0 ? "empty" : "full");
+      run_against_model(returns, 0, "back to back");
+      $display("  500 returns with random gaps of 0 to 3 cycles, %s queue", room == 0 ? "empty" : "full");
+      run_against_model(returns, 2, "random gaps");
+    end
+    q_count = '0;
+    hz_read_wait = '0;
+    hz_verify_wait = '0;
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Test: latency and hold of the response
+  // -------------------------------------------------------------------------
+
+  task automatic test_latency();
+    logic [255:0] data;
+    logic [287:0] word;
+    int           start;
+    int           sent [int];
+    int           answered;
+
+    data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    word = encode_word(data);
+    for (int count = 0; count < 60; count++) begin
+      if ($urandom_range(0, 2) != 0) begin
+        logic [13:0] tag;
+        tag = ($urandom_range(0, 3) == 0) ? scrub_tag(1'b0) : live_tag(12'(count));
+        send(20'($urandom_range(0, 255)), tag, flip(word, $urandom_range(0, 3), $urandom_range(0, 71)), start);
+        if (tag[13:12] == SRC_LIVE) begin
+          sent[start] = count;
+        end
+      end else begin
+        idle(1);
+      end
+    end
+    idle(8);
+    answered = 0;
+    for (int at = 0; at < cycle; at++) begin
+      if (record.exists(at) && record[at].rsp) begin
+        answered++;
+        check(sent.exists(at - 5), $sformatf("response in cycle %0d has a live return 5 cycles before", at));
+        if (sent.exists(at - 5)) begin
+          check(record[at].rsp_tag == 12'(sent[at - 5]), "response tag in return order");
+          check(record[at].rsp_data === data && record[at].rsp_corrected, "response corrected");
+        end
+      end else if (record.exists(at) && record.exists(at - 1) && at > 5) begin
+        check(record[at].rsp_tag === record[at - 1].rsp_tag && record[at].rsp_data === record[at - 1].rsp_data
+              && record[at].rsp_corrected === record[at - 1].rsp_corrected
+              && record[at].rsp_poisoned === record[at - 1].rsp_poisoned,
+              $sformatf("response holds in cycle %0d", at));
+      end
+    end
+    check(answered == sent.num(), $sformatf("%0d responses for %0d live returns", answered, sent.num()));
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Test: hazard match and repair data
+  // -------------------------------------------------------------------------
+
+  task automatic test_hazard();
+    logic [19:0]  addr;
+    logic [255:0] data;
+    logic [287:0] word;
+    logic [287:0] bad;
+    logic [287:0] expected;
+    result_t      result;
+
+    addr = 20'h0_8001;
+    data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    word = encode_word(data);
+    hz_read_wait[5] = 1'b1;
+    hz_addr[5] = addr;
+
+    $display("  repair read with a data bit, a check bit and an uncorrectable codeword");
+    bad = flip(flip(flip(flip(word, 0, 12), 1, 66), 3, 2), 3, 50);
+    expected = flip(flip(word, 3, 2), 3, 50);
+    send_wait(addr, internal_tag(SRC_REPAIR, 5, epoch), bad, result);
+    check(result.fill && result.fill_index == 4'd5, "repair: fill entry 5");
+    check(result.fill_data === expected, "repair: corrected codewords, the uncorrectable one as read");
+    check(!result.rsp, "repair: no response");
+    check(!result.free, "repair: no free");
+    expect_events(result, ev(EV_CORRECTED, EV_UNCORRECTABLE), "repair");
+
+    $display("  repair read through a patch and a second upset");
+    send_wait(addr, live_tag(12'h1), flip(word, 2, 60), result);
+    bad = flip(flip(word, 2, 60), 2, 61);
+    send_wait(addr, internal_tag(SRC_REPAIR, 5, epoch), bad, result);
+    check(result.fill_data === word, "second upset: both bits corrected, check bits as stored");
+
+    $display("  returns that no entry waits for");
+    send_wait(addr, internal_tag(SRC_REPAIR, 5, ~epoch), word, result);
+    check(result.drop && !result.fill && !result.write && !result.log, "wrong epoch dropped");
+    send_wait(addr ^ 20'h1, internal_tag(SRC_REPAIR, 5, epoch), word, result);
+    check(result.drop && !result.fill, "wrong address dropped");
+    send_wait(addr, internal_tag(SRC_REPAIR, 4, epoch), word, result);
+    check(result.drop && !result.fill, "entry not waiting dropped");
+    send_wait(addr, internal_tag(SRC_VERIFY, 5, epoch), word, result);
+    check(result.drop && !result.free, "verify for an entry in read issued dropped");
+    hz_read_wait[13 % HAZARD_DEPTH] = 1'b1;
+    hz_addr[13 % HAZARD_DEPTH] = addr;
+    send_wait(addr, internal_tag(SRC_REPAIR, 13, epoch), flip(word, 0, 1), result);
+    check(result.drop && !result.fill && !result.write && result.events == '0, "index above the depth dropped");
+    hz_read_wait = '0;
+    send_wait(addr, live_tag(12'h2), word, result);
+    check(!result.drop && result.rsp, "live return never dropped");
+
+    $display("  verify read frees its entry");
+    hz_verify_wait[7] = 1'b1;
+    hz_addr[7] = addr;
+    send_wait(addr, internal_tag(SRC_VERIFY, 7, epoch), word, result);
+    check(result.free && result.free_index == 4'd7 && !result.drop, "verify: free entry 7");
+    check(!result.fill && !result.rsp, "verify: no fill, no response");
+    hz_verify_wait = '0;
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Test: repair queue room and parity
+  // -------------------------------------------------------------------------
+
+  task automatic test_queue();
+    logic [255:0] data;
+    logic [287:0] word;
+    result_t      result;
+    result_t      first;
+    result_t      second;
+    int           start_first;
+    int           start_second;
+    logic [19:0]  addr;
+    logic [63:0]  stored;
+
+    data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    word = encode_word(data);
+    scrub_pass = 1'b1;
+
+    $display("  push refused by a full queue");
+    q_count = 7'd64;
+    addr = 20'h0_0100;
+    send_wait(addr, live_tag(12'h1), flip(word, 0, 3), result);
+    check(!result.push, "full: no push");
+    expect_log(result, 1, expected_log(addr, 4'b0001, col(3), 3'd4), "full: kind 4");
+    expect_events(result, ev(EV_CORRECTED, EV_QUEUE_DROP), "full");
+    check(result.write && result.write_word[1] == 1'b0, "full: queued bit clear");
+    send_wait(addr, live_tag(12'h2), flip(word, 0, 3), result);
+    expect_log(result, 0, '0, "full again: no new condition");
+    expect_events(result, ev(EV_CORRECTED, EV_QUEUE_DROP, EV_REPEAT), "full again");
+    q_count = 7'd0;
+    send_wait(addr, live_tag(12'h3), flip(word, 0, 3), result);
+    check(result.push, "room again: push");
+    check(result.write && result.write_word[1] == 1'b1 && result.write_word[2] == 1'b1, "room again: queued, pass");
+
+    $display("  last free place taken by the push in flight");
+    q_count = 7'd63;
+    send(20'h0_0201, live_tag(12'h4), flip(word, 1, 3), start_first);
+    send(20'h0_0202, live_tag(12'h5), flip(word, 1, 4), start_second);
+    idle(8);
+    first = result_of(start_first);
+    second = result_of(start_second);
+    check(first.push, "63: first push taken");
+    check(!second.push, "63: second push refused");
+    expect_events(second, ev(EV_CORRECTED, EV_QUEUE_DROP), "63: second");
+    q_count = 7'd0;
+
+    $display("  parity error reads as a free way");
+    addr = 20'h0_0345;
+    send_wait(addr, live_tag(12'h6), flip(word, 0, 3), result);
+    check(result.write && result.write_way == 2'd0, "entry in way 0");
+    stored = bank_word(0, 7'h45);
+    set_bank_word(0, 7'h45, stored ^ 64'h10);
+    send_wait(addr, live_tag(12'h7), flip(word, 0, 3), result);
+    expect_events(result, ev(EV_CORRECTED, EV_PARITY), "parity: counted");
+    check(result.write && result.write_way == 2'd0 && result.push, "parity: fresh entry in way 0, pushed again");
+    expect_log(result, 1, expected_log(addr, 4'b0001, col(3), 3'd0), "parity: logged again");
+    send_wait(addr, live_tag(12'h8), flip(word, 0, 3), result);
+    expect_events(result, ev(EV_CORRECTED, EV_REPEAT), "parity: rewritten entry");
+  endtask
+
+  int bank_writes [4];
+
+  always @(posedge clk) begin
+    if (u_shadow.g_bank[0].bank_wr_en) bank_writes[0]++;
+    if (u_shadow.g_bank[1].bank_wr_en) bank_writes[1]++;
+    if (u_shadow.g_bank[2].bank_wr_en) bank_writes[2]++;
+    if (u_shadow.g_bank[3].bank_wr_en) bank_writes[3]++;
+  end
+
+  // -------------------------------------------------------------------------
+  // Test: shadow clear after reset
+  // -------------------------------------------------------------------------
+
+  task automatic test_clear();
+    logic [255:0] data;
+    logic [287:0] word;
+    int           release_cycle;
+    int           ready_cycle;
+    bit           old_epoch;
+    int           start;
+    result_t      result;
+    int           during [$];
+
+    data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    word = encode_word(data);
+
+    $display("  banks full of random words before reset");
+    for (int way = 0; way < 4; way++) begin
+      for (int set = 0; set < 128; set++) begin
+        set_bank_word(way, set, {$urandom, $urandom});
+      end
+    end
+    old_epoch = epoch;
+    @(negedge clk);
+    rst_n = 1'b0;
+    idle(3);
+    check(ready === 1'b0, "not ready in reset");
+    check(epoch === old_epoch, "epoch holds in reset");
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    bank_writes = '{default: 0};
+    ready_cycle = -1;
+    for (int count = 0; count < 140; count++) begin
+      if (count == 20) begin
+        send(20'h0_0010, live_tag(12'h1), flip(word, 0, 0), start);
+        during.push_back(start);
+        send(20'h0_0011, internal_tag(SRC_REPAIR, 0, epoch), word, start);
+        during.push_back(start);
+      end
+      if (ready === 1'b1 && ready_cycle < 0) begin
+        ready_cycle = cycle;
+        send(20'h0_0012, live_tag(12'h2), flip(word, 0, 1), start);
+      end else begin
+        @(negedge clk);
+      end
+    end
+    check(ready_cycle - release_cycle == 128, $sformatf("ready after %0d cycles", ready_cycle - release_cycle));
+    check(epoch === ~old_epoch, "epoch toggled once");
+    for (int way = 0; way < 4; way++) begin
+      check(bank_writes[way] == ((way == 0) ? 129 : 128), $sformatf("way %0d written %0d times", way, bank_writes[way]));
+    end
+    result = result_of(during[0]);
+    check(!result.rsp && !result.write && !result.log && !result.drop, "live return during the clear dropped");
+    result = result_of(during[1]);
+    check(result.drop && !result.fill, "repair return during the clear dropped and counted");
+    result = result_of(start);
+    expect_rsp(result, data, 1, 0, "first cycle after the clear");
+    check(result.write && result.write_way == 2'd0, "first return after the clear takes way 0");
+    for (int way = 0; way < 4; way++) begin
+      for (int set = 0; set < 128; set++) begin
+        if (!(way == 0 && set == 7'h12)) begin
+          check(bank_word(way, set) === 64'd0, $sformatf("way %0d set %0d cleared", way, set));
+        end
+      end
+    end
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Test: log FIFO
+  // -------------------------------------------------------------------------
+
+  function automatic logic [63:0] log_word(input int index);
+    return {28'(index), 1'b0, 3'(index % 6), 8'(index * 7), 4'(index), 20'(index * 13)};
+  endfunction
+
+  task automatic read_log(output logic [63:0] entry);
+    log_rd_req = 1'b1;
+    @(negedge clk);
+    log_rd_req = 1'b0;
+    while (log_rd_ack !== 1'b1) begin
+      @(negedge clk);
+    end
+    entry = log_rd_data;
+    log_rd_advance = 1'b1;
+    @(negedge clk);
+    log_rd_advance = 1'b0;
+  endtask
+
+  task automatic test_logfifo();
+    int          lost;
+    int          written;
+    logic [63:0] entry;
+    int          index;
+
+    log_override = 1'b1;
+
+    $display("  FIFO fills while register reads hold the port");
+    lost = 0;
+    written = 0;
+    log_rd_req = 1'b1;
+    @(negedge clk);
+    for (int count = 0; count < 12; count++) begin
+      tb_log_valid = 1'b1;
+      tb_log_entry = log_word(count);
+      @(negedge clk);
+      if (ev_log_lost) begin
+        lost++;
+      end
+    end
+    tb_log_valid = 1'b0;
+    @(negedge clk);
+    if (ev_log_lost) begin
+      lost++;
+    end
+    check(lost == 4, $sformatf("%0d of 12 events lost with the port taken (expected 4)", lost));
+    check(log_wr_ptr == 8'd0, "nothing written while the port is taken");
+
+    $display("  queue check events wait in the holding register");
+    q_check_error = 1'b1;
+    q_check_addr = 20'hABCDE;
+    @(negedge clk);
+    q_check_addr = 20'h12345;
+    check(ev_log_lost === 1'b0, "first queue check event held");
+    @(negedge clk);
+    q_check_error = 1'b0;
+    check(ev_log_lost === 1'b1, "second queue check event lost while the first is held");
+    @(negedge clk);
+    check(ev_log_lost === 1'b0, "one loss");
+    log_rd_req = 1'b0;
+    idle(14);
+    check(log_wr_ptr == 8'd9, $sformatf("9 entries written after the reads stop (%0d)", log_wr_ptr));
+    check(log_unread == 9'd9, "9 unread");
+
+    $display("  entries read back in order");
+    for (int count = 0; count < 8; count++) begin
+      read_log(entry);
+      check(entry === log_word(count), $sformatf("entry %0d read back %h", count, entry));
+    end
+    read_log(entry);
+    check(entry[35:0] === {1'b0, 3'd6, 8'd0, 4'd0, 20'hABCDE}, $sformatf("queue check entry %h", entry));
+    check(log_unread == 9'd0 && log_rd_ptr == 8'd9, "all read");
+
+    log_override = 1'b0;
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Test: log reads through the register port
+  // -------------------------------------------------------------------------
+
+  task automatic test_logread();
+    logic [63:0] entry;
+    int          request_cycle;
+    int          overflows;
+
+    log_override = 1'b1;
+
+    $display("  read answered two cycles after the request");
+    tb_log_valid = 1'b1;
+    tb_log_entry = log_word(1);
+    @(negedge clk);
+    tb_log_valid = 1'b0;
+    idle(3);
+    log_rd_req = 1'b1;
+    request_cycle = cycle;
+    @(negedge clk);
+    log_rd_req = 1'b0;
+    check(log_rd_ack === 1'b0, "no answer one cycle after the request");
+    @(negedge clk);
+    check(log_rd_ack === 1'b1 && cycle == request_cycle + 2, "answer two cycles after the request");
+    check(log_rd_data === log_word(1), "answer data");
+    @(negedge clk);
+    check(log_rd_ack === 1'b0, "answer is one pulse");
+
+    $display("  reads among writes every cycle");
+    for (int count = 0; count < 40; count++) begin
+      tb_log_valid = 1'b1;
+      tb_log_entry = log_word(2 + count);
+      log_rd_req = (count % 8 == 0);
+      @(negedge clk);
+      if (log_rd_ack) begin
+        check(log_rd_data === log_word(1), "read during writes returns the entry at the read pointer");
+      end
+    end
+    tb_log_valid = 1'b0;
+    log_rd_req = 1'b0;
+    idle(12);
+    check(log_wr_ptr == 8'd41, $sformatf("41 entries written (%0d)", log_wr_ptr));
+    check(log_unread == 9'd41, "41 unread");
+
+    $display("  read pointer and unread count");
+    log_rd_advance = 1'b1;
+    @(negedge clk);
+    log_rd_advance = 1'b0;
+    check(log_rd_ptr == 8'd1 && log_unread == 9'd40, "advance");
+    read_log(entry);
+    check(entry === log_word(2), "entry 1");
+    log_rd_ptr_wr = 1'b1;
+    log_rd_ptr_wdata = 8'd30;
+    @(negedge clk);
+    log_rd_ptr_wr = 1'b0;
+    check(log_rd_ptr == 8'd30 && log_unread == 9'd39, $sformatf("pointer write: %0d unread", log_unread));
+    read_log(entry);
+    check(entry === log_word(31), "entry 30");
+
+    $display("  overflow after 256 unread entries");
+    overflows = 0;
+    for (int count = 0; count < 256; count++) begin
+      tb_log_valid = 1'b1;
+      tb_log_entry = log_word(100 + count);
+      @(negedge clk);
+      if (ev_log_overflow) begin
+        overflows++;
+      end
+    end
+    tb_log_valid = 1'b0;
+    for (int count = 0; count < 12; count++) begin
+      @(negedge clk);
+      if (ev_log_overflow) begin
+        overflows++;
+      end
+    end
+    check(log_unread == 9'd256, $sformatf("256 unread (%0d)", log_unread));
+    check(overflows == 266 - 256, $sformatf("%0d overflows", overflows));
+    check(log_rd_ptr == log_wr_ptr, "read pointer moved past the overwritten entries");
+    read_log(entry);
+    check(entry === log_word(100), $sformatf("oldest kept entry %h", entry));
+    check(log_unread == 9'd255, "255 unread after one read");
+    log_rd_advance = 1'b1;
+    repeat (300) @(negedge clk);
+    log_rd_advance = 1'b0;
+    check(log_unread == 9'd0, "count stops at 0");
+
+    log_override = 1'b0;
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Test selection
+  // -------------------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "choice";
+    end
+    $display("TEST START %s", test_name);
+    reset_and_clear();
+    case (test_name)
+      "choice":   test_choice();
+      "decisions": test_decisions();
+      "forward":  test_forward();
+      "random":   test_random();
+      "latency":  test_latency();
+      "hazard":   test_hazard();
+      "queue":    test_queue();
+      "clear":    test_clear();
+      "logfifo":  test_logfifo();
+      "logread":  test_logread();
+      default: begin
+        error_count++;
+        $display("  FAIL: unknown test %s", test_name);
+      end
+    endcase
+    finish_test();
+  end
+
+endmodule
