@@ -10,13 +10,35 @@ CORE_PERIOD ?= 938
 
 export THREADS CORE_PERIOD
 
-.PHONY: help
+.PHONY: help ci test model-tests unit-tests bench
 help:
+	@echo "Checks:       ci (the CI steps), model-tests, unit-tests, bench, model (Murphi, outside CI)"
 	@echo "Flow stages:  synth floorplan pdn scan_swap place_gp scan_stitch place_dp layout_image (flow: all)"
 	@echo "Flow checks:  ci-flow check-floorplan check-floorplan-bad"
 	@echo "Options:      BUILD=$(BUILD) THREADS=$(THREADS) CORE_PERIOD=$(CORE_PERIOD)"
 
 FORCE:
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+ci test:
+	BUILD=$(BUILD) THREADS=$(THREADS) bash scripts/ci.sh
+
+model-tests:
+	$(PYTHON) -m pytest -q model/tests
+
+unit-tests:
+	make -f tests/unit/unit.mk BUILD=$(BUILD)
+	make -f tests/unit_request/unit_request.mk BUILD=$(BUILD)
+	make -f tests/unit_return/unit_return.mk BUILD=$(BUILD)
+	make -f tests/unit_top/unit_top.mk BUILD=$(BUILD)
+
+bench:
+	signoff run signoff/adrastea_sre.toml --only bench --out $(BUILD)/signoff/bench
+
+-include model/murphi/model.mk
 
 # ---------------------------------------------------------------------------
 # Design sources
@@ -153,8 +175,8 @@ check-floorplan-bad: $(FLOORPLAN_DB)
 	@for case in tests/cases/floorplan_*.tcl; do \
 	  echo "== $$case, expected to fail"; \
 	  expected=$$(sed -n 's/^set expected_miss *//p' $$case); \
-	  output=$$($(call run_floorplan_check,$(FLOORPLAN_DB),$$case)); status=$${PIPESTATUS[0]}; \
+	  output=$$(set -o pipefail; $(call run_floorplan_check,$(FLOORPLAN_DB),$$case)); status=$$?; \
 	  echo "$$output" | grep -E 'FAIL|passed'; \
 	  if [ $$status -eq 0 ]; then echo "ERROR: the check passed $$case"; exit 1; fi; \
-	  if ! echo "$$output" | grep -q "FAIL $$expected"; then echo "ERROR: $$case did not fail on '$$expected'"; exit 1; fi; \
+	  if ! echo "$$output" | grep -q "FAIL.*$$expected"; then echo "ERROR: $$case did not fail on '$$expected'"; exit 1; fi; \
 	done; echo "the check failed on every bad input"

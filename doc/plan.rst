@@ -78,8 +78,9 @@ Parameters
      - Value
      - Note
    * - ``HAZARD_DEPTH``
-     - 8
-     - Hazard entries per channel, 4 to 16. Set from the cell count of the first synthesis.
+     - 4
+     - Hazard entries per channel, 4 to 16. Set from the cell count of the first synthesis: 54,717 cells at 8
+       entries and 51,110 at 4, both above the 47,000 estimate, so the smallest accepted depth is used.
    * - Read-check latency
      - 5 cycles
      - From ``mcN_rd_valid`` to ``lkN_rsp_valid``. At most 6 by the requirements.

@@ -1,6 +1,6 @@
 // Adrastea-SRE top
 module adrastea_sre #(
-  parameter int HAZARD_DEPTH = 8
+  parameter int HAZARD_DEPTH = 4
 ) (
   // core clock and reset
   input  logic         core_clk,
