@@ -180,3 +180,10 @@ check-floorplan-bad: $(FLOORPLAN_DB)
 	  if [ $$status -eq 0 ]; then echo "ERROR: the check passed $$case"; exit 1; fi; \
 	  if ! echo "$$output" | grep -q "FAIL.*$$expected"; then echo "ERROR: $$case did not fail on '$$expected'"; exit 1; fi; \
 	done; echo "the check failed on every bad input"
+
+# ---------------------------------------------------------------------------
+# Back end and sign-off
+# ---------------------------------------------------------------------------
+
+-include flow/backend.mk
+-include scripts/signoff.mk

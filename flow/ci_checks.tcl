@@ -3,40 +3,42 @@ source flow/settings.tcl
 set read_views 0
 source flow/platform.tcl
 set mode $::env(MODE)
-read_db $flow_dir/5_place_global.odb
-set_vt_plan
+read_db $::env(CHECK_DB)
 set failures {}
+puts "Checking $::env(CHECK_DB) in mode $mode"
 
-# Read the constraints between two markers, so that any timer warning they raise can be found in the log.
-utl::info FLW 1 "constraints of mode $mode begin"
+# Read the constraints while the log is captured, so that every timer warning they raise (an object or a
+# clock that matches nothing) is caught.
+utl::teeStringBegin
 read_sdc constraints/$mode.sdc
-utl::info FLW 2 "constraints of mode $mode end"
-
-# Every endpoint constrained. Scan inputs are open until the chains are stitched after this stage.
-set report $flow_dir/reports/ci_check_setup_$mode.txt
-check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks > $report
-check_setup -verbose -unconstrained_endpoints > $report.unconstrained
-set handle [open $report]
-set text [string trim [read $handle]]
-close $handle
-if {$text ne ""} {
-  lappend failures "check_setup reports problems, see $report"
-}
-set handle [open $report.unconstrained]
-set open_scan 0
-foreach line [split [read $handle] "\n"] {
-  set line [string trim $line]
-  if {$line eq "" || [string match Warning:* $line]} continue
-  if {[string match */SI $line]} {
-    incr open_scan
-  } else {
-    lappend failures "unconstrained endpoint $line"
+set messages [utl::teeStringEnd]
+set warnings 0
+foreach line [split $messages "\n"] {
+  if {[regexp {(WARNING|ERROR) STA} $line]} {
+    lappend failures "constraints: [string trim $line]"
+    incr warnings
   }
 }
-close $handle
-puts "check_setup: $open_scan scan inputs still open, [llength $failures] problems"
+puts "  constraints/$mode.sdc read with $warnings timer warnings"
 
-# macros placed, fixed, on the grid, inside the core and apart
+# The flow leaves the scan enable free in shift. An ICG held open by it passes no rising edge in the timer, which
+# would leave every gated register unclocked here.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports $scan_enable_port]
+}
+
+# check every endpoint constrained
+set report $flow_dir/reports/ci_check_setup_$mode.txt
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks > $report
+set handle [open $report]
+set lines [lsearch -all -inline -not [split [string trim [read $handle]] "\n"] {}]
+close $handle
+foreach line $lines {
+  lappend failures "check_setup: [string trim $line]"
+}
+puts "  check_setup: [llength $lines] lines, see $report"
+
+# check macros placed, fixed, on the grid, inside the core and apart
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set grid [[[ord::get_db] getTech] getManufacturingGrid]
@@ -63,26 +65,29 @@ foreach inst [$block getInsts] {
   }
   lappend boxes $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-puts "macros: [expr {[llength $boxes] / 2}] checked"
+puts "  macros: [expr {[llength $boxes] / 2}] checked"
 
-# every supply pin on its net, and both grids in one piece
+# check every supply pin on its net and both grids in one piece
 set open_supply 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+    set type [$iterm getSigType]
+    if {$type ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
       incr open_supply
     }
   }
 }
 if {$open_supply} {
-  lappend failures "$open_supply supply pins on no net"
+  lappend failures "$open_supply supply pins on no net or on a net of the wrong kind"
 }
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net -error_file $flow_dir/reports/ci_power_grid_$net.txt} message]} {
     lappend failures "power grid $net: $message"
   }
 }
-puts "supplies: $open_supply supply pins unconnected"
+puts "  supplies: $open_supply supply pins unconnected"
 
 foreach failure $failures {
   puts "FAIL $failure"
@@ -90,4 +95,4 @@ foreach failure $failures {
 if {[llength $failures]} {
   exit 1
 }
-puts "ci checks of mode $mode passed"
+puts "  ci checks of mode $mode passed"

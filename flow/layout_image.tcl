@@ -1,5 +1,5 @@
 # Layout picture
-read_db $::env(FLOW_DIR)/7_place_detail.odb
+read_db $::env(FLOW_DIR)/3_5_place_dp.odb
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
@@ -15,5 +15,5 @@ gui::set_display_controls "Nets/Power" visible true
 gui::set_display_controls "Nets/Ground" visible true
 gui::set_display_controls "Misc/Instances/Pins" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
-save_image -area [list 0 0 $width $height] -resolution 0.1 $::env(FLOW_DIR)/reports/7_place_detail.png
+save_image -area [list 0 0 $width $height] -resolution 0.1 $::env(FLOW_DIR)/reports/3_5_place_dp.png
 exit

@@ -7,45 +7,42 @@ set core_y0 [expr {double([$core yMin]) / $dbu}]
 set core_x1 [expr {double([$core xMax]) / $dbu}]
 set core_y1 [expr {double([$core yMax]) / $dbu}]
 
-# Walk the netlist outward from a macro, around clocks, resets and enables, and return the channel whose lookup
-# or controller ports are reached first.
+# Walk the fan-in of a macro back, around clocks, resets and enables, and return the channel whose lookup or
+# controller ports are reached first, with the depth in cells.
 proc nearest_channel {macro} {
-  set seen_insts [dict create [$macro getName] 1]
-  set seen_nets [dict create]
+  set seen [dict create [$macro getName] 1]
   set frontier [list $macro]
-  for {set depth 1} {$depth <= 24 && [llength $frontier]} {incr depth} {
+  for {set depth 1} {$depth <= 32 && [llength $frontier]} {incr depth} {
     set votes [dict create]
     set next {}
     foreach inst $frontier {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        set net_name [$net getName]
-        if {[dict exists $seen_nets $net_name]} continue
-        dict set seen_nets $net_name 1
-        set loads [$net getITerms]
-        if {[llength $loads] > 32} continue
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$iterm isOutputSignal]} continue
+        if {[llength [$net getITerms]] > 32} continue
         foreach bterm [$net getBTerms] {
           if {[regexp {^(?:lk|mc)(\d)_} [$bterm getName] -> channel]} {
             dict incr votes $channel
           }
         }
-        foreach other $loads {
-          set other_inst [$other getInst]
-          if {![dict exists $seen_insts [$other_inst getName]]} {
-            dict set seen_insts [$other_inst getName] 1
-            lappend next $other_inst
+        foreach driver [$net getITerms] {
+          set driver_inst [$driver getInst]
+          if {[$driver isOutputSignal] && ![dict exists $seen [$driver_inst getName]]} {
+            dict set seen [$driver_inst getName] 1
+            lappend next $driver_inst
           }
         }
       }
     }
-    if {[dict size $votes]} {
-      set ranked [lsort -integer -decreasing -stride 2 -index 1 $votes]
-      return [list [lindex $ranked 0] $depth]
+    if {[dict size $votes] == 1} {
+      return [list [lindex [dict keys $votes] 0] $depth]
+    }
+    if {[dict size $votes] > 1} {
+      error "[$macro getName] is as close to both channels, $depth cells back"
     }
     set frontier $next
   }
-  error "no lookup or controller port reached from [$macro getName]"
+  error "no lookup or controller port in the fan-in of [$macro getName]"
 }
 
 # sort macros by master and channel
@@ -54,7 +51,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master ni $macro_masters} continue
   lassign [nearest_channel $inst] channel depth
-  puts "[$inst getName] ($master): channel $channel, $depth levels from its ports"
+  puts "[$inst getName] ($master): channel $channel, $depth cells back from its ports"
   dict lappend groups $channel,$master $inst
 }
 foreach channel {0 1} {

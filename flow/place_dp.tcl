@@ -2,7 +2,7 @@
 source flow/settings.tcl
 set read_views 0
 source flow/platform.tcl
-read_db $flow_dir/6_scan_stitch.odb
+read_db $flow_dir/3_4_scan_stitch.odb
 set_vt_plan
 read_sdc constraints/func.sdc
 set_flow_rc
@@ -30,7 +30,7 @@ global_connect
 
 # timing at the slow corner with derates
 estimate_parasitics -placement
-set report $flow_dir/reports/7_place_detail_timing.txt
+set report $flow_dir/reports/3_5_place_dp_timing.txt
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -max -digits 1 > $report
@@ -54,4 +54,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts [format "Placed cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
 
-write_db $flow_dir/7_place_detail.odb
+write_db $flow_dir/3_5_place_dp.odb

@@ -2,7 +2,7 @@
 source flow/settings.tcl
 set read_views 0
 source flow/platform.tcl
-read_db $flow_dir/4_scan_swap.odb
+read_db $flow_dir/3_1_scan_swap.odb
 set_vt_plan
 read_sdc constraints/func.sdc
 set_flow_rc
@@ -18,7 +18,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # place timing- and routability-driven
-global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+global_placement -timing_driven -routability_driven -density $place_density -pad_left $place_padding -pad_right $place_padding
 
 # join new buffers to the supplies
 global_connect
@@ -29,4 +29,4 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_design_area
 
-write_db $flow_dir/5_place_global.odb
+write_db $flow_dir/3_3_place_gp.odb

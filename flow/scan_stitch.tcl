@@ -2,10 +2,11 @@
 source flow/settings.tcl
 set read_views 0
 source flow/platform.tcl
-read_db $flow_dir/5_place_global.odb
+read_db $flow_dir/3_3_place_gp.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
 
 # Follow a clock net up through buffers, inverters and clock gates to its port.
 proc clock_root {net} {
@@ -71,6 +72,10 @@ foreach inst [$block getInsts] {
   dict lappend domains $root $inst
 }
 foreach inst [concat {*}[dict values $domains]] {
+  if {[string match $scan_first_stage_pattern [$inst getName]]} {
+    dict set first_stages [$inst getName] 1
+    continue
+  }
   set source [driving_flop [[$inst findITerm D] getNet]]
   if {$source eq ""} continue
   if {[clock_root [[$source findITerm CLK] getNet]] ne [clock_root [[$inst findITerm CLK] getNet]]} {
@@ -111,7 +116,8 @@ proc settle_end {chain} {
   return $chain
 }
 
-# Return the net that a scan input port feeds, past its port buffer.
+# Return the net that a scan input port feeds, past its port buffer. The RTL leaves the scan inputs unread, so
+# the port buffer is added here, at the pin, for the detailed placer to legalize.
 proc chain_input {index} {
   set bterm [$::block findBTerm "$::scan_in_port\[$index\]"]
   set net [$bterm getNet]
@@ -121,14 +127,17 @@ proc chain_input {index} {
   }
   set loads [$net getITerms]
   set buffer [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : ""}]
-  if {$buffer ne "" && [string match BUF* [[$buffer getMaster] getName]]} {
-    set output [$buffer findITerm Y]
-    if {[$output getNet] eq "NULL"} {
-      $output connect [odb::dbNet_create $::block "[$buffer getName]_scan"]
-    }
-    set net [$output getNet]
+  if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+    lassign $::port_buffer cell input output
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] "scan_in_buffer_$index"]
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    $buffer setLocation [expr {min(max([$box xMin], [$::core xMin]), [$::core xMax] - 1000)}] \
+      [expr {min(max([$box yMin], [$::core yMin]), [$::core yMax] - 1000)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm $input] connect $net
+    [$buffer findITerm $output] connect [odb::dbNet_create $::block "scan_in_buffered_$index"]
   }
-  return $net
+  return [[$buffer findITerm Y] getNet]
 }
 
 proc net_driver {net} {
@@ -213,4 +222,4 @@ foreach chain $chains {
 close $report
 global_connect
 
-write_db $flow_dir/6_scan_stitch.odb
+write_db $flow_dir/3_4_scan_stitch.odb

@@ -34,7 +34,7 @@ set scan_twin {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set macro_halo 1.08
 set min_row_length 14.0
 set min_pin_channel 10.0
-set pin_channel [expr {$min_row_length + 2 * $macro_halo + 0.02}]
+set pin_channel [expr {ceil(($min_row_length + 2 * $macro_halo) / $site_width) * $site_width}]
 set east_strip 20.0
 set min_edge_band 4.0
 set macro_pin_grid 0.048

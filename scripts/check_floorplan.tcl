@@ -1,5 +1,4 @@
 # Floorplan and scan check
-# Run in openroad with FLOORPLAN_DB (an .odb from the floorplan on) and FLOORPLAN_SETTINGS (the flow's settings).
 
 # targets of the specification and the plan
 set target_utilization 54.0
@@ -28,10 +27,20 @@ proc layer_number {name} {
   return $number
 }
 
-puts "Checking $::env(FLOORPLAN_DB) against $::env(FLOORPLAN_SETTINGS)"
-source $::env(FLOORPLAN_SETTINGS)
+# A bad input from tests/cases replaces the settings, or edits the database in design_edit.
+set case [expr {[info exists ::env(FLOORPLAN_CASE)] ? $::env(FLOORPLAN_CASE) : ""}]
+if {$case ne ""} {
+  puts "Checking $::env(FLOORPLAN_DB) with $case"
+  source $case
+} else {
+  puts "Checking $::env(FLOORPLAN_DB) against flow/settings.tcl"
+  source flow/settings.tcl
+}
 read_db $::env(FLOORPLAN_DB)
 set block [ord::get_db_block]
+if {[info exists design_edit]} {
+  eval $design_edit
+}
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -157,6 +166,16 @@ foreach {half lo hi} [list south $core_y0 $middle_y north $middle_y $core_y1] {
 foreach macro $macros {
   lassign $macro inst x0 y0 x1 y1
   set name [$inst getName]
+  if {[regexp {u_channel(\d)\.} $name -> channel]} {
+    set south [expr {$y1 <= $middle_y + 1e-3}]
+    if {$south != ($channel == 0)} {
+      fail "$name of channel $channel stands in the [expr {$south ? "south" : "north"}] half"
+    }
+  }
+}
+foreach macro $macros {
+  lassign $macro inst x0 y0 x1 y1
+  set name [$inst getName]
   set orient [$inst getOrient]
   if {$orient ne "R0"} {
     fail "$name is $orient, not R0"
@@ -269,6 +288,51 @@ if {!$misses} {
   pass "[dict size $placed] pins on their edges and layers, the pass-through bus bit for bit"
 }
 
+# routing layers
+puts "Routing layers"
+set handle [open signoff/adrastea_sre.limits.toml]
+set limits [read $handle]
+close $handle
+if {[regexp {\ntop_layer *= *"(\w+)"} $limits -> limit_layer] && $limit_layer ne $top_routing_layer} {
+  fail "top_routing_layer $top_routing_layer, the limits give $limit_layer"
+}
+set high_signal 0
+set supply_pins {}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        dict set supply_pins [[$bterm getNet] getName] $layer 1
+      } elseif {[layer_number $layer] > [layer_number $top_signal_layer]} {
+        incr high_signal
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire getTechLayer] ne "NULL" && [layer_number [[$wire getTechLayer] getName]] > [layer_number $top_signal_layer]} {
+        incr high_signal
+      }
+    }
+  }
+}
+if {$high_signal} {
+  fail "$high_signal signal pins or wires above $top_signal_layer"
+} else {
+  pass "signals on $top_signal_layer and below"
+}
+foreach supply {VDD VSS} {
+  if {![dict exists $supply_pins $supply [lindex $supply_only_layers end]]} {
+    fail "$supply has no block pins on [lindex $supply_only_layers end] to feed it"
+  } else {
+    pass "$supply fed at its [lindex $supply_only_layers end] block pins"
+  }
+}
+
 # scan chains
 puts "Scan"
 proc clock_root {net} {
@@ -360,7 +424,7 @@ if {$ports_ok} {
   pass "$chain_count scan input and output ports"
 }
 if {$stitched == 0} {
-  puts "  note $scan_flops scan flops, chains not stitched yet in this database"
+  fail "$scan_flops scan flops, no chain stitched in this database"
 } else {
   set visited [dict create]
   set core_lengths {}
@@ -397,7 +461,9 @@ if {$stitched == 0} {
     if {$chain < $core_chains} {
       lappend core_lengths $length
     }
-    if {$last ne ""} {
+    if {$last ne "" && [string match $scan_first_stage_pattern [$last getName]]} {
+      fail "chain $chain ends on the synchronizer stage [$last getName]"
+    } elseif {$last ne ""} {
       set source [[$last findITerm D] getNet]
       foreach iterm [$source getITerms] {
         if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {

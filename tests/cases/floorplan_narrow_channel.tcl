@@ -1,3 +1,4 @@
-# Flow settings with 8 um pin channels
+# Pin channels of 8 um
 source flow/settings.tcl
 set pin_channel 8.0
+set expected_miss "pin_channel"
