@@ -313,8 +313,8 @@ Error log
 
 Each channel logs error events into a circular log of 256 entries of 64 bits. An event is logged once for each
 codeword condition. The first correction of a codeword, its first correction beyond a patch (a second upset) and its
-first uncorrectable read are logged. Further reads of the same condition are only counted in ``CNT_REPEAT``. A
-condition ends when the codeword is read clean.
+first uncorrectable read are logged. Further reads of the same condition are not logged again and are counted in
+``CNT_REPEAT``. A condition ends when the codeword is read clean.
 
 .. list-table:: Log entry
    :header-rows: 1
@@ -451,7 +451,8 @@ Channel registers (channel ``N`` at base ``0x100 + 0x100*N``)
      - ``CNT_REPEAT``
      - RC
      - 0
-     - Returns with a nonzero raw syndrome in some codeword that started no new condition and logged nothing.
+     - Returns with a nonzero raw syndrome in some codeword that start no new condition. A failing verify read that
+       starts none is counted here as well as in ``CNT_FAILED``.
    * - ``0x2C``
      - ``CNT_REPAIRED``
      - RC

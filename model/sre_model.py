@@ -468,7 +468,7 @@ class Channel:
             kind = next(k for k in KIND_PRIORITY if k in kinds)
             mask = new_mask | failed_mask
             lowest = (mask & -mask).bit_length() - 1
-            log_entry = pack_log_entry(address, mask, chosen[lowest], kind, self.timestamp)
+            log_entry = pack_log_entry(address, mask, raws[lowest], kind, self.timestamp)
             self.write_log(log_entry)
 
         stored = join_word(fixed)

@@ -596,7 +596,7 @@ module sre_readcheck
       log_valid <= c2_valid & |event_mask;
       ev_corrected <= c2_valid & any_corrected;
       ev_uncorrectable <= c2_valid & |c2_uncorrectable;
-      ev_repeat <= c2_valid & any_error & ~|new_condition & ~|verify_fail;
+      ev_repeat <= c2_valid & any_error & ~|new_condition;
       ev_repaired <= c2_valid & source_verify & ~|verify_fail;
       ev_failed <= c2_valid & source_verify & |verify_fail;
       ev_queue_drop <= c2_valid & push_refuse;

@@ -138,7 +138,8 @@ def test_second_upset_keeps_the_patch_and_pushes():
     assert entry.patches[2] == COLUMN[1] and entry.levels[2] == 2
     assert result.pushed
     fields = model.unpack_log_entry(result.log_entry)
-    assert (fields["kind"], fields["mask"], fields["syndrome"]) == (model.KIND_SECOND_UPSET, 0b0100, COLUMN[2])
+    assert (fields["kind"], fields["mask"]) == (model.KIND_SECOND_UPSET, 0b0100)
+    assert fields["syndrome"] == COLUMN[1] ^ COLUMN[2]
 
 
 def test_uncorrectable_records_its_level_but_no_patch():
@@ -282,6 +283,9 @@ def test_verify_with_pending_patch_marks_it_failed():
     assert entry.failed == [False, True, False, False] and not entry.queued
     assert channel.counters["CNT_FAILED"] == 1 and channel.counters["CNT_REPAIRED"] == 0
     assert channel.irq_failed
+
+    # Repair and verify reads through the patch start no new condition, so both count as repeats
+    assert channel.counters["CNT_REPEAT"] == 2
     assert [(e["kind"], e["mask"]) for e in logged] == [(model.KIND_VERIFY_FAILED, 0b0010)]
 
     # A failed patch is never queued again

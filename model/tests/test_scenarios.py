@@ -110,7 +110,7 @@ def test_stale(runs):
     assert by_tag[0x046].poisoned and not by_tag[0x046].corrected
     assert not by_tag[0x047].corrected and by_tag[0x048].poisoned
     assert [(kind, mask) for _, kind, mask in log_kinds(run, 0)] == [(0, 1), (0, 1), (1, 1), (2, 1)]
-    assert run.log_entries(0)[2]["syndrome"] == 0x0D
+    assert [entry["syndrome"] for entry in run.log_entries(0)[2:]] == [0x0B ^ 0x0D, 0x0B ^ 0x0D]
 
 
 def test_partial(runs):

@@ -586,7 +586,7 @@ module return_tb;
     level[1] = 2'd0;
     expect_write(result, 1, make_entry(1, 0, 1, addr, patch, failed, level), "verify failed");
     check(!result.push, "verify failed: no push");
-    expect_events(result, ev(EV_CORRECTED, EV_FAILED), "verify failed");
+    expect_events(result, ev(EV_CORRECTED, EV_FAILED, EV_REPEAT), "verify failed");
 
     $display("  failed patch stays on a clean read");
     send_wait(addr, live_tag(12'h10B), word, result);
@@ -1150,7 +1150,7 @@ module return_tb;
     // counters
     expected.events[EV_CORRECTED] = choice.or() with (item == BY_PATCH || item == AT_RAW || item == SECOND);
     expected.events[EV_UNCORRECTABLE] = choice.or() with (item == UNCORRECTABLE);
-    expected.events[EV_REPEAT] = any_error && new_mask == 0 && fail_mask == 0;
+    expected.events[EV_REPEAT] = any_error && new_mask == 0;
     expected.events[EV_REPAIRED] = source == SRC_VERIFY && fail_mask == 0;
     expected.events[EV_FAILED] = source == SRC_VERIFY && fail_mask != 0;
     expected.events[EV_QUEUE_DROP] = refused;
@@ -1225,6 +1225,10 @@ module return_tb;
     int      starts [$];
     int      start;
     result_t expected;
+    int      writes;
+    int      logs;
+    int      full;
+    int      near [4];
 
     reset_and_clear();
     model_reset();
@@ -1244,10 +1248,24 @@ module return_tb;
       end
     end
     idle(10);
+    writes = 0;
+    logs = 0;
+    full = 0;
+    near = '{default: 0};
     foreach (returns[index]) begin
       model_return(returns[index].addr, returns[index].tag, returns[index].data, expected);
       compare_return(index, starts[index], expected, label);
+      writes += int'(expected.write);
+      logs += int'(expected.log);
+      full += int'(expected.events[EV_SET_DROP]);
+      for (int back = 1; back <= 3 && back <= index; back++) begin
+        if (starts[index] - starts[index - back] <= 3 && returns[index - back].addr[6:0] == returns[index].addr[6:0]) begin
+          near[starts[index] - starts[index - back]]++;
+        end
+      end
     end
+    $display("    %0d shadow writes, %0d log entries, %0d full sets, same set 1/2/3 cycles apart %0d/%0d/%0d",
+             writes, logs, full, near[1], near[2], near[3]);
     for (int way = 0; way < 4; way++) begin
       for (int set = 0; set < 128; set++) begin
         check(bank_word(way, set) === model_bank[way][set],
@@ -1262,65 +1280,72 @@ module return_tb;
     logic [255:0] base [16];
     logic [19:0]  addrs [16];
     int           stuck [16][4];
+    string        queue_state;
 
-    // sixteen words in three sets, stuck bits in some codewords
-    for (int index = 0; index < 16; index++) begin
-      base[index] = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
-      addrs[index] = {13'($urandom_range(0, 5)), 7'(8 + index % 3)};
-      for (int cw = 0; cw < 4; cw++) begin
-        stuck[index][cw] = ($urandom_range(0, 4) == 0) ? $urandom_range(0, 71) : -1;
-      end
-    end
+    for (int sets = 2; sets <= 4; sets += 2) begin
+      $display("  sixteen words in %0d sets", sets);
 
-    // hazard entries wait for words 0 to 3
-    for (int index = 0; index < 4; index++) begin
-      hz_read_wait[index] = 1'b1;
-      hz_addr[index] = addrs[index];
-      hz_verify_wait[4 + index] = 1'b1;
-      hz_addr[4 + index] = addrs[index];
-    end
-
-    for (int count = 0; count < 500; count++) begin
-      return_t item;
-      int      pick;
-      int      source;
-      pick = $urandom_range(0, 15);
-      item.addr = addrs[pick];
-      item.data = encode_word(base[pick]);
-      for (int cw = 0; cw < 4; cw++) begin
-        int draw;
-        draw = $urandom_range(0, 19);
-        if (stuck[pick][cw] >= 0 && draw < 15) begin
-          item.data = flip(item.data, cw, stuck[pick][cw]);
-        end
-        if (draw == 0 || draw == 1) begin
-          item.data = flip(item.data, cw, $urandom_range(0, 71));
-        end else if (draw == 2) begin
-          item.data = flip(flip(item.data, cw, $urandom_range(0, 35)), cw, $urandom_range(36, 71));
+      // sixteen words, stuck bits in some codewords
+      for (int index = 0; index < 16; index++) begin
+        base[index] = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+        addrs[index] = {13'(index / sets + 1), 7'(8 + index % sets)};
+        for (int cw = 0; cw < 4; cw++) begin
+          stuck[index][cw] = ($urandom_range(0, 4) == 0) ? $urandom_range(0, 71) : -1;
         end
       end
-      source = $urandom_range(0, 9);
-      if (source < 5 || pick >= 4) begin
-        item.tag = (source >= 8) ? scrub_tag(1'($urandom)) : live_tag(12'($urandom));
-      end else if (source < 7) begin
-        item.tag = internal_tag(SRC_REPAIR, pick, 1'b0);
-      end else if (source < 9) begin
-        item.tag = internal_tag(SRC_VERIFY, 4 + pick, 1'b0);
-      end else begin
-        item.tag = internal_tag(SRC_REPAIR, 9, 1'b0);
-      end
-      returns.push_back(item);
-    end
 
-    for (int room = 0; room < 2; room++) begin
-      q_count = (room == 0) ? 7'd0 : 7'd64;
-      scrub_pass = 1'(room);
-      $display("  500 returns spaced 5 cycles apart, %s queue", room == 0 ? "empty" : "full");
-      run_against_model(returns, 1, "spaced");
-      $display("  500 returns back to back, %s queue", room == 0 ? "empty" : "full");
-      run_against_model(returns, 0, "back to back");
-      $display("  500 returns with random gaps of 0 to 3 cycles, %s queue", room == 0 ? "empty" : "full");
-      run_against_model(returns, 2, "random gaps");
+      // hazard entries wait for words 0 to 3
+      for (int index = 0; index < 4; index++) begin
+        hz_read_wait[index] = 1'b1;
+        hz_addr[index] = addrs[index];
+        hz_verify_wait[4 + index] = 1'b1;
+        hz_addr[4 + index] = addrs[index];
+      end
+
+      for (int count = 0; count < 500; count++) begin
+        return_t item;
+        int      pick;
+        int      source;
+        pick = $urandom_range(0, 15);
+        item.addr = addrs[pick];
+        item.data = encode_word(base[pick]);
+        for (int cw = 0; cw < 4; cw++) begin
+          int draw;
+          draw = $urandom_range(0, 19);
+          if (stuck[pick][cw] >= 0 && draw < 15) begin
+            item.data = flip(item.data, cw, stuck[pick][cw]);
+          end
+          if (draw == 0 || draw == 1) begin
+            item.data = flip(item.data, cw, $urandom_range(0, 71));
+          end else if (draw == 2) begin
+            item.data = flip(flip(item.data, cw, $urandom_range(0, 35)), cw, $urandom_range(36, 71));
+          end
+        end
+        source = $urandom_range(0, 9);
+        if (source < 5 || pick >= 4) begin
+          item.tag = (source >= 8) ? scrub_tag(1'($urandom)) : live_tag(12'($urandom));
+        end else if (source < 7) begin
+          item.tag = internal_tag(SRC_REPAIR, pick, 1'b0);
+        end else if (source < 9) begin
+          item.tag = internal_tag(SRC_VERIFY, 4 + pick, 1'b0);
+        end else begin
+          item.tag = internal_tag(SRC_REPAIR, 9, 1'b0);
+        end
+        returns.push_back(item);
+      end
+
+      for (int room = 0; room < 2; room++) begin
+        q_count = (room == 0) ? 7'd0 : 7'd64;
+        scrub_pass = 1'(room);
+        queue_state = (room == 0) ? "empty" : "full";
+        $display("  500 returns spaced 5 cycles apart, %s queue", queue_state);
+        run_against_model(returns, 1, "spaced");
+        $display("  500 returns back to back, %s queue", queue_state);
+        run_against_model(returns, 0, "back to back");
+        $display("  500 returns with random gaps of 0 to 3 cycles, %s queue", queue_state);
+        run_against_model(returns, 2, "random gaps");
+      end
+      returns = {};
     end
     q_count = '0;
     hz_read_wait = '0;
@@ -1708,8 +1733,9 @@ module return_tb;
     check(entry === log_word(31), "entry 30");
 
     $display("  overflow after 256 unread entries");
+    reset_and_clear();
     overflows = 0;
-    for (int count = 0; count < 256; count++) begin
+    for (int count = 0; count < 266; count++) begin
       tb_log_valid = 1'b1;
       tb_log_entry = log_word(100 + count);
       @(negedge clk);
@@ -1726,9 +1752,9 @@ module return_tb;
     end
     check(log_unread == 9'd256, $sformatf("256 unread (%0d)", log_unread));
     check(overflows == 266 - 256, $sformatf("%0d overflows", overflows));
-    check(log_rd_ptr == log_wr_ptr, "read pointer moved past the overwritten entries");
+    check(log_rd_ptr == 8'd10 && log_wr_ptr == 8'd10, "read pointer moved past the overwritten entries");
     read_log(entry);
-    check(entry === log_word(100), $sformatf("oldest kept entry %h", entry));
+    check(entry === log_word(110), $sformatf("oldest kept entry %h", entry));
     check(log_unread == 9'd255, "255 unread after one read");
     log_rd_advance = 1'b1;
     repeat (300) @(negedge clk);
