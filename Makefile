@@ -174,7 +174,7 @@ check-floorplan: $(FLOORPLAN_DB)
 check-floorplan-bad: $(FLOORPLAN_DB)
 	@for case in tests/cases/floorplan_*.tcl; do \
 	  echo "== $$case, expected to fail"; \
-	  expected=$$(sed -n 's/^set expected_miss *//p' $$case); \
+	  expected=$$(sed -n 's/^set expected_miss *"\(.*\)"/\1/p' $$case); \
 	  output=$$(set -o pipefail; $(call run_floorplan_check,$(FLOORPLAN_DB),$$case)); status=$$?; \
 	  echo "$$output" | grep -E 'FAIL|passed'; \
 	  if [ $$status -eq 0 ]; then echo "ERROR: the check passed $$case"; exit 1; fi; \

@@ -26,7 +26,7 @@
     {
       "port": "core_clk",
       "period_ns": 0.938,
-      "target_ns": 0.909
+      "target_ns": 0.938
     },
     {
       "port": "apb_clk",

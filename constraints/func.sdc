@@ -74,19 +74,29 @@ set_input_delay {*}$core -max $pt_budget [get_ports {pt_in_valid pt_in_data*}]
 set_output_delay {*}$core -min 0 [get_ports {pt_out_valid pt_out_data*}]
 set_output_delay {*}$core -max $pt_budget [get_ports {pt_out_valid pt_out_data*}]
 
-# core scan chains, timed like the pass-through while scan is off
-set core_chains {}
+# core scan chains
+# Scan is off in this mode, but the chain ends stay timed at half the period of their clock, as in shift.
+set scan_budget [expr {ceil(50.0 * $core_period / 10.0 - 1e-6) / 10.0}]
+set core_scan_in {}
+set core_scan_out {}
 for {set chain 0} {$chain < 16} {incr chain} {
-  lappend core_chains $chain
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core -min 0 [get_ports [lmap chain $core_chains {string cat "scan_in\[$chain\]"}]]
-set_input_delay {*}$core -max $pt_budget [get_ports [lmap chain $core_chains {string cat "scan_in\[$chain\]"}]]
-set_output_delay {*}$core -min 0 [get_ports [lmap chain $core_chains {string cat "scan_out\[$chain\]"}]]
-set_output_delay {*}$core -max $pt_budget [get_ports [lmap chain $core_chains {string cat "scan_out\[$chain\]"}]]
+set_input_delay {*}$core -min 0 $core_scan_in
+set_input_delay {*}$core -max $scan_budget $core_scan_in
+set_output_delay {*}$core -min 0 $core_scan_out
+set_output_delay {*}$core -max $scan_budget $core_scan_out
 
-# APB, interrupt and the APB scan chain, 4 ns
-set apb_inputs [get_ports -filter "direction == input" {apb_p* scan_in[16]}]
-set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq scan_out[16]}]
+# APB scan chain, half the APB period
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[16]}]
+set_input_delay {*}$apb -max 5000 [get_ports {scan_in[16]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[16]}]
+set_output_delay {*}$apb -max 5000 [get_ports {scan_out[16]}]
+
+# APB and interrupt, 4 ns
+set apb_inputs [get_ports -filter "direction == input" {apb_p*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
 set_input_delay {*}$apb -min 0 $apb_inputs
 set_input_delay {*}$apb -max 4000 $apb_inputs
 set_output_delay {*}$apb -min 0 $apb_outputs

@@ -82,8 +82,9 @@ foreach inst [$block getInsts] {
 if {$open_supply} {
   lappend failures "$open_supply supply pins on no net or on a net of the wrong kind"
 }
+# The database is not legalized yet, so the grid is checked alone, and cell supplies by the loop above.
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net -error_file $flow_dir/reports/ci_power_grid_$net.txt} message]} {
+  if {[catch {check_power_grid -net $net -floorplanning -error_file $flow_dir/reports/ci_power_grid_$net.txt} message]} {
     lappend failures "power grid $net: $message"
   }
 }

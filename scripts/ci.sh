@@ -46,8 +46,11 @@ done
 # Sign-off of the sources: lock, design, bench and mutants
 step signoff-function signoff run signoff/adrastea_sre.toml --only lock,design,bench --out "$BUILD/signoff/ci-function"
 
-# The flow through global placement, signoff --early and the floorplan check are not run here yet: the
-# floorplan stage stops on the full design (see signoff/pending), so they stay open.
+# Flow through global placement and scan stitching, with the constraint, macro, supply, floorplan and scan checks
+step flow make ci-flow BUILD="$BUILD" THREADS="${THREADS:-8}"
+step floorplan-check-bad make check-floorplan-bad BUILD="$BUILD" FLOORPLAN_DB="$BUILD/adrastea_sre/3_4_scan_stitch.odb"
+step signoff-early signoff run signoff/adrastea_sre.toml --early "$BUILD/adrastea_sre/3_4_scan_stitch.odb" \
+  --out "$BUILD/signoff/ci-early"
 
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

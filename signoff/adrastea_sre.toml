@@ -8,6 +8,13 @@ synth = "build/adrastea_sre/1_synth.v"
 odb = "build/adrastea_sre/6_final.odb"
 gds = "build/adrastea_sre/6_final.gds"
 
+# scan chain ends in functional mode: half the period of each chain's clock, as in shift
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
 # functional mode, the main one
 [[mode]]
 name = "func"

@@ -5,13 +5,24 @@ set design_edit {
   set heads {}
   foreach port {scan_in[0] scan_in[16]} {
     set net [[$block findBTerm $port] getNet]
-    set buffer [[lindex [$net getITerms] 0] getInst]
-    set net [[$buffer findITerm Y] getNet]
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        lappend heads [$iterm getInst]
+    set head ""
+    # follow port and repair buffers to the first scan input
+    while {$head eq ""} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI"} {
+          set head [$iterm getInst]
+        } elseif {$pin eq "A" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set next [[[$iterm getInst] findITerm Y] getNet]
+        }
       }
+      if {$head eq "" && $next eq ""} {
+        error "no scan input found behind $port"
+      }
+      set net $next
     }
+    lappend heads $head
   }
   set nets {}
   foreach head $heads {

@@ -8,8 +8,9 @@ set design_edit {
       set width [expr {[$box xMax] - [$box xMin]}]
       set y [$box yMin]
       set height [expr {[$box yMax] - [$box yMin]}]
+      set layer [$box getTechLayer]
       odb::dbBox_destroy $box
-      odb::dbBox_create $pin [$box getTechLayer] [expr {[$die_box xMax] - $width}] $y [$die_box xMax] \
+      odb::dbBox_create $pin $layer [expr {[$die_box xMax] - $width}] $y [$die_box xMax] \
         [expr {$y + $height}]
     }
   }
