@@ -21,6 +21,11 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # repair slew, capacitance and fanout, then legalize
 repair_design
 detailed_placement
+
+# repair setup in LVT, so that the placed timing shows what the RTL leaves
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
 optimize_mirroring
 detailed_placement
 check_placement -verbose

@@ -1,0 +1,77 @@
+Runs
+====
+
+Every run of the flow that decided something is listed here, failed ones too. Slack is at the slow corner (SS,
+LVT and SLVT views, 5% OCV, 28.2 ps setup uncertainty) against the 938 ps base period, with placement parasitics
+until the clock tree is built. Hold, overflow and DRC columns stay empty until the stages that give them have run.
+Each run has a short record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Std-cell area (um2)
+     - Record
+   * - S1
+     - e585d76
+     - synthesis, ``HAZARD_DEPTH`` 8
+     - 54,717
+     -
+     -
+     -
+     -
+     -
+     - 8,511
+     - ``s1_s2_first_synthesis.rst``
+   * - S2
+     - aaa06df
+     - synthesis, ``HAZARD_DEPTH`` 4
+     - 51,110
+     -
+     -
+     -
+     -
+     -
+     - 7,658
+     - ``s1_s2_first_synthesis.rst``
+   * - P1
+     - e585d76 with the flow of d8dea63
+     - detailed placement, ``HAZARD_DEPTH`` 8
+     - 61,813
+     - -28.7
+     - -347.0
+     -
+     -
+     -
+     - 14,471 with macros
+     - ``p1_p3_first_placements.rst``
+   * - P2
+     - d8dea63
+     - detailed placement, ``HAZARD_DEPTH`` 4
+     - 58,429
+     - -28.2
+     - -259.9
+     -
+     -
+     -
+     - not recorded
+     - ``p1_p3_first_placements.rst``
+   * - P3
+     - d778c96
+     - detailed placement
+     - 58,324
+     - -65.3 (-44.1 after setup repair)
+     - -950.2 (-352.5)
+     -
+     -
+     -
+     - 13,415 with macros, after repair
+     - ``p1_p3_first_placements.rst``
