@@ -72,12 +72,14 @@ their record in ``runs/``.
      - A 2 by 2 bank block per channel does not fit the half height, and pin faces open onto other macros.
      - serious
      - The macro plan is drawn to scale, and every pin face opens onto a cell channel at least 10 um wide.
-     - First floorplan and placement run, with the layout picture and ``scripts/check_floorplan.py``
+     - Runs P1 to P3 (``runs/p1_p3_first_placements.rst``, layout picture ``runs/img/p2_place_dp.png``) and
+       ``scripts/check_floorplan.tcl`` in CI, which checks every pin face's channel
    * - R10
      - The core was sized from the area after repair, so utilization started at 49.6%.
      - serious
      - The core is sized from the synthesized cells with scan flops and the macros at 54%.
-     - First synthesis run, the outline derived from it, and ``scripts/check_floorplan.py``
+     - Runs S1 and S2 (``runs/s1_s2_first_synthesis.rst``), the outline derived in ``flow/floorplan.tcl`` from the
+       synthesized netlist, and the utilization check of ``scripts/check_floorplan.tcl``
    * - R11
      - Hold buffers at macro inputs were missing from the cell and area budgets.
      - medium

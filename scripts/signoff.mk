@@ -1,0 +1,84 @@
+# Sign-off run and own checks
+
+.PHONY: signoff own-checks own-checks-bad
+
+OWN_DIR ?= $(BUILD)/own
+OWN_DB ?= $(firstword $(wildcard $(FLOW)/6_final.odb) $(FLOW)/3_5_place_dp.odb)
+OWN_CHECKS := scan_shift reset_xcheck placed_figures
+export OWN_DIR
+
+# Run one own check: name, database, bad input (may be empty), log. Shows its progress and its result line.
+define run_own_check
+	case_file=$(3); \
+	case $(1) in \
+	  scan_shift) scripts/scan_shift_sim $(2) $$case_file ;; \
+	  reset_xcheck) scripts/reset_xcheck $$case_file ;; \
+	  placed_figures) out=$(OWN_DIR)/placed_figures$${case_file:+_$$(basename $$case_file .tcl)}; mkdir -p $$out; \
+	    PLACED_DB=$(2) PLACED_CASE=$$case_file PLACED_OUT=$$out/placed_figures.txt \
+	    $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/placed_figures.tcl ;; \
+	esac 2>&1 | tee $(4) | grep --line-buffered -E '^(==|  FAIL|PASS|FAIL)'; \
+	grep -qE "^(PASS|FAIL) $(1):" $(4) || echo "FAIL $(1): no result, log in $(4)" | tee -a $(4)
+endef
+
+# Run the own checks on the existing databases and hold their misses to signoff/pending
+own-checks:
+	@mkdir -p $(OWN_DIR)
+	@echo "== own checks on $(OWN_DB)"
+	@for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  $(call run_own_check,$$check,$(OWN_DB),,$(OWN_DIR)/$$check.log); \
+	done
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  verdict=$$(grep -E "^(PASS|FAIL) $$check:" $(OWN_DIR)/$$check.log | tail -n 1 | cut -d' ' -f1); \
+	  listed=$$(grep -E "^$$check[[:space:]]" signoff/pending); \
+	  if [ "$$verdict" = FAIL ] && [ -z "$$listed" ]; then \
+	    echo "ERROR: $$check fails and has no row in signoff/pending"; status=1; \
+	  elif [ "$$verdict" = PASS ] && [ -n "$$listed" ]; then \
+	    echo "ERROR: $$check passes, so its row in signoff/pending must go"; status=1; \
+	  elif [ "$$verdict" = FAIL ]; then \
+	    echo "open: $$check, listed in signoff/pending"; \
+	  fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "OWN CHECKS FAIL"; \
+	elif grep -qE '^FAIL [a-z_]+:' $(addprefix $(OWN_DIR)/,$(addsuffix .log,$(OWN_CHECKS))); then \
+	  echo "OWN CHECKS OPEN"; \
+	else echo "OWN CHECKS PASS"; fi; \
+	exit $$status
+
+# Show that each own check fails on its bad inputs in tests/cases, and for the reason that the case names
+own-checks-bad:
+	@mkdir -p $(OWN_DIR)/bad
+	@for case in tests/cases/own_*; do \
+	  name=$$(basename $$case); \
+	  case $$name in \
+	    own_scan_shift_*) check=scan_shift ;; \
+	    own_reset_xcheck_*) check=reset_xcheck ;; \
+	    own_placed_*) check=placed_figures ;; \
+	    *) echo "ERROR: no check for $$case"; exit 1 ;; \
+	  esac; \
+	  expected=$$(sed -n -e 's/^set expected_miss *"\(.*\)"/\1/p' -e 's/^# expected miss: *//p' $$case); \
+	  [ -n "$$expected" ] || { echo "ERROR: $$case names no expected miss"; exit 1; }; \
+	  echo "== $$case, expected to fail on '$$expected'"; \
+	  log=$(OWN_DIR)/bad/$$name.log; \
+	  { $(call run_own_check,$$check,$(OWN_DB),$$case,$$log); } > /dev/null; \
+	  result=$$(grep -E "^(PASS|FAIL) $$check:" $$log | tail -n 1); \
+	  echo "$$result"; \
+	  case $$result in \
+	    "FAIL $$check:"*"$$expected"*) ;; \
+	    "FAIL"*) echo "ERROR: $$case did not fail on '$$expected'"; exit 1 ;; \
+	    *) echo "ERROR: $$check passed $$case"; exit 1 ;; \
+	  esac; \
+	done; echo "every own check failed on its bad inputs"
+
+# Rebuild from a clean flow folder to GDS, then run the sign-off command and the own checks on the final database.
+# Every step runs even when an earlier one fails, and the run fails when any of them does. Each sub-make stands on
+# a line of its own, so that make -n prints the other steps rather than running them.
+signoff:
+	@mkdir -p $(OWN_DIR); rm -f $(OWN_DIR)/signoff.failed
+	$(MAKE) --no-print-directory clean-flow
+	$(MAKE) --no-print-directory final || { echo "ERROR: the flow stopped before the final database"; \
+	  mkdir -p $(OWN_DIR); touch $(OWN_DIR)/signoff.failed; }
+	signoff run signoff/adrastea_sre.toml --out $(BUILD)/signoff/adrastea_sre || touch $(OWN_DIR)/signoff.failed
+	$(MAKE) --no-print-directory own-checks OWN_DB=$(FLOW)/6_final.odb || touch $(OWN_DIR)/signoff.failed
+	@if [ -e $(OWN_DIR)/signoff.failed ]; then echo "make signoff failed, see above"; exit 1; fi
