@@ -121,7 +121,7 @@ Lookup response (per channel, west edge)
      - At least one codeword could not be corrected. Its data must not be used.
 
 ``lkN_rsp_tag``, ``lkN_rsp_data`` and the two flags change only in a cycle in which ``lkN_rsp_valid`` is high, and
-hold their values otherwise.
+hold their values otherwise. The two flags are 0 from the core reset until the first response.
 
 Memory controller request (per channel, east edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -144,7 +144,7 @@ Memory controller request (per channel, east edge)
    * - ``mcN_req_write``
      - out
      - 1
-     - 1 for a write, 0 for a read.
+     - 1 for a write, 0 for a read. 0 from the core reset until the first request.
    * - ``mcN_req_addr[19:0]``
      - out
      - 20
@@ -502,7 +502,8 @@ Channel registers (channel ``N`` at base ``0x100 + 0x100*N``)
      - ``CNT_PARITY``
      - RC
      - 0
-     - Shadow entries read with a parity error and dropped.
+     - Returns that found a shadow entry with a parity error in their set, or their word in more than one shadow
+       way. Such an entry is not used.
 
 RC means read-only, cleared by a write of any value. The error counters and the uncorrectable bit of ``IRQ_STATUS`` count
 every return that the read-check handles: live, scrub, repair and verify. Writing ``LOG_RD_PTR`` leaves the count of

@@ -187,11 +187,13 @@ Count cycle 0 as the cycle in which ``mcN_rd_valid`` is high at the port.
        repair or verify return.
      - C1: C0 and the four raw syndromes, match and entry index. Banks: the set.
    * - 2
-     - Ways leave the banks. Parity check, tag compare, hit select, forwarding of older shadow writes. Patched
-       syndrome ``r ^ p`` and the choice of syndrome for each codeword.
-     - C2: C1, hit way or free way, the entry, the chosen syndromes
+     - Ways leave the banks. Tag compare, hit select, forwarding of older shadow writes. Patched syndrome ``r ^ p``
+       and the choice of syndrome for each codeword. Parity check of each way, in parallel.
+     - C2: C1, hit way or free way, the entry, the chosen syndromes, the choices without a patch, the corrupt-entry
+       flags
    * - 3
-     - Correction of each codeword. Decisions: new shadow entry, queue push, hazard fill or free, log event, counters
+     - Correction of each codeword. Decisions: new shadow entry, queue push, hazard fill or free, log event,
+       counters. A corrupt entry's choices are replaced by those without a patch.
      - C3: corrected 288 bits, flags, shadow write, push, hazard command, log event
    * - 4
      - Shadow write, push and hazard update take effect at the end of this cycle. Data crosses to the west edge.
@@ -234,8 +236,54 @@ is ``r ^ p`` with no table lookup on the bank read path.
    * - 63
      - even parity over bits 62:0
 
-An entry with a parity error reads as a free way and is counted in ``CNT_PARITY``. An entry that is left with no
-patch, no queued bit and all log levels 0 is written back invalid.
+An entry that is left with no patch, no queued bit and all log levels 0 is written back invalid.
+
+Corrupt entries
+~~~~~~~~~~~~~~~
+
+A way matches a return when its valid bit is set and its tag equals ``addr[19:7]``. The parity bit takes no part
+in the match. Each way's parity is checked in parallel with the tag compare, hit select and patch choice of cycle 2,
+and its result goes only into flags of the C2 register. Cycle 3 then replaces the choices of a corrupt entry by the
+choices that the raw syndromes give without a patch. This keeps the 64-bit parity tree off the path from the bank
+read into the choice.
+
+The hit select assumes that at most one way matches, so it has no priority and ORs the matching ways. A word never
+has two valid entries in its set except by corruption, for these reasons:
+
+* a return allocates a way only when no way matches its word,
+* forwarding gives each return the shadow state that older returns wrote, so two returns in flight never both
+  allocate for one word, and
+* a return that finds its word in a way with a parity error writes its new entry into that same way.
+
+A corrupt entry reads as a free way. The entry is corrupt when the matching way has a parity error, or when more
+than one way matches. Such a return is decided as if its word had no entry. It is counted in ``CNT_PARITY``, as is
+every return that sees a parity error in any way of its set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ways that match the word
+     - Shadow write of the return
+   * - One, with a parity error
+     - If the return needs an entry, the entry is allocated in the matching way. Otherwise the way is left as it
+       is.
+   * - Two or more
+     - The return keeps no entry, so it makes no push and no set-full event. It writes the lowest matching way with
+       a parity error invalid, or the lowest matching way if none has a parity error.
+   * - None
+     - If the return needs an entry, the lowest free way is allocated. A way with a parity error counts as free.
+
+Compared with simply skipping a way that has a parity error, these rules change the outcome in two corner cases.
+The reference model follows them:
+
+* A word whose matching way has a parity error now gets its new entry in that way instead of in the lowest free
+  way. The damaged word is overwritten, so later returns to the set no longer count it in ``CNT_PARITY``. The
+  decisions and the number of free ways are the same.
+* A word found in two ways (a valid entry and a damaged copy, or two copies with good parity, which takes an
+  even number of upsets) is decided for one return without its entry. A pending or failed patch is then not
+  applied. A second upset is therefore reported as uncorrectable, a correction is logged as a new condition, and
+  no push is made. The next return finds one way less. Before, the valid entry was used and the damaged copy was
+  skipped, and two copies with good parity went unnoticed.
 
 Patch choice and decisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -319,8 +367,10 @@ The shadow write of a return takes effect at the end of its cycle 4, and the ban
 return one, two or three cycles younger in the same set would therefore miss it. In cycle 2 the younger return takes
 the way from the youngest older write to its set instead of from the bank: from the decision of the return in cycle
 3 (one ahead), from the C3 write register (two ahead), or from a register that holds the write of the previous cycle
-(three ahead). The path from the C2 register through the decision into the younger return's choice is the longest
-of the forwarding paths, and is timed.
+(three ahead). A forwarded way skips the parity check. The path from the C2 register through the decision into the
+younger return's choice is the longest of the forwarding paths, and is timed. To keep it short, the shadow
+classifies the patch of each source (the bank word of each way and the three writes) against the younger return's
+raw syndromes before the forward mux, so the late forward select passes through the mux of the classes alone.
 
 Shadow clear
 ~~~~~~~~~~~~
@@ -365,6 +415,10 @@ assertion synchronous as well, so no register samples a reset that changes insid
 ``test_mode`` is high, the port drives the synchronous reset directly. The four asynchronous-clear flops are the only
 ones that do not map to a scan flop.
 
+Every register that drives a control output has the synchronous reset, so no control output is unknown after reset.
+This includes the registers that load only with a transfer: ``lkN_rsp_corrected`` and ``lkN_rsp_poisoned`` load with
+a response and ``mcN_req_write`` loads with a request, and all three are 0 until then.
+
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``sre_clock_gate``, with the test enable on ``scan_en``. In the
 ``shift`` mode both clocks run at 10 ns, and 17 chains (16 on ``core_clk``, 1 on ``apb_clk``) are stitched by location
 after global placement. No chain mixes clocks, and none ends on a synchronizer's first stage.
@@ -381,10 +435,12 @@ about 750 ps of logic and wire between registers.
 
    * - Path
      - Estimate
-   * - Shadow bank read, parity, tag compare, way select, patched syndrome, choice (cycle 2)
-     - 240 ps macro clock-to-output with 10% derate, about 300 ps of logic
+   * - Shadow bank read, tag compare, patched syndrome classes, way select, choice (cycle 2)
+     - 240 ps macro clock-to-output with 10% derate, about 430 ps of logic
+   * - Shadow bank read, parity check, corrupt-entry flags (cycle 2)
+     - 240 ps macro clock-to-output with 10% derate, about 410 ps of logic
    * - Forwarding from the C2 register through the older decision into the younger choice
-     - about 450 ps
+     - about 640 ps
    * - Hazard codeword mux and pick into the output register
      - about 300 ps, plus the wire from the west-middle to the east strip
    * - Pass-through stage to stage (about 180 um)

@@ -178,6 +178,10 @@ class ShadowEntry:
     failed: list = field(default_factory=lambda: [False] * CODEWORDS)
     levels: list = field(default_factory=lambda: [0] * CODEWORDS)
 
+    @property
+    def valid(self):
+        return True
+
     def copy(self):
         return ShadowEntry(self.tag, self.queued, self.scrub_pass, list(self.patches), list(self.failed),
                            list(self.levels))
@@ -192,6 +196,41 @@ class ShadowEntry:
             word |= int(self.failed[i]) << (48 + i)
             word |= (self.levels[i] & 0x3) << (52 + 2 * i)
         return word | ((weight(word) & 1) << 63)
+
+
+    @classmethod
+    def unpack(cls, word):
+        entry = cls((word >> 3) & 0x1FFF, bool((word >> 1) & 1), (word >> 2) & 1)
+        for i in range(CODEWORDS):
+            entry.patches[i] = (word >> (16 + 8 * i)) & 0xFF
+            entry.failed[i] = bool((word >> (48 + i)) & 1)
+            entry.levels[i] = (word >> (52 + 2 * i)) & 0x3
+        return entry
+
+
+@dataclass
+class DamagedEntry:
+    """Bank word of a shadow way that fails its parity check."""
+
+    word: int
+
+    @property
+    def valid(self):
+        return bool(self.word & 1)
+
+    @property
+    def tag(self):
+        return (self.word >> 3) & 0x1FFF
+
+
+@dataclass
+class WayLookup:
+    hit_way: object
+    target_way: object
+    corrupt: bool
+    multi_hit: bool
+    parity: bool
+    free: bool
 
 
 @dataclass
@@ -327,11 +366,53 @@ class Channel:
 
     # Shadow access
     def find_entry(self, address):
+        found = self.look_up(address)
+        if found.hit_way is None:
+            return None, None
+        return found.hit_way, self.shadow[address % SETS][found.hit_way]
+
+    def look_up(self, address):
+        """Match a word in its set on valid and tag, as the way check does."""
         ways = self.shadow[address % SETS]
-        for way, entry in enumerate(ways):
-            if entry is not None and entry.tag == address >> 7:
-                return way, entry
-        return None, None
+        tag = address >> 7
+        matching = [w for w, e in enumerate(ways) if e is not None and e.valid and e.tag == tag]
+        damaged = [w for w in matching if isinstance(ways[w], DamagedEntry)]
+        free = [w for w, e in enumerate(ways) if e is None or isinstance(e, DamagedEntry)]
+        multi_hit = len(matching) > 1
+        corrupt = multi_hit or bool(damaged)
+        if damaged:
+            target = damaged[0]
+        elif matching:
+            target = matching[0]
+        else:
+            target = free[0] if free else None
+        parity = multi_hit or any(isinstance(e, DamagedEntry) for e in ways)
+        return WayLookup(
+            hit_way=None if corrupt or not matching else matching[0],
+            target_way=target,
+            corrupt=corrupt,
+            multi_hit=multi_hit,
+            parity=parity,
+            free=bool(free) and not multi_hit,
+        )
+
+    def flip_shadow(self, address, way, bit):
+        """Flip one bit of a shadow bank word, as an upset in the bank would."""
+        ways = self.shadow[address % SETS]
+        entry = ways[way]
+        if entry is None:
+            word = 0
+        elif isinstance(entry, DamagedEntry):
+            word = entry.word
+        else:
+            word = entry.pack()
+        word ^= 1 << bit
+        if weight(word) & 1:
+            ways[way] = DamagedEntry(word)
+        elif word & 1:
+            ways[way] = ShadowEntry.unpack(word)
+        else:
+            ways[way] = None
 
     # Error log
     def write_log(self, entry):
@@ -346,7 +427,10 @@ class Channel:
 
     # Return decisions
     def handle_return(self, address, raw_word, source, return_pass=0):
-        way, hit = self.find_entry(address)
+        # A corrupt entry (a parity error, or the word in two ways) reads as a free way
+        found = self.look_up(address)
+        way = found.hit_way
+        hit = self.shadow[address % SETS][way] if way is not None else None
         entry = hit.copy() if hit is not None else ShadowEntry(address >> 7)
         was_queued = entry.queued
         queued = was_queued and source != VERIFY
@@ -397,11 +481,11 @@ class Channel:
                 entry.levels[i] = 0
 
         # Find or allocate the way
+        # A word found in two ways keeps no entry, so neither allocates nor fills the set.
         set_full = False
-        if way is None and (patch_stored or new_mask):
-            free = [w for w in range(WAYS) if self.shadow[address % SETS][w] is None]
-            if free:
-                way = free[0]
+        if way is None and (patch_stored or new_mask) and not found.multi_hit:
+            if found.free:
+                way = found.target_way
                 self.allocation_trace.append((address, way))
             else:
                 set_full = True
@@ -424,6 +508,10 @@ class Channel:
         if way is not None:
             self.shadow[address % SETS][way] = None if entry.is_empty() else entry
 
+        # Clear one way of a word found twice, a damaged one first
+        if found.multi_hit:
+            self.shadow[address % SETS][found.target_way] = None
+
         # Count the return
         corrected = any(choice in CORRECTED_CHOICES for choice in choices)
         poisoned = any(choice == UNCORRECTABLE for choice in choices)
@@ -436,6 +524,8 @@ class Channel:
             self.count("CNT_REPEAT")
         if set_full:
             self.count("CNT_SET_DROP")
+        if found.parity:
+            self.count("CNT_PARITY")
         if source == VERIFY:
             if failed_mask:
                 self.count("CNT_FAILED")

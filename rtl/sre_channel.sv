@@ -118,9 +118,14 @@ module sre_channel #(
   logic                          sh_lookup_valid;
   logic [6:0]                    sh_lookup_set;
   logic [19:0]                   sh_check_addr;
-  logic [3:0][3:0][7:0]          sh_way_patch;
+  logic [3:0][7:0]               sh_check_syndrome;
+  logic [3:0][3:0]               sh_way_equal;
+  logic [3:0][3:0]               sh_way_column;
+  logic [3:0][3:0]               sh_way_nonzero;
   logic [3:0]                    sh_hit_way;
   logic                          sh_hit;
+  logic                          sh_corrupt;
+  logic                          sh_multi_hit;
   logic                          sh_free;
   logic [1:0]                    sh_way;
   logic                          sh_parity_error;
@@ -284,9 +289,14 @@ module sre_channel #(
     .sh_lookup_valid   (sh_lookup_valid),
     .sh_lookup_set     (sh_lookup_set),
     .sh_check_addr     (sh_check_addr),
-    .sh_way_patch      (sh_way_patch),
+    .sh_check_syndrome (sh_check_syndrome),
+    .sh_way_equal      (sh_way_equal),
+    .sh_way_column     (sh_way_column),
+    .sh_way_nonzero    (sh_way_nonzero),
     .sh_hit_way        (sh_hit_way),
     .sh_hit            (sh_hit),
+    .sh_corrupt        (sh_corrupt),
+    .sh_multi_hit      (sh_multi_hit),
     .sh_free           (sh_free),
     .sh_way            (sh_way),
     .sh_parity_error   (sh_parity_error),
@@ -328,9 +338,14 @@ module sre_channel #(
     .sh_lookup_valid   (sh_lookup_valid),
     .sh_lookup_set     (sh_lookup_set),
     .sh_check_addr     (sh_check_addr),
-    .sh_way_patch      (sh_way_patch),
+    .sh_check_syndrome (sh_check_syndrome),
+    .sh_way_equal      (sh_way_equal),
+    .sh_way_column     (sh_way_column),
+    .sh_way_nonzero    (sh_way_nonzero),
     .sh_hit_way        (sh_hit_way),
     .sh_hit            (sh_hit),
+    .sh_corrupt        (sh_corrupt),
+    .sh_multi_hit      (sh_multi_hit),
     .sh_free           (sh_free),
     .sh_way            (sh_way),
     .sh_parity_error   (sh_parity_error),

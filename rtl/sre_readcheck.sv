@@ -44,9 +44,14 @@ module sre_readcheck
   output logic                         sh_lookup_valid,
   output logic [6:0]                   sh_lookup_set,
   output logic [19:0]                  sh_check_addr,
-  input  logic [3:0][3:0][7:0]         sh_way_patch,
+  output logic [3:0][7:0]              sh_check_syndrome,
+  input  logic [3:0][3:0]              sh_way_equal,
+  input  logic [3:0][3:0]              sh_way_column,
+  input  logic [3:0][3:0]              sh_way_nonzero,
   input  logic [3:0]                   sh_hit_way,
   input  logic                         sh_hit,
+  input  logic                         sh_corrupt,
+  input  logic                         sh_multi_hit,
   input  logic                         sh_free,
   input  logic [1:0]                   sh_way,
   input  logic                         sh_parity_error,
@@ -248,38 +253,32 @@ module sre_readcheck
   // Cycle 2: patch choice
   // -------------------------------------------------------------------------
 
-  logic [WAYS-1:0][CODEWORDS-1:0] way_equal;
-  logic [WAYS-1:0][CODEWORDS-1:0] way_column;
   logic [CODEWORDS-1:0]           select_equal;
   logic [CODEWORDS-1:0]           select_column;
+  logic [CODEWORDS-1:0]           select_nonzero;
   logic [CODEWORDS-1:0]           choice_clean;
   logic [CODEWORDS-1:0]           choice_patch;
   logic [CODEWORDS-1:0]           choice_raw;
   logic [CODEWORDS-1:0]           choice_second;
   logic [CODEWORDS-1:0]           choice_uncorrectable;
-  logic [CODEWORDS-1:0]           patch_nonzero;
+  logic [CODEWORDS-1:0]           raw_only_at_raw;
+  logic [CODEWORDS-1:0]           raw_only_uncorrectable;
 
   assign sh_check_addr = c1_addr;
+  assign sh_check_syndrome = c1_raw_syndrome;
 
-  // Classify r ^ p for every way, then select by the hit way
-  // The bank data arrives late in this cycle, so the patched syndrome is
-  // formed and classified in every way in parallel with the tag compare.
-  always_comb begin
-    for (int way = 0; way < WAYS; way++) begin
-      for (int cw = 0; cw < CODEWORDS; cw++) begin
-        way_equal[way][cw] = c1_raw_syndrome[cw] == sh_way_patch[way][cw];
-        way_column[way][cw] = names_bit(c1_raw_syndrome[cw] ^ sh_way_patch[way][cw]);
-      end
-    end
-  end
-
+  // Select the classes of r ^ p by the hit way
+  // The bank data arrives late in this cycle, so the shadow classifies the
+  // patched syndrome in every way in parallel with the tag compare.
   always_comb begin
     select_equal = '0;
     select_column = '0;
+    select_nonzero = '0;
     for (int way = 0; way < WAYS; way++) begin
       if (sh_hit_way[way]) begin
-        select_equal = select_equal | way_equal[way];
-        select_column = select_column | way_column[way];
+        select_equal = select_equal | sh_way_equal[way];
+        select_column = select_column | sh_way_column[way];
+        select_nonzero = select_nonzero | sh_way_nonzero[way];
       end
     end
   end
@@ -291,11 +290,9 @@ module sre_readcheck
   assign choice_second = ~c1_raw_zero & ~select_equal & ~c1_raw_column & select_column;
   assign choice_uncorrectable = ~c1_raw_zero & ~select_equal & ~c1_raw_column & ~select_column;
 
-  always_comb begin
-    for (int cw = 0; cw < CODEWORDS; cw++) begin
-      patch_nonzero[cw] = |sh_patch[cw];
-    end
-  end
+  // Decode without a patch as well, for a corrupt entry
+  assign raw_only_at_raw = ~c1_raw_zero & c1_raw_column;
+  assign raw_only_uncorrectable = ~c1_raw_zero & ~c1_raw_column;
 
   logic                      c2_valid;
   logic [19:0]               c2_addr;
@@ -307,8 +304,13 @@ module sre_readcheck
   logic [CODEWORDS-1:0]      c2_at_raw;
   logic [CODEWORDS-1:0]      c2_second;
   logic [CODEWORDS-1:0]      c2_uncorrectable;
+  logic [CODEWORDS-1:0]      c2_raw_at_raw;
+  logic [CODEWORDS-1:0]      c2_raw_uncorrectable;
   logic                      c2_hit;
+  logic                      c2_corrupt;
+  logic                      c2_multi_hit;
   logic                      c2_free;
+  logic                      c2_full;
   logic [1:0]                c2_way;
   logic                      c2_parity_error;
   logic                      c2_queued;
@@ -344,17 +346,51 @@ module sre_readcheck
     c2_at_raw <= choice_raw;
     c2_second <= choice_second;
     c2_uncorrectable <= choice_uncorrectable;
+    c2_raw_at_raw <= raw_only_at_raw;
+    c2_raw_uncorrectable <= raw_only_uncorrectable;
     c2_hit <= sh_hit;
-    c2_free <= sh_free;
+    c2_corrupt <= sh_corrupt;
+    c2_multi_hit <= sh_multi_hit;
+    c2_free <= sh_free & ~sh_multi_hit;
+    c2_full <= ~sh_free & ~sh_multi_hit;
     c2_way <= sh_way;
-    c2_parity_error <= sh_parity_error;
+    c2_parity_error <= sh_parity_error | sh_multi_hit;
     c2_queued <= sh_queued;
     c2_pass <= sh_pass;
     c2_patch <= sh_patch;
-    c2_patch_nonzero <= patch_nonzero;
+    c2_patch_nonzero <= select_nonzero;
     c2_failed <= sh_failed;
     c2_level <= sh_level;
   end
+
+  // -------------------------------------------------------------------------
+  // Cycle 3: corrupt entry
+  // -------------------------------------------------------------------------
+
+  logic [CODEWORDS-1:0]      by_patch;
+  logic [CODEWORDS-1:0]      at_raw;
+  logic [CODEWORDS-1:0]      second;
+  logic [CODEWORDS-1:0]      uncorrectable;
+  logic                      old_queued;
+  logic                      old_pass;
+  logic [CODEWORDS-1:0][7:0] old_patch;
+  logic [CODEWORDS-1:0]      old_patch_nonzero;
+  logic [CODEWORDS-1:0]      old_failed;
+  logic [CODEWORDS-1:0][1:0] old_level;
+
+  // Decode a corrupt entry's word as if it had none
+  // The parity check ends in the C2 flags rather than in the choice, which
+  // keeps it off the bank read path. The entry then reads as a free way.
+  assign by_patch = c2_by_patch & ~{CODEWORDS{c2_corrupt}};
+  assign second = c2_second & ~{CODEWORDS{c2_corrupt}};
+  assign at_raw = c2_corrupt ? c2_raw_at_raw : c2_at_raw;
+  assign uncorrectable = c2_corrupt ? c2_raw_uncorrectable : c2_uncorrectable;
+  assign old_queued = c2_queued & ~c2_corrupt;
+  assign old_pass = c2_pass & ~c2_corrupt;
+  assign old_patch = c2_patch & ~{(8 * CODEWORDS){c2_corrupt}};
+  assign old_patch_nonzero = c2_patch_nonzero & ~{CODEWORDS{c2_corrupt}};
+  assign old_failed = c2_failed & ~{CODEWORDS{c2_corrupt}};
+  assign old_level = c2_level & ~{(2 * CODEWORDS){c2_corrupt}};
 
   // -------------------------------------------------------------------------
   // Cycle 3: correction
@@ -369,7 +405,7 @@ module sre_readcheck
   // codeword as stored plus the corrections.
   always_comb begin
     for (int cw = 0; cw < CODEWORDS; cw++) begin
-      use_patch[cw] = c2_by_patch[cw] | c2_second[cw];
+      use_patch[cw] = by_patch[cw] | second[cw];
       if (use_patch[cw]) begin
         chosen_syndrome[cw] = c2_raw_syndrome[cw] ^ c2_patch[cw];
         corrected_data[72*cw +: 72] = c2_data[72*cw +: 72] ^ position_of(chosen_syndrome[cw]) ^ position_of(c2_patch[cw]);
@@ -421,51 +457,51 @@ module sre_readcheck
   assign source_verify = c2_tag[13:12] == SRC_VERIFY;
 
   // Take the queued bit as 0 on a verify return
-  assign queued_now = c2_queued & ~source_verify;
+  assign queued_now = old_queued & ~source_verify;
 
   // Decide each codeword
   // A verify that is corrected by a pending patch marks it failed first, so
   // the failed patch asks for no further push.
   always_comb begin
     for (int cw = 0; cw < CODEWORDS; cw++) begin
-      verify_fail[cw] = source_verify & c2_by_patch[cw] & ~c2_failed[cw];
-      new_failed[cw] = ~c2_at_raw[cw] & (c2_failed[cw] | verify_fail[cw]);
-      keep_patch[cw] = ~(c2_clean[cw] & ~c2_failed[cw]);
-      new_patch_nonzero[cw] = c2_at_raw[cw] | (keep_patch[cw] & c2_patch_nonzero[cw]);
-      if (c2_at_raw[cw]) begin
+      verify_fail[cw] = source_verify & by_patch[cw] & ~old_failed[cw];
+      new_failed[cw] = ~at_raw[cw] & (old_failed[cw] | verify_fail[cw]);
+      keep_patch[cw] = ~(c2_clean[cw] & ~old_failed[cw]);
+      new_patch_nonzero[cw] = at_raw[cw] | (keep_patch[cw] & old_patch_nonzero[cw]);
+      if (at_raw[cw]) begin
         new_patch[cw] = c2_raw_syndrome[cw];
       end else if (keep_patch[cw]) begin
-        new_patch[cw] = c2_patch[cw];
+        new_patch[cw] = old_patch[cw];
       end else begin
         new_patch[cw] = 8'd0;
       end
-      severity_one[cw] = c2_by_patch[cw] | c2_at_raw[cw];
-      severity_two[cw] = c2_second[cw] | c2_uncorrectable[cw];
-      new_condition[cw] = (severity_two[cw] & ~c2_level[cw][1]) | (severity_one[cw] & (c2_level[cw] == 2'd0));
+      severity_one[cw] = by_patch[cw] | at_raw[cw];
+      severity_two[cw] = second[cw] | uncorrectable[cw];
+      new_condition[cw] = (severity_two[cw] & ~old_level[cw][1]) | (severity_one[cw] & (old_level[cw] == 2'd0));
       if (c2_clean[cw]) begin
         new_level[cw] = 2'd0;
       end else if (severity_two[cw]) begin
         new_level[cw] = 2'd2;
-      end else if (c2_level[cw] == 2'd0) begin
+      end else if (old_level[cw] == 2'd0) begin
         new_level[cw] = 2'd1;
       end else begin
-        new_level[cw] = c2_level[cw];
+        new_level[cw] = old_level[cw];
       end
-      want_push[cw] = c2_at_raw[cw] | c2_second[cw] | (c2_by_patch[cw] & ~c2_failed[cw] & ~source_verify);
+      want_push[cw] = at_raw[cw] | second[cw] | (by_patch[cw] & ~old_failed[cw] & ~source_verify);
     end
   end
 
   assign any_error = ~&c2_clean;
-  assign any_corrected = |(c2_by_patch | c2_at_raw | c2_second);
+  assign any_corrected = |(by_patch | at_raw | second);
 
-  // Allocate the lowest free way for a patch or a new condition
-  assign need_entry = |c2_at_raw | |new_condition;
+  // Allocate the way chosen by the shadow for a patch or a new condition
+  assign need_entry = |at_raw | |new_condition;
   assign allocate = ~c2_hit & need_entry & c2_free;
-  assign set_full = ~c2_hit & need_entry & ~c2_free;
+  assign set_full = ~c2_hit & need_entry & c2_full;
   assign entry_kept = c2_hit | allocate;
 
   // Push unless queued, or again if a scrub finds it queued in another pass
-  assign repush = source_scrub & c2_queued & (c2_pass != c2_tag[0]);
+  assign repush = source_scrub & old_queued & (old_pass != c2_tag[0]);
   assign push = entry_kept & ((|want_push & ~queued_now) | repush);
   assign queue_room = q_push_valid ? (q_count < 7'd63) : (q_count < 7'd64);
   assign push_accept = push & queue_room;
@@ -473,23 +509,25 @@ module sre_readcheck
 
   // Build the new entry
   assign new_queued = push ? push_accept : queued_now;
-  assign new_pass = push_accept ? scrub_pass : c2_pass;
+  assign new_pass = push_accept ? scrub_pass : old_pass;
   assign new_valid = any_error | |new_patch_nonzero | new_queued;
   assign entry_changed = ~new_valid
-                       | (new_queued != c2_queued)
-                       | (new_pass != c2_pass)
-                       | (new_patch != c2_patch)
-                       | (new_failed != c2_failed)
-                       | (new_level != c2_level);
+                       | (new_queued != old_queued)
+                       | (new_pass != old_pass)
+                       | (new_patch != old_patch)
+                       | (new_failed != old_failed)
+                       | (new_level != old_level);
 
   // Forward every kept entry, write only a changed one
   // An unchanged entry forwarded to a younger return equals what the banks
   // and the older writes give it, so the compare stays off the forward path.
-  assign sh_update_forward = c2_valid & entry_kept;
-  assign sh_update_write = c2_valid & (allocate | (c2_hit & entry_changed));
+  // A word found in two ways keeps no entry and clears one of them, the
+  // matching way with a parity error if there is one.
+  assign sh_update_forward = c2_valid & (entry_kept | c2_multi_hit);
+  assign sh_update_write = c2_valid & (allocate | (c2_hit & entry_changed) | c2_multi_hit);
   assign sh_update_way = c2_way;
   assign sh_update_addr = c2_addr;
-  assign sh_update_valid = new_valid;
+  assign sh_update_valid = new_valid & ~c2_multi_hit;
   assign sh_update_queued = new_queued;
   assign sh_update_pass = new_pass;
   assign sh_update_patch = new_patch;
@@ -531,7 +569,7 @@ module sre_readcheck
 
   // Rank the kinds
   always_comb begin
-    if (|(condition_mask & c2_uncorrectable)) begin
+    if (|(condition_mask & uncorrectable)) begin
       event_kind = KIND_UNCORRECT;
     end else if (|verify_fail) begin
       event_kind = KIND_VERIFY;
@@ -539,7 +577,7 @@ module sre_readcheck
       event_kind = KIND_SET_FULL;
     end else if (push_refuse && |condition_mask) begin
       event_kind = KIND_QUEUE;
-    end else if (|(condition_mask & c2_second)) begin
+    end else if (|(condition_mask & second)) begin
       event_kind = KIND_SECOND;
     end else begin
       event_kind = KIND_CORRECTED;
@@ -595,7 +633,7 @@ module sre_readcheck
       q_push_valid <= c2_valid & push_accept;
       log_valid <= c2_valid & |event_mask;
       ev_corrected <= c2_valid & any_corrected;
-      ev_uncorrectable <= c2_valid & |c2_uncorrectable;
+      ev_uncorrectable <= c2_valid & |uncorrectable;
       ev_repeat <= c2_valid & any_error & ~|new_condition;
       ev_repaired <= c2_valid & source_verify & ~|verify_fail;
       ev_failed <= c2_valid & source_verify & |verify_fail;
@@ -616,7 +654,7 @@ module sre_readcheck
     c3_tag <= c2_tag[11:0];
     c3_addr <= c2_addr;
     c3_corrected <= any_corrected;
-    c3_poisoned <= |c2_uncorrectable;
+    c3_poisoned <= |uncorrectable;
     c3_log_mask <= event_mask;
     c3_log_kind <= event_kind;
     c3_log_syndrome <= event_syndrome;
@@ -647,11 +685,18 @@ module sre_readcheck
 
   logic rsp_clk;
 
+  // Reset the response flags as well, so that no control output is unknown
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lk_rsp_valid <= 1'b0;
+      lk_rsp_corrected <= 1'b0;
+      lk_rsp_poisoned <= 1'b0;
     end else begin
       lk_rsp_valid <= c3_live;
+      if (c3_live) begin
+        lk_rsp_corrected <= c3_corrected;
+        lk_rsp_poisoned <= c3_poisoned;
+      end
     end
   end
 
@@ -665,8 +710,6 @@ module sre_readcheck
 
   always_ff @(posedge rsp_clk) begin
     lk_rsp_tag <= c3_tag;
-    lk_rsp_corrected <= c3_corrected;
-    lk_rsp_poisoned <= c3_poisoned;
     for (int cw = 0; cw < CODEWORDS; cw++) begin
       lk_rsp_data[64*cw +: 64] <= c3_data[72*cw +: 64];
     end

@@ -244,13 +244,18 @@ module sre_request (
   assign out_wdata_load = out_load & (spare_valid ? spare_write : (pick_valid & pick_write));
   assign spare_load = pick_valid & !out_load;
 
+  // Reset the write flag with the valid, so that mc_req_write is never unknown
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
+      out_write <= 1'b0;
       spare_valid <= 1'b0;
     end else begin
       if (out_load) begin
         out_valid <= spare_valid | pick_valid;
+      end
+      if (out_fill) begin
+        out_write <= spare_valid ? spare_write : pick_write;
       end
       spare_valid <= spare_valid ? !out_load : spare_load;
     end
@@ -259,7 +264,6 @@ module sre_request (
   // Load the output register from the spare or the pick
   always_ff @(posedge clk) begin
     if (out_fill) begin
-      out_write <= spare_valid ? spare_write : pick_write;
       out_addr <= spare_valid ? spare_addr : pick_addr;
       out_tag <= spare_valid ? spare_tag : pick_tag;
     end

@@ -1,5 +1,7 @@
 // Shadow table of one channel
-module sre_shadow (
+module sre_shadow
+  import sre_pkg::*;
+(
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
@@ -14,9 +16,14 @@ module sre_shadow (
 
   // way check, cycle 2 of a return
   input  logic [19:0]          sh_check_addr,
-  output logic [3:0][3:0][7:0] sh_way_patch,
+  input  logic [3:0][7:0]      sh_check_syndrome,
+  output logic [3:0][3:0]      sh_way_equal,
+  output logic [3:0][3:0]      sh_way_column,
+  output logic [3:0][3:0]      sh_way_nonzero,
   output logic [3:0]           sh_hit_way,
   output logic                 sh_hit,
+  output logic                 sh_corrupt,
+  output logic                 sh_multi_hit,
   output logic                 sh_free,
   output logic [1:0]           sh_way,
   output logic                 sh_parity_error,
@@ -52,6 +59,37 @@ module sre_shadow (
     logic [3:0]      failed;
     logic [3:0][1:0] level;
   } entry_t;
+
+  // Patched syndrome classes of the four codewords
+  typedef struct packed {
+    logic [3:0] equal;
+    logic [3:0] column;
+    logic [3:0] nonzero;
+  } patch_class_t;
+
+  function automatic logic [71:0][7:0] column_table();
+    logic [71:0][7:0] table_value;
+    for (int pos = 0; pos < 72; pos++) begin
+      table_value[pos] = h_column(pos);
+    end
+    return table_value;
+  endfunction
+
+  localparam logic [71:0][7:0] COLUMN = column_table();
+
+  // Compare r with p, and test whether r ^ p names a bit
+  function automatic patch_class_t classify(input logic [3:0][7:0] syndrome, input logic [3:0][7:0] patch);
+    patch_class_t result;
+    for (int cw = 0; cw < 4; cw++) begin
+      result.equal[cw] = syndrome[cw] == patch[cw];
+      result.column[cw] = 1'b0;
+      for (int pos = 0; pos < 72; pos++) begin
+        result.column[cw] = result.column[cw] | ((syndrome[cw] ^ patch[cw]) == COLUMN[pos]);
+      end
+      result.nonzero[cw] = |patch[cw];
+    end
+    return result;
+  endfunction
 
   // Pack an entry into its 64-bit bank word with even parity
   function automatic logic [63:0] pack_entry(input entry_t entry);
@@ -217,10 +255,15 @@ module sre_shadow (
   logic            write_tag_match;
   logic            last_tag_match;
   entry_t [WAYS-1:0] view;
-  logic [WAYS-1:0] way_hit;
+  patch_class_t    update_class;
+  patch_class_t    write_class;
+  patch_class_t    last_class;
+  logic [WAYS-1:0] way_match;
   logic [WAYS-1:0] way_free;
   logic [WAYS-1:0] way_parity_error;
-  logic [WAYS-1:0] free_first;
+  logic [WAYS-1:0] match_error;
+  logic [WAYS-1:0] target_ways;
+  logic [WAYS-1:0] target_first;
   entry_t          hit_entry;
 
   assign check_set = sh_check_addr[6:0];
@@ -236,10 +279,19 @@ module sre_shadow (
   assign write_tag_match = write_entry.tag == check_tag;
   assign last_tag_match = last_entry.tag == check_tag;
 
+  // Classify the patches of the writes in flight
+  // The forward select arrives late from the older return's decision, so
+  // each source is classified against the return's syndromes first and only
+  // the classes pass the forward mux.
+  assign update_class = classify(sh_check_syndrome, sh_update_patch);
+  assign write_class = classify(sh_check_syndrome, write_entry.patch);
+  assign last_class = classify(sh_check_syndrome, last_entry.patch);
+
   // Build the view of each way
   // The youngest older write to a way replaces the bank word. A forwarded
   // entry was built in this block, so it skips the parity check and its tag
   // compare comes from registers, leaving one mux level on the bank path.
+  // The match ignores parity, which only reaches the flags below.
   for (genvar way = 0; way < WAYS; way++) begin : g_view
     entry_t bank_entry;
     entry_t forward_entry;
@@ -247,13 +299,16 @@ module sre_shadow (
     logic   forward_2;
     logic   forward_3;
     logic   forward_any;
-    logic   forward_hit;
+    logic   forward_match;
     logic   bank_parity_ok;
-    logic   bank_hit;
+    logic   bank_match;
+    patch_class_t bank_class;
+    patch_class_t view_class;
 
     assign bank_entry = unpack_entry(bank_data[way][59:0]);
+    assign bank_class = classify(sh_check_syndrome, bank_entry.patch);
     assign bank_parity_ok = ~^bank_data[way];
-    assign bank_hit = bank_entry.valid & bank_parity_ok & (bank_entry.tag == check_tag);
+    assign bank_match = bank_entry.valid & (bank_entry.tag == check_tag);
 
     assign forward_1 = update_set_match & (sh_update_way == 2'(way));
     assign forward_2 = write_set_match & (write_way == 2'(way));
@@ -263,56 +318,85 @@ module sre_shadow (
     always_comb begin
       if (forward_1) begin
         forward_entry = update_entry;
-        forward_hit = sh_update_valid & update_tag_match;
+        forward_match = sh_update_valid & update_tag_match;
       end else if (forward_2) begin
         forward_entry = write_entry;
-        forward_hit = write_entry.valid & write_tag_match;
+        forward_match = write_entry.valid & write_tag_match;
       end else begin
         forward_entry = last_entry;
-        forward_hit = last_entry.valid & last_tag_match;
+        forward_match = last_entry.valid & last_tag_match;
+      end
+    end
+
+    always_comb begin
+      if (forward_1) begin
+        view_class = update_class;
+      end else if (forward_2) begin
+        view_class = write_class;
+      end else if (forward_3) begin
+        view_class = last_class;
+      end else begin
+        view_class = bank_class;
       end
     end
 
     assign view[way] = forward_any ? forward_entry : bank_entry;
-    assign way_hit[way] = forward_any ? forward_hit : bank_hit;
+    assign way_match[way] = forward_any ? forward_match : bank_match;
     assign way_free[way] = forward_any ? ~forward_entry.valid : ~(bank_entry.valid & bank_parity_ok);
     assign way_parity_error[way] = ~forward_any & ~bank_parity_ok;
-    assign sh_way_patch[way] = view[way].patch;
+    assign sh_way_equal[way] = view_class.equal;
+    assign sh_way_column[way] = view_class.column;
+    assign sh_way_nonzero[way] = view_class.nonzero;
   end
 
-  // Pick the lowest hit way and the lowest free way
+  // Take the matching way as the hit way without a priority
+  // A word has at most one valid entry in its set, because a return only
+  // allocates when no way matches. Two matches come from a corrupted entry
+  // and are caught by the multi-hit flag, so the select may OR them.
+  assign sh_hit_way = way_match;
+  assign match_error = way_match & way_parity_error;
+  assign sh_multi_hit = (way_match[0] & (way_match[1] | way_match[2] | way_match[3]))
+                      | (way_match[1] & (way_match[2] | way_match[3]))
+                      | (way_match[2] & way_match[3]);
+  assign sh_corrupt = |match_error | sh_multi_hit;
+  assign sh_hit = |way_match & ~sh_corrupt;
+  assign sh_free = |way_free;
+  assign sh_parity_error = |way_parity_error;
+
+  // Choose the way that the return will write
+  // A matching way with a parity error comes first, so that a corrupted
+  // entry of this word is the one rewritten, then the matching way, then the
+  // lowest free way.
   always_comb begin
-    sh_hit_way = '0;
-    free_first = '0;
+    if (|match_error) begin
+      target_ways = match_error;
+    end else if (|way_match) begin
+      target_ways = way_match;
+    end else begin
+      target_ways = way_free;
+    end
+    target_first = '0;
     for (int way = 0; way < WAYS; way++) begin
-      if (way_hit[way] && sh_hit_way == '0) begin
-        sh_hit_way[way] = 1'b1;
-      end
-      if (way_free[way] && free_first == '0) begin
-        free_first[way] = 1'b1;
+      if (target_ways[way] && target_first == '0) begin
+        target_first[way] = 1'b1;
       end
     end
   end
 
-  assign sh_hit = |way_hit;
-  assign sh_free = |way_free;
-  assign sh_parity_error = |way_parity_error;
-
-  // Encode the way that the return will use
   always_comb begin
     sh_way = 2'd0;
-    for (int way = WAYS - 1; way >= 0; way--) begin
-      if (sh_hit ? sh_hit_way[way] : free_first[way]) begin
+    for (int way = 0; way < WAYS; way++) begin
+      if (target_first[way]) begin
         sh_way = 2'(way);
       end
     end
   end
 
-  // Select the hit entry, all zeros without a hit
+  // Select the matching entry, all zeros without a match
   always_comb begin
     hit_entry = '0;
     for (int way = 0; way < WAYS; way++) begin
-      if (sh_hit_way[way]) begin
+      if (way_match[way]) begin
         hit_entry = hit_entry | view[way];
       end
     end

@@ -3,3 +3,4 @@
 lint_off -file "*/asap7sc7p5t_SEQ_*"
 lint_off -rule UNUSEDPARAM -file "*/sre_pkg.sv"
 lint_off -rule UNUSEDSIGNAL -file "*/sre_pkg.sv"
+lint_off -rule UNUSEDSIGNAL -file "*/sre_macro_hooks_pkg.sv"

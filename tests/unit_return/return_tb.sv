@@ -81,9 +81,14 @@ module return_tb;
   logic                 sh_lookup_valid;
   logic [6:0]           sh_lookup_set;
   logic [19:0]          sh_check_addr;
-  logic [3:0][3:0][7:0] sh_way_patch;
+  logic [3:0][7:0]      sh_check_syndrome;
+  logic [3:0][3:0]      sh_way_equal;
+  logic [3:0][3:0]      sh_way_column;
+  logic [3:0][3:0]      sh_way_nonzero;
   logic [3:0]           sh_hit_way;
   logic                 sh_hit;
+  logic                 sh_corrupt;
+  logic                 sh_multi_hit;
   logic                 sh_free;
   logic [1:0]           sh_way;
   logic                 sh_parity_error;
@@ -111,8 +116,9 @@ module return_tb;
     .hz_fill_valid, .hz_fill_index, .hz_fill_data, .hz_free_valid, .hz_free_index,
     .q_count, .q_push_valid, .q_push_addr, .scrub_pass, .timestamp,
     .ready, .epoch,
-    .sh_lookup_valid, .sh_lookup_set, .sh_check_addr, .sh_way_patch, .sh_hit_way, .sh_hit,
-    .sh_free, .sh_way, .sh_parity_error, .sh_queued, .sh_pass, .sh_patch, .sh_failed, .sh_level,
+    .sh_lookup_valid, .sh_lookup_set, .sh_check_addr, .sh_check_syndrome, .sh_way_equal, .sh_way_column,
+    .sh_way_nonzero, .sh_hit_way, .sh_hit,
+    .sh_corrupt, .sh_multi_hit, .sh_free, .sh_way, .sh_parity_error, .sh_queued, .sh_pass, .sh_patch, .sh_failed, .sh_level,
     .sh_update_forward, .sh_update_write, .sh_update_way, .sh_update_addr, .sh_update_valid,
     .sh_update_queued, .sh_update_pass, .sh_update_patch, .sh_update_failed, .sh_update_level,
     .log_valid (rc_log_valid), .log_entry (rc_log_entry),
@@ -122,8 +128,9 @@ module return_tb;
 
   sre_shadow u_shadow (
     .clk, .rst_n, .scan_en, .ready, .epoch,
-    .sh_lookup_valid, .sh_lookup_set, .sh_check_addr, .sh_way_patch, .sh_hit_way, .sh_hit,
-    .sh_free, .sh_way, .sh_parity_error, .sh_queued, .sh_pass, .sh_patch, .sh_failed, .sh_level,
+    .sh_lookup_valid, .sh_lookup_set, .sh_check_addr, .sh_check_syndrome, .sh_way_equal, .sh_way_column,
+    .sh_way_nonzero, .sh_hit_way, .sh_hit,
+    .sh_corrupt, .sh_multi_hit, .sh_free, .sh_way, .sh_parity_error, .sh_queued, .sh_pass, .sh_patch, .sh_failed, .sh_level,
     .sh_update_forward, .sh_update_write, .sh_update_way, .sh_update_addr, .sh_update_valid,
     .sh_update_queued, .sh_update_pass, .sh_update_patch, .sh_update_failed, .sh_update_level
   );
@@ -903,9 +910,14 @@ module return_tb;
     logic [6:0]      set;
     bit              hit;
     bit              free;
+    bit              full;
     bit              parity;
+    bit              multi_hit;
+    int              match_count;
     int              hit_way;
     int              free_way;
+    int              error_way;
+    int              target_way;
     logic [63:0]     old_word;
     logic [63:0]     new_word;
     bit              queued;
@@ -952,29 +964,43 @@ module return_tb;
     end
 
     // look up the set
+    // A word matches on valid and tag alone. A match with a parity error, or
+    // more than one match, leaves the word without a usable entry.
     set = addr[6:0];
-    hit = 1'b0;
-    free = 1'b0;
     parity = 1'b0;
-    hit_way = 0;
-    free_way = 0;
+    match_count = 0;
+    hit_way = -1;
+    free_way = -1;
+    error_way = -1;
     for (int index = 0; index < 4; index++) begin
       logic [63:0] word;
       bit          usable;
+      bit          match;
       word = model_bank[index][set];
       usable = word[0] && !(^word);
+      match = word[0] && word[15:3] == addr[19:7];
       if (^word) begin
         parity = 1'b1;
       end
-      if (usable && word[15:3] == addr[19:7] && !hit) begin
-        hit = 1'b1;
-        hit_way = index;
+      if (match) begin
+        match_count++;
+        if (hit_way < 0) begin
+          hit_way = index;
+        end
+        if (^word && error_way < 0) begin
+          error_way = index;
+        end
       end
-      if (!usable && !free) begin
-        free = 1'b1;
+      if (!usable && free_way < 0) begin
         free_way = index;
       end
     end
+    multi_hit = match_count > 1;
+    hit = match_count == 1 && error_way < 0;
+    parity = parity || multi_hit;
+    free = free_way >= 0 && !multi_hit;
+    full = free_way < 0 && !multi_hit;
+    target_way = error_way >= 0 ? error_way : (hit_way >= 0 ? hit_way : free_way);
     old_word = hit ? model_bank[hit_way][set] : 64'd0;
     queued = old_word[1];
     pass = old_word[2];
@@ -1056,15 +1082,14 @@ module return_tb;
 
     // find or allocate the way
     kept = hit;
-    way = hit_way;
+    way = target_way;
     allocate = 1'b0;
     set_full = 1'b0;
     if (!hit && (patch_stored || new_mask != 0)) begin
       if (free) begin
         kept = 1'b1;
         allocate = 1'b1;
-        way = free_way;
-      end else begin
+      end else if (full) begin
         set_full = 1'b1;
       end
     end
@@ -1105,6 +1130,15 @@ module return_tb;
       expected.write_set = set;
       expected.write_word = new_word;
       model_bank[way][set] = new_word;
+    end
+
+    // clear one way of a word found twice
+    if (multi_hit) begin
+      expected.write = 1'b1;
+      expected.write_way = 2'(way);
+      expected.write_set = set;
+      expected.write_word = '0;
+      model_bank[way][set] = '0;
     end
 
     // log event
@@ -1220,6 +1254,15 @@ module return_tb;
         && a.write_word === b.write_word && a.drop === b.drop;
   endfunction
 
+  // Bank words to load after the reset of a run, for corrupted entries
+  typedef struct {
+    int          way;
+    int          set;
+    logic [63:0] word;
+  } preset_t;
+
+  preset_t bank_presets [$];
+
   // Send a list of returns; gap_mode 0 back to back, 1 four idle cycles, 2 random 0 to 3
   task automatic run_against_model(input return_t returns [$], input int gap_mode, input string label);
     int      starts [$];
@@ -1232,6 +1275,10 @@ module return_tb;
 
     reset_and_clear();
     model_reset();
+    foreach (bank_presets[index]) begin
+      set_bank_word(bank_presets[index].way, bank_presets[index].set, bank_presets[index].word);
+      model_bank[bank_presets[index].way][bank_presets[index].set] = bank_presets[index].word;
+    end
     foreach (returns[index]) begin
       return_t item;
       item = returns[index];
@@ -1350,6 +1397,199 @@ module return_tb;
     q_count = '0;
     hz_read_wait = '0;
     hz_verify_wait = '0;
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Test: corrupt shadow entries
+  // -------------------------------------------------------------------------
+
+  task automatic test_corrupt();
+    logic [255:0]    data;
+    logic [287:0]    word;
+    logic [287:0]    read_word;
+    logic [19:0]     addr;
+    logic [19:0]     other;
+    logic [6:0]      set;
+    logic [3:0][7:0] patch;
+    logic [3:0]      failed;
+    logic [3:0][1:0] level;
+    logic [63:0]     entry;
+    result_t         result;
+    result_t         first;
+    result_t         second;
+    int              start_first;
+    int              start_second;
+    return_t         returns [$];
+    logic [19:0]     addrs [8];
+    logic [255:0]    base [8];
+
+    data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    word = encode_word(data);
+    scrub_pass = 1'b1;
+    q_count = '0;
+
+    $display("  matching way with a parity error is rewritten in place");
+    addr = 20'h0_2345;
+    set = addr[6:0];
+    patch = '0;
+    failed = '0;
+    level = '0;
+    patch[0] = col(3);
+    level[0] = 2'd1;
+    set_bank_word(2, set, make_entry(1, 1, 0, addr, patch, failed, level) ^ 64'h10_0000);
+    send_wait(addr, live_tag(12'h1), flip(word, 0, 3), result);
+    expect_rsp(result, data, 1, 0, "parity match");
+    expect_events(result, ev(EV_CORRECTED, EV_PARITY), "parity match");
+    expect_log(result, 1, expected_log(addr, 4'b0001, col(3), 3'd0), "parity match: logged as new");
+    check(result.push, "parity match: pushed, the queued bit was not trusted");
+    check(result.write && result.write_way == 2'd2, $sformatf("parity match: written in way %0d, not 2", result.write_way));
+    expect_write(result, 1, make_entry(1, 1, 1, addr, patch, failed, level), "parity match");
+    send_wait(addr, live_tag(12'h2), flip(word, 0, 3), result);
+    expect_events(result, ev(EV_CORRECTED, EV_REPEAT), "rewritten entry");
+    check(!result.push && !result.write, "rewritten entry: used as it stands");
+
+    $display("  corrupt entry decoded without its patch");
+    addr = 20'h0_23C6;
+    set = addr[6:0];
+    patch = '0;
+    level = '0;
+    patch[1] = col(10);
+    level[1] = 2'd1;
+    set_bank_word(1, set, make_entry(1, 1, 1, addr, patch, failed, level) ^ (64'd1 << 61));
+    read_word = flip(flip(word, 1, 10), 1, 20);
+    send_wait(addr, live_tag(12'h3), read_word, result);
+    expect_rsp(result, data_of(read_word), 0, 1, "no patch");
+    expect_events(result, ev(EV_UNCORRECTABLE, EV_PARITY), "no patch");
+    expect_log(result, 1, expected_log(addr, 4'b0010, col(10) ^ col(20), 3'd2), "no patch: uncorrectable");
+    patch = '0;
+    level = '0;
+    level[1] = 2'd2;
+    check(result.write && result.write_way == 2'd1, "no patch: written in way 1");
+    expect_write(result, 1, make_entry(1, 0, 0, addr, patch, failed, level), "no patch");
+
+    $display("  clean read leaves a corrupt entry");
+    addr = 20'h0_2447;
+    set = addr[6:0];
+    patch = '0;
+    level = '0;
+    patch[0] = col(7);
+    level[0] = 2'd1;
+    entry = make_entry(1, 0, 0, addr, patch, failed, level) ^ (64'd1 << 60);
+    set_bank_word(0, set, entry);
+    send_wait(addr, live_tag(12'h4), word, result);
+    expect_rsp(result, data, 0, 0, "clean");
+    expect_events(result, ev(EV_PARITY), "clean");
+    check(!result.write && !result.push && !result.log, "clean: nothing written");
+    check(bank_word(0, set) === entry, "clean: corrupt entry still in way 0");
+
+    $display("  word in two ways, one with a parity error");
+    addr = 20'h0_24C8;
+    set = addr[6:0];
+    patch = '0;
+    failed = '0;
+    level = '0;
+    patch[0] = col(5);
+    failed[0] = 1'b1;
+    level[0] = 2'd1;
+    entry = make_entry(1, 0, 0, addr, patch, failed, level);
+    set_bank_word(0, set, entry);
+    patch = '0;
+    failed = '0;
+    level = '0;
+    level[2] = 2'd2;
+    set_bank_word(3, set, make_entry(1, 0, 0, addr, patch, failed, level) ^ (64'd1 << 61));
+    send_wait(addr, live_tag(12'h5), flip(word, 0, 5), result);
+    expect_rsp(result, data, 1, 0, "two ways");
+    expect_events(result, ev(EV_CORRECTED, EV_PARITY), "two ways");
+    expect_log(result, 1, expected_log(addr, 4'b0001, col(5), 3'd0), "two ways: decided without an entry");
+    check(!result.push, "two ways: no push");
+    check(result.write && result.write_way == 2'd3, "two ways: way 3 cleared");
+    expect_write(result, 1, '0, "two ways");
+    send_wait(addr, live_tag(12'h6), flip(word, 0, 5), result);
+    expect_events(result, ev(EV_CORRECTED, EV_REPEAT), "one way left");
+    check(!result.push && !result.write && !result.log, "one way left: failed patch in way 0 used");
+    check(bank_word(0, set) === entry, "one way left: way 0 kept");
+
+    $display("  word in two ways with good parity");
+    addr = 20'h0_2549;
+    set = addr[6:0];
+    patch = '0;
+    failed = '0;
+    level = '0;
+    patch[3] = col(40);
+    level[3] = 2'd1;
+    set_bank_word(1, set, make_entry(1, 1, 0, addr, patch, failed, level));
+    entry = make_entry(1, 1, 1, addr, patch, failed, level);
+    set_bank_word(2, set, entry);
+    send_wait(addr, scrub_tag(1'b1), flip(word, 3, 40), result);
+    expect_events(result, ev(EV_CORRECTED, EV_PARITY), "duplicate");
+    expect_log(result, 1, expected_log(addr, 4'b1000, col(40), 3'd0), "duplicate: decided without an entry");
+    check(!result.push, "duplicate: no push");
+    check(result.write && result.write_way == 2'd1 && result.write_word == '0, "duplicate: way 1 cleared");
+    send_wait(addr, scrub_tag(1'b1), flip(word, 3, 40), result);
+    expect_events(result, ev(EV_CORRECTED, EV_REPEAT), "duplicate cleared");
+    check(!result.push && !result.write, "duplicate cleared: way 2 used");
+
+    $display("  back-to-back returns over a corrupt entry");
+    addr = 20'h0_25CA;
+    other = 20'h0_264A;
+    set = addr[6:0];
+    patch = '0;
+    failed = '0;
+    level = '0;
+    level[1] = 2'd1;
+    set_bank_word(1, set, make_entry(1, 0, 0, other, patch, failed, level));
+    set_bank_word(3, set, make_entry(1, 1, 0, addr, patch, failed, level) ^ 64'h4);
+    send(addr, live_tag(12'h7), flip(word, 2, 66), start_first);
+    send(addr, live_tag(12'h8), flip(word, 2, 66), start_second);
+    idle(8);
+    first = result_of(start_first);
+    second = result_of(start_second);
+    expect_events(first, ev(EV_CORRECTED, EV_PARITY), "first");
+    check(first.push && first.write && first.write_way == 2'd3, "first: entry rewritten in way 3 and pushed");
+    expect_events(second, ev(EV_CORRECTED, EV_REPEAT), "second");
+    check(!second.push && !second.write && !second.log, "second: forwarded entry used");
+
+    $display("  random returns over corrupt entries against the model");
+    for (int index = 0; index < 8; index++) begin
+      base[index] = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      addrs[index] = {13'(index / 2 + 1), 7'(8 + index % 2)};
+    end
+    patch = '0;
+    failed = '0;
+    level = '0;
+    level[0] = 2'd1;
+    bank_presets = {};
+    bank_presets.push_back('{1, 8, make_entry(1, 1, 0, addrs[0], patch, failed, level) ^ 64'h20_0000});
+    bank_presets.push_back('{2, 8, make_entry(1, 0, 0, addrs[2], patch, failed, level)});
+    bank_presets.push_back('{3, 8, make_entry(1, 1, 1, addrs[2], patch, failed, level)});
+    bank_presets.push_back('{0, 9, make_entry(1, 0, 0, addrs[1], patch, failed, level) ^ (64'd1 << 62)});
+    bank_presets.push_back('{3, 9, make_entry(1, 0, 0, 20'h7_FF89, patch, failed, level) ^ 64'h1});
+    for (int count = 0; count < 400; count++) begin
+      return_t item;
+      int      pick;
+      pick = $urandom_range(0, 7);
+      item.addr = addrs[pick];
+      item.data = encode_word(base[pick]);
+      for (int cw = 0; cw < 4; cw++) begin
+        int draw;
+        draw = $urandom_range(0, 9);
+        if (draw < 3) begin
+          item.data = flip(item.data, cw, 3 * pick + cw);
+        end else if (draw == 3) begin
+          item.data = flip(item.data, cw, $urandom_range(0, 71));
+        end
+      end
+      item.tag = ($urandom_range(0, 3) == 0) ? scrub_tag(1'($urandom)) : live_tag(12'($urandom));
+      returns.push_back(item);
+    end
+    q_count = 7'd0;
+    run_against_model(returns, 0, "corrupt, back to back");
+    run_against_model(returns, 2, "corrupt, random gaps");
+    q_count = 7'd64;
+    run_against_model(returns, 2, "corrupt, full queue");
+    bank_presets = {};
+    q_count = '0;
   endtask
 
   // -------------------------------------------------------------------------
@@ -1782,6 +2022,7 @@ module return_tb;
       "latency":  test_latency();
       "hazard":   test_hazard();
       "queue":    test_queue();
+      "corrupt":  test_corrupt();
       "clear":    test_clear();
       "logfifo":  test_logfifo();
       "logread":  test_logread();
