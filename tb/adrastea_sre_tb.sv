@@ -255,6 +255,7 @@ module adrastea_sre_tb;
   logic [287:0] stuck_value [2][logic [19:0]];
   bit           ever_upset  [2][logic [19:0]];
   longint       live_write_cycle [2][logic [19:0]];
+  logic [287:0] repair_data [2][logic [19:0]];
   logic [19:0]  addr_list [2][$];
   pending_t     pending [2][$];
   entry_t       entries [2][2][16];
@@ -511,6 +512,7 @@ module adrastea_sre_tb;
     stuck_value[c].delete();
     ever_upset[c].delete();
     live_write_cycle[c].delete();
+    repair_data[c].delete();
     addr_list[c].delete();
   endfunction
 
@@ -716,6 +718,7 @@ module adrastea_sre_tb;
     entries[c][epoch][index].written = 1'b1;
     ensure_word(c, addr);
     memory[c][addr] = wdata;
+    repair_data[c][addr] = wdata;
   endfunction
 
   function automatic void verify_request(int c, bit write, logic [19:0] addr, logic [13:0] tag);
@@ -1101,6 +1104,7 @@ module adrastea_sre_tb;
       mc_rd_tag[c] <= pending[c][pick].tag;
       mc_rd_data[c] <= pending[c][pick].raw;
       note_return(c, pending[c][pick]);
+      if (pending[c][pick].tag[13:12] != SRC_SCRUB) idle_count[c] = 0;
       pending[c].delete(pick);
       if (measuring) window_returns[c]++;
     end else begin
@@ -1435,16 +1439,31 @@ module adrastea_sre_tb;
     wait_issued(c);
   endtask
 
-  // Wait until the channel is answered, the device is empty and no request
-  // other than a scrub read has been issued for 64 cycles.
+  // hazard entries of the current epoch that the device has seen allocated
+  // and not yet freed by their verify return
+  function automatic int repairs_open(int c);
+    int count = 0;
+    for (int epoch = 0; epoch < 2; epoch++) begin
+      for (int index = 0; index < 16; index++) begin
+        if (entries[c][epoch][index].active && !entries[c][epoch][index].stale) count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Wait until the channel is answered, the device is empty, every repair
+  // has been verified, and neither a request nor a return other than a
+  // scrub read has passed for 64 cycles. A repair read that returns after
+  // a long hold is written back only after the return, so the quiet time
+  // counts from returns as well.
   task automatic drain(int c);
     int waited = 0;
     while ((lk_pending[c].size() > 0) || (taken[c].size() > 0) || (outstanding_total[c] > 0) ||
-           (pending[c].size() > 0) || (idle_count[c] < 64)) begin
+           (pending[c].size() > 0) || (repairs_open(c) > 0) || (idle_count[c] < 64)) begin
       @(negedge core_clk);
       if (++waited > 6000) begin
-        fail($sformatf("ch%0d: drain not reached within 6000 cycles (%0d queued, %0d taken, %0d outstanding, %0d in device)",
-                       c, lk_pending[c].size(), taken[c].size(), outstanding_total[c], pending[c].size()));
+        fail($sformatf("ch%0d: drain not reached within 6000 cycles (%0d queued, %0d taken, %0d outstanding, %0d in device, %0d repairs open)",
+                       c, lk_pending[c].size(), taken[c].size(), outstanding_total[c], pending[c].size(), repairs_open(c)));
         return;
       end
     end

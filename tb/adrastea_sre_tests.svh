@@ -23,6 +23,24 @@
     end
   endtask
 
+  // held repair read of one word in one reset epoch
+  function automatic int find_epoch_read(int c, logic [19:0] addr, bit epoch);
+    foreach (pending[c][index]) begin
+      if ((pending[c][index].tag[13:12] == SRC_REPAIR) && (pending[c][index].addr == addr) &&
+          pending[c][index].held && (pending[c][index].tag[4] == epoch)) return index;
+    end
+    return -1;
+  endfunction
+
+  // held reads of one source and word in the device
+  function automatic int pending_count(int c, logic [1:0] source, logic [19:0] addr);
+    int count = 0;
+    foreach (pending[c][index]) begin
+      if ((pending[c][index].tag[13:12] == source) && (pending[c][index].addr == addr) && pending[c][index].held) count++;
+    end
+    return count;
+  endfunction
+
   // return a held read in exactly the given cycle
   function automatic void release_at(int c, int index, longint cycle);
     pending[c][index].held = 1'b0;
@@ -102,6 +120,12 @@
     apb_read(REG_TIMESTAMP, second);
     if (second <= first) fail($sformatf("%s: TIMESTAMP did not advance (%0d, then %0d)", what, first, second));
   endtask
+
+  // verdict line of a directed case
+  function automatic void case_verdict(string name, int errors_before, string detail);
+    if (error_count == errors_before) $display("case %s: pass, %s", name, detail);
+    else $display("case %s: FAIL, %0d checks missed, %s", name, error_count - errors_before, detail);
+  endfunction
 
   // log entry fields against an expectation; time within a few cycles of
   // the decision, which is 3 cycles after the return
@@ -202,11 +226,14 @@
     logic [19:0] addr;
     logic [19:0] singles [4];
     logic [31:0] value;
+    logic [287:0] as_read;
+    response_t response;
+    int errors_before;
     int stuck_position;
     int x;
     int y;
     int z;
-    cycle_limit = 14000;
+    cycle_limit = 60000;
     background(1);
 
     // Single upsets in each codeword, the last in a check bit
@@ -235,20 +262,39 @@
     expect_read(c, addr, 0, 0, "double upset rewritten");
 
     // One correctable and one uncorrectable codeword: the repair keeps it poisoned
+    // Codeword 1 must go back bit for bit as read. Through the encoder its
+    // wrong data would get valid check bits and later read clean.
     note("errors: partly uncorrectable word");
+    errors_before = error_count;
     addr = fresh_address(c, 5);
     write_word(c, addr, random_data());
     flip_bit(c, addr, 9);
-    flip_bit(c, addr, 72 * 3 + 2);
-    flip_bit(c, addr, 72 * 3 + 60);
+    flip_bit(c, addr, 72 + 2);
+    flip_bit(c, addr, 72 + 60);
+    as_read = device_read(c, addr);
     expect_read(c, addr, 1, 1, "partly uncorrectable word");
     drain(c);
+    if (!repair_data[c].exists(addr)) begin
+      fail("partly uncorrectable word: no repair write for its corrected codeword 0");
+    end else begin
+      if (repair_data[c][addr][0 +: 72] != truth[c][addr][0 +: 72]) begin
+        fail($sformatf("partly uncorrectable word: codeword 0 written back as %018h, truth %018h",
+                       repair_data[c][addr][0 +: 72], truth[c][addr][0 +: 72]));
+      end
+      if (repair_data[c][addr][72 +: 72] != as_read[72 +: 72]) begin
+        fail($sformatf("partly uncorrectable word: uncorrectable codeword 1 written back as %018h, read as %018h",
+                       repair_data[c][addr][72 +: 72], as_read[72 +: 72]));
+      end
+    end
     if (!codeword_clean(c, addr, 0)) fail("partly uncorrectable word: codeword 0 not repaired");
-    if (codeword_clean(c, addr, 3)) fail("partly uncorrectable word: uncorrectable codeword 3 written back as clean");
+    if (syndrome(memory[c][addr][72 +: 72]) == 8'h00) fail("partly uncorrectable word: codeword 1 stored with valid check bits");
     expect_read(c, addr, 0, 1, "partly uncorrectable word after repair");
+    wait_cycles(300);
     expect_read(c, addr, 0, 1, "partly uncorrectable word after repair, again");
     write_word(c, addr, random_data());
     expect_read(c, addr, 0, 0, "partly uncorrectable word rewritten");
+    case_verdict("uncorrectable write-back", errors_before,
+                 "codeword 1 with two upsets written back as read and still poisoned until rewritten");
 
     // Stuck bit: the repair cannot fix it, so the patch stays as failed
     note("errors: stuck bit and later upsets");
@@ -318,6 +364,31 @@
     drain(c);
     expect_clean(c, addr, "stale patch word");
 
+    // Stale patch at bit 0 (column 07), then upsets at bits 1 and 2 (0B, 0D)
+    // A patch left at 07 turns the raw 06 into 01, a check-bit error, and
+    // the word would leave with three wrong bits marked corrected.
+    note("errors: stale patch at column 07, upsets at 0B and 0D");
+    errors_before = error_count;
+    set_repair(c, 1'b0);
+    addr = fresh_address(c, 8);
+    write_word(c, addr, random_data());
+    flip_bit(c, addr, 0);
+    expect_read(c, addr, 1, 0, "upset at bit 0 before the rewrite");
+    write_word(c, addr, random_data());
+    flip_bit(c, addr, 1);
+    expect_read(c, addr, 1, 0, "upset at bit 1 over the stale patch");
+    flip_bit(c, addr, 2);
+    read_word(c, addr, response);
+    if (!response.corrected || response.poisoned || (response.data[63:0] != truth[c][addr][63:0])) begin
+      fail($sformatf("stale patch: upsets at bits 1 and 2 gave codeword 0 data %016h corrected %0d poisoned %0d, truth %016h",
+                     response.data[63:0], response.corrected, response.poisoned, truth[c][addr][63:0]));
+    end
+    set_repair(c, 1'b1);
+    drain(c);
+    expect_clean(c, addr, "stale patch word at bits 0, 1 and 2");
+    expect_read(c, addr, 0, 0, "stale patch word after its repair");
+    case_verdict("stale patch", errors_before, "patch 07 replaced by 0B, the third upset corrected through it");
+
     // Counters and interrupt
     check_counters(c, "errors");
     apb_read(REG_IRQ_STATUS, value);
@@ -331,6 +402,278 @@
     if (irq) fail("errors: irq still high after IRQ_STATUS was cleared");
     stop_background(1);
     check_counters(1, "errors, background channel");
+
+    // Codeword checks on both channels at once
+    fork
+      codeword_checks(0);
+      codeword_checks(1);
+    join
+    for (int channel = 0; channel < 2; channel++) check_counters(channel, "errors, codeword checks");
+    queue_check_in_burst(1);
+  endtask
+
+  // A queue word check error while every cycle brings a log event: the
+  // kind 6 entry waits for a free cycle and is never lost
+  task automatic queue_check_in_burst(int c);
+    logic [19:0] corrupted;
+    logic [19:0] stream [12];
+    logic [11:0] tags [13];
+    logic [31:0] pointers;
+    logic [31:0] checks;
+    logic [63:0] entry;
+    response_t response;
+    int found;
+    note($sformatf("errors: ch%0d queue word check error among log events", c));
+    reg_read(c, CH_CNT_QUEUE_CHECK, checks);
+    corrupted = fresh_address(c, 50);
+    enqueue_write(c, corrupted, random_data());
+    for (int index = 0; index < 12; index++) begin
+      stream[index] = fresh_address(c, 51 + index);
+      enqueue_write(c, stream[index], random_data());
+    end
+    wait_issued(c);
+    flip_bit(c, corrupted, 72 + 6);
+    for (int index = 0; index < 12; index++) flip_bit(c, stream[index], 72 * (index % 4) + 30 + index);
+    reg_read(c, CH_LOG_WR_PTR, pointers);
+    wait_cycles(2);
+    sre_macro_hooks_pkg::queue_flip_bit = 3;
+    sre_macro_hooks_pkg::queue_flip_pending = 1'b1;
+    tags[0] = enqueue_read(c, corrupted);
+    for (int index = 0; index < 12; index++) tags[1 + index] = enqueue_read(c, stream[index]);
+    for (int index = 0; index < 13; index++) wait_response(c, tags[index], response);
+    drain(c);
+    if (sre_macro_hooks_pkg::queue_flip_pending) fail("queue check in a burst: no repair queue write consumed the fault");
+    sre_macro_hooks_pkg::queue_flip_pending = 1'b0;
+    expect_register(c, CH_CNT_QUEUE_CHECK, checks + 32'd1, 32'hFFFF, "CNT_QUEUE_CHECK after the corrupted word");
+
+    // read the new entries, 13 corrections and one queue word check error
+    reg_write(c, CH_LOG_RD_PTR, {24'h0, pointers[7:0]});
+    found = 0;
+    for (int index = 0; index < 14; index++) begin
+      read_log_entry(c, entry);
+      if (entry[34:32] == KIND_QUEUE_CHECK) begin
+        found++;
+        if (entry[19:0] != (corrupted ^ 20'h00008)) fail($sformatf("queue check in a burst: entry %s", entry_text(entry)));
+      end
+    end
+    if (found != 1) fail($sformatf("queue check in a burst: %0d queue word check entries among 14, expected 1", found));
+  endtask
+
+  // Every bit position of every codeword, a pending patch cleared by a clean
+  // read, pushes in consecutive cycles and stuck bits in every codeword
+  task automatic codeword_checks(int c);
+    logic [19:0] addr;
+    logic [19:0] words [8];
+    logic [11:0] tags [8];
+    logic [31:0] levels_before;
+    logic [31:0] value;
+    response_t response;
+    longint repair_reads;
+    int position;
+    int first;
+    int second;
+    string what;
+
+    // Single upset at each bit position of all four codewords, stored as a
+    // patch (shown by a second upset that only the patch can correct) and
+    // cleared by a clean read
+    note($sformatf("errors: ch%0d single upsets at all 72 bit positions", c));
+    set_repair(c, 1'b0);
+    addr = fresh_address(c, 20);
+    write_word(c, addr, random_data());
+    for (int bit_index = 0; bit_index < 72; bit_index++) begin
+      second = (bit_index + 37) % 72;
+      for (int index = 0; index < 4; index++) flip_bit(c, addr, 72 * index + bit_index);
+      expect_read(c, addr, 1, 0, $sformatf("single upset at bit %0d of every codeword", bit_index));
+      for (int index = 0; index < 4; index++) flip_bit(c, addr, 72 * index + second);
+      expect_read(c, addr, 1, 0, $sformatf("second upset at bit %0d beside the patch at bit %0d", second, bit_index));
+      for (int index = 0; index < 4; index++) begin
+        flip_bit(c, addr, 72 * index + bit_index);
+        flip_bit(c, addr, 72 * index + second);
+      end
+      expect_read(c, addr, 0, 0, $sformatf("clean read after the upsets at bits %0d and %0d", bit_index, second));
+    end
+
+    // A patch left behind by a clean read would turn a double upset into a
+    // second upset and return wrong data marked corrected
+    note($sformatf("errors: ch%0d pending patches cleared by a clean read", c));
+    addr = fresh_address(c, 21);
+    write_word(c, addr, random_data());
+    for (int index = 0; index < 4; index++) flip_bit(c, addr, 72 * index + 5 + index);
+    expect_read(c, addr, 1, 0, "upset in every codeword");
+    for (int index = 0; index < 4; index++) flip_bit(c, addr, 72 * index + 5 + index);
+    expect_read(c, addr, 0, 0, "upsets gone");
+    for (int index = 0; index < 4; index++) begin
+      first = -1;
+      second = -1;
+      for (int a = 0; (a < 72) && (second < 0); a++) begin
+        for (int b = a + 1; b < 72; b++) begin
+          position = column_position(column_table[a] ^ column_table[b] ^ column_table[5 + index]);
+          if ((a != 5 + index) && (b != 5 + index) && (position >= 0) && (position != a) && (position != b)) begin
+            first = a;
+            second = b;
+            break;
+          end
+        end
+      end
+      flip_bit(c, addr, 72 * index + first);
+      flip_bit(c, addr, 72 * index + second);
+    end
+    expect_read(c, addr, 0, 1, "double upsets where a left patch would name a third bit");
+    write_word(c, addr, random_data());
+    expect_read(c, addr, 0, 0, "rewritten after the double upsets");
+
+    // Eight pushes in consecutive cycles, none refused
+    note($sformatf("errors: ch%0d pushes in consecutive cycles", c));
+    clear_register(c, CH_CNT_QUEUE_DROP);
+    reg_read(c, CH_LEVELS, levels_before);
+    for (int index = 0; index < 8; index++) begin
+      words[index] = fresh_address(c, 22 + index);
+      enqueue_write(c, words[index], random_data());
+    end
+    wait_issued(c);
+    for (int index = 0; index < 8; index++) flip_bit(c, words[index], 72 * (index % 4) + 3 * index);
+    for (int index = 0; index < 8; index++) tags[index] = enqueue_read(c, words[index]);
+    for (int index = 0; index < 8; index++) wait_response(c, tags[index], response);
+    wait_cycles(10);
+    expect_register(c, CH_LEVELS, levels_before + 32'd8, 32'h7F, "LEVELS after eight pushes in consecutive cycles");
+    expect_register(c, CH_CNT_QUEUE_DROP, 32'd0, 32'hFFFF, "CNT_QUEUE_DROP after eight pushes in consecutive cycles");
+    set_repair(c, 1'b1);
+    drain(c);
+    for (int index = 0; index < 8; index++) expect_clean(c, words[index], "word pushed in consecutive cycles");
+
+    // Double upset for every even syndrome that two columns give: never
+    // taken for a single upset
+    note($sformatf("errors: ch%0d double upsets of every even syndrome", c));
+    set_repair(c, 1'b0);
+    addr = fresh_address(c, 32);
+    write_word(c, addr, random_data());
+    for (int value = 3; value < 256; value++) begin
+      if ($countones(value[7:0]) % 2 != 0) continue;
+      first = -1;
+      second = -1;
+      for (int a = 0; (a < 72) && (second < 0); a++) begin
+        for (int b = a + 1; b < 72; b++) begin
+          if ((column_table[a] ^ column_table[b]) == value[7:0]) begin
+            first = a;
+            second = b;
+            break;
+          end
+        end
+      end
+      if (second < 0) continue;
+      for (int index = 0; index < 4; index++) begin
+        flip_bit(c, addr, 72 * index + first);
+        flip_bit(c, addr, 72 * index + second);
+      end
+      expect_read(c, addr, 0, 1, $sformatf("double upset with syndrome %02h in every codeword", value[7:0]));
+      for (int index = 0; index < 4; index++) begin
+        flip_bit(c, addr, 72 * index + first);
+        flip_bit(c, addr, 72 * index + second);
+      end
+      expect_read(c, addr, 0, 0, $sformatf("clean read after the syndrome %02h", value[7:0]));
+    end
+
+    // Four patched words fill one set, with a patch in every codeword. For
+    // every bit position each word takes a second upset and is read in the
+    // cycle before a clean word of another set, so that a way read from the
+    // banks at the wrong time, or a wrong class of r ^ p, shows as poisoned.
+    note($sformatf("errors: ch%0d second upsets at every bit position in every way", c));
+    for (int index = 0; index < 4; index++) begin
+      words[index] = fresh_address(c, 40);
+      words[4 + index] = fresh_address(c, 41 + index);
+    end
+    for (int index = 0; index < 8; index++) enqueue_write(c, words[index], random_data());
+    wait_issued(c);
+    for (int index = 0; index < 4; index++) begin
+      for (int codeword = 0; codeword < 4; codeword++) flip_bit(c, words[index], 72 * codeword + 20 + index);
+      expect_read(c, words[index], 1, 0, $sformatf("patches in way %0d", index));
+    end
+    for (int bit_index = 0; bit_index < 72; bit_index++) begin
+      for (int index = 0; index < 4; index++) begin
+        if (bit_index == 20 + index) continue;
+        for (int codeword = 0; codeword < 4; codeword++) flip_bit(c, words[index], 72 * codeword + bit_index);
+      end
+      for (int index = 0; index < 4; index++) begin
+        tags[2 * index] = enqueue_read(c, words[index]);
+        tags[2 * index + 1] = enqueue_read(c, words[4 + index]);
+      end
+      for (int index = 0; index < 4; index++) begin
+        wait_response(c, tags[2 * index], response);
+        if (!response.corrected || response.poisoned) begin
+          fail($sformatf("ch%0d: second upset at bit %0d of the word in way %0d gave corrected %0d poisoned %0d", c,
+                         bit_index, index, response.corrected, response.poisoned));
+        end
+        wait_response(c, tags[2 * index + 1], response);
+      end
+      for (int index = 0; index < 4; index++) begin
+        if (bit_index == 20 + index) continue;
+        for (int codeword = 0; codeword < 4; codeword++) flip_bit(c, words[index], 72 * codeword + bit_index);
+      end
+    end
+    set_repair(c, 1'b1);
+    drain(c);
+    for (int index = 0; index < 4; index++) expect_clean(c, words[index], "patched word of a full set");
+
+    // A return one, two or three cycles behind an older return of the same
+    // word needs the patch that the older one has just decided. Both reads
+    // are held in the device and returned that many cycles apart.
+    note($sformatf("errors: ch%0d patch forwarded to a return 1 to 3 cycles younger", c));
+    set_repair(c, 1'b0);
+    addr = fresh_address(c, 45);
+    write_word(c, addr, random_data());
+    for (int distance = 1; distance <= 3; distance++) begin
+      for (int check_bit = 0; check_bit < 8; check_bit++) begin
+        what = $sformatf("distance %0d, second upset at check bit %0d", distance, check_bit);
+        first = 9 + distance + check_bit;
+        hold_sources[c] = 4'b0001;
+        for (int codeword = 0; codeword < 4; codeword++) flip_bit(c, addr, 72 * codeword + first);
+        tags[0] = enqueue_read(c, addr);
+        wait_pending(c, SRC_LIVE, addr, what);
+        for (int codeword = 0; codeword < 4; codeword++) flip_bit(c, addr, 72 * codeword + 64 + check_bit);
+        tags[1] = enqueue_read(c, addr);
+        while (pending_count(c, SRC_LIVE, addr) < 2) @(negedge core_clk);
+        hold_sources[c] = 4'b0000;
+        release_at(c, find_pending(c, SRC_LIVE, addr, 1'b1), cyc + 3);
+        release_at(c, find_pending(c, SRC_LIVE, addr, 1'b1), cyc + 3 + distance);
+        wait_response(c, tags[0], response);
+        wait_response(c, tags[1], response);
+        if (!response.corrected || response.poisoned) begin
+          fail($sformatf("ch%0d: %s gave corrected %0d poisoned %0d", c, what, response.corrected, response.poisoned));
+        end
+
+        // rewrite and read clean, so that the patches are cleared
+        write_word(c, addr, random_data());
+        expect_read(c, addr, 0, 0, $sformatf("%s, rewritten", what));
+      end
+    end
+    set_repair(c, 1'b1);
+    drain(c);
+
+    // Stuck bit in every codeword: one failed verify, then no more repairs
+    note($sformatf("errors: ch%0d stuck bits in every codeword", c));
+    addr = fresh_address(c, 31);
+    write_word(c, addr, random_data());
+    for (int index = 0; index < 4; index++) begin
+      position = 72 * index + 11 + 13 * index;
+      stick_bit(c, addr, position, ~truth[c][addr][position]);
+    end
+    reg_read(c, CH_CNT_FAILED, value);
+    expect_read(c, addr, 1, 0, "stuck bit in every codeword");
+    drain(c);
+    expect_register(c, CH_CNT_FAILED, value + 32'd1, 32'hFFFF, "CNT_FAILED after the verify of the stuck word");
+    repair_reads = internal_count[c][2];
+    expect_read(c, addr, 1, 0, "stuck word after its failed repair");
+    expect_read(c, addr, 1, 0, "stuck word after its failed repair, again");
+    drain(c);
+    if (internal_count[c][2] != repair_reads) begin
+      fail($sformatf("ch%0d: stuck word repaired again after its failed verify (%0d more repair reads)", c,
+                     internal_count[c][2] - repair_reads));
+    end
+    for (int index = 0; index < 4; index++) release_bit(c, addr, 72 * index + 11 + 13 * index);
+    write_word(c, addr, random_data());
+    expect_read(c, addr, 0, 0, "stuck bits released and rewritten");
+    drain(c);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -458,6 +801,11 @@
   // full: repair queue, hazard window and shadow set at their limits
   // ---------------------------------------------------------------------------
 
+  // Background log reader of test_full. Its stop flag is static because a
+  // join_none branch gets copies of the task's automatic variables.
+  bit          log_reader_stop;
+  logic [31:0] log_reader_value;
+
   task automatic test_full();
     int c = 0;
     logic [19:0] words [$];
@@ -467,7 +815,8 @@
     logic [63:0] entry;
     response_t response;
     int hazard_max;
-    cycle_limit = 14000;
+    int errors_before;
+    cycle_limit = 24000;
     background(1);
     set_repair(c, 1'b0);
 
@@ -480,24 +829,29 @@
     wait_issued(c);
     for (int index = 0; index < 70; index++) flip_bit(c, words[index], 72 * (index % 4) + (index * 7) % 72);
     for (int index = 0; index < 70; index++) tags.push_back(enqueue_read(c, words[index]));
+
+    // APB reads of the log take its port now and then, so that entries wait
+    // in the write FIFO while an event arrives in every cycle
+    log_reader_stop = 1'b0;
+    fork
+      while (!log_reader_stop) reg_read(0, CH_LOG_DATA_LO, log_reader_value);
+    join_none
     for (int index = 0; index < 70; index++) begin
       wait_response(c, tags[index], response);
       if (!response.corrected || response.poisoned) fail($sformatf("full: word %0d corrected %0d poisoned %0d",
                                                                    index, response.corrected, response.poisoned));
     end
+    log_reader_stop = 1'b1;
     wait_cycles(20);
     expect_register(c, CH_LEVELS, 32'h40, 32'h1F7F, "LEVELS with a full queue and repair off");
     expect_register(c, CH_CNT_QUEUE_DROP, 32'd6, 32'hFFFF, "CNT_QUEUE_DROP after 70 pushes");
     expect_register(c, CH_LOG_WR_PTR, 32'h4646, 32'h1FFFF, "LOG_WR_PTR after 70 events");
 
-    // first entry and the refused ones
-    read_log_entry(c, entry);
-    expect_entry(entry, words[0], 4'b0001, column_table[0], KIND_CORRECTED, -1, "first queued word");
-    reg_write(c, CH_LOG_RD_PTR, 32'd64);
-    for (int index = 64; index < 70; index++) begin
+    // every entry in return order, the last six refused by the full queue
+    for (int index = 0; index < 70; index++) begin
       read_log_entry(c, entry);
-      expect_entry(entry, words[index], 4'b0001 << (index % 4), column_table[(index * 7) % 72], KIND_QUEUE_FULL, -1,
-                   $sformatf("refused word %0d", index));
+      expect_entry(entry, words[index], 4'b0001 << (index % 4), column_table[(index * 7) % 72],
+                   (index < 64) ? KIND_CORRECTED : KIND_QUEUE_FULL, -1, $sformatf("pushed word %0d", index));
     end
 
     // Repair with long internal latency, so that every hazard entry fills
@@ -515,17 +869,29 @@
     drain(c);
     latency_min[c] = 4;
     latency_max[c] = 4;
-    if (hazard_max == 0) fail("full: LEVELS never showed a hazard entry in use during the backlog");
+    // the window holds 4 to 16 entries, so at least 4 must have been busy
+    // together while the queue still held words
+    if (hazard_max < 4) fail($sformatf("full: LEVELS showed at most %0d hazard entries in use during the backlog", hazard_max));
+    if (entries_busy_max[c] < hazard_max) begin
+      fail($sformatf("full: LEVELS showed %0d hazard entries, the controller saw at most %0d repairs open",
+                     hazard_max, entries_busy_max[c]));
+    end
     note($sformatf("full: at most %0d hazard entries busy at the controller", entries_busy_max[c]));
     for (int index = 0; index < 64; index++) expect_clean(c, words[index], "queued word");
     for (int index = 64; index < 70; index++) expect_dirty(c, words[index], "word refused by the full queue");
 
     // The refused words are pushed again by a later read
+    // Their patch explains the raw syndrome, so the chosen syndrome is 0 and
+    // only the pending patch with the queued bit clear asks for the push.
     note("full: refused words read again");
+    errors_before = error_count;
+    clear_register(c, CH_CNT_QUEUE_DROP);
     for (int index = 64; index < 70; index++) expect_read(c, words[index], 1, 0, "refused word read again");
     drain(c);
     for (int index = 64; index < 70; index++) expect_clean(c, words[index], "refused word after a later read");
     expect_register(c, CH_LEVELS, 32'h0, 32'h1F7F, "LEVELS after the backlog");
+    expect_register(c, CH_CNT_QUEUE_DROP, 32'd0, 32'hFFFF, "CNT_QUEUE_DROP after the refused words were read again");
+    case_verdict("refused push", errors_before, "6 words refused by the full queue pushed again and repaired by a later read");
 
     // Five patched words in one shadow set
     note("full: five patched words in one shadow set");
@@ -575,6 +941,9 @@
     bit first_error;
     bit first_aborted;
     logic [31:0] first_data;
+    bit old_epoch;
+    int waited;
+    longint started;
     cycle_limit = 9000;
 
     // Repair reads outstanding on channel 0, held in the device
@@ -587,6 +956,7 @@
     for (int word = 0; word < 4; word++) flip_bit(0, words[word], 72 * word + 12);
     for (int word = 0; word < 4; word++) expect_read(0, words[word], 1, 0, "upset before the core reset");
     for (int word = 0; word < 4; word++) wait_pending(0, SRC_REPAIR, words[word], "repair before the core reset");
+    old_epoch = pending[0][find_pending(0, SRC_REPAIR, words[0], 1'b1)].tag[4];
 
     // Traffic on both channels; channel 0 returns stop 20 cycles before the reset
     traffic_stop = 2'b00;
@@ -603,9 +973,14 @@
       begin
         wait (core_rst_n == 1'b0);
         #(40.0);
+        started = apb_cyc;
         apb_access(1'b1, channel_reg(1, CH_CTRL), 32'h3, first_data, first_error, first_aborted);
         if (!first_error || (first_data != 0)) fail($sformatf("APB write during the core reset: pslverr %0d prdata %08h",
                                                               first_error, first_data));
+        if (apb_done_cycle - started > 4) begin
+          fail($sformatf("APB write during the core reset took %0d apb_clk cycles, it must end at once",
+                         apb_done_cycle - started));
+        end
         wait (core_rst_n == 1'b1);
         apb_access(1'b1, channel_reg(1, CH_SCRUB_INTERVAL), 32'h123, first_data, first_error, first_aborted);
         note($sformatf("APB write in the first cycle after the core reset: pslverr %0d", first_error));
@@ -662,11 +1037,21 @@
     write_word(0, words[0], random_data());
     flip_bit(0, words[0], 72 + 3);
     expect_read(0, words[0], 1, 0, "upset after the core reset");
-    wait_pending(0, SRC_REPAIR, words[0], "repair after the core reset");
+
+    // wait for the repair read of the new epoch, since the read of the old
+    // epoch for the same word is still held in the device
+    waited = 0;
+    while (find_epoch_read(0, words[0], !old_epoch) < 0) begin
+      @(negedge core_clk);
+      if (++waited > 2000) begin
+        fail($sformatf("core_reset: no repair read of %05h in the new epoch reached the device", words[0]));
+        break;
+      end
+    end
     for (int word = 0; word < 4; word++) begin
       foreach (pending[0][slot]) begin
         if (pending[0][slot].held && (pending[0][slot].tag[13:12] == SRC_REPAIR) &&
-            (pending[0][slot].addr == words[word]) && (pending[0][slot].tag[4] != epoch_seen[0])) begin
+            (pending[0][slot].addr == words[word]) && (pending[0][slot].tag[4] == old_epoch)) begin
           release_at(0, slot, cyc + 2 + word);
           break;
         end
@@ -700,7 +1085,8 @@
     bit error;
     bit aborted;
     longint started;
-    real phase [3] = '{12.0, 27.0, 41.0};
+    // the last round asserts apb_rst_n 3 ps before an apb_clk edge
+    real phase [3] = '{12.0, 27.0, 39.997};
     cycle_limit = 9000;
 
     // Register reset values
@@ -776,6 +1162,30 @@
       if (!irq) fail($sformatf("apb_reset round %0d: irq did not return after the APB reset", round));
     end
 
+    // Test mode: apb_rst_n drives the APB reset without the synchronizer
+    note("apb_reset: APB reset in test mode");
+    test_mode = 1'b1;
+    apb_expect(REG_ID, BLOCK_ID, 32'hFFFF_FFFF, "ID in test mode");
+    if (!irq) fail("test mode: irq low before the APB reset");
+    @(posedge apb_clk);
+    #(4.0);
+    apb_rst_n = 1'b0;
+    apb_reset_assert_cycle = apb_cyc;
+    @(posedge apb_clk);
+    #(0.1);
+    if (irq) fail("test mode: irq still high after the first apb_clk edge of the APB reset");
+    repeat (2) @(posedge apb_clk);
+    #(3.1);
+    apb_rst_n = 1'b1;
+    apb_reset_release_cycle = apb_cyc;
+    apb_expect(REG_ID, BLOCK_ID, 32'hFFFF_FFFF, "ID after the APB reset in test mode");
+    repeat (8) @(posedge apb_clk);
+    #(2.0);
+    test_mode = 1'b0;
+    apb_expect(REG_ID, BLOCK_ID, 32'hFFFF_FFFF, "ID after leaving test mode");
+    wait_cycles(60);
+    if (!irq) fail("irq did not return after the APB reset in test mode");
+
     // Interrupt enable and clear
     apb_write(REG_IRQ_ENABLE, 32'h0);
     wait_cycles(60);
@@ -823,6 +1233,7 @@
     longint written;
     longint last_stamp;
     bit burst_done;
+    int errors_before;
     cycle_limit = 16000;
     background(0);
     set_repair(c, 1'b0);
@@ -877,6 +1288,7 @@
     returns[6] = response.cycle - 5;
     wait_cycles(20);
 
+    errors_before = error_count;
     expect_register(c, CH_LOG_WR_PTR, 32'h0707, 32'h1FFFF, "LOG_WR_PTR after seven events");
     expect_register(c, CH_CNT_REPEAT, 32'd4, 32'hFFFF, "CNT_REPEAT");
     expect_register(c, CH_CNT_UNCORRECTABLE, 32'd3, 32'hFFFF, "CNT_UNCORRECTABLE");
@@ -888,7 +1300,7 @@
     expect_entry(entry, w2, 4'b1000, column_table[1] ^ column_table[33], KIND_UNCORRECTABLE, returns[2],
                  "uncorrectable codeword");
     read_log_entry(c, entry);
-    expect_entry(entry, w0, 4'b0010, column_table[50], KIND_SECOND_UPSET, returns[3], "second upset");
+    expect_entry(entry, w0, 4'b0010, column_table[21] ^ column_table[50], KIND_SECOND_UPSET, returns[3], "second upset");
     read_log_entry(c, entry);
     expect_entry(entry, w1, 4'b1000, column_table[12], KIND_CORRECTED, returns[4], "new upset in a queued word");
     read_log_entry(c, entry);
@@ -897,6 +1309,18 @@
     expect_entry(entry, w3, 4'b0100, column_table[7], KIND_CORRECTED, returns[6], "condition after a clean read");
     expect_register(c, CH_LOG_WR_PTR, 32'h0007, 32'h1FFFF, "LOG_WR_PTR after reading seven entries");
     expect_register(c, CH_LOG_RD_PTR, 32'h7, 32'hFF, "LOG_RD_PTR after reading seven entries");
+
+    // One poisoned word read now and then is counted, never logged again
+    clear_register(c, CH_CNT_REPEAT);
+    for (int round = 0; round < 4; round++) begin
+      wait_cycles(1000);
+      expect_read(c, w2, 0, 1, "poisoned word read every 1000 cycles");
+    end
+    wait_cycles(20);
+    expect_register(c, CH_LOG_WR_PTR, 32'h0007, 32'h1FFFF, "LOG_WR_PTR after four more reads of the poisoned word");
+    expect_register(c, CH_CNT_REPEAT, 32'd4, 32'hFFFF, "CNT_REPEAT after four more reads of the poisoned word");
+    case_verdict("log once per condition", errors_before,
+                 "new upset in a queued word logged, a poisoned word read five times logged once");
     apb_read(REG_IRQ_STATUS, value);
     if (!value[3]) fail($sformatf("log: IRQ_STATUS %02h without uncorrectable on channel 1", value));
 
@@ -986,9 +1410,15 @@
     wait_cycles(40);
     if (irq) fail("log: irq high after IRQ_STATUS was cleared");
 
+    // A return into a full set pushes nothing, so the hot words are
+    // repaired only when a read finds a way freed by the repairs
     set_repair(c, 1'b1);
     drain(c);
     for (int way = 0; way < 4; way++) expect_clean(c, ways[way], "word of the burst set");
+    expect_dirty(c, hot[0], "hot word, its set full at every read");
+    expect_read(c, hot[0], 1, 0, "hot word after the set emptied");
+    expect_read(c, hot[1], 1, 0, "hot word after the set emptied");
+    drain(c);
     expect_clean(c, hot[0], "hot word");
     expect_clean(c, hot[1], "hot word");
     stop_background(0);
@@ -1228,6 +1658,7 @@
     if (sre_macro_hooks_pkg::queue_flip_pending) fail("scrub: no repair queue write consumed the fault");
     sre_macro_hooks_pkg::queue_flip_pending = 1'b0;
     expect_register(c, CH_CNT_QUEUE_CHECK, 32'd1, 32'hFFFF, "CNT_QUEUE_CHECK after the corrupted word");
+    expect_register(c, CH_LEVELS, 32'h0, 32'h1F7F, "LEVELS after the corrupted queue word was dropped");
     expect_dirty(c, queued, "word whose queue word was dropped");
     reg_read(c, CH_LOG_WR_PTR, value);
     reg_write(c, CH_LOG_RD_PTR, {24'h0, value[7:0] - 8'd1});

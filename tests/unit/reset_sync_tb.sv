@@ -33,6 +33,57 @@ module reset_sync_tb;
     end
   end
 
+  // Count edges and falls of rst_out_n for the assertion sweep
+  int  edges_seen = 0;
+  int  fall_count = 0;
+  real fall_time = 0.0;
+  always @(posedge clk) edges_seen++;
+  always @(negedge rst_out_n) begin
+    fall_count++;
+    fall_time = $realtime;
+  end
+
+  // Assert rst_in_n at a given time after a rising edge and follow rst_out_n
+  // until it falls, which must happen at the second or third edge and never
+  // in between, so that no flop sees it change inside its setup window
+  task automatic assert_between_edges(input int phase_ps);
+    int  first_edge;
+    int  falls_before;
+    int  waited;
+    real phase;
+    real asserted_at;
+    phase = phase_ps / 1000.0;
+    rst_in_n = 1'b1;
+    repeat (6) @(posedge clk);
+    #0.1;
+    check(rst_out_n === 1'b1, $sformatf("phase %0.3f ns: rst_out_n %b before the assertion", phase, rst_out_n));
+    @(posedge clk);
+    repeat (phase_ps) #0.001;
+    falls_before = fall_count;
+    first_edge = edges_seen;
+    rst_in_n = 1'b0;
+    asserted_at = $realtime;
+    #0.001;
+    check(rst_out_n === 1'b1, $sformatf("phase %0.3f ns: assertion reached rst_out_n at once", phase));
+    waited = 0;
+    while ((fall_count == falls_before) && (waited < 5)) begin
+      @(posedge clk);
+      waited++;
+      #0.001;
+    end
+    check(fall_count == falls_before + 1, $sformatf("phase %0.3f ns: rst_out_n fell %0d times within five edges",
+                                                    phase, fall_count - falls_before));
+    check(fall_time == clk_rise_time, $sformatf("phase %0.3f ns: rst_out_n fell at %0.3f ns, the last rising edge was at %0.3f ns",
+                                                phase, fall_time, clk_rise_time));
+    check((edges_seen - first_edge >= 2) && (edges_seen - first_edge <= 3),
+          $sformatf("phase %0.3f ns: rst_out_n fell on edge %0d after the assertion at %0.3f ns, expected edge 2 or 3",
+                    phase, edges_seen - first_edge, asserted_at));
+    repeat (2) @(posedge clk);
+    #0.1;
+    check(rst_out_n === 1'b0, $sformatf("phase %0.3f ns: rst_out_n %b while rst_in_n is held low", phase, rst_out_n));
+    rst_in_n = 1'b1;
+  endtask
+
   // Check rst_out_n after each of some rising edges
   task automatic expect_after_edges(input logic [7:0] levels, input int edges, input string what);
     for (int edge_index = 1; edge_index <= edges; edge_index++) begin
@@ -68,6 +119,26 @@ module reset_sync_tb;
     #0.2;
     rst_in_n = 1'b1;
     expect_after_edges(8'b0001_1000, 5, "second release");
+
+    // Sweep the assertion across the cycle
+    $display("unit: reset_sync: assertion swept between two rising edges");
+    begin
+      int errors_before;
+      errors_before = error_count;
+      assert_between_edges(3);
+      assert_between_edges(100);
+      assert_between_edges(250);
+      assert_between_edges(500);
+      assert_between_edges(750);
+      assert_between_edges(900);
+      assert_between_edges(997);
+      repeat (6) @(posedge clk);
+      if (error_count == errors_before) begin
+        $display("unit: reset_sync: case reset assertion: pass, rst_out_n fell only at a rising edge for 7 phases");
+      end else begin
+        $display("unit: reset_sync: case reset assertion: FAIL, %0d checks missed", error_count - errors_before);
+      end
+    end
 
     // Catch a pulse while the clock is stopped
     $display("unit: reset_sync: short reset pulse with the clock stopped");
