@@ -75,3 +75,14 @@ Each run has a short record beside this file.
      -
      - 13,415 with macros, after repair
      - ``p1_p3_first_placements.rst``
+   * - P4
+     - 0a6144e
+     - detailed placement
+     - 56,864 (50,321 synthesized)
+     - +51.9
+     - 0
+     -
+     -
+     -
+     - 13,329 with macros
+     - ``p4_parity_off_hit_path.rst``
