@@ -83,3 +83,31 @@ set test_mode_port test_mode
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_first_stage_pattern {*stage1_q*}
+
+# clock tree
+# The tree and every later repair see the slow and the fast corner together.
+set flow_corners {SS FF}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_cluster_size 20
+set cts_cluster_diameter 40
+set gate_delay_buffer BUFx4_ASAP7_75t_L
+set gate_delay_step 10.0
+# The macros' clock pins hang on the register tree through one buffer each, so that at the fast corner they see
+# the clock about 40 ps ahead of the registers' mean arrival, which covers the hold of the macro inputs.
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_clock_corner FF
+set macro_clock_lead 40.0
+set macro_clock_tolerance 5.0
+set macro_clock_reach 60.0
+set setup_margin 5.0
+set hold_margin 5.0
+
+# global route
+set grt_congestion_iterations 100
+
+# detailed route
+set drt_end_iteration 64
+
+# finish
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,55 @@
+# Fill and final database
+source flow/settings.tcl
+set read_views 0
+set corners $flow_corners
+source flow/platform.tcl
+read_db $flow_dir/5_2_route.odb
+
+# fill every gap in the rows
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+write_db $flow_dir/6_1_fill.odb
+
+# Write the final database, its DEF and a netlist without taps and fill. The database and the DEF are written
+# before extraction, which drops the router's patches.
+write_db $flow_dir/6_final.odb
+write_def $flow_dir/6_final.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $flow_dir/6_final.v
+
+# extract and time each corner with its own parasitics
+set_vt_plan
+set_flow_rc
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/6_final.spef
+foreach corner $corners {
+  read_spef -corner $corner $flow_dir/6_final.spef
+}
+
+set report $flow_dir/reports/6_final.txt
+set handle [open $report w]
+foreach corner $corners {
+  set line [format "%s  setup WNS %7.1f  TNS %9.1f  hold WNS %7.1f  TNS %9.1f ps" $corner \
+    [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+    [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+  puts $line
+  puts $handle $line
+}
+close $handle
+report_checks -path_delay max -scenes SS -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay min -scenes FF -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay max -scenes SS -fields {slew capacitance fanout} -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_clock_skew -setup >> $report
+report_design_area

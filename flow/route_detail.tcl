@@ -1,0 +1,38 @@
+# Detailed route
+source flow/settings.tcl
+set flow_dir $::env(FLOW_DIR)
+set_thread_count $thread_count
+read_db $flow_dir/5_1_grt.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# route
+lassign [split $signal_layers -] bottom_layer top_layer
+set drc_report $flow_dir/reports/5_2_route_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter $drt_end_iteration \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_routing_layer -verbose 1
+
+# count the router's markers
+set violations 0
+if {[file exists $drc_report]} {
+  set report [open $drc_report]
+  foreach line [split [read $report] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $report
+}
+puts "Router violations: $violations"
+
+# check antennas
+set antenna_report $flow_dir/reports/5_2_route_antennas.txt
+set antenna_nets [check_antennas -report_file $antenna_report]
+puts "Nets with antenna violations: $antenna_nets"
+report_design_area
+
+# A routed database with markers is kept under another name, so that make does not take it as done.
+if {$violations || $antenna_nets} {
+  write_db $flow_dir/5_2_route-failed.odb
+  error "detailed route left $violations violations and $antenna_nets antenna nets"
+}
+write_db $flow_dir/5_2_route.odb
