@@ -545,6 +545,11 @@ same address, with the reset epoch in ``tag[4]`` equal to the current one. The e
 late return is never taken by an entry allocated after the reset. Any other repair or verify return is dropped and
 counted in ``CNT_RETURN_DROP``.
 
+The epoch is one bit, so it tells apart only the requests of the current reset period and of the one before. The
+memory controller must return or drop every read that it has taken before the end of the second core reset after
+its issue. A repair read held across two resets could otherwise be taken by a new entry of the same index and
+address, and its old data written back over a later update.
+
 APB reset
 ~~~~~~~~~
 

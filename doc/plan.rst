@@ -365,7 +365,8 @@ Forwarding
 
 The shadow write of a return takes effect at the end of its cycle 4, and the banks are read at the end of cycle 1. A
 return one, two or three cycles younger in the same set would therefore miss it. In cycle 2 the younger return takes
-the way from the youngest older write to its set instead of from the bank: from the decision of the return in cycle
+each way from the youngest older write to that way of its set instead of from the bank, so two older writes to
+different ways of one set are both seen: from the decision of the return in cycle
 3 (one ahead), from the C3 write register (two ahead), or from a register that holds the write of the previous cycle
 (three ahead). A forwarded way skips the parity check. The path from the C2 register through the decision into the
 younger return's choice is the longest of the forwarding paths, and is timed. To keep it short, the shadow

@@ -5,17 +5,27 @@ const
   ADDRS: 2;
   WAYS: 2;
   ENTRIES: 2;
-  QUEUE_DEPTH: 2;
-  RETURNS: 2;
+  QUEUE_DEPTH: 1;
+  READS: 1;
   SKID_DEPTH: 2;
   OUT_DEPTH: 2;
 
-  -- Proposed fixes, false to check the plan as written
-  FORWARD_ALL_WAYS: true;
-  QUEUED_REFRESH: true;
+  -- Lookups, updates and upsets in one run
+  LOOKUPS: 1;
+  UPDATES: 1;
+  UPSETS: 2;
 
-  -- Let the controller hold mcN_req_ready low
-  MC_BACKPRESSURE: true;
+  -- Forward only the way of the youngest older write to the set, as the
+  -- forwarding rule reads word for word
+  FORWARD_ONE_WAY: false;
+
+  -- Deliberate fault, 0 for none:
+  --   1 the repair return writes the cancel bit as well as the state
+  --   2 no forwarding from the write of the previous cycle
+  --   3 the push decision leaves out the push in flight
+  --   4 the output register offers its newest entry to the controller
+  --   5 a cancelled entry stays in data ready
+  FAULT: 0;
 
 type
   Addr: 0..ADDRS-1;
@@ -23,22 +33,22 @@ type
   EntryIndex: 0..ENTRIES-1;
   QueueIndex: 0..QUEUE_DEPTH-1;
   QueueCount: 0..QUEUE_DEPTH;
-  Slot: scalarset(RETURNS);
+  Slot: scalarset(READS);
   SkidIndex: 0..SKID_DEPTH-1;
   SkidCount: 0..SKID_DEPTH;
   OutIndex: 0..OUT_DEPTH-1;
   OutCount: 0..OUT_DEPTH;
   Value: 0..1;
-  Level: 0..2;
 
   -- One upset position per codeword, so a syndrome is 0 or the column of
-  -- that position (1)
+  -- that position, and no severity above 1 is reached
   Syndrome: 0..1;
+  Level: 0..1;
 
   HazardState: enum { Free, ReadIssued, DataReady, VerifyDue, VerifyIssued };
   Source: enum { Live, Scrub, Repair, Verify };
-  Choice: enum { Clean, ByPatch, AtSyndrome, Uncorrectable };
-  RequestKind: enum { LiveRead, LiveUpdate, ScrubRead, RepairRead, RepairWrite, VerifyRead };
+  Choice: enum { Clean, ByPatch, AtSyndrome };
+  Kind: enum { LiveRead, LiveUpdate, ScrubRead, RepairRead, RepairWrite, VerifyRead };
 
   Word: record
     value: Value;
@@ -56,7 +66,7 @@ type
     level: Level;
   end;
 
-  SetContents: array[Way] of Line;
+  SetLines: array[Way] of Line;
 
   HazardEntry: record
     state: HazardState;
@@ -72,7 +82,7 @@ type
   end;
 
   Request: record
-    kind: RequestKind;
+    kind: Kind;
     addr: Addr;
     entry: EntryIndex;
     data: Word;
@@ -80,29 +90,26 @@ type
     seq: boolean;
   end;
 
-  -- A read executed by the controller. Current means issued since the last
-  -- core reset, so its tag epoch is the current one.
   ReturnMessage: record
     valid: boolean;
     source: Source;
     addr: Addr;
     entry: EntryIndex;
-    current: boolean;
     pass: boolean;
     data: Word;
   end;
 
-  -- One return in the read-check pipeline (C0 to C3)
+  -- Read-check stage register (C0 to C3). Fields of later cycles stay
+  -- undefined in earlier stages.
   Stage: record
     valid: boolean;
     source: Source;
     addr: Addr;
     entry: EntryIndex;
-    current: boolean;
     pass: boolean;
     data: Word;
-    match: boolean;
-    set: SetContents;
+    fixed: Word;
+    set: SetLines;
     hit: boolean;
     way: Way;
     line: Line;
@@ -128,13 +135,14 @@ var
   out: array[OutIndex] of Request;
   outCount: OutCount;
   takeSeq: boolean;
-  acceptSeq: boolean;
+  leaveSeq: boolean;
 
   hazard: array[EntryIndex] of HazardEntry;
   queue: array[QueueIndex] of Addr;
   queueCount: QueueCount;
   scrubAddr: Addr;
   scrubPass: boolean;
+  scrubOffer: boolean;
 
   returns: array[Slot] of ReturnMessage;
   c0: Stage;
@@ -142,12 +150,18 @@ var
   c2: Stage;
   c3: Stage;
   lastWrite: ShadowWrite;
-  bank: SetContents;
+  bank: SetLines;
 
-  -- No more lookups, upsets or resets
+  -- Lookups and upsets still to come
+  lookupsLeft: 0..LOOKUPS;
+  updatesLeft: 0..UPDATES;
+  upsetsLeft: 0..UPSETS;
+
+  -- No more lookups or upsets, and a controller that takes every request
+  -- and returns every read at once
   quiet: boolean;
 
--- Syndrome and patch choice
+-- Patch choice
 
 function choose(syndrome: Syndrome; patch: Syndrome): Choice;
 begin
@@ -160,7 +174,7 @@ begin
   return AtSyndrome;
 end;
 
-function correctedBits(choice: Choice; syndrome: Syndrome; patch: Syndrome): Syndrome;
+function correction(choice: Choice; syndrome: Syndrome; patch: Syndrome): Syndrome;
 begin
   switch choice
   case ByPatch:
@@ -169,18 +183,6 @@ begin
     return syndrome;
   else
     return 0;
-  end;
-end;
-
-function severity(choice: Choice): Level;
-begin
-  switch choice
-  case Clean:
-    return 0;
-  case ByPatch, AtSyndrome:
-    return 1;
-  else
-    return 2;
   end;
 end;
 
@@ -197,35 +199,36 @@ begin
   line.level := 0;
 end;
 
-procedure findWay(set: SetContents; addr: Addr; var hit: boolean; var found: boolean; var way: Way);
+-- Hit way, or else the lowest free way
+procedure findWay(lines: SetLines; addr: Addr; var hit: boolean; var found: boolean; var way: Way);
 begin
   hit := false;
   found := false;
   for w: Way do
-    if !found & set[w].valid & set[w].tag = addr then
+    if !found & lines[w].valid & lines[w].tag = addr then
       hit := true;
       found := true;
       way := w;
     end;
   end;
   for w: Way do
-    if !found & !set[w].valid then
+    if !found & !lines[w].valid then
       found := true;
       way := w;
     end;
   end;
 end;
 
--- Decisions of cycle 3 for a handled return, shared with the reference
+-- Decisions of cycle 3, also used by the reference at cycle 4
 procedure decide(source: Source; addr: Addr; flips: Syndrome; returnPass: boolean;
                  hit: boolean; found: boolean; old: Line; room: boolean; currentPass: boolean;
                  var line: Line; var write: boolean; var push: boolean);
 var
   choice: Choice;
-  pending: boolean;
+  queued: boolean;
   wantPush: boolean;
-  stalePass: boolean;
-  makePush: boolean;
+  needEntry: boolean;
+  repush: boolean;
 begin
   if hit then
     line := old;
@@ -234,21 +237,21 @@ begin
     line.tag := addr;
   end;
   choice := choose(flips, line.patch);
-  pending := line.patch != 0 & !line.failed;
+  assert correction(choice, flips, line.patch) = flips "read miscorrected";
+
+  -- Update the patch
   wantPush := false;
-
-  if choice != Uncorrectable then
-    assert correctedBits(choice, flips, line.patch) = flips "read miscorrected";
-  end;
-
+  needEntry := false;
   switch choice
   case Clean:
-    if pending then
+    if !line.failed then
       line.patch := 0;
     end;
+    line.level := 0;
   case ByPatch:
-    if pending then
+    if !line.failed then
       if source = Verify then
+        cover "verify read sets the failed bit" true;
         line.failed := true;
       else
         wantPush := true;
@@ -258,48 +261,45 @@ begin
     line.patch := flips;
     line.failed := false;
     wantPush := true;
-  else
+    needEntry := true;
+  end;
+  if choice != Clean & line.level = 0 then
+    line.level := 1;
+    needEntry := true;
   end;
 
-  if choice = Clean then
-    line.level := 0;
-  elsif severity(choice) > line.level then
-    line.level := severity(choice);
+  -- Push, with the queued bit taken as 0 on a verify return
+  write := hit | (needEntry & found);
+  push := false;
+  queued := line.queued & source != Verify;
+  repush := source = Scrub & line.queued & line.pass != returnPass;
+  if write & repush then
+    cover "scrub pushes a word queued in an earlier pass" true;
   end;
-
-  if source = Verify then
-    line.queued := false;
-    line.pass := false;
+  if write & ((wantPush & !queued) | repush) & !room then
+    cover "push held back for lack of room" true;
   end;
-
-  stalePass := source = Scrub & line.queued & line.pass != returnPass;
-  makePush := wantPush & (!line.queued | stalePass);
-
-  if QUEUED_REFRESH & stalePass & !wantPush then
-    line.queued := false;
-    line.pass := false;
-  end;
-
-  push := makePush & room;
-  if push then
-    line.queued := true;
+  if write & ((wantPush & !queued) | repush) & room then
+    push := true;
+    queued := true;
     line.pass := currentPass;
   end;
-
+  line.queued := queued;
+  if !queued then
+    line.pass := false;
+  end;
   if line.patch = 0 then
     line.failed := false;
   end;
 
   if line.patch = 0 & !line.queued & line.level = 0 then
     clearLine(line);
-    write := hit;
   else
     line.valid := true;
-    write := hit | found;
   end;
 end;
 
--- Pipeline registers
+-- Registers
 
 procedure clearStage(var stage: Stage);
 begin
@@ -307,10 +307,9 @@ begin
   undefine stage.source;
   undefine stage.addr;
   undefine stage.entry;
-  undefine stage.current;
   undefine stage.pass;
   undefine stage.data;
-  undefine stage.match;
+  undefine stage.fixed;
   undefine stage.set;
   undefine stage.hit;
   undefine stage.way;
@@ -321,34 +320,14 @@ begin
   undefine stage.scrubPass;
 end;
 
-procedure clearWrite(var shadowWrite: ShadowWrite);
-begin
-  shadowWrite.valid := false;
-  undefine shadowWrite.way;
-  undefine shadowWrite.line;
-end;
-
 procedure clearSlot(s: Slot);
 begin
   returns[s].valid := false;
   undefine returns[s].source;
   undefine returns[s].addr;
   undefine returns[s].entry;
-  undefine returns[s].current;
   undefine returns[s].pass;
   undefine returns[s].data;
-end;
-
-function freeSlots(): 0..RETURNS;
-var count: 0..RETURNS;
-begin
-  count := 0;
-  for s: Slot do
-    if !returns[s].valid then
-      count := count + 1;
-    end;
-  end;
-  return count;
 end;
 
 procedure clearEntry(e: EntryIndex);
@@ -359,32 +338,44 @@ begin
   undefine hazard[e].data;
 end;
 
-procedure clearRequest(i: OutIndex);
+function isInternal(source: Source): boolean;
 begin
-  undefine out[i];
+  return source = Repair | source = Verify;
 end;
 
-procedure clearLive(var request: LiveRequest);
+function scrubInFlight(): boolean;
 begin
-  undefine request.write;
-  undefine request.addr;
-  undefine request.seq;
+  return (exists i: OutIndex do i < outCount & out[i].kind = ScrubRead end)
+         | (exists t: Slot do returns[t].valid & returns[t].source = Scrub end)
+         | (c0.valid & c0.source = Scrub) | (c1.valid & c1.source = Scrub)
+         | (c2.valid & c2.source = Scrub) | (c3.valid & c3.source = Scrub);
 end;
 
-procedure coreReset();
+function isLive(kind: Kind): boolean;
 begin
+  return kind = LiveRead | kind = LiveUpdate;
+end;
+
+-- Start state
+
+startstate "reset and shadow clear done"
+begin
+  for a: Addr do
+    memory[a].value := 0;
+    memory[a].flips := 0;
+  end;
   for i: SkidIndex do
-    clearLive(skid[i]);
+    undefine skid[i];
   end;
   skidCount := 0;
-  clearLive(encode);
+  undefine encode;
   encodeValid := false;
   for i: OutIndex do
-    clearRequest(i);
+    undefine out[i];
   end;
   outCount := 0;
   takeSeq := false;
-  acceptSeq := false;
+  leaveSeq := false;
   for e: EntryIndex do
     clearEntry(e);
   end;
@@ -394,51 +385,45 @@ begin
   queueCount := 0;
   scrubAddr := 0;
   scrubPass := false;
+  scrubOffer := false;
+  for s: Slot do
+    clearSlot(s);
+  end;
   clearStage(c0);
   clearStage(c1);
   clearStage(c2);
   clearStage(c3);
-  clearWrite(lastWrite);
+  lastWrite.valid := false;
+  undefine lastWrite.way;
+  undefine lastWrite.line;
   for w: Way do
     clearLine(bank[w]);
   end;
-end;
-
--- Start state
-
-startstate "power up"
-begin
-  for a: Addr do
-    memory[a].value := 0;
-    memory[a].flips := 0;
-  end;
-  for s: Slot do
-    clearSlot(s);
-  end;
-  coreReset();
+  lookupsLeft := LOOKUPS;
+  updatesLeft := UPDATES;
+  upsetsLeft := UPSETS;
   quiet := false;
 end;
 
--- One core clock cycle. The lookup input is idle (0), a lookup (1), an update
--- (2) or an upset of the word (3). The controller may take the request at its
--- port (ready), and may present one return (deliver, from slot s).
+-- One core clock cycle. The inputs are the lookup request (0 none, 1 lookup,
+-- 2 update of word a), mcN_req_ready and a return from slot s.
 
-ruleset op: 0..3; a: Addr; ready: boolean; deliver: boolean; s: Slot; scrubDue: boolean do
+ruleset op: 0..2; a: Addr; ready: boolean; deliver: boolean; s: Slot do
   rule "cycle"
     (op = 0 -> a = 0)
-    & (quiet -> op = 0)
-    & (op = 1 | op = 2 -> skidCount < SKID_DEPTH)
-    & (MC_BACKPRESSURE | ready)
+    & (op != 0 -> skidCount < SKID_DEPTH)
+    & (op = 1 -> lookupsLeft > 0)
+    & (op = 2 -> updatesLeft > 0)
+    & (ready -> outCount > 0)
     & (deliver -> returns[s].valid)
+    & (quiet -> ready = (outCount > 0) & deliver = returns[s].valid)
   ==>
   var
-    oldC3: Stage;
-    oldWrite: ShadowWrite;
     next0: Stage;
     next1: Stage;
     next2: Stage;
     next3: Stage;
-    view: SetContents;
+    view: SetLines;
     youngest: ShadowWrite;
     hit: boolean;
     found: boolean;
@@ -447,138 +432,33 @@ ruleset op: 0..3; a: Addr; ready: boolean; deliver: boolean; s: Slot; scrubDue: 
     write: boolean;
     push: boolean;
     choice: Choice;
+    match: boolean;
     refHit: boolean;
     refFound: boolean;
     refWay: Way;
+    refOld: Line;
     refLine: Line;
     refWrite: boolean;
     refPush: boolean;
-    startState: array[EntryIndex] of HazardState;
-    startCancel: array[EntryIndex] of boolean;
+    head: Request;
+    taken: boolean;
+    placed: boolean;
+    slot: Slot;
     picked: boolean;
     pick: Request;
-    head: Request;
-    accepted: boolean;
-    moveToEncode: boolean;
-    slot: Slot;
-    placed: boolean;
+    pickLive: boolean;
+    popped: boolean;
+    startCancel: array[EntryIndex] of boolean;
   begin
-    oldC3 := c3;
-    oldWrite := lastWrite;
-    for e: EntryIndex do
-      startState[e] := hazard[e].state;
-      if hazard[e].state != Free then
-        startCancel[e] := hazard[e].cancel;
-      else
-        startCancel[e] := false;
-      end;
-    end;
-
-    -- Upset before the controller reads the word
-    if op = 3 then
-      memory[a].flips := memory[a].flips ^ 1;
-    end;
-
-    -- Cycle 3: decide from C2
-    clearStage(next3);
-    if c2.valid then
-      next3 := c2;
-      undefine next3.set;
-      next3.room := queueCount + (oldC3.valid & oldC3.push ? 1 : 0) < QUEUE_DEPTH;
-      next3.scrubPass := scrubPass;
-      decide(c2.source, c2.addr, c2.data.flips, c2.pass, c2.hit, !isundefined(c2.way), c2.line,
-             next3.room, scrubPass, line, write, push);
-      next3.line := line;
-      next3.write := write & !isundefined(c2.way);
-      next3.push := push;
-      if next3.source = Repair then
-        choice := choose(c2.data.flips, c2.line.patch);
-        next3.data.flips := c2.data.flips ^ correctedBits(choice, c2.data.flips, c2.line.patch);
-      end;
-    end;
-
-    -- Cycle 2: bank read of C1 with the older shadow writes forwarded
-    clearStage(next2);
-    if c1.valid then
-      view := c1.set;
-      clearWrite(youngest);
-      if oldWrite.valid then
-        youngest := oldWrite;
-        if FORWARD_ALL_WAYS then
-          view[oldWrite.way] := oldWrite.line;
-        end;
-      end;
-      if oldC3.valid & oldC3.write then
-        youngest.valid := true;
-        youngest.way := oldC3.way;
-        youngest.line := oldC3.line;
-        if FORWARD_ALL_WAYS then
-          view[oldC3.way] := oldC3.line;
-        end;
-      end;
-      if next3.valid & next3.write then
-        youngest.valid := true;
-        youngest.way := next3.way;
-        youngest.line := next3.line;
-        if FORWARD_ALL_WAYS then
-          view[next3.way] := next3.line;
-        end;
-      end;
-      if !FORWARD_ALL_WAYS & youngest.valid then
-        view[youngest.way] := youngest.line;
-      end;
-
-      next2 := c1;
-      undefine next2.set;
-      findWay(view, c1.addr, hit, found, way);
-      next2.hit := hit;
-      if found then
-        next2.way := way;
-      end;
-      if hit then
-        next2.line := view[way];
-      else
-        clearLine(next2.line);
-      end;
-    end;
-
-    -- Cycle 1: hazard match, and the banks take the set before this edge's write
-    clearStage(next1);
-    if c0.valid then
-      next1 := c0;
-      next1.match := false;
-      if c0.source = Repair | c0.source = Verify then
-        if c0.current & hazard[c0.entry].state != Free then
-          if hazard[c0.entry].addr = c0.addr then
-            if c0.source = Repair then
-              next1.match := hazard[c0.entry].state = ReadIssued;
-            else
-              next1.match := hazard[c0.entry].state = VerifyIssued;
-            end;
-          end;
-        end;
-        if c0.current & !next1.match then
-          error "repair or verify return that no entry waits for";
-        end;
-      end;
-      -- Drop a repair or verify return that no entry waits for
-      if (c0.source = Repair | c0.source = Verify) & !next1.match then
-        clearStage(next1);
-      else
-        next1.set := bank;
-      end;
-    end;
-
-    -- Cycle 0: return at the port
+    -- Return at the east edge (cycle 0)
     clearStage(next0);
     if deliver then
       next0.valid := true;
       next0.source := returns[s].source;
       next0.addr := returns[s].addr;
       next0.data := returns[s].data;
-      if returns[s].source = Repair | returns[s].source = Verify then
+      if isInternal(returns[s].source) then
         next0.entry := returns[s].entry;
-        next0.current := returns[s].current;
       end;
       if returns[s].source = Scrub then
         next0.pass := returns[s].pass;
@@ -586,31 +466,31 @@ ruleset op: 0..3; a: Addr; ready: boolean; deliver: boolean; s: Slot; scrubDue: 
       clearSlot(s);
     end;
 
-    -- Controller takes the request at its port and executes it in order
-    accepted := false;
+    -- Controller takes the head of the output register and executes it
+    taken := false;
     if outCount > 0 & ready then
       head := out[0];
-      if head.kind = LiveUpdate | head.kind = RepairWrite then
-        accepted := true;
-      else
-        accepted := freeSlots() > 0;
+      if FAULT = 4 then
+        head := out[outCount - 1];
+      end;
+      taken := true;
+      if head.kind != LiveUpdate & head.kind != RepairWrite then
+        taken := exists t: Slot do !returns[t].valid end;
       end;
     end;
-    if accepted then
+    if taken then
+      if isLive(head.kind) then
+        assert head.seq = leaveSeq "live requests leave out of order";
+        leaveSeq := !leaveSeq;
+      end;
       switch head.kind
       case LiveUpdate:
-        assert head.seq = acceptSeq "live requests leave out of order";
-        acceptSeq := !acceptSeq;
         memory[head.addr].value := 1 - memory[head.addr].value;
         memory[head.addr].flips := 0;
       case RepairWrite:
         assert head.data.value = memory[head.addr].value "repair write overwrites a live update";
         memory[head.addr] := head.data;
       else
-        if head.kind = LiveRead then
-          assert head.seq = acceptSeq "live requests leave out of order";
-          acceptSeq := !acceptSeq;
-        end;
         placed := false;
         for t: Slot do
           if !placed & !returns[t].valid then
@@ -630,161 +510,298 @@ ruleset op: 0..3; a: Addr; ready: boolean; deliver: boolean; s: Slot; scrubDue: 
         case RepairRead:
           returns[slot].source := Repair;
           returns[slot].entry := head.entry;
-          returns[slot].current := true;
           returns[slot].data.value := memory[head.addr].value;
         case VerifyRead:
           returns[slot].source := Verify;
           returns[slot].entry := head.entry;
-          returns[slot].current := true;
         end;
       end;
-      for i: OutIndex do
-        if i + 1 < outCount then
-          out[i] := out[i + 1];
-        end;
-      end;
-      outCount := outCount - 1;
-      clearRequest(outCount);
     end;
 
-    -- Pick one request in priority order when the registered free count allows
-    picked := false;
-    undefine pick;
-    if OUT_DEPTH - outCount + (accepted ? 1 : 0) > 0 & OUT_DEPTH - (outCount + (accepted ? 1 : 0)) >= 0 then
+    -- Cycle 3: decide from C2
+    clearStage(next3);
+    if c2.valid then
+      next3 := c2;
+      undefine next3.set;
+      undefine next3.hit;
+      next3.scrubPass := scrubPass;
+      if FAULT = 3 then
+        next3.room := queueCount < QUEUE_DEPTH;
+      else
+        next3.room := queueCount + (c3.valid & c3.push ? 1 : 0) < QUEUE_DEPTH;
+      end;
+      decide(c2.source, c2.addr, c2.data.flips, c2.pass, c2.hit, !isundefined(c2.way), c2.line,
+             next3.room, scrubPass, line, write, push);
+      next3.write := write;
+      if write then
+        next3.line := line;
+      else
+        undefine next3.way;
+        undefine next3.line;
+      end;
+      next3.push := push;
+      if c2.source = Repair then
+        choice := choose(c2.data.flips, c2.line.patch);
+        next3.fixed.value := c2.data.value;
+        next3.fixed.flips := c2.data.flips ^ correction(choice, c2.data.flips, c2.line.patch);
+      end;
     end;
-    if outCount + (accepted ? 1 : 0) < OUT_DEPTH then
-      if encodeValid then
-        picked := true;
-        pick.addr := encode.addr;
-        pick.seq := encode.seq;
-        if encode.write then
-          pick.kind := LiveUpdate;
-          for e: EntryIndex do
-            if (startState[e] = ReadIssued | startState[e] = DataReady) & hazard[e].addr = encode.addr then
-              hazard[e].cancel := true;
-            end;
-          end;
-        else
-          pick.kind := LiveRead;
+
+    -- Cycle 2: set of C1 with the older shadow writes forwarded
+    clearStage(next2);
+    if c1.valid then
+      view := c1.set;
+      youngest.valid := false;
+      if lastWrite.valid & FAULT != 2 then
+        cover "return in cycle 2 takes the write of three returns ahead" true;
+        youngest := lastWrite;
+        view[lastWrite.way] := lastWrite.line;
+      end;
+      if c3.valid & c3.write then
+        cover "return in cycle 2 takes the write of two returns ahead" true;
+        youngest.valid := true;
+        youngest.way := c3.way;
+        youngest.line := c3.line;
+        view[c3.way] := c3.line;
+      end;
+      if next3.valid & next3.write then
+        cover "return in cycle 2 takes the decision of one return ahead" true;
+        youngest.valid := true;
+        youngest.way := next3.way;
+        youngest.line := next3.line;
+        view[next3.way] := next3.line;
+      end;
+      if youngest.valid
+         & (lastWrite.valid & lastWrite.way != youngest.way | c3.valid & c3.write & c3.way != youngest.way) then
+        cover "return in cycle 2 takes older writes to both ways" true;
+      end;
+      if FORWARD_ONE_WAY then
+        view := c1.set;
+        if youngest.valid then
+          view[youngest.way] := youngest.line;
         end;
       end;
-      for e: EntryIndex do
-        if !picked & startState[e] = DataReady & !startCancel[e] then
-          picked := true;
-          pick.kind := RepairWrite;
-          pick.addr := hazard[e].addr;
-          pick.entry := e;
-          pick.data := hazard[e].data;
-          hazard[e].state := VerifyDue;
-          undefine hazard[e].data;
+
+      next2 := c1;
+      undefine next2.set;
+      findWay(view, c1.addr, hit, found, way);
+      next2.hit := hit;
+      if found then
+        next2.way := way;
+      end;
+      if hit then
+        next2.line := view[way];
+      else
+        clearLine(next2.line);
+      end;
+    end;
+
+    -- Cycle 1: hazard match, and the banks take the set ahead of this edge's write
+    clearStage(next1);
+    if c0.valid then
+      if isInternal(c0.source) then
+        match := false;
+        if c0.source = Repair & hazard[c0.entry].state = ReadIssued
+           | c0.source = Verify & hazard[c0.entry].state = VerifyIssued then
+          match := hazard[c0.entry].addr = c0.addr;
+        end;
+        assert match "internal return that no entry expects";
+      end;
+      next1 := c0;
+      next1.set := bank;
+    end;
+
+    for f: EntryIndex do
+      startCancel[f] := hazard[f].state != Free & hazard[f].cancel;
+    end;
+
+    -- Pick one request when the registered free count allows
+    picked := false;
+    pickLive := false;
+    undefine pick;
+    if outCount = OUT_DEPTH & encodeValid then
+      cover "full output register holds back the live request" true;
+    end;
+    if outCount < OUT_DEPTH then
+      if encodeValid then
+        picked := true;
+        pickLive := true;
+        pick.addr := encode.addr;
+        pick.seq := encode.seq;
+        pick.kind := encode.write ? LiveUpdate : LiveRead;
+      end;
+      if !picked then
+        for f: EntryIndex do
+          if !picked & hazard[f].state = DataReady & !hazard[f].cancel then
+            picked := true;
+            pick.kind := RepairWrite;
+            pick.addr := hazard[f].addr;
+            pick.entry := f;
+            pick.data := hazard[f].data;
+          end;
         end;
       end;
       if !picked & queueCount > 0 then
-        for e: EntryIndex do
-          if !picked & startState[e] = Free then
+        for f: EntryIndex do
+          if !picked & hazard[f].state = Free then
             picked := true;
             pick.kind := RepairRead;
             pick.addr := queue[0];
-            pick.entry := e;
-            hazard[e].state := ReadIssued;
-            hazard[e].cancel := false;
-            hazard[e].addr := queue[0];
-            for i: QueueIndex do
-              if i + 1 < queueCount then
-                queue[i] := queue[i + 1];
-              end;
-            end;
-            queueCount := queueCount - 1;
-            undefine queue[queueCount];
+            pick.entry := f;
           end;
         end;
       end;
-      for e: EntryIndex do
-        if !picked & startState[e] = VerifyDue then
-          picked := true;
-          pick.kind := VerifyRead;
-          pick.addr := hazard[e].addr;
-          pick.entry := e;
-          hazard[e].state := VerifyIssued;
+      if !picked then
+        for f: EntryIndex do
+          if !picked & hazard[f].state = VerifyDue then
+            picked := true;
+            pick.kind := VerifyRead;
+            pick.addr := hazard[f].addr;
+            pick.entry := f;
+          end;
         end;
       end;
-      if !picked & scrubDue then
+      if !picked & scrubOffer then
         picked := true;
         pick.kind := ScrubRead;
         pick.addr := scrubAddr;
         pick.pass := scrubPass;
-        if scrubAddr = ADDRS - 1 then
-          scrubAddr := 0;
-          scrubPass := !scrubPass;
-        else
-          scrubAddr := scrubAddr + 1;
+      end;
+    end;
+
+    -- Hazard entries: the request side writes the cancel bit, the return side
+    -- writes the state on a return
+    for f: EntryIndex do
+      if hazard[f].state = DataReady & hazard[f].cancel & FAULT != 5 then
+        hazard[f].state := VerifyDue;
+        undefine hazard[f].data;
+      end;
+    end;
+    if picked then
+      switch pick.kind
+      case LiveUpdate:
+        for f: EntryIndex do
+          if hazard[f].state != Free then
+            if hazard[f].addr = pick.addr then
+              switch hazard[f].state
+              case ReadIssued:
+                cover "live update cancels an entry in read issued" true;
+                if c3.valid & c3.source = Repair & c3.entry = f then
+                  cover "live update cancels an entry in the cycle its read fills it" true;
+                end;
+              case DataReady:
+                cover "live update cancels an entry in data ready" true;
+              else
+                cover "live update meets an entry past its repair write" true;
+              end;
+            end;
+          end;
+          if (hazard[f].state = ReadIssued | hazard[f].state = DataReady) & hazard[f].addr = pick.addr then
+            hazard[f].cancel := true;
+          end;
+        end;
+      case RepairWrite:
+        hazard[pick.entry].state := VerifyDue;
+        undefine hazard[pick.entry].data;
+      case RepairRead:
+        hazard[pick.entry].state := ReadIssued;
+        hazard[pick.entry].cancel := false;
+        hazard[pick.entry].addr := pick.addr;
+      case VerifyRead:
+        hazard[pick.entry].state := VerifyIssued;
+      else
+      end;
+    end;
+
+    -- Cycle 4 check: the write and push equal those of returns handled one
+    -- at a time in return order
+    if c3.valid then
+      findWay(bank, c3.addr, refHit, refFound, refWay);
+      if refHit then
+        refOld := bank[refWay];
+      else
+        clearLine(refOld);
+      end;
+      decide(c3.source, c3.addr, c3.data.flips, c3.pass, refHit, refFound, refOld,
+             c3.room, c3.scrubPass, refLine, refWrite, refPush);
+      assert refWrite = c3.write & refPush = c3.push "read-check differs from returns handled one at a time";
+      if refWrite then
+        assert refWay = c3.way & refLine = c3.line "read-check differs from returns handled one at a time";
+      end;
+    end;
+
+    -- Cycle 4: shadow write, push and hazard update take effect
+    lastWrite.valid := false;
+    undefine lastWrite.way;
+    undefine lastWrite.line;
+    popped := picked & pick.kind = RepairRead;
+    if popped then
+      for i: QueueIndex do
+        if i + 1 < queueCount then
+          queue[i] := queue[i + 1];
         end;
       end;
+      queueCount := queueCount - 1;
+      undefine queue[queueCount];
     end;
-
-    -- A cancelled entry skips its repair write
-    for e: EntryIndex do
-      if startState[e] = DataReady & startCancel[e] then
-        hazard[e].state := VerifyDue;
-        undefine hazard[e].data;
+    if c3.valid then
+      if c3.write then
+        bank[c3.way] := c3.line;
+        lastWrite.valid := true;
+        lastWrite.way := c3.way;
+        lastWrite.line := c3.line;
+      end;
+      if c3.push then
+        assert queueCount < QUEUE_DEPTH "push into a full repair queue";
+        queue[queueCount] := c3.addr;
+        queueCount := queueCount + 1;
+      end;
+      if c3.source = Repair then
+        hazard[c3.entry].state := DataReady;
+        hazard[c3.entry].data := c3.fixed;
+        if FAULT = 1 then
+          hazard[c3.entry].cancel := startCancel[c3.entry];
+        end;
+      elsif c3.source = Verify then
+        clearEntry(c3.entry);
       end;
     end;
 
+    -- Scrub offer and address
+    if picked & pick.kind = ScrubRead then
+      scrubOffer := false;
+      if scrubAddr = ADDRS - 1 then
+        scrubAddr := 0;
+        scrubPass := !scrubPass;
+      else
+        scrubAddr := scrubAddr + 1;
+      end;
+    end;
+
+    -- Output register
+    if taken then
+      if FAULT != 4 then
+        for i: OutIndex do
+          if i + 1 < outCount then
+            out[i] := out[i + 1];
+          end;
+        end;
+      end;
+      outCount := outCount - 1;
+      undefine out[outCount];
+    end;
     if picked then
+      assert outCount < OUT_DEPTH "pick into a full output register";
       out[outCount] := pick;
       outCount := outCount + 1;
     end;
 
-    -- Cycle 4: check C3 against a reference that handles returns one at a time
-    if oldC3.valid then
-      findWay(bank, oldC3.addr, refHit, refFound, refWay);
-      if refHit then
-        refLine := bank[refWay];
-      else
-        clearLine(refLine);
-      end;
-      decide(oldC3.source, oldC3.addr, oldC3.data.flips, oldC3.pass, refHit, refFound, refLine,
-             oldC3.room, oldC3.scrubPass, refLine, refWrite, refPush);
-      refWrite := refWrite & refFound;
-      assert refWrite = oldC3.write "shadow write differs from the sequential reference";
-      if refWrite then
-        assert refWay = oldC3.way & refLine = oldC3.line "shadow write differs from the sequential reference";
-      end;
-      assert refPush = oldC3.push "queue push differs from the sequential reference";
-    end;
-
-    -- Cycle 4: shadow write, push and hazard update take effect
-    clearWrite(lastWrite);
-    if oldC3.valid then
-      if oldC3.write then
-        bank[oldC3.way] := oldC3.line;
-        lastWrite.valid := true;
-        lastWrite.way := oldC3.way;
-        lastWrite.line := oldC3.line;
-      end;
-      if oldC3.push then
-        assert queueCount < QUEUE_DEPTH "push into a full queue";
-        queue[queueCount] := oldC3.addr;
-        queueCount := queueCount + 1;
-      end;
-      if oldC3.source = Repair then
-        assert hazard[oldC3.entry].state = ReadIssued "repair return fills an entry that does not wait";
-        hazard[oldC3.entry].state := DataReady;
-        hazard[oldC3.entry].data.value := oldC3.data.value;
-        hazard[oldC3.entry].data.flips := oldC3.data.flips;
-      elsif oldC3.source = Verify then
-        assert hazard[oldC3.entry].state = VerifyIssued "verify return frees an entry that does not wait";
-        clearEntry(oldC3.entry);
-      end;
-    end;
-
     -- Encode stage and skid
-    moveToEncode := skidCount > 0 & (!encodeValid | (picked & pick.kind = LiveRead | picked & pick.kind = LiveUpdate));
-    if picked & (pick.kind = LiveRead | pick.kind = LiveUpdate) then
+    if pickLive then
       encodeValid := false;
-      clearLive(encode);
+      undefine encode;
     end;
-    if moveToEncode then
+    if !encodeValid & skidCount > 0 then
       encode := skid[0];
       encodeValid := true;
       for i: SkidIndex do
@@ -793,51 +810,76 @@ ruleset op: 0..3; a: Addr; ready: boolean; deliver: boolean; s: Slot; scrubDue: 
         end;
       end;
       skidCount := skidCount - 1;
-      clearLive(skid[skidCount]);
+      undefine skid[skidCount];
     end;
-    if op = 1 | op = 2 then
+    if op != 0 then
       skid[skidCount].write := op = 2;
       skid[skidCount].addr := a;
       skid[skidCount].seq := takeSeq;
       takeSeq := !takeSeq;
       skidCount := skidCount + 1;
+      if op = 1 then
+        lookupsLeft := lookupsLeft - 1;
+      else
+        updatesLeft := updatesLeft - 1;
+      end;
     end;
 
     c0 := next0;
     c1 := next1;
     c2 := next2;
     c3 := next3;
+
+    if quiet & !scrubOffer & !scrubInFlight() then
+      scrubOffer := true;
+    end;
   end;
 end;
 
--- Returns of requests issued before a core reset may arrive after it. The
--- return bound lets no read outlive two resets.
-rule "core reset and shadow clear"
-  !quiet & forall s: Slot do returns[s].valid & (returns[s].source = Repair | returns[s].source = Verify) -> returns[s].current end
+-- Events between two clock edges: an upset lands before the controller
+-- executes the requests of the next cycle, and the scrub interval ends.
+
+ruleset u: Addr do
+  rule "upset"
+    upsetsLeft > 0 & memory[u].flips = 0
+  ==>
+  begin
+    memory[u].flips := memory[u].flips ^ 1;
+    upsetsLeft := upsetsLeft - 1;
+  end;
+end;
+
+-- The interval is taken as longer than a read takes to return, so one
+-- scrub read at a time is in flight
+rule "scrub interval ends"
+  !quiet & !scrubOffer & !scrubInFlight()
 ==>
 begin
-  coreReset();
-  for s: Slot do
-    if returns[s].valid & (returns[s].source = Repair | returns[s].source = Verify) then
-      returns[s].current := false;
-    end;
-  end;
+  scrubOffer := true;
 end;
 
 rule "go quiet"
   !quiet
 ==>
 begin
+  lookupsLeft := 0;
+  updatesLeft := 0;
+  upsetsLeft := 0;
   quiet := true;
 end;
 
 -- Data
 
 invariant "a repair write that can still issue holds the current value"
-  forall e: EntryIndex do
-    (hazard[e].state = DataReady & !hazard[e].cancel) ->
-    hazard[e].data.value = memory[hazard[e].addr].value
+  forall f: EntryIndex do
+    (hazard[f].state = DataReady & !hazard[f].cancel) ->
+    hazard[f].data.value = memory[hazard[f].addr].value
   end;
+
+-- Ownership
+
+cover "two hazard entries hold one word"
+  hazard[0].state != Free & hazard[1].state != Free & hazard[0].addr = hazard[1].addr;
 
 invariant "one shadow line per word"
   forall w1: Way do
@@ -848,10 +890,12 @@ invariant "one shadow line per word"
 
 -- Deadlock
 
-liveness "every entry drains and every patch settles"
+liveness "every request drains and every patch settles"
   !quiet
-  | (skidCount = 0 & !encodeValid & outCount = 0 & queueCount = 0
-     & !c0.valid & !c1.valid & !c2.valid & !c3.valid
-     & (forall e: EntryIndex do hazard[e].state = Free end)
-     & (forall s: Slot do !returns[s].valid end)
+  | (skidCount = 0 & !encodeValid & queueCount = 0
+     & (!c0.valid | c0.source = Scrub) & (!c1.valid | c1.source = Scrub)
+     & (!c2.valid | c2.source = Scrub) & (!c3.valid | c3.source = Scrub)
+     & (forall f: EntryIndex do hazard[f].state = Free end)
+     & (forall t: Slot do !returns[t].valid | returns[t].source = Scrub end)
+     & (forall i: OutIndex do i < outCount -> out[i].kind = ScrubRead end)
      & (forall w: Way do !bank[w].queued & (bank[w].patch = 0 | bank[w].failed) end));

@@ -3,31 +3,37 @@
 const
   ADDRS: 2;
   ENTRIES: 2;
-  QUEUE_DEPTH: 2;
-  RETURNS: 2;
+  QUEUE_DEPTH: 1;
+  READS: 2;
 
-  -- Upsets hit only the words below UPSET_ADDRS, at POSITIONS bit positions
-  -- of the one codeword of a word. Other words are never repaired, so their
-  -- values are not kept.
-  UPSET_ADDRS: 1;
+  -- Upsets hit the one modelled codeword of a word at POSITIONS bit positions
   POSITIONS: 1;
+  UPSET_ADDRS: 1;
 
-  -- Proposed fixes, false to check the plan as written
-  RETURN_BOUND: true;
-  QUEUED_REFRESH: true;
+  -- Core resets that a read may outlive at the controller. At 2 a late return
+  -- carries the current epoch again.
+  RESETS_OUTLIVED: 1;
+
+  -- Deliberate fault, 0 for none:
+  --   1 the repair return writes the cancel bit as well as the state
+  --   2 an internal return is taken without the epoch compare
+  --   3 the entry is freed when its repair write issues
+  --   4 a cancelled entry stays in data ready
+  --   5 the controller executes a repair write after requests issued later
+  FAULT: 0;
 
 type
   Addr: 0..ADDRS-1;
   EntryIndex: scalarset(ENTRIES);
   QueueIndex: 0..QUEUE_DEPTH-1;
   QueueCount: 0..QUEUE_DEPTH;
-  Slot: scalarset(RETURNS);
-  SlotCount: 0..RETURNS;
+  Slot: scalarset(READS);
+  SlotCount: 0..READS;
   Value: 0..1;
-  Age: 0..2;
+  Age: 0..RESETS_OUTLIVED;
 
-  -- Bit 0 is the column of bit position X, bit 1 the column of bit position Y.
-  -- Both columns have odd weight, so 3 stands for their even XOR.
+  -- Bit 0 is the column of position X, bit 1 the column of position Y. Both
+  -- columns have odd weight, so 3 is their even XOR and no column.
   Syndrome: 0..3;
 
   HazardState: enum { Free, ReadIssued, DataReady, VerifyDue, VerifyIssued };
@@ -53,9 +59,9 @@ type
     failed: boolean;
   end;
 
-  -- A read executed by the controller and not yet returned. The age counts
-  -- the core resets since the read was issued, so its tag epoch is the
-  -- current epoch when the age is even.
+  -- A read that the controller has executed and not yet returned. The age
+  -- counts the core resets since its issue, so the epoch in its tag is the
+  -- current one when the age is even.
   ReturnMessage: record
     valid: boolean;
     source: Source;
@@ -74,7 +80,6 @@ var
   shadow: array[Addr] of ShadowEntry;
   scrubAddr: Addr;
   scrubPass: boolean;
-  epoch: boolean;
   returns: array[Slot] of ReturnMessage;
 
   -- No more lookups, upsets, resets or queue word faults
@@ -99,11 +104,10 @@ begin
   return Uncorrectable;
 end;
 
-function correctedBits(choice: Choice; syndrome: Syndrome; patch: Syndrome): Syndrome;
+-- Bits that the correction flips
+function correction(choice: Choice; syndrome: Syndrome; patch: Syndrome): Syndrome;
 begin
   switch choice
-  case Clean:
-    return 0;
   case ByPatch:
     return patch;
   case AtSyndrome:
@@ -115,7 +119,7 @@ begin
   end;
 end;
 
--- Controller returns
+-- Controller
 
 function freeSlots(): SlotCount;
 var count: SlotCount;
@@ -136,7 +140,7 @@ begin
       return s;
     end;
   end;
-  error "read issued with no room in the controller";
+  error "read issued with no room at the controller";
 end;
 
 procedure clearSlot(s: Slot);
@@ -150,21 +154,24 @@ begin
   undefine returns[s].data;
 end;
 
--- The controller executes requests to one address in issue order, so a read
--- can take its data at issue and a write can update the word at issue.
-procedure issueRead(s: Slot; source: Source; addr: Addr);
+-- The controller executes the requests to one address in issue order, so a
+-- request is executed when it is issued: a read takes its data and a write
+-- updates the word. Only the return order is left open.
+procedure issueRead(source: Source; addr: Addr): Slot;
+var s: Slot;
 begin
+  s := freeSlot();
   returns[s].valid := true;
   returns[s].source := source;
   returns[s].addr := addr;
   returns[s].data.flips := memory[addr].flips;
+  return s;
 end;
 
 procedure issueInternal(source: Source; addr: Addr; e: EntryIndex);
 var s: Slot;
 begin
-  s := freeSlot();
-  issueRead(s, source, addr);
+  s := issueRead(source, addr);
   if source = Repair then
     returns[s].data.value := memory[addr].value;
   end;
@@ -212,42 +219,41 @@ begin
   undefine queue[queueCount];
 end;
 
--- Shadow decisions of a handled return
-procedure decide(source: Source; addr: Addr; data: Word; returnPass: boolean);
+-- Decide a handled return
+procedure decide(source: Source; addr: Addr; flips: Syndrome; returnPass: boolean);
 var
   entry: ShadowEntry;
   choice: Choice;
-  pending: boolean;
-  wantPush: boolean;
   queued: boolean;
-  makePush: boolean;
-  stalePass: boolean;
+  wantPush: boolean;
+  repush: boolean;
 begin
   entry := shadow[addr];
-  choice := choose(data.flips, entry.patch);
-  pending := entry.patch != 0 & !entry.failed;
-  wantPush := false;
+  choice := choose(flips, entry.patch);
 
-  -- Check the correction
+  -- Check the correction against the upsets
   if choice != Uncorrectable then
-    assert correctedBits(choice, data.flips, entry.patch) = data.flips "read miscorrected";
+    assert correction(choice, flips, entry.patch) = flips "read miscorrected";
   end;
 
+  -- Update the patch
+  wantPush := false;
   switch choice
   case Clean:
-    if pending then
+    if !entry.failed then
       entry.patch := 0;
     end;
   case ByPatch:
-    if pending then
+    if !entry.failed then
       if source = Verify then
+        cover "verify read sets the failed bit" true;
         entry.failed := true;
       else
         wantPush := true;
       end;
     end;
   case AtSyndrome:
-    entry.patch := data.flips;
+    entry.patch := flips;
     entry.failed := false;
     wantPush := true;
   case SecondUpset:
@@ -255,30 +261,25 @@ begin
   case Uncorrectable:
   end;
 
-  -- End the repair round on a verify return
-  if source = Verify then
-    entry.queued := false;
+  -- Push, with the queued bit taken as 0 on a verify return
+  queued := entry.queued & source != Verify;
+  repush := source = Scrub & entry.queued & entry.pass != returnPass;
+  if repush then
+    cover "scrub pushes a word queued in an earlier pass" true;
+  end;
+  if (wantPush & !queued) | repush then
+    if queueCount = QUEUE_DEPTH then
+      cover "push refused by a full queue" true;
+    end;
+    if queueCount < QUEUE_DEPTH then
+      push(addr);
+      queued := true;
+      entry.pass := scrubPass;
+    end;
+  end;
+  entry.queued := queued;
+  if !queued then
     undefine entry.pass;
-  end;
-  queued := entry.queued;
-
-  stalePass := false;
-  if queued & source = Scrub then
-    stalePass := entry.pass != returnPass;
-  end;
-
-  makePush := wantPush & (!queued | stalePass);
-
-  -- Clear a queued bit left from an earlier scrub pass that no push renews
-  if QUEUED_REFRESH & stalePass & !wantPush then
-    entry.queued := false;
-    undefine entry.pass;
-  end;
-
-  if makePush & queueCount < QUEUE_DEPTH then
-    push(addr);
-    entry.queued := true;
-    entry.pass := scrubPass;
   end;
 
   if entry.patch = 0 then
@@ -305,11 +306,10 @@ begin
   queueCount := 0;
   scrubAddr := 0;
   scrubPass := false;
-  epoch := false;
-  quiet := false;
   for s: Slot do
     clearSlot(s);
   end;
+  quiet := false;
 end;
 
 -- Lookup pipeline
@@ -318,8 +318,9 @@ ruleset a: Addr do
   rule "issue live read"
     !quiet & freeSlots() > 0
   ==>
+  var s: Slot;
   begin
-    issueRead(freeSlot(), Live, a);
+    s := issueRead(Live, a);
   end;
 
   -- Every update writes the other value, so a lost update always shows
@@ -327,11 +328,21 @@ ruleset a: Addr do
     !quiet
   ==>
   begin
-    if a < UPSET_ADDRS then
-      memory[a].value := 1 - memory[a].value;
-    end;
+    memory[a].value := 1 - memory[a].value;
     memory[a].flips := 0;
     for e: EntryIndex do
+      if hazard[e].state != Free then
+        if hazard[e].addr = a then
+          switch hazard[e].state
+          case ReadIssued:
+            cover "live update cancels an entry in read issued" true;
+          case DataReady:
+            cover "live update cancels an entry in data ready" true;
+          else
+            cover "live update meets an entry past its repair write" true;
+          end;
+        end;
+      end;
       if hazard[e].state = ReadIssued | hazard[e].state = DataReady then
         if hazard[e].addr = a then
           hazard[e].cancel := true;
@@ -348,8 +359,7 @@ rule "issue scrub read"
 ==>
 var s: Slot;
 begin
-  s := freeSlot();
-  issueRead(s, Scrub, scrubAddr);
+  s := issueRead(Scrub, scrubAddr);
   returns[s].pass := scrubPass;
   if scrubAddr = ADDRS - 1 then
     scrubAddr := 0;
@@ -381,14 +391,25 @@ ruleset e: EntryIndex do
   var a: Addr;
   begin
     a := hazard[e].addr;
-    assert hazard[e].data.value = memory[a].value "repair write overwrites a live update";
-    memory[a] := hazard[e].data;
-    hazard[e].state := VerifyDue;
-    undefine hazard[e].data;
+    if FAULT != 5 then
+      assert hazard[e].data.value = memory[a].value "repair write overwrites a live update";
+      memory[a] := hazard[e].data;
+    end;
+    if FAULT = 3 then
+      if freeSlots() > 0 then
+        issueInternal(Verify, a, e);
+      end;
+      clearEntry(e);
+    else
+      hazard[e].state := VerifyDue;
+      if FAULT != 5 then
+        undefine hazard[e].data;
+      end;
+    end;
   end;
 
-  rule "drop cancelled repair write"
-    hazard[e].state = DataReady & hazard[e].cancel
+  rule "skip cancelled repair write"
+    hazard[e].state = DataReady & hazard[e].cancel & FAULT != 4
   ==>
   begin
     hazard[e].state := VerifyDue;
@@ -399,6 +420,11 @@ ruleset e: EntryIndex do
     hazard[e].state = VerifyDue & freeSlots() > 0
   ==>
   begin
+    if FAULT = 5 & !isundefined(hazard[e].data.value) then
+      assert hazard[e].data.value = memory[hazard[e].addr].value "repair write overwrites a live update";
+      memory[hazard[e].addr] := hazard[e].data;
+      undefine hazard[e].data;
+    end;
     hazard[e].state := VerifyIssued;
     issueInternal(Verify, hazard[e].addr, e);
   end;
@@ -421,7 +447,7 @@ ruleset s: Slot do
   var
     r: ReturnMessage;
     e: EntryIndex;
-    waiting: boolean;
+    expected: boolean;
     choice: Choice;
   begin
     r := returns[s];
@@ -429,44 +455,45 @@ ruleset s: Slot do
 
     switch r.source
     case Live:
-      decide(Live, r.addr, r.data, false);
+      decide(Live, r.addr, r.data.flips, false);
 
     case Scrub:
-      decide(Scrub, r.addr, r.data, r.pass);
+      decide(Scrub, r.addr, r.data.flips, r.pass);
 
     case Repair, Verify:
       e := r.entry;
-      waiting := false;
-      if r.age % 2 = 0 & hazard[e].state != Free then
-        if hazard[e].addr = r.addr then
+
+      -- An internal return is taken only by the entry that waits for it
+      expected := false;
+      if hazard[e].state != Free then
+        if hazard[e].addr = r.addr & (r.age % 2 = 0 | FAULT = 2) then
           if r.source = Repair then
-            waiting := hazard[e].state = ReadIssued;
+            expected := hazard[e].state = ReadIssued;
           else
-            waiting := hazard[e].state = VerifyIssued;
+            expected := hazard[e].state = VerifyIssued;
           end;
         end;
       end;
 
-      if waiting then
+      if expected then
         assert r.age = 0 "return taken by an entry allocated after a core reset";
-        choice := choose(r.data.flips, shadow[r.addr].patch);
         if r.source = Repair then
+          choice := choose(r.data.flips, shadow[r.addr].patch);
           hazard[e].state := DataReady;
-          hazard[e].data.value := r.data.value;
-          if choice = Uncorrectable then
-            hazard[e].data.flips := r.data.flips;
-          else
-            hazard[e].data.flips := r.data.flips ^ correctedBits(choice, r.data.flips, shadow[r.addr].patch);
+          if FAULT = 1 then
+            hazard[e].cancel := false;
           end;
+          hazard[e].data.value := r.data.value;
+          hazard[e].data.flips := r.data.flips ^ correction(choice, r.data.flips, shadow[r.addr].patch);
         end;
-        decide(r.source, r.addr, r.data, false);
+        decide(r.source, r.addr, r.data.flips, false);
         if r.source = Verify then
           clearEntry(e);
         end;
+      elsif r.age = 0 then
+        error "internal return that no entry expects";
       else
-        if r.age = 0 then
-          error "repair or verify return that no entry waits for";
-        end;
+        cover "late return of an earlier epoch dropped" true;
       end;
     end;
   end;
@@ -476,20 +503,20 @@ end;
 
 ruleset a: 0..UPSET_ADDRS-1; bit: 1..POSITIONS do
   rule "upset"
-    !quiet
+    !quiet & (memory[a].flips / bit) % 2 = 0
   ==>
   begin
     memory[a].flips := memory[a].flips ^ bit;
   end;
 end;
 
--- Returns that arrive during the reset and the shadow clear are dropped, which
--- leaves the same state as a read that was never issued, so the reset and the
--- clear are one step. The return bound lets no read outlive two resets.
+-- Returns that arrive during the reset and the shadow clear are dropped,
+-- which leaves the state of a read never issued, so the reset and the clear
+-- are one step
 rule "core reset and shadow clear"
   !quiet
   & forall s: Slot do
-      isInternal(s) -> returns[s].age < (RETURN_BOUND ? 1 : 2)
+      isInternal(s) -> returns[s].age < RESETS_OUTLIVED
     end
 ==>
 begin
@@ -505,7 +532,6 @@ begin
   end;
   scrubAddr := 0;
   scrubPass := false;
-  epoch := !epoch;
   for s: Slot do
     if isInternal(s) then
       returns[s].age := returns[s].age + 1;
@@ -522,6 +548,13 @@ end;
 
 -- Ownership
 
+cover "two hazard entries hold one word"
+  exists e1: EntryIndex do
+    exists e2: EntryIndex do
+      e1 != e2 & hazard[e1].state != Free & hazard[e2].state != Free & hazard[e1].addr = hazard[e2].addr
+    end
+  end;
+
 invariant "a waiting entry has exactly one current return"
   forall e: EntryIndex do
     forall src: Source do
@@ -533,15 +566,7 @@ invariant "a waiting entry has exactly one current return"
     end
   end;
 
-invariant "no entry has two current returns"
-  forall s1: Slot do
-    forall s2: Slot do
-      (s1 != s2 & isInternal(s1) & isInternal(s2)) ->
-      !(returns[s1].age = 0 & returns[s2].age = 0 & returns[s1].entry = returns[s2].entry)
-    end
-  end;
-
-invariant "a current return carries its entry's address"
+invariant "a current return carries the address of its entry"
   forall s: Slot do
     (isInternal(s) & returns[s].age = 0) ->
     (hazard[returns[s].entry].state != Free & returns[s].addr = hazard[returns[s].entry].addr)

@@ -1,33 +1,23 @@
 # Murphi protocol models
 
 BUILD ?= build
+PYTHON ?= python3
 RUMUR ?= rumur
 MODEL_CC ?= gcc
 MODEL_THREADS ?= 4
 MODEL_TIME_LIMIT ?= 300
-MODEL_SRC := model/murphi
 MODEL_DIR := $(BUILD)/model
-MODELS := messages cycle
+MODEL_CASES := $(sort $(wildcard tests/cases/murphi_*.case))
+MODEL_RUN := $(PYTHON) model/murphi/run_model.py --build $(MODEL_DIR) --rumur $(RUMUR) --cc $(MODEL_CC) \
+	--threads $(MODEL_THREADS) --time-limit $(MODEL_TIME_LIMIT)
 
-.PHONY: model $(addprefix model-,$(MODELS))
-model: $(addprefix model-,$(MODELS))
+.PHONY: model model-messages model-cycle model-cases
+model: model-messages model-cycle model-cases
 
-# Generate the verifier with the thread count fixed at generation time
-$(MODELS:%=$(MODEL_DIR)/%.c): $(MODEL_DIR)/%.c: $(MODEL_SRC)/%.m
-	@mkdir -p $(MODEL_DIR)
-	@echo "model: generating the $* verifier"
-	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@ $<
+model-messages model-cycle: model-%:
+	$(MODEL_RUN) model/murphi/$*.m
 
-$(MODELS:%=$(MODEL_DIR)/%.verifier): %.verifier: %.c
-	@echo "model: compiling $(notdir $*) verifier"
-	$(MODEL_CC) -O2 -mcx16 -o $@ $< -lpthread
-
-# Fail on an error trace, a crash or a run past the time limit
-$(addprefix model-,$(MODELS)): model-%: $(MODEL_DIR)/%.verifier
-	@echo "model: checking $* with $(MODEL_THREADS) threads, limit $(MODEL_TIME_LIMIT) s"
-	@start=$$(date +%s); \
-	{ timeout $(MODEL_TIME_LIMIT) $< 2>&1; echo $$? > $(MODEL_DIR)/$*.status; } | tee $(MODEL_DIR)/$*.log \
-	  | awk '!/states explored/ || /[0-9]000000 states explored/'; \
-	status=$$(cat $(MODEL_DIR)/$*.status); \
-	echo "model: $* finished with status $$status after $$(( $$(date +%s) - start )) s"; \
-	test "$$status" -eq 0 && grep -q "No error found" $(MODEL_DIR)/$*.log
+# Every case must fail with its expected message
+model-cases:
+	@test -n "$(MODEL_CASES)" || { echo "model: no cases in tests/cases"; exit 1; }
+	$(MODEL_RUN) $(MODEL_CASES)
