@@ -30,10 +30,10 @@ model-tests:
 	$(PYTHON) -m pytest -q model/tests
 
 unit-tests:
-	make -f tests/unit/unit.mk BUILD=$(BUILD)
-	make -f tests/unit_request/unit_request.mk BUILD=$(BUILD)
-	make -f tests/unit_return/unit_return.mk BUILD=$(BUILD)
-	make -f tests/unit_top/unit_top.mk BUILD=$(BUILD)
+	make -f tests/unit/unit.mk unit BUILD=$(BUILD)
+	make -f tests/unit_request/unit_request.mk unit_request BUILD=$(BUILD)
+	make -f tests/unit_return/unit_return.mk unit_return BUILD=$(BUILD)
+	make -f tests/unit_top/unit_top.mk unit_top BUILD=$(BUILD)
 
 bench:
 	signoff run signoff/adrastea_sre.toml --only bench --out $(BUILD)/signoff/bench

@@ -28,29 +28,42 @@ step() {
   fi
 }
 
+# Flow through global placement and scan stitching, with the constraint, macro, supply, floorplan and scan checks,
+# then signoff --early on the placed database. It runs beside the other steps and reports at the end.
+flow_steps() {
+  step flow make ci-flow BUILD="$BUILD" THREADS="${THREADS:-8}"
+  step floorplan-check-bad make check-floorplan-bad BUILD="$BUILD" FLOORPLAN_DB="$BUILD/adrastea_sre/3_4_scan_stitch.odb"
+  step signoff-early signoff run signoff/adrastea_sre.toml --early "$BUILD/adrastea_sre/3_4_scan_stitch.odb" \
+    --out "$BUILD/signoff/ci-early"
+  echo "$passed $failed $failures" > "$LOGS/flow.result"
+}
+flow_steps > "$LOGS/flow_steps.log" 2>&1 &
+flow_pid=$!
+
 # Reference model and unit tests
 step model-tests python3 -m pytest -q model/tests
-step unit-tests make -f tests/unit/unit.mk BUILD="$BUILD"
-# unit_return has one listed miss (tests/pending), so its result is reported but does not stop CI
-if make -f tests/unit_return/unit_return.mk BUILD="$BUILD" >"$LOGS/unit_return.log" 2>&1; then
-  echo "ci: unit_return: passed"
-else
-  echo "ci: unit_return: KNOWN MISS (tests/pending): $(grep -E 'passed, .* failed' "$LOGS/unit_return.log" | tail -1)"
-fi
-for suite in unit_request unit_top; do
-  if [ -f "tests/$suite/$suite.mk" ]; then
-    step "$suite" make -f "tests/$suite/$suite.mk" BUILD="$BUILD"
-  fi
-done
+step unit make -f tests/unit/unit.mk unit BUILD="$BUILD"
+step unit_request make -f tests/unit_request/unit_request.mk unit_request BUILD="$BUILD"
+step unit_return make -f tests/unit_return/unit_return.mk unit_return BUILD="$BUILD"
+step unit_top make -f tests/unit_top/unit_top.mk unit_top BUILD="$BUILD"
 
 # Sign-off of the sources: lock, design, bench and mutants
-step signoff-function signoff run signoff/adrastea_sre.toml --only lock,design,bench --out "$BUILD/signoff/ci-function"
+step signoff-function signoff run signoff/adrastea_sre.toml --only lock,design,bench,mutants \
+  --out "$BUILD/signoff/ci-function"
 
-# Flow through global placement and scan stitching, with the constraint, macro, supply, floorplan and scan checks
-step flow make ci-flow BUILD="$BUILD" THREADS="${THREADS:-8}"
-step floorplan-check-bad make check-floorplan-bad BUILD="$BUILD" FLOORPLAN_DB="$BUILD/adrastea_sre/3_4_scan_stitch.odb"
-step signoff-early signoff run signoff/adrastea_sre.toml --early "$BUILD/adrastea_sre/3_4_scan_stitch.odb" \
-  --out "$BUILD/signoff/ci-early"
+# Collect the flow steps
+wait "$flow_pid"
+cat "$LOGS/flow_steps.log"
+if [ -f "$LOGS/flow.result" ]; then
+  read -r flow_passed flow_failed flow_failures < "$LOGS/flow.result"
+  passed=$((passed + flow_passed))
+  failed=$((failed + flow_failed))
+  failures="$failures ${flow_failures:-}"
+else
+  failed=$((failed + 1))
+  failures="$failures flow-steps"
+  echo "ci: the flow steps ended without a result"
+fi
 
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
