@@ -32,6 +32,36 @@
     return -1;
   endfunction
 
+  // up to three bit positions whose columns give a syndrome: the bit itself
+  // for a column, a pair for an even value, a check bit and a pair otherwise
+  function automatic int split_columns(logic [7:0] value, output int bits [3]);
+    logic [7:0] rest;
+    int low;
+    bits = '{-1, -1, -1};
+    if (column_position(value) >= 0) begin
+      bits[0] = column_position(value);
+      return 1;
+    end
+    rest = value;
+    low = -1;
+    if ($countones(value) % 2 != 0) begin
+      for (int k = 7; k >= 0; k--) if (value[k]) low = k;
+      rest = value ^ (8'h01 << low);
+    end
+    for (int a = 0; a < 72; a++) begin
+      for (int b = a + 1; b < 72; b++) begin
+        if ((column_table[a] ^ column_table[b]) == rest) begin
+          bits[0] = a;
+          bits[1] = b;
+          if (low < 0) return 2;
+          bits[2] = 64 + low;
+          return 3;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
   // held reads of one source and word in the device
   function automatic int pending_count(int c, logic [1:0] source, logic [19:0] addr);
     int count = 0;
@@ -233,7 +263,7 @@
     int x;
     int y;
     int z;
-    cycle_limit = 60000;
+    cycle_limit = 90000;
     background(1);
 
     // Single upsets in each codeword, the last in a check bit
@@ -616,21 +646,43 @@
     for (int index = 0; index < 4; index++) expect_clean(c, words[index], "patched word of a full set");
 
     // A return one, two or three cycles behind an older return of the same
-    // word needs the patch that the older one has just decided. Both reads
-    // are held in the device and returned that many cycles apart.
-    note($sformatf("errors: ch%0d patch forwarded to a return 1 to 3 cycles younger", c));
+    // word needs the patch that the older one has just decided, and one six
+    // cycles behind reads it from the banks. Both reads are held in the
+    // device and returned that many cycles apart, for every value of r ^ p.
+    note($sformatf("errors: ch%0d patch forwarded to returns 1, 2, 3 and 6 cycles younger", c));
     set_repair(c, 1'b0);
     addr = fresh_address(c, 45);
     write_word(c, addr, random_data());
-    for (int distance = 1; distance <= 3; distance++) begin
-      for (int check_bit = 0; check_bit < 8; check_bit++) begin
-        what = $sformatf("distance %0d, second upset at check bit %0d", distance, check_bit);
-        first = 9 + distance + check_bit;
+    for (int step = 0; step < 4; step++) begin
+      int distance;
+      distance = (step < 3) ? step + 1 : 6;
+      for (int value = 1; value < 256; value++) begin
+        int extra [3];
+        int count;
+        int patch_bit;
+        bit want_corrected;
+        count = split_columns(value[7:0], extra);
+        patch_bit = -1;
+        for (int candidate = 0; (candidate < 64) && (patch_bit < 0); candidate++) begin
+          if ((candidate == extra[0]) || (candidate == extra[1]) || (candidate == extra[2])) continue;
+          if ((column_table[candidate] == value[7:0]) || (column_position(column_table[candidate] ^ value[7:0]) >= 0)) continue;
+          patch_bit = candidate;
+        end
+        if ((count == 0) || (patch_bit < 0)) begin
+          fail($sformatf("bench: no upsets found for r ^ p = %02h", value[7:0]));
+          continue;
+        end
+        want_corrected = column_position(value[7:0]) >= 0;
+        what = $sformatf("distance %0d, r ^ p = %02h", distance, value[7:0]);
+
+        // older read with the patch bit alone, younger with the extra bits
         hold_sources[c] = 4'b0001;
-        for (int codeword = 0; codeword < 4; codeword++) flip_bit(c, addr, 72 * codeword + first);
+        for (int codeword = 0; codeword < 4; codeword++) flip_bit(c, addr, 72 * codeword + patch_bit);
         tags[0] = enqueue_read(c, addr);
         wait_pending(c, SRC_LIVE, addr, what);
-        for (int codeword = 0; codeword < 4; codeword++) flip_bit(c, addr, 72 * codeword + 64 + check_bit);
+        for (int codeword = 0; codeword < 4; codeword++) begin
+          for (int index = 0; index < count; index++) flip_bit(c, addr, 72 * codeword + extra[index]);
+        end
         tags[1] = enqueue_read(c, addr);
         while (pending_count(c, SRC_LIVE, addr) < 2) @(negedge core_clk);
         hold_sources[c] = 4'b0000;
@@ -638,13 +690,17 @@
         release_at(c, find_pending(c, SRC_LIVE, addr, 1'b1), cyc + 3 + distance);
         wait_response(c, tags[0], response);
         wait_response(c, tags[1], response);
-        if (!response.corrected || response.poisoned) begin
-          fail($sformatf("ch%0d: %s gave corrected %0d poisoned %0d", c, what, response.corrected, response.poisoned));
+        if ((response.corrected != want_corrected) || (response.poisoned == want_corrected)) begin
+          fail($sformatf("ch%0d: %s gave corrected %0d poisoned %0d, expected %0d %0d", c, what, response.corrected,
+                         response.poisoned, want_corrected, !want_corrected));
         end
 
-        // rewrite and read clean, so that the patches are cleared
-        write_word(c, addr, random_data());
-        expect_read(c, addr, 0, 0, $sformatf("%s, rewritten", what));
+        // restore the word and read it clean, which clears the patches
+        for (int codeword = 0; codeword < 4; codeword++) begin
+          flip_bit(c, addr, 72 * codeword + patch_bit);
+          for (int index = 0; index < count; index++) flip_bit(c, addr, 72 * codeword + extra[index]);
+        end
+        expect_read(c, addr, 0, 0, $sformatf("%s, restored", what));
       end
     end
     set_repair(c, 1'b1);
