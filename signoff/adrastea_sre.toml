@@ -39,3 +39,10 @@ model = ["tb/models/sre_macro_hooks_pkg.sv", "tb/models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+
+# scan chains, stitched after global placement; functional mode holds shift and the reset bypass off
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and the 17 chains stitched by location after global placement"
