@@ -10,7 +10,7 @@ GDS_INPUTS := $(PLATFORM_DIR)/KLayout/asap7.lyt $(PLATFORM_DIR)/lef/asap7_tech_1
     $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
-$(FLOW)/.cts.sum: $(FLOW)/3_5_place_dp.odb flow/cts.tcl constraints/func.sdc $(OR_SETUP)
+$(FLOW)/.cts.sum: $(FLOW)/3_5_place_dp.odb flow/cts.tcl flow/scan_reorder.tcl constraints/func.sdc $(OR_SETUP)
 $(FLOW)/.route_global.sum: $(FLOW)/4_1_cts.odb flow/route_global.tcl constraints/func.sdc $(OR_SETUP)
 $(FLOW)/.route_detail.sum: $(FLOW)/5_1_grt.odb flow/route_detail.tcl $(OR_SETUP)
 $(FLOW)/.finish.sum: $(FLOW)/5_2_route.odb flow/finish.tcl constraints/func.sdc $(OR_SETUP)

@@ -288,6 +288,10 @@ dict for {name buffer} $macro_buffers {
 detailed_placement
 estimate_parasitics -placement
 
+# reorder the scan chains along the clock leaves
+source flow/scan_reorder.tcl
+estimate_parasitics -placement
+
 # read the constraints again, so that port delays count from the built tree
 read_sdc constraints/func.sdc
 

@@ -6,10 +6,8 @@ read_db $flow_dir/5_1_grt.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # route
-lassign [split $signal_layers -] bottom_layer top_layer
 set drc_report $flow_dir/reports/5_2_route_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $drt_end_iteration \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_routing_layer -verbose 1
+detailed_route -output_drc $drc_report -droute_end_iter $drt_end_iteration -verbose 1
 
 # count the router's markers
 set violations 0

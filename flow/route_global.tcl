@@ -45,23 +45,33 @@ foreach clock {core_clk apb_clk} {
 report_checks -path_delay max -scenes SS -format full_clock_expanded -digits 1 > $flow_dir/reports/5_1_grt_paths.txt
 report_checks -path_delay min -scenes FF -format full_clock_expanded -digits 1 >> $flow_dir/reports/5_1_grt_paths.txt
 
-# repair with the routed parasitics, then route the changed nets again
-global_route -start_incremental
+# repair slew and capacitance, then legalize and route the changed nets again
 repair_design
-# Free SLVT for setup repair. set_vt_plan only adds to the barred cells, so SLVT is freed here and the cells
-# that every stage bars are barred again.
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_dir/reports/5_1_grt_congestion_design.rpt
+
+# repair setup with SLVT freed
+# set_vt_plan only adds to the barred cells, so SLVT is freed here and the cells that every stage bars are
+# barred again.
+estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 foreach cell $dont_use_cells {
   set_dont_use [get_lib_cells */$cell]
 }
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+
+# repair hold in LVT and with the delay cells
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin $hold_margin -verbose
+
+# legalize, join new cells to the supplies and route the changed nets
+global_route -start_incremental
 detailed_placement
 check_placement -verbose
 global_connect
-global_route -end_incremental -congestion_report_file $flow_dir/reports/5_1_grt_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $flow_dir/reports/5_1_grt_congestion_timing.rpt
 
 # repair antennas
 repair_antennas
