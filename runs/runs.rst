@@ -86,3 +86,36 @@ Each run has a short record beside this file.
      -
      - 13,329 with macros
      - ``p4_parity_off_hit_path.rst``
+   * - C1
+     - 71aeec6
+     - clock tree on P4
+     - not recorded (6,652 hold buffers)
+     - +5.6
+     - 0
+     - +4.4 (FF)
+     -
+     -
+     -
+     - ``c1_c2_clock_tree.rst``
+   * - G1
+     - 71aeec6
+     - global route on C1, stopped by a script error after repair
+     - 69,003
+     - -353.5 before repair, -172.2 after
+     - -118,960 before repair
+     - -0.9 (FF) after repair
+     - 0
+     -
+     - 14,667 with macros
+     - ``c1_c2_clock_tree.rst``
+   * - C2
+     - 8530400
+     - clock tree on P4 with scan reordering
+     - 61,101 legalized instances (2,719 hold buffers)
+     - +5.1
+     - 0
+     - +5.0 (FF)
+     -
+     -
+     -
+     - ``c1_c2_clock_tree.rst``
