@@ -462,6 +462,30 @@ Every pin face opens onto a cell channel at least 10 um wide. The pass-through p
 and north edges in the same bit order. APB and scan pins take the ends of the north edge, and ``core_clk`` enters at
 the middle of the east edge.
 
-The outline is sized from the first synthesis: synthesized standard-cell area with scan flops, plus macro area,
-divided by the starting utilization of 54%, with height 1.4 times width. The figures of that synthesis and the
-derived outline are recorded in the run records.
+The outline is sized from the synthesis of the frozen RTL: synthesized standard-cell area with scan flops, plus macro
+area, divided by the starting utilization of 54%, with height 1.4 times width. The figures of each synthesis are
+recorded in the run records.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 0a6144e. From then on every RTL change needs a reason from a report, a review or a
+failing test, written in its commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen value
+   * - Read-return latency
+     - 5 cycles
+   * - ``HAZARD_DEPTH``
+     - 4
+   * - Synthesized standard cells
+     - 7,592.6 um2, of which 12,803 flops, plus 933.3 um2 as scan flops
+   * - Macros
+     - 4,119.8 um2
+   * - Die
+     - 133.056 um wide, 186.300 um high (height 1.4002 times width)
+   * - Core
+     - 128.736 by 181.980 um, with a 2.16 um margin, at 54.0% starting utilization

@@ -47,8 +47,8 @@ step unit_request make -f tests/unit_request/unit_request.mk unit_request BUILD=
 step unit_return make -f tests/unit_return/unit_return.mk unit_return BUILD="$BUILD"
 step unit_top make -f tests/unit_top/unit_top.mk unit_top BUILD="$BUILD"
 
-# Sign-off of the sources: lock, design, bench and mutants
-step signoff-function signoff run signoff/adrastea_sre.toml --only lock,design,bench,mutants \
+# Sign-off of the sources: lock, design, bench, mutants and coverage
+step signoff-function signoff run signoff/adrastea_sre.toml --only lock,design,bench,mutants,coverage \
   --out "$BUILD/signoff/ci-function"
 
 # Collect the flow steps
