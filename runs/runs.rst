@@ -119,3 +119,14 @@ Each run has a short record beside this file.
      -
      -
      - ``c1_c2_clock_tree.rst``
+   * - G2
+     - 8530400
+     - global route on C2, with repair
+     - 62,618 legalized instances
+     - +2.3 (-323.1 before repair)
+     - 0
+     - +3.5 (FF)
+     - 0
+     -
+     - 14,126 with macros
+     - ``g2_global_route.rst``
