@@ -85,7 +85,8 @@ their record in ``runs/``.
      - medium
      - Macro clock pins are taken from an earlier point of the tree, write masks are tied off, and hold buffers are
        budgeted near each pin face.
-     - First clock-tree and hold-repair run (not yet made)
+     - Runs C1 and C2 (``runs/c1_c2_clock_tree.rst``): macro clock pins 35 to 48 ps ahead of the register mean at
+       FF, no hold buffer at a macro input, hold buffers counted in ``reports/4_1_cts_hold_buffers.txt``
    * - R12
      - The stages as first planned answered in cycle 6.
      - medium

@@ -135,7 +135,9 @@ foreach channel {0 1} {
   place $log $x $log_y
   lappend pin_channels [list [expr {$x - $pin_channel}] $log_y $x [expr {$log_y + $log_height}]]
   set x [snap_x [expr {$x - $pin_channel - $queue_width}]]
-  set queue_y [expr {$channel == 0 ? $second_y + $second_height - $queue_height : $second_y}]
+  # The queue's height is no multiple of the pin grid, so its top-aligned place is snapped down onto the grid: pins
+  # off the M4 tracks had no access for the detailed router.
+  set queue_y [expr {$channel == 0 ? [snap_down [expr {$second_y + $second_height - $queue_height}]] : $second_y}]
   place $queue $x $queue_y
   lappend pin_channels [list [expr {$x - $pin_channel}] $queue_y $x [expr {$queue_y + $queue_height}]]
 }

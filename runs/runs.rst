@@ -130,3 +130,14 @@ Each run has a short record beside this file.
      -
      - 14,126 with macros
      - ``g2_global_route.rst``
+   * - D1
+     - 8530400 and later
+     - detailed route on G2, stopped by DRT-0255
+     -
+     -
+     -
+     -
+     -
+     - 8,854 markers at 70% of the first pass
+     -
+     - ``d1_detailed_route.rst``

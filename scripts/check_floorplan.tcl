@@ -163,6 +163,31 @@ foreach {half lo hi} [list south $core_y0 $middle_y north $middle_y $core_y1] {
     pass "$half half: four shadow banks in one row, the repair queue and the error log"
   }
 }
+# check every macro signal pin on an M4 track
+set m4 [[[ord::get_db] getTech] findLayer M4]
+set track_grid [$block findTrackGrid $m4]
+set track_y [$track_grid getGridY]
+foreach macro $macros {
+  set inst [lindex $macro 0]
+  set off 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne $m4} continue
+        set center [expr {([$box yMin] + [$box yMax]) / 2 + [[$inst getBBox] yMin]}]
+        if {[lsearch -exact -integer -sorted $track_y $center] < 0} {
+          incr off
+        }
+      }
+    }
+  }
+  if {$off} {
+    fail "[$inst getName] has $off pin shapes off the M4 tracks"
+  } else {
+    pass "[$inst getName] pins on M4 tracks"
+  }
+}
 foreach macro $macros {
   lassign $macro inst x0 y0 x1 y1
   set name [$inst getName]
