@@ -18,3 +18,7 @@ Fix: ``flow/macros.tcl`` snaps the queue's place down onto the pin grid, and ``s
 checks that every macro's M4 pin shapes lie on M4 tracks. On D1's placement the new check reports
 ``u_channel0.u_queue.u_store.u_macro has 206 pin shapes off the M4 tracks``; on the new floorplan it passes, and
 ``tests/cases/floorplan_macro_off_track.tcl`` makes it fail again. The flow is rerun from the floorplan.
+
+The rerun from the floorplan (run G3, commit 98f9e6f) gave +50.7 ps at detailed placement, +5.2 ps setup and
++5.0 ps hold after the tree (2,872 hold buffers, 1,488 scan hops between leaf nets), and after the global route
+and its repair +2.3 ps setup at SS and +4.6 ps hold at FF, with no overflow and 806 more hold buffers.

@@ -141,3 +141,14 @@ Each run has a short record beside this file.
      - 8,854 markers at 70% of the first pass
      -
      - ``d1_detailed_route.rst``
+   * - G3
+     - 98f9e6f
+     - floorplan to global route with the queue on the pin grid
+     - 56,845 placed; 62,442 legalized after routing repair
+     - +50.7 placed; +5.2 after the tree; +2.3 routed (-272.0 before repair)
+     - 0
+     - +5.0 (FF) after the tree; +4.6 (FF) routed
+     - 0
+     -
+     - 14,101 with macros
+     - ``d1_detailed_route.rst``
