@@ -22,3 +22,8 @@ checks that every macro's M4 pin shapes lie on M4 tracks. On D1's placement the 
 The rerun from the floorplan (run G3, commit 98f9e6f) gave +50.7 ps at detailed placement, +5.2 ps setup and
 +5.0 ps hold after the tree (2,872 hold buffers, 1,488 scan hops between leaf nets), and after the global route
 and its repair +2.3 ps setup at SS and +4.6 ps hold at FF, with no overflow and 806 more hold buffers.
+
+D2, the detailed route of G3 (12 threads, 43 min 45 s), completed: the router's marker count went from 23,220
+after the first pass through 3,007 and 2,029 to 0, and the antenna check found no net. The extracted timing of the
+routed design was not measured in this record; the finishing stage (fill, extraction, timing at both corners) had
+only started, and GDS, the hand-off views and the full sign-off run have not been made.

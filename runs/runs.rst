@@ -152,3 +152,14 @@ Each run has a short record beside this file.
      -
      - 14,101 with macros
      - ``d1_detailed_route.rst``
+   * - D2
+     - 98f9e6f
+     - detailed route on G3
+     - 62,442 legalized instances
+     - see record
+     -
+     -
+     -
+     - 0 router markers, 0 antenna nets
+     - 14,101 with macros
+     - ``d1_detailed_route.rst``
