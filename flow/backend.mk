@@ -12,8 +12,9 @@ GDS_INPUTS := $(PLATFORM_DIR)/KLayout/asap7.lyt $(PLATFORM_DIR)/lef/asap7_tech_1
 
 $(FLOW)/.cts.sum: $(FLOW)/3_5_place_dp.odb flow/cts.tcl flow/scan_reorder.tcl constraints/func.sdc $(OR_SETUP)
 $(FLOW)/.route_global.sum: $(FLOW)/4_1_cts.odb flow/route_global.tcl constraints/func.sdc $(OR_SETUP)
-$(FLOW)/.route_detail.sum: $(FLOW)/5_1_grt.odb flow/route_detail.tcl $(OR_SETUP)
-$(FLOW)/.finish.sum: $(FLOW)/5_2_route.odb flow/finish.tcl constraints/func.sdc $(OR_SETUP)
+$(FLOW)/.route_detail.sum: $(FLOW)/5_1_grt.odb flow/route_detail.tcl flow/router.tcl $(OR_SETUP)
+$(FLOW)/.route_eco.sum: $(FLOW)/5_2_route.odb flow/route_eco.tcl flow/router.tcl constraints/func.sdc $(OR_SETUP)
+$(FLOW)/.finish.sum: $(FLOW)/5_3_eco.odb flow/finish.tcl constraints/func.sdc $(OR_SETUP)
 $(FLOW)/.gds.sum: $(FLOW)/6_final.def flow/gds.py $(GDS_INPUTS)
 $(FLOW)/.views.sum: $(FLOW)/6_final.odb $(FLOW)/6_final.v flow/views.tcl constraints/func.sdc $(OR_SETUP)
 
@@ -23,6 +24,8 @@ $(FLOW)/5_1_grt.odb: $(FLOW)/.route_global.sum
 	$(call openroad_stage,route_global,5_1_grt)
 $(FLOW)/5_2_route.odb: $(FLOW)/.route_detail.sum
 	$(call openroad_stage,route_detail,5_2_route)
+$(FLOW)/5_3_eco.odb: $(FLOW)/.route_eco.sum
+	$(call openroad_stage,route_eco,5_3_eco)
 
 # The finishing step writes the filled database, the final database, its DEF and its netlist together.
 $(FLOW)/6_1_fill.odb $(FLOW)/6_final.odb $(FLOW)/6_final.def $(FLOW)/6_final.v &: $(FLOW)/.finish.sum
@@ -51,10 +54,11 @@ $(VIEW_FILES) &: $(FLOW)/.views.sum
 	  echo "   6_views_$$corner done in $$(( $$(date +%s) - start )) s"; \
 	done
 
-.PHONY: cts route_global route_detail finish gds views final
+.PHONY: cts route_global route_detail route_eco finish gds views final
 cts: $(FLOW)/4_1_cts.odb
 route_global: $(FLOW)/5_1_grt.odb
 route_detail: $(FLOW)/5_2_route.odb
+route_eco: $(FLOW)/5_3_eco.odb
 finish: $(FLOW)/6_final.odb
 gds: $(FLOW)/6_final.gds
 views: $(VIEW_FILES)

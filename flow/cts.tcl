@@ -3,12 +3,7 @@ source flow/settings.tcl
 set read_views 0
 set corners $flow_corners
 source flow/platform.tcl
-read_db $flow_dir/3_5_place_dp.odb
-set_vt_plan
-read_sdc constraints/func.sdc
-set_flow_rc
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-set_routing_layers -signal $signal_layers -clock $clock_layers
+open_stage 3_5_place_dp.odb
 estimate_parasitics -placement
 
 # Buffer the scan enable, which case analysis hides from repair_design: the placed netlist still has one port
@@ -103,12 +98,7 @@ estimate_parasitics -placement
 proc clock_gate {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
-    set driver ""
-    foreach load [$net getITerms] {
-      if {[$load isOutputSignal]} {
-        set driver [$load getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq ""} {
       return ""
     }
@@ -327,21 +317,10 @@ proc report_tree {title} {
 report_tree "clock trees after synthesis (macro arrival against the register mean)"
 report_clock_skew -setup > $flow_dir/reports/4_1_cts_skew.txt
 
-# repair setup, with SLVT allowed
-# Free SLVT for setup repair. set_vt_plan only adds to the barred cells, so SLVT is freed here and the cells
-# that every stage bars are barred again.
-unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-foreach cell $dont_use_cells {
-  set_dont_use [get_lib_cells */$cell]
-}
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-
-# repair hold in LVT, and note which buffers it adds
-# The kit's delay cells (HB*), barred elsewhere as slow, serve hold repair.
-set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+# repair setup with SLVT allowed, then hold in LVT, and note which buffers the hold repair adds
+repair_setup $setup_margin
 set before [dict create {*}[concat {*}[lmap inst [$block getInsts] {list [$inst getName] 1}]]]
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_hold $hold_margin
 set hold_buffers [dict create]
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
@@ -357,12 +336,7 @@ foreach inst [$block getInsts] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
     set net [$iterm getNet]
     while {$net ne "NULL"} {
-      set driver ""
-      foreach load [$net getITerms] {
-        if {[$load isOutputSignal]} {
-          set driver [$load getInst]
-        }
-      }
+      set driver [net_driver $net]
       if {$driver eq "" || ![dict exists $hold_buffers [$driver getName]]} break
       dict set at_macros [$driver getName] 1
       set net [[$driver findITerm A] getNet]
@@ -385,16 +359,11 @@ global_connect
 estimate_parasitics -placement
 report_tree "clock trees after repair"
 note "== timing after repair"
-foreach corner $corners {
-  note [format "%s  setup WNS %7.1f  TNS %9.1f  hold WNS %7.1f  TNS %9.1f ps" $corner \
-    [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
-    [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+foreach line [corner_slack] {
+  note $line
 }
 close $handle
-report_checks -path_delay max -scenes SS -group_path_count 10 -endpoint_path_count 1 -format end >> $report
-report_checks -path_delay min -scenes FF -group_path_count 10 -endpoint_path_count 1 -format end >> $report
-report_checks -path_delay max -scenes SS -fields {slew capacitance fanout} -digits 1 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_worst_paths $report
 report_clock_skew -setup >> $flow_dir/reports/4_1_cts_skew.txt
 report_clock_skew -hold >> $flow_dir/reports/4_1_cts_skew.txt
 report_design_area

@@ -3,7 +3,7 @@ source flow/settings.tcl
 set read_views 0
 set corners $flow_corners
 source flow/platform.tcl
-read_db $flow_dir/5_2_route.odb
+read_db $flow_dir/5_3_eco.odb
 
 # fill every gap in the rows
 filler_placement $fill_cells
@@ -39,17 +39,11 @@ foreach corner $corners {
 
 set report $flow_dir/reports/6_final.txt
 set handle [open $report w]
-foreach corner $corners {
-  set line [format "%s  setup WNS %7.1f  TNS %9.1f  hold WNS %7.1f  TNS %9.1f ps" $corner \
-    [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
-    [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+foreach line [corner_slack] {
   puts $line
   puts $handle $line
 }
 close $handle
-report_checks -path_delay max -scenes SS -group_path_count 10 -endpoint_path_count 1 -format end >> $report
-report_checks -path_delay min -scenes FF -group_path_count 10 -endpoint_path_count 1 -format end >> $report
-report_checks -path_delay max -scenes SS -fields {slew capacitance fanout} -digits 1 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_worst_paths $report
 report_clock_skew -setup >> $report
 report_design_area

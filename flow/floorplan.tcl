@@ -38,6 +38,11 @@ set c [expr {4.0 * $margin * $margin - $core_area}]
 set die_width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 set core_width [expr {round(($die_width - 2.0 * $margin) / $site_width) * $site_width}]
 set core_height [expr {round(($a * $die_width - 2.0 * $margin) / $row_height) * $row_height}]
+puts [format "Sizing at %.0f%% utilization and ratio %.1f gives a core of %.3f x %.3f um" \
+  [expr {100.0 * $core_utilization}] $a $core_width $core_height]
+
+# The outline was frozen with the RTL. It stays whatever the sizing above gives now.
+lassign $frozen_core core_width core_height
 set die_width [expr {$core_width + 2.0 * $margin}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 

@@ -1,11 +1,7 @@
 # Macro placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set core_x0 [expr {double([$core xMin]) / $dbu}]
-set core_y0 [expr {double([$core yMin]) / $dbu}]
-set core_x1 [expr {double([$core xMax]) / $dbu}]
-set core_y1 [expr {double([$core yMax]) / $dbu}]
+lassign [core_bounds] core_x0 core_y0 core_x1 core_y1
 
 # Walk the fan-in of a macro back, around clocks, resets and enables, and return the channel whose lookup or
 # controller ports are reached first, with the depth in cells.

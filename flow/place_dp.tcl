@@ -2,12 +2,7 @@
 source flow/settings.tcl
 set read_views 0
 source flow/platform.tcl
-read_db $flow_dir/3_4_scan_stitch.odb
-set_vt_plan
-read_sdc constraints/func.sdc
-set_flow_rc
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-set_routing_layers -signal $signal_layers -clock $clock_layers
+open_stage 3_4_scan_stitch.odb
 estimate_parasitics -placement
 
 # Drop the density limits in the pin channels, which served the global placer only. The legalizer would take

@@ -2,12 +2,7 @@
 source flow/settings.tcl
 set read_views 0
 source flow/platform.tcl
-read_db $flow_dir/3_1_scan_swap.odb
-set_vt_plan
-read_sdc constraints/func.sdc
-set_flow_rc
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-set_routing_layers -signal $signal_layers -clock $clock_layers
+open_stage 3_1_scan_swap.odb
 
 # Buffer every port before placement, so that the placer spreads the buffers at the crowded edges. buffer_ports
 # skips inputs under case analysis, so the test pins are freed for it.

@@ -56,3 +56,72 @@ proc set_flow_rc {} {
   }
   set_wire_rc -clock -layer M5
 }
+
+# Open a stage's database with the Vt plan, the layer parasitics, the routing layers and the constraints. Once the
+# tree is built, the constraints propagate the clocks and count port delays from the tree.
+proc open_stage {db {tree_built 0}} {
+  read_db $::flow_dir/$db
+  set_vt_plan
+  set_flow_rc
+  set_global_routing_layer_adjustment $::signal_layers $::routing_adjustment
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  if {$tree_built} {
+    set ::clock_tree_built 1
+  }
+  read_sdc constraints/func.sdc
+}
+
+# One line a corner with the setup and hold WNS and TNS in ps
+proc corner_slack {} {
+  lmap corner $::corners {
+    format "%s  setup WNS %7.1f  TNS %9.1f  hold WNS %7.1f  TNS %9.1f ps" $corner \
+      [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+      [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]
+  }
+}
+
+# Append the worst setup paths at SS and hold paths at FF, the worst setup path in full and the electrical
+# violators to a report.
+proc report_worst_paths {report} {
+  report_checks -path_delay max -scenes SS -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+  report_checks -path_delay min -scenes FF -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+  report_checks -path_delay max -scenes SS -fields {slew capacitance fanout} -digits 1 >> $report
+  report_checks -path_delay min -scenes FF -fields {slew capacitance fanout} -digits 1 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+}
+
+# Repair setup with SLVT freed. set_vt_plan only adds to the barred cells, so SLVT is freed here and the cells
+# that every stage bars are barred again.
+proc repair_setup {margin} {
+  unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+  foreach cell $::dont_use_cells {
+    set_dont_use [get_lib_cells */$cell]
+  }
+  repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose
+}
+
+# Repair hold in LVT with the kit's delay cells (HB*), which every stage otherwise bars as slow.
+proc repair_hold {margin} {
+  set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+  unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
+  repair_timing -hold -hold_margin $margin -verbose
+}
+
+# The instance that drives a net, or nothing
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# The core area's corners in um: x0 y0 x1 y1
+proc core_bounds {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {double($value) / $dbu}}
+}
+

@@ -1,26 +1,13 @@
 # Detailed route
 source flow/settings.tcl
+source flow/router.tcl
 set flow_dir $::env(FLOW_DIR)
 set_thread_count $thread_count
 read_db $flow_dir/5_1_grt.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # route
-set drc_report $flow_dir/reports/5_2_route_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $drt_end_iteration -verbose 1
-
-# count the router's markers
-set violations 0
-if {[file exists $drc_report]} {
-  set report [open $drc_report]
-  foreach line [split [read $report] \n] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
-    }
-  }
-  close $report
-}
-puts "Router violations: $violations"
+set violations [route_in_detail $flow_dir/reports/5_2_route_drc.rpt]
 
 # check antennas
 set antenna_report $flow_dir/reports/5_2_route_antennas.txt

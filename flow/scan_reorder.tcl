@@ -158,12 +158,7 @@ proc restitch {index old new} {
 
   # move the scan output's port buffer to the new last flop
   set port_net [[$::block findBTerm "$::scan_out_port\[$index\]"] getNet]
-  set port_buffer ""
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set port_buffer [$iterm getInst]
-    }
-  }
+  set port_buffer [net_driver $port_net]
   if {$port_buffer eq "" || ![is_buffer $port_buffer]} {
     error "chain $index: no port buffer at its scan output"
   }

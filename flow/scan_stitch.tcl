@@ -39,12 +39,7 @@ proc clock_root {net} {
 # Return the flop that drives a net, looking back through buffers and inverters, or nothing.
 proc driving_flop {net} {
   for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq ""} {
       return ""
     }

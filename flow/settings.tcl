@@ -23,6 +23,8 @@ set port_buffer {BUFx2_ASAP7_75t_L A Y}
 set core_utilization 0.54
 set aspect_ratio 1.4
 set core_margin 2.16
+# Core width and height in um, frozen with the RTL (the 54% sizing of the frozen netlist; die 133.056 x 186.300 um)
+set frozen_core {128.736 181.980}
 set row_height 0.27
 set site_width 0.054
 set scan_twin {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
@@ -109,5 +111,11 @@ set grt_congestion_iterations 100
 # detailed route
 set drt_end_iteration 64
 
+# repair on the routed database
+set eco_setup_margin 5.0
+set eco_hold_margin 3.0
+
 # finish
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each Vt needs fill of its own flavour beside it.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
