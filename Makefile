@@ -90,6 +90,7 @@ $(FLOW)/.place_gp.sum: $(FLOW)/3_1_scan_swap.odb flow/place_gp.tcl constraints/f
 $(FLOW)/.scan_stitch.sum: $(FLOW)/3_3_place_gp.odb flow/scan_stitch.tcl $(OR_SETUP)
 $(FLOW)/.place_dp.sum: $(FLOW)/3_4_scan_stitch.odb flow/place_dp.tcl constraints/func.sdc $(OR_SETUP)
 $(FLOW)/.layout_image.sum: $(FLOW)/3_5_place_dp.odb flow/layout_image.tcl
+$(FLOW)/.layout_image_final.sum: $(FLOW)/6_final.odb flow/layout_image.tcl
 
 # Unpack the kit's Liberty once, outside the repository. Each macro view gets a copy for each corner.
 $(FLOW)/lib/.unpacked: $(FLOW)/.libs.sum
@@ -122,14 +123,20 @@ $(FLOW)/3_4_scan_stitch.odb: $(FLOW)/.scan_stitch.sum
 $(FLOW)/3_5_place_dp.odb: $(FLOW)/.place_dp.sum
 	$(call openroad_stage,place_dp,3_5_place_dp)
 
+# Layout picture of a stage: stage name. The picture is drawn again when the database or the script changes.
+define layout_picture
+	@echo "== layout image of $(1)"
+	@IMAGE_STAGE=$(1) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -gui flow/layout_image.tcl \
+	  > $(FLOW)/logs/$(1)_layout_image.log 2>&1 || { tail -n 20 $(FLOW)/logs/$(1)_layout_image.log; exit 1; }
+	@test -s $(FLOW)/reports/$(1).png || { echo "no picture written, log in $(FLOW)/logs/$(1)_layout_image.log"; exit 1; }
+	@echo "   picture in $(FLOW)/reports/$(1).png"
+endef
 $(FLOW)/reports/3_5_place_dp.png: $(FLOW)/.layout_image.sum
-	@echo "== layout image"
-	@QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -gui flow/layout_image.tcl \
-	  > $(FLOW)/logs/3_5_layout_image.log 2>&1 || { tail -n 20 $(FLOW)/logs/3_5_layout_image.log; exit 1; }
-	@test -s $@ || { echo "no picture written, log in $(FLOW)/logs/3_5_layout_image.log"; exit 1; }
-	@echo "   picture in $@"
+	$(call layout_picture,3_5_place_dp)
+$(FLOW)/reports/6_final.png: $(FLOW)/.layout_image_final.sum
+	$(call layout_picture,6_final)
 
-.PHONY: synth floorplan pdn scan_swap place_gp scan_stitch place_dp layout_image flow clean-flow
+.PHONY: synth floorplan pdn scan_swap place_gp scan_stitch place_dp layout_image layout_image_final flow clean-flow
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_1_floorplan.odb
 pdn: $(FLOW)/2_2_pdn.odb
@@ -138,6 +145,7 @@ place_gp: $(FLOW)/3_3_place_gp.odb
 scan_stitch: $(FLOW)/3_4_scan_stitch.odb
 place_dp: $(FLOW)/3_5_place_dp.odb
 layout_image: $(FLOW)/reports/3_5_place_dp.png
+layout_image_final: $(FLOW)/reports/6_final.png
 flow: place_dp layout_image
 
 clean-flow:

@@ -65,13 +65,10 @@ set_input_delay {*}$apb -max 5000 $apb_inputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 set_output_delay {*}$apb -max 5000 $apb_outputs
 
-# asynchronous inputs
-# The resets stay asynchronous inputs in shift, where the tester holds them released. Only a bound of one core
-# period is kept, and hold has no meaning. The zero input delays only give the ports a clock for the timer.
-set_input_delay -clock core_clk 0 [get_ports core_rst_n]
-set_input_delay -clock apb_clk 0 [get_ports apb_rst_n]
-set_max_delay 900 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
-set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
+# resets
+# The tester holds both resets released while it shifts. With test_mode high they would otherwise reach every
+# register and, through the synchronous resets, the ready outputs, as paths that shift never uses.
+set_case_analysis 1 [get_ports {core_rst_n apb_rst_n}]
 
 # clock-domain crossings
 # Every crossing between the two clocks is a two-flop synchronizer or data held under one, and no scan chain

@@ -1,13 +1,17 @@
 # Timing repair on the routed database
-# The routed layout is extracted and timed at both corners, setup and hold are repaired with those parasitics,
-# only new and resized cells are legalized, the nets whose pins changed or moved lose their wires, and the
-# router draws them again.
+# The routed layout is extracted and timed at both corners; slew, setup and hold are repaired with those
+# parasitics, only new and resized cells are legalized, the global route follows the changed nets, and the block
+# is routed again in detail from the updated guides.
 source flow/settings.tcl
 source flow/router.tcl
 set read_views 0
 set corners $flow_corners
 source flow/platform.tcl
 open_stage 5_2_route.odb 1
+
+# slew and capacitance margins of the repair, in percent of the cells' limits
+set eco_slew_margin 15
+set eco_cap_margin 10
 set block [ord::get_db_block]
 
 set report $flow_dir/reports/5_3_eco.txt
@@ -39,7 +43,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# Repair slew and capacitance first: with the extracted wires and the 5% derate, some long nets pass the cells'
+# 320 ps slew limit that the global route's estimate met. Then setup, then hold.
 global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_setup $eco_setup_margin
 repair_hold $eco_hold_margin
 
@@ -59,7 +66,7 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Drop the wires of every net whose pins were added, resized or moved, so that the router draws them again.
+# count the instances that the repair added, resized or moved, and the nets on their pins
 set touched {}
 set changed 0
 foreach inst [$block getInsts] {
@@ -80,15 +87,21 @@ proc drop_wire {net} {
     odb::dbWire_destroy $wire
   }
 }
-dict for {name net} $touched {
-  drop_wire $net
-}
-puts "$changed instances added or changed, [dict size $touched] nets to route again"
-puts $handle "$changed instances added or changed, [dict size $touched] nets routed again"
+puts "$changed instances added or changed, [dict size $touched] nets touched"
+puts $handle "$changed instances added or changed, [dict size $touched] nets touched"
 global_route -end_incremental -congestion_report_file $flow_dir/reports/5_3_eco_congestion.rpt
 
-# Route the touched nets. The router can stop on a pin without an access point on a net that was not touched
-# (DRT-1231); that net loses its wires too, and the router starts again, three times at most.
+# The detailed router routes every net that has a guide again, over its old wires as well: with only the touched
+# nets' wires dropped, a trial on run D2's database stood at 1,054,562 markers at 30% of the first pass. So every
+# signal and clock net loses its wires, and the router draws the whole block again from the updated guides.
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    drop_wire $net
+  }
+}
+
+# Route. The router can stop on a pin without an access point (DRT-1231); that net loses its wires too, and the
+# router starts again, three times at most.
 set drc_report $flow_dir/reports/5_3_eco_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {route_in_detail $drc_report} result]} {

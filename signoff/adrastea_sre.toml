@@ -46,3 +46,43 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and the 17 chains stitched by location after global placement"
+
+# inputs that the design does not read
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words: the interface ignores apb_paddr[1:0]"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
+  "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]",
+  "apb_pwdata[31]"]
+reason = "no writable register field lies above bit 19 (the widest is the 20-bit scrub address)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "sre_apb takes an access from its setup phase (apb_psel) and holds apb_pready low until the core side answers, so the access phase needs no apb_penable"
+
+# clock-domain crossings: sre_apb (apb_clk) and sre_regs (core_clk) talk by a four-phase handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["req", "ack", "irq_core", "u_core_reset.stage4_q"]
+reason = "request and acknowledge levels of the APB handshake, the interrupt level, and the core reset state into the APB domain, each through a two-flop sre_sync2"
+
+[[crossing]]
+scheme = "qualified"
+from = ["req_write", "req_addr", "req_wdata"]
+reason = "request fields, held stable while the request is high; sre_regs takes them on the rising edge of the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ack_rdata", "ack_error"]
+reason = "read data and error, held with the acknowledge; sre_apb takes them once the synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "each reset port reaches only the two asynchronous-clear flops of its sre_reset_sync"
