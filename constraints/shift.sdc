@@ -68,12 +68,12 @@ set_output_delay {*}$apb -max 5000 $apb_outputs
 # resets
 # The tester holds both resets released while it shifts. With test_mode high they would otherwise reach every
 # register and, through the synchronous resets, the ready outputs, as paths that shift never uses.
-set_case_analysis 1 [get_ports {core_rst_n apb_rst_n}]
+set_case_analysis 1 [get_ports {core_rst_n apb_rst_n}] ;# resets held released
 
 # clock-domain crossings
 # Every crossing between the two clocks is a two-flop synchronizer or data held under one, and no scan chain
 # mixes the clocks, so each path is bounded by one core period and hold between the unrelated clocks is dropped.
-set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_max_delay 900 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay 900 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk] ;# core to APB bound
+set_max_delay 900 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk] ;# APB to core bound
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk] ;# unrelated clocks, no hold
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk] ;# unrelated clocks, no hold

@@ -163,3 +163,25 @@ Each run has a short record beside this file.
      - 0 router markers, 0 antenna nets
      - 14,101 with macros
      - ``d1_detailed_route.rst``
+   * - E1
+     - 98f9e6f with the repair stage of 054b192
+     - routed repair on D2's database, two trials, both stopped in the first routing pass
+     - 120 and 270 cells changed
+     - -17.8 before repair
+     -
+     - -6.5 (FF) before repair
+     -
+     - 1,054,562 markers at 30% of the first pass when only the touched nets were rerouted
+     -
+     - ``e1_routed_repair_trial.rst``
+   * - T1
+     - working tree near 98f9e6f, not reproducible
+     - sign-off trial on a scratch layout taken to GDS
+     -
+     - -32.1
+     - -195.2
+     - -12.4 (FF)
+     -
+     - 1 routing marker
+     -
+     - ``t1_signoff_trial.rst``
