@@ -1000,6 +1000,10 @@
     bit old_epoch;
     int waited;
     longint started;
+    logic [19:0] held_word;
+    logic [31:0] pointers;
+    logic [63:0] entry;
+    response_t response;
     cycle_limit = 9000;
 
     // Repair reads outstanding on channel 0, held in the device
@@ -1013,6 +1017,15 @@
     for (int word = 0; word < 4; word++) expect_read(0, words[word], 1, 0, "upset before the core reset");
     for (int word = 0; word < 4; word++) wait_pending(0, SRC_REPAIR, words[word], "repair before the core reset");
     old_epoch = pending[0][find_pending(0, SRC_REPAIR, words[0], 1'b1)].tag[4];
+
+    // One corrected word on channel 1, its shadow entry the last one written
+    // there before the reset and its repair read held in the device
+    hold_sources[1] = 4'b0100;
+    held_word = fresh_address(1, 5);
+    write_word(1, held_word, random_data());
+    flip_bit(1, held_word, 72 * 2 + 19);
+    expect_read(1, held_word, 1, 0, "channel 1 upset before the core reset");
+    wait_pending(1, SRC_REPAIR, held_word, "channel 1 repair before the core reset");
 
     // Traffic on both channels; channel 0 returns stop 20 cycles before the reset
     traffic_stop = 2'b00;
@@ -1118,14 +1131,36 @@
     release_held(0, SRC_LIVE);
     release_held(0, SRC_REPAIR);
 
+    // Channel 1: the repair read of the old epoch returns to an empty hazard
+    // window and is dropped. The cleared shadow holds no entry for its word,
+    // so the next read of it starts a new condition and pushes it again.
+    reg_read(1, CH_LOG_WR_PTR, pointers);
+    hold_sources[1] = 4'b0000;
+    release_held(1, SRC_REPAIR);
+    wait_cycles(20);
+    read_word(1, held_word, response);
+    if (!response.corrected || response.poisoned) begin
+      fail($sformatf("core_reset: channel 1 word read after the reset gave corrected %0d poisoned %0d",
+                     response.corrected, response.poisoned));
+    end
+    wait_cycles(20);
+    expect_register(1, CH_LOG_WR_PTR, {24'h0, pointers[7:0] + 8'd1}, 32'hFF,
+                    "channel 1 LOG_WR_PTR after the first correction since the reset");
+    reg_write(1, CH_LOG_RD_PTR, {24'h0, pointers[7:0]});
+    read_log_entry(1, entry);
+    expect_entry(entry, held_word, 4'b0100, column_table[19], KIND_CORRECTED, response.cycle - 5,
+                 "channel 1 correction after the core reset");
+
     traffic_stop = 2'b11;
     drain_both();
     expect_clean(0, words[0], "word repaired after the core reset");
     for (int word = 1; word < 4; word++) expect_read(0, words[word], 1, 0, "word whose repair the reset lost");
     drain_both();
     for (int word = 0; word < 4; word++) expect_clean(0, words[word], "word repaired after the core reset");
+    expect_clean(1, held_word, "channel 1 word pushed again after the core reset");
     for (int c = 0; c < 2; c++) check_counters(c, "core_reset");
     if (tally[0].drop_min < 4) fail($sformatf("core_reset: only %0d old repair returns reached the block", tally[0].drop_min));
+    if (tally[1].drop_min < 1) fail("core_reset: the old repair return of channel 1 did not reach the block");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1263,6 +1298,70 @@
   // log: entries, repeats, and a sustained burst with APB reads
   // ---------------------------------------------------------------------------
 
+  // Ways 0 to 2 of one set hold patched words, so that a fourth word takes
+  // way 3. Its second read returns two cycles behind the first, while the
+  // new entry is still in the shadow write register, and must find it: one
+  // correction logged, the second read a repeat, no set-full event. The
+  // entries are read in order, so that the unread count stays in step with
+  // LOG_RD_PTR.
+  task automatic forward_in_last_way(int c);
+    logic [19:0] fillers [3];
+    logic [19:0] addr;
+    logic [11:0] tags [2];
+    logic [31:0] pointers;
+    logic [63:0] entry;
+    response_t response;
+    longint first_return;
+    int errors_before;
+    errors_before = error_count;
+    note($sformatf("log: ch%0d return two cycles behind the allocation of way 3", c));
+    reg_read(c, CH_LOG_WR_PTR, pointers);
+    reg_write(c, CH_LOG_RD_PTR, {24'h0, pointers[7:0]});
+    for (int way = 0; way < 3; way++) fillers[way] = fresh_address(c, 60);
+    addr = fresh_address(c, 60);
+    for (int way = 0; way < 3; way++) enqueue_write(c, fillers[way], random_data());
+    enqueue_write(c, addr, random_data());
+    wait_issued(c);
+    for (int way = 0; way < 3; way++) begin
+      flip_bit(c, fillers[way], 72 * way + 9);
+      expect_read(c, fillers[way], 1, 0, $sformatf("word taking way %0d", way));
+    end
+    flip_bit(c, addr, 72 * 3 + 14);
+    wait_cycles(10);
+    clear_register(c, CH_CNT_REPEAT);
+    clear_register(c, CH_CNT_SET_DROP);
+
+    // hold both reads in the device, then return them two cycles apart
+    hold_sources[c] = 4'b0001;
+    tags[0] = enqueue_read(c, addr);
+    wait_pending(c, SRC_LIVE, addr, "first read of the way 3 word");
+    tags[1] = enqueue_read(c, addr);
+    while (pending_count(c, SRC_LIVE, addr) < 2) @(negedge core_clk);
+    hold_sources[c] = 4'b0000;
+    first_return = cyc + 3;
+    release_at(c, find_pending(c, SRC_LIVE, addr, 1'b1), first_return);
+    release_at(c, find_pending(c, SRC_LIVE, addr, 1'b1), first_return + 2);
+    for (int index = 0; index < 2; index++) begin
+      wait_response(c, tags[index], response);
+      if (!response.corrected || response.poisoned) begin
+        fail($sformatf("way 3 word: read %0d gave corrected %0d poisoned %0d", index, response.corrected,
+                       response.poisoned));
+      end
+    end
+    wait_cycles(20);
+
+    expect_register(c, CH_CNT_SET_DROP, 32'd0, 32'hFFFF, "CNT_SET_DROP after two reads of the way 3 word");
+    expect_register(c, CH_CNT_REPEAT, 32'd1, 32'hFFFF, "CNT_REPEAT after two reads of the way 3 word");
+    expect_register(c, CH_LOG_WR_PTR, {24'h0, pointers[7:0] + 8'd4}, 32'hFF, "LOG_WR_PTR after two reads of the way 3 word");
+    for (int way = 0; way < 3; way++) begin
+      read_log_entry(c, entry);
+      expect_entry(entry, fillers[way], 4'b0001 << way, column_table[9], KIND_CORRECTED, -1, $sformatf("word in way %0d", way));
+    end
+    read_log_entry(c, entry);
+    expect_entry(entry, addr, 4'b1000, column_table[14], KIND_CORRECTED, first_return, "way 3 word");
+    case_verdict("forward to way 3", errors_before, "a read two cycles younger found the entry allocated in way 3");
+  endtask
+
   task automatic test_log();
     int c = 1;
     logic [19:0] w0;
@@ -1379,6 +1478,8 @@
                  "new upset in a queued word logged, a poisoned word read five times logged once");
     apb_read(REG_IRQ_STATUS, value);
     if (!value[3]) fail($sformatf("log: IRQ_STATUS %02h without uncorrectable on channel 1", value));
+
+    forward_in_last_way(c);
 
     // Fill one shadow set, then read two more words of it in turn every
     // cycle: every return is a new set-full event
