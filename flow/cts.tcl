@@ -114,6 +114,155 @@ proc clock_gate {iterm} {
   return ""
 }
 
+# note the macros' outlines with their halos
+set halo [expr {round($macro_halo * $dbu)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] \
+      [expr {[$box yMax] + $halo}]]
+  }
+}
+
+# Return 1 when both L-shaped routes between two points run across a macro in x. The macros block M1 to M4, and
+# the global router sent clock nets that cross the macro column around it, one of them up to the top of the core.
+# A macro that holds one of the points, as a macro clock pin does, is not counted.
+proc macro_between {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  foreach y [list $y0 $y1] {
+    set clear 1
+    foreach box $::macro_boxes {
+      lassign $box left bottom right top
+      if {($x0 >= $left && $x0 <= $right && $y0 >= $bottom && $y0 <= $top) ||
+          ($x1 >= $left && $x1 <= $right && $y1 >= $bottom && $y1 <= $top)} continue
+      if {$y > $bottom && $y < $top && max($x0, $x1) > $left && min($x0, $x1) < $right} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc net_span {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+# Split loads at a macro between them, or else in halves across their longer side, until each group spans at most
+# the limit and holds at most a tree cluster's count.
+proc cluster_loads {loads limit} {
+  set points [lmap iterm $loads {pin_location $iterm}]
+  if {[llength $loads] < 2} {
+    return [list $loads]
+  }
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    set west {}
+    set east {}
+    foreach iterm $loads point $points {
+      if {[lindex $point 0] < ($left + $right) / 2} {
+        lappend west $iterm $point
+      } else {
+        lappend east $iterm $point
+      }
+    }
+    foreach {iterm point} $west {
+      foreach {other other_point} $east {
+        if {[macro_between $point $other_point]} {
+          return [concat [cluster_loads [dict keys $west] $limit] [cluster_loads [dict keys $east] $limit]]
+        }
+      }
+    }
+  }
+  if {[net_span $points] <= $limit && [llength $loads] <= $::cts_cluster_size} {
+    return [list $loads]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set order [lsort -integer -indices [lmap point $points {lindex $point $axis}]]
+  set sorted [lmap index $order {lindex $loads $index}]
+  set half [expr {[llength $sorted] / 2}]
+  concat [cluster_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] [cluster_loads [lrange $sorted $half end] $limit]
+}
+
+proc centroid {iterms} {
+  set points [lmap iterm $iterms {pin_location $iterm}]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  list $x $y
+}
+
+proc place_at_centroid {inst loads} {
+  lassign [centroid $loads] x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Split the wide leaf nets
+# The global router routes a net that reaches a clock pin as a signal net, mostly on M2 and M3. Leaf nets wider
+# than 35 um then reached up to six times their estimated clock-pin slew (230 ps), while narrower ones stayed
+# within 1.45 times. Every leaf net that spans more than leaf_span, or crosses a macro, gets a copy of its driver
+# at the centroid of each cluster of its loads, fed from the same parent net, so the tree keeps its depth.
+set leaf_span 30.0
+set split_nets 0
+set split_buffers 0
+foreach inst $tree_buffers {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set net [$output getNet]
+  set loads {}
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        set leaf 1
+      }
+    }
+  }
+  if {!$leaf} continue
+  set groups [cluster_loads $loads [expr {$leaf_span * $dbu}]]
+  set location [pin_location $output]
+  set crossing 0
+  foreach iterm $loads {
+    set crossing [expr {$crossing || [macro_between $location [pin_location $iterm]]}]
+  }
+  if {[llength $groups] == 1 && !$crossing &&
+      [net_span [lmap iterm [concat $loads [list $output]] {pin_location $iterm}]] <= $leaf_span * $dbu} continue
+  set feed [[$inst findITerm A] getNet]
+  place_at_centroid $inst [lindex $groups 0]
+  foreach group [lrange $groups 1 end] {
+    set buffer [odb::dbInst_create $block [$inst getMaster] "clkbuf_split_$split_buffers"]
+    set leaf_net [odb::dbNet_create $block "clknet_split_$split_buffers"]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $leaf_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    place_at_centroid $buffer $group
+    lappend tree_buffers $buffer
+    incr split_buffers
+  }
+  incr split_nets
+}
+puts "Leaf split: $split_nets nets over $leaf_span um, $split_buffers driver copies"
+detailed_placement
+estimate_parasitics -placement
+
 # Delay each gated branch that arrives early against the free-running registers, one buffer ahead of its clock
 # gate a round. The tree builder leaves them 5 to 30 ps early, which costs thousands of hold buffers.
 set delay_master [[ord::get_db] findMaster $gate_delay_buffer]
@@ -184,7 +333,8 @@ proc measure_taps {} {
   return $measured
 }
 
-# Pick the tap whose arrival plus the macro branch's delay comes nearest the target, among the taps within reach.
+# Pick the tap whose arrival plus the macro branch's delay comes nearest the target, among the taps within reach
+# on the macro's own side.
 proc pick_tap {measured location delay target} {
   lassign $location x y
   set reach [expr {$::macro_clock_reach * $::dbu}]
@@ -194,6 +344,7 @@ proc pick_tap {measured location delay target} {
       lassign $tap net arrival points
       set distance inf
       foreach point $points {
+        if {[macro_between $point $location]} continue
         set distance [expr {min($distance, abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y))}]
       }
       if {$near && $distance > $reach} continue

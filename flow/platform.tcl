@@ -80,6 +80,15 @@ proc corner_slack {} {
   }
 }
 
+# Print the slack lines under a title, to the log and to the stage's open report (handle)
+proc report_slack {title} {
+  puts $::handle "== $title"
+  foreach line [corner_slack] {
+    puts $line
+    puts $::handle $line
+  }
+}
+
 # Append the worst setup paths at SS and hold paths at FF, the worst setup path in full and the electrical
 # violators to a report.
 proc report_worst_paths {report} {

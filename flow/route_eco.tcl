@@ -16,13 +16,6 @@ set block [ord::get_db_block]
 
 set report $flow_dir/reports/5_3_eco.txt
 set handle [open $report w]
-proc report_slack {title} {
-  puts $::handle "== $title"
-  foreach line [corner_slack] {
-    puts $line
-    puts $::handle $line
-  }
-}
 
 # Extract the routed layout and read its parasitics for each corner.
 proc extract {spef} {

@@ -8,13 +8,6 @@ estimate_parasitics -placement
 
 set report $flow_dir/reports/5_1_grt.txt
 set handle [open $report w]
-proc report_slack {title} {
-  puts $::handle "== $title"
-  foreach line [corner_slack] {
-    puts $line
-    puts $::handle $line
-  }
-}
 
 # Route. A global route that leaves overflow stops here with an error.
 global_route -congestion_report_file $flow_dir/reports/5_1_grt_congestion.rpt \

@@ -185,3 +185,25 @@ Each run has a short record beside this file.
      - 1 routing marker
      -
      - ``t1_signoff_trial.rst``
+   * - C3
+     - 8d9499e with the clock-tree script of the next commit
+     - clock tree on R1's placement with the leaf nets split
+     - 2,804 hold buffers
+     - +5.2
+     - 0
+     - +4.9 (FF)
+     -
+     -
+     -
+     - ``c3_g4_leaf_split.rst``
+   * - G4
+     - as C3
+     - global route on C3, with repair
+     -
+     - +5.5
+     -
+     - +3.9 (FF)
+     - 0
+     -
+     -
+     - ``c3_g4_leaf_split.rst``
