@@ -207,3 +207,14 @@ Each run has a short record beside this file.
      -
      -
      - ``c3_g4_leaf_split.rst``
+   * - R1
+     - 8d9499e
+     - synthesis to GDS and views, then the full sign-off
+     - 50,321 synthesized; 56,845 placed; 62,707 final
+     - -18.1 signed off (SS)
+     - -268 (signed off)
+     - -34.1 (FF, signed off)
+     - 0
+     - 0 router markers; sign-off drc and routing pass
+     - 14,128 with macros
+     - ``r1_full_run.rst``

@@ -4,7 +4,8 @@
 
 OWN_DIR ?= $(BUILD)/own
 OWN_DB ?= $(firstword $(wildcard $(FLOW)/6_final.odb) $(FLOW)/3_5_place_dp.odb)
-OWN_CHECKS := scan_shift reset_xcheck placed_figures
+OWN_CHECKS := scan_shift reset_xcheck placed_figures ir_macro_powers
+OWN_POWER ?= $(BUILD)/signoff/adrastea_sre/power/instances.tsv
 export OWN_DIR
 
 # Run one own check: name, database, bad input (may be empty), log. Shows its progress and its result line.
@@ -16,6 +17,9 @@ define run_own_check
 	  placed_figures) out=$(OWN_DIR)/placed_figures$${case_file:+_$$(basename $$case_file .tcl)}; mkdir -p $$out; \
 	    PLACED_DB=$(2) PLACED_CASE=$$case_file PLACED_OUT=$$out/placed_figures.txt \
 	    $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/placed_figures.tcl ;; \
+	  ir_macro_powers) IR_DB=$(2) IR_CASE=$$case_file IR_POWER=$(OWN_POWER) \
+	    IR_OUT=$(OWN_DIR)/ir_macro_powers$${case_file:+_$$(basename $$case_file .tcl)} \
+	    $(OPENROAD) -no_init -no_splash -threads 2 -exit scripts/ir_macro_powers.tcl ;; \
 	esac 2>&1 | tee $(4) | grep --line-buffered -E '^(==|  FAIL|PASS|FAIL)'; \
 	grep -qE "^(PASS|FAIL) $(1):" $(4) || echo "FAIL $(1): no result, log in $(4)" | tee -a $(4)
 endef
@@ -55,6 +59,7 @@ own-checks-bad:
 	    own_scan_shift_*) check=scan_shift ;; \
 	    own_reset_xcheck_*) check=reset_xcheck ;; \
 	    own_placed_*) check=placed_figures ;; \
+	    own_ir_macro_powers_*) check=ir_macro_powers ;; \
 	    *) echo "ERROR: no check for $$case"; exit 1 ;; \
 	  esac; \
 	  expected=$$(sed -n -e 's/^set expected_miss *"\(.*\)"/\1/p' -e 's/^# expected miss: *//p' $$case); \
