@@ -107,5 +107,10 @@ Own checks
 
 The final core utilization is 59.6% (54% at the start), with 185 SLVT cells (0.3%).
 
-Not done in R1: the clock leaf split (runs C3 and G4) came after it; the ``rtl`` difference is not explained; the
-``record`` check needs ``runs/signoff.csv``, written by a run with ``--record``.
+The ``rtl`` comparison leaves the RTL register ``u_hazard.verify_select[0]`` of each channel without a partner.
+Synthesis merged it into ``verify_due[0]``: both load ``verify_due_next`` bit 0 (the lowest-set-bit select passes
+bit 0 through) and reset to 0. The own check ``merged_registers`` proves the two equal in every cycle by induction
+on the RTL, with free inputs. That all 104 reported registers follow from this was not shown.
+
+Not done in R1: the clock leaf split (runs C3 and G4) came after it, and the ``record`` check needs
+``runs/signoff.csv``, written by a run with ``--record``.
