@@ -1,5 +1,5 @@
-E1: trials of the routed timing repair on run D2
-===============================================
+E1: trials of the routed timing repair
+=====================================
 
 The repair stage (``flow/route_eco.tcl``, database ``5_3_eco.odb``) extracts the routed layout, repairs setup and
 hold at SS and FF with those parasitics, legalizes only new and resized cells, and routes again. It was first tried
@@ -27,3 +27,24 @@ R1 repeats the stage from the start. The stage keeps the second method. The slew
 T1.
 
 Not measured in E1: the routed result of the repair, its markers and its timing. Run R1 gives them.
+
+Later trials on R1's routed database
+------------------------------------
+
+Two more trials ran outside ``make`` on a copy of R1's ``5_2_route.odb``, with R1's repair (449 cells added or
+changed, 1,008 nets touched).
+
+In the first, every untouched net kept its wires and lost its guides, so that the router had only the touched nets
+to route (17,227 guides, 12,783 wires in track assignment). The first pass still stood at 1,005,014 markers at 30%.
+Since the untouched nets were no longer routed, those markers came from the existing wires. The stage extracts the
+layout in the same session, and ``extract_parasitics`` drops the router's patches from the database in memory, so
+every patched wire then breaks a rule.
+
+In the second, the extraction ran in a session of its own and the repair session read its SPEF, so the patches
+stayed. The first pass then stood at 2,008 markers at 30%, but the router stopped at 40% with::
+
+  [ERROR DRT-1231] Pin u_channel1.u_errlog.fifo_entry\[222\]$_DFF_P_/D does not have access point
+
+The net on that pin had no guide left to route it again, so the stage cannot recover by dropping its wires as the
+error asks. The stage therefore keeps R1's method, which drops every wire and routes the block again, and the
+incremental method with the extraction moved to its own session stays to be finished.

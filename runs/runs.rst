@@ -164,8 +164,8 @@ Each run has a short record beside this file.
      - 14,101 with macros
      - ``d1_detailed_route.rst``
    * - E1
-     - 98f9e6f with the repair stage of 054b192
-     - routed repair on D2's database, two trials, both stopped in the first routing pass
+     - 98f9e6f with the repair stage of 054b192, then R1's database
+     - routed repair trials, all stopped in the first routing pass
      - 120 and 270 cells changed
      - -17.8 before repair
      -
