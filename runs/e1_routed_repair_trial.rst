@@ -45,6 +45,6 @@ stayed. The first pass then stood at 2,008 markers at 30%, but the router stoppe
 
   [ERROR DRT-1231] Pin u_channel1.u_errlog.fifo_entry\[222\]$_DFF_P_/D does not have access point
 
-The net on that pin had no guide left to route it again, so the stage cannot recover by dropping its wires as the
-error asks. The stage therefore keeps R1's method, which drops every wire and routes the block again, and the
+Whether that pin's net was one of the touched nets was not checked. Once the untouched nets have no guides, the
+stage cannot recover by dropping their wires, as the error asks, because nothing would route them again. The stage therefore keeps R1's method, which drops every wire and routes the block again, and the
 incremental method with the extraction moved to its own session stays to be finished.
