@@ -1,5 +1,5 @@
 E1: trials of the routed timing repair
-=====================================
+======================================
 
 The repair stage (``flow/route_eco.tcl``, database ``5_3_eco.odb``) extracts the routed layout, repairs setup and
 hold at SS and FF with those parasitics, legalizes only new and resized cells, and routes again. It was first tried
