@@ -10,10 +10,14 @@ proc extract_apart {db spef log} {
 }
 
 # Read a SPEF for each corner, over any parasitics read before
+# The SDC is read again after the parasitics: its port budgets count from the register that stands at the mean clock
+# arrival when it is read. On run R1's database, the SDC read before the parasitics gave -7.5 ps of setup where the
+# sign-off read -18.1 ps, and read after them it gave the sign-off's figure.
 proc read_corner_spef {spef} {
   foreach corner $::corners {
     read_spef -corner $corner $spef
   }
+  read_sdc constraints/func.sdc
 }
 
 # An instance's footprint, place and orientation. ASAP7 names the Vt flavour in a master's last suffix, and the

@@ -28,14 +28,15 @@ write_verilog -remove_cells $physical $flow_dir/6_final.v
 # extract and time each corner with its own parasitics
 set_vt_plan
 set_flow_rc
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/6_final.spef
 foreach corner $corners {
   read_spef -corner $corner $flow_dir/6_final.spef
 }
+# The SDC follows the parasitics, since its port budgets count from the register at the mean clock arrival.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
 
 set report $flow_dir/reports/6_final.txt
 set handle [open $report w]

@@ -13,6 +13,13 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
+# Put the gates behind the controllers' late ready inputs beside their output registers (flow/port_cones.tcl)
+source flow/port_cones.tcl
+pull_port_cones {mc0_req_ready mc1_req_ready} 2
+foreach port {mc0_req_ready mc1_req_ready} {
+  buffer_port_cone $port 16 BUFx6f_ASAP7_75t_L
+}
+
 # repair slew, capacitance and fanout, then legalize
 repair_design
 detailed_placement

@@ -13,6 +13,8 @@ set handle [open $report w]
 global_route -congestion_report_file $flow_dir/reports/5_1_grt_congestion.rpt \
   -congestion_iterations $grt_congestion_iterations -verbose
 estimate_parasitics -global_routing
+# read the SDC again, so that the port budgets count from the mean clock arrival by the routed estimates
+read_sdc constraints/func.sdc
 report_slack "after global route"
 
 # report the tree with the routed parasitics

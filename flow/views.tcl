@@ -16,8 +16,6 @@ set model_sdc $flow_dir/6_views_model.sdc
 set target [open $model_sdc w]
 puts $target [join $lines \n]
 close $target
-set ::clock_tree_built 1
-read_sdc $model_sdc
 
 # extract parasitics
 # The kit has one set of extraction rules, so every corner gets the same parasitics.
@@ -25,6 +23,11 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $views_dir/${top}_$view_corner.spef
 read_spef $views_dir/${top}_$view_corner.spef
+
+# Read the constraints after the parasitics, since the port budgets count from the register at the mean clock
+# arrival when the SDC is read.
+set ::clock_tree_built 1
+read_sdc $model_sdc
 
 # write the timing model
 # The model's clock latency is the tree's alone.
