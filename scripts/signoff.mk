@@ -3,6 +3,7 @@
 .PHONY: signoff own-checks own-checks-bad
 
 OWN_DIR ?= $(BUILD)/own
+SIGNOFF_FLAGS ?=
 OWN_DB ?= $(firstword $(wildcard $(FLOW)/6_final.odb) $(FLOW)/3_5_place_dp.odb)
 OWN_CHECKS := scan_shift reset_xcheck placed_figures ir_macro_powers
 OWN_POWER ?= $(BUILD)/signoff/adrastea_sre/power/instances.tsv
@@ -77,6 +78,7 @@ own-checks-bad:
 	done; echo "every own check failed on its bad inputs"
 
 # Rebuild from a clean flow folder to GDS, then run the sign-off command and the own checks on the final database.
+# SIGNOFF_FLAGS passes options to the sign-off command, such as --record to renew runs/signoff.csv.
 # Every step runs even when an earlier one fails, and the run fails when any of them does. Each sub-make stands on
 # a line of its own, so that make -n prints the other steps rather than running them.
 signoff:
@@ -84,6 +86,6 @@ signoff:
 	$(MAKE) --no-print-directory clean-flow
 	$(MAKE) --no-print-directory final || { echo "ERROR: the flow stopped before the final database"; \
 	  mkdir -p $(OWN_DIR); touch $(OWN_DIR)/signoff.failed; }
-	signoff run signoff/adrastea_sre.toml --out $(BUILD)/signoff/adrastea_sre || touch $(OWN_DIR)/signoff.failed
+	signoff run signoff/adrastea_sre.toml --out $(BUILD)/signoff/adrastea_sre $(SIGNOFF_FLAGS) || touch $(OWN_DIR)/signoff.failed
 	$(MAKE) --no-print-directory own-checks OWN_DB=$(FLOW)/6_final.odb || touch $(OWN_DIR)/signoff.failed
 	@if [ -e $(OWN_DIR)/signoff.failed ]; then echo "make signoff failed, see above"; exit 1; fi
