@@ -111,6 +111,9 @@ module sre_request (
   logic         out_load;
   logic         out_fill;
   logic         out_wdata_load;
+  (* keep *) logic [19:0]  out_addr_next;
+  (* keep *) logic [13:0]  out_tag_next;
+  (* keep *) logic [287:0] out_wdata_next;
   logic         spare_load;
   logic         spare_fill;
 
@@ -264,14 +267,21 @@ module sre_request (
     end
   end
 
+  // Choose the output register's next request
+  // The next-request nets are kept through synthesis, so that the data mux is mapped apart from the register
+  // enables and mc_req_ready reaches only the last gate in front of each register, which the flow places beside it.
+  assign out_addr_next = spare_valid ? spare_addr : pick_addr;
+  assign out_tag_next = spare_valid ? spare_tag : pick_tag;
+  assign out_wdata_next = spare_valid ? spare_wdata : pick_wdata;
+
   // Load the output register from the spare or the pick
   always_ff @(posedge clk) begin
     if (out_fill) begin
-      out_addr <= spare_valid ? spare_addr : pick_addr;
-      out_tag <= spare_valid ? spare_tag : pick_tag;
+      out_addr <= out_addr_next;
+      out_tag <= out_tag_next;
     end
     if (out_wdata_load) begin
-      out_wdata <= spare_valid ? spare_wdata : pick_wdata;
+      out_wdata <= out_wdata_next;
     end
   end
 
