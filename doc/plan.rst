@@ -454,14 +454,16 @@ Size
 ~~~~
 
 The requirements estimate about 47,000 placed cells. At ``HAZARD_DEPTH`` 4, the smallest depth that they accept, the
-design synthesizes to about 50,500 cells and is placed at about 57,000 (56,845 in run R1), so 57,000 placed cells
-is the planned size. About 6,500 cells are added between synthesis and the end of placement (scan muxes do not add
+design synthesizes to about 51,100 cells and is placed at about 58,200 (58,216 in run R5), so 58,200 placed cells
+is the planned size. Up to run R3 it was 57,000 (56,845 placed in R1, 56,974 in R3). The output register's next
+request has been kept as nets of its own since R5, so that the controller's ready reaches only the last gate in
+front of each register, and synthesis then maps the data mux apart from the enables (about 1,200 more cells). About 6,500 cells are added between synthesis and the end of placement (scan muxes do not add
 cells, since each flop is swapped for its scan twin, but port and repair buffers, taps and the tie cells do), and
 the clock tree, hold buffers and the routed repair bring the final layout to about 63,000. The design holds exactly
 the specified function at that size: no logic is added to reach an estimate or removed to meet one.
 
 The table gives each unit's cells from ``make size-by-unit``, which synthesizes the RTL as the flow does but keeps
-the hierarchy. The units then add up to 52,255 cells, against 50,451 for the flat synthesis of the same RTL, because
+the hierarchy. The units then add up to 52,893 cells, against 51,142 for the flat synthesis of the same RTL, because
 flat synthesis shares logic across unit boundaries. Every flop is mapped to ``DFFHQNx1``, whose only output is
 inverted, so most flops come with an inverter that the flat synthesis can fold into the logic it drives.
 
@@ -476,7 +478,7 @@ inverted, so most flops come with an inverter that the flat synthesis can fold i
    * - ``sre_request``
      - 2
      - 1,551
-     - 5,352
+     - 5,671
      - Skid (578 flops), encoder of four codewords, encode stage, pick, spare and output register (about 640 flops)
    * - ``sre_readcheck``
      - 2
@@ -526,7 +528,7 @@ inverted, so most flops come with an inverter that the flat synthesis can fold i
    * - Total
      -
      - 12,837
-     - 39,418
+     - 40,056
      -
 
 The datapath logic inside these units is dominated by a few structures, estimated from the H-matrix and the data

@@ -1,0 +1,375 @@
+Adrastea-SRE integration
+========================
+
+Adrastea-SRE is delivered as one hard block, ``adrastea_sre``, of 133.056 by 186.300 um with 12 SRAM macros inside.
+Signal pins sit on M4 to M7 along all four edges, and the supplies come in on M9 straps. The block runs
+``core_clk`` at 938 ps (1,066 MHz) in the base revision and at 909 ps (1,100 MHz) in the ECO revision, with
+``apb_clk`` at 10 ns. This guide gives what you need to place, power, clock, time and test four instances in a
+chip.
+
+The figures come from run R3 (commit 582fd8e), its final database and its sign-off, unless stated. Later runs will
+change them. The block is not signed off yet, and the open items are listed at the end.
+
+Outline and pins
+----------------
+
+The origin is the lower-left corner of the die. Positions are pin centres, in um along the edge (y on the west and
+east edges, x on the south and north edges), as placed in run R3's routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+     - Span (um)
+     - Layers
+   * - West
+     - ``lk0_*``
+     - 562
+     - 2.172 to 90.896
+     - M4, M6
+   * - West
+     - ``lk1_*``
+     - 562
+     - 95.196 to 183.952
+     - M4, M6
+   * - East
+     - ``mc0_*``
+     - 648
+     - 2.172 to 90.896
+     - M4, M6
+   * - East
+     - ``core_rst_n``
+     - 1
+     - 92.028
+     - M4
+   * - East
+     - ``core_clk``
+     - 1
+     - 93.072
+     - M6
+   * - East
+     - ``mc1_*``
+     - 648
+     - 95.196 to 183.952
+     - M4, M6
+   * - South
+     - ``pt_in_data[511:0]``, ``pt_in_valid``
+     - 513
+     - 26.640 to 106.384
+     - M5, M7
+   * - North
+     - ``apb_clk``, ``apb_rst_n``, ``apb_p*``, ``irq``
+     - 84
+     - 2.172 to 24.336
+     - M5, M7
+   * - North
+     - ``pt_out_data[511:0]``, ``pt_out_valid``
+     - 513
+     - 26.640 to 106.384
+     - M5, M7
+   * - North
+     - ``scan_en``, ``test_mode``, ``scan_in[16:0]``, ``scan_out[16:0]``
+     - 36
+     - 108.560 to 130.192
+     - M5, M7
+
+Channel 0 is the south half and channel 1 the north half, so each lookup group faces the controller group of the
+same channel across the block. ``core_clk`` and ``core_rst_n`` enter at the middle of the east edge, in the 4.3 um
+gap between the two controller groups.
+
+Within a group the pins are sorted by name with bus bits in ascending order, and they run from the south or west
+end. The west edge of channel 0 therefore reads, from the south, ``lk0_req_addr``, ``lk0_req_ready``,
+``lk0_req_tag``, ``lk0_req_valid``, ``lk0_req_wdata``, ``lk0_req_write``, ``lk0_rsp_corrected``, ``lk0_rsp_data``,
+``lk0_rsp_poisoned``, ``lk0_rsp_tag`` and ``lk0_rsp_valid``. The east edge of channel 0 reads ``mc0_rd_addr``,
+``mc0_rd_data``, ``mc0_rd_tag``, ``mc0_rd_valid``, ``mc0_req_addr``, ``mc0_req_ready``, ``mc0_req_tag``,
+``mc0_req_valid``, ``mc0_req_wdata`` and ``mc0_req_write``. Channel 1 repeats both orders in the north half. Bit
+``i`` of ``pt_out`` stands at exactly the x position and on the layer of bit ``i`` of ``pt_in``, with bit 0 at the
+west end and the valid at the east end.
+
+The flow offers a pin site on every third track of M4 and M5 (0.144 um) and on every second track of M6 and M7
+(0.128 um). The sites of the two layers of an edge are merged in position order, and the pins of a group are spread
+evenly over the sites of its span. Neighbouring pins therefore change layer irregularly and stand 0.128 to 0.144 um
+apart in the wide groups, about 0.26 to 0.29 um apart in the APB group and about 0.6 um apart in the scan group.
+Each pin is 0.216 um deep from the die edge and as wide as the layer's minimum wire (0.024 um on M4 and M5,
+0.032 um on M6 and M7).
+
+Supply pins
+~~~~~~~~~~~
+
+VDD and VSS each have 12 pins, which are the grid's own M9 straps. Every strap is 1.6 um wide and runs from
+y = 2.151 to 184.149 um. The pairs repeat every 10.8 um, starting with VSS at x = 7.36 to 8.96 um and VDD at
+x = 9.96 to 11.56 um, and ending with VSS at 126.16 to 127.76 um and VDD at 128.76 to 130.36 um. M8 and M9 carry
+power only inside the block.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Mean arrival at the registers, SS / TT / FF
+     - Pin capacitance (TT model)
+   * - ``core_clk``, base
+     - 938 ps
+     - 28.2 ps (3%)
+     - 10 ps
+     - 422.2 / 305.5 / 240.8 ps
+     - 15.3 fF
+   * - ``core_clk``, ECO revision
+     - 909 ps
+     - 27.3 ps (3%)
+     - 10 ps
+     - not yet measured (the base's tree is kept)
+     - not yet measured
+   * - ``apb_clk``
+     - 10 ns
+     - 300 ps
+     - 10 ps
+     - 150.4 / 105.4 / 80.6 ps
+     - 9.4 fF
+
+The two clocks are asynchronous to each other. Every crossing inside the block goes through a two-flop synchronizer
+or is held stable under one, and each crossing path is bounded by 900 ps with ``set_max_delay
+-ignore_clock_latency``. The block needs nothing from you to make the crossings safe.
+
+Your clock's jitter and the skew between blocks must fit in the uncertainties above, which are all that the block's
+timing leaves for them. The timing uses 5% OCV derates on cells and wires, and 10% on the macros, which have a
+typical view only.
+
+Port budgets count from the mean clock arrival at the block's registers, not from the clock pin, as the sign-off's
+timing help describes. Balance your clock tree to the block's registers. ``core_clk`` must reach the block's clock
+pin earlier than the registers of the neighbouring blocks by the block's own insertion delay (the mean arrival in
+the table above), and the same holds for ``apb_clk``. The insertion delays were measured with
+``BUFx2_ASAP7_75t_R`` driving the clock pins. The ``core_clk`` registers on port paths stand within 41.5 ps of the
+mean at SS, the worst corner (the limit is 46.9 ps), and the ``apb_clk`` ones within 9.7 ps.
+
+Resets and test pins
+--------------------
+
+``core_rst_n`` and ``apb_rst_n`` are active low and asynchronous. You can assert them at any time and release them
+at any time, and they need no synchronizer outside the block. Each passes through its own reset synchronizer (two
+flops with asynchronous clear, then two flops without reset), which makes both edges synchronous to its clock.
+Every register of the domain sees the reset as a synchronous reset, so the clock must run while the reset is
+asserted. The path from each reset pin to its synchronizer is bounded by 900 ps, and no hold check applies to it.
+
+The cycles that the core reset takes and what the block does in them are given in the interface document
+(Resets). In the sign-off bench of run R3, ``lkN_req_ready`` rose 132 cycles after ``core_rst_n`` was released,
+after the 128-cycle shadow clear. The memory controller must return or drop every read that it has taken before
+the end of the second core reset after the read's issue, as the same section explains.
+
+``scan_en`` and ``test_mode`` must be held at 0 in functional operation, where the constraints set both by case
+analysis. ``scan_en`` is also the test enable of every clock gate. While ``test_mode`` is high, each reset pin
+drives the synchronous reset of its domain directly.
+
+Port budgets
+------------
+
+The table gives the external delay that the constraints allow outside the block on each side of a port, as the
+maximum input and output delay. Every minimum delay is 0, so hold is met inside the block for an outside path of
+zero delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Share
+     - Base, 938 ps
+     - ECO, 909 ps
+   * - ``mc0_*``, ``mc1_*``
+     - ``core_clk``
+     - 35%
+     - 328.3 ps
+     - 318.2 ps
+   * - ``lk0_*``, ``lk1_*``
+     - ``core_clk``
+     - 45%
+     - 422.1 ps
+     - 409.1 ps
+   * - ``pt_in_*``, ``pt_out_*``
+     - ``core_clk``
+     - 50%
+     - 469.0 ps
+     - 454.5 ps
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``core_clk``
+     - 50%
+     - 469.0 ps
+     - 454.5 ps
+   * - ``apb_p*``, ``irq``
+     - ``apb_clk``
+     -
+     - 4 ns
+     - 4 ns
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - ``apb_clk``
+     - 50%
+     - 5 ns
+     - 5 ns
+
+In the shift mode every port has 5 ns, half the 10 ns shift period, against the clock of its domain.
+
+Each input is driven by ``BUFx2_ASAP7_75t_R`` (``set_driving_cell``), clock and reset pins included, and every
+port carries 5 fF (``set_load``). A weaker driver or a heavier load at a pin takes its delay out of the share above.
+Every output leaves the block from its own buffer, and every data input that the block reads goes into a single
+cell input.
+
+Latency
+-------
+
+Cycles count rising edges of ``core_clk``. The interface document gives the behaviour behind each figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Latency
+   * - ``mcN_rd_valid`` to ``lkN_rsp_valid`` (live read)
+     - 5 cycles, fixed
+   * - Lookup request taken to ``mcN_req_valid``
+     - at least 3 cycles
+   * - ``pt_in`` to ``pt_out``
+     - 2 cycles
+   * - APB access
+     - 4 to about 8 ``apb_clk`` cycles
+
+Scan
+----
+
+Every flop of the block is an ``SDFHx1_ASAP7_75t_L`` scan flop on one of 17 chains, except the four
+asynchronous-clear flops of the two reset synchronizers. The clock gates are not on the chains. No chain mixes the
+two clocks, and none ends on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each (R3)
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 6, 8 to 14
+     - ``core_clk``
+     - 795
+     - inverted
+   * - 7, 15
+     - ``core_clk``
+     - 796
+     - not inverted
+   * - 16
+     - ``apb_clk``
+     - 81
+     - inverted
+
+``SDFHx1`` has only an inverted output (``QN``), and each flop's ``QN`` feeds the next flop's scan input, so every
+cell of a chain inverts. A chain of odd length delivers its scan input inverted at its scan output, and your test
+patterns must carry the polarity of each cell.
+
+To shift, hold ``test_mode`` and ``scan_en`` at 1 and both resets released (high), and clock both domains at up to
+100 MHz. One tester clock can drive both clock pins. The longest chain needs 796 shift cycles to load. The chains
+are stitched by location after global placement and reordered along the clock tree's leaf nets when the tree is
+built, so take the order of each chain from the final netlist. The project's scan shift simulation, which drives
+both clock pins from one 100 MHz clock, traces the chains in the final database and shifts a random stream through
+all 17. It passed on run R3's final database.
+
+Only the functional and shift modes are constrained, and ``scan_en`` and ``test_mode`` are constants in both. No
+path from either pin is timed, and no capture at the functional clock is timed.
+
+Power and IR drop
+-----------------
+
+The block draws 93.4 mW at the bench's workload in run R3 (typical corner, 938 ps), of which 64.6 mW is the
+macros' Liberty power.
+
+The specification allows a static drop of 2% of the 0.7 V supply (14 mV) on each rail inside the block. The
+sign-off of run R3 measured 0.97% on VDD (6.81 mV, at channel 0's repair queue) and 0.99% on VSS (6.9 mV), with
+every macro at its Liberty power. The analysis holds all 12 M9 straps of each net at the supply, so you must
+connect every strap to your grid, and the drop of your grid down to the straps comes on top of these figures. The
+plan (section Power grid) derives the grid and its drop.
+
+Views
+-----
+
+``make views`` writes the base revision's views to ``build/adrastea_sre/views`` from its final database, and
+``make gds`` writes ``build/adrastea_sre/6_final.gds``. ``make eco-views`` and ``make eco-final`` do the same for
+the ECO revision under ``build/adrastea_sre_eco``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Use
+   * - Layout
+     - ``6_final.gds``
+     - Chip assembly, DRC and LVS
+   * - Abstract
+     - ``adrastea_sre.lef``
+     - Chip floorplan, placement and routing
+   * - Timing models
+     - ``adrastea_sre_SS.lib``, ``adrastea_sre_TT.lib``, ``adrastea_sre_FF.lib``
+     - Chip timing with the block as one cell
+   * - Netlist
+     - ``adrastea_sre.v``
+     - Flat chip timing, gate-level simulation
+   * - Parasitics
+     - ``adrastea_sre_SS.spef``, ``adrastea_sre_TT.spef``, ``adrastea_sre_FF.spef``
+     - Flat chip timing with the netlist
+   * - Constraints
+     - ``adrastea_sre.sdc`` (functional mode), ``constraints/shift.sdc`` in the repository (shift mode)
+     - Timing of the block on its own
+
+The GDS holds the three memory masters (``fakeregfile_128x64``, ``fakeregfile_64x64`` and ``fakeram_256x64``) as
+empty cells, because the PDK has no layout for them. The abstract is class ``BLOCK`` and blocks M1 to M9 and the
+threshold-voltage layers over the whole outline, so no chip wire can cross the block.
+
+Each timing model is written in an OpenROAD session of its own corner, because a session with several corners
+gives the fast model the slow corner's clock-to-output. The constraints for the models are read without
+``set_driving_cell``, which would otherwise be counted into every arc, so the models carry no port driver and your
+own driver timing applies. The clock pins carry the tree's minimum and maximum insertion delay with no source
+latency. The models are written in functional mode, so ``scan_en`` and ``test_mode`` have no arcs. For the shift
+mode, time the netlist with its parasitics.
+
+The three SPEF files hold the same parasitics, because the PDK has one set of extraction rules. When you time the
+chip flat, read each instance's SPEF with ``read_spef -path`` and the instance name. The netlist leaves out fill
+and tap cells.
+
+The functional SDC selects its period from ``CORE_PERIOD`` (938 ps unless set) and sources the sign-off's SDC
+helper for ``at_mean_arrival``, so it needs both to be read outside the project's flow.
+
+ECO revision
+------------
+
+The ECO revision runs ``core_clk`` at 909 ps by timing ECO on a copy of the base's final database. It keeps the
+base's ports, logic, clock tree, pins, pin order and outline, so the pin tables, supply pins, scan chains and
+latencies above hold for it, and only the timing figures and the models change. It is not signed off.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - State
+   * - Setup at SS in functional mode, base revision
+     - -38.5 ps on 16 of 56,503 timed endpoints, TNS -175.7 ps, all from ``mc0_req_ready`` to ``mc0_req_wdata``
+       data registers (worst ``mc0_req_wdata[266]``), run R3. TT, FF and shift met, and hold met at every corner
+       (+1.7 ps at FF).
+     - Being fixed. Until then, ``mc0_req_ready`` meets the SS corner only if it reaches the pin 38.5 ps before
+       its budget ends.
+   * - Base timed at 909 ps
+     - not yet run
+     - Open
+   * - ECO revision
+     - not signed off
+     - Open
+   * - ``make signoff`` from an empty build folder
+     - not run as one command
+     - Run R3 was built stage by stage from a clean checkout and signed off on its final database
