@@ -18,12 +18,6 @@ set handle [open $report w]
 set routed_spef $flow_dir/5_3_eco_routed.spef
 extract_apart $flow_dir/5_2_route.odb $routed_spef $flow_dir/logs/5_3_eco_extract_routed.log
 open_stage 5_2_route.odb 1
-
-# Estimate every net from the placement, then read the extraction over the estimates. The nets that the repair
-# leaves alone keep their extracted parasitics, and each net that it changes is estimated again. Without the
-# estimates, a changed net kept the whole wire that it had before (a split flop output still looked slow for
-# hold) and a new one had no wire at all (two hold buffers went on a path that then missed setup by 45 ps).
-estimate_parasitics -placement
 read_corner_spef $routed_spef
 report_slack "routed"
 
