@@ -240,3 +240,47 @@ Each run has a short record beside this file.
      - 0 router markers
      - 14,162 with macros
      - ``r2_r3_closure_runs.rst``
+   * - T2
+     - R3's netlist with the flow of 0d8caec
+     - detailed placement to global route on R3's scan-stitched database
+     - 57,023 placed
+     - +36.0 (placement)
+     - 0
+     -
+     - stopped after 39 extra iterations
+     -
+     -
+     - ``r4_r5_closure_runs.rst``
+   * - R4
+     - 0d8caec
+     - synthesis to global route (stopped), from ``make signoff``
+     - 50,451 synthesized; 57,023 placed
+     - +19.3 (clock tree)
+     - 0
+     - +4.2 (FF, clock tree)
+     -
+     -
+     -
+     - ``r4_r5_closure_runs.rst``
+   * - T3
+     - 43209af
+     - synthesis to global route
+     - 51,142 synthesized; 58,216 placed
+     - +4.6 (global route)
+     - 0
+     - -28.5 (FF, one path)
+     - 0
+     -
+     -
+     - ``r4_r5_closure_runs.rst``
+   * - E2
+     - ECO rounds on R3's final database at 909 ps
+     - round 1 in two trials, fill, GDS and views
+     - 64,632 final
+     - -298.7 (909 ps, SS)
+     - -29,688.3
+     - -33.9 (FF)
+     -
+     - 0 router markers
+     -
+     - ``e2_eco_rounds_r3.rst``

@@ -21,6 +21,7 @@ define run_own_check
 	  ir_macro_powers) IR_DB=$(2) IR_CASE=$$case_file IR_POWER=$(OWN_POWER) \
 	    IR_OUT=$(OWN_DIR)/ir_macro_powers$${case_file:+_$$(basename $$case_file .tcl)} \
 	    $(OPENROAD) -no_init -no_splash -threads 2 -exit scripts/ir_macro_powers.tcl ;; \
+	  eco_touched) scripts/eco_touched $(2) $(2) $$case_file ;; \
 	esac 2>&1 | tee $(4) | grep --line-buffered -E '^(==|  FAIL|PASS|FAIL)'; \
 	grep -qE "^(PASS|FAIL) $(1):" $(4) || echo "FAIL $(1): no result, log in $(4)" | tee -a $(4)
 endef
@@ -61,6 +62,7 @@ own-checks-bad:
 	    own_reset_xcheck_*) check=reset_xcheck ;; \
 	    own_placed_*) check=placed_figures ;; \
 	    own_ir_macro_powers_*) check=ir_macro_powers ;; \
+	    own_eco_touched_*) check=eco_touched ;; \
 	    *) echo "ERROR: no check for $$case"; exit 1 ;; \
 	  esac; \
 	  expected=$$(sed -n -e 's/^set expected_miss *"\(.*\)"/\1/p' -e 's/^# expected miss: *//p' $$case); \

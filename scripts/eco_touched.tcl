@@ -1,0 +1,255 @@
+# ECO changes against the base
+
+# The timing ECO may change at most 5% of the base's instances over all its rounds, and no macro, pin or scan
+# connection.
+set touched_limit_pct 5.0
+
+set misses {}
+proc fail {message} {
+  puts "  FAIL $message"
+  lappend ::misses $message
+}
+proc pass {message} {
+  puts "  ok   $message"
+}
+proc figure {name value} {
+  puts "  FIGURE $name $value"
+  lappend ::figures "FIGURE $name $value"
+}
+set figures {}
+
+# read the base into the session and the ECO's database beside it
+set base_file $::env(TOUCHED_BASE)
+set final_file $::env(TOUCHED_FINAL)
+puts "== base $base_file"
+read_db $base_file
+set base [ord::get_db_block]
+puts "== ECO database $final_file"
+set final_db [odb::dbDatabase_create]
+odb::read_db $final_db $final_file
+set block [[$final_db getChip] getBlock]
+
+# apply a bad input to the ECO's database in memory
+set case [expr {[info exists ::env(TOUCHED_CASE)] ? $::env(TOUCHED_CASE) : ""}]
+if {$case ne ""} {
+  puts "== editing the ECO's database with $case"
+  source $case
+  eval $design_edit
+}
+
+# A master's name without its Vt suffix
+proc footprint {master} {
+  regsub {_(L|SL|R)$} $master {}
+}
+
+# Cells that count: every instance but taps and fill, as name, master, place and orientation
+proc counted_cells {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    dict set cells [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+# count the changed instances
+puts "== changed instances"
+set before [counted_cells $base]
+set after [counted_cells $block]
+set changes [dict create added {} removed {} resized {} vt_swapped {} moved {}]
+dict for {name state} $after {
+  if {![dict exists $before $name]} {
+    dict lappend changes added $name
+    continue
+  }
+  lassign [dict get $before $name] master location orient
+  lassign $state new_master new_location new_orient
+  if {[footprint $master] ne [footprint $new_master]} {
+    dict lappend changes resized $name
+  } elseif {$master ne $new_master} {
+    dict lappend changes vt_swapped $name
+  } elseif {[list $location $orient] ne [list $new_location $new_orient]} {
+    dict lappend changes moved $name
+  }
+}
+dict for {name state} $before {
+  if {![dict exists $after $name]} {
+    dict lappend changes removed $name
+  }
+}
+set touched 0
+dict for {kind names} $changes {
+  figure cells_$kind [llength $names]
+  incr touched [llength $names]
+}
+set base_count [dict size $before]
+set share [expr {100.0 * $touched / $base_count}]
+figure base_instances $base_count
+figure touched_instances $touched
+figure touched_pct [format %.2f $share]
+set summary [format "%d of the base's %d instances changed (%.2f%%)" $touched $base_count $share]
+if {$share > $touched_limit_pct} {
+  fail [format "%s, above %.1f%%" $summary $touched_limit_pct]
+} else {
+  pass [format "%s, within %.1f%%" $summary $touched_limit_pct]
+}
+
+# macros keep their masters, places, orientations and status
+puts "== macros"
+proc macro_states {block} {
+  set states [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+        [$inst getPlacementStatus]]
+    }
+  }
+  return $states
+}
+set base_macros [macro_states $base]
+set final_macros [macro_states $block]
+set wrong {}
+foreach name [lsort -unique [concat [dict keys $base_macros] [dict keys $final_macros]]] {
+  set old [expr {[dict exists $base_macros $name] ? [dict get $base_macros $name] : "none"}]
+  set new [expr {[dict exists $final_macros $name] ? [dict get $final_macros $name] : "none"}]
+  if {$old ne $new} {
+    lappend wrong "$name ($old to $new)"
+  }
+}
+if {[llength $wrong]} {
+  fail "macro changed: [join [lrange $wrong 0 4] {, }]"
+} else {
+  pass "[dict size $base_macros] macros unchanged"
+}
+
+# pins keep their shapes, layers and status
+puts "== pins"
+proc pin_shapes {block} {
+  set shapes [dict create]
+  foreach bterm [$block getBTerms] {
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      lappend boxes [$bpin getPlacementStatus]
+    }
+    dict set shapes [$bterm getName] [lsort $boxes]
+  }
+  return $shapes
+}
+set base_pins [pin_shapes $base]
+set final_pins [pin_shapes $block]
+set wrong {}
+foreach name [lsort -unique [concat [dict keys $base_pins] [dict keys $final_pins]]] {
+  if {![dict exists $base_pins $name] || ![dict exists $final_pins $name] ||
+      [dict get $base_pins $name] ne [dict get $final_pins $name]} {
+    lappend wrong $name
+  }
+}
+if {[llength $wrong]} {
+  fail "pin changed: [join [lrange $wrong 0 9] {, }]"
+} else {
+  pass "[dict size $base_pins] pins unchanged"
+}
+
+# Follow a net back through buffers, delay cells and inverters to the pin or port that drives it. Returns the
+# source and the number of inversions on the way.
+proc scan_source {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL"} {
+      return "undriven"
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list [$bterm getName] $inversions]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return "undriven"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB|INV)} $master]} {
+      return [list "[$inst getName]/[[$driver getMTerm] getName]" $inversions]
+    }
+    if {[string match INV* $master]} {
+      incr inversions
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return "too deep"
+}
+
+# Note each scan flop's scan input and enable sources, and each scan output's source
+proc scan_connections {block} {
+  set connections [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    foreach pin {SI SE} {
+      dict set connections "[$inst getName]/$pin" [scan_source [[$inst findITerm $pin] getNet]]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      set net [$bterm getNet]
+      set source undriven
+      if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set source [scan_source [[[$iterm getInst] findITerm A] getNet]]
+          }
+        }
+      }
+      dict set connections [$bterm getName] $source
+    }
+  }
+  return $connections
+}
+puts "== scan connections"
+set base_scan [scan_connections $base]
+set final_scan [scan_connections $block]
+set wrong {}
+foreach name [lsort -unique [concat [dict keys $base_scan] [dict keys $final_scan]]] {
+  set old [expr {[dict exists $base_scan $name] ? [dict get $base_scan $name] : "none"}]
+  set new [expr {[dict exists $final_scan $name] ? [dict get $final_scan $name] : "none"}]
+  if {$old ne $new} {
+    lappend wrong "$name ($old to $new)"
+  }
+}
+figure scan_connections [dict size $base_scan]
+if {[dict size $base_scan] == 0} {
+  fail "no scan flop found in the base"
+} elseif {[llength $wrong]} {
+  fail "scan connection changed at [llength $wrong] pins: [join [lrange $wrong 0 4] {, }]"
+} else {
+  pass "[dict size $base_scan] scan inputs, enables and outputs keep their sources"
+}
+
+# record the figures
+if {[info exists ::env(TOUCHED_OUT)]} {
+  set handle [open $::env(TOUCHED_OUT) w]
+  puts $handle "base $base_file, ECO $final_file[expr {$case ne "" ? ", edited by $case" : ""}]"
+  puts $handle [join $figures \n]
+  dict for {kind names} $changes {
+    foreach name [lsort $names] {
+      puts $handle "$kind $name"
+    }
+  }
+  close $handle
+}
+if {[llength $misses]} {
+  puts "FAIL eco_touched: [join $misses {; }]"
+  exit 1
+}
+puts [format "PASS eco_touched: %d instances changed (%.2f%% of the base), macros, pins and scan connections unchanged" \
+  $touched $share]
+exit 0
