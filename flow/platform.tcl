@@ -109,11 +109,16 @@ proc repair_setup {margin} {
   repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose
 }
 
-# Repair hold in LVT with the kit's delay cells (HB*), which every stage otherwise bars as slow.
+# Repair hold in LVT with the kit's delay cells (HB*), which every stage otherwise bars as slow. The delay cells
+# are barred again afterwards: left free, a later repair_design in the same session used HB1xp67 as a repeater on a
+# 77 um net (run R5, 403 ps of slew at SS).
 proc repair_hold {margin} {
   set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
   unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
   repair_timing -hold -hold_margin $margin -verbose
+  foreach cell $::dont_use_cells {
+    set_dont_use [get_lib_cells */$cell]
+  }
 }
 
 # The instance that drives a net, or nothing
