@@ -2,16 +2,16 @@ name,figure,value
 adrastea_sre,bench_cycles,2702
 adrastea_sre,bench_requests_per_cycle,1
 adrastea_sre,bench_returns_per_cycle,1
-adrastea_sre,cell_area_um2,10042.5
+adrastea_sre,cell_area_um2,10101.5
 adrastea_sre,core_area_um2,23427.4
 adrastea_sre,die_area_um2,24788.3
 adrastea_sre,excepted_endpoints,282
 adrastea_sre,exceptions,15
-adrastea_sre,hold_slack_ns,0.001715
+adrastea_sre,hold_slack_ns,0.002967
 adrastea_sre,max_delays_ns,0.9
 adrastea_sre,period_ns,0.938
-adrastea_sre,power_mw,93.3529
-adrastea_sre,setup_slack_ns,-0.038527
-adrastea_sre,synth_cells,50439
+adrastea_sre,power_mw,93.2796
+adrastea_sre,setup_slack_ns,0.004962
+adrastea_sre,synth_cells,51130
 adrastea_sre,timed_endpoints,56503
-adrastea_sre,wire_length_um,677789
+adrastea_sre,wire_length_um,684277
