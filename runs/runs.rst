@@ -284,3 +284,14 @@ Each run has a short record beside this file.
      - 0 router markers
      -
      - ``e2_eco_rounds_r3.rst``
+   * - R5
+     - 43209af, then 8812b77 from the routed repair
+     - synthesis to GDS and views, then the full sign-off
+     - 51,142 synthesized; 58,216 placed; 65,073 final
+     - +5.0 signed off (SS)
+     - 0
+     - +3.0 (FF, signed off)
+     - 0
+     - 0 router markers; sign-off drc and routing pass
+     - 10,102 cells
+     - ``r4_r5_closure_runs.rst``
