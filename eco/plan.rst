@@ -64,8 +64,9 @@ four at a time.
 What a round does
 -----------------
 
-A round is four kinds of OpenROAD session. ``eco/roundN.tcl`` holds the round's settings and ``eco/round.tcl`` the
-steps that every round repeats.
+A round is four kinds of OpenROAD session. ``eco/round.tcl`` holds the steps that every round repeats and the
+default settings. ``eco/roundN.tcl`` names the round's input and output databases and sets any value that differs
+from a default before it sources ``eco/round.tcl``.
 
 #. The repair session reads the previous database without its fill, estimates every net from the placement and
    reads the previous round's SPEF at SS and FF over the estimates, then the SDC. The nets that the round leaves

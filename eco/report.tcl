@@ -6,6 +6,7 @@ set rounds $::env(ECO_ROUNDS)
 set touched_limit_pct 5.0
 set slvt_limit_pct 25.0
 
+# Read a figures file of eco/timing.tcl, one name and value a line
 proc read_figures {file} {
   set handle [open $file]
   set figures [dict create]

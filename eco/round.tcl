@@ -1,18 +1,37 @@
 # Timing ECO round
+
+# Settings of every round. A round file sets round_input and round_output, and any of the values below that it
+# needs otherwise, before it sources this file.
+
+# Pull the cells of the paths under round_pull_slack ps onto their loads where a hop is longer than
+# round_pull_hop um. On R3's database the mux between the spare and the pick of controller 0 stands about 100 um
+# west of its output registers, so the controller ready crosses the block twice. Paths that still pass are left
+# alone. A first trial that pulled every path under 25 ps moved 381 cells, including the mux of controller 1, and
+# read -230 ps once routed, where the repair session's estimate had read +6 ps.
+if {![info exists round_pull_slack]} {set round_pull_slack 0.0}
+if {![info exists round_pull_hop]} {set round_pull_hop 15}
+
+# slew and capacitance margins in percent of the cells' limits, as in the base's routed repair
+if {![info exists round_slew_margin]} {set round_slew_margin 15}
+if {![info exists round_cap_margin]} {set round_cap_margin 10}
+
+# Setup moves run in this order, one repair_timing call for each entry. Buffer removal is left out: it merges the
+# global routes of the two nets at the buffer's pin, and the routes of a pulled buffer no longer reach it
+# (GRT-0703).
+if {![info exists round_setup_moves]} {set round_setup_moves {vt_swap,sizeup,swap,buffer}}
+if {![info exists round_setup_margin]} {set round_setup_margin 5.0}
+if {![info exists round_hold_margin]} {set round_hold_margin 3.0}
+
 source eco/setup.tcl
 source flow/router.tcl
 source flow/eco_route.tcl
+source eco/changes.tcl
 set block [ord::get_db_block]
 file mkdir $flow_dir/reports
 set handle [open $flow_dir/reports/${round_output}_repair.txt w]
 puts "Round $round_output from $round_input at $eco_period ps"
 open_eco $flow_dir/$round_input.odb $flow_dir/$round_input.spef 1
 report_slack "before the round, $round_input"
-
-# A master's name without its Vt suffix
-proc footprint {master} {
-  regsub {_(L|SL|R)$} $master {}
-}
 
 # note every cell but the fill
 proc cell_states {} {
@@ -23,33 +42,6 @@ proc cell_states {} {
     }
   }
   return $cells
-}
-
-# Sort the cells against the noted states: added, removed, resized, Vt-swapped and moved, each cell once
-proc cell_changes {before} {
-  set changes [dict create added {} removed {} resized {} vt_swapped {} moved {}]
-  set now [cell_states]
-  dict for {name state} $now {
-    if {![dict exists $before $name]} {
-      dict lappend changes added $name
-      continue
-    }
-    lassign [dict get $before $name] master location orient
-    lassign $state new_master new_location new_orient
-    if {[footprint $master] ne [footprint $new_master]} {
-      dict lappend changes resized $name
-    } elseif {$master ne $new_master} {
-      dict lappend changes vt_swapped $name
-    } elseif {[list $location $orient] ne [list $new_location $new_orient]} {
-      dict lappend changes moved $name
-    }
-  }
-  foreach name [dict keys $before] {
-    if {![dict exists $now $name]} {
-      dict lappend changes removed $name
-    }
-  }
-  return $changes
 }
 
 # A pin's place in database units
@@ -210,7 +202,6 @@ proc pull_critical_paths {corner slack min_hop} {
 }
 
 # note the cells and nets and start the incremental global route
-# The round script has set round_input, round_output and the round's settings.
 set before_cells [cell_states]
 set before [eco_snapshot]
 global_route -start_incremental
@@ -252,7 +243,7 @@ puts "Nets with antenna violations: $antenna_nets"
 write_db $flow_dir/$round_output.odb
 
 # list the changed cells, with the counts of rerouted nets and markers
-set changes [cell_changes $before_cells]
+set changes [cell_changes $before_cells [cell_states]]
 set out [open $flow_dir/reports/${round_output}_changes.txt w]
 dict for {kind names} $changes {
   puts $out "$kind [llength $names]"

@@ -103,15 +103,3 @@ proc write_figures {figures file} {
   }
   close $handle
 }
-
-proc read_figures {file} {
-  set handle [open $file]
-  set figures [dict create]
-  foreach line [split [read $handle] \n] {
-    if {[llength $line] >= 2} {
-      dict set figures [lindex $line 0] [lrange $line 1 end]
-    }
-  }
-  close $handle
-  return $figures
-}

@@ -37,10 +37,7 @@ if {$case ne ""} {
   eval $design_edit
 }
 
-# A master's name without its Vt suffix
-proc footprint {master} {
-  regsub {_(L|SL|R)$} $master {}
-}
+source eco/changes.tcl
 
 # Cells that count: every instance but taps and fill, as name, master, place and orientation
 proc counted_cells {block} {
@@ -57,27 +54,7 @@ proc counted_cells {block} {
 puts "== changed instances"
 set before [counted_cells $base]
 set after [counted_cells $block]
-set changes [dict create added {} removed {} resized {} vt_swapped {} moved {}]
-dict for {name state} $after {
-  if {![dict exists $before $name]} {
-    dict lappend changes added $name
-    continue
-  }
-  lassign [dict get $before $name] master location orient
-  lassign $state new_master new_location new_orient
-  if {[footprint $master] ne [footprint $new_master]} {
-    dict lappend changes resized $name
-  } elseif {$master ne $new_master} {
-    dict lappend changes vt_swapped $name
-  } elseif {[list $location $orient] ne [list $new_location $new_orient]} {
-    dict lappend changes moved $name
-  }
-}
-dict for {name state} $before {
-  if {![dict exists $after $name]} {
-    dict lappend changes removed $name
-  }
-}
+set changes [cell_changes $before $after]
 set touched 0
 dict for {kind names} $changes {
   figure cells_$kind [llength $names]
@@ -95,6 +72,19 @@ if {$share > $touched_limit_pct} {
   pass [format "%s, within %.1f%%" $summary $touched_limit_pct]
 }
 
+# Names whose states differ between two dicts, each as "name (old to new)", with "none" for a missing name
+proc changed_states {before after} {
+  set changed {}
+  foreach name [lsort -unique [concat [dict keys $before] [dict keys $after]]] {
+    set old [expr {[dict exists $before $name] ? [dict get $before $name] : "none"}]
+    set new [expr {[dict exists $after $name] ? [dict get $after $name] : "none"}]
+    if {$old ne $new} {
+      lappend changed "$name ($old to $new)"
+    }
+  }
+  return $changed
+}
+
 # macros keep their masters, places, orientations and status
 puts "== macros"
 proc macro_states {block} {
@@ -108,15 +98,7 @@ proc macro_states {block} {
   return $states
 }
 set base_macros [macro_states $base]
-set final_macros [macro_states $block]
-set wrong {}
-foreach name [lsort -unique [concat [dict keys $base_macros] [dict keys $final_macros]]] {
-  set old [expr {[dict exists $base_macros $name] ? [dict get $base_macros $name] : "none"}]
-  set new [expr {[dict exists $final_macros $name] ? [dict get $final_macros $name] : "none"}]
-  if {$old ne $new} {
-    lappend wrong "$name ($old to $new)"
-  }
-}
+set wrong [changed_states $base_macros [macro_states $block]]
 if {[llength $wrong]} {
   fail "macro changed: [join [lrange $wrong 0 4] {, }]"
 } else {
@@ -216,15 +198,7 @@ proc scan_connections {block} {
 }
 puts "== scan connections"
 set base_scan [scan_connections $base]
-set final_scan [scan_connections $block]
-set wrong {}
-foreach name [lsort -unique [concat [dict keys $base_scan] [dict keys $final_scan]]] {
-  set old [expr {[dict exists $base_scan $name] ? [dict get $base_scan $name] : "none"}]
-  set new [expr {[dict exists $final_scan $name] ? [dict get $final_scan $name] : "none"}]
-  if {$old ne $new} {
-    lappend wrong "$name ($old to $new)"
-  }
-}
+set wrong [changed_states $base_scan [scan_connections $block]]
 figure scan_connections [dict size $base_scan]
 if {[dict size $base_scan] == 0} {
   fail "no scan flop found in the base"
