@@ -3,6 +3,7 @@ source flow/settings.tcl
 set read_views 0
 set corners $flow_corners
 source flow/platform.tcl
+source flow/clock_tree.tcl
 open_stage 3_5_place_dp.odb
 estimate_parasitics -placement
 
@@ -21,19 +22,6 @@ set handle [open $report w]
 proc note {text} {
   puts $text
   puts $::handle $text
-}
-
-proc timing_pin {iterm} {
-  sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-# Return the clock arrival at a pin in ps at one corner, midway between early and late.
-proc clock_arrival {pin clock corner} {
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict exists $times $clock $corner]} {
-    return ""
-  }
-  return [sta::time_sta_ui [dict get $times $clock $corner]]
 }
 
 proc pin_location {iterm} {
@@ -93,26 +81,6 @@ puts "[llength $tree_buffers] clock buffers"
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# Return the clock gate that a register's clock passes, or nothing for a free-running register.
-proc clock_gate {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-      return ""
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      return [$driver getName]
-    }
-    if {![string match BUF* $master]} {
-      return ""
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
 
 # note the macros' outlines with their halos
 set halo [expr {round($macro_halo * $dbu)}]
@@ -509,6 +477,7 @@ global_connect
 # report timing at both corners
 estimate_parasitics -placement
 report_tree "clock trees after repair"
+report_port_registers $handle
 note "== timing after repair"
 foreach line [corner_slack] {
   note $line

@@ -71,7 +71,8 @@ $(ECO_FLOW)/reports/$(1)_timing.done: $(ECO_FLOW)/.$(1)_timing.sum | $(ECO_FLOW)
 	touch $$@; echo "   $(1)_timing done in $$$$(( $$$$(date +%s) - start )) s"
 endef
 
-# A round: its stage name, the stage before it, and the rounds so far. eco/roundN.tcl holds what differs from the defaults in eco/round.tcl.
+# A round: its stage name, the stage before it, and the rounds so far. eco/roundN.tcl holds what differs from
+# the defaults in eco/round.tcl.
 define eco_round
 $(ECO_FLOW)/.$(1).sum: $(ECO_FLOW)/$(2).odb $(ECO_FLOW)/.$(2)_extract.sum eco/$(word 2,$(subst _, ,$(1))).tcl \
   eco/round.tcl eco/changes.tcl flow/router.tcl flow/eco_route.tcl constraints/func.sdc $(ECO_SETUP)

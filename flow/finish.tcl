@@ -3,6 +3,7 @@ source flow/settings.tcl
 set read_views 0
 set corners $flow_corners
 source flow/platform.tcl
+source flow/clock_tree.tcl
 read_db $flow_dir/5_3_eco.odb
 
 # fill every gap in the rows
@@ -44,6 +45,7 @@ foreach line [corner_slack] {
   puts $line
   puts $handle $line
 }
+report_port_registers $handle
 close $handle
 report_worst_paths $report
 report_clock_skew -setup >> $report

@@ -3,6 +3,8 @@ source flow/settings.tcl
 set read_views 0
 set corners $flow_corners
 source flow/platform.tcl
+source flow/clock_tree.tcl
+source flow/clock_balance.tcl
 open_stage 4_1_cts.odb 1
 estimate_parasitics -placement
 
@@ -30,6 +32,13 @@ foreach clock {core_clk apb_clk} {
 }
 report_checks -path_delay max -scenes SS -format full_clock_expanded -digits 1 > $flow_dir/reports/5_1_grt_paths.txt
 report_checks -path_delay min -scenes FF -format full_clock_expanded -digits 1 >> $flow_dir/reports/5_1_grt_paths.txt
+
+# balance the port registers' branches by the routed estimates, then read the SDC again for the new mean
+report_port_registers $handle
+puts $handle "== clock balance of the port registers"
+balance_port_registers $handle
+read_sdc constraints/func.sdc
+report_port_registers $handle
 
 # repair slew and capacitance, then legalize and route the changed nets again
 repair_design

@@ -114,6 +114,12 @@ set hold_margin 5.0
 
 # global route
 set grt_congestion_iterations 100
+# Port registers must stand within 5% of the period of the core_clk register mean at every corner. The global
+# route's clock balance aims port_skew_guard ps inside that, for what the detailed route adds.
+set port_skew_pct 5.0
+set port_skew_guard 15.0
+set port_balance_rounds 4
+set tap_reach 30.0
 
 # detailed route
 set drt_end_iteration 64
