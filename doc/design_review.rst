@@ -191,7 +191,7 @@ its cause. They are numbered F1 to F10.
    * - F8
      - The plan's size of about 47,000 cells is below the design's at the smallest accepted ``HAZARD_DEPTH``.
      - medium
-     - The plan states 57,000 placed cells with a breakdown by unit (Size).
+     - The plan states 58,200 placed cells with a breakdown by unit (Size).
      - ``make size-by-unit``, own check ``placed_figures``
    * - F9
      - The README's picture draws every wire, so the floorplan cannot be read from it.
