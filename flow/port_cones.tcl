@@ -118,9 +118,9 @@ proc buffer_port_cone {port fanout buffer} {
 # 148 ps in one OA211 and 72 ps in a wire buffer on the worst path, and setup missed by 38.5 ps.
 #
 # pull_port_cones moves each gate of a port's fan-out cone that loads at most max_registers registers to the mean
-# place of those registers, before legalization, and removes the buffers of the cone, which the placer's repair had
-# put among the gates' old places. buffer_port_cone then gives the select a planned tree along the registers, so
-# that the early data crosses the block instead of the late select.
+# place of those registers, before legalization, and removes the buffers of the cone but the port's own, which the
+# placer's repair had put among the gates' old places. buffer_port_cone then gives the select a planned tree along
+# the registers, so that the early data crosses the block instead of the late select.
 proc pull_port_cones {ports max_registers} {
   set block [ord::get_db_block]
   set ::cone_memo [dict create]
@@ -135,7 +135,10 @@ proc pull_port_cones {ports max_registers} {
     set buffers {}
     dict for {name inst} $cone {
       if {[string match BUF* [[$inst getMaster] getName]]} {
-        lappend buffers $name
+        # keep the port's own buffer: without it, the port met logic directly in run R7
+        if {[[[$inst findITerm A] getNet] getName] ne [[$bterm getNet] getName]} {
+          lappend buffers $name
+        }
         continue
       }
       if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
