@@ -71,8 +71,10 @@ from a default before it sources ``eco/round.tcl``.
 #. The repair session reads the previous database without its fill, estimates every net from the placement and
    reads the previous round's SPEF at SS and FF over the estimates, then the SDC. The nets that the round leaves
    alone keep their extracted parasitics, and every net that it changes is estimated again.
-#. It pulls the cells of the critical paths together (see below), repairs slew and capacitance, then setup by Vt
-   swap, sizing, pin swaps and buffers, then hold. SLVT is freed for the setup moves alone.
+#. In the mode that the round names (``round_mode``, functional unless set), it may pull the cells of the critical
+   paths together (see below) and repair slew and capacitance, then repairs setup with the moves that the round
+   lists (``round_setup_moves``), then hold. SLVT is freed for the setup moves alone. Both rounds of the current
+   plan leave out the pull and the slew repair.
 #. It routes the changes with ``route_eco_changes`` of the base flow (``flow/eco_route.tcl``). Every cell that the
    round left alone or only swapped to another Vt is locked while the others are legalized. The nets whose pins
    changed or moved lose their wires and are routed again, with the untouched nets whose wire the router had cut
@@ -86,8 +88,9 @@ from a default before it sources ``eco/round.tcl``.
 Pulling the critical paths together
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sizing and buffers cannot mend a path that crosses the block twice. The round therefore reads the paths with less
-slack than ``round_pull_slack`` at SS and walks each of them back from its endpoint. A combinational cell whose one
+The pull step serves a path that crosses the block twice, which sizing and buffers cannot mend. The current rounds
+do not use it (see the rounds on R3's database below). It reads the paths with less slack than
+``round_pull_slack`` at SS and walks each of them back from its endpoint. A combinational cell whose one
 load lies farther than ``round_pull_hop`` is placed next to that load. The wire that the cell drove then lies on
 its inputs, and no path through the cell gets longer, since the direct way from an input's driver to the load is
 never longer than the way through the old place of the cell. The walk stops at a driver of several loads. The
@@ -114,89 +117,78 @@ about 2 ps kinder at SS than a session of one corner, which the setup margin of 
 The base at 909 ps
 ------------------
 
-The base is run R3's final database (``build/adrastea_sre/6_final.odb``), which misses setup at 938 ps by 38.5 ps
-on 16 endpoints behind ``mc0_req_ready``. ``make eco-base`` timed its copy at 909 ps with its own extraction.
+``make eco-base`` times a copy of the base's final database at 909 ps with its own extraction. On run R7's final
+database, whose clock tree is balanced for the port registers at the global route, it reads:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (R3's database at 909 ps)
+   * - Figure (R7's database at 909 ps)
      - SS
      - FF
    * - Setup WNS (func)
-     - -56.5 ps
-     - +137.5 ps
+     - -21.2 ps
+     - +188.8 ps
    * - Setup TNS (func)
-     - -1,510.7 ps
+     - -402.2 ps
      - 0
    * - Failing setup endpoints (func)
-     - 174
+     - 45
      - 0
    * - Hold WNS (func)
-     - +8.2 ps
-     - +1.7 ps
+     - +3.7 ps
+     - +3.0 ps
    * - Hold WNS (shift)
-     - +22.5 ps
-     - +1.7 ps
+     - +5.3 ps
+     - -4.6 ps, 3 endpoints
    * - SLVT share
-     - 0.20% (128 of 64,325 cells)
+     - 0.20% (132 of 65,027 cells)
      -
-
-The failing setup endpoints at SS fall into these classes of start and end unit. The registers of the
-controller requests (``mc0_req_wdata``, ``mc1_req_wdata``) sit at the top level.
 
 .. list-table::
    :header-rows: 1
 
-   * - Start unit to end unit
+   * - Start unit to end unit (func, SS)
      - Endpoints
      - TNS (ps)
      - WNS (ps)
-   * - port ``mc0_*`` to the ``mc0_req_wdata`` registers
-     - 84
-     - -1,040.4
-     - -56.5
-   * - ``u_channel0.u_request`` to ``u_channel0.u_request``
-     - 60
-     - -257.4
-     - -8.0
-   * - ``u_channel0`` to ``u_channel0.u_readcheck``
-     - 21
-     - -134.5
-     - -22.9
-   * - ``u_channel1.u_readcheck`` to ``u_channel1``
-     - 3
-     - -24.7
-     - -13.4
+   * - ``u_channel0`` to ``u_channel0.u_readcheck`` (the cycle-2 flags and patch)
+     - 23
+     - -207.8
+     - -21.2
+   * - ``u_channel0.u_request`` to ``u_channel0.u_request`` (the spare's write data)
+     - 20
+     - -165.1
+     - -16.1
    * - ``u_channel0.u_readcheck`` to ``u_channel0.u_shadow`` (the write gate's enable)
      - 1
-     - -18.7
-     - -18.7
-   * - four smaller classes
-     - 5
-     - -35.1
-     - -17.8
+     - -18.5
+     - -18.5
+   * - ``u_channel1.u_readcheck`` to ``u_channel1.u_shadow`` (the write gate's enable)
+     - 1
+     - -10.8
+     - -10.8
 
-The worst path starts at ``mc0_req_ready`` on the east edge (x 130 um). Its input logic stands at x 117 um, and
-the select then runs west through two BUFx6f and a BUFx10 with 78 loads (``place8837`` at x 34 um, 92 ps) to the
-OA211 of the mux between the spare and the pick (``_65045_`` at x 26 um). The OA211 drives 100 um of wire back east
-through a BUFx12 (148 and 72 ps) to the AOI21 and the register ``mc0_req_wdata[266]`` at x 127 um. The mux's data
-inputs pass with 50 to 250 ps of slack, so the mux belongs beside the registers, which is what the pull step does.
-The readcheck class ends on the cycle-2 flags (``c2_uncorrectable``), and the request class is many small misses
-of up to 8 ps. No hold endpoint fails in either mode.
+The controller's ready paths, which R3's base failed by 56.5 ps, no longer fail: their gates stand beside the
+output registers. Every failing path misses by at most 2.3% of the period and runs through 16 to 20 cells, so a Vt
+swap of its cells closes it without moving anything. The shift mode's three hold misses at FF are port paths
+(``scan_in`` to ``mc1_req_wdata[283]``, ``pt_in_data`` to the pass-through's first stage), whose budgets scale
+with the period.
 
-At 5% of the base's 64,337 instances (taps and fill aside), the rounds may change 3,216 instances together.
+At 5% of the base's 65,039 instances (taps and fill aside), the rounds may change 3,251 instances together.
 
-The planned rounds are:
+The rounds are:
 
-#. Round 1: pull the failing paths together, slew repair, setup by Vt swap, sizing, pin swaps and buffers to a
-   5 ps margin, hold to a 3 ps margin.
-#. Round 2: what round 1 leaves, from round 1's extracted timing, in the same way.
+#. Round 1 (``eco/round1.tcl``): setup at SS by Vt swap alone, to a 5 ps margin, then hold in the functional
+   mode. A Vt swap keeps the footprint and every wire.
+#. Round 2 (``eco/round2.tcl``): hold in the shift mode to a 3 ps margin, with delay cells on the three port
+   paths.
 
 Rounds on R3's database
 -----------------------
 
-Neither trial of round 1 closed, and both left the block worse than the base. The record of the rounds is run E2.
+An earlier plan pulled the failing paths of R3's database together before the repair. Neither trial of round 1
+closed, and both left the block worse than the base. The record of the rounds is run E2.
 
 .. list-table::
    :header-rows: 1

@@ -22,6 +22,10 @@ if {![info exists round_setup_moves]} {set round_setup_moves {vt_swap,sizeup,swa
 if {![info exists round_setup_margin]} {set round_setup_margin 5.0}
 if {![info exists round_hold_margin]} {set round_hold_margin 3.0}
 
+# the mode whose constraints the round repairs
+if {![info exists round_mode]} {set round_mode func}
+set ::env(ECO_MODE) $round_mode
+
 source eco/setup.tcl
 source flow/router.tcl
 source flow/eco_route.tcl

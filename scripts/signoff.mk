@@ -1,6 +1,6 @@
 # Sign-off run and own checks
 
-.PHONY: signoff own-checks own-checks-bad
+.PHONY: signoff own-checks own-checks-eco own-checks-bad
 
 OWN_DIR ?= $(BUILD)/own
 SIGNOFF_FLAGS ?=
@@ -21,36 +21,49 @@ define run_own_check
 	  ir_macro_powers) IR_DB=$(2) IR_CASE=$$case_file IR_POWER=$(OWN_POWER) \
 	    IR_OUT=$(OWN_DIR)/ir_macro_powers$${case_file:+_$$(basename $$case_file .tcl)} \
 	    $(OPENROAD) -no_init -no_splash -threads 2 -exit scripts/ir_macro_powers.tcl ;; \
-	  eco_touched) scripts/eco_touched $(2) $(2) $$case_file ;; \
+	  eco_touched) scripts/eco_touched $${TOUCHED_BASE:-$(2)} $(2) $$case_file ;; \
 	esac 2>&1 | tee $(4) | grep --line-buffered -E '^(==|  FAIL|PASS|FAIL)'; \
 	grep -qE "^(PASS|FAIL) $(1):" $(4) || echo "FAIL $(1): no result, log in $(4)" | tee -a $(4)
 endef
 
-# Run the own checks on the existing databases and hold their misses to signoff/pending
-own-checks:
-	@mkdir -p $(OWN_DIR)
-	@echo "== own checks on $(OWN_DB)"
-	@for check in $(OWN_CHECKS); do \
+# Run own checks on a database and hold their misses to signoff/pending: checks, database, folder, key prefix.
+define own_checks
+	@mkdir -p $(3)
+	@echo "== own checks on $(2)"
+	@for check in $(1); do \
 	  echo "== $$check"; \
-	  $(call run_own_check,$$check,$(OWN_DB),,$(OWN_DIR)/$$check.log); \
+	  $(call run_own_check,$$check,$(2),,$(3)/$$check.log); \
 	done
 	@status=0; \
-	for check in $(OWN_CHECKS); do \
-	  verdict=$$(grep -E "^(PASS|FAIL) $$check:" $(OWN_DIR)/$$check.log | tail -n 1 | cut -d' ' -f1); \
-	  listed=$$(grep -E "^$$check[[:space:]]" signoff/pending); \
+	for check in $(1); do \
+	  verdict=$$(grep -E "^(PASS|FAIL) $$check:" $(3)/$$check.log | tail -n 1 | cut -d' ' -f1); \
+	  listed=$$(grep -E "^$(4)$$check[[:space:]]" signoff/pending); \
 	  if [ "$$verdict" = FAIL ] && [ -z "$$listed" ]; then \
-	    echo "ERROR: $$check fails and has no row in signoff/pending"; status=1; \
+	    echo "ERROR: $(4)$$check fails and has no row in signoff/pending"; status=1; \
 	  elif [ "$$verdict" = PASS ] && [ -n "$$listed" ]; then \
-	    echo "ERROR: $$check passes, so its row in signoff/pending must go"; status=1; \
+	    echo "ERROR: $(4)$$check passes, so its row in signoff/pending must go"; status=1; \
 	  elif [ "$$verdict" = FAIL ]; then \
-	    echo "open: $$check, listed in signoff/pending"; \
+	    echo "open: $(4)$$check, listed in signoff/pending"; \
 	  fi; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "OWN CHECKS FAIL"; \
-	elif grep -qE '^FAIL [a-z_]+:' $(addprefix $(OWN_DIR)/,$(addsuffix .log,$(OWN_CHECKS))); then \
+	elif grep -qE '^FAIL [a-z_]+:' $(addprefix $(3)/,$(addsuffix .log,$(1))); then \
 	  echo "OWN CHECKS OPEN"; \
 	else echo "OWN CHECKS PASS"; fi; \
 	exit $$status
+endef
+
+own-checks:
+	$(call own_checks,$(OWN_CHECKS),$(OWN_DB),$(OWN_DIR),)
+
+# The ECO revision's own checks run on its final database, with eco_touched against the base it started from.
+# Their rows in signoff/pending carry the prefix eco_.
+ECO_OWN_DIR ?= $(BUILD)/own_eco
+ECO_OWN_CHECKS := eco_touched scan_shift reset_xcheck placed_figures
+own-checks-eco: export TOUCHED_BASE = $(ECO_FLOW)/0_base.odb
+own-checks-eco: export OWN_DIR = $(ECO_OWN_DIR)
+own-checks-eco:
+	$(call own_checks,$(ECO_OWN_CHECKS),$(ECO_FLOW)/6_final.odb,$(ECO_OWN_DIR),eco_)
 
 # Show that each own check fails on its bad inputs in tests/cases, and for the reason that the case names
 own-checks-bad:
@@ -79,7 +92,8 @@ own-checks-bad:
 	  esac; \
 	done; echo "every own check failed on its bad inputs"
 
-# Rebuild from a clean flow folder to GDS, then run the sign-off command and the own checks on the final database.
+# Rebuild the base from a clean flow folder to GDS, run the sign-off command and the own checks on its final
+# database, then build the ECO revision from a copy of that database and sign it off with its own checks.
 # SIGNOFF_FLAGS passes options to the sign-off command, such as --record to renew runs/signoff.csv.
 # Every step runs even when an earlier one fails, and the run fails when any of them does. Each sub-make stands on
 # a line of its own, so that make -n prints the other steps rather than running them.
@@ -90,4 +104,10 @@ signoff:
 	  mkdir -p $(OWN_DIR); touch $(OWN_DIR)/signoff.failed; }
 	signoff run signoff/adrastea_sre.toml --out $(BUILD)/signoff/adrastea_sre $(SIGNOFF_FLAGS) || touch $(OWN_DIR)/signoff.failed
 	$(MAKE) --no-print-directory own-checks OWN_DB=$(FLOW)/6_final.odb || touch $(OWN_DIR)/signoff.failed
+	$(MAKE) --no-print-directory clean-eco
+	$(MAKE) --no-print-directory eco-final eco-views || { echo "ERROR: the ECO stopped before its final database"; \
+	  touch $(OWN_DIR)/signoff.failed; }
+	signoff run signoff/adrastea_sre_eco.toml --out $(BUILD)/signoff/adrastea_sre_eco $(SIGNOFF_FLAGS) \
+	  || touch $(OWN_DIR)/signoff.failed
+	$(MAKE) --no-print-directory own-checks-eco || touch $(OWN_DIR)/signoff.failed
 	@if [ -e $(OWN_DIR)/signoff.failed ]; then echo "make signoff failed, see above"; exit 1; fi
