@@ -92,9 +92,9 @@ $(FLOW)/.scan_swap.sum: $(FLOW)/2_2_pdn.odb flow/scan_swap.tcl $(OR_SETUP)
 $(FLOW)/.place_gp.sum: $(FLOW)/3_1_scan_swap.odb flow/place_gp.tcl constraints/func.sdc $(OR_SETUP)
 $(FLOW)/.scan_stitch.sum: $(FLOW)/3_3_place_gp.odb flow/scan_stitch.tcl $(OR_SETUP)
 $(FLOW)/.place_dp.sum: $(FLOW)/3_4_scan_stitch.odb flow/place_dp.tcl flow/port_cones.tcl constraints/func.sdc $(OR_SETUP)
-$(FLOW)/.layout_image.sum: $(FLOW)/3_5_place_dp.odb flow/layout_image.tcl
-$(FLOW)/.layout_image_final.sum: $(FLOW)/6_final.odb flow/layout_image.tcl
-$(FLOW)/.floorplan_image.sum: $(FLOW)/3_5_place_dp.odb flow/floorplan_image.tcl
+$(FLOW)/.layout_image.sum: $(FLOW)/3_5_place_dp.odb flow/layout_image.tcl flow/image_setup.tcl
+$(FLOW)/.layout_image_final.sum: $(FLOW)/6_final.odb flow/layout_image.tcl flow/image_setup.tcl
+$(FLOW)/.floorplan_image.sum: $(FLOW)/3_5_place_dp.odb flow/floorplan_image.tcl flow/image_setup.tcl
 
 # Unpack the kit's Liberty once, outside the repository. Each macro view gets a copy for each corner.
 $(FLOW)/lib/.unpacked: $(FLOW)/.libs.sum

@@ -1,12 +1,6 @@
 # Floorplan picture of a placed database
 
-set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "3_5_place_dp"}]
-read_db $::env(FLOW_DIR)/$stage.odb
-set block [ord::get_db_block]
-set die [$block getDieArea]
-set dbu [$block getDbUnitsPerMicron]
-set width [expr {double([$die xMax]) / $dbu}]
-set height [expr {double([$die yMax]) / $dbu}]
+source flow/image_setup.tcl
 puts "floorplan picture of $stage, die $width by $height um"
 
 # Sort the cells that carry a unit in their names

@@ -1,12 +1,6 @@
 # Layout picture of one stage's database: IMAGE_STAGE names it (3_5_place_dp by default). A placed database shows
 # cells, macros and the M9 straps; a routed one shows cells, macros and the signal and clock wires on M2 to M7.
-set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "3_5_place_dp"}]
-read_db $::env(FLOW_DIR)/$stage.odb
-set block [ord::get_db_block]
-set die [$block getDieArea]
-set dbu [$block getDbUnitsPerMicron]
-set width [expr {double([$die xMax]) / $dbu}]
-set height [expr {double([$die yMax]) / $dbu}]
+source flow/image_setup.tcl
 
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Layers/M9" visible true

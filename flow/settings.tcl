@@ -118,8 +118,8 @@ set grt_congestion_iterations 100
 # route's clock balance aims port_skew_guard ps inside that, for what the detailed route adds.
 set port_skew_pct 5.0
 set port_skew_guard 15.0
-set port_balance_rounds 4
-set tap_reach 30.0
+set port_balance_rounds 6
+set tap_reach 45.0
 
 # detailed route
 set drt_end_iteration 64

@@ -95,18 +95,28 @@ own-checks-bad:
 # Rebuild the base from a clean flow folder to GDS, run the sign-off command and the own checks on its final
 # database, then build the ECO revision from a copy of that database and sign it off with its own checks.
 # SIGNOFF_FLAGS passes options to the sign-off command, such as --record to renew runs/signoff.csv.
+# The base's sign-off runs in the background on SIGNOFF_CORES cores while the ECO revision is built, since neither
+# writes what the other reads; the base's own checks follow it, as ir_macro_powers reads its power report.
 # Every step runs even when an earlier one fails, and the run fails when any of them does. Each sub-make stands on
 # a line of its own, so that make -n prints the other steps rather than running them.
+SIGNOFF_CORES ?= 7
+BASE_SIGNOFF := $(BUILD)/signoff/adrastea_sre
 signoff:
 	@mkdir -p $(OWN_DIR); rm -f $(OWN_DIR)/signoff.failed
 	$(MAKE) --no-print-directory clean-flow
 	$(MAKE) --no-print-directory final || { echo "ERROR: the flow stopped before the final database"; \
 	  mkdir -p $(OWN_DIR); touch $(OWN_DIR)/signoff.failed; }
-	signoff run signoff/adrastea_sre.toml --out $(BUILD)/signoff/adrastea_sre $(SIGNOFF_FLAGS) || touch $(OWN_DIR)/signoff.failed
-	$(MAKE) --no-print-directory own-checks OWN_DB=$(FLOW)/6_final.odb || touch $(OWN_DIR)/signoff.failed
+	@mkdir -p $(BUILD)/signoff; rm -f $(BASE_SIGNOFF).rc; \
+	echo "== signoff run signoff/adrastea_sre.toml in the background, log in $(BASE_SIGNOFF).log"; \
+	( signoff run signoff/adrastea_sre.toml --out $(BASE_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	  > $(BASE_SIGNOFF).log 2>&1; echo $$? > $(BASE_SIGNOFF).rc ) &
 	$(MAKE) --no-print-directory clean-eco
 	$(MAKE) --no-print-directory eco-final eco-views || { echo "ERROR: the ECO stopped before its final database"; \
 	  touch $(OWN_DIR)/signoff.failed; }
+	@while [ ! -e $(BASE_SIGNOFF).rc ]; do sleep 30; done; \
+	echo "== signoff run signoff/adrastea_sre.toml"; cat $(BASE_SIGNOFF).log; \
+	[ "$$(cat $(BASE_SIGNOFF).rc)" = 0 ] || touch $(OWN_DIR)/signoff.failed
+	$(MAKE) --no-print-directory own-checks OWN_DB=$(FLOW)/6_final.odb || touch $(OWN_DIR)/signoff.failed
 	signoff run signoff/adrastea_sre_eco.toml --out $(BUILD)/signoff/adrastea_sre_eco $(SIGNOFF_FLAGS) \
 	  || touch $(OWN_DIR)/signoff.failed
 	$(MAKE) --no-print-directory own-checks-eco || touch $(OWN_DIR)/signoff.failed
