@@ -94,4 +94,90 @@ step now removes buffers with ``remove_buffers`` and estimates from the placemen
 R7
 --
 
-R7 is a clean checkout of e2da765 built by ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``.
+R7 is a clean checkout of e2da765 built by ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``. Every stage to the
+clock tree gave R6's figures, and the global route's balance made exactly T4's changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - R6
+     - R7
+   * - Global route, after repair
+     - SS setup +4.6 ps, FF hold -28.5 ps (one path), 923 s
+     - SS setup +2.7 ps, FF hold -27.9 ps (the same path), 1,427 s
+   * - Detailed route
+     - 0 markers
+     - 0 markers, 686,352 um, 29 min
+   * - Routed repair
+     - 2 passes, 1,047 nets rerouted; SS +4.9, FF hold +3.0 ps
+     - 2 passes, 806 nets rerouted; SS +6.9, FF hold +3.0 ps
+   * - Final, flow's extraction
+     - port registers not reported
+     - port registers -39.5 to +33.6 ps at SS, -31.4 to +32.7 ps at FF
+   * - Sign-off clocks
+     - 74.1 ps at SS, 428 of 4,042 over
+     - 39.5 ps at SS, 35.2 at TT, 32.7 at FF, none over; clock-pin slew 34.4 ps at TT
+
+The global route's hold repair took 500 s longer than in R6, on the same endpoint that it cannot mend
+(``u_channel0.u_errlog.fifo_entry[159]``); the routed repair mends it.
+
+R7's sign-off passed every check but three. Clocks failed only on its pending row, which had nothing left to cover,
+and rebuilt on the timing views that R7 itself was to renew. Electrical failed on a fault of its own::
+
+    fail port_buffers: 1 ports meet logic with no buffer or pad between: mc0_req_ready
+
+The detailed placement's ``pull_port_cones`` had removed every buffer of the ready's cone, the port's own input
+buffer too, so that ``mc0_req_ready`` drove an OA21 and a NOR2 directly. In R5 and R6 the hold repairs had put
+delay cells in front of both gates and hidden the fault. Commit ad90b08 keeps the port's own buffer. R8, a clean
+run of 7b47053 (R7's flow with R7's views), was stopped in global placement, since it would have repeated the
+fault.
+
+The own checks passed on R7's final database: scan shift through all 17 chains, reset X check, SLVT 0.2% of 65,027
+cells, and the IR drop with the specified macro powers.
+
+R9
+--
+
+R9 is a clean checkout of ad90b08 built by ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``. Keeping the ready's
+port buffer changed the placement, and with it the clock tree: detailed placement gave 58,218 cells at +32.0 ps
+of setup, and the tree stage another tree than R7's. The global route's balance (e2da765) then left the port
+registers from -45.8 to +54.7 ps at SS, with ``u_channel1.u_readcheck.c2_data[207]`` late on
+``clkbuf_leaf_13_u_channel1.u_readcheck.c2_clk``. That leaf hangs on ``clkbuf_1_1__f`` of channel 1's cycle-2
+read-check gate, whose 18 leaves all read about 50 ps late, so no leaf of the gate could take it, and the step
+could only move whole leaves. R9 was stopped in the detailed route, since its sign-off would have failed clocks.
+
+Trials T6 to T11
+----------------
+
+T6 to T10 ran changed versions of the balance step on R9's clock tree database, T11 the committed version on a
+rebuild of that database (a681fba; its flow files equal R9's but for the balance step). The figures of T7 to T9,
+intermediate versions, were not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Port registers at SS after the balance
+   * - T6
+     - taps only from the tree builder's buffers (``clkbuf*``), which keeps leaves off delay buffers' nets
+     - -23.9 to +54.9 ps; ``c2_data[207]`` still late
+   * - T10
+     - each register out of the goal whose leaf cannot move is moved alone onto a leaf or inner net of its gate,
+       predicted by the arrival at the target net's nearest pin
+     - ``c2_data[207]`` within the goal, but registers moved onto inner nets came out early
+       (``mc0_req_wdata[115]`` at -57.3 ps, ``[117]`` at -47.0 ps) and stayed there, since a register on an inner
+       net has no leaf to move
+   * - T11
+     - as T10, with leaf nets tried before inner nets, and a register on a net with other loads moved alone in
+       the next round
+     - from -26.8 to +63.6 ps (113 late) before, to -24.4 to +30.5 ps at SS and -21.0 to +27.8 ps at FF after
+       two rounds and 40 changes, inside the 31.9 ps goal
+
+In T11 the moves onto inner nets overshot again: ``mc0_req_wdata[120]``, ``[124]`` and ``[263]`` and
+``c2_data[207]`` were predicted to move by -56 to -65 ps at SS and came out about twice as far, early by up to
+57 ps. The second round moved each onto a leaf net, predicted from a register pin, and the result met the goal.
+The prediction for inner nets is therefore coarse, and the step relies on the next measurement. After its
+repairs, T11's global route read +4.6 ps of setup at SS and +3.3 ps of hold at FF (1,479 s); the FF hold miss
+that R5 to R7 left to the routed repair was gone. R10 is a clean run of a681fba.

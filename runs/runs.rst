@@ -295,3 +295,81 @@ Each run has a short record beside this file.
      - 0 router markers; sign-off drc and routing pass
      - 10,102 cells
      - ``r4_r5_closure_runs.rst``
+   * - R6
+     - 0d5b999
+     - synthesis to GDS and views, then the full sign-off, from ``make signoff`` on a new machine
+     - as R5 to the global route
+     - +4.9 (flow, final)
+     - 0
+     - +3.0 (FF, flow, final)
+     - 0
+     - 0 router markers
+     -
+     - ``r6_r7_port_registers.rst``
+   * - T4
+     - e2da765 on R6's clock tree database
+     - global route with the port registers' clock balance
+     - as R6
+     - +2.7 (global route)
+     - 0
+     - -27.9 (FF, one path)
+     - 0
+     -
+     -
+     - ``r6_r7_port_registers.rst``
+   * - R7
+     - e2da765
+     - synthesis to GDS and views, then the full sign-off, from ``make signoff``
+     - 51,130 synthesized (sign-off's count); 65,027 final
+     - +6.9 signed off (SS)
+     - 0
+     - +3.0 (FF, signed off)
+     - 0
+     - 0 router markers
+     -
+     - ``r6_r7_port_registers.rst``
+   * - E3
+     - ECO rounds of 6212057 on R7's final database at 909 ps
+     - base timing, round 1 (Vt swaps) and round 2 (shift-mode hold)
+     - 80 instances touched (0.12%)
+     - +5.5 (909 ps, SS; base -21.2)
+     - 0 (base -402.2)
+     - +2.9 (FF, func); +3.0 (FF, shift)
+     -
+     - 0 router markers
+     -
+     - ``e3_eco_rounds_r7.rst``
+   * - R8
+     - 7b47053
+     - stopped in global placement, since it would have repeated R7's electrical miss
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r6_r7_port_registers.rst``
+   * - R9
+     - ad90b08
+     - synthesis to detailed route (stopped)
+     - 58,218 placed
+     - +32.0 (placement)
+     - 0
+     -
+     - 0
+     -
+     -
+     - ``r6_r7_port_registers.rst``
+   * - T6 to T11
+     - R9's flow with the clock balance of the working tree, on R9's clock tree database (T6 to T10) and on a
+       rebuilt one (T11)
+     - global route with the port registers' clock balance
+     - as R9
+     - see the record
+     -
+     -
+     -
+     -
+     -
+     - ``r6_r7_port_registers.rst``
