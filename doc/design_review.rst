@@ -150,7 +150,7 @@ its cause. They are numbered F1 to F10.
        while the controller stalls. Every other ``lk``, ``mc`` and ``pt`` input reaches at most three registers or
        clock gates (count of the placed design of run R3).
      - Runs R2 and R3 (``runs/r2_r3_closure_runs.rst``), runs R4 and R5 for ``mcN_req_ready``
-       (``runs/r4_r5_closure_runs.rst``), the sign-off's slack check of R10, and every bench run
+       (``runs/r4_r5_closure_runs.rst``), the sign-off's slack check of run R10, and every bench run
    * - F2
      - The routed repair drops every wire and routes the block again, which moved hold by up to 37 ps and cannot serve
        an ECO round.
@@ -165,7 +165,7 @@ its cause. They are numbered F1 to F10.
        the port registers' branches are balanced again by the routed estimates: inserted delay buffers above late
        port registers go, and late leaves are fed from a nearer net of the same tree.
      - Runs R2 and R3 at global route, the sign-off's clocks check of R3, runs R6, T4 and R7
-       (``runs/r6_r7_port_registers.rst``) and the sign-off's clocks check of R10
+       (``runs/r6_r7_port_registers.rst``) and the sign-off's clocks check of run R10
    * - F4
      - Four pins over the 320 ps slew limit after the routed repair.
      - medium
@@ -174,7 +174,7 @@ its cause. They are numbered F1 to F10.
        around the macros.
      - The sign-off's electrical check of R3 (no violation). In R5 a hold repair freed the delay cells for a later
        slew repair, which used one as a repeater (403 ps); they are barred again after each hold repair, and the
-       electrical checks of R6 and R10 pass
+       electrical checks of runs R6 and R10 pass
    * - F5
      - With the macros at their own Liberty power, the grid of R1 drops about 2.6%.
      - serious
