@@ -29,7 +29,8 @@ foreach stage [list $before $after] {
 
 # read the changes of this round and of every round so far
 proc read_changes {file} {
-  set changes [dict create]
+  # a round that changed no cell has no cell lines
+  set changes [dict create names [dict create]]
   set handle [open $file]
   foreach line [split [read $handle] \n] {
     if {[llength $line] == 2} {

@@ -2,12 +2,12 @@
 set round_input 1_round1
 set round_output 2_round2
 
-# Repair hold in the shift mode alone. The port budgets scale with the period, so at 909 ps three port paths miss
-# hold at FF in shift (scan_in to mc1_req_wdata[283] by 4.6 ps, pt_in_data to the pass-through's first stage by up
-# to 1.4 ps), which the functional rounds do not time. Setup is left as round 1 left it.
-set round_mode shift
+# Swap the cells of the paths that round 1 left failing to SLVT, timed on round 1's extracted parasitics. Round 1
+# repairs on placement estimates for the nets it changes, and on run R10's base it left one endpoint at -0.3 ps
+# at SS once extracted. Hold is repaired in the functional mode as in round 1. On R10's base the shift mode met
+# hold at 909 ps (+4.1 ps at FF), so no round repairs it; each round's timing reports both modes.
 set round_pull_hop ""
 set round_slew_margin ""
-set round_setup_moves {}
+set round_setup_moves {vt_swap}
 
 source eco/round.tcl
