@@ -373,3 +373,14 @@ Each run has a short record beside this file.
      -
      -
      - ``r6_r7_port_registers.rst``
+   * - R10
+     - a681fba (base, from ``make signoff``); cfb4938 for ECO round 2 and the second sign-off
+     - synthesis to GDS and views, the full sign-off, own checks, ECO round 1
+     - 51,130 synthesized (sign-off's count); 58,218 placed; 64,722 final
+     - +7.5 signed off (SS)
+     - 0
+     - +2.6 (signed off)
+     - 0
+     - 0 router markers; sign-off drc and routing pass
+     - 10,063 cells
+     - ``r10_closing_run.rst``

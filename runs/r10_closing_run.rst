@@ -1,0 +1,79 @@
+R10: the base signed off
+========================
+
+R10 is a clean checkout of a681fba built by ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in an empty build
+folder. Its base flow files are those of every later commit up to the release, which changed only the ECO's
+scripts, the committed views and the documents.
+
+Flow
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - Synthesis to detailed placement
+     - 10 min
+     - 58,218 placed cells, none SLVT
+   * - Clock tree
+     - 734 s
+     - SS setup +5.9 ps, FF hold +5.0 ps (placement parasitics)
+   * - Global route with the port registers' balance
+     - 1,395 s
+     - balance as in trial T11 (40 changes in two rounds): port registers from -24.4 to +30.5 ps at SS; after
+       repair SS setup +4.6 ps, FF hold +3.3 ps, no overflow
+   * - Detailed route
+     - 3,025 s
+     - 0 router markers, 0 antenna violations
+   * - Routed repair
+     - 3,324 s
+     - SS setup +7.5 ps, FF hold +3.0 ps
+   * - Final, flow's extraction
+     - 168 s
+     - port registers -29.9 to +31.8 ps at SS, -21.9 to +29.1 ps at FF, none over 46.9 ps
+   * - Views, one session a corner
+     - 392 s
+     -
+
+The detailed route and the routed repair took about 20 minutes longer than in R7, as the project's CI ran on the
+same machine meanwhile.
+
+Sign-off of the base
+--------------------
+
+The first sign-off of R10 passed 27 checks and failed one, rebuilt, because the committed timing views were R7's
+(about 11,000 entries differ per corner; the abstract matched). The figures of that run::
+
+    setup_slack_ns=0.007503 hold_slack_ns=0.002571 power_mw=93.091 synth_cells=51130 cell_area_um2=10063
+    wire_length_um=6.8002e+05 die_area_um2=24788 core_area_um2=23427 timed_endpoints=56503
+    SIGNOFF FAIL adrastea_sre (not signed off): 27 passed; failed: rebuilt
+
+Clocks, electrical, slack, ir and rtl, the classes that R1 failed, all passed. Commit cfb4938 took R10's views
+into ``views/adrastea_sre``, and the base's sign-off ran again from that commit on R10's build folder with
+``--record``.
+
+Own checks
+----------
+
+``make own-checks`` on R10's final database, after the first sign-off::
+
+    PASS scan_shift: 17 chains shift their length and content
+    PASS reset_xcheck: 33 control bits known over 4264 core and 400 APB cycles after reset
+    PASS placed_figures: SLVT 0.1%, 64722 cells (1.38 of the estimate), pins on their edges, flat
+    PASS ir_macro_powers: worst drop within 2.0% on VDD and VSS with the specified macro powers
+    OWN CHECKS PASS
+
+The IR check with the specification's macro powers read 1.22% on VDD (8.6 mV) and 1.02% on VSS (7.1 mV). The
+SLVT share is 55 of 64,722 cells (0.08%). Chains 0 to 6 and 8 to 14 hold 795 flops, chains 7 and 15 hold 796 and
+chain 16 holds 81.
+
+The ECO from R10's base
+-----------------------
+
+The ECO started in the same ``make signoff``. At 909 ps R10's base failed setup at SS on 44 endpoints by at most
+20.6 ps (TNS -451.9 ps); hold met in both modes (func +2.6 ps, shift +4.1 ps at FF). Round 1 swapped 52 cells to
+SLVT and left one endpoint at -0.3 ps once extracted (22 nets rerouted, 0 router markers). Round 2, then shift-mode
+hold alone, changed nothing, and its report stopped because a round without changes had no cell list; the ECO
+stopped there. Commit cfb4938 fixed the report and made round 2 a second Vt-swap round on round 1's extraction.
