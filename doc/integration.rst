@@ -7,14 +7,16 @@ Signal pins sit on M4 to M7 along all four edges, and the supplies come in on M9
 ``apb_clk`` at 10 ns. This guide gives what you need to place, power, clock, time and test four instances in a
 chip.
 
-The figures come from run R3 (commit 582fd8e), its final database and its sign-off, unless stated. Later runs will
-change them. The block is not signed off yet, and the open items are listed at the end.
+The figures come from run R10 (base flow of commit a681fba), its final database, its timing views and its
+sign-off, unless stated. The base revision passed every sign-off check in R10 but the comparison of its committed
+views; the ECO revision is not signed off yet. The open items are listed at the end.
 
 Outline and pins
 ----------------
 
 The origin is the lower-left corner of the die. Positions are pin centres, in um along the edge (y on the west and
-east edges, x on the south and north edges), as placed in run R3's routed database.
+east edges, x on the south and north edges), as placed in the routed database (the pins are placed by ``flow/pins.tcl`` and have not moved since
+run R3).
 
 .. list-table::
    :header-rows: 1
@@ -113,26 +115,26 @@ Clocks
      - Period
      - Setup uncertainty
      - Hold uncertainty
-     - Mean arrival at the registers, SS / TT / FF
+     - Clock tree path in the timing models, minimum to maximum, SS / TT / FF
      - Pin capacitance (TT model)
    * - ``core_clk``, base
      - 938 ps
      - 28.2 ps (3%)
      - 10 ps
-     - 422.2 / 305.5 / 240.8 ps
-     - 15.3 fF
+     - 234 to 468 / 178 to 362 / 145 to 305 ps
+     - 18.5 fF
    * - ``core_clk``, ECO revision
      - 909 ps
      - 27.3 ps (3%)
      - 10 ps
-     - not yet measured (the base's tree is kept)
-     - not yet measured
+     - the base's tree is kept; its models are not yet written
+     - as the base
    * - ``apb_clk``
      - 10 ns
      - 300 ps
      - 10 ps
-     - 150.4 / 105.4 / 80.6 ps
-     - 9.4 fF
+     - 76 to 105 / 59 to 83 / 49 to 71 ps
+     - 13.1 fF
 
 The two clocks are asynchronous to each other. Every crossing inside the block goes through a two-flop synchronizer
 or is held stable under one, and each crossing path is bounded by 900 ps with ``set_max_delay
@@ -146,8 +148,10 @@ Port budgets count from the mean clock arrival at the block's registers, not fro
 timing help describes. Balance your clock tree to the block's registers. ``core_clk`` must reach the block's clock
 pin earlier than the registers of the neighbouring blocks by the block's own insertion delay (the mean arrival in
 the table above), and the same holds for ``apb_clk``. The insertion delays were measured with
-``BUFx2_ASAP7_75t_R`` driving the clock pins. The ``core_clk`` registers on port paths stand within 41.5 ps of the
-mean at SS, the worst corner (the limit is 46.9 ps), and the ``apb_clk`` ones within 9.7 ps.
+``BUFx2_ASAP7_75t_R`` driving the clock pins. The mean ``core_clk`` arrival at the registers is 410.3 ps at SS and
+234.5 ps at FF by the flow's extraction of R10. The ``core_clk`` registers on port paths stand from -29.9 to
++31.8 ps of the mean at SS and from -21.9 to +29.1 ps at FF (the limit is 46.9 ps), and the sign-off's clocks
+check passed at every corner.
 
 Resets and test pins
 --------------------
@@ -159,7 +163,7 @@ Every register of the domain sees the reset as a synchronous reset, so the clock
 asserted. The path from each reset pin to its synchronizer is bounded by 900 ps, and no hold check applies to it.
 
 The cycles that the core reset takes and what the block does in them are given in the interface document
-(Resets). In the sign-off bench of run R3, ``lkN_req_ready`` rose 132 cycles after ``core_rst_n`` was released,
+(Resets). In the sign-off bench (run R3), ``lkN_req_ready`` rose 132 cycles after ``core_rst_n`` was released,
 after the 128-cycle shadow clear. The memory controller must return or drop every read that it has taken before
 the end of the second core reset after the read's issue, as the same section explains.
 
@@ -251,7 +255,7 @@ two clocks, and none ends on a synchronizer's first stage.
 
    * - Chains
      - Clock
-     - Flops each (R3)
+     - Flops each (R10)
      - ``scan_out`` against ``scan_in``
    * - 0 to 6, 8 to 14
      - ``core_clk``
@@ -275,7 +279,7 @@ To shift, hold ``test_mode`` and ``scan_en`` at 1 and both resets released (high
 are stitched by location after global placement and reordered along the clock tree's leaf nets when the tree is
 built, so take the order of each chain from the final netlist. The project's scan shift simulation, which drives
 both clock pins from one 100 MHz clock, traces the chains in the final database and shifts a random stream through
-all 17. It passed on run R3's final database.
+all 17. It passed on run R10's final database.
 
 Only the functional and shift modes are constrained, and ``scan_en`` and ``test_mode`` are constants in both. No
 path from either pin is timed, and no capture at the functional clock is timed.
@@ -283,12 +287,13 @@ path from either pin is timed, and no capture at the functional clock is timed.
 Power and IR drop
 -----------------
 
-The block draws 93.4 mW at the bench's workload in run R3 (typical corner, 938 ps), of which 64.6 mW is the
-macros' Liberty power.
+The block draws 93.1 mW at the bench's workload in run R10 (typical corner, 938 ps). In run R3, of 93.4 mW,
+64.6 mW was the macros' Liberty power.
 
 The specification allows a static drop of 2% of the 0.7 V supply (14 mV) on each rail inside the block. The
-sign-off of run R3 measured 0.97% on VDD (6.81 mV, at channel 0's repair queue) and 0.99% on VSS (6.9 mV), with
-every macro at its Liberty power. The analysis holds all 12 M9 straps of each net at the supply, so you must
+sign-off of run R10 passed its ir check with every macro at its Liberty power (run R3 measured 0.97% on VDD and
+0.99% on VSS), and the own check with the specification's 3 and 1.5 mW a macro read 1.22% on VDD (8.6 mV) and
+1.02% on VSS (7.1 mV). The analysis holds all 12 M9 straps of each net at the supply, so you must
 connect every strap to your grid, and the drop of your grid down to the straps comes on top of these figures. The
 plan (section Power grid) derives the grid and its drop.
 
@@ -358,18 +363,13 @@ Open items
    * - Item
      - Figure
      - State
-   * - Setup at SS in functional mode, base revision
-     - -38.5 ps on 16 of 56,503 timed endpoints, TNS -175.7 ps, all from ``mc0_req_ready`` to ``mc0_req_wdata``
-       data registers (worst ``mc0_req_wdata[266]``), run R3. TT, FF and shift met, and hold met at every corner
-       (+1.7 ps at FF).
-     - Being fixed. Until then, ``mc0_req_ready`` meets the SS corner only if it reaches the pin 38.5 ps before
-       its budget ends.
-   * - Base timed at 909 ps
-     - not yet run
-     - Open
-   * - ECO revision
-     - not signed off
-     - Open
-   * - ``make signoff`` from an empty build folder
-     - not run as one command
-     - Run R3 was built stage by stage from a clean checkout and signed off on its final database
+   * - Base revision's sign-off with R10's committed views
+     - R10 passed every check but rebuilt, which compared with R7's views; commit cfb4938 holds R10's views
+     - The second sign-off on R10's build is running
+   * - ECO revision at 909 ps
+     - base at 909 ps: -20.6 ps on 44 endpoints at SS, hold met in both modes; round 1 (52 Vt swaps) left one
+       endpoint at -0.3 ps
+     - Round 2 running; not signed off, views not committed
+   * - Release 1.0
+     - ``make signoff`` of the released commit from an empty build folder and ``signoff run --release``
+     - Not run
