@@ -117,32 +117,32 @@ about 2 ps kinder at SS than a session of one corner, which the setup margin of 
 The base at 909 ps
 ------------------
 
-``make eco-base`` times a copy of the base's final database at 909 ps with its own extraction. On run R7's final
-database, whose clock tree is balanced for the port registers at the global route, it reads:
+``make eco-base`` times a copy of the base's final database at 909 ps with its own extraction. On run R10's final
+database, the base that is signed off at 938 ps, it reads:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (R7's database at 909 ps)
+   * - Figure (R10's database at 909 ps)
      - SS
      - FF
    * - Setup WNS (func)
-     - -21.2 ps
-     - +188.8 ps
+     - -20.6 ps
+     - +186.3 ps
    * - Setup TNS (func)
-     - -402.2 ps
+     - -451.9 ps
      - 0
    * - Failing setup endpoints (func)
-     - 45
+     - 44
      - 0
    * - Hold WNS (func)
-     - +3.7 ps
-     - +3.0 ps
+     - +11.7 ps
+     - +2.6 ps
    * - Hold WNS (shift)
-     - +5.3 ps
-     - -4.6 ps, 3 endpoints
+     - +8.9 ps
+     - +4.1 ps
    * - SLVT share
-     - 0.20% (132 of 65,027 cells)
+     - 0.08% (55 of 64,722 cells)
      -
 
 .. list-table::
@@ -152,37 +152,47 @@ database, whose clock tree is balanced for the port registers at the global rout
      - Endpoints
      - TNS (ps)
      - WNS (ps)
-   * - ``u_channel0`` to ``u_channel0.u_readcheck`` (the cycle-2 flags and patch)
-     - 23
-     - -207.8
-     - -21.2
+   * - ``u_channel0`` to ``u_channel0.u_readcheck`` (the cycle-2 flags, level and patch)
+     - 17
+     - -203.4
+     - -20.6
    * - ``u_channel0.u_request`` to ``u_channel0.u_request`` (the spare's write data)
-     - 20
-     - -165.1
-     - -16.1
-   * - ``u_channel0.u_readcheck`` to ``u_channel0.u_shadow`` (the write gate's enable)
+     - 15
+     - -144.1
+     - -13.3
+   * - ``u_channel0.u_readcheck`` to ``u_channel0.u_readcheck``
+     - 4
+     - -21.8
+     - -13.8
+   * - ``u_regs`` to the top (``ack_rdata``) and the top to ``u_regs``
+     - 3
+     - -36.4
+     - -16.8
+   * - ``u_channelN.u_readcheck`` to ``u_channelN.u_shadow`` (the write gates' enables)
+     - 2
+     - -34.3
+     - -19.2
+   * - ``u_channelN.u_readcheck`` to ``u_channelN``
+     - 2
+     - -8.9
+     - -5.7
+   * - ``u_core_reset`` to a port register of ``lk1``
      - 1
-     - -18.5
-     - -18.5
-   * - ``u_channel1.u_readcheck`` to ``u_channel1.u_shadow`` (the write gate's enable)
-     - 1
-     - -10.8
-     - -10.8
+     - -3.0
+     - -3.0
 
-The controller's ready paths, which R3's base failed by 56.5 ps, no longer fail: their gates stand beside the
-output registers. Every failing path misses by at most 2.3% of the period and runs through 16 to 20 cells, so a Vt
-swap of its cells closes it without moving anything. The shift mode's three hold misses at FF are port paths
-(``scan_in`` to ``mc1_req_wdata[283]``, ``pt_in_data`` to the pass-through's first stage), whose budgets scale
-with the period.
+Every failing path misses by at most 2.3% of the period, so a Vt swap of its cells closes it without moving
+anything. Hold meets in both modes at 909 ps on this base. On R7's base the shift mode had missed hold at FF by
+4.6 ps on three port paths, which an earlier round 2 repaired with 9 delay cells (``runs/e3_eco_rounds_r7.rst``).
 
-At 5% of the base's 65,039 instances (taps and fill aside), the rounds may change 3,251 instances together.
+At 5% of the base's 64,734 instances (taps and fill aside), the rounds may change 3,236 instances together.
 
 The rounds are:
 
 #. Round 1 (``eco/round1.tcl``): setup at SS by Vt swap alone, to a 5 ps margin, then hold in the functional
-   mode. A Vt swap keeps the footprint and every wire.
-#. Round 2 (``eco/round2.tcl``): hold in the shift mode to a 3 ps margin, with delay cells on the three port
-   paths.
+   mode. A Vt swap keeps the footprint and every wire. On R10's base it swapped 52 cells and left one endpoint
+   at -0.3 ps once extracted, since the repair times the nets that it changes by placement estimates.
+#. Round 2 (``eco/round2.tcl``): the same Vt-swap repair on round 1's extraction, for what round 1 left.
 
 Rounds on R3's database
 -----------------------
