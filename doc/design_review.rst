@@ -157,15 +157,16 @@ its cause. They are numbered F1 to F10.
      - serious
      - The repair reroutes only the nets that it touched, with the extraction in a session of its own, and reports
        the nets rerouted.
-     - Run R3, ``reports/5_3_eco_rerouted.txt``
+     - Runs R3 and R10, ``reports/5_3_eco_rerouted.txt``
    * - F3
      - 106 clock pins over 60 ps at TT and 175 port registers more than 46.9 ps from the mean.
      - serious
      - Leaf nets wider than 30 um or crossing a macro are split after the tree is built. After the global route,
        the port registers' branches are balanced again by the routed estimates: inserted delay buffers above late
-       port registers go, and late leaves are fed from a nearer net of the same tree.
-     - Runs R2 and R3 at global route, the sign-off's clocks check of R3, runs R6, T4 and R7
-       (``runs/r6_r7_port_registers.rst``) and the sign-off's clocks check of run R10
+       port registers go, leaves out of the goal are fed from a nearer net of the same tree, and a port register
+       whose leaf cannot move is moved alone onto another net of its clock gate.
+     - Runs R2 and R3 at global route, the sign-off's clocks check of R3, runs R6 to R9 and trials T4, T6 to T11
+       (``runs/r6_r7_port_registers.rst``), and the sign-off's clocks check of run R10
    * - F4
      - Four pins over the 320 ps slew limit after the routed repair.
      - medium
@@ -180,13 +181,13 @@ its cause. They are numbered F1 to F10.
      - serious
      - Each macro has its own M5 to M7 straps, and the M8 and M9 pairs are twice as dense. The grid is derived in the
        plan (Power grid).
-     - The sign-off's ir check of R3, and the own check ``ir_macro_powers``
+     - The sign-off's ir checks of R3 and run R10, and the own check ``ir_macro_powers`` (R10: 1.22% on VDD)
    * - F6
      - The sign-off's RTL comparison leaves ``u_hazard.verify_select[0]`` without a partner, because synthesis merged
        it into its exact copy ``verify_due[0]``.
      - medium
      - The copy is removed from the RTL.
-     - The sign-off's rtl check of R3
+     - The sign-off's rtl checks of R3 and run R10
    * - F7
      - The mutant that makes ``old_pass`` ignore ``c2_corrupt`` survives, because no bench run can damage a shadow
        entry.
@@ -203,7 +204,7 @@ its cause. They are numbered F1 to F10.
      - The README's picture draws every wire, so the floorplan cannot be read from it.
      - low
      - A picture of the placed design names the macros, colours the cells by unit and marks the pin groups.
-     - ``make floorplan_image``, ``runs/img/r3_floorplan.png``
+     - ``make floorplan_image``, ``runs/img/r10_floorplan.png``
    * - F10
      - A stage stamp named its built inputs by path, so the same build reached by another path reran every stage.
      - medium

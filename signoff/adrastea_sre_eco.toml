@@ -102,3 +102,12 @@ scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "each reset port reaches only the two asynchronous-clear flops of its sre_reset_sync"
+
+# hand-off views, committed under views/adrastea_sre_eco and written again by make eco-views
+[[rebuilt]]
+committed = "views/adrastea_sre_eco/adrastea_sre.lef"
+built = "build/adrastea_sre_eco/views/adrastea_sre.lef"
+
+[[rebuilt]]
+committed = "views/adrastea_sre_eco/adrastea_sre_*.lib"
+built = "build/adrastea_sre_eco/views/adrastea_sre_*.lib"
