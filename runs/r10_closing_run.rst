@@ -77,3 +77,61 @@ The ECO started in the same ``make signoff``. At 909 ps R10's base failed setup 
 SLVT and left one endpoint at -0.3 ps once extracted (22 nets rerouted, 0 router markers). Round 2, then shift-mode
 hold alone, changed nothing, and its report stopped because a round without changes had no cell list; the ECO
 stopped there. Commit cfb4938 fixed the report and made round 2 a second Vt-swap round on round 1's extraction.
+
+``make eco-final eco-views THREADS=8`` then ran from cfb4938 in R10's build; round 1 was kept by its stamps and
+round 2 ran again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at 909 ps (the ECO's timing sessions)
+     - Base (R10)
+     - Round 1
+     - Round 2
+   * - Setup WNS at SS (func)
+     - -20.6 ps
+     - -0.3 ps
+     - +5.1 ps
+   * - Setup TNS at SS, failing endpoints (func)
+     - -451.9 ps, 44
+     - -0.3 ps, 1
+     - 0, 0
+   * - Hold WNS at FF (func)
+     - +2.6 ps
+     - +3.0 ps
+     - +1.9 ps
+   * - Hold WNS at FF (shift)
+     - +4.1 ps
+     - +4.1 ps
+     - +4.1 ps
+   * - Cells changed
+     -
+     - 52 swapped to SLVT
+     - 2 swapped to SLVT
+   * - Instances touched by the rounds together
+     -
+     - 52 (0.08% of 64,734)
+     - 54 (0.08%)
+   * - Nets rerouted, router markers
+     -
+     - 22, 0
+     - 19, 0
+   * - SLVT share
+     - 0.08%
+     - 0.17%
+     - 0.17%
+   * - Session time (repair and route)
+     -
+     - 1,693 s
+     - 1,551 s
+
+The views of both revisions were committed from R10 (cfb4938 for the base, 942a977 for the ECO revision), and
+both sign-offs ran again from 942a977 on R10's build, with ``--record``.
+
+``make own-checks-eco`` on the ECO revision's final database, from 942a977::
+
+    PASS eco_touched: 54 instances changed (0.08% of the base), macros, pins and scan connections unchanged
+    PASS scan_shift: 17 chains shift their length and content
+    PASS reset_xcheck: 33 control bits known over 4264 core and 400 APB cycles after reset
+    PASS placed_figures: SLVT 0.2%, 64722 cells (1.38 of the estimate), pins on their edges, flat
+    OWN CHECKS PASS
