@@ -8,8 +8,8 @@ Signal pins sit on M4 to M7 along all four edges, and the supplies come in on M9
 chip.
 
 The figures come from run R10 (base flow of commit a681fba), its final database, its timing views and its
-sign-off, unless stated. The base revision passed every sign-off check in R10 but the comparison of its committed
-views; the ECO revision is not signed off yet. The open items are listed at the end.
+sign-off, unless stated. The base revision is signed off (SIGNOFF PASS in run R10); the ECO revision's state is
+given with the open items. The open items are listed at the end.
 
 Outline and pins
 ----------------
@@ -363,13 +363,10 @@ Open items
    * - Item
      - Figure
      - State
-   * - Base revision's sign-off with R10's committed views
-     - R10 passed every check but rebuilt, which compared with R7's views; commit cfb4938 holds R10's views
-     - The second sign-off on R10's build is running
    * - ECO revision at 909 ps
-     - base at 909 ps: -20.6 ps on 44 endpoints at SS, hold met in both modes; round 1 (52 Vt swaps) left one
-       endpoint at -0.3 ps
-     - Round 2 running; not signed off, views not committed
+     - base at 909 ps: -20.6 ps on 44 endpoints at SS, hold met in both modes; after two Vt-swap rounds (54
+       instances), setup +5.1 ps at SS and hold +1.9 ps at FF by the ECO's own timing
+     - Views committed; sign-off not finished when this was written
    * - Release 1.0
      - ``make signoff`` of the released commit from an empty build folder and ``signoff run --release``
      - Not run

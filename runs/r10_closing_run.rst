@@ -51,8 +51,19 @@ The first sign-off of R10 passed 27 checks and failed one, rebuilt, because the 
     SIGNOFF FAIL adrastea_sre (not signed off): 27 passed; failed: rebuilt
 
 Clocks, electrical, slack, ir and rtl, the classes that R1 failed, all passed. Commit cfb4938 took R10's views
-into ``views/adrastea_sre``, and the base's sign-off ran again from that commit on R10's build folder with
-``--record``.
+into ``views/adrastea_sre``, and the base's sign-off ran again on R10's build folder with ``--record``, from
+942a977 (which adds the ECO revision's views):
+
+.. code-block:: text
+
+    PASS  rebuilt      4 of 4 items passed
+    clocks: port skew 31.8 ps at SS, 30.1 ps at TT, 29.1 ps at FF (at most 46.9), 0 of 4,042 port registers over;
+            clock-pin slew 34.7 ps at TT (at most 60), 0 of 12,807 pins over
+    ir:     1.22% on VDD (8.56 mV), 1.02% on VSS (7.12 mV), at most 2%
+    SIGNOFF PASS adrastea_sre: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+Its figures equal the first run's. Lock was not applicable because the build's checkout had no specification lock
+beside it; ``signoff lock`` passes in the project's own checkout.
 
 Own checks
 ----------
