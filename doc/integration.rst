@@ -8,8 +8,7 @@ Signal pins sit on M4 to M7 along all four edges, and the supplies come in on M9
 chip.
 
 The figures come from run R10 (base flow of commit a681fba), its final database, its timing views and its
-sign-off, unless stated. The base revision is signed off (SIGNOFF PASS in run R10); the ECO revision's state is
-given with the open items. The open items are listed at the end.
+sign-off, unless stated. Both revisions are signed off (SIGNOFF PASS in run R10, from commit 942a977). The open items are listed at the end.
 
 Outline and pins
 ----------------
@@ -352,7 +351,9 @@ ECO revision
 
 The ECO revision runs ``core_clk`` at 909 ps by timing ECO on a copy of the base's final database. It keeps the
 base's ports, logic, clock tree, pins, pin order and outline, so the pin tables, supply pins, scan chains and
-latencies above hold for it, and only the timing figures and the models change. It is not signed off.
+latencies above hold for it, and only the timing figures and the models change. Its two rounds swapped 54 cells to
+SLVT and nothing else. It draws 95.9 mW at the workload, and the sign-off read 1.26% of drop on VDD and 1.05% on
+VSS.
 
 Open items
 ----------
@@ -366,7 +367,8 @@ Open items
    * - ECO revision at 909 ps
      - base at 909 ps: -20.6 ps on 44 endpoints at SS, hold met in both modes; after two Vt-swap rounds (54
        instances), setup +5.1 ps at SS and hold +1.9 ps at FF by the ECO's own timing
-     - Views committed; sign-off not finished when this was written
+     - Closed: SIGNOFF PASS of ``adrastea_sre_eco`` (setup +5.1 ps, hold +1.9 ps, port skew 31.8 ps at SS),
+       views committed under ``views/adrastea_sre_eco``
    * - Release 1.0
      - ``make signoff`` of the released commit from an empty build folder and ``signoff run --release``
      - Not run

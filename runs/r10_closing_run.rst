@@ -146,3 +146,17 @@ both sign-offs ran again from 942a977 on R10's build, with ``--record``.
     PASS reset_xcheck: 33 control bits known over 4264 core and 400 APB cycles after reset
     PASS placed_figures: SLVT 0.2%, 64722 cells (1.38 of the estimate), pins on their edges, flat
     OWN CHECKS PASS
+
+Sign-off of the ECO revision, ``signoff run signoff/adrastea_sre_eco.toml -j 8 --record`` from 942a977 on R10's
+build:
+
+.. code-block:: text
+
+    figures: synth_cells=64722 cell_area_um2=10063 wire_length_um=6.8003e+05 power_mw=95.855 period_ns=0.909
+             setup_slack_ns=0.005061 hold_slack_ns=0.001898 timed_endpoints=56503
+    clocks: port skew 31.8 ps at SS (at most 45.45), clock-pin slew 34.7 ps at TT
+    ir:     1.26% on VDD (8.85 mV), 1.05% on VSS (7.35 mV)
+    SIGNOFF PASS adrastea_sre_eco: 29 passed; not applicable: lock, antenna, levels, faults, record
+
+Not run: one ``make signoff`` of 942a977 or later from an empty build folder, which would give both passes in one
+command, and ``signoff run --release`` on either configuration.
