@@ -94,7 +94,9 @@ own-checks-bad:
 
 # Rebuild the base from a clean flow folder to GDS, run the sign-off command and the own checks on its final
 # database, then build the ECO revision from a copy of that database and sign it off with its own checks.
-# SIGNOFF_FLAGS passes options to the sign-off command, such as --record to renew runs/signoff.csv.
+# SIGNOFF_FLAGS passes options to the sign-off command, such as --record to renew runs/signoff.csv, or --release to
+# apply the release bars. The command refuses the two together (a release compares its figures with the record), so
+# make stops before the flow when both are given.
 # The base's sign-off runs in the background on SIGNOFF_CORES cores while the ECO revision is built, since neither
 # writes what the other reads; the base's own checks follow it, as ir_macro_powers reads its power report.
 # Every step runs even when an earlier one fails, and the run fails when any of them does. Each sub-make stands on
@@ -102,6 +104,9 @@ own-checks-bad:
 SIGNOFF_CORES ?= 7
 BASE_SIGNOFF := $(BUILD)/signoff/adrastea_sre
 signoff:
+	@if [ -n "$(filter --release,$(SIGNOFF_FLAGS))" ] && [ -n "$(filter --record,$(SIGNOFF_FLAGS))" ]; then \
+	  echo "ERROR: SIGNOFF_FLAGS gives --release and --record together; the sign-off command refuses that"; \
+	  exit 1; fi
 	@mkdir -p $(OWN_DIR); rm -f $(OWN_DIR)/signoff.failed
 	$(MAKE) --no-print-directory clean-flow
 	$(MAKE) --no-print-directory final || { echo "ERROR: the flow stopped before the final database"; \
