@@ -8,7 +8,9 @@ Signal pins sit on M4 to M7 along all four edges, and the supplies come in on M9
 chip.
 
 The figures come from run R10 (base flow of commit a681fba), its final database, its timing views and its
-sign-off, unless stated. Both revisions are signed off (SIGNOFF PASS in run R10, from commit 942a977). The open items are listed at the end.
+sign-off, unless stated. Release run R11 rebuilt commit f9fce36 from an empty build folder and reproduced R10
+exactly (the same stage logs and views). Both revisions are signed off with the release bars (SIGNOFF PASS of
+``signoff run --release`` on R11's build). The open items are listed at the end.
 
 Outline and pins
 ----------------
@@ -370,5 +372,6 @@ Open items
      - Closed: SIGNOFF PASS of ``adrastea_sre_eco`` (setup +5.1 ps, hold +1.9 ps, port skew 31.8 ps at SS),
        views committed under ``views/adrastea_sre_eco``
    * - Release 1.0
-     - ``make signoff`` of the released commit from an empty build folder and ``signoff run --release``
-     - Not run
+     - run R11: ``make signoff`` of f9fce36 from an empty build folder, then ``signoff run --release`` on both
+       configurations
+     - Closed: SIGNOFF PASS of both with the release bars; no row in ``signoff/pending``

@@ -384,3 +384,14 @@ Each run has a short record beside this file.
      - 0 router markers; sign-off drc and routing pass
      - 10,063 cells
      - ``r10_closing_run.rst``
+   * - R11
+     - f9fce36 (release 1.0, from ``make signoff`` in an empty build folder)
+     - synthesis to GDS and views of both revisions, own checks, then ``signoff run --release`` on both
+     - as R10 (every stage log equal)
+     - +7.5 signed off (SS)
+     - 0
+     - +2.6 (signed off)
+     - 0
+     - 0 router markers; sign-off drc and routing pass
+     - 10,063 cells
+     - ``r11_release_run.rst``
