@@ -220,3 +220,4 @@ check-floorplan-bad: $(FLOORPLAN_DB)
 -include flow/backend.mk
 -include scripts/signoff.mk
 -include flow/eco.mk
+-include flow/fix.mk

@@ -7,6 +7,32 @@ for verification. The internal design is in the plan.
 Every signal is active high unless its name ends in ``_n``. All ports except ``apb_*``, ``irq``, ``apb_clk`` and
 ``apb_rst_n`` are in the ``core_clk`` domain. Cycle numbers count rising edges of ``core_clk``.
 
+Revisions
+---------
+
+Three revisions share the ports, the latencies and every behaviour below, except where a section names the fix
+revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Release
+     - ``core_clk``
+     - Function
+   * - Base
+     - 1.0
+     - 938 ps
+     - as described
+   * - Timing ECO revision
+     - 1.0
+     - 909 ps
+     - as the base
+   * - Fix revision (functional ECO of the timing ECO revision)
+     - 1.1
+     - 909 ps
+     - ``CNT_REPEAT`` no longer counts a failing verify read, and ``IRQ_ENABLE`` resets to 0
+
 Ports
 -----
 
@@ -220,7 +246,8 @@ register lies in the ``core_clk`` domain, so an access waits in the access phase
 access takes from 4 to about 8 ``apb_clk`` cycles. ``apb_prdata`` is 0 except in the last cycle of a read.
 
 ``irq`` is a level on ``apb_clk``: the OR of the bits of ``IRQ_STATUS`` that ``IRQ_ENABLE`` selects, synchronized into
-the APB domain.
+the APB domain. In the fix revision ``IRQ_ENABLE`` resets to 0, so ``irq`` stays low after a core reset until
+software enables its sources, even when ``IRQ_STATUS`` has bits set.
 
 Controller tag format
 ---------------------
@@ -377,7 +404,7 @@ Global registers
    * - ``0x00C``
      - ``IRQ_ENABLE``
      - RW
-     - ``0x3F``
+     - ``0x3F`` (release 1.0), ``0x00`` (fix revision)
      - Bit mask over ``IRQ_STATUS``.
    * - ``0x010``
      - ``TIMESTAMP``
@@ -451,8 +478,10 @@ Channel registers (channel ``N`` at base ``0x100 + 0x100*N``)
      - ``CNT_REPEAT``
      - RC
      - 0
-     - Returns with a nonzero raw syndrome in some codeword that start no new condition. A failing verify read that
-       starts none is counted here as well as in ``CNT_FAILED``.
+     - Returns with a nonzero raw syndrome in some codeword that start no new condition. In release 1.0 a failing
+       verify read that starts none is counted here as well as in ``CNT_FAILED``. In the fix revision a failing
+       verify read is counted in ``CNT_FAILED`` alone, and every other such return, a verify read that needs no
+       patch included, is still counted here.
    * - ``0x2C``
      - ``CNT_REPAIRED``
      - RC

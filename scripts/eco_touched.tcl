@@ -1,8 +1,9 @@
 # ECO changes against the base
 
 # The timing ECO may change at most 5% of the base's instances over all its rounds, and no macro, pin or scan
-# connection.
-set touched_limit_pct 5.0
+# connection. The functional ECO holds its own changes to a tighter share of the database it starts from.
+set touched_limit_pct [expr {[info exists ::env(TOUCHED_LIMIT_PCT)] ? $::env(TOUCHED_LIMIT_PCT) : 5.0}]
+set check_name [expr {[info exists ::env(TOUCHED_NAME)] ? $::env(TOUCHED_NAME) : "eco_touched"}]
 
 set misses {}
 proc fail {message} {
@@ -221,9 +222,9 @@ if {[info exists ::env(TOUCHED_OUT)]} {
   close $handle
 }
 if {[llength $misses]} {
-  puts "FAIL eco_touched: [join $misses {; }]"
+  puts "FAIL $check_name: [join $misses {; }]"
   exit 1
 }
-puts [format "PASS eco_touched: %d instances changed (%.2f%% of the base), macros, pins and scan connections unchanged" \
-  $touched $share]
+puts [format "PASS %s: %d instances changed (%.2f%% of the base), macros, pins and scan connections unchanged" \
+  $check_name $touched $share]
 exit 0

@@ -15,6 +15,8 @@ done
 need=""
 command -v bc >/dev/null 2>&1 || need="$need bc"
 command -v sha256sum >/dev/null 2>&1 || need="$need coreutils"
+command -v patch >/dev/null 2>&1 || need="$need patch"
+command -v z3 >/dev/null 2>&1 || need="$need z3"
 if [ -n "$need" ]; then
   echo "install_deps: apt-get install$need"
   apt-get update -qq
