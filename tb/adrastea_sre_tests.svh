@@ -1461,6 +1461,58 @@
     case_verdict("forward to way 3", errors_before, "a read two cycles younger found the entry allocated in way 3");
   endtask
 
+  // Two log entries on either side of the carry into bit 27 of the entry
+  // time. The block's own time reaches that bit only 2^27 cycles after a
+  // reset, so the log model stores the two times in place of the block's.
+  task automatic time_carry_entries(int c);
+    logic [19:0] words [2];
+    int positions [2] = '{72 * 3 + 57, 70};
+    logic [31:0] pointers;
+    logic [63:0] entry;
+    logic [63:0] expected;
+    int errors_before;
+    errors_before = error_count;
+    note($sformatf("log: ch%0d entries at times 7FFFFFF and 8000000", c));
+    for (int index = 0; index < 2; index++) begin
+      words[index] = fresh_address(c, 90 + index);
+      enqueue_write(c, words[index], random_data());
+    end
+    wait_issued(c);
+    reg_read(c, CH_LOG_WR_PTR, pointers);
+
+    // Override the times of the next two writes of this log
+    wait_cycles(2);
+    sre_log_hooks_pkg::log_stamp_path = $sformatf("u_channel%0d.u_errlog.", c);
+    sre_log_hooks_pkg::log_stamp_value = 28'h7FF_FFFF;
+    sre_log_hooks_pkg::log_stamp_count = 2;
+    for (int index = 0; index < 2; index++) begin
+      flip_bit(c, words[index], positions[index]);
+      expect_read(c, words[index], 1, 0, "word logged across the time carry");
+    end
+    wait_cycles(20);
+    if (sre_log_hooks_pkg::log_stamp_count != 0) begin
+      fail($sformatf("log: %0d of the two time overrides not taken by a write of the ch%0d log",
+                     sre_log_hooks_pkg::log_stamp_count, c));
+    end
+    sre_log_hooks_pkg::log_stamp_count = 0;
+    expect_register(c, CH_LOG_WR_PTR, {24'h0, pointers[7:0] + 8'd2}, 32'hFF, "LOG_WR_PTR after the entries across the time carry");
+
+    // Read both entries back and compare every bit of both halves
+    reg_write(c, CH_LOG_RD_PTR, {24'h0, pointers[7:0]});
+    for (int index = 0; index < 2; index++) begin
+      expected = {28'h7FF_FFFF + 28'(index), 1'b0, 3'(KIND_CORRECTED), column_table[positions[index] % 72],
+                  4'b0001 << (positions[index] / 72), words[index]};
+      read_log_entry(c, entry);
+      if (entry !== expected) begin
+        fail($sformatf("log: ch%0d entry %0d across the time carry reads %016h, expected %016h", c, index, entry,
+                       expected));
+      end
+    end
+    drain(c);
+    case_verdict("time carry", errors_before,
+                 $sformatf("ch%0d entries at times 7FFFFFF and 8000000 read back in full", c));
+  endtask
+
   task automatic test_log();
     int c = 1;
     logic [19:0] w0;
@@ -1678,6 +1730,9 @@
     expect_clean(c, hot[0], "hot word");
     expect_clean(c, hot[1], "hot word");
     stop_background(0);
+
+    // Entry times across the carry into bit 27, in both logs
+    for (int channel = 0; channel < 2; channel++) time_carry_entries(channel);
   endtask
 
   // ---------------------------------------------------------------------------
