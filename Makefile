@@ -221,3 +221,4 @@ check-floorplan-bad: $(FLOORPLAN_DB)
 -include scripts/signoff.mk
 -include flow/eco.mk
 -include flow/fix.mk
+-include tests/fix_bench/fix_bench.mk

@@ -51,6 +51,13 @@ step unit_top make -f tests/unit_top/unit_top.mk unit_top BUILD="$BUILD"
 step signoff-function signoff run signoff/adrastea_sre.toml --only lock,design,bench,mutants,coverage \
   --out "$BUILD/signoff/ci-function"
 
+# The fix revision's patched sources, their model tests and sign-off, and its new cases failing on release 1.0's RTL
+step fix-src make fix-src BUILD="$BUILD"
+step fix-model-tests python3 -m pytest -q "$BUILD/adrastea_sre_fix/src/model/tests"
+step signoff-fix-function signoff run signoff/adrastea_sre_fix.toml --only lock,design,bench,mutants,coverage \
+  --out "$BUILD/signoff/ci-fix-function"
+step fix-bench-1.0 make fix-bench-1.0 BUILD="$BUILD"
+
 # Collect the flow steps
 wait "$flow_pid"
 cat "$LOGS/flow_steps.log"

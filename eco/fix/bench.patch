@@ -1,0 +1,482 @@
+diff --git a/model/sre_model.py b/model/sre_model.py
+index d84a8a5..e5983ed 100644
+--- a/model/sre_model.py
++++ b/model/sre_model.py
+@@ -520,7 +520,8 @@ class Channel:
+         if poisoned:
+             self.count("CNT_UNCORRECTABLE")
+             self.irq_uncorrectable = True
+-        if any(choice != CLEAN for choice in choices) and not new_mask:
++        # A failing verify read is counted in CNT_FAILED alone
++        if any(choice != CLEAN for choice in choices) and not new_mask and not failed_mask:
+             self.count("CNT_REPEAT")
+         if set_full:
+             self.count("CNT_SET_DROP")
+@@ -667,7 +668,7 @@ class Block:
+ 
+     def __init__(self):
+         self.channels = [Channel(0), Channel(1)]
+-        self.irq_enable = 0x3F
++        self.irq_enable = 0x00
+         self.timestamp = 0
+ 
+     @property
+diff --git a/model/tests/test_decisions.py b/model/tests/test_decisions.py
+index 7cae564..eeec24b 100644
+--- a/model/tests/test_decisions.py
++++ b/model/tests/test_decisions.py
+@@ -268,6 +268,9 @@ def test_repair_writes_corrected_bits_and_keeps_uncorrectable_codewords():
+     assert stored[0] == model.split_word(encoded)[0]
+     assert stored[3] == model.split_word(encoded)[3] ^ (0b11 << 8)
+     assert channel.counters["CNT_REPAIRED"] == 1
++
++    # The repair read and the verify read of the uncorrectable codeword start no new condition and fail no patch
++    assert channel.counters["CNT_REPEAT"] == 2 and channel.counters["CNT_FAILED"] == 0
+     assert read(channel).poisoned
+ 
+ 
+@@ -284,14 +287,29 @@ def test_verify_with_pending_patch_marks_it_failed():
+     assert channel.counters["CNT_FAILED"] == 1 and channel.counters["CNT_REPAIRED"] == 0
+     assert channel.irq_failed
+ 
+-    # Repair and verify reads through the patch start no new condition, so both count as repeats
+-    assert channel.counters["CNT_REPEAT"] == 2
++    # The repair read through the patch is a repeat, and the failing verify read counts in CNT_FAILED alone
++    assert channel.counters["CNT_REPEAT"] == 1
+     assert [(e["kind"], e["mask"]) for e in logged] == [(model.KIND_VERIFY_FAILED, 0b0010)]
+ 
+     # A failed patch is never queued again
+     assert not read(channel).pushed
+ 
+ 
++def test_failing_verify_read_is_no_repeat():
++    channel = new_channel()
++    bit = 2 * 72 + 17
++    level = ((model.encode_word(DATA) >> bit) & 1) ^ 1
++    channel.device.stick(ADDRESS, bit, level)
++    read(channel)
++    channel.control = 1
++    channel.drain()
++
++    # live read, repair read and verify read all corrected, only the repair read a repeat
++    expected = {name: 0 for name, _ in model.COUNTERS}
++    expected.update(CNT_CORRECTED=3, CNT_REPEAT=1, CNT_FAILED=1)
++    assert channel.counters == expected
++
++
+ def test_verify_clean_counts_repaired_and_frees_the_entry():
+     channel = new_channel()
+     channel.device.flip(ADDRESS, 200)
+@@ -329,7 +347,7 @@ def test_repair_waits_for_repair_enable():
+ def test_register_reset_values():
+     block = model.Block()
+     assert block.apb_read(0x000) == 0x53524501
+-    assert block.apb_read(0x00C) == 0x3F
++    assert block.apb_read(0x00C) == 0x00
+     assert block.apb_read(0x100) == 0x1 and block.apb_read(0x200) == 0x1
+     assert block.apb_read(0x104) == 0x100
+     assert block.apb_read(0x0F0) == 0 and block.apb_read(0x360) == 0 and block.apb_read(0x160) == 0
+@@ -349,6 +367,7 @@ def test_irq_status_is_write_one_to_clear():
+     block = model.Block()
+     block.channels[1].irq_uncorrectable = True
+     block.channels[0].irq_failed = True
++    block.apb_write(0x00C, 0x3F)
+     assert block.apb_read(0x008) == 0x18 and block.irq
+     block.apb_write(0x00C, 0x20)
+     assert not block.irq
+@@ -356,6 +375,14 @@ def test_irq_status_is_write_one_to_clear():
+     assert block.apb_read(0x008) == 0x10
+ 
+ 
++def test_irq_stays_low_until_irq_enable_is_written():
++    block = model.Block()
++    block.channels[1].irq_uncorrectable = True
++    assert block.apb_read(0x008) == 0x08 and block.apb_read(0x00C) == 0x00 and not block.irq
++    block.apb_write(0x00C, 0x08)
++    assert block.irq
++
++
+ def test_log_window_and_overflow():
+     channel = model.Channel(0)
+     for k in range(model.LOG_ENTRIES + 2):
+diff --git a/model/tests/test_murphi_cases.py b/model/tests/test_murphi_cases.py
+index 429d989..3d8ec7e 100644
+--- a/model/tests/test_murphi_cases.py
++++ b/model/tests/test_murphi_cases.py
+@@ -6,7 +6,10 @@ import pytest
+ 
+ import sre_model as model
+ 
++# The fix revision's copy of the model lies under build/, so it takes the cases of the project root, where pytest runs
+ CASE_DIR = Path(__file__).resolve().parents[2] / "tests" / "cases"
++if not CASE_DIR.is_dir():
++    CASE_DIR = Path.cwd() / "tests" / "cases"
+ SCENARIOS = sorted(CASE_DIR.glob("murphi_*.scn"))
+ 
+ 
+diff --git a/tb/adrastea_sre_tb.sv b/tb/adrastea_sre_tb.sv
+index 3f8a809..e247147 100644
+--- a/tb/adrastea_sre_tb.sv
++++ b/tb/adrastea_sre_tb.sv
+@@ -308,6 +308,9 @@ module adrastea_sre_tb;
+   bit apb_busy;
+   longint apb_done_cycle;
+ 
++  // value that IRQ_ENABLE must read, 0 from each core reset
++  logic [5:0] irq_enable_value;
++
+   // ---------------------------------------------------------------------------
+   // Reporting
+   // ---------------------------------------------------------------------------
+@@ -390,6 +393,7 @@ module adrastea_sre_tb;
+     reset_seen = 1'b1;
+     core_quiet = 1'b1;
+     channel_up = 2'b00;
++    irq_enable_value = 6'h00;
+     for (int c = 0; c < 2; c++) begin
+       epoch_before[c] = epoch_seen[c];
+     end
+@@ -1277,6 +1281,7 @@ module adrastea_sre_tb;
+     bit aborted;
+     apb_access(1'b1, addr, data, rdata, error, aborted);
+     if (error || aborted) fail($sformatf("APB write of %08h to %03h: pslverr %0d aborted %0d", data, addr, error, aborted));
++    else if ((addr & 12'hFFC) == REG_IRQ_ENABLE) irq_enable_value = data[5:0];
+   endtask
+ 
+   task automatic apb_read(logic [11:0] addr, output logic [31:0] data);
+@@ -1293,6 +1298,26 @@ module adrastea_sre_tb;
+                                                         what, addr, data, want, mask));
+   endtask
+ 
++  // IRQ_ENABLE in the first access after a reset
++  // While the APB side still sees a core reset, an access ends at once with
++  // pslverr. With retry set, such an access is repeated, and the first one
++  // that reaches the register is checked.
++  task automatic expect_irq_enable_first(string what, bit retry);
++    logic [31:0] data;
++    bit error;
++    bit aborted;
++    for (int attempt = 0; attempt < 4; attempt++) begin
++      apb_access(1'b0, REG_IRQ_ENABLE, 32'h0, data, error, aborted);
++      if (!retry || !error) break;
++    end
++    if (error || aborted) begin
++      fail($sformatf("first read of IRQ_ENABLE after the %s: pslverr %0d aborted %0d", what, error, aborted));
++    end else if (data != {26'h0, irq_enable_value}) begin
++      fail($sformatf("IRQ_ENABLE reads %08h in the first access after the %s, expected %08h", data, what,
++                     {26'h0, irq_enable_value}));
++    end
++  endtask
++
+   task automatic reg_read(int c, logic [11:0] offset, output logic [31:0] data);
+     apb_read(channel_reg(c, offset), data);
+   endtask
+@@ -1586,6 +1611,7 @@ module adrastea_sre_tb;
+     measuring = 1'b0;
+     vector_mode = 1'b0;
+     apb_busy = 1'b0;
++    irq_enable_value = 6'h00;
+     pt_random = 1'b1;
+     traffic_stop = 2'b00;
+     for (int index = 0; index < 4; index++) begin
+@@ -1675,6 +1701,7 @@ module adrastea_sre_tb;
+     join
+     wait_ready("initial reset");
+     clear_latency = ready_cycle[0] - reset_release_cycle;
++    expect_irq_enable_first("initial reset", 1'b0);
+     apb_expect(REG_STATUS, 32'h3, 32'hFFFF_FFFF, "STATUS after the shadow clear");
+   endtask
+ 
+diff --git a/tb/adrastea_sre_tests.svh b/tb/adrastea_sre_tests.svh
+index 5ff9dd5..99cd1ff 100644
+--- a/tb/adrastea_sre_tests.svh
++++ b/tb/adrastea_sre_tests.svh
+@@ -251,6 +251,45 @@
+   // errors: injected upsets, doubles, stuck bits, stale patch
+   // ---------------------------------------------------------------------------
+ 
++  // A failing verify read that starts no new condition: the first read
++  // patches and queues a word with a stuck bit, the repair writes it back,
++  // and the verify read still needs the patch. It counts in CNT_FAILED and
++  // not in CNT_REPEAT, so all 13 counters of the channel are checked.
++  task automatic failing_verify_counters(int c);
++    string names [13] = '{"CNT_CORRECTED", "CNT_UNCORRECTABLE", "CNT_REPEAT", "CNT_REPAIRED", "CNT_FAILED",
++                          "CNT_CANCELLED", "CNT_QUEUE_DROP", "CNT_SET_DROP", "CNT_QUEUE_CHECK", "CNT_RETURN_DROP",
++                          "CNT_LOG_LOST", "CNT_LOG_OVERFLOW", "CNT_PARITY"};
++    int expected [13] = '{3, 0, 1, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0};
++    logic [19:0] addr;
++    logic [31:0] value;
++    int position;
++    int errors_before;
++    errors_before = error_count;
++    note($sformatf("errors: ch%0d failing verify read of a stuck bit", c));
++    drain(c);
++    for (int index = 0; index < 13; index++) clear_register(c, CH_CNT_CORRECTED + 12'(4 * index));
++    clear_tally(c);
++
++    addr = fresh_address(c, 9);
++    write_word(c, addr, random_data());
++    position = 72 * 2 + 17;
++    stick_bit(c, addr, position, ~truth[c][addr][position]);
++    expect_read(c, addr, 1, 0, "stuck bit before its failing verify read");
++    drain(c);
++
++    // live, repair and verify reads corrected, only the repair read a repeat
++    for (int index = 0; index < 13; index++) begin
++      reg_read(c, CH_CNT_CORRECTED + 12'(4 * index), value);
++      if (value != expected[index]) begin
++        fail($sformatf("failing verify read: ch%0d %s %0d, expected %0d", c, names[index], value, expected[index]));
++      end
++    end
++    release_bit(c, addr, position);
++    write_word(c, addr, random_data());
++    expect_read(c, addr, 0, 0, "stuck bit released and rewritten");
++    case_verdict("failing verify", errors_before, "counted in CNT_FAILED alone, all 13 counters as expected");
++  endtask
++
+   task automatic test_errors();
+     int c = 0;
+     logic [19:0] addr;
+@@ -265,6 +304,7 @@
+     int z;
+     cycle_limit = 90000;
+     background(1);
++    failing_verify_counters(c);
+ 
+     // Single upsets in each codeword, the last in a check bit
+     note("errors: single upsets in each codeword");
+@@ -425,7 +465,10 @@
+     if (value[5:0] != 6'b010100) fail($sformatf("errors: IRQ_STATUS %02h, expected uncorrectable and verify failed on channel 0",
+                                                 value));
+     wait_cycles(40);
+-    if (!irq) fail("errors: irq low with IRQ_STATUS set");
++    if (irq) fail("errors: irq high with IRQ_STATUS set and IRQ_ENABLE not written since the core reset");
++    apb_write(REG_IRQ_ENABLE, 32'h3F);
++    wait_cycles(40);
++    if (!irq) fail("errors: irq low with IRQ_STATUS set and IRQ_ENABLE written");
+     apb_write(REG_IRQ_STATUS, 32'h3F);
+     apb_expect(REG_IRQ_STATUS, 32'h0, 32'h3F, "IRQ_STATUS after write-one-to-clear");
+     wait_cycles(40);
+@@ -1103,8 +1146,14 @@
+     logic [31:0] pointers;
+     logic [63:0] entry;
+     response_t response;
++    logic [19:0] poisoned_word;
++    int irq_cycles;
++    int errors_before;
+     cycle_limit = 9000;
+ 
++    // Enable every interrupt source, which the core reset must undo
++    apb_write(REG_IRQ_ENABLE, 32'h3F);
++
+     // Repair reads outstanding on channel 0, held in the device
+     hold_sources[0] = 4'b0100;
+     for (int word = 0; word < 4; word++) begin
+@@ -1150,8 +1199,9 @@
+                          apb_done_cycle - started));
+         end
+         wait (core_rst_n == 1'b1);
++        expect_irq_enable_first("core reset", 1'b1);
+         apb_access(1'b1, channel_reg(1, CH_SCRUB_INTERVAL), 32'h123, first_data, first_error, first_aborted);
+-        note($sformatf("APB write in the first cycle after the core reset: pslverr %0d", first_error));
++        note($sformatf("APB write after the core reset: pslverr %0d", first_error));
+         repeat (6) @(posedge apb_clk);
+         apb_expect(REG_STATUS, 32'h0, 32'h0, "APB read during the shadow clear");
+       end
+@@ -1192,6 +1242,34 @@
+       end
+     end
+ 
++    // Uncorrectable return right after the core reset
++    // IRQ_ENABLE is back at 0, so irq stays low with the status bit set
++    // until the enable is written, and then rises within the three apb_clk
++    // flops of its path.
++    errors_before = error_count;
++    poisoned_word = fresh_address(1, 7);
++    write_word(1, poisoned_word, random_data());
++    flip_bit(1, poisoned_word, 72 + 4);
++    flip_bit(1, poisoned_word, 72 + 44);
++    expect_read(1, poisoned_word, 0, 1, "uncorrectable word after the core reset");
++    irq_cycles = 0;
++    for (int count = 0; count < 80; count++) begin
++      @(negedge core_clk);
++      if (irq) irq_cycles++;
++    end
++    apb_read(REG_IRQ_STATUS, value);
++    if (value[5:0] != 6'b001000) fail($sformatf("core_reset: IRQ_STATUS %02h after the uncorrectable return, expected 08", value));
++    if (irq_cycles > 0) begin
++      fail($sformatf("core_reset: irq high for %0d of 80 cycles after an uncorrectable return, with IRQ_ENABLE not written since the core reset",
++                     irq_cycles));
++    end
++    apb_write(REG_IRQ_ENABLE, 32'h08);
++    started = apb_cyc;
++    while (!irq && (apb_cyc < started + 6)) @(posedge apb_clk);
++    if (!irq) fail("core_reset: irq low 6 apb_clk cycles after IRQ_ENABLE selected the uncorrectable bit of channel 1");
++    case_verdict("irq after the core reset", errors_before,
++                 "irq low until IRQ_ENABLE was written, then high within 6 apb_clk cycles");
++
+     // Registers came out of reset
+     expect_register(1, CH_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after the core reset");
+     reg_read(1, CH_SCRUB_INTERVAL, value);
+@@ -1274,7 +1352,6 @@
+     logic [31:0] data;
+     bit error;
+     bit aborted;
+-    longint started;
+     // the last round asserts apb_rst_n 3 ps before an apb_clk edge
+     real phase [3] = '{12.0, 27.0, 39.997};
+     cycle_limit = 9000;
+@@ -1282,7 +1359,7 @@
+     // Register reset values
+     apb_expect(REG_ID, BLOCK_ID, 32'hFFFF_FFFF, "ID");
+     apb_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS reset value");
+-    apb_expect(REG_IRQ_ENABLE, 32'h3F, 32'hFFFF_FFFF, "IRQ_ENABLE reset value");
++    apb_expect(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "IRQ_ENABLE reset value");
+     for (int c = 0; c < 2; c++) begin
+       expect_register(c, CH_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL reset value");
+       expect_register(c, CH_SCRUB_INTERVAL, 32'h100, 32'hFFFF_FFFF, "SCRUB_INTERVAL reset value");
+@@ -1298,14 +1375,14 @@
+     apb_expect(REG_ID | 12'h3, BLOCK_ID, 32'hFFFF_FFFF, "ID with paddr[1:0] set");
+     check_timestamp("apb_reset");
+ 
+-    // An uncorrectable read raises irq
++    // An uncorrectable read sets IRQ_STATUS, and irq waits for IRQ_ENABLE
+     addr = fresh_address(1, 3);
+     write_word(1, addr, random_data());
+     flip_bit(1, addr, 4);
+     flip_bit(1, addr, 44);
+     expect_read(1, addr, 0, 1, "uncorrectable word for irq");
+     wait_cycles(60);
+-    if (!irq) fail("apb_reset: irq low after an uncorrectable read");
++    if (irq) fail("apb_reset: irq high after an uncorrectable read, with IRQ_ENABLE not written since the core reset");
+ 
+     // Traffic on both channels through the APB resets
+     traffic_stop = 2'b00;
+@@ -1333,23 +1410,29 @@
+       join
+ 
+       // the first access after the reset, in its first cycle
+-      started = apb_cyc;
+-      apb_access(1'b0, REG_ID, 32'h0, data, error, aborted);
+-      if (error || aborted || (data != BLOCK_ID)) begin
+-        fail($sformatf("apb_reset round %0d: first read after the APB reset gave %08h pslverr %0d", round, data, error));
+-      end
++      expect_irq_enable_first($sformatf("APB reset of round %0d", round), 1'b0);
+       if (apb_done_cycle - apb_reset_release_cycle < 5) begin
+         fail($sformatf("apb_reset round %0d: first access ended %0d cycles after apb_rst_n rose", round,
+                        apb_done_cycle - apb_reset_release_cycle));
+       end
++      apb_expect(REG_ID, BLOCK_ID, 32'hFFFF_FFFF, "ID after the APB reset");
+       reg_read(0, CH_SCRUB_INTERVAL, value);
+       if ((value != interval) && !((round == 0) && (value == update))) begin
+         fail($sformatf("apb_reset round %0d: SCRUB_INTERVAL %08h, expected %08h or the abandoned write", round, value, interval));
+       end
+       interval = value;
+       note_register_write(channel_reg(0, CH_SCRUB_INTERVAL), value);
++
++      // IRQ_ENABLE keeps its reset value until the first round writes it
+       wait_cycles(60);
+-      if (!irq) fail($sformatf("apb_reset round %0d: irq did not return after the APB reset", round));
++      if (irq_enable_value == 6'h00) begin
++        if (irq) fail($sformatf("apb_reset round %0d: irq high with IRQ_ENABLE not written since the core reset", round));
++        apb_write(REG_IRQ_ENABLE, 32'h3F);
++        wait_cycles(60);
++        if (!irq) fail($sformatf("apb_reset round %0d: irq low after IRQ_ENABLE was written", round));
++      end else if (!irq) begin
++        fail($sformatf("apb_reset round %0d: irq did not return after the APB reset", round));
++      end
+     end
+ 
+     // Test mode: apb_rst_n drives the APB reset without the synchronizer
+@@ -1368,6 +1451,7 @@
+     #(3.1);
+     apb_rst_n = 1'b1;
+     apb_reset_release_cycle = apb_cyc;
++    expect_irq_enable_first("APB reset in test mode", 1'b0);
+     apb_expect(REG_ID, BLOCK_ID, 32'hFFFF_FFFF, "ID after the APB reset in test mode");
+     repeat (8) @(posedge apb_clk);
+     #(2.0);
+@@ -1651,6 +1735,7 @@
+     clear_register(c, CH_CNT_LOG_OVERFLOW);
+     clear_register(c, CH_CNT_SET_DROP);
+     apb_write(REG_IRQ_STATUS, 32'h3F);
++    apb_write(REG_IRQ_ENABLE, 32'h3F);
+     reg_read(c, CH_LOG_WR_PTR, pointers);
+     unread_before = pointers[16:8];
+ 
+@@ -1706,7 +1791,9 @@
+                    events, written, lost, overflow, low_reads, high_reads, pointers[16:8]));
+     if (written + lost != events) fail($sformatf("log burst: %0d written and %0d lost for %0d events", written, lost, events));
+     if ((low_reads >= 10) && (lost == 0)) fail("log burst: no entry lost although APB reads took the log port ten times");
+-    if ((overflow > 0) && ((pointers[16:8] != 256) || (read_pointer[7:0] != pointers[7:0]))) begin
++    // After an overflow the log is full, or one short when a high read came after the last entry. The reader
++    // stops 10 cycles after the last read is issued, so either order can occur.
++    if ((overflow > 0) && ((pointers[16:8] < 255) || (pointers[7:0] - read_pointer[7:0] != pointers[15:8]))) begin
+       fail($sformatf("log burst: after overflow LOG_WR_PTR %05h and LOG_RD_PTR %02h", pointers, read_pointer));
+     end
+     if (set_drops != events) fail($sformatf("log burst: CNT_SET_DROP %0d for %0d returns into a full set", set_drops, events));
+@@ -1742,6 +1829,17 @@
+   logic [319:0] vector_ops [0:4095];
+   logic [271:0] vector_lines [0:4095];
+ 
++  // Vector folder beside this file
++  // The fix revision's bench is a patched copy under build/, and its vectors
++  // differ from those of tb/vectors, so the folder follows the file.
++  function automatic string vector_folder();
++    string path = `__FILE__;
++    for (int index = path.len() - 1; index >= 0; index--) begin
++      if (path[index] == "/") return {path.substr(0, index), "vectors/"};
++    end
++    return "vectors/";
++  endfunction
++
+   task automatic replay(string name);
+     logic [319:0] op;
+     logic [7:0] opcode;
+@@ -1754,10 +1852,10 @@
+       vector_ops[index] = '1;
+       vector_lines[index] = '1;
+     end
+-    $readmemh({"tb/vectors/", name, ".ops.hex"}, vector_ops);
+-    $readmemh({"tb/vectors/", name, ".exp.hex"}, vector_lines);
++    $readmemh({vector_folder(), name, ".ops.hex"}, vector_ops);
++    $readmemh({vector_folder(), name, ".exp.hex"}, vector_lines);
+     if (vector_ops[0] === {320{1'b1}}) begin
+-      fail($sformatf("vectors: tb/vectors/%s.ops.hex is missing or empty", name));
++      fail($sformatf("vectors: %s%s.ops.hex is missing or empty", vector_folder(), name));
+       return;
+     end
+     for (int ch = 0; ch < 2; ch++) vector_expect[ch].delete();
+@@ -1831,6 +1929,7 @@
+       if (scenario > 0) begin
+         pulse_core_reset(8);
+         wait_ready("vectors");
++        expect_irq_enable_first("core reset", 1'b0);
+         for (int c = 0; c < 2; c++) clear_device(c);
+       end
+       replay(names[scenario]);
+diff --git a/tb/vectors/patch.ops.hex b/tb/vectors/patch.ops.hex
+index 8a3a4be..88414d3 100644
+--- a/tb/vectors/patch.ops.hex
++++ b/tb/vectors/patch.ops.hex
+@@ -1,6 +1,6 @@
+ 0800000000000000000000000000000000000000000000000000000000000000FFFFFFFF53524501
+ 0800000040000000000000000000000000000000000000000000000000000000FFFFFFFF00000003
+-08000000C0000000000000000000000000000000000000000000000000000000FFFFFFFF0000003F
++08000000C0000000000000000000000000000000000000000000000000000000FFFFFFFF00000000
+ 0800001000000000000000000000000000000000000000000000000000000000FFFFFFFF00000001
+ 0800001040000000000000000000000000000000000000000000000000000000FFFFFFFF00000100
+ 07000010000000000000000000000000000000000000000000000000000000000000000000000000
+diff --git a/tb/vectors/stuck.ops.hex b/tb/vectors/stuck.ops.hex
+index bf14432..ade7edc 100644
+--- a/tb/vectors/stuck.ops.hex
++++ b/tb/vectors/stuck.ops.hex
+@@ -43,7 +43,7 @@
+ 06000000000000000000000000000000000000000000000000000000000000000000000000000000
+ 06010000000000000000000000000000000000000000000000000000000000000000000000000000
+ 0800001200000000000000000000000000000000000000000000000000000000FFFFFFFF0000000C
+-0800001280000000000000000000000000000000000000000000000000000000FFFFFFFF00000009
++0800001280000000000000000000000000000000000000000000000000000000FFFFFFFF00000008
+ 08000012C0000000000000000000000000000000000000000000000000000000FFFFFFFF00000002
+ 0800001300000000000000000000000000000000000000000000000000000000FFFFFFFF00000001
+ 08000010C0000000000000000000000000000000000000000000000000000000FFFFFFFF00000000
