@@ -53,12 +53,14 @@ fix-synth: $(FIX_FLOW)/1_synth.v
 FIX_THREADS ?= $(THREADS)
 FIX_START_DB ?= $(ECO_FLOW)/6_final.odb
 FIX_START_NETLIST ?= $(ECO_FLOW)/6_final.v
-FIX_STAGES := 0_start 1_patch 2_repair
+# The patch met setup and hold in both modes at SS and FF with at least 26 ps on its own paths, so the revision
+# has no repair round. One would follow 1_patch as the timing ECO's rounds do (eco/round.tcl).
+FIX_STAGES := 0_start 1_patch
 FIX_LAST := $(lastword $(FIX_STAGES))
 FIX_VIEWS := $(FIX_FLOW)/views
 FIX_PLAN := $(FIX_FLOW)/plan
 FIX_ENV := FLOW_DIR=$(FIX_FLOW) LIB_DIR=$(FLOW)/lib CORE_PERIOD=$(FIX_PERIOD) THREADS=$(FIX_THREADS)
-FIX_LIBERTY := '$(FLOW)/lib/*_SS_*.lib' '$(PLATFORM_DIR)/lib/NLDM/fake*.lib'
+FIX_LIBERTY := --liberty '$(FLOW)/lib/*_SS_*.lib' --liberty '$(PLATFORM_DIR)/lib/NLDM/fake*.lib'
 
 # Run one OpenROAD session of the revision: script, log name, extra environment.
 define fix_session
@@ -118,15 +120,32 @@ endef
 $(foreach stage,$(FIX_STAGES),$(eval $(call fix_stage_timing,$(stage))))
 
 # Plan the patch from the synthesized patched RTL and the start netlist
-$(FIX_FLOW)/.plan.sum: $(FIX_FLOW)/1_synth.v $(FIX_FLOW)/0_start.v $(wildcard eco/fix/*.py)
+$(FIX_FLOW)/.plan.sum: $(FIX_FLOW)/1_synth.v $(FIX_FLOW)/0_start.v eco/fix/plan.py $(wildcard eco/fix/planner/*.py)
 $(FIX_PLAN)/plan.json: $(FIX_FLOW)/.plan.sum
 	@echo "== fix plan"
 	@mkdir -p $(FIX_PLAN)
 	@start=$$(date +%s); \
-	$(PYTHON) eco/fix/plan.py --new $(FIX_FLOW)/1_synth.v --final $(FIX_FLOW)/0_start.v --liberty $(FIX_LIBERTY) \
+	$(PYTHON) eco/fix/plan.py --new $(FIX_FLOW)/1_synth.v --final $(FIX_FLOW)/0_start.v $(FIX_LIBERTY) \
 	  --out $(FIX_PLAN) > $(FIX_FLOW)/logs/plan.log 2>&1 \
 	  || { rm -f $@; tail -n 40 $(FIX_FLOW)/logs/plan.log; echo "fix plan failed, log in $(FIX_FLOW)/logs/plan.log"; exit 1; }; \
 	echo "   fix plan done in $$(( $$(date +%s) - start )) s"
+
+# Show that the planner's self-check fails on each damaged plan in tests/cases, for the reason that the case names
+.PHONY: fix-plan-bad
+fix-plan-bad: $(FIX_FLOW)/1_synth.v $(FIX_FLOW)/0_start.v
+	@mkdir -p $(FIX_FLOW)/plan_bad
+	@echo "== fix plan, damaged by $(words $(wildcard tests/cases/fix_plan_*.json)) cases"
+	@$(PYTHON) eco/fix/plan.py --new $(FIX_FLOW)/1_synth.v --final $(FIX_FLOW)/0_start.v $(FIX_LIBERTY) \
+	  --out $(FIX_FLOW)/plan_bad $(foreach case,$(wildcard tests/cases/fix_plan_*.json),--case $(case)) \
+	  > $(FIX_FLOW)/logs/plan_bad.log 2>&1; \
+	status=0; \
+	for case in tests/cases/fix_plan_*.json; do \
+	  line=$$(grep -E "^  case $$(basename $$case): " $(FIX_FLOW)/plan_bad/cases.txt); \
+	  echo "$${line:-  case $$(basename $$case): no result}"; \
+	  case $$line in *"failed as expected"*) ;; *) status=1 ;; esac; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "ERROR: a damaged plan passed the self-check"; exit 1; fi; \
+	echo "the self-check failed on every damaged plan"
 
 # Apply the plan to the start database: add and connect the new cells, remove the gates left without a load,
 # legalize the new cells with every other cell locked, and route the changed nets.
@@ -134,12 +153,6 @@ $(FIX_FLOW)/.1_patch.sum: $(FIX_FLOW)/0_start.odb $(FIX_FLOW)/.0_start_extract.s
   eco/fix/patch.tcl eco/changes.tcl flow/router.tcl flow/eco_route.tcl constraints/func.sdc $(ECO_SETUP)
 $(FIX_FLOW)/1_patch.odb $(FIX_FLOW)/reports/1_patch_changes.txt &: $(FIX_FLOW)/.1_patch.sum | $(FIX_FLOW)/0_start.spef
 	$(call fix_session,eco/fix/patch.tcl,1_patch,FIX_INPUT=0_start FIX_OUTPUT=1_patch FIX_PLAN=$(FIX_PLAN)/plan.json)
-
-# Repair what the patch broke, as a timing ECO round does
-$(FIX_FLOW)/.2_repair.sum: $(FIX_FLOW)/1_patch.odb $(FIX_FLOW)/.1_patch_extract.sum eco/fix/repair.tcl \
-  eco/round.tcl eco/changes.tcl flow/router.tcl flow/eco_route.tcl constraints/func.sdc $(ECO_SETUP)
-$(FIX_FLOW)/2_repair.odb $(FIX_FLOW)/reports/2_repair_changes.txt &: $(FIX_FLOW)/.2_repair.sum | $(FIX_FLOW)/1_patch.spef
-	$(call fix_session,eco/fix/repair.tcl,2_repair,)
 
 # Before-and-after table of every stage
 $(FIX_FLOW)/reports/fix.txt: $(foreach stage,$(FIX_STAGES),$(FIX_FLOW)/reports/$(stage)_timing.done) \
@@ -181,11 +194,10 @@ $(FIX_VIEW_FILES) &: $(FIX_FLOW)/.views.sum
 	done
 	@touch $(FIX_VIEW_FILES)
 
-.PHONY: fix-start fix-plan fix-patch fix-repair fix-report fix-final fix-views clean-fix
+.PHONY: fix-start fix-plan fix-patch fix-report fix-final fix-views clean-fix
 fix-start: $(FIX_FLOW)/reports/0_start_timing.done
 fix-plan: $(FIX_PLAN)/plan.json
 fix-patch: $(FIX_FLOW)/reports/1_patch_timing.done
-fix-repair: $(FIX_FLOW)/reports/2_repair_timing.done
 fix-report: $(FIX_FLOW)/reports/fix.txt
 fix-final: fix-report $(FIX_FLOW)/6_final.gds
 fix-views: $(FIX_VIEW_FILES)

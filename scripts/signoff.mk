@@ -1,6 +1,6 @@
 # Sign-off run and own checks
 
-.PHONY: signoff own-checks own-checks-eco own-checks-bad
+.PHONY: signoff own-checks own-checks-eco own-checks-fix own-checks-bad
 
 OWN_DIR ?= $(BUILD)/own
 SIGNOFF_FLAGS ?=
@@ -22,6 +22,8 @@ define run_own_check
 	    IR_OUT=$(OWN_DIR)/ir_macro_powers$${case_file:+_$$(basename $$case_file .tcl)} \
 	    $(OPENROAD) -no_init -no_splash -threads 2 -exit scripts/ir_macro_powers.tcl ;; \
 	  eco_touched) scripts/eco_touched $${TOUCHED_BASE:-$(2)} $(2) $$case_file ;; \
+	  fix_touched) TOUCHED_NAME=fix_touched TOUCHED_LIMIT_PCT=$(FIX_TOUCHED_PCT) \
+	    scripts/eco_touched $${FIX_TOUCHED_START:-$(2)} $(2) $$case_file ;; \
 	esac 2>&1 | tee $(4) | grep --line-buffered -E '^(==|  FAIL|PASS|FAIL)'; \
 	grep -qE "^(PASS|FAIL) $(1):" $(4) || echo "FAIL $(1): no result, log in $(4)" | tee -a $(4)
 endef
@@ -65,6 +67,21 @@ own-checks-eco: export OWN_DIR = $(ECO_OWN_DIR)
 own-checks-eco:
 	$(call own_checks,$(ECO_OWN_CHECKS),$(ECO_FLOW)/6_final.odb,$(ECO_OWN_DIR),eco_)
 
+# The functional ECO revision's own checks run on its final database and its patched RTL. fix_touched counts its
+# own changes against the 1,100 MHz revision's database that it started from, and eco_touched every change since
+# the base. Their rows in signoff/pending carry the prefix fix_.
+FIX_OWN_DIR ?= $(BUILD)/own_fix
+FIX_OWN_CHECKS := fix_touched eco_touched scan_shift reset_xcheck placed_figures ir_macro_powers
+FIX_TOUCHED_PCT := 0.5
+own-checks-fix: export FIX_TOUCHED_START = $(FIX_FLOW)/0_start.odb
+own-checks-fix: export TOUCHED_BASE = $(ECO_FLOW)/0_base.odb
+own-checks-fix: export OWN_DIR = $(FIX_OWN_DIR)
+own-checks-fix: export DESIGN_JSON = $(FIX_SRC)/design.json
+own-checks-fix: export MODELS_DIR = $(FIX_SRC)/tb/models
+own-checks-fix: OWN_POWER = $(BUILD)/signoff/adrastea_sre_fix/power/instances.tsv
+own-checks-fix:
+	$(call own_checks,$(FIX_OWN_CHECKS),$(FIX_FLOW)/6_final.odb,$(FIX_OWN_DIR),fix_)
+
 # Show that each own check fails on its bad inputs in tests/cases, and for the reason that the case names
 own-checks-bad:
 	@mkdir -p $(OWN_DIR)/bad
@@ -92,17 +109,34 @@ own-checks-bad:
 	  esac; \
 	done; echo "every own check failed on its bad inputs"
 
-# Rebuild the base from a clean flow folder to GDS, run the sign-off command and the own checks on its final
-# database, then build the ECO revision from a copy of that database and sign it off with its own checks.
-# SIGNOFF_FLAGS passes options to the sign-off command, such as --record to renew runs/signoff.csv, or --release to
-# apply the release bars. The command refuses the two together (a release compares its figures with the record), so
-# make stops before the flow when both are given.
-# The base's sign-off runs in the background on SIGNOFF_CORES cores while the ECO revision is built, since neither
-# writes what the other reads; the base's own checks follow it, as ir_macro_powers reads its power report.
-# Every step runs even when an earlier one fails, and the run fails when any of them does. Each sub-make stands on
-# a line of its own, so that make -n prints the other steps rather than running them.
+# Rebuild the base from a clean flow folder to GDS, then the 1,100 MHz revision from a copy of its final database,
+# then the functional ECO revision from a copy of that revision's final database, and sign off all three with their
+# own checks. SIGNOFF_FLAGS passes options to the sign-off command, such as --record to renew runs/signoff.csv, or
+# --release to apply the release bars. The command refuses the two together (a release compares its figures with the
+# record), so make stops before the flow when both are given.
+# Each sign-off runs in the background on SIGNOFF_CORES cores while the next revision is built, since none writes
+# what another reads; the last one runs alone. The own checks of a revision follow its sign-off, as ir_macro_powers
+# reads its power report. Every step runs even when an earlier one fails, and the run fails when any of them does.
+# Each sub-make stands on a line of its own, so that make -n prints the other steps rather than running them.
 SIGNOFF_CORES ?= 7
 BASE_SIGNOFF := $(BUILD)/signoff/adrastea_sre
+ECO_SIGNOFF := $(BUILD)/signoff/adrastea_sre_eco
+FIX_SIGNOFF := $(BUILD)/signoff/adrastea_sre_fix
+
+# Start a sign-off in the background: configuration, output folder
+define background_signoff
+	@mkdir -p $(BUILD)/signoff; rm -f $(2).rc; \
+	echo "== signoff run $(1) in the background, log in $(2).log"; \
+	( signoff run $(1) --out $(2) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(2).log 2>&1; echo $$? > $(2).rc ) &
+endef
+
+# Wait for a background sign-off and print its log: configuration, output folder
+define await_signoff
+	@while [ ! -e $(2).rc ]; do sleep 30; done; \
+	echo "== signoff run $(1)"; cat $(2).log; \
+	[ "$$(cat $(2).rc)" = 0 ] || touch $(OWN_DIR)/signoff.failed
+endef
+
 signoff:
 	@if [ -n "$(filter --release,$(SIGNOFF_FLAGS))" ] && [ -n "$(filter --record,$(SIGNOFF_FLAGS))" ]; then \
 	  echo "ERROR: SIGNOFF_FLAGS gives --release and --record together; the sign-off command refuses that"; \
@@ -111,18 +145,18 @@ signoff:
 	$(MAKE) --no-print-directory clean-flow
 	$(MAKE) --no-print-directory final || { echo "ERROR: the flow stopped before the final database"; \
 	  mkdir -p $(OWN_DIR); touch $(OWN_DIR)/signoff.failed; }
-	@mkdir -p $(BUILD)/signoff; rm -f $(BASE_SIGNOFF).rc; \
-	echo "== signoff run signoff/adrastea_sre.toml in the background, log in $(BASE_SIGNOFF).log"; \
-	( signoff run signoff/adrastea_sre.toml --out $(BASE_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
-	  > $(BASE_SIGNOFF).log 2>&1; echo $$? > $(BASE_SIGNOFF).rc ) &
+	$(call background_signoff,signoff/adrastea_sre.toml,$(BASE_SIGNOFF))
 	$(MAKE) --no-print-directory clean-eco
 	$(MAKE) --no-print-directory eco-final eco-views || { echo "ERROR: the ECO stopped before its final database"; \
 	  touch $(OWN_DIR)/signoff.failed; }
-	@while [ ! -e $(BASE_SIGNOFF).rc ]; do sleep 30; done; \
-	echo "== signoff run signoff/adrastea_sre.toml"; cat $(BASE_SIGNOFF).log; \
-	[ "$$(cat $(BASE_SIGNOFF).rc)" = 0 ] || touch $(OWN_DIR)/signoff.failed
+	$(call await_signoff,signoff/adrastea_sre.toml,$(BASE_SIGNOFF))
+	$(call background_signoff,signoff/adrastea_sre_eco.toml,$(ECO_SIGNOFF))
+	$(MAKE) --no-print-directory clean-fix
+	$(MAKE) --no-print-directory fix-src fix-synth fix-final fix-views || { echo "ERROR: the functional ECO stopped \
+	  before its final database"; touch $(OWN_DIR)/signoff.failed; }
 	$(MAKE) --no-print-directory own-checks OWN_DB=$(FLOW)/6_final.odb || touch $(OWN_DIR)/signoff.failed
-	signoff run signoff/adrastea_sre_eco.toml --out $(BUILD)/signoff/adrastea_sre_eco $(SIGNOFF_FLAGS) \
-	  || touch $(OWN_DIR)/signoff.failed
+	$(call await_signoff,signoff/adrastea_sre_eco.toml,$(ECO_SIGNOFF))
 	$(MAKE) --no-print-directory own-checks-eco || touch $(OWN_DIR)/signoff.failed
+	signoff run signoff/adrastea_sre_fix.toml --out $(FIX_SIGNOFF) $(SIGNOFF_FLAGS) || touch $(OWN_DIR)/signoff.failed
+	$(MAKE) --no-print-directory own-checks-fix || touch $(OWN_DIR)/signoff.failed
 	@if [ -e $(OWN_DIR)/signoff.failed ]; then echo "make signoff failed, see above"; exit 1; fi

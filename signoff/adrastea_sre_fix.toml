@@ -10,6 +10,17 @@ synth = "build/adrastea_sre_fix/1_synth.v"
 odb = "build/adrastea_sre_fix/6_final.odb"
 gds = "build/adrastea_sre_fix/6_final.gds"
 
+# Ports, pins, pin order, outline, clock tree and placement are frozen against the copy of the 1,100 MHz revision's
+# final database that the patch starts from. Netlist and logic are left out, since the function of eight registers
+# changes, and base_layers too, since the patch's nets are routed again and the fill is placed again. The
+# exceptions are the gates that the patch left without a load and removed (the old next-state logic of
+# u_channel0.ev_repeat, u_channel1.ev_repeat and u_regs.irq_enable[5:0]), as eco/fix/plan.py lists them.
+[frozen]
+start = "build/adrastea_sre_fix/0_start.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["_72361_", "_72365_", "_72366_", "_72368_", "_72369_", "_72371_", "_72372_", "_72374_", "_72375_", "_72377_", "_72378_", "_79363_", "_79364_", "_79365_", "_81553_", "_81554_", "_81619_", "_81620_", "_81621_"]
+reason = "gates of the old next-state logic, removed by the patch because nothing reads them any more"
+
 # scan chain ends in functional mode: half the period of each chain's clock, as in shift
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
