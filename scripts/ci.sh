@@ -40,6 +40,19 @@ flow_steps() {
 flow_steps > "$LOGS/flow_steps.log" 2>&1 &
 flow_pid=$!
 
+# The fix revision's patched sources, their model tests and sign-off, and its new cases failing on release 1.0's
+# RTL. They run beside the other steps too.
+fix_steps() {
+  step fix-src make fix-src BUILD="$BUILD"
+  step fix-model-tests python3 -m pytest -q "$BUILD/adrastea_sre_fix/src/model/tests"
+  step signoff-fix-function signoff run signoff/adrastea_sre_fix.toml --only lock,design,bench,mutants,coverage \
+    -j 4 --out "$BUILD/signoff/ci-fix-function"
+  step fix-bench-1.0 make fix-bench-1.0 BUILD="$BUILD"
+  echo "$passed $failed $failures" > "$LOGS/fix.result"
+}
+fix_steps > "$LOGS/fix_steps.log" 2>&1 &
+fix_pid=$!
+
 # Reference model and unit tests
 step model-tests python3 -m pytest -q model/tests
 step unit make -f tests/unit/unit.mk unit BUILD="$BUILD"
@@ -51,26 +64,23 @@ step unit_top make -f tests/unit_top/unit_top.mk unit_top BUILD="$BUILD"
 step signoff-function signoff run signoff/adrastea_sre.toml --only lock,design,bench,mutants,coverage \
   --out "$BUILD/signoff/ci-function"
 
-# The fix revision's patched sources, their model tests and sign-off, and its new cases failing on release 1.0's RTL
-step fix-src make fix-src BUILD="$BUILD"
-step fix-model-tests python3 -m pytest -q "$BUILD/adrastea_sre_fix/src/model/tests"
-step signoff-fix-function signoff run signoff/adrastea_sre_fix.toml --only lock,design,bench,mutants,coverage \
-  --out "$BUILD/signoff/ci-fix-function"
-step fix-bench-1.0 make fix-bench-1.0 BUILD="$BUILD"
 
-# Collect the flow steps
-wait "$flow_pid"
-cat "$LOGS/flow_steps.log"
-if [ -f "$LOGS/flow.result" ]; then
-  read -r flow_passed flow_failed flow_failures < "$LOGS/flow.result"
-  passed=$((passed + flow_passed))
-  failed=$((failed + flow_failed))
-  failures="$failures ${flow_failures:-}"
-else
-  failed=$((failed + 1))
-  failures="$failures flow-steps"
-  echo "ci: the flow steps ended without a result"
-fi
+# Collect the steps that ran beside
+for group in flow fix; do
+  pid_name=${group}_pid
+  wait "${!pid_name}"
+  cat "$LOGS/${group}_steps.log"
+  if [ -f "$LOGS/$group.result" ]; then
+    read -r group_passed group_failed group_failures < "$LOGS/$group.result"
+    passed=$((passed + group_passed))
+    failed=$((failed + group_failed))
+    failures="$failures ${group_failures:-}"
+  else
+    failed=$((failed + 1))
+    failures="$failures $group-steps"
+    echo "ci: the $group steps ended without a result"
+  fi
+done
 
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

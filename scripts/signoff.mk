@@ -93,6 +93,7 @@ own-checks-bad:
 	    own_placed_*) check=placed_figures ;; \
 	    own_ir_macro_powers_*) check=ir_macro_powers ;; \
 	    own_eco_touched_*) check=eco_touched ;; \
+	    own_fix_touched_*) check=fix_touched ;; \
 	    *) echo "ERROR: no check for $$case"; exit 1 ;; \
 	  esac; \
 	  expected=$$(sed -n -e 's/^set expected_miss *"\(.*\)"/\1/p' -e 's/^# expected miss: *//p' $$case); \
