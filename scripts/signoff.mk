@@ -22,6 +22,7 @@ define run_own_check
 	    IR_OUT=$(OWN_DIR)/ir_macro_powers$${case_file:+_$$(basename $$case_file .tcl)} \
 	    $(OPENROAD) -no_init -no_splash -threads 2 -exit scripts/ir_macro_powers.tcl ;; \
 	  eco_touched) scripts/eco_touched $${TOUCHED_BASE:-$(2)} $(2) $$case_file ;; \
+	  fix_equiv) final=$(2); scripts/fix_equiv $(FIX_FLOW)/1_synth.v $${final%.odb}.v $$case_file ;; \
 	  fix_touched) TOUCHED_NAME=fix_touched TOUCHED_LIMIT_PCT=$(FIX_TOUCHED_PCT) \
 	    scripts/eco_touched $${FIX_TOUCHED_START:-$(2)} $(2) $$case_file ;; \
 	esac 2>&1 | tee $(4) | grep --line-buffered -E '^(==|  FAIL|PASS|FAIL)'; \
@@ -71,7 +72,7 @@ own-checks-eco:
 # own changes against the 1,100 MHz revision's database that it started from, and eco_touched every change since
 # the base. Their rows in signoff/pending carry the prefix fix_.
 FIX_OWN_DIR ?= $(BUILD)/own_fix
-FIX_OWN_CHECKS := fix_touched eco_touched scan_shift reset_xcheck placed_figures ir_macro_powers
+FIX_OWN_CHECKS := fix_equiv fix_touched eco_touched scan_shift reset_xcheck placed_figures ir_macro_powers
 FIX_TOUCHED_PCT := 0.5
 own-checks-fix: export FIX_TOUCHED_START = $(FIX_FLOW)/0_start.odb
 own-checks-fix: export TOUCHED_BASE = $(ECO_FLOW)/0_base.odb
@@ -94,13 +95,16 @@ own-checks-bad:
 	    own_ir_macro_powers_*) check=ir_macro_powers ;; \
 	    own_eco_touched_*) check=eco_touched ;; \
 	    own_fix_touched_*) check=fix_touched ;; \
+	    own_fix_equiv_*) check=fix_equiv ;; \
 	    *) echo "ERROR: no check for $$case"; exit 1 ;; \
 	  esac; \
 	  expected=$$(sed -n -e 's/^set expected_miss *"\(.*\)"/\1/p' -e 's/^# expected miss: *//p' $$case); \
 	  [ -n "$$expected" ] || { echo "ERROR: $$case names no expected miss"; exit 1; }; \
 	  echo "== $$case, expected to fail on '$$expected'"; \
 	  log=$(OWN_DIR)/bad/$$name.log; \
-	  { $(call run_own_check,$$check,$(OWN_DB),$$case,$$log); } > /dev/null; \
+	  db=$(OWN_DB); \
+	  case $$name in own_fix_*) db=$(FIX_FLOW)/6_final.odb ;; esac; \
+	  { $(call run_own_check,$$check,$$db,$$case,$$log); } > /dev/null; \
 	  result=$$(grep -E "^(PASS|FAIL) $$check:" $$log | tail -n 1); \
 	  echo "$$result"; \
 	  case $$result in \
