@@ -288,11 +288,16 @@ path from either pin is timed, and no capture at the functional clock is timed.
 Power and IR drop
 -----------------
 
+The power and IR figures below are estimates. About 65 mW of each power figure is the macros' Liberty power, and
+the fakeram and fakeregfile models that give it have a typical view only, which is also the only source of the
+drop that the macros cause. Every timing path through a macro rests on the same typical view, derated by 10% at
+the slow and fast corners, so the slack of those paths is an estimate too.
+
 The block draws 93.1 mW at the bench's workload in run R10 (typical corner, 938 ps). In run R3, of 93.4 mW,
 64.6 mW was the macros' Liberty power.
 
 The specification allows a static drop of 2% of the 0.7 V supply (14 mV) on each rail inside the block. The
-sign-off of run R10 passed its ir check with every macro at its Liberty power (run R3 measured 0.97% on VDD and
+sign-off of run R10 passed its ir check with every macro at its Liberty power (an estimate, as above) (run R3 measured 0.97% on VDD and
 0.99% on VSS), and the own check with the specification's 3 and 1.5 mW a macro read 1.22% on VDD (8.6 mV) and
 1.02% on VSS (7.1 mV). The analysis holds all 12 M9 straps of each net at the supply, so you must
 connect every strap to your grid, and the drop of your grid down to the straps comes on top of these figures. The
@@ -356,6 +361,28 @@ base's ports, logic, clock tree, pins, pin order and outline, so the pin tables,
 latencies above hold for it, and only the timing figures and the models change. Its two rounds swapped 54 cells to
 SLVT and nothing else. It draws 95.9 mW at the workload, and the sign-off read 1.26% of drop on VDD and 1.05% on
 VSS.
+
+Fix revision
+------------
+
+The fix revision (release 1.1) changes two behaviours of the 1,100 MHz revision, as the interface document gives
+them: ``CNT_REPEAT`` no longer counts a failing verify read, and ``IRQ_ENABLE`` resets to 0, so ``irq`` stays low
+after a core reset until your software writes ``IRQ_ENABLE``. Enable the interrupt sources that you use after every
+core reset. Nothing else changes at the ports: the pins, pin order, outline, clock tree, scan chains, latencies and
+port budgets of the ECO revision hold for it, and it runs ``core_clk`` at 909 ps.
+
+The change is a functional ECO on a copy of the ECO revision's routed database. ``make fix-src`` applies
+``eco/fix/rtl.patch`` and ``eco/fix/bench.patch`` to a copy of the RTL, bench and reference model in the build
+folder, and ``make fix-final fix-views`` synthesizes the patched RTL, plans the patch (``eco/fix/plan.py``), applies
+it to the database, and writes the GDS and the views under ``build/adrastea_sre_fix``. The committed LEF and Liberty
+are under ``views/adrastea_sre_fix``.
+
+Later functional changes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout of release 1.0 holds no spare cells. Any later functional change therefore adds cells in the rows and
+routes their nets on every layer, as the fix revision does, so it is an all-layer ECO and needs new masks for every
+layer. A metal-only change is not possible on this layout.
 
 Open items
 ----------
