@@ -4,8 +4,8 @@ Adrastea-SRE integration
 Adrastea-SRE is delivered as one hard block, ``adrastea_sre``, of 133.056 by 186.300 um with 12 SRAM macros inside.
 Signal pins sit on M4 to M7 along all four edges, and the supplies come in on M9 straps. The block runs
 ``core_clk`` at 938 ps (1,066 MHz) in the base revision and at 909 ps (1,100 MHz) in the ECO revision, with
-``apb_clk`` at 10 ns. This guide gives what you need to place, power, clock, time and test four instances in a
-chip.
+``apb_clk`` at 10 ns. The fix revision runs at 909 ps too and changes two register behaviours (section Fix
+revision). This guide gives what you need to place, power, clock, time and test four instances in a chip.
 
 The figures come from run R10 (base flow of commit a681fba), its final database, its timing views and its
 sign-off, unless stated. Release run R11 rebuilt commit f9fce36 from an empty build folder and reproduced R10
@@ -402,3 +402,11 @@ Open items
      - run R11: ``make signoff`` of f9fce36 from an empty build folder, then ``signoff run --release`` on both
        configurations
      - Closed: SIGNOFF PASS of both with the release bars; no row in ``signoff/pending``
+   * - Fix revision at 909 ps
+     - run F1 on R11's database: setup +5.1 ps at SS, hold +3.0 ps at FF, 43 instances touched (0.07%), every own
+       check passes, 29 sign-off checks pass
+     - Open: the sign-off's equiv leaves 19 registers undecided ('tool:' row in ``signoff/pending``, the own check
+       ``fix_equiv`` proves them); not signed off
+   * - Release 1.1
+     - one clean ``make signoff`` of all three revisions, then ``signoff run --release`` on each
+     - Open: not run

@@ -148,10 +148,20 @@ sign-off proves them by ABC's ``&fraig`` and ``&sat`` at 50,000 conflicts. Attem
      - the same 19 undecided in 620 s; the conflict limit stays at 50,000
    * - The undecided miter alone in ``yosys-abc`` at 400,000 conflicts
      - no result after 35 minutes, stopped
-   * - Equivalent forms of the RTL change, synthesized and compared with F1's final netlist
-     - see below
+   * - Three equivalent forms of the ``ev_repeat`` line (``& ~(source_verify & |verify_fail)``,
+       ``& ~|(new_condition | verify_fail)`` and ``& ~(|new_condition | |verify_fail)``), each synthesized by the
+       base's script and compared by the sign-off's equiv with F1's final netlist
+     - 16 and 15 registers undecided in the same units for the first and third; the second left 157 undecided
+       (the queue check addresses of channel 0 among them) and reported 9 registers different, because that
+       synthesis merged ``irq_enable[4]`` with another register and the proof found no partner for it
 
 The project's own check ``fix_equiv`` (the planner's SAT sweep, test_mode free) proves all 16,223 compare points
-of F1's final netlist against the synthesized patched RTL in 35 s, and fails on its bad input. Every other own
-check passes on F1's final database: fix_touched, eco_touched, scan_shift, reset_xcheck, placed_figures and
-ir_macro_powers.
+of F1's final netlist against the synthesized patched RTL in 35 s, and fails on its bad input
+(``tests/cases/own_fix_equiv_repeat_or.sed``). The item stands in ``signoff/pending`` as a 'tool:' row, added after
+F1's sign-off ran, so that run's verdict line reads FAIL. Every other own check passes on F1's final database
+(``make own-checks-fix``): fix_touched (43 instances, 0.07%), eco_touched (97, 0.15%), scan_shift (17 chains),
+reset_xcheck on the patched RTL (33 control bits known), placed_figures (SLVT 0.2%, 64,727 cells) and
+ir_macro_powers (1.26% on VDD, 1.05% on VSS with the specified macro powers).
+
+Not done in F1: the clean ``make signoff`` of all three revisions that release 1.1 needs, and a sign-off run with
+the pending row in place.

@@ -395,3 +395,14 @@ Each run has a short record beside this file.
      - 0 router markers; sign-off drc and routing pass
      - 10,063 cells
      - ``r11_release_run.rst``
+   * - F1
+     - 94a6ca6 (fix revision on a copy of R11's 1,100 MHz database)
+     - functional patch (24 cells added, 19 removed, 72 nets rerouted), GDS and views, sign-off and own checks
+     - 64,727
+     - +5.1 at 909 ps (SS)
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0 router markers; sign-off drc and routing pass; equiv leaves 19 registers undecided
+     - 10,063 cells
+     - ``f1_fix_revision.rst``
