@@ -404,7 +404,7 @@ Open items
      - Closed: SIGNOFF PASS of both with the release bars; no row in ``signoff/pending``
    * - Fix revision at 909 ps
      - run F1 on R11's database: setup +5.1 ps at SS, hold +3.0 ps at FF, 43 instances touched (0.07%), every own
-       check passes, 29 sign-off checks pass
+       check passes, 30 sign-off checks pass (SIGNOFF OPEN)
      - Open: the sign-off's equiv leaves 19 registers undecided ('tool:' row in ``signoff/pending``, the own check
        ``fix_equiv`` proves them); not signed off
    * - Release 1.1

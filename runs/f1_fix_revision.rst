@@ -157,11 +157,12 @@ sign-off proves them by ABC's ``&fraig`` and ``&sat`` at 50,000 conflicts. Attem
 
 The project's own check ``fix_equiv`` (the planner's SAT sweep, test_mode free) proves all 16,223 compare points
 of F1's final netlist against the synthesized patched RTL in 35 s, and fails on its bad input
-(``tests/cases/own_fix_equiv_repeat_or.sed``). The item stands in ``signoff/pending`` as a 'tool:' row, added after
-F1's sign-off ran, so that run's verdict line reads FAIL. Every other own check passes on F1's final database
+(``tests/cases/own_fix_equiv_repeat_or.sed``). The item stands in ``signoff/pending`` as a 'tool:' row. A second
+sign-off of F1's build with that row in place (commit 49cc9e5) ended ``SIGNOFF OPEN adrastea_sre_fix (not signed
+off): 30 passed; open: equiv``, its record check within 2% of ``runs/signoff.csv`` on all 18 figures. Every other own check passes on F1's final database
 (``make own-checks-fix``): fix_touched (43 instances, 0.07%), eco_touched (97, 0.15%), scan_shift (17 chains),
 reset_xcheck on the patched RTL (33 control bits known), placed_figures (SLVT 0.2%, 64,727 cells) and
 ir_macro_powers (1.26% on VDD, 1.05% on VSS with the specified macro powers).
 
-Not done in F1: the clean ``make signoff`` of all three revisions that release 1.1 needs, and a sign-off run with
-the pending row in place.
+Not done in F1: the clean ``make signoff`` of all three revisions that release 1.1 needs, with ``--record`` and then
+``--release`` on each configuration.
