@@ -154,6 +154,8 @@ sign-off proves them by ABC's ``&fraig`` and ``&sat`` at 50,000 conflicts. Attem
      - 16 and 15 registers undecided in the same units for the first and third; the second left 157 undecided
        (the queue check addresses of channel 0 among them) and reported 9 registers different, because that
        synthesis merged ``irq_enable[4]`` with another register and the proof found no partner for it
+   * - The sign-off's equiv alone again on F1's build (``--only equiv``, signoff 1.6d, a session later)
+     - the same 19 registers undecided, in 650 s
 
 The project's own check ``fix_equiv`` (the planner's SAT sweep, test_mode free) proves all 16,223 compare points
 of F1's final netlist against the synthesized patched RTL in 35 s, and fails on its bad input
