@@ -10,7 +10,10 @@ revision). This guide gives what you need to place, power, clock, time and test 
 The figures come from run R10 (base flow of commit a681fba), its final database, its timing views and its
 sign-off, unless stated. Release run R11 rebuilt commit f9fce36 from an empty build folder and reproduced R10
 exactly (the same stage logs and views). Both revisions are signed off with the release bars (SIGNOFF PASS of
-``signoff run --release`` on R11's build). The open items are listed at the end.
+``signoff run --release`` on R11's build). Release run R12 rebuilt all three revisions from a clean clone of commit
+25872f6 in one ``make signoff`` with the release bars and reproduced R10 and the fix revision's run F1 exactly: the
+base and ECO revisions gave SIGNOFF PASS again; the fix revision is not signed off (section Open items). The open
+items are listed at the end.
 
 Outline and pins
 ----------------
@@ -403,10 +406,10 @@ Open items
        configurations
      - Closed: SIGNOFF PASS of both with the release bars; no row in ``signoff/pending``
    * - Fix revision at 909 ps
-     - run F1 on R11's database: setup +5.1 ps at SS, hold +3.0 ps at FF, 43 instances touched (0.07%), every own
-       check passes, 30 sign-off checks pass (SIGNOFF OPEN)
+     - run F1 on R11's database, reproduced by R12: setup +5.1 ps at SS, hold +3.0 ps at FF, 43 instances touched
+       (0.07%), every own check passes, 30 sign-off checks pass (SIGNOFF OPEN without the release bars)
      - Open: the sign-off's equiv leaves 19 registers undecided ('tool:' row in ``signoff/pending``, the own check
        ``fix_equiv`` proves them); not signed off
    * - Release 1.1
-     - one clean ``make signoff`` of all three revisions, then ``signoff run --release`` on each
-     - Open: not run
+     - run R12: one ``make signoff SIGNOFF_FLAGS=--release`` of a clean clone of 25872f6, all three revisions
+     - Open: base and ECO SIGNOFF PASS with the release bars, every own check passes; the fix revision gave SIGNOFF FAIL with them, on equiv alone, so release 1.1 is not released

@@ -406,3 +406,14 @@ Each run has a short record beside this file.
      - 0 router markers; sign-off drc and routing pass; equiv leaves 19 registers undecided
      - 10,063 cells
      - ``f1_fix_revision.rst``
+   * - R12
+     - 25872f6 (release 1.1 candidate, from ``make signoff SIGNOFF_FLAGS=--release`` in an empty build folder)
+     - synthesis to GDS and views of all three revisions, ``signoff run --release`` on each, own checks
+     - as R10 and F1 (every stage log equal)
+     - +7.5 (base, SS), +5.1 (ECO and fix, SS)
+     - 0
+     - +2.6 (base), +1.9 (ECO), +3.0 (fix)
+     - 0
+     - 0 router markers; base and ECO SIGNOFF PASS; fix not signed off (equiv open)
+     - 10,063 cells
+     - ``r12_release_run.rst``
