@@ -54,8 +54,9 @@ FIX_THREADS ?= $(THREADS)
 FIX_START_DB ?= $(ECO_FLOW)/6_final.odb
 FIX_START_NETLIST ?= $(ECO_FLOW)/6_final.v
 # The patch met setup and hold in both modes at SS and FF with at least 26 ps on its own paths, so the revision
-# has no repair round. One would follow 1_patch as the timing ECO's rounds do (eco/round.tcl).
-FIX_STAGES := 0_start 1_patch
+# has no repair round. One would follow 1_patch as the timing ECO's rounds do (eco/round.tcl). The spare cells
+# follow the patch, so that a later metal-only change of this stepping finds them.
+FIX_STAGES := 0_start 1_patch 2_spares
 FIX_LAST := $(lastword $(FIX_STAGES))
 FIX_VIEWS := $(FIX_FLOW)/views
 FIX_PLAN := $(FIX_FLOW)/plan
@@ -149,10 +150,16 @@ fix-plan-bad: $(FIX_FLOW)/1_synth.v $(FIX_FLOW)/0_start.v
 
 # Apply the plan to the start database: add and connect the new cells, remove the gates left without a load,
 # legalize the new cells with every other cell locked, and route the changed nets.
+FIX_STAGE_TCL := eco/fix/stage.tcl eco/changes.tcl flow/router.tcl flow/eco_route.tcl constraints/func.sdc $(ECO_SETUP)
 $(FIX_FLOW)/.1_patch.sum: $(FIX_FLOW)/0_start.odb $(FIX_FLOW)/.0_start_extract.sum $(FIX_PLAN)/plan.json \
-  eco/fix/patch.tcl eco/changes.tcl flow/router.tcl flow/eco_route.tcl constraints/func.sdc $(ECO_SETUP)
+  eco/fix/patch.tcl $(FIX_STAGE_TCL)
 $(FIX_FLOW)/1_patch.odb $(FIX_FLOW)/reports/1_patch_changes.txt &: $(FIX_FLOW)/.1_patch.sum | $(FIX_FLOW)/0_start.spef
 	$(call fix_session,eco/fix/patch.tcl,1_patch,FIX_INPUT=0_start FIX_OUTPUT=1_patch FIX_PLAN=$(FIX_PLAN)/plan.json)
+
+# Place the spare groups on free sites with every other cell locked, tie their inputs and route the tie nets
+$(FIX_FLOW)/.2_spares.sum: $(FIX_FLOW)/1_patch.odb $(FIX_FLOW)/.1_patch_extract.sum eco/fix/spares.tcl $(FIX_STAGE_TCL)
+$(FIX_FLOW)/2_spares.odb $(FIX_FLOW)/reports/2_spares_changes.txt &: $(FIX_FLOW)/.2_spares.sum | $(FIX_FLOW)/1_patch.spef
+	$(call fix_session,eco/fix/spares.tcl,2_spares,FIX_INPUT=1_patch FIX_OUTPUT=2_spares)
 
 # Before-and-after table of every stage
 $(FIX_FLOW)/reports/fix.txt: $(foreach stage,$(FIX_STAGES),$(FIX_FLOW)/reports/$(stage)_timing.done) \
@@ -194,10 +201,22 @@ $(FIX_VIEW_FILES) &: $(FIX_FLOW)/.views.sum
 	done
 	@touch $(FIX_VIEW_FILES)
 
-.PHONY: fix-start fix-plan fix-patch fix-report fix-final fix-views clean-fix
+# Final layout with the spare groups marked
+$(FIX_FLOW)/.spare_image.sum: $(FIX_FLOW)/6_final.odb flow/spare_image.tcl flow/image_setup.tcl
+$(FIX_FLOW)/reports/6_final_spares.png: $(FIX_FLOW)/.spare_image.sum
+	@echo "== fix spare image of 6_final"
+	@FLOW_DIR=$(FIX_FLOW) IMAGE_STAGE=6_final QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -gui -exit \
+	  flow/spare_image.tcl > $(FIX_FLOW)/logs/6_final_spare_image.log 2>&1 \
+	  || { tail -n 20 $(FIX_FLOW)/logs/6_final_spare_image.log; exit 1; }
+	@test -s $@ || { echo "no picture written, log in $(FIX_FLOW)/logs/6_final_spare_image.log"; exit 1; }
+	@echo "   picture in $@"
+
+.PHONY: fix-start fix-plan fix-patch fix-spares fix-report fix-final fix-views fix-spare-image clean-fix
 fix-start: $(FIX_FLOW)/reports/0_start_timing.done
 fix-plan: $(FIX_PLAN)/plan.json
 fix-patch: $(FIX_FLOW)/reports/1_patch_timing.done
+fix-spares: $(FIX_FLOW)/reports/2_spares_timing.done
+fix-spare-image: $(FIX_FLOW)/reports/6_final_spares.png
 fix-report: $(FIX_FLOW)/reports/fix.txt
 fix-final: fix-report $(FIX_FLOW)/6_final.gds
 fix-views: $(FIX_VIEW_FILES)

@@ -12,7 +12,8 @@ gds = "build/adrastea_sre_fix/6_final.gds"
 
 # Ports, pins, pin order, outline, clock tree and placement are frozen against the copy of the 1,100 MHz revision's
 # final database that the patch starts from. Netlist and logic are left out, since the function of eight registers
-# changes, and base_layers too, since the patch's nets are routed again and the fill is placed again. The
+# changes, and base_layers too, since the patch's nets are routed again and the fill is placed again. The spare
+# groups (spare_*) are added cells on free sites, which placement allows, and their flops are on no clock net. The
 # exceptions are the gates that the patch left without a load and removed (the old next-state logic of
 # u_channel0.ev_repeat, u_channel1.ev_repeat and u_regs.irq_enable[5:0]), as eco/fix/plan.py lists them.
 [frozen]

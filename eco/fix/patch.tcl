@@ -5,6 +5,7 @@ source eco/setup.tcl
 source flow/router.tcl
 source flow/eco_route.tcl
 source eco/changes.tcl
+source eco/fix/stage.tcl
 
 set patch_input $::env(FIX_INPUT)
 set patch_output $::env(FIX_OUTPUT)
@@ -16,17 +17,6 @@ open_eco $flow_dir/$patch_input.odb $flow_dir/$patch_input.spef 1
 report_slack "before the patch, $patch_input"
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# Every cell but the fill, with its master, place and orientation
-proc cell_states {} {
-  set cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
-      dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-  }
-  return $cells
-}
 
 # An instance's centre in database units
 proc centre {inst} {
@@ -293,23 +283,6 @@ puts "Nets with antenna violations: $antenna_nets"
 write_db $flow_dir/$patch_output.odb
 
 # list the changed cells, with the counts of rerouted nets and markers
-set changes [cell_changes $before_cells [cell_states]]
-set out [open $flow_dir/reports/${patch_output}_changes.txt w]
-dict for {kind names} $changes {
-  puts $out "$kind [llength $names]"
-  puts $handle "$kind [llength $names]"
-}
-foreach {name key} {rerouted rerouted cut_wire_nets cut disturbed_nets disturbed router_markers markers} {
-  puts $out "$name [dict get $eco $key]"
-  puts $handle "$name [dict get $eco $key]"
-}
-puts $out "antenna_nets $antenna_nets"
-puts $handle "antenna_nets $antenna_nets"
-dict for {kind names} $changes {
-  foreach name [lsort $names] {
-    puts $out "cell $kind $name"
-  }
-}
-close $out
+write_stage_changes $before_cells $eco $antenna_nets $flow_dir/reports/${patch_output}_changes.txt $handle
 close $handle
 puts "Patch $patch_output written: [dict get $eco rerouted] nets rerouted, [dict get $eco markers] router markers"

@@ -17,6 +17,7 @@ ROWS = [
     ("hold_failing", "hold failing endpoints"),
 ]
 KINDS = ["added", "removed", "resized", "vt_swapped", "moved"]
+SPARE_PREFIX = "spare_"
 
 
 def read_figures(path):
@@ -95,9 +96,14 @@ def main():
     out.write("\n%-34s" % "changes" + "".join("%12s" % stage for stage in stages[1:]) + "\n")
     for key in KINDS + ["rerouted", "router_markers", "antenna_nets"]:
         out.write("%-34s" % key + "".join("%12d" % changes[stage].get(key, 0) for stage in stages[1:]) + "\n")
-    share = 100.0 * len(touched) / start_instances
-    out.write(f"\nInstances touched by the revision: {len(touched)}, {share:.2f}% of the start's {start_instances} "
-              f"(limit {TOUCHED_LIMIT_PCT}%)\n")
+    # The spare cells are counted apart from the functional change, whose share the limit holds.
+    spares = [name for name, kind in touched.items() if kind == "added" and name.startswith(SPARE_PREFIX)]
+    changed = len(touched) - len(spares)
+    share = 100.0 * changed / start_instances
+    out.write(f"\nInstances touched by the functional change: {changed}, {share:.2f}% of the start's "
+              f"{start_instances} (limit {TOUCHED_LIMIT_PCT}%)\n")
+    out.write(f"Spare cells added: {len(spares)}, {100.0 * len(spares) / start_instances:.2f}% of the start's "
+              f"instances\n")
 
     # misses of the revision's targets
     last = stages[-1]
