@@ -4,25 +4,19 @@
 # connection. The functional ECO holds its own changes to a tighter share of the database it starts from.
 set touched_limit_pct [expr {[info exists ::env(TOUCHED_LIMIT_PCT)] ? $::env(TOUCHED_LIMIT_PCT) : 5.0}]
 set check_name [expr {[info exists ::env(TOUCHED_NAME)] ? $::env(TOUCHED_NAME) : "eco_touched"}]
+set base_label [expr {[info exists ::env(TOUCHED_BASE_LABEL)] ? $::env(TOUCHED_BASE_LABEL) : "the base"}]
 
-set misses {}
-proc fail {message} {
-  puts "  FAIL $message"
-  lappend ::misses $message
-}
-proc pass {message} {
-  puts "  ok   $message"
-}
-proc figure {name value} {
-  puts "  FIGURE $name $value"
-  lappend ::figures "FIGURE $name $value"
-}
-set figures {}
+# Spare cells (named spare_*) count as changes, or apart from them when TOUCHED_SPARES is "apart": the
+# functional ECO's share covers its function change alone.
+set spare_prefix spare_
+set spares_apart [expr {[info exists ::env(TOUCHED_SPARES)] && $::env(TOUCHED_SPARES) eq "apart"}]
+
+source scripts/own_check.tcl
 
 # read the base into the session and the ECO's database beside it
 set base_file $::env(TOUCHED_BASE)
 set final_file $::env(TOUCHED_FINAL)
-puts "== base $base_file"
+puts "== $base_label, $base_file"
 read_db $base_file
 set base [ord::get_db_block]
 puts "== ECO database $final_file"
@@ -56,6 +50,17 @@ puts "== changed instances"
 set before [counted_cells $base]
 set after [counted_cells $block]
 set changes [cell_changes $before $after]
+set spares [lmap name [dict get $changes added] {
+  if {![string match $spare_prefix* $name]} continue
+  set name
+}]
+figure spare_cells_added [llength $spares]
+if {$spares_apart} {
+  dict set changes added [lmap name [dict get $changes added] {
+    if {$name in $spares} continue
+    set name
+  }]
+}
 set touched 0
 dict for {kind names} $changes {
   figure cells_$kind [llength $names]
@@ -66,7 +71,12 @@ set share [expr {100.0 * $touched / $base_count}]
 figure base_instances $base_count
 figure touched_instances $touched
 figure touched_pct [format %.2f $share]
-set summary [format "%d of the base's %d instances changed (%.2f%%)" $touched $base_count $share]
+set summary [format "%d of %d instances of %s changed (%.2f%%)" $touched $base_count $base_label $share]
+if {$spares_apart} {
+  append summary ", [llength $spares] spare cells apart"
+} elseif {[llength $spares]} {
+  append summary ", [llength $spares] spare cells among them"
+}
 if {$share > $touched_limit_pct} {
   fail [format "%s, above %.1f%%" $summary $touched_limit_pct]
 } else {
@@ -197,10 +207,18 @@ proc scan_connections {block} {
   }
   return $connections
 }
+# A flop that the ECO added (a spare) is in no chain as long as every scan pin and output of the base keeps its
+# source, so the comparison covers the base's pins.
 puts "== scan connections"
 set base_scan [scan_connections $base]
-set wrong [changed_states $base_scan [scan_connections $block]]
+set final_scan [scan_connections $block]
+set new_scan_pins [lmap pin [dict keys $final_scan] {
+  if {[dict exists $base_scan $pin]} continue
+  set pin
+}]
+set wrong [changed_states $base_scan [dict filter $final_scan script {pin source} {dict exists $base_scan $pin}]]
 figure scan_connections [dict size $base_scan]
+figure new_scan_pins [llength $new_scan_pins]
 if {[dict size $base_scan] == 0} {
   fail "no scan flop found in the base"
 } elseif {[llength $wrong]} {
@@ -212,7 +230,7 @@ if {[dict size $base_scan] == 0} {
 # record the figures
 if {[info exists ::env(TOUCHED_OUT)]} {
   set handle [open $::env(TOUCHED_OUT) w]
-  puts $handle "base $base_file, ECO $final_file[expr {$case ne "" ? ", edited by $case" : ""}]"
+  puts $handle "$base_label $base_file, ECO $final_file[expr {$case ne "" ? ", edited by $case" : ""}]"
   puts $handle [join $figures \n]
   dict for {kind names} $changes {
     foreach name [lsort $names] {
@@ -225,6 +243,7 @@ if {[llength $misses]} {
   puts "FAIL $check_name: [join $misses {; }]"
   exit 1
 }
-puts [format "PASS %s: %d instances changed (%.2f%% of the base), macros, pins and scan connections unchanged" \
-  $check_name $touched $share]
+puts [format "PASS %s: %d instances changed (%.2f%% of %s)%s, macros, pins and scan connections unchanged" \
+  $check_name $touched $share $base_label [expr {[llength $spares] ? ", [llength $spares] spare cells\
+  [expr {$spares_apart ? "apart" : "included"}]" : ""}]]
 exit 0

@@ -15,21 +15,7 @@ set pin_edges {
   core_clock   core_clk                        east
 }
 
-set figures {}
-set misses {}
-proc fail {message} {
-  puts "  FAIL $message"
-  lappend ::figures "FAIL $message"
-  lappend ::misses $message
-}
-proc pass {message} {
-  puts "  ok   $message"
-  lappend ::figures "ok   $message"
-}
-proc figure {name value} {
-  puts "  FIGURE $name $value"
-  lappend ::figures "FIGURE $name $value"
-}
+source scripts/own_check.tcl
 
 # Read the ceiling on cells from the locked limits
 set handle [open signoff/adrastea_sre.limits.toml]

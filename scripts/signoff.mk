@@ -23,8 +23,12 @@ define run_own_check
 	    $(OPENROAD) -no_init -no_splash -threads 2 -exit scripts/ir_macro_powers.tcl ;; \
 	  eco_touched) scripts/eco_touched $${TOUCHED_BASE:-$(2)} $(2) $$case_file ;; \
 	  fix_equiv) final=$(2); scripts/fix_equiv $(FIX_FLOW)/1_synth.v $${final%.odb}.v $$case_file ;; \
-	  fix_touched) TOUCHED_NAME=fix_touched TOUCHED_LIMIT_PCT=$(FIX_TOUCHED_PCT) \
+	  fix_touched) TOUCHED_NAME=fix_touched TOUCHED_LIMIT_PCT=$(FIX_TOUCHED_PCT) TOUCHED_SPARES=apart \
+	    TOUCHED_BASE_LABEL="the 1,100 MHz revision's final database" \
 	    scripts/eco_touched $${FIX_TOUCHED_START:-$(2)} $(2) $$case_file ;; \
+	  spare_cells) out=$(OWN_DIR)/spare_cells$${case_file:+_$$(basename $$case_file .tcl)}; mkdir -p $$out; \
+	    SPARE_DB=$(2) SPARE_CASE=$$case_file SPARE_OUT=$$out/spare_cells.txt \
+	    $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/spare_cells.tcl ;; \
 	esac 2>&1 | tee $(4) | grep --line-buffered -E '^(==|  FAIL|PASS|FAIL)'; \
 	grep -qE "^(PASS|FAIL) $(1):" $(4) || echo "FAIL $(1): no result, log in $(4)" | tee -a $(4)
 endef
@@ -72,7 +76,7 @@ own-checks-eco:
 # own changes against the 1,100 MHz revision's database that it started from, and eco_touched every change since
 # the base. Their rows in signoff/pending carry the prefix fix_.
 FIX_OWN_DIR ?= $(BUILD)/own_fix
-FIX_OWN_CHECKS := fix_equiv fix_touched eco_touched scan_shift reset_xcheck placed_figures ir_macro_powers
+FIX_OWN_CHECKS := fix_equiv fix_touched eco_touched spare_cells scan_shift reset_xcheck placed_figures ir_macro_powers
 FIX_TOUCHED_PCT := 0.5
 own-checks-fix: export FIX_TOUCHED_START = $(FIX_FLOW)/0_start.odb
 own-checks-fix: export TOUCHED_BASE = $(ECO_FLOW)/0_base.odb
@@ -96,6 +100,7 @@ own-checks-bad:
 	    own_eco_touched_*) check=eco_touched ;; \
 	    own_fix_touched_*) check=fix_touched ;; \
 	    own_fix_equiv_*) check=fix_equiv ;; \
+	    own_spare_cells_*) check=spare_cells ;; \
 	    *) echo "ERROR: no check for $$case"; exit 1 ;; \
 	  esac; \
 	  expected=$$(sed -n -e 's/^set expected_miss *"\(.*\)"/\1/p' -e 's/^# expected miss: *//p' $$case); \
@@ -103,7 +108,7 @@ own-checks-bad:
 	  echo "== $$case, expected to fail on '$$expected'"; \
 	  log=$(OWN_DIR)/bad/$$name.log; \
 	  db=$(OWN_DB); \
-	  case $$name in own_fix_*) db=$(FIX_FLOW)/6_final.odb ;; esac; \
+	  case $$name in own_fix_*|own_spare_*) db=$(FIX_FLOW)/6_final.odb ;; esac; \
 	  { $(call run_own_check,$$check,$$db,$$case,$$log); } > /dev/null; \
 	  result=$$(grep -E "^(PASS|FAIL) $$check:" $$log | tail -n 1); \
 	  echo "$$result"; \
@@ -118,28 +123,44 @@ own-checks-bad:
 # then the functional ECO revision from a copy of that revision's final database, and sign off all three with their
 # own checks. SIGNOFF_FLAGS passes options to the sign-off command, such as --record to renew runs/signoff.csv, or
 # --release to apply the release bars. The command refuses the two together (a release compares its figures with the
-# record), so make stops before the flow when both are given.
+# record), so make stops before the flow when both are given. The fix revision's sign-off takes SIGNOFF_FLAGS
+# without --release, since its equiv row in signoff/pending fails under the release bars.
 # Each sign-off runs in the background on SIGNOFF_CORES cores while the next revision is built, since none writes
-# what another reads; the last one runs alone. The own checks of a revision follow its sign-off, as ir_macro_powers
-# reads its power report. Every step runs even when an earlier one fails, and the run fails when any of them does.
+# what another reads. The fix build starts once the 1,100 MHz revision's views are written, beside the base's
+# sign-off, and the fix revision's sign-off runs alone at the end. The own checks of a revision follow its sign-off,
+# as ir_macro_powers reads its power report. Every step runs even when an earlier one fails.
+# make ends with status 0 only when each sign-off's verdict line matches its revision's expected verdict, and every
+# own check passes.
 # Each sub-make stands on a line of its own, so that make -n prints the other steps rather than running them.
 SIGNOFF_CORES ?= 7
+FIX_SIGNOFF_CORES ?= 14
 BASE_SIGNOFF := $(BUILD)/signoff/adrastea_sre
 ECO_SIGNOFF := $(BUILD)/signoff/adrastea_sre_eco
 FIX_SIGNOFF := $(BUILD)/signoff/adrastea_sre_fix
+FIX_SIGNOFF_FLAGS ?= $(filter-out --release,$(SIGNOFF_FLAGS))
+EXPECT_BASE := ^SIGNOFF PASS adrastea_sre:
+EXPECT_ECO := ^SIGNOFF PASS adrastea_sre_eco:
+# the fix revision is open on its equiv 'tool:' row alone
+EXPECT_FIX := ^SIGNOFF OPEN adrastea_sre_fix \(not signed off\): [0-9]+ passed; open: equiv;
 
-# Start a sign-off in the background: configuration, output folder
+# Start a sign-off in the background: configuration, output folder, flags, cores
 define background_signoff
 	@mkdir -p $(BUILD)/signoff; rm -f $(2).rc; \
 	echo "== signoff run $(1) in the background, log in $(2).log"; \
-	( signoff run $(1) --out $(2) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(2).log 2>&1; echo $$? > $(2).rc ) &
+	( signoff run $(1) --out $(2) -j $(4) $(3) > $(2).log 2>&1; echo $$? > $(2).rc ) &
 endef
 
-# Wait for a background sign-off and print its log: configuration, output folder
+# Wait for a background sign-off, print its log and hold its verdict line to the expected one: configuration,
+# output folder, expected verdict (an extended regular expression)
 define await_signoff
 	@while [ ! -e $(2).rc ]; do sleep 30; done; \
 	echo "== signoff run $(1)"; cat $(2).log; \
-	[ "$$(cat $(2).rc)" = 0 ] || touch $(OWN_DIR)/signoff.failed
+	if [ "$$(cat $(2).rc)" = 0 ] && grep -qE '$(3)' $(2).log; then \
+	  echo "== $(1): the verdict expected"; \
+	else \
+	  echo "ERROR: $(1) ended with status $$(cat $(2).rc), not with a verdict line matching '$(3)'"; \
+	  touch $(OWN_DIR)/signoff.failed; \
+	fi
 endef
 
 signoff:
@@ -150,18 +171,20 @@ signoff:
 	$(MAKE) --no-print-directory clean-flow
 	$(MAKE) --no-print-directory final || { echo "ERROR: the flow stopped before the final database"; \
 	  mkdir -p $(OWN_DIR); touch $(OWN_DIR)/signoff.failed; }
-	$(call background_signoff,signoff/adrastea_sre.toml,$(BASE_SIGNOFF))
+	$(call background_signoff,signoff/adrastea_sre.toml,$(BASE_SIGNOFF),$(SIGNOFF_FLAGS),$(SIGNOFF_CORES))
 	$(MAKE) --no-print-directory clean-eco
 	$(MAKE) --no-print-directory eco-final eco-views || { echo "ERROR: the ECO stopped before its final database"; \
 	  touch $(OWN_DIR)/signoff.failed; }
-	$(call await_signoff,signoff/adrastea_sre.toml,$(BASE_SIGNOFF))
-	$(call background_signoff,signoff/adrastea_sre_eco.toml,$(ECO_SIGNOFF))
 	$(MAKE) --no-print-directory clean-fix
 	$(MAKE) --no-print-directory fix-src fix-synth fix-final fix-views || { echo "ERROR: the functional ECO stopped \
 	  before its final database"; touch $(OWN_DIR)/signoff.failed; }
+	$(call await_signoff,signoff/adrastea_sre.toml,$(BASE_SIGNOFF),$(EXPECT_BASE))
+	$(call background_signoff,signoff/adrastea_sre_eco.toml,$(ECO_SIGNOFF),$(SIGNOFF_FLAGS),$(SIGNOFF_CORES))
 	$(MAKE) --no-print-directory own-checks OWN_DB=$(FLOW)/6_final.odb || touch $(OWN_DIR)/signoff.failed
-	$(call await_signoff,signoff/adrastea_sre_eco.toml,$(ECO_SIGNOFF))
+	$(call await_signoff,signoff/adrastea_sre_eco.toml,$(ECO_SIGNOFF),$(EXPECT_ECO))
 	$(MAKE) --no-print-directory own-checks-eco || touch $(OWN_DIR)/signoff.failed
-	signoff run signoff/adrastea_sre_fix.toml --out $(FIX_SIGNOFF) $(SIGNOFF_FLAGS) || touch $(OWN_DIR)/signoff.failed
+	$(call background_signoff,signoff/adrastea_sre_fix.toml,$(FIX_SIGNOFF),$(FIX_SIGNOFF_FLAGS),$(FIX_SIGNOFF_CORES))
+	$(call await_signoff,signoff/adrastea_sre_fix.toml,$(FIX_SIGNOFF),$(EXPECT_FIX))
 	$(MAKE) --no-print-directory own-checks-fix || touch $(OWN_DIR)/signoff.failed
-	@if [ -e $(OWN_DIR)/signoff.failed ]; then echo "make signoff failed, see above"; exit 1; fi
+	@if [ -e $(OWN_DIR)/signoff.failed ]; then echo "make signoff failed, see above"; exit 1; fi; \
+	echo "make signoff: every sign-off gave its expected verdict and every own check passed"

@@ -62,14 +62,18 @@ def port_name(bit):
     return bit.split("[")[0]
 
 
-def compare_points(new, final, options, failures):
-    # match registers by name, clock gates and macros by instance, ports by bit
+def compare_points(new, final, options, failures, unobservable):
+    # Match registers by name, clock gates and macros by instance, ports by bit. A register of FINAL alone whose
+    # output drives nothing (a spare flop) reaches no compare point, so it is listed and not compared.
     keys = []
+    unloaded = final.unloaded_registers()
     for key in sorted(set(new.compare) | set(final.compare)):
         if key[0] == "port" and port_name(key[1]) in options.test_output:
             continue
         if key not in final.compare:
             failures.append(f"{describe(key)} is only in NEW")
+        elif key not in new.compare and key[0] == "register" and key[1] in unloaded:
+            unobservable.add(key[1])
         elif key not in new.compare:
             failures.append(f"{describe(key)} is only in FINAL")
         elif key[0] == "register" and new.state_variable[key[1]] != final.state_variable[key[1]]:
@@ -173,8 +177,11 @@ def write_report(path, options, summary, plan, checks, cases, failures):
 
 
 def compare(options, graph, new, final, solver, failures):
-    keys = compare_points(new, final, options, failures)
+    unobservable = set()
+    keys = compare_points(new, final, options, failures, unobservable)
     log(f"{len(keys)} compare points: {kind_counts(keys)}")
+    if unobservable:
+        log(f"{len(unobservable)} registers of FINAL alone drive nothing and are not compared")
 
     # merge equivalent nodes of both netlists
     log("simulating and proving equivalent nodes")
@@ -194,7 +201,9 @@ def compare(options, graph, new, final, solver, failures):
                f"Equal in simulation only: {len(simulated)}.",
                f"Different: {len(different)}.",
                f"Nodes merged by structure: {sweep.merged_by_structure}. Pairs proved by SAT: {sweep.proved}. "
-               f"Pairs refuted: {sweep.refuted}. Pairs undecided: {sweep.undecided}."]
+               f"Pairs refuted: {sweep.refuted}. Pairs undecided: {sweep.undecided}.",
+               f"Registers of FINAL alone that drive nothing, not compared: {len(unobservable)}."]
+    summary += [f"  not compared: register {name}" for name in sorted(unobservable)]
     summary += [f"  not proved: {describe(key)}" for key in simulated]
     changed = {}
     for key, confirmed, leaves in different:

@@ -225,6 +225,16 @@ class Circuit:
         for bit in netlist.port_bits("output"):
             self.compare[("port", bit)] = self.node_of(bit)
 
+    def unloaded_registers(self):
+        # registers whose outputs drive no cell, port or assign
+        unloaded = set()
+        for key, name in self.registers.items():
+            outputs = [net for pin, net in self.pin_nets[name].items()
+                       if self.library[self.netlist.instances[name].master].pins[pin] == "output"]
+            if not any(self.loads.get(net) for net in outputs):
+                unloaded.add(key)
+        return unloaded
+
     def state_function(self, function, cell):
         # turn the first state variable into the register's leaf and the second into its complement
         if id(function) not in self.state_functions:
