@@ -40,13 +40,14 @@ flow_steps() {
 flow_steps > "$LOGS/flow_steps.log" 2>&1 &
 flow_pid=$!
 
-# The fix revision's patched sources, their model tests and sign-off, and its new cases failing on release 1.0's
-# RTL. They run beside the other steps too.
+# The fix revision's patched sources, their model tests and bench, and its new cases failing on release 1.0's RTL.
+# They run beside the other steps too. The fix revision's mutants and coverage repeat the base's on nearly the same
+# RTL and take most of an hour, so they run in its full sign-off under make signoff.
 fix_steps() {
   step fix-src make fix-src BUILD="$BUILD"
   step fix-model-tests python3 -m pytest -q "$BUILD/adrastea_sre_fix/src/model/tests"
-  step signoff-fix-function signoff run signoff/adrastea_sre_fix.toml --only lock,design,bench,mutants,coverage \
-    -j 4 --out "$BUILD/signoff/ci-fix-function"
+  step signoff-fix-bench signoff run signoff/adrastea_sre_fix.toml --only lock,design,bench \
+    -j 4 --out "$BUILD/signoff/ci-fix-bench"
   step fix-bench-1.0 make fix-bench-1.0 BUILD="$BUILD"
   echo "$passed $failed $failures" > "$LOGS/fix.result"
 }
