@@ -188,7 +188,7 @@ index 3f8a809..e247147 100644
    endtask
  
 diff --git a/tb/adrastea_sre_tests.svh b/tb/adrastea_sre_tests.svh
-index 5ff9dd5..99cd1ff 100644
+index 5ff9dd5..e5ddc7d 100644
 --- a/tb/adrastea_sre_tests.svh
 +++ b/tb/adrastea_sre_tests.svh
 @@ -251,6 +251,45 @@
@@ -396,26 +396,119 @@ index 5ff9dd5..99cd1ff 100644
      apb_expect(REG_ID, BLOCK_ID, 32'hFFFF_FFFF, "ID after the APB reset in test mode");
      repeat (8) @(posedge apb_clk);
      #(2.0);
-@@ -1651,6 +1735,7 @@
+@@ -1513,6 +1597,38 @@
+                  $sformatf("ch%0d entries at times 7FFFFFF and 8000000 read back in full", c));
+   endtask
+ 
++  // Read LOG_DATA_HI and time its pointer advance
++  // LOG_RD_PTR and the unread count move on the fifth core edge after the APB
++  // edge that takes the setup phase, past two synchronizer flops, the decode
++  // and the advance pulse. An answer later than usual means that the slave
++  // held the request back, which would make the time wrong.
++  task automatic read_log_high(int c, output logic [31:0] high, output realtime advanced);
++    realtime request_time;
++    realtime advance_time;
++    longint request_cycle;
++    int edges;
++    fork
++      reg_read(c, CH_LOG_DATA_HI, high);
++      begin
++        wait (apb_psel);
++        @(posedge apb_clk);
++        request_time = $realtime;
++        request_cycle = apb_cyc;
++        edges = 0;
++        while (edges < 5) begin
++          @(posedge core_clk);
++          if ($realtime > request_time) edges++;
++        end
++        advance_time = $realtime;
++      end
++    join
++    advanced = advance_time;
++    if (apb_done_cycle - request_cycle > 4) begin
++      fail($sformatf("log burst: LOG_DATA_HI answered %0d APB cycles after its setup edge, over 4",
++                     apb_done_cycle - request_cycle));
++    end
++  endtask
++
+   task automatic test_log();
+     int c = 1;
+     logic [19:0] w0;
+@@ -1535,6 +1651,11 @@
+     int low_reads;
+     int high_reads;
+     int unread_before;
++    realtime high_advanced [$];
++    realtime advanced;
++    realtime last_write;
++    int late_highs;
++    int expected_unread;
+     longint events;
+     longint written;
+     longint last_stamp;
+@@ -1651,8 +1772,11 @@
      clear_register(c, CH_CNT_LOG_OVERFLOW);
      clear_register(c, CH_CNT_SET_DROP);
      apb_write(REG_IRQ_STATUS, 32'h3F);
 +    apb_write(REG_IRQ_ENABLE, 32'h3F);
      reg_read(c, CH_LOG_WR_PTR, pointers);
      unread_before = pointers[16:8];
++    sre_log_hooks_pkg::log_watch_path = $sformatf("u_channel%0d.u_errlog.", c);
++    sre_log_hooks_pkg::log_watch_writes = 0;
  
-@@ -1706,7 +1791,9 @@
+     burst = 1100;
+     issued = 0;
+@@ -1681,7 +1805,8 @@
+           low_reads++;
+           reg_read(c, CH_LOG_DATA_LO, low);
+           low_reads++;
+-          reg_read(c, CH_LOG_DATA_HI, high);
++          read_log_high(c, high, advanced);
++          high_advanced.push_back(advanced);
+           high_reads++;
+           entry = {high, low};
+           if (!(((entry[34:32] == KIND_SET_FULL) && ((entry[19:0] == hot[0]) || (entry[19:0] == hot[1]))) ||
+@@ -1699,6 +1824,7 @@
+     reg_read(c, CH_CNT_LOG_OVERFLOW, overflow);
+     reg_read(c, CH_LOG_WR_PTR, pointers);
+     reg_read(c, CH_LOG_RD_PTR, read_pointer);
++    sre_log_hooks_pkg::log_watch_path = "";
+     reg_read(c, CH_CNT_SET_DROP, set_drops);
+     events = burst;
+     written = longint'(pointers[16:8]) - unread_before + high_reads + overflow;
+@@ -1706,8 +1832,28 @@
                     events, written, lost, overflow, low_reads, high_reads, pointers[16:8]));
      if (written + lost != events) fail($sformatf("log burst: %0d written and %0d lost for %0d events", written, lost, events));
      if ((low_reads >= 10) && (lost == 0)) fail("log burst: no entry lost although APB reads took the log port ten times");
 -    if ((overflow > 0) && ((pointers[16:8] != 256) || (read_pointer[7:0] != pointers[7:0]))) begin
-+    // After an overflow the log is full, or one short when a high read came after the last entry. The reader
-+    // stops 10 cycles after the last read is issued, so either order can occur.
-+    if ((overflow > 0) && ((pointers[16:8] < 255) || (pointers[7:0] - read_pointer[7:0] != pointers[15:8]))) begin
-       fail($sformatf("log burst: after overflow LOG_WR_PTR %05h and LOG_RD_PTR %02h", pointers, read_pointer));
+-      fail($sformatf("log burst: after overflow LOG_WR_PTR %05h and LOG_RD_PTR %02h", pointers, read_pointer));
++    if (sre_log_hooks_pkg::log_watch_writes != written) begin
++      fail($sformatf("log burst: %0d writes seen at the log RAM, %0d by the pointers and counters",
++                     sre_log_hooks_pkg::log_watch_writes, written));
++    end
++
++    // Unread entries after an overflow
++    // The log stays full while the burst writes, so each high read whose
++    // advance lands after the last log write leaves one entry fewer. An
++    // advance in the cycle of a write leaves the log full, since the write
++    // takes the freed place instead of overwriting. The reader stops 10
++    // cycles after the last read is issued, so either order can occur.
++    last_write = sre_log_hooks_pkg::log_watch_time;
++    late_highs = 0;
++    foreach (high_advanced[index]) begin
++      if (high_advanced[index] > last_write) late_highs++;
++    end
++    expected_unread = 256 - late_highs;
++    note($sformatf("log burst: last log write at %0.3f ns, then %0d of %0d high reads, %0d unread expected",
++                   last_write, late_highs, high_reads, expected_unread));
++    if ((overflow > 0) && ((pointers[16:8] != expected_unread) || (pointers[7:0] - read_pointer[7:0] != pointers[15:8]))) begin
++      fail($sformatf("log burst: after overflow LOG_WR_PTR %05h and LOG_RD_PTR %02h, expected %0d unread",
++                     pointers, read_pointer, expected_unread));
      end
      if (set_drops != events) fail($sformatf("log burst: CNT_SET_DROP %0d for %0d returns into a full set", set_drops, events));
-@@ -1742,6 +1829,17 @@
+     apb_read(REG_IRQ_STATUS, value);
+@@ -1742,6 +1888,17 @@
    logic [319:0] vector_ops [0:4095];
    logic [271:0] vector_lines [0:4095];
  
@@ -433,7 +526,7 @@ index 5ff9dd5..99cd1ff 100644
    task automatic replay(string name);
      logic [319:0] op;
      logic [7:0] opcode;
-@@ -1754,10 +1852,10 @@
+@@ -1754,10 +1911,10 @@
        vector_ops[index] = '1;
        vector_lines[index] = '1;
      end
@@ -447,7 +540,7 @@ index 5ff9dd5..99cd1ff 100644
        return;
      end
      for (int ch = 0; ch < 2; ch++) vector_expect[ch].delete();
-@@ -1831,6 +1929,7 @@
+@@ -1831,6 +1988,7 @@
        if (scenario > 0) begin
          pulse_core_reset(8);
          wait_ready("vectors");
@@ -455,6 +548,58 @@ index 5ff9dd5..99cd1ff 100644
          for (int c = 0; c < 2; c++) clear_device(c);
        end
        replay(names[scenario]);
+diff --git a/tb/models/fakeram_256x64.sv b/tb/models/fakeram_256x64.sv
+index 86d2d18..be0b94a 100644
+--- a/tb/models/fakeram_256x64.sv
++++ b/tb/models/fakeram_256x64.sv
+@@ -9,6 +9,12 @@
+ // log_stamp_value in bits 63:36, the time of a log entry, and then adds one
+ // to log_stamp_value. The path is matched as text, so that the RTL and a
+ // netlist with escaped names both find it.
++//
++// Error log write watch
++// Set log_watch_path in the same way, and clear log_watch_writes. Each
++// write of that fakeram_256x64 then adds one to log_watch_writes and puts
++// its time in log_watch_time, so the bench can order the log writes
++// against its own register reads.
+ /* verilator lint_off DECLFILENAME */
+ package sre_log_hooks_pkg;
+ 
+@@ -17,6 +23,11 @@ package sre_log_hooks_pkg;
+   int          log_stamp_count = 0;
+   string       log_stamp_path = "";
+   logic [27:0] log_stamp_value = '0;
++
++  // Off while log_watch_path is empty
++  string       log_watch_path = "";
++  longint      log_watch_writes = 0;
++  realtime     log_watch_time = 0;
+   /* verilator lint_on PROCASSINIT */
+ 
+   function automatic bit log_path_matches(string path, string part);
+@@ -43,6 +54,9 @@ module fakeram_256x64 (
+   import sre_log_hooks_pkg::log_stamp_path;
+   import sre_log_hooks_pkg::log_stamp_value;
+   import sre_log_hooks_pkg::log_path_matches;
++  import sre_log_hooks_pkg::log_watch_path;
++  import sre_log_hooks_pkg::log_watch_writes;
++  import sre_log_hooks_pkg::log_watch_time;
+ 
+   // Not initialized, so the simulator sets the power-up contents
+   logic [63:0] mem [256];
+@@ -70,6 +84,12 @@ module fakeram_256x64 (
+         log_stamp_count = log_stamp_count - 1;
+         /* verilator lint_on BLKSEQ */
+       end
++      if (log_path_matches(instance_path, log_watch_path)) begin
++        /* verilator lint_off BLKSEQ */
++        log_watch_writes = log_watch_writes + 1;
++        log_watch_time = $realtime;
++        /* verilator lint_on BLKSEQ */
++      end
+     end else if (ce_in) begin
+       rd_out <= mem[addr_in];
+     end
 diff --git a/tb/vectors/patch.ops.hex b/tb/vectors/patch.ops.hex
 index 8a3a4be..88414d3 100644
 --- a/tb/vectors/patch.ops.hex
