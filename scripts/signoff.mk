@@ -125,15 +125,15 @@ own-checks-bad:
 # --release to apply the release bars. The command refuses the two together (a release compares its figures with the
 # record), so make stops before the flow when both are given. The fix revision's sign-off takes SIGNOFF_FLAGS
 # without --release, since its equiv row in signoff/pending fails under the release bars.
-# Each sign-off runs in the background on SIGNOFF_CORES cores while the next revision is built, since none writes
-# what another reads. The fix build starts once the 1,100 MHz revision's views are written, beside the base's
-# sign-off, and the fix revision's sign-off runs alone at the end. The own checks of a revision follow its sign-off,
-# as ir_macro_powers reads its power report. Every step runs even when an earlier one fails.
+# Each sign-off runs in the background while the next revision is built, since none writes what another reads,
+# and starts once the sign-off before it has ended, so that two never share the cores. The fix build starts once
+# the 1,100 MHz revision's views are written, beside the base's sign-off. The own checks of a revision follow its
+# sign-off, as ir_macro_powers reads its power report. Every step runs even when an earlier one fails.
 # make ends with status 0 only when each sign-off's verdict line matches its revision's expected verdict, and every
 # own check passes.
 # Each sub-make stands on a line of its own, so that make -n prints the other steps rather than running them.
 SIGNOFF_CORES ?= 7
-FIX_SIGNOFF_CORES ?= 14
+FIX_SIGNOFF_CORES ?= 10
 BASE_SIGNOFF := $(BUILD)/signoff/adrastea_sre
 ECO_SIGNOFF := $(BUILD)/signoff/adrastea_sre_eco
 FIX_SIGNOFF := $(BUILD)/signoff/adrastea_sre_fix
@@ -141,13 +141,15 @@ FIX_SIGNOFF_FLAGS ?= $(filter-out --release,$(SIGNOFF_FLAGS))
 EXPECT_BASE := ^SIGNOFF PASS adrastea_sre:
 EXPECT_ECO := ^SIGNOFF PASS adrastea_sre_eco:
 # the fix revision is open on its equiv 'tool:' row alone
-EXPECT_FIX := ^SIGNOFF OPEN adrastea_sre_fix \(not signed off\): [0-9]+ passed; open: equiv;
+EXPECT_FIX := ^SIGNOFF OPEN adrastea_sre_fix \(not signed off\): [0-9]+ passed; open: equiv(;|$$)
 
-# Start a sign-off in the background: configuration, output folder, flags, cores
+# Start a sign-off in the background: configuration, output folder, flags, cores, and the status file of a sign-off
+# that it waits for (may be empty)
 define background_signoff
 	@mkdir -p $(BUILD)/signoff; rm -f $(2).rc; \
-	echo "== signoff run $(1) in the background, log in $(2).log"; \
-	( signoff run $(1) --out $(2) -j $(4) $(3) > $(2).log 2>&1; echo $$? > $(2).rc ) &
+	echo "== signoff run $(1) in the background$(if $(5), once $(5) is written), log in $(2).log"; \
+	( $(if $(5),while [ ! -e $(5) ]; do sleep 30; done;) \
+	  signoff run $(1) --out $(2) -j $(4) $(3) > $(2).log 2>&1; echo $$? > $(2).rc ) &
 endef
 
 # Wait for a background sign-off, print its log and hold its verdict line to the expected one: configuration,
@@ -171,19 +173,19 @@ signoff:
 	$(MAKE) --no-print-directory clean-flow
 	$(MAKE) --no-print-directory final || { echo "ERROR: the flow stopped before the final database"; \
 	  mkdir -p $(OWN_DIR); touch $(OWN_DIR)/signoff.failed; }
-	$(call background_signoff,signoff/adrastea_sre.toml,$(BASE_SIGNOFF),$(SIGNOFF_FLAGS),$(SIGNOFF_CORES))
+	$(call background_signoff,signoff/adrastea_sre.toml,$(BASE_SIGNOFF),$(SIGNOFF_FLAGS),$(SIGNOFF_CORES),)
 	$(MAKE) --no-print-directory clean-eco
 	$(MAKE) --no-print-directory eco-final eco-views || { echo "ERROR: the ECO stopped before its final database"; \
 	  touch $(OWN_DIR)/signoff.failed; }
+	$(call background_signoff,signoff/adrastea_sre_eco.toml,$(ECO_SIGNOFF),$(SIGNOFF_FLAGS),$(SIGNOFF_CORES),$(BASE_SIGNOFF).rc)
 	$(MAKE) --no-print-directory clean-fix
 	$(MAKE) --no-print-directory fix-src fix-synth fix-final fix-views || { echo "ERROR: the functional ECO stopped \
 	  before its final database"; touch $(OWN_DIR)/signoff.failed; }
+	$(call background_signoff,signoff/adrastea_sre_fix.toml,$(FIX_SIGNOFF),$(FIX_SIGNOFF_FLAGS),$(FIX_SIGNOFF_CORES),$(ECO_SIGNOFF).rc)
 	$(call await_signoff,signoff/adrastea_sre.toml,$(BASE_SIGNOFF),$(EXPECT_BASE))
-	$(call background_signoff,signoff/adrastea_sre_eco.toml,$(ECO_SIGNOFF),$(SIGNOFF_FLAGS),$(SIGNOFF_CORES))
 	$(MAKE) --no-print-directory own-checks OWN_DB=$(FLOW)/6_final.odb || touch $(OWN_DIR)/signoff.failed
 	$(call await_signoff,signoff/adrastea_sre_eco.toml,$(ECO_SIGNOFF),$(EXPECT_ECO))
 	$(MAKE) --no-print-directory own-checks-eco || touch $(OWN_DIR)/signoff.failed
-	$(call background_signoff,signoff/adrastea_sre_fix.toml,$(FIX_SIGNOFF),$(FIX_SIGNOFF_FLAGS),$(FIX_SIGNOFF_CORES))
 	$(call await_signoff,signoff/adrastea_sre_fix.toml,$(FIX_SIGNOFF),$(EXPECT_FIX))
 	$(MAKE) --no-print-directory own-checks-fix || touch $(OWN_DIR)/signoff.failed
 	@if [ -e $(OWN_DIR)/signoff.failed ]; then echo "make signoff failed, see above"; exit 1; fi; \
