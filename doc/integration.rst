@@ -12,8 +12,8 @@ sign-off, unless stated. Release run R11 rebuilt commit f9fce36 from an empty bu
 exactly (the same stage logs and views). Both revisions are signed off with the release bars (SIGNOFF PASS of
 ``signoff run --release`` on R11's build). Release run R12 rebuilt all three revisions from a clean clone of commit
 25872f6 in one ``make signoff`` with the release bars and reproduced R10 and the fix revision's run F1 exactly: the
-base and ECO revisions gave SIGNOFF PASS again; the fix revision is not signed off (section Open items). The open
-items are listed at the end.
+base and ECO revisions gave SIGNOFF PASS again; the fix revision is not signed off (section Open items). Run F2
+added the fix revision's spare cells on a copy of R12's build. The open items are listed at the end.
 
 Outline and pins
 ----------------
@@ -377,15 +377,59 @@ port budgets of the ECO revision hold for it, and it runs ``core_clk`` at 909 ps
 The change is a functional ECO on a copy of the ECO revision's routed database. ``make fix-src`` applies
 ``eco/fix/rtl.patch`` and ``eco/fix/bench.patch`` to a copy of the RTL, bench and reference model in the build
 folder, and ``make fix-final fix-views`` synthesizes the patched RTL, plans the patch (``eco/fix/plan.py``), applies
-it to the database, and writes the GDS and the views under ``build/adrastea_sre_fix``. The committed LEF and Liberty
+it to the database, adds the spare cells (``eco/fix/spares.tcl``), and writes the GDS and the views under
+``build/adrastea_sre_fix``. The committed LEF and Liberty
 are under ``views/adrastea_sre_fix``.
 
-Later functional changes
-~~~~~~~~~~~~~~~~~~~~~~~~
+Spare cells
+~~~~~~~~~~~
 
-The layout of release 1.0 holds no spare cells. Any later functional change therefore adds cells in the rows and
-routes their nets on every layer, as the fix revision does, so it is an all-layer ECO and needs new masks for every
-layer. A metal-only change is not possible on this layout.
+The layouts of release 1.0 hold no spare cells, so a functional change of either of them adds cells in the rows and
+routes their nets on every layer, as the fix revision does, which needs new masks for every layer.
+
+The fix revision (release 1.1) carries 54 groups of spare cells, 702 cells in all, so that a later change of the
+1,100 MHz stepping can be made in metal only, as long as the gates of the groups near the logic that it changes are
+enough for it. Each group holds two NAND2, two NOR2, two inverters, an AOI22, an OAI22, an XOR2, a buffer, two scan
+flip-flops and a tie cell, each of the LVT master of its function that the design uses most (the plan, section
+Spare cells). The groups stand on a grid of 6 by 9 points at a pitch of 21.456 by 20.220 um over the core, and
+every standard cell lies within 21.9 um (Manhattan) of a group's centre (own check ``spare_cells``, run F2).
+
+Every name starts with ``spare_`` and gives the group's grid row and column, then the kind and its index, for
+example ``spare_r03c02_nand21``. The group's tie cell is ``spare_r03c02_tie_lo`` and drives the net
+``spare_r03c02_low``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - State in the fix revision
+   * - Gate and flip-flop inputs
+     - Tied low by the group's ``TIELOx1``
+   * - Flip-flop clock, scan input and scan enable
+     - Tied low as well: the flops are on no clock tree and in no scan chain
+   * - Outputs
+     - Open
+   * - Supplies
+     - On ``VDD`` and ``VSS``, as every cell
+
+The gates, the tie cells and the tie nets are marked dont_touch in the database, so no repair removes or resizes
+them. The flops are left free, because a dont_touch flop stops the clock tree builder.
+
+A metal-only change of the fix revision is made on a copy of its final database, with every cell where it is:
+
+1. Clear dont_touch on each spare that you use and on its group's tie net (``setDoNotTouch 0``).
+2. Start the incremental route (``global_route -start_incremental``), disconnect the spare's inputs from the tie
+   net and connect them and its output to the nets of the change. A flop takes the clock net of a register beside
+   it, and keeps its scan enable low unless you stitch it into a chain.
+3. Destroy the wires of every net whose pins changed (``odb::dbWire_destroy``), end the incremental route
+   (``global_route -end_incremental``) and run ``detailed_route``. Run no placement step, and leave the fill in
+   place.
+4. Sign the change off with a configuration whose ``[frozen]`` table keeps ``base_layers`` with ``ports``,
+   ``pins``, ``pin_order``, ``outline`` and ``placement``, which holds every cell and fill cell in its place, so
+   only the metal and via layers can differ from the fix revision's masks.
+
+The router can also move wires of untouched nets near the change, which stays a metal-only change. No metal-only
+change has been made on this layout yet.
 
 Open items
 ----------
@@ -406,10 +450,14 @@ Open items
        configurations
      - Closed: SIGNOFF PASS of both with the release bars; no row in ``signoff/pending``
    * - Fix revision at 909 ps
-     - run F1 on R11's database, reproduced by R12: setup +5.1 ps at SS, hold +3.0 ps at FF, 43 instances touched
-       (0.07%), every own check passes, 30 sign-off checks pass (SIGNOFF OPEN without the release bars)
+     - run F1 on R11's database, reproduced by R12, and run F2 with the spare cells: setup +5.0 ps at SS and hold
+       +2.9 ps at FF by the flow's own timing, 43 instances touched by the fix (0.07%), every own check passes
      - Open: the sign-off's equiv leaves 19 registers undecided ('tool:' row in ``signoff/pending``, the own check
        ``fix_equiv`` proves them); not signed off
+   * - Spare cells of the fix revision
+     - run F2: 54 groups, 702 cells (1.07%), every standard cell within 21.92 um of a group, 0 router markers
+     - Closed: own check ``spare_cells`` passes; no metal-only change made yet
    * - Release 1.1
-     - run R12: one ``make signoff SIGNOFF_FLAGS=--release`` of a clean clone of 25872f6, all three revisions
-     - Open: base and ECO SIGNOFF PASS with the release bars, every own check passes; the fix revision gave SIGNOFF FAIL with them, on equiv alone, so release 1.1 is not released
+     - run R12 rebuilt the three revisions of 25872f6 (before the spares) with base and ECO SIGNOFF PASS with the
+       release bars
+     - Open: the one clean ``make signoff`` of the revision with the spare cells has not run

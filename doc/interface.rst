@@ -245,6 +245,11 @@ The APB port is an APB3 slave on ``apb_clk`` with ``apb_psel``, ``apb_penable``,
 register lies in the ``core_clk`` domain, so an access waits in the access phase until the core side has answered. An
 access takes from 4 to about 8 ``apb_clk`` cycles. ``apb_prdata`` is 0 except in the last cycle of a read.
 
+A read of ``LOG_DATA_HI`` advances ``LOG_RD_PTR`` on the fifth rising edge of ``core_clk`` after the rising edge of
+``apb_clk`` that samples ``apb_psel`` of that access, when the access is answered within 4 ``apb_clk`` cycles. A log
+write on the same edge takes the place that the advance frees, so the log stays full. A log write on a later edge
+into a full log overwrites the oldest entry.
+
 ``irq`` is a level on ``apb_clk``: the OR of the bits of ``IRQ_STATUS`` that ``IRQ_ENABLE`` selects, synchronized into
 the APB domain. In the fix revision ``IRQ_ENABLE`` resets to 0, so ``irq`` stays low after a core reset until
 software enables its sources, even when ``IRQ_STATUS`` has bits set.

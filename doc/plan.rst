@@ -597,6 +597,61 @@ failing test, written in its commit.
    * - Core
      - 128.736 by 181.980 um, with a 2.16 um margin, at 54.0% starting utilization
 
+Spare cells
+~~~~~~~~~~~
+
+The fix revision carries groups of spare cells, so that a later change of the 1,100 MHz stepping can be made in
+metal only. Release 1.0's revisions have none. Each group holds the cells below, each of the LVT master of its
+function that the design uses most, and one ``TIELOx1`` that ties every input of the group low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Master
+     - In a group
+   * - NAND2
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+   * - NOR2
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+   * - Inverter
+     - ``INVx1_ASAP7_75t_L``
+     - 2
+   * - AOI22
+     - ``AOI22x1_ASAP7_75t_L``
+     - 1
+   * - OAI22
+     - ``OAI22x1_ASAP7_75t_L``
+     - 1
+   * - XOR2
+     - ``XOR2x2_ASAP7_75t_L``
+     - 1
+   * - Buffer
+     - ``BUFx2_ASAP7_75t_L``
+     - 1
+   * - Scan flip-flop
+     - ``SDFHx1_ASAP7_75t_L`` (the scan swap's twin of ``DFFHQNx1``)
+     - 2
+   * - Tie cell
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+
+The groups stand on a grid over the core. Along each side the core is split into the whole number of grid cells
+nearest to a 20 um pitch: 128.736 / 20 gives 6 columns of 21.456 um, and 181.980 / 20 gives 9 rows of 20.220 um.
+A group stands at the middle of each grid cell, so on a full grid no point of the core is more than half a pitch
+from a group along each axis, which is (21.456 + 20.220) / 2 = 20.8 um Manhattan, the core edges included.
+Fourteen of the 54 points fall on a shadow bank, a repair queue, an error log or the halo around one. Those groups
+take the free sites nearest to their point, along the macro's edge, so the cell channels beside the macros are
+served as well, and a cell there can be somewhat farther from its group than the full-grid bound. The
+specification's reach is about 25 um, which leaves about 4 um for that. The own check ``spare_cells`` measures the
+reach on the final layout: 21.92 um in run F2.
+
+The 54 groups hold 702 cells with their tie cells, 1.07% of the instances. A pitch of 18.4 um (7 by 10 points) with
+the points on macros dropped was tried first: it gave 54 groups too, but the channel between the third and fourth
+shadow bank of each half lost both of its neighbouring groups, and 1,020 cells there lay up to 36.3 um from a group.
+
 Power grid
 ----------
 
