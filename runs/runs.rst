@@ -417,3 +417,15 @@ Each run has a short record beside this file.
      - 0 router markers; base and ECO SIGNOFF PASS; fix not signed off (equiv open)
      - 10,063 cells
      - ``r12_release_run.rst``
+   * - F2
+     - 84bafca (fix revision with spare cells, on a copy of R12's build)
+     - functional patch again (byte-identical), 54 spare groups (702 cells, 73 nets rerouted), GDS and views,
+       sign-off with ``--record`` and own checks
+     - 65,429
+     - +5.0 at 909 ps (SS)
+     - 0
+     - +2.9 (FF)
+     - 0
+     - 0 router markers, no antenna violation; equiv leaves 19 registers undecided
+     - 10,063 cells
+     - ``f2_spare_cells.rst``

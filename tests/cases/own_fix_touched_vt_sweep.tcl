@@ -5,7 +5,7 @@ set design_edit {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
-    if {![string match *_ASAP7_75t_L [$master getName]]} continue
+    if {![string match *_ASAP7_75t_L [$master getName]] || [$inst isDoNotTouch]} continue
     if {[incr index] % 100 == 0} {
       set twin [$final_db findMaster [string range [$master getName] 0 end-1]SL]
       if {$twin ne "NULL"} {
