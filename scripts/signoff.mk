@@ -88,6 +88,7 @@ own-checks-fix:
 	$(call own_checks,$(FIX_OWN_CHECKS),$(FIX_FLOW)/6_final.odb,$(FIX_OWN_DIR),fix_)
 
 # Show that each own check fails on its bad inputs in tests/cases, and for the reason that the case names
+own-checks-bad: export FIX_TOUCHED_START = $(FIX_FLOW)/0_start.odb
 own-checks-bad:
 	@mkdir -p $(OWN_DIR)/bad
 	@for case in tests/cases/own_*; do \
