@@ -104,6 +104,92 @@ The own checks on F2's final database (``make own-checks-fix``):
    PASS eco_touched: 799 instances changed (1.23% of the base), 702 spare cells included, macros, pins and scan connections unchanged
    PASS spare_cells: 54 groups of 13 cells (1.07% of the instances), every cell within 21.92 um of a group, inputs tied, outputs open
    PASS placed_figures: SLVT 0.2%, 65429 cells (1.39 of the estimate), pins on their edges, flat
+   PASS scan_shift: 17 chains shift their length and content
+   PASS reset_xcheck: 33 control bits known over 4264 core and 400 APB cycles after reset
+   PASS ir_macro_powers: worst drop within 2.0% on VDD and VSS with the specified macro powers
+   OWN CHECKS PASS
+
+``make own-checks-bad`` then showed every own check failing on its bad inputs, the three new ones among them:
+``spare_cells`` on a spare NAND2 driving its group's inverter (``spare outputs connected``) and on the groups of
+one grid column removed (1,774 cells over 25 um, the farthest at 32.5 um), and ``fix_equiv`` on an added register
+that drives a buffer (``register probe_register (next state) is only in FINAL``), which the spare flops' rule must
+not let through.
 
 The farthest standard cell from a group is a tie cell at the pin face of channel 0's repair queue, 21.92 um
 from the nearest group, within the 25 um that the specification asks for.
+
+Sign-off
+--------
+
+``signoff run signoff/adrastea_sre_fix.toml --record`` on F2's build (12 cores, 3,760 s for its longest check):
+
+.. code-block:: text
+
+   FAIL  rebuilt      1 of 4 items passed, 8 s
+           fail views/adrastea_sre_fix/adrastea_sre_SS.lib: 7 entries differ from build/adrastea_sre_fix/views/adrastea_sre_SS.lib: adrastea_sre/core_clk/capacitance (18.3552 against 18.5816), ...
+   PASS  frozen       7 of 7 items passed, 465 s
+           note: clock_tree: frozen.except allows 108 changes
+           note: placement: frozen.except allows 19 changes
+   PASS  electrical   13 of 13 items passed, 557 s
+   PASS  slack        39 of 39 items passed, 560 s
+   PASS  lvs          7 of 7 items passed, 608 s
+   PASS  ir           2 of 2 items passed, 2905 s
+   PASS  drc          3 of 3 items passed, 2957 s
+   PASS  mutants      2 of 2 items passed, 3036 s
+   OPEN  equiv        5 of 6 items passed, 3212 s
+           error registers: 19 of 12807 registers' next states are undecided: u_channel0.sh_update_way[0], ...
+   PASS  clocks       16 of 16 items passed, 3753 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL adrastea_sre_fix (not signed off): 28 passed; failed: rebuilt; open: equiv; not applicable: antenna, levels, faults, record
+
+The committed Liberty views were F1's, and the spares' wiring changed the clock pin's capacitance and a few port
+arcs by up to 2 ps. The views that ``make fix-views`` wrote on F2 are now committed under
+``views/adrastea_sre_fix``, and ``signoff run --only rebuilt`` then passed (4 of 4). The full sign-off was not run
+again after that. The equiv item is the same 'tool:' row as in F1, with the same 19 registers undecided, and
+neither the spare gates nor the 108 spare flops gave it a new item.
+
+A first sign-off of F2 failed frozen on clock_tree, which counted the 108 spare flops as added flops although their
+clock pins are tied low and no clock net reaches them. The fix revision's ``[frozen]`` table now lists ``spare_*``
+among its exceptions with that reason, and frozen passes. The spares needed no other entry: the crossings, structure
+and electrical checks passed with them, and the sign-off's own notes say that neither Liberty nor the SDC limits
+fanout, so the tie nets of 29 loads each are within every limit that applies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - F1
+     - F2
+   * - Setup slack, SS, 909 ps
+     - +5.1 ps
+     - +5.0 ps
+   * - Hold slack, FF
+     - +3.0 ps
+     - +2.9 ps
+   * - Port registers from the mean, SS
+     - 31.8 ps
+     - 31.8 ps
+   * - Clock-pin slew, TT
+     - 34.7 ps
+     - 34.7 ps
+   * - IR drop, VDD and VSS (macros at their Liberty power, an estimate)
+     - 1.26%, 1.05%
+     - 1.26% (8.85 mV), 1.05% (7.36 mV)
+   * - Power at the workload, TT (an estimate)
+     - 95.7 mW
+     - 95.7 mW
+   * - Standard-cell area
+     - 10,063 um2
+     - 10,157 um2
+   * - Wire length
+     - 680,013 um
+     - 680,531 um
+   * - Mutants caught
+     - 29 of 30
+     - 29 of 30 (the survivor is ``u_apb.start``, as before)
+
+The sign-off's bench, gate-level runs, mutants and coverage ran with the fix bench's new log burst check, which
+expects 255 unread entries at 909 ps, and passed.
+
+Not done in F2: the clean ``make signoff`` of all three revisions from an empty build folder, which makes release
+1.1.
