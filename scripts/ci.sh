@@ -31,6 +31,7 @@ step() {
 # Flow through global placement and scan stitching, with the constraint, macro, supply, floorplan and scan checks,
 # then signoff --early on the placed database. It runs beside the other steps and reports at the end.
 flow_steps() {
+  passed=0 failed=0 failures=""
   step flow make ci-flow BUILD="$BUILD" THREADS="${THREADS:-8}"
   step floorplan-check-bad make check-floorplan-bad BUILD="$BUILD" FLOORPLAN_DB="$BUILD/adrastea_sre/3_4_scan_stitch.odb"
   step signoff-early signoff run signoff/adrastea_sre.toml --early "$BUILD/adrastea_sre/3_4_scan_stitch.odb" \
@@ -40,19 +41,26 @@ flow_steps() {
 flow_steps > "$LOGS/flow_steps.log" 2>&1 &
 flow_pid=$!
 
-# The fix revision's patched sources, their model tests and bench, and its new cases failing on release 1.0's RTL.
-# They run beside the other steps too. The fix revision's mutants and coverage repeat the base's on nearly the same
-# RTL and take most of an hour, so they run in its full sign-off under make signoff.
+# The fix revision's patched sources first, then its model tests and bench beside the other steps, and apart from
+# them its new cases failing on release 1.0's RTL. The fix revision's mutants and coverage repeat the base's on RTL
+# that differs in two lines and take most of an hour, so they run in its full sign-off under make signoff.
+step fix-src make fix-src BUILD="$BUILD"
 fix_steps() {
-  step fix-src make fix-src BUILD="$BUILD"
+  passed=0 failed=0 failures=""
   step fix-model-tests python3 -m pytest -q "$BUILD/adrastea_sre_fix/src/model/tests"
   step signoff-fix-bench signoff run signoff/adrastea_sre_fix.toml --only lock,design,bench \
     -j 4 --out "$BUILD/signoff/ci-fix-bench"
-  step fix-bench-1.0 make fix-bench-1.0 BUILD="$BUILD"
   echo "$passed $failed $failures" > "$LOGS/fix.result"
 }
 fix_steps > "$LOGS/fix_steps.log" 2>&1 &
 fix_pid=$!
+fix_old_steps() {
+  passed=0 failed=0 failures=""
+  step fix-bench-1.0 make fix-bench-1.0 BUILD="$BUILD"
+  echo "$passed $failed $failures" > "$LOGS/fix_old.result"
+}
+fix_old_steps > "$LOGS/fix_old_steps.log" 2>&1 &
+fix_old_pid=$!
 
 # Reference model and unit tests
 step model-tests python3 -m pytest -q model/tests
@@ -67,7 +75,7 @@ step signoff-function signoff run signoff/adrastea_sre.toml --only lock,design,b
 
 
 # Collect the steps that ran beside
-for group in flow fix; do
+for group in flow fix fix_old; do
   pid_name=${group}_pid
   wait "${!pid_name}"
   cat "$LOGS/${group}_steps.log"

@@ -3,6 +3,7 @@
 BUILD ?= build
 PYTHON ?= python3
 
+FIX_BENCH_JOBS ?= 4
 FIX_BENCH_DIR := $(BUILD)/fix_bench
 FIX_BENCH_SRC := $(BUILD)/adrastea_sre_fix/src
 FIX_BENCH_DESIGN := $(FIX_BENCH_DIR)/design.json
@@ -48,7 +49,8 @@ fix-bench-1.0: fix-src
 	  echo; echo '[[macro]]'; echo 'name = "fakeram_256x64"'; \
 	  echo 'model = ["$(FIX_BENCH_SRC)/tb/models/fakeram_256x64.sv"]'; } > $(FIX_BENCH_CONFIG)
 	@signoff validate $(FIX_BENCH_CONFIG)
-	@signoff run $(FIX_BENCH_CONFIG) --only design,bench --out $(FIX_BENCH_OUT) > $(FIX_BENCH_DIR)/signoff.log 2>&1; \
+	@signoff run $(FIX_BENCH_CONFIG) --only design,bench -j $(FIX_BENCH_JOBS) --out $(FIX_BENCH_OUT) \
+	  > $(FIX_BENCH_DIR)/signoff.log 2>&1; \
 	  grep -E '^(PASS|FAIL) ' $(FIX_BENCH_DIR)/signoff.log
 	@verdict=$(FIX_BENCH_DIR)/verdict.txt; failed=0; : > $$verdict; \
 	grep -q '^PASS  design' $(FIX_BENCH_DIR)/signoff.log \
