@@ -144,8 +144,15 @@ Sign-off
 
 The committed Liberty views were F1's, and the spares' wiring changed the clock pin's capacitance and a few port
 arcs by up to 2 ps. The views that ``make fix-views`` wrote on F2 are now committed under
-``views/adrastea_sre_fix``, and ``signoff run --only rebuilt`` then passed (4 of 4). The full sign-off was not run
-again after that. The equiv item is the same 'tool:' row as in F1, with the same 19 registers undecided, and
+``views/adrastea_sre_fix``. A second full sign-off of F2's build with them (commit d90b39f, 14 cores, 3,590 s for
+its longest check) passed every check but the equiv row, and its record check compared the 18 figures with the
+renewed rows of ``runs/signoff.csv``::
+
+   PASS  rebuilt      4 of 4 items passed
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN adrastea_sre_fix (not signed off): 30 passed; open: equiv; not applicable: antenna, levels, faults
+
+This is the verdict that ``make signoff`` expects of the fix revision. The equiv item is the same 'tool:' row as in F1, with the same 19 registers undecided, and
 neither the spare gates nor the 108 spare flops gave it a new item.
 
 A first sign-off of F2 failed frozen on clock_tree, which counted the 108 spare flops as added flops although their
@@ -188,7 +195,7 @@ fanout, so the tie nets of 29 loads each are within every limit that applies.
      - 29 of 30
      - 29 of 30 (the survivor is ``u_apb.start``, as before)
 
-The sign-off's bench, gate-level runs, mutants and coverage ran with the fix bench's new log burst check, which
+The sign-offs' bench, gate-level runs, mutants and coverage ran with the fix bench's new log burst check, which
 expects 255 unread entries at 909 ps, and passed.
 
 Not done in F2: the clean ``make signoff`` of all three revisions from an empty build folder, which makes release
