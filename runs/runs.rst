@@ -427,5 +427,5 @@ Each run has a short record beside this file.
      - +2.9 (FF)
      - 0
      - 0 router markers, no antenna violation; equiv leaves 19 registers undecided
-     - 10,063 cells
+     - 10,157 cells (702 spare cells added)
      - ``f2_spare_cells.rst``
