@@ -13,7 +13,10 @@ exactly (the same stage logs and views). Both revisions are signed off with the 
 ``signoff run --release`` on R11's build). Release run R12 rebuilt all three revisions from a clean clone of commit
 25872f6 in one ``make signoff`` with the release bars and reproduced R10 and the fix revision's run F1 exactly: the
 base and ECO revisions gave SIGNOFF PASS again; the fix revision is not signed off (section Open items). Run F2
-added the fix revision's spare cells on a copy of R12's build. The open items are listed at the end.
+added the fix revision's spare cells on a copy of R12's build. Release run R13 rebuilt all three revisions of
+release 1.1 (commit 8c8a2f1, with the spare cells) the same way and reproduced R10 and F2 exactly: base and ECO
+SIGNOFF PASS with the release bars, the fix revision SIGNOFF OPEN on its one 'tool:' row, every own check passing.
+The open items are listed at the end.
 
 Outline and pins
 ----------------
@@ -450,14 +453,17 @@ Open items
        configurations
      - Closed: SIGNOFF PASS of both with the release bars; no row in ``signoff/pending``
    * - Fix revision at 909 ps
-     - run F1 on R11's database, reproduced by R12, and run F2 with the spare cells: setup +5.0 ps at SS and hold
+     - run F1 on R11's database, reproduced by R12, and run F2 with the spare cells, reproduced by R13: setup +5.0
+       ps at SS and hold
        +2.9 ps at FF by the flow's own timing, 43 instances touched by the fix (0.07%), every own check passes
      - Open: the sign-off's equiv leaves 19 registers undecided ('tool:' row in ``signoff/pending``, the own check
        ``fix_equiv`` proves them); not signed off
    * - Spare cells of the fix revision
-     - run F2: 54 groups, 702 cells (1.07%), every standard cell within 21.92 um of a group, 0 router markers
+     - runs F2 and R13: 54 groups, 702 cells (1.07%), every standard cell within 21.92 um of a group, 0 router
+       markers
      - Closed: own check ``spare_cells`` passes; no metal-only change made yet
    * - Release 1.1
-     - run R12 rebuilt the three revisions of 25872f6 (before the spares) with base and ECO SIGNOFF PASS with the
-       release bars
-     - Open: the one clean ``make signoff`` of the revision with the spare cells has not run
+     - run R13: one ``make signoff SIGNOFF_FLAGS=--release`` of 8c8a2f1 from a clean clone, empty build folder,
+       6 h 09 min, exit status 0
+     - Released: base and ECO SIGNOFF PASS with the release bars; fix revision SIGNOFF OPEN with equiv its only
+       open item (not signed off, the row above); OWN CHECKS PASS on all three

@@ -429,3 +429,15 @@ Each run has a short record beside this file.
      - 0 router markers, no antenna violation; equiv leaves 19 registers undecided
      - 10,157 cells (702 spare cells added)
      - ``f2_spare_cells.rst``
+   * - R13
+     - 8c8a2f1 (release 1.1, from ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` in an empty build folder)
+     - synthesis to GDS and views of all three revisions with the spare cells, ``signoff run`` on each, own checks;
+       6 h 09 min, exit status 0
+     - as R10 and F2 (every stage log equal)
+     - +7.5 (base, SS), +5.1 (ECO, SS), +5.0 (fix, SS)
+     - 0
+     - +2.6 (base), +1.9 (ECO), +2.9 (fix)
+     - 0
+     - 0 router markers; base and ECO SIGNOFF PASS with the release bars; fix SIGNOFF OPEN (equiv, 'tool:' row)
+     - 10,063 cells (base, ECO), 10,157 (fix)
+     - ``r13_release_run.rst``
