@@ -176,6 +176,32 @@
     end
   endfunction
 
+  // Read a word whose pending patch of codeword 0 a live update has made
+  // stale, after two new upsets there that the patch would turn into a third
+  // wrong bit: poisoned, with the codeword's data as read
+  task automatic expect_stale_read(int c, logic [19:0] addr, string what);
+    response_t response;
+    logic [287:0] as_read;
+    as_read = device_read(c, addr);
+    read_word(c, addr, response);
+    if (response.corrected || !response.poisoned || (response.data[63:0] != as_read[63:0])) begin
+      fail($sformatf("%s: ch%0d read of %05h gave codeword 0 data %016h corrected %0d poisoned %0d, read as %016h, truth %016h",
+                     what, c, addr, response.data[63:0], response.corrected, response.poisoned, as_read[63:0],
+                     truth[c][addr][63:0]));
+    end
+  endtask
+
+  // Store patch 07 of a single upset at bit 0, then update the word and
+  // flip bits 1 and 2 (columns 0B and 0D) of the new data
+  task automatic patch_then_update(int c, logic [19:0] addr, string what);
+    write_word(c, addr, random_data());
+    flip_bit(c, addr, 0);
+    expect_read(c, addr, 1, 0, $sformatf("%s, upset at bit 0", what));
+    write_word(c, addr, random_data());
+    flip_bit(c, addr, 1);
+    flip_bit(c, addr, 2);
+  endtask
+
   // ---------------------------------------------------------------------------
   // workload: both channels full rate, measured window
   // ---------------------------------------------------------------------------
@@ -250,6 +276,42 @@
   // ---------------------------------------------------------------------------
   // errors: injected upsets, doubles, stuck bits, stale patch
   // ---------------------------------------------------------------------------
+
+  // A pending patch made stale by a live update, with repair off and with
+  // repair enabled after the new upsets
+  task automatic stale_after_update(int c);
+    logic [19:0] addr;
+    logic [287:0] as_read;
+    int errors_before;
+
+    note("errors: pending patch of a queued word, update, upsets at bits 1 and 2");
+    errors_before = error_count;
+    set_repair(c, 1'b0);
+    addr = fresh_address(c, 10);
+    patch_then_update(c, addr, "queued word");
+    expect_stale_read(c, addr, "queued word after its update");
+    write_word(c, addr, random_data());
+    expect_read(c, addr, 0, 0, "queued word rewritten");
+    case_verdict("stale patch of a queued word", errors_before, "double upset after the update poisoned, data as read");
+
+    note("errors: pending patch, update, upsets at bits 1 and 2, then repair");
+    errors_before = error_count;
+    addr = fresh_address(c, 11);
+    patch_then_update(c, addr, "word repaired after its update");
+    as_read = device_read(c, addr);
+    set_repair(c, 1'b1);
+    drain(c);
+    if (memory[c][addr][0 +: 72] != as_read[0 +: 72]) begin
+      fail($sformatf("stale patch and repair: codeword 0 written back as %018h (syndrome %02h), read as %018h, truth %018h",
+                     memory[c][addr][0 +: 72], syndrome(memory[c][addr][0 +: 72]), as_read[0 +: 72],
+                     truth[c][addr][0 +: 72]));
+    end
+    expect_stale_read(c, addr, "word repaired after its update");
+    write_word(c, addr, random_data());
+    expect_read(c, addr, 0, 0, "repaired word rewritten");
+    drain(c);
+    case_verdict("stale patch and repair", errors_before, "codeword with two upsets written back as read, still poisoned");
+  endtask
 
   task automatic test_errors();
     int c = 0;
@@ -418,6 +480,7 @@
     expect_clean(c, addr, "stale patch word at bits 0, 1 and 2");
     expect_read(c, addr, 0, 0, "stale patch word after its repair");
     case_verdict("stale patch", errors_before, "patch 07 replaced by 0B, the third upset corrected through it");
+    stale_after_update(c);
 
     // Counters and interrupt
     check_counters(c, "errors");
@@ -936,6 +999,83 @@
     end
   endtask
 
+  // Pending patch, repair cancelled by an update, upsets read before the
+  // verify read: the repair read returns the data from before the update
+  task automatic stale_before_verify(int c);
+    logic [19:0] addr;
+    int errors_before;
+    note("cancel: pending patch, repair cancelled by an update, upsets read before the verify read");
+    errors_before = error_count;
+    addr = fresh_address(c, 60);
+    write_word(c, addr, random_data());
+    flip_bit(c, addr, 0);
+    hold_sources[c] = 4'b1100;
+    expect_read(c, addr, 1, 0, "cancelled repair, upset at bit 0");
+    wait_pending(c, SRC_REPAIR, addr, "cancelled repair");
+    write_word(c, addr, random_data());
+    flip_bit(c, addr, 1);
+    flip_bit(c, addr, 2);
+    release_at(c, find_pending(c, SRC_REPAIR, addr, 1'b1), cyc + 2);
+    wait_pending(c, SRC_VERIFY, addr, "cancelled repair");
+    expect_stale_read(c, addr, "between the cancelled repair and its verify read");
+    hold_sources[c] = 4'b0000;
+    release_held(c, SRC_VERIFY);
+    drain(c);
+    expect_dirty(c, addr, "word with two upsets after the cancelled repair");
+    write_word(c, addr, random_data());
+    expect_read(c, addr, 0, 0, "rewritten after the cancelled repair");
+    drain(c);
+    case_verdict("stale patch before the verify read", errors_before,
+                 "repair read older than the update kept its patch stale, double upset poisoned");
+  endtask
+
+  // Update picked while the read that stores the patch is in the read-check:
+  // the read returns 0 to 5 cycles before the cycle in which the update is
+  // picked, one word each
+  task automatic stale_in_readcheck(int c, int issue_latency);
+    logic [19:0] addr;
+    logic [11:0] tag;
+    response_t response;
+    longint taken_at;
+    longint return_at;
+    int errors_before;
+    string what;
+    errors_before = error_count;
+    set_repair(c, 1'b0);
+    for (int ahead = 0; ahead <= 5; ahead++) begin
+      what = $sformatf("update picked %0d cycles after the patch-storing return", ahead);
+      addr = fresh_address(c, 70 + ahead);
+      write_word(c, addr, random_data());
+      flip_bit(c, addr, 0);
+      hold_sources[c] = 4'b0001;
+      tag = enqueue_read(c, addr);
+      wait_pending(c, SRC_LIVE, addr, what);
+      hold_sources[c] = 4'b0000;
+      taken_at = cyc + 14;
+      return_at = taken_at + issue_latency - 1 - ahead;
+      release_at(c, find_pending(c, SRC_LIVE, addr, 1'b1), return_at);
+      wait_until_cycle(taken_at - 1);
+      enqueue_write(c, addr, random_data());
+      wait_response(c, tag, response);
+      if (!response.corrected || response.poisoned) begin
+        fail($sformatf("%s: the patch-storing read gave corrected %0d poisoned %0d", what, response.corrected,
+                       response.poisoned));
+      end
+      wait_issued(c);
+      note($sformatf("cancel: %s, update presented in cycle %0d, read returned in cycle %0d", what,
+                     live_write_cycle[c][addr], return_at));
+      flip_bit(c, addr, 1);
+      flip_bit(c, addr, 2);
+      expect_stale_read(c, addr, what);
+      write_word(c, addr, random_data());
+      expect_read(c, addr, 0, 0, $sformatf("%s, rewritten", what));
+    end
+    set_repair(c, 1'b1);
+    drain(c);
+    case_verdict("stale patch stored in the read-check", errors_before,
+                 "patch stored by a read older than the update not applied after it");
+  endtask
+
   task automatic test_cancel();
     int c = 1;
     int issue_latency;
@@ -946,6 +1086,8 @@
       cancel_point(c, issue_latency, offset, 0, (offset >= 3) && (offset <= 6));
     end
     for (int variant = 1; variant <= 3; variant++) cancel_point(c, issue_latency, 0, variant, 1'b1);
+    stale_before_verify(c);
+    stale_in_readcheck(c, issue_latency);
     expect_register(c, CH_LEVELS, 32'h0, 32'h1F7F, "LEVELS after the cancel runs");
     check_counters(c, "cancel");
     stop_background(0);
@@ -965,6 +1107,7 @@
     int c = 0;
     logic [19:0] words [$];
     logic [19:0] set_words [5];
+    logic [19:0] refused_word;
     logic [11:0] tags [$];
     logic [31:0] value;
     logic [63:0] entry;
@@ -1008,6 +1151,17 @@
       expect_entry(entry, words[index], 4'b0001 << (index % 4), column_table[(index * 7) % 72],
                    (index < 64) ? KIND_CORRECTED : KIND_QUEUE_FULL, -1, $sformatf("pushed word %0d", index));
     end
+
+    // A refused word's pending patch made stale by an update
+    note("full: pending patch of a refused word, update, upsets at bits 1 and 2");
+    errors_before = error_count;
+    refused_word = fresh_address(c, 100);
+    patch_then_update(c, refused_word, "word refused by the full queue");
+    expect_register(c, CH_CNT_QUEUE_DROP, 32'd7, 32'hFFFF, "CNT_QUEUE_DROP after the refused word");
+    expect_stale_read(c, refused_word, "refused word after its update");
+    write_word(c, refused_word, random_data());
+    expect_read(c, refused_word, 0, 0, "refused word rewritten");
+    case_verdict("stale patch of a refused word", errors_before, "double upset after the update poisoned, data as read");
 
     // Repair with long internal latency, so that every hazard entry fills
     // while the queue still holds words
