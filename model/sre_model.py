@@ -338,6 +338,7 @@ class Channel:
         self.scrub_address = 0
         self.scrub_pass = 0
         self.shadow = [[None] * WAYS for _ in range(SETS)]
+        self.updated = [False] * SETS
         self.queue = deque()
         self.log = [0] * LOG_ENTRIES
         self.log_write = 0
@@ -425,8 +426,11 @@ class Channel:
             self.log_unread += 1
         self.log_trace.append(unpack_log_entry(entry))
 
+    def has_pending(self, entry):
+        return isinstance(entry, ShadowEntry) and any(p and not f for p, f in zip(entry.patches, entry.failed))
+
     # Return decisions
-    def handle_return(self, address, raw_word, source, return_pass=0):
+    def handle_return(self, address, raw_word, source, return_pass=0, before_update=False):
         # A corrupt entry (a parity error, or the word in two ways) reads as a free way
         found = self.look_up(address)
         way = found.hit_way
@@ -434,6 +438,10 @@ class Channel:
         entry = hit.copy() if hit is not None else ShadowEntry(address >> 7)
         was_queued = entry.queued
         queued = was_queued and source != VERIFY
+
+        # After an update of the set every pending patch is stale, and so is any patch on a read older than the update
+        marked = self.updated[address % SETS] or before_update
+        others_pending = any(self.has_pending(e) for w, e in enumerate(self.shadow[address % SETS]) if w != way)
 
         codewords = split_word(raw_word)
         choices, raws, chosen, fixed = [], [], [], []
@@ -443,6 +451,11 @@ class Channel:
         for i, codeword in enumerate(codewords):
             raw = syndrome(codeword)
             patch = entry.patches[i]
+
+            # Decide a stale patch's codeword without it, unless the patch names the raw syndrome's own bit
+            if marked and patch and not entry.failed[i] and (raw != patch or before_update):
+                patch = 0
+                entry.patches[i] = 0
             choice, picked = choose(raw, patch)
             choices.append(choice)
             raws.append(raw)
@@ -512,6 +525,10 @@ class Channel:
         if found.multi_hit:
             self.shadow[address % SETS][found.target_way] = None
 
+        # The set is settled once no other way holds a pending patch
+        if not before_update and not others_pending:
+            self.updated[address % SETS] = False
+
         # Count the return
         corrected = any(choice in CORRECTED_CHOICES for choice in choices)
         poisoned = any(choice == UNCORRECTABLE for choice in choices)
@@ -580,7 +597,9 @@ class Channel:
 
     # Lookup requests
     def lookup_write(self, address, data):
-        self.device.write(address & ADDRESS_MASK, encode_word(data))
+        address &= ADDRESS_MASK
+        self.device.write(address, encode_word(data))
+        self.updated[address % SETS] = True
 
     def lookup_read(self, address, tag):
         address &= ADDRESS_MASK

@@ -94,6 +94,7 @@ module sre_channel #(
   logic [19:0]                   hz_verify_addr;
   logic [HAZARD_DEPTH-1:0]       hz_read_wait;
   logic [HAZARD_DEPTH-1:0]       hz_verify_wait;
+  logic [HAZARD_DEPTH-1:0]       hz_cancel;
   logic [HAZARD_DEPTH-1:0][19:0] hz_addr;
   logic                          hz_fill_valid;
   logic [3:0]                    hz_fill_index;
@@ -122,6 +123,7 @@ module sre_channel #(
   logic [3:0][3:0]               sh_way_equal;
   logic [3:0][3:0]               sh_way_column;
   logic [3:0][3:0]               sh_way_nonzero;
+  logic [3:0]                    sh_way_pending;
   logic [3:0]                    sh_hit_way;
   logic                          sh_hit;
   logic                          sh_corrupt;
@@ -214,6 +216,7 @@ module sre_channel #(
     .hz_verify_addr    (hz_verify_addr),
     .hz_read_wait      (hz_read_wait),
     .hz_verify_wait    (hz_verify_wait),
+    .hz_cancel         (hz_cancel),
     .hz_addr           (hz_addr),
     .hz_fill_valid     (hz_fill_valid),
     .hz_fill_index     (hz_fill_index),
@@ -271,8 +274,11 @@ module sre_channel #(
     .lk_rsp_data       (lk_rsp_data),
     .lk_rsp_corrected  (lk_rsp_corrected),
     .lk_rsp_poisoned   (lk_rsp_poisoned),
+    .pick_live_write   (pick_live_write),
+    .pick_live_set     (pick_live_addr[6:0]),
     .hz_read_wait      (hz_read_wait),
     .hz_verify_wait    (hz_verify_wait),
+    .hz_cancel         (hz_cancel),
     .hz_addr           (hz_addr),
     .hz_fill_valid     (hz_fill_valid),
     .hz_fill_index     (hz_fill_index),
@@ -293,6 +299,7 @@ module sre_channel #(
     .sh_way_equal      (sh_way_equal),
     .sh_way_column     (sh_way_column),
     .sh_way_nonzero    (sh_way_nonzero),
+    .sh_way_pending    (sh_way_pending),
     .sh_hit_way        (sh_hit_way),
     .sh_hit            (sh_hit),
     .sh_corrupt        (sh_corrupt),
@@ -342,6 +349,7 @@ module sre_channel #(
     .sh_way_equal      (sh_way_equal),
     .sh_way_column     (sh_way_column),
     .sh_way_nonzero    (sh_way_nonzero),
+    .sh_way_pending    (sh_way_pending),
     .sh_hit_way        (sh_hit_way),
     .sh_hit            (sh_hit),
     .sh_corrupt        (sh_corrupt),

@@ -21,9 +21,12 @@ module sre_readcheck
   output logic                         lk_rsp_corrected,
   output logic                         lk_rsp_poisoned,
 
-  // hazard window
+  // live update picked, hazard window
+  input  logic                         pick_live_write,
+  input  logic [6:0]                   pick_live_set,
   input  logic [HAZARD_DEPTH-1:0]      hz_read_wait,
   input  logic [HAZARD_DEPTH-1:0]      hz_verify_wait,
+  input  logic [HAZARD_DEPTH-1:0]      hz_cancel,
   input  logic [HAZARD_DEPTH-1:0][19:0] hz_addr,
   output logic                         hz_fill_valid,
   output logic [3:0]                   hz_fill_index,
@@ -48,6 +51,7 @@ module sre_readcheck
   input  logic [3:0][3:0]              sh_way_equal,
   input  logic [3:0][3:0]              sh_way_column,
   input  logic [3:0][3:0]              sh_way_nonzero,
+  input  logic [3:0]                   sh_way_pending,
   input  logic [3:0]                   sh_hit_way,
   input  logic                         sh_hit,
   input  logic                         sh_corrupt,
@@ -186,7 +190,12 @@ module sre_readcheck
   logic [CODEWORDS-1:0]      raw_column;
   logic [HAZARD_DEPTH-1:0]   hazard_waiting;
   logic                      hazard_match;
+  logic                      hazard_cancelled;
   logic                      c0_taken;
+  logic [127:0]              set_updated;
+  logic                      last_update_valid;
+  logic [6:0]                last_update_set;
+  logic                      c0_before_update;
 
   always_comb begin
     for (int cw = 0; cw < CODEWORDS; cw++) begin
@@ -201,14 +210,37 @@ module sre_readcheck
 
   always_comb begin
     hazard_match = 1'b0;
+    hazard_cancelled = 1'b0;
     for (int index = 0; index < HAZARD_DEPTH; index++) begin
       if (c0_tag[3:0] == 4'(index) && hazard_waiting[index] && hz_addr[index] == c0_addr) begin
         hazard_match = 1'b1;
+        hazard_cancelled = hz_cancel[index];
       end
     end
   end
 
   assign c0_taken = ~c0_tag[13] | (hazard_match & (c0_tag[4] == epoch));
+
+  // Keep the live update picked in the previous cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_update_valid <= 1'b0;
+    end else begin
+      last_update_valid <= pick_live_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_update_set <= pick_live_set;
+  end
+
+  // Mark a return that was read before an update of its set
+  // An update picked since the return reached the port, or one that cancelled
+  // a repair read, was issued after the read. The cancel bit stays set through
+  // the verify read, which follows the update, so only a repair read uses it.
+  assign c0_before_update = (last_update_valid & (last_update_set == c0_addr[6:0]))
+                          | (pick_live_write & (pick_live_set == c0_addr[6:0]))
+                          | ((c0_tag[13:12] == SRC_REPAIR) & hazard_cancelled);
 
   // Read the set in every bank
   assign sh_lookup_valid = c0_valid;
@@ -221,6 +253,8 @@ module sre_readcheck
   logic [CODEWORDS-1:0][7:0] c1_raw_syndrome;
   logic [CODEWORDS-1:0]      c1_raw_zero;
   logic [CODEWORDS-1:0]      c1_raw_column;
+  logic                      c1_updated;
+  logic                      c1_before_update;
   logic                      c1_clk;
 
   always_ff @(posedge clk) begin
@@ -247,6 +281,8 @@ module sre_readcheck
     c1_raw_syndrome <= raw_syndrome;
     c1_raw_zero <= raw_zero;
     c1_raw_column <= raw_column;
+    c1_updated <= set_updated[c0_addr[6:0]];
+    c1_before_update <= c0_before_update;
   end
 
   // -------------------------------------------------------------------------
@@ -319,6 +355,9 @@ module sre_readcheck
   logic [CODEWORDS-1:0]      c2_patch_nonzero;
   logic [CODEWORDS-1:0]      c2_failed;
   logic [CODEWORDS-1:0][1:0] c2_level;
+  logic                      c2_updated;
+  logic                      c2_before_update;
+  logic [WAYS-1:0]           c2_way_pending;
   logic                      c2_clk;
 
   always_ff @(posedge clk) begin
@@ -361,12 +400,17 @@ module sre_readcheck
     c2_patch_nonzero <= select_nonzero;
     c2_failed <= sh_failed;
     c2_level <= sh_level;
+    c2_updated <= c1_updated;
+    c2_before_update <= c1_before_update | (pick_live_write & (pick_live_set == c1_addr[6:0]));
+    c2_way_pending <= sh_way_pending;
   end
 
   // -------------------------------------------------------------------------
-  // Cycle 3: corrupt entry
+  // Cycle 3: corrupt entry and stale patches
   // -------------------------------------------------------------------------
 
+  logic [CODEWORDS-1:0]      stale;
+  logic [CODEWORDS-1:0]      raw_only;
   logic [CODEWORDS-1:0]      by_patch;
   logic [CODEWORDS-1:0]      at_raw;
   logic [CODEWORDS-1:0]      second;
@@ -378,13 +422,18 @@ module sre_readcheck
   logic [CODEWORDS-1:0]      old_failed;
   logic [CODEWORDS-1:0][1:0] old_level;
 
-  // Decode a corrupt entry's word as if it had none
+  // Decode without the patch for a corrupt entry or a stale patch
   // The parity check ends in the C2 flags rather than in the choice, which
-  // keeps it off the bank read path. The entry then reads as a free way.
-  assign by_patch = c2_by_patch & ~{CODEWORDS{c2_corrupt}};
-  assign second = c2_second & ~{CODEWORDS{c2_corrupt}};
-  assign at_raw = c2_corrupt ? c2_raw_at_raw : c2_at_raw;
-  assign uncorrectable = c2_corrupt ? c2_raw_uncorrectable : c2_uncorrectable;
+  // keeps it off the bank read path. The entry then reads as a free way. A
+  // pending patch is stale once an update of its set has been picked. Where it
+  // equals the raw syndrome it names the decoder's own bit and is kept, except
+  // on a read older than the update, so a stuck bit still fails its verify.
+  assign stale = {CODEWORDS{c2_updated | c2_before_update}} & c2_patch_nonzero & ~c2_failed;
+  assign raw_only = {CODEWORDS{c2_corrupt}} | (stale & ~(c2_by_patch & ~{CODEWORDS{c2_before_update}}));
+  assign by_patch = c2_by_patch & ~raw_only;
+  assign second = c2_second & ~raw_only;
+  assign at_raw = (raw_only & c2_raw_at_raw) | (~raw_only & c2_at_raw);
+  assign uncorrectable = (raw_only & c2_raw_uncorrectable) | (~raw_only & c2_uncorrectable);
   assign old_queued = c2_queued & ~c2_corrupt;
   assign old_pass = c2_pass & ~c2_corrupt;
   assign old_patch = c2_patch & ~{(8 * CODEWORDS){c2_corrupt}};
@@ -466,7 +515,7 @@ module sre_readcheck
     for (int cw = 0; cw < CODEWORDS; cw++) begin
       verify_fail[cw] = source_verify & by_patch[cw] & ~old_failed[cw];
       new_failed[cw] = ~at_raw[cw] & (old_failed[cw] | verify_fail[cw]);
-      keep_patch[cw] = ~(c2_clean[cw] & ~old_failed[cw]);
+      keep_patch[cw] = ~(c2_clean[cw] & ~old_failed[cw]) & ~raw_only[cw];
       new_patch_nonzero[cw] = at_raw[cw] | (keep_patch[cw] & old_patch_nonzero[cw]);
       if (at_raw[cw]) begin
         new_patch[cw] = c2_raw_syndrome[cw];
@@ -533,6 +582,36 @@ module sre_readcheck
   assign sh_update_patch = new_patch;
   assign sh_update_failed = new_failed;
   assign sh_update_level = new_level;
+
+  // -------------------------------------------------------------------------
+  // Cycle 3: updated sets
+  // -------------------------------------------------------------------------
+
+  logic [WAYS-1:0] own_way;
+  logic            others_pending;
+  logic            updated_clear;
+
+  // Clear the flag once no other way of the set holds a pending patch
+  // The return has dropped or confirmed the stale patches of its own word. A
+  // return older than an update leaves the flag set, and an update picked in
+  // the same cycle wins over the clear.
+  assign own_way = {WAYS{c2_hit}} & (WAYS'(1) << c2_way);
+  assign others_pending = |(c2_way_pending & ~own_way);
+  assign updated_clear = c2_valid & ~c2_before_update & ~others_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      set_updated <= '0;
+    end else begin
+      for (int set = 0; set < 128; set++) begin
+        if (pick_live_write && pick_live_set == 7'(set)) begin
+          set_updated[set] <= 1'b1;
+        end else if (updated_clear && c2_addr[6:0] == 7'(set)) begin
+          set_updated[set] <= 1'b0;
+        end
+      end
+    end
+  end
 
   // -------------------------------------------------------------------------
   // Cycle 3: log event

@@ -20,6 +20,7 @@ module sre_shadow
   output logic [3:0][3:0]      sh_way_equal,
   output logic [3:0][3:0]      sh_way_column,
   output logic [3:0][3:0]      sh_way_nonzero,
+  output logic [3:0]           sh_way_pending,
   output logic [3:0]           sh_hit_way,
   output logic                 sh_hit,
   output logic                 sh_corrupt,
@@ -104,6 +105,16 @@ module sre_shadow
     word[59:52] = entry.level;
     word[63] = ^word[62:0];
     return word;
+  endfunction
+
+  // Any codeword with a pending patch
+  function automatic logic has_pending(input logic [3:0][7:0] patch, input logic [3:0] failed);
+    logic pending;
+    pending = 1'b0;
+    for (int cw = 0; cw < 4; cw++) begin
+      pending = pending | (|patch[cw] & ~failed[cw]);
+    end
+    return pending;
   endfunction
 
   function automatic entry_t unpack_entry(input logic [59:0] word);
@@ -344,6 +355,8 @@ module sre_shadow
     assign way_match[way] = forward_any ? forward_match : bank_match;
     assign way_free[way] = forward_any ? ~forward_entry.valid : ~(bank_entry.valid & bank_parity_ok);
     assign way_parity_error[way] = ~forward_any & ~bank_parity_ok;
+    assign sh_way_pending[way] = forward_any ? forward_entry.valid & has_pending(forward_entry.patch, forward_entry.failed)
+                                             : bank_entry.valid & bank_parity_ok & has_pending(bank_entry.patch, bank_entry.failed);
     assign sh_way_equal[way] = view_class.equal;
     assign sh_way_column[way] = view_class.column;
     assign sh_way_nonzero[way] = view_class.nonzero;

@@ -20,12 +20,14 @@ def entry_of(channel, address=ADDRESS):
     return channel.find_entry(address)[1]
 
 
+# Place an entry as a read after the last update of its set leaves it
 def place(channel, address=ADDRESS, **fields):
     entry = model.ShadowEntry(address >> 7)
     for name, value in fields.items():
         setattr(entry, name, value)
     ways = channel.shadow[address % model.SETS]
     ways[ways.index(None)] = entry
+    channel.updated[address % model.SETS] = False
     return entry
 
 
@@ -377,13 +379,115 @@ def test_shadow_entry_parity_is_even():
     assert (word >> 3) & 0x1FFF == 0x1ABC and (word >> 16) & 0xFF == 0x07 and (word >> 49) & 1 == 1
 
 
-def test_stale_patch_with_two_new_upsets_is_miscorrected():
-    # The residual weakness of a stale pending patch: bits 1 and 2 upset under a patch at bit 0 decode as bit 0
-    # and check bit 0, so the word must be read once between the rewrite and the second upset
+def test_stale_patch_with_two_new_upsets_is_poisoned():
+    # Bits 1 and 2 upset under a patch at bit 0 that the update has made stale would decode as bit 0 and check
+    # bit 0 through the patch
     channel = new_channel()
+    place(channel, patches=[COLUMN[0], 0, 0, 0], levels=[1, 0, 0, 0], queued=True)
+    channel.lookup_write(ADDRESS, DATA)
     channel.device.flip(ADDRESS, 1)
     channel.device.flip(ADDRESS, 2)
-    place(channel, patches=[COLUMN[0], 0, 0, 0], levels=[1, 0, 0, 0], queued=True)
+    raw_word = channel.device.read(ADDRESS)
     result = read(channel)
-    assert result.choices[0] == model.SECOND_UPSET and result.corrected and not result.poisoned
-    assert result.data != DATA
+    entry = entry_of(channel)
+    assert result.choices[0] == model.UNCORRECTABLE and result.poisoned and not result.corrected
+    assert result.data == model.word_data(raw_word)
+    assert entry.patches == [0] * 4 and entry.levels[0] == 2 and entry.queued
+    assert not channel.updated[ADDRESS % model.SETS]
+
+
+# Pending patches made stale by a live update
+def test_update_makes_the_pending_patch_of_its_word_stale():
+    channel = new_channel()
+    channel.device.flip(ADDRESS, 0)
+    assert read(channel).choices[0] == model.AT_RAW
+    assert entry_of(channel).patches[0] == COLUMN[0] and not channel.updated[ADDRESS % model.SETS]
+    channel.lookup_write(ADDRESS, DATA ^ 0xFF)
+    assert channel.updated[ADDRESS % model.SETS]
+    channel.device.flip(ADDRESS, 1)
+    channel.device.flip(ADDRESS, 2)
+    result = read(channel)
+    assert result.choices[0] == model.UNCORRECTABLE and result.poisoned and not result.corrected
+    assert result.data & model.DATA_MASK == (DATA ^ 0xFF ^ 0b110) & model.DATA_MASK
+
+
+def test_repair_after_an_update_writes_the_double_upset_back_as_read():
+    channel = new_channel()
+    channel.device.flip(ADDRESS, 0)
+    read(channel)
+    channel.lookup_write(ADDRESS, DATA ^ 0xFF)
+    channel.device.flip(ADDRESS, 1)
+    channel.device.flip(ADDRESS, 2)
+    raw_word = channel.device.read(ADDRESS)
+    channel.control = 1
+    channel.drain()
+    stored = channel.device.read(ADDRESS)
+    assert stored == raw_word and model.syndrome(model.split_word(stored)[0]) == 0x0B ^ 0x0D
+    assert read(channel).poisoned
+
+
+def test_patch_stored_after_an_update_corrects_a_second_upset():
+    channel = new_channel()
+    channel.device.flip(ADDRESS, 72 + 10)
+    read(channel)
+    channel.lookup_write(ADDRESS, DATA)
+    channel.device.flip(ADDRESS, 72 + 20)
+    result = read(channel)
+    assert result.choices[1] == model.AT_RAW and entry_of(channel).patches[1] == COLUMN[20]
+    assert not channel.updated[ADDRESS % model.SETS]
+    channel.device.flip(ADDRESS, 72 + 30)
+    result = read(channel)
+    assert result.choices[1] == model.SECOND_UPSET and result.data == DATA
+
+
+def test_stale_patch_equal_to_the_raw_syndrome_is_kept_and_fails_at_verify():
+    # A stuck bit found after the update: its verify read marks the patch failed and asks for no further repair
+    channel = new_channel()
+    place(channel, patches=[0, 0, COLUMN[7], 0], levels=[0, 0, 1, 0], queued=True)
+    other = ADDRESS + model.SETS
+    channel.lookup_write(other, DATA)
+    place_other = model.ShadowEntry(other >> 7, patches=[0, COLUMN[3], 0, 0], levels=[0, 1, 0, 0])
+    ways = channel.shadow[ADDRESS % model.SETS]
+    ways[ways.index(None)] = place_other
+    channel.device.flip(ADDRESS, 2 * 72 + 7)
+    result = read(channel, source=model.VERIFY)
+    entry = entry_of(channel)
+    assert result.choices[2] == model.BY_PATCH and result.failed_mask == 0b0100
+    assert entry.failed[2] and not result.pushed
+    assert channel.updated[ADDRESS % model.SETS]
+
+
+def test_read_older_than_the_update_leaves_the_set_updated():
+    channel = new_channel()
+    channel.device.flip(ADDRESS, 0)
+    result = channel.handle_return(ADDRESS, channel.device.read(ADDRESS), model.LIVE, before_update=True)
+    assert result.choices[0] == model.AT_RAW and channel.updated[ADDRESS % model.SETS]
+    channel.device.flip(ADDRESS, 1)
+    channel.device.flip(ADDRESS, 0)
+    channel.device.flip(ADDRESS, 2)
+    result = read(channel)
+    assert result.choices[0] == model.UNCORRECTABLE and entry_of(channel).patches[0] == 0
+
+
+def test_older_read_decides_a_stale_patch_without_it():
+    # A verify read older than the update sets no failed bit, even where the patch names the raw syndrome's bit
+    channel = new_channel()
+    place(channel, patches=[COLUMN[4], 0, 0, 0], levels=[1, 0, 0, 0])
+    channel.device.flip(ADDRESS, 4)
+    result = channel.handle_return(ADDRESS, channel.device.read(ADDRESS), model.VERIFY, before_update=True)
+    entry = entry_of(channel)
+    assert result.choices[0] == model.AT_RAW and result.failed_mask == 0
+    assert entry.patches[0] == COLUMN[4] and not entry.failed[0] and result.pushed
+
+
+def test_pending_patch_in_another_way_keeps_the_set_updated():
+    channel = new_channel()
+    other = ADDRESS + model.SETS
+    channel.lookup_write(other, DATA)
+    channel.device.flip(other, 5)
+    read(channel, other)
+    channel.lookup_write(ADDRESS, DATA)
+    assert read(channel).choices == [model.CLEAN] * 4
+    assert channel.updated[ADDRESS % model.SETS]
+    assert read(channel, other).choices[0] == model.BY_PATCH
+    assert not channel.updated[ADDRESS % model.SETS]
