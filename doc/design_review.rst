@@ -25,10 +25,18 @@ their record in ``runs/``.
      - ``test=cancel`` (update swept from 3 cycles before to 3 after the return), ``cycle.m``
    * - R2
      - A cancelled repair leaves its pending patch for ever, and a stale patch with two new upsets can be miscorrected.
+       Any word whose patch waits (queued with ``REPAIR_EN`` 0, refused, or between a cancelled repair and its
+       verify read) returns two new upsets after an update as corrected with three wrong bits, and its repair writes
+       them back as a clean codeword.
      - serious
      - A cancelled entry goes to verify due once its read has returned, so the word is read after the update and the
-       patch is settled.
-     - ``test=cancel`` (cancel in each hazard state, shadow settled), ``messages.m``
+       patch is settled. Each shadow set has an updated flag, set when a live update to the set is picked. While it
+       is set, a pending patch is stale and is decided without, except where it equals ``r``, and the flag clears
+       once no other way of the set holds a pending patch (plan, Stale patches). Known weakness: a read issued before
+       the update that returns after its pick can still store a patch from the old data.
+     - ``test=cancel`` (cancel in each hazard state, shadow settled, upsets read before the verify read of a
+       cancelled repair, update picked 0 to 5 cycles after the patch-storing return), ``test=errors`` (queued word,
+       repair after the upsets), ``test=full`` (refused word), ``messages.m``
    * - R3
      - Freeing an entry at the repair write loses the verify address when the window is full and the entry is reused.
      - serious

@@ -302,7 +302,8 @@ cycles in which no live request is waiting, so with ``mcN_req_ready`` held high,
 A return is answered with a fixed latency of 5 cycles: if ``mcN_rd_valid`` is high in cycle ``k`` for a live read,
 ``lkN_rsp_valid`` is high in cycle ``k+5``. Responses leave in return order.
 
-Each codeword of a return is decoded with the shadow patch of its word, if any:
+Each codeword of a return is decoded with the shadow patch of its word, if any, unless a live update has made the
+patch stale (see below):
 
 .. list-table::
    :header-rows: 1
@@ -328,6 +329,15 @@ Each codeword of a return is decoded with the shadow patch of its word, if any:
 
 The response data is the corrected data of each codeword. ``lkN_rsp_corrected`` is 1 if any codeword was corrected,
 and ``lkN_rsp_poisoned`` is 1 if any codeword was uncorrectable. Both can be 1.
+
+A live update writes fresh codewords, so it makes the pending patches of its word stale. The block records updates
+for each shadow set, the words with the same ``addr[6:0]``. A live update is issued in the cycle before the block
+first presents it at ``mcN_req``. For a return in that cycle or later, and until the set is settled again, every
+pending patch of a word in the set is stale: the codeword is decoded as if it had no patch, and the patch is cleared.
+A stale patch equal to ``r`` names the bit that ``r`` names, so it still corrects that bit and is kept. A second
+upset in a codeword with a stale patch is therefore reported poisoned rather than corrected, in any word of the set.
+The set is settled by the first read of one of its words after which no other word of the set holds a pending patch.
+A patch stored by that read or a later one is applied as usual. Failed patches are always applied.
 
 Scrub and repair
 ~~~~~~~~~~~~~~~~
@@ -595,7 +605,8 @@ answer to the abandoned access. ``irq`` is 0 during the APB reset.
 Requests that meet
 ------------------
 
-The block decides every case below in a fixed way. The Murphi models check these orders.
+The block decides every case below in a fixed way. The Murphi models check these orders, except those of stale
+patches, which the bench checks.
 
 .. list-table::
    :header-rows: 1
@@ -612,6 +623,19 @@ The block decides every case below in a fixed way. The Murphi models check these
    * - Repair read return and live update to the same word in the same cycle
      - The cancel is kept in its own bit, so both take effect: the entry goes to data ready with the cancel set, and
        then to verify due.
+   * - Live update issued while a word of its shadow set has a pending patch (queued with ``REPAIR_EN`` 0, refused
+       by the full queue, or with its repair cancelled by the update)
+     - The next read of that word, a repair or verify read included, decodes the codeword without the stale patch
+       and clears it. A repair write of a codeword with two new upsets sends it back as read.
+   * - Live update issued in cycle ``p`` while a read of a word of the same shadow set returns in cycle ``p-3`` to
+       ``p``, or while a repair read of its word, whose repair it cancels, is outstanding
+     - The read is decided with the data from before the update and does not settle its set, so the patches that it
+       keeps or stores are stale at the next read. A stale patch equal to ``r`` is stored again as a new patch, so
+       such a verify read sets no failed bit.
+   * - Read issued before a live update of its word and returned after the cycle in which the update is issued
+       (other than a cancelled repair read)
+     - The read is decided as a read after the update. If it settles the set, a patch that it stores from the data
+       before the update is applied to later reads.
    * - Two returns to one shadow set in consecutive cycles
      - The younger return sees the shadow state that the older return wrote, as if the returns were handled one at a
        time in return order.

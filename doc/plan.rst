@@ -184,16 +184,18 @@ Count cycle 0 as the cycle in which ``mcN_rd_valid`` is high at the port.
      - C0: valid, address, tag, 288 bits
    * - 1
      - Raw syndrome of each codeword from C0. Shadow banks take the read address ``addr[6:0]``. Hazard match of a
-       repair or verify return.
-     - C1: C0 and the four raw syndromes, match and entry index. Banks: the set.
+       repair or verify return. Updated flag of the set.
+     - C1: C0 and the four raw syndromes, match and entry index, the updated flag, older than an update. Banks: the
+       set.
    * - 2
      - Ways leave the banks. Tag compare, hit select, forwarding of older shadow writes. Patched syndrome ``r ^ p``
        and the choice of syndrome for each codeword. Parity check of each way, in parallel.
      - C2: C1, hit way or free way, the entry, the chosen syndromes, the choices without a patch, the corrupt-entry
-       flags
+       flags, which ways hold a pending patch
    * - 3
      - Correction of each codeword. Decisions: new shadow entry, queue push, hazard fill or free, log event,
-       counters. A corrupt entry's choices are replaced by those without a patch.
+       counters, updated flag. The choices of a corrupt entry and of a stale patch are replaced by those without a
+       patch.
      - C3: corrected 288 bits, flags, shadow write, push, hazard command, log event
    * - 4
      - Shadow write, push and hazard update take effect at the end of this cycle. Data crosses to the west edge.
@@ -312,6 +314,10 @@ The decisions in cycle 3 apply to every return that is handled (live, scrub, rep
      - a pending patch (failed bit 0) is cleared, a failed patch is kept
      - no
      - 0 (the log level is cleared)
+   * - uncorrectable with a stale patch (see Stale patches)
+     - cleared
+     - no
+     - 2
    * - corrected by the patch
      - kept
      - yes if the patch is pending (the word still needs its repair)
@@ -359,6 +365,38 @@ A repair read return stores its corrected 288 bits into its hazard entry. Each c
 codeword with the patch bit and the decoded bit flipped, so its check bits stay those of the stored word, not a fresh
 encoding. An uncorrectable codeword is stored exactly as read. No patch is ever stored for an uncorrectable
 codeword, so the word stays poisoned until a live update rewrites it.
+
+Stale patches
+~~~~~~~~~~~~~
+
+A live update writes fresh codewords, so a pending patch of its word no longer names a wrong bit. Settling the
+word's entry at the update would need a bank read and write, and the bank read port serves a return in every cycle
+of the sustained workload. Each channel therefore keeps one updated flag for each of the 128 shadow sets instead.
+The flag of a set is set when a live update to a word of the set is picked, and cleared by the core reset.
+
+A return samples its set's flag in cycle 1. It is marked older than an update when a live update to its set was
+picked in cycle 0, 1 or 2 of the return, or when it is a repair read whose hazard entry has its cancel bit set. A
+codeword whose pending patch (failed bit 0) meets a set flag or an older return is stale. Cycle 3 decides it with
+the choices without a patch, as for a corrupt entry, and the patch is written back cleared unless a new one is
+stored from ``r``. A stale patch equal to ``r`` is the one exception: it names the decoder's own bit, so it is kept
+as corrected by the patch, and a verify read of a stuck bit still marks it failed. Only on a return older than the
+update is that patch decided without it too. Failed patches are applied as before.
+
+A return that is not older than an update clears its set's flag when no other way of the set holds a pending patch.
+It has settled its own word, and the shadow's cycle-2 view of the other ways, registered beside the choice, covers
+the older writes in flight. A return older than an update leaves the flag as it is, and an update picked in the
+cycle of a clear wins, so the patches that such a return keeps or stores are stale at the next read. While its set
+is flagged, a word loses only the correction of a second upset through a pending patch, which is then reported
+poisoned.
+
+Two weaknesses remain:
+
+* A live read carries the lookup's 12-bit tag, and the controller may return reads in any order, so a read issued
+  before an update of its word that returns after the cycle in which the update is picked is not marked older. If it
+  settles the set, a patch that it stores from the old data is used later. Scrub and verify reads are alike, since
+  only a repair read has a cancel bit.
+* While several words of one set hold pending patches, the set stays flagged until at most one of them does and that
+  word is read. With ``REPAIR_EN`` 0 their second upsets stay uncorrectable until then.
 
 Forwarding
 ~~~~~~~~~~

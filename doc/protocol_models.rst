@@ -143,7 +143,9 @@ Both models hold one codeword with one upset position. Second upsets and uncorre
 checked only in a message model run with two positions and no deadlock check, and the codec cases of design
 review S1 and S2, which need three positions in one codeword, are left to the reference model and its scenarios.
 The error log, the counters, parity errors, ``REPAIR_EN`` and ``SCRUB_EN`` cleared, and full shadow sets are not
-modelled.
+modelled. Nor are the updated flags of the shadow sets: with one upset position a stale patch can only name the raw
+syndrome's own bit, so it never turns a double upset into a wrong correction. The reference model's tests and the
+bench's cases of design review R2 cover them.
 
 The message model does not repair word 1. With upsets in both words the state count passed 67 million
 without an end in 10 minutes. Word 1 still takes lookups, updates and scrub reads, so the scrub pass wraps.
