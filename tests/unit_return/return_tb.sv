@@ -28,8 +28,11 @@ module return_tb;
   logic         lk_rsp_corrected;
   logic         lk_rsp_poisoned;
 
+  logic                          pick_live_write = 1'b0;
+  logic [6:0]                    pick_live_set = '0;
   logic [HAZARD_DEPTH-1:0]       hz_read_wait = '0;
   logic [HAZARD_DEPTH-1:0]       hz_verify_wait = '0;
+  logic [HAZARD_DEPTH-1:0]       hz_cancel = '0;
   logic [HAZARD_DEPTH-1:0][19:0] hz_addr = '0;
   logic         hz_fill_valid;
   logic [3:0]   hz_fill_index;
@@ -85,6 +88,7 @@ module return_tb;
   logic [3:0][3:0]      sh_way_equal;
   logic [3:0][3:0]      sh_way_column;
   logic [3:0][3:0]      sh_way_nonzero;
+  logic [3:0]           sh_way_pending;
   logic [3:0]           sh_hit_way;
   logic                 sh_hit;
   logic                 sh_corrupt;
@@ -112,12 +116,12 @@ module return_tb;
     .clk, .rst_n, .scan_en,
     .mc_rd_valid, .mc_rd_addr, .mc_rd_tag, .mc_rd_data,
     .lk_rsp_valid, .lk_rsp_tag, .lk_rsp_data, .lk_rsp_corrected, .lk_rsp_poisoned,
-    .hz_read_wait, .hz_verify_wait, .hz_addr,
+    .pick_live_write, .pick_live_set, .hz_read_wait, .hz_verify_wait, .hz_cancel, .hz_addr,
     .hz_fill_valid, .hz_fill_index, .hz_fill_data, .hz_free_valid, .hz_free_index,
     .q_count, .q_push_valid, .q_push_addr, .scrub_pass, .timestamp,
     .ready, .epoch,
     .sh_lookup_valid, .sh_lookup_set, .sh_check_addr, .sh_check_syndrome, .sh_way_equal, .sh_way_column,
-    .sh_way_nonzero, .sh_hit_way, .sh_hit,
+    .sh_way_nonzero, .sh_way_pending, .sh_hit_way, .sh_hit,
     .sh_corrupt, .sh_multi_hit, .sh_free, .sh_way, .sh_parity_error, .sh_queued, .sh_pass, .sh_patch, .sh_failed, .sh_level,
     .sh_update_forward, .sh_update_write, .sh_update_way, .sh_update_addr, .sh_update_valid,
     .sh_update_queued, .sh_update_pass, .sh_update_patch, .sh_update_failed, .sh_update_level,
@@ -129,7 +133,7 @@ module return_tb;
   sre_shadow u_shadow (
     .clk, .rst_n, .scan_en, .ready, .epoch,
     .sh_lookup_valid, .sh_lookup_set, .sh_check_addr, .sh_check_syndrome, .sh_way_equal, .sh_way_column,
-    .sh_way_nonzero, .sh_hit_way, .sh_hit,
+    .sh_way_nonzero, .sh_way_pending, .sh_hit_way, .sh_hit,
     .sh_corrupt, .sh_multi_hit, .sh_free, .sh_way, .sh_parity_error, .sh_queued, .sh_pass, .sh_patch, .sh_failed, .sh_level,
     .sh_update_forward, .sh_update_write, .sh_update_way, .sh_update_addr, .sh_update_valid,
     .sh_update_queued, .sh_update_pass, .sh_update_patch, .sh_update_failed, .sh_update_level
@@ -2005,6 +2009,134 @@ module return_tb;
   endtask
 
   // -------------------------------------------------------------------------
+  // Test: stale patches after a live update
+  // -------------------------------------------------------------------------
+
+  // Send a return and pick a live update to its set in the given cycle of
+  // the return, 0 being the cycle in which it is at the port
+  task automatic send_with_update(input logic [19:0] addr, input logic [13:0] tag, input logic [287:0] data,
+                                  input int update_cycle, output result_t result);
+    int start;
+    mc_rd_valid = 1'b1;
+    mc_rd_addr = addr;
+    mc_rd_tag = tag;
+    mc_rd_data = data;
+    start = cycle;
+    for (int step = 0; step < 7; step++) begin
+      pick_live_write = step == update_cycle;
+      pick_live_set = addr[6:0];
+      @(negedge clk);
+      mc_rd_valid = 1'b0;
+    end
+    pick_live_write = 1'b0;
+    result = result_of(start);
+  endtask
+
+  task automatic pick_update(input logic [19:0] addr);
+    pick_live_write = 1'b1;
+    pick_live_set = addr[6:0];
+    @(negedge clk);
+    pick_live_write = 1'b0;
+  endtask
+
+  task automatic test_stale();
+    logic [19:0]     addr;
+    logic [19:0]     other;
+    logic [255:0]    data;
+    logic [287:0]    word;
+    logic [287:0]    bad;
+    logic [3:0][7:0] patch;
+    logic [3:0][1:0] level;
+    result_t         result;
+
+    data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    word = encode_word(data);
+    bad = flip(flip(word, 0, 1), 0, 2);
+
+    // Patch 07 pending, update, upsets at bits 1 and 2: 0B ^ 0D ^ 07 names check bit 0
+    $display("  pending patch after an update of its word");
+    addr = 20'h2_3456;
+    send_wait(addr, live_tag(12'h201), flip(word, 0, 0), result);
+    expect_rsp(result, data, 1, 0, "patch 07");
+    pick_update(addr);
+    send_wait(addr, live_tag(12'h202), bad, result);
+    expect_rsp(result, data_of(bad), 0, 1, "stale patch, two upsets");
+    expect_log(result, 1, expected_log(addr, 4'b0001, col(1) ^ col(2), 3'd2), "stale patch, two upsets");
+    patch = '0;
+    level = '0;
+    level[0] = 2'd2;
+    expect_write(result, 1, make_entry(1, 1, 0, addr, patch, '0, level), "stale patch cleared");
+    expect_events(result, ev(EV_UNCORRECTABLE), "stale patch, two upsets");
+
+    // The read settled the set, so a patch stored after it is applied
+    $display("  patch stored after the update corrects a second upset");
+    send_wait(addr, live_tag(12'h203), flip(word, 0, 5), result);
+    expect_rsp(result, data, 1, 0, "patch 5 after the update");
+    send_wait(addr, live_tag(12'h204), flip(flip(word, 0, 5), 0, 9), result);
+    expect_rsp(result, data, 1, 0, "second upset through the new patch");
+    send_wait(addr, live_tag(12'h205), word, result);
+    expect_rsp(result, data, 0, 0, "clean");
+
+    // A stale patch equal to r is kept, and its verify read marks it failed
+    $display("  stale patch equal to r fails its verify read");
+    addr = 20'h2_3457;
+    hz_verify_wait[1] = 1'b1;
+    hz_addr[1] = addr;
+    send_wait(addr, live_tag(12'h206), flip(word, 1, 7), result);
+    pick_update(addr);
+    send_wait(addr, internal_tag(SRC_VERIFY, 1, epoch), flip(word, 1, 7), result);
+    check(result.events[EV_FAILED] && !result.push, "stale patch equal to r: verify failed and no push");
+    hz_verify_wait[1] = 1'b0;
+    patch = '0;
+    patch[1] = col(7);
+    level = '0;
+    level[1] = 2'd1;
+    expect_write(result, 1, make_entry(1, 0, 0, addr, patch, 4'b0010, level), "failed patch kept");
+
+    // A pending patch in another way keeps the set flagged
+    $display("  pending patch of another word keeps the set flagged");
+    addr = 20'h2_3458;
+    other = addr + 20'h80;
+    send_wait(other, live_tag(12'h207), flip(word, 2, 3), result);
+    send_wait(addr, live_tag(12'h208), flip(word, 0, 0), result);
+    pick_update(addr);
+    send_wait(addr, live_tag(12'h209), word, result);
+    expect_rsp(result, data, 0, 0, "clean read of the updated word");
+    send_wait(addr, live_tag(12'h20A), flip(word, 0, 0), result);
+    expect_rsp(result, data, 1, 0, "patch stored while another way is pending");
+    send_wait(addr, live_tag(12'h20B), flip(flip(word, 0, 0), 0, 5), result);
+    expect_rsp(result, data_of(flip(flip(word, 0, 0), 0, 5)), 0, 1, "second upset while another way is pending");
+    send_wait(other, live_tag(12'h20C), word, result);
+    send_wait(addr, live_tag(12'h20D), word, result);
+
+    // Update picked while the patch-storing read is in the read-check
+    for (int update_cycle = 0; update_cycle <= 4; update_cycle++) begin
+      $display("  update picked in cycle %0d of the patch-storing read", update_cycle);
+      addr = 20'h2_3460 + 20'(update_cycle);
+      send_with_update(addr, live_tag(12'h210), flip(word, 0, 0), update_cycle, result);
+      expect_rsp(result, data, 1, 0, $sformatf("update in cycle %0d: old data corrected", update_cycle));
+      send_wait(addr, live_tag(12'h211), bad, result);
+      expect_rsp(result, data_of(bad), 0, 1, $sformatf("update in cycle %0d: two upsets", update_cycle));
+      send_wait(addr, live_tag(12'h212), word, result);
+    end
+
+    // Repair read of a cancelled entry: its data is older than the update
+    $display("  repair read whose repair the update cancelled");
+    addr = 20'h2_3470;
+    send_wait(addr, live_tag(12'h213), flip(word, 0, 0), result);
+    hz_read_wait[2] = 1'b1;
+    hz_addr[2] = addr;
+    pick_update(addr);
+    hz_cancel[2] = 1'b1;
+    send_wait(addr, internal_tag(SRC_REPAIR, 2, epoch), flip(word, 0, 0), result);
+    hz_read_wait[2] = 1'b0;
+    hz_cancel[2] = 1'b0;
+    check(result.fill && result.fill_data === word, "cancelled repair read: corrected fill");
+    send_wait(addr, live_tag(12'h214), bad, result);
+    expect_rsp(result, data_of(bad), 0, 1, "between the cancelled repair and its verify read");
+  endtask
+
+  // -------------------------------------------------------------------------
   // Test selection
   // -------------------------------------------------------------------------
 
@@ -2026,6 +2158,7 @@ module return_tb;
       "clear":    test_clear();
       "logfifo":  test_logfifo();
       "logread":  test_logread();
+      "stale":    test_stale();
       default: begin
         error_count++;
         $display("  FAIL: unknown test %s", test_name);
