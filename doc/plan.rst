@@ -384,8 +384,9 @@ update is that patch decided without it too. Failed patches are applied as befor
 
 A return that is not older than an update clears its set's flag when no other way of the set holds a pending patch.
 It has settled its own word, and the shadow's cycle-2 view of the other ways, registered beside the choice, covers
-the older writes in flight. A return older than an update leaves the flag as it is, and an update picked in the
-cycle of a clear wins, so the patches that such a return keeps or stores are stale at the next read. While its set
+the older writes in flight. The younger returns of the set in C0 and C1 take the clear with the forwarded entry. A
+return older than an update leaves the flag as it is, and an update picked in the cycle of a clear wins, so the
+patches that such a return keeps or stores are stale at the next read. While its set
 is flagged, a word loses only the correction of a second upset through a pending patch, which is then reported
 poisoned.
 

@@ -196,6 +196,7 @@ module sre_readcheck
   logic                      last_update_valid;
   logic [6:0]                last_update_set;
   logic                      c0_before_update;
+  logic                      updated_clear;
 
   always_comb begin
     for (int cw = 0; cw < CODEWORDS; cw++) begin
@@ -281,7 +282,7 @@ module sre_readcheck
     c1_raw_syndrome <= raw_syndrome;
     c1_raw_zero <= raw_zero;
     c1_raw_column <= raw_column;
-    c1_updated <= set_updated[c0_addr[6:0]];
+    c1_updated <= set_updated[c0_addr[6:0]] & ~(updated_clear & (c2_addr[6:0] == c0_addr[6:0]));
     c1_before_update <= c0_before_update;
   end
 
@@ -400,7 +401,7 @@ module sre_readcheck
     c2_patch_nonzero <= select_nonzero;
     c2_failed <= sh_failed;
     c2_level <= sh_level;
-    c2_updated <= c1_updated;
+    c2_updated <= c1_updated & ~(updated_clear & (c2_addr[6:0] == c1_addr[6:0]));
     c2_before_update <= c1_before_update | (pick_live_write & (pick_live_set == c1_addr[6:0]));
     c2_way_pending <= sh_way_pending;
   end
@@ -589,12 +590,12 @@ module sre_readcheck
 
   logic [WAYS-1:0] own_way;
   logic            others_pending;
-  logic            updated_clear;
 
   // Clear the flag once no other way of the set holds a pending patch
   // The return has dropped or confirmed the stale patches of its own word. A
   // return older than an update leaves the flag set, and an update picked in
-  // the same cycle wins over the clear.
+  // the same cycle wins over the clear. The younger returns of the set in C0
+  // and C1 take the clear as well, since they see this return's entry.
   assign own_way = {WAYS{c2_hit}} & (WAYS'(1) << c2_way);
   assign others_pending = |(c2_way_pending & ~own_way);
   assign updated_clear = c2_valid & ~c2_before_update & ~others_pending;

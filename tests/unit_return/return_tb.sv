@@ -2048,6 +2048,7 @@ module return_tb;
     logic [3:0][7:0] patch;
     logic [3:0][1:0] level;
     result_t         result;
+    int              start;
 
     data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
     word = encode_word(data);
@@ -2076,6 +2077,17 @@ module return_tb;
     expect_rsp(result, data, 1, 0, "second upset through the new patch");
     send_wait(addr, live_tag(12'h205), word, result);
     expect_rsp(result, data, 0, 0, "clean");
+
+    // A return one cycle behind the one that settles the set uses its patch
+    $display("  return one cycle behind the read that settles the set");
+    addr = 20'h2_3480;
+    pick_update(addr);
+    send(addr, live_tag(12'h215), flip(word, 3, 5), start);
+    send(addr, live_tag(12'h216), flip(flip(word, 3, 5), 3, 9), start);
+    idle(6);
+    result = result_of(start);
+    expect_rsp(result, data, 1, 0, "second upset one cycle behind the settling read");
+    send_wait(addr, live_tag(12'h217), word, result);
 
     // A stale patch equal to r is kept, and its verify read marks it failed
     $display("  stale patch equal to r fails its verify read");
