@@ -197,6 +197,7 @@ module sre_readcheck
   logic [6:0]                last_update_set;
   logic                      c0_before_update;
   logic                      updated_clear;
+  logic [6:0]                updated_clear_set;
 
   always_comb begin
     for (int cw = 0; cw < CODEWORDS; cw++) begin
@@ -282,7 +283,7 @@ module sre_readcheck
     c1_raw_syndrome <= raw_syndrome;
     c1_raw_zero <= raw_zero;
     c1_raw_column <= raw_column;
-    c1_updated <= set_updated[c0_addr[6:0]] & ~(updated_clear & (c2_addr[6:0] == c0_addr[6:0]));
+    c1_updated <= set_updated[c0_addr[6:0]] & ~(updated_clear & (updated_clear_set == c0_addr[6:0]));
     c1_before_update <= c0_before_update;
   end
 
@@ -401,7 +402,7 @@ module sre_readcheck
     c2_patch_nonzero <= select_nonzero;
     c2_failed <= sh_failed;
     c2_level <= sh_level;
-    c2_updated <= c1_updated & ~(updated_clear & (c2_addr[6:0] == c1_addr[6:0]));
+    c2_updated <= c1_updated & ~(updated_clear & (updated_clear_set == c1_addr[6:0]));
     c2_before_update <= c1_before_update | (pick_live_write & (pick_live_set == c1_addr[6:0]));
     c2_way_pending <= sh_way_pending;
   end
@@ -599,6 +600,7 @@ module sre_readcheck
   assign own_way = {WAYS{c2_hit}} & (WAYS'(1) << c2_way);
   assign others_pending = |(c2_way_pending & ~own_way);
   assign updated_clear = c2_valid & ~c2_before_update & ~others_pending;
+  assign updated_clear_set = c2_addr[6:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -607,7 +609,7 @@ module sre_readcheck
       for (int set = 0; set < 128; set++) begin
         if (pick_live_write && pick_live_set == 7'(set)) begin
           set_updated[set] <= 1'b1;
-        end else if (updated_clear && c2_addr[6:0] == 7'(set)) begin
+        end else if (updated_clear && updated_clear_set == 7'(set)) begin
           set_updated[set] <= 1'b0;
         end
       end
