@@ -355,8 +355,7 @@ module sre_shadow
     assign way_match[way] = forward_any ? forward_match : bank_match;
     assign way_free[way] = forward_any ? ~forward_entry.valid : ~(bank_entry.valid & bank_parity_ok);
     assign way_parity_error[way] = ~forward_any & ~bank_parity_ok;
-    assign sh_way_pending[way] = forward_any ? forward_entry.valid & has_pending(forward_entry.patch, forward_entry.failed)
-                                             : bank_entry.valid & bank_parity_ok & has_pending(bank_entry.patch, bank_entry.failed);
+    assign sh_way_pending[way] = view[way].valid & (forward_any | bank_parity_ok) & has_pending(view[way].patch, view[way].failed);
     assign sh_way_equal[way] = view_class.equal;
     assign sh_way_column[way] = view_class.column;
     assign sh_way_nonzero[way] = view_class.nonzero;
