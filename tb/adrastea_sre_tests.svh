@@ -1086,6 +1086,177 @@
   // core_reset: core reset alone in mid-traffic
   // ---------------------------------------------------------------------------
 
+  // time of the n-th rising edge of apb_clk after t, t not before the last edge
+  function automatic realtime apb_edge_after(realtime t, int n);
+    return apb_edge_time + 10.0 * ($floor((t - apb_edge_time) / 10.0) + n);
+  endfunction
+
+  // Pulse core_rst_n for exactly length core cycles, from 0.37 of a period after an edge
+  task automatic pulse_core_reset_from_edge(int length, output realtime release_time);
+    #(0.37 * core_period);
+    core_rst_n = 1'b0;
+    note_core_reset_assert();
+    repeat (length) @(posedge core_clk);
+    #(0.37 * core_period);
+    core_rst_n = 1'b1;
+    reset_release_cycle = cyc;
+    release_time = $realtime;
+  endtask
+
+  // Short core reset, then a SCRUB_INTERVAL write or a LOG_DATA_HI read of
+  // channel 0 whose setup phase is sampled delay to delay + 1 core cycles
+  // after core_rst_n rises. The access must end with pslverr and no effect,
+  // or be served. The check read is set up on the fifth apb_clk edge after
+  // the internal reset ends and must be served.
+  task automatic short_reset_access(int length, bit read_log, int delay, logic [31:0] written,
+                                    inout int refused, inout int served, inout int checks_on_point);
+    realtime target;
+    realtime release_time;
+    realtime reset_end;
+    realtime point;
+    realtime check_setup;
+    real offset;
+    logic [31:0] data;
+    logic [31:0] check_data;
+    logic [31:0] expected;
+    bit error;
+    bit aborted;
+    bit check_error;
+    bit check_aborted;
+    string what;
+    string access;
+    string outcome;
+
+    if (read_log) access = "LOG_DATA_HI read";
+    else access = "SCRUB_INTERVAL write";
+    what = $sformatf("core reset sweep, core_rst_n low for %0d cycles, %s sampled %0d cycles after it rose", length,
+                     access, delay);
+
+    // Aim the setup phase at the apb_clk edge three periods ahead, and the
+    // release of core_rst_n delay cycles before it
+    @(posedge apb_clk);
+    target = $realtime + 30.0;
+    fork
+      begin
+        do @(posedge core_clk);
+        while (target - ($realtime + (0.37 + length) * core_period) >= (delay + 1) * core_period);
+        pulse_core_reset_from_edge(length, release_time);
+      end
+      begin
+        @(posedge apb_clk);
+        apb_access(!read_log, channel_reg(0, read_log ? CH_LOG_DATA_HI : CH_SCRUB_INTERVAL), written, data, error,
+                   aborted);
+      end
+    join
+    offset = (target - release_time) / core_period;
+    if ((offset < delay) || (offset >= delay + 1)) begin
+      fail($sformatf("%s: setup phase sampled %0.2f cycles after core_rst_n rose", what, offset));
+    end
+    if (aborted) fail($sformatf("%s: access not answered", what));
+    if (error && (data != 32'h0)) fail($sformatf("%s: pslverr with prdata %08h", what, data));
+    if (error) outcome = "ended with pslverr";
+    else outcome = "served";
+
+    // Check read from the fifth apb_clk edge after the internal reset ends,
+    // the fourth core_clk edge after core_rst_n rises
+    reset_end = release_time + (4.0 - 0.37) * core_period;
+    point = apb_edge_after(reset_end, 5);
+    if ($realtime < point - 15.0) #(point - 15.0 - $realtime);
+    check_setup = apb_edge_after($realtime, 2);
+    if (check_setup < point + 1.0) checks_on_point++;
+    apb_access(1'b0, channel_reg(0, read_log ? CH_LOG_RD_PTR : CH_SCRUB_INTERVAL), 32'h0, check_data, check_error,
+               check_aborted);
+    if (check_error || check_aborted) begin
+      fail($sformatf("%s: check read set up %0.0f ns after the fifth apb_clk edge past the internal reset ended with pslverr %0d aborted %0d",
+                     what, check_setup - point, check_error, check_aborted));
+    end else if (read_log) begin
+      expected = error ? 32'h0 : 32'h1;
+      if (check_data != expected) begin
+        fail($sformatf("%s: %s, and LOG_RD_PTR reads %0d", what, outcome, check_data));
+      end
+    end else begin
+      expected = error ? 32'h100 : written;
+      if (check_data != expected) begin
+        fail($sformatf("%s: %s, and SCRUB_INTERVAL reads %08h after writing %08h", what, outcome, check_data,
+                       written));
+      end
+    end
+    if (error) refused++;
+    else served++;
+  endtask
+
+  // Long core reset while a SCRUB_INTERVAL write is in flight: the access
+  // ends with pslverr by the fourth apb_clk edge after the internal reset
+  // begins, or was served before, and the reset clears the register.
+  task automatic long_reset_in_flight(int step);
+    realtime release_time;
+    realtime reset_start;
+    realtime done;
+    logic [31:0] data;
+    logic [31:0] value;
+    bit error;
+    bit aborted;
+
+    @(posedge apb_clk);
+    fork
+      begin
+        apb_access(1'b1, channel_reg(1, CH_SCRUB_INTERVAL), 32'h0300 + step, data, error, aborted);
+        done = $realtime;
+      end
+      begin
+        #(10.0 + step * 3.0);
+        @(posedge core_clk);
+        reset_start = $realtime + 2.0 * core_period;
+        pulse_core_reset_from_edge(60, release_time);
+      end
+    join
+    if (aborted) fail($sformatf("long reset step %0d: write in flight not answered", step));
+    if (error && (data != 32'h0)) fail($sformatf("long reset step %0d: pslverr with prdata %08h", step, data));
+    if (error && (done > apb_edge_after(reset_start, 5) + 1.0)) begin
+      fail($sformatf("long reset step %0d: write in flight ended %0.1f ns after the internal reset began", step,
+                     done - reset_start));
+    end
+    repeat (8) @(posedge apb_clk);
+    reg_read(1, CH_SCRUB_INTERVAL, value);
+    if ((value != 32'h100) && error) begin
+      fail($sformatf("long reset step %0d: SCRUB_INTERVAL %08h after the core reset, the write ended with pslverr",
+                     step, value));
+    end else if (value != 32'h100) begin
+      fail($sformatf("long reset step %0d: SCRUB_INTERVAL %08h after the core reset, the write was served", step,
+                     value));
+    end
+  endtask
+
+  task automatic core_reset_sweep();
+    int refused;
+    int served;
+    int on_point;
+    int index;
+    logic [31:0] written;
+
+    note("core reset sweep: short core resets, then an access just after each");
+    refused = 0;
+    served = 0;
+    on_point = 0;
+    index = 0;
+    for (int length = 1; length <= 8; length++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        for (int delay = 7; delay < 14; delay++) begin
+          written = 32'h0200 + 32'(index * 37 % 512);
+          short_reset_access(length, kind == 1, delay, written, refused, served, on_point);
+          index++;
+        end
+      end
+    end
+    note($sformatf("core reset sweep: %0d accesses ended with pslverr, %0d served, %0d check reads on the fifth edge",
+                   refused, served, on_point));
+    if (on_point == 0) fail("core reset sweep: no check read was set up on the fifth apb_clk edge");
+
+    note("core reset sweep: long core resets with a write in flight");
+    for (int step = 0; step < 12; step++) long_reset_in_flight(step);
+    wait_ready("core reset sweep");
+  endtask
+
   task automatic test_core_reset();
     logic [19:0] words [4];
     int index;
@@ -1103,7 +1274,7 @@
     logic [31:0] pointers;
     logic [63:0] entry;
     response_t response;
-    cycle_limit = 9000;
+    cycle_limit = 32000;
 
     // Repair reads outstanding on channel 0, held in the device
     hold_sources[0] = 4'b0100;
@@ -1260,6 +1431,8 @@
     for (int c = 0; c < 2; c++) check_counters(c, "core_reset");
     if (tally[0].drop_min < 4) fail($sformatf("core_reset: only %0d old repair returns reached the block", tally[0].drop_min));
     if (tally[1].drop_min < 1) fail("core_reset: the old repair return of channel 1 did not reach the block");
+
+    core_reset_sweep();
   endtask
 
   // ---------------------------------------------------------------------------

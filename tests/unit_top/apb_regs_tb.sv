@@ -251,6 +251,23 @@ module apb_regs_tb;
     last_core_release = $time;
   end
 
+  // Count APB edges since the internal core reset began and since it ended
+  int apb_edges_in_reset = 0;
+  int apb_edges_after_reset = 0;
+
+  always @(posedge apb_clk) begin
+    apb_edges_in_reset++;
+    apb_edges_after_reset++;
+  end
+
+  always @(negedge core_sync_n) begin
+    apb_edges_in_reset = 0;
+  end
+
+  always @(posedge core_sync_n) begin
+    apb_edges_after_reset = 0;
+  end
+
   always @(posedge core_clk) begin
     if (core_sync_n && u_regs.state == 2'd0 && u_regs.req_rise) begin
       core_take_count++;
@@ -298,9 +315,15 @@ module apb_regs_tb;
   // Run one access from the next APB edge; cycles counts setup and access
   task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                             output result_t result);
-    result = '{rdata: 32'h0, error: 1'b0, hung: 1'b0, aborted: 1'b0, cycles: 1};
     @(posedge apb_clk);
     #1;
+    apb_access_now(write, addr, wdata, result);
+  endtask
+
+  // Run one access whose setup phase the next APB edge samples
+  task automatic apb_access_now(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                                output result_t result);
+    result = '{rdata: 32'h0, error: 1'b0, hung: 1'b0, aborted: 1'b0, cycles: 1};
     psel    = 1'b1;
     penable = 1'b0;
     pwrite  = write;
@@ -585,6 +608,8 @@ module apb_regs_tb;
     int          errors_seen;
     int          scrub_writes;
     logic        reset_seen;
+    int          last_refused;
+    int          first_served;
 
     reset_all();
 
@@ -669,6 +694,90 @@ module apb_regs_tb;
     check(!reset_seen, "slave did not see the short core reset");
     check(!result.hung && result.error, $sformatf("short reset: hung %0d error %0d", result.hung, result.error));
     expect_read(channel_addr(1, CTRL), 32'h1);
+
+    $display("  short core resets, then one access swept over the APB edges after the internal reset");
+    last_refused = 0;
+    first_served = 100;
+    for (int step = 0; step < 120; step++) begin
+      int          width;
+      int          setup_edge;
+      int          takes_before;
+      int          advances_before;
+      bit          read_log;
+      bit          took;
+      bit          effect;
+      logic [15:0] written;
+      string       access;
+
+      width = (step % 6 == 0) ? 300 : 1250 * (step % 6) + 311 * (step % 5);
+      read_log = step % 2;
+      if (read_log) access = "LOG_DATA_HI read";
+      else access = "SCRUB_INTERVAL write";
+      written = 16'(16'h0200 + step);
+      takes_before = core_take_count;
+      advances_before = log_advance_count[0];
+      @(posedge apb_clk);
+      #(step * 733 % 10000);
+      core_rst_n = 1'b0;
+      #(width);
+      core_rst_n = 1'b1;
+      #(step * 1931 % 30000);
+      fork
+        begin
+          apb_access(!read_log, channel_addr(0, read_log ? LOG_DATA_HI : SCRUB_INTERVAL), 32'(written), result);
+        end
+        begin
+          repeat (2) @(posedge apb_clk);
+          #1;
+          setup_edge = apb_edges_after_reset;
+        end
+      join
+      repeat (4) @(posedge apb_clk);
+      took = core_take_count != takes_before;
+      effect = read_log ? (log_advance_count[0] != advances_before) : (scrub_interval[0] == written);
+      check(!result.hung, $sformatf("step %0d: %s after a core reset of %0d ps hung", step, access, width));
+      if (result.error) begin
+        check(!took && !effect, $sformatf("step %0d: %s set up on edge %0d after the internal reset ended with pslverr, yet the core took it (effect %0d)",
+                                          step, access, setup_edge, effect));
+        last_refused = (setup_edge > last_refused) ? setup_edge : last_refused;
+      end else begin
+        check(took && effect, $sformatf("step %0d: %s served without effect", step, access));
+        first_served = (setup_edge < first_served) ? setup_edge : first_served;
+      end
+      check(setup_edge < 5 || !result.error,
+            $sformatf("step %0d: %s set up on edge %0d after the internal reset ended with pslverr", step, access,
+                      setup_edge));
+    end
+    $display("  refused up to edge %0d, served from edge %0d after the internal reset", last_refused, first_served);
+
+    $display("  long core resets, one access swept over the APB edges after the internal reset begins");
+    for (int step = 0; step < 24; step++) begin
+      int setup_edge;
+      int takes_before;
+
+      takes_before = core_take_count;
+      setup_edge = 1 + step % 6;
+      @(posedge apb_clk);
+      #(step * 1913 % 10000);
+      core_rst_n = 1'b0;
+      @(negedge core_sync_n);
+      if (setup_edge > 1) begin
+        repeat (setup_edge - 1) @(posedge apb_clk);
+        #1;
+      end
+      apb_access_now(1'b1, channel_addr(0, SCRUB_INTERVAL), 32'h0333, result);
+      check(result.error && core_take_count == takes_before,
+            $sformatf("step %0d: write set up on edge %0d of the core reset: error %0d, taken %0d", step, setup_edge,
+                      result.error, core_take_count != takes_before));
+      check(setup_edge < 4 || result.cycles == 2,
+            $sformatf("step %0d: write set up on edge %0d of the core reset took %0d cycles", step, setup_edge,
+                      result.cycles));
+      #(40000);
+      core_rst_n = 1'b1;
+      repeat (8) @(posedge apb_clk);
+      check(scrub_interval[0] == 16'h0100, $sformatf("step %0d: SCRUB_INTERVAL 0x%04h after the core reset", step,
+                                                     scrub_interval[0]));
+    end
   endtask
 
   // Test: APB reset alone, with core traffic
