@@ -1235,6 +1235,7 @@
     logic [31:0] written;
 
     note("core reset sweep: short core resets, then an access just after each");
+    cycle_limit = cyc + 24000;
     refused = 0;
     served = 0;
     on_point = 0;
@@ -1274,7 +1275,7 @@
     logic [31:0] pointers;
     logic [63:0] entry;
     response_t response;
-    cycle_limit = 32000;
+    cycle_limit = 9000;
 
     // Repair reads outstanding on channel 0, held in the device
     hold_sources[0] = 4'b0100;
