@@ -87,6 +87,7 @@ module adrastea_sre #(
   logic                      core_rst_sync_n;
   logic                      apb_rst_sync_n;
   logic                      core_in_reset;
+  logic                      core_reset_sync;
 
   logic                      req;
   logic                      req_write;
@@ -149,8 +150,6 @@ module adrastea_sre #(
     .test_mode (test_mode),
     .rst_out_n (apb_rst_sync_n)
   );
-
-  assign core_in_reset = !core_rst_sync_n;
 
   // Channel 0
   sre_channel #(
@@ -300,6 +299,8 @@ module adrastea_sre #(
     .ack_rdata        (ack_rdata),
     .ack_error        (ack_error),
     .irq_core         (irq_core),
+    .core_in_reset    (core_in_reset),
+    .core_reset_sync  (core_reset_sync),
     .repair_en        (repair_en),
     .scrub_en         (scrub_en),
     .scrub_interval   (scrub_interval),
@@ -337,26 +338,27 @@ module adrastea_sre #(
 
   // APB slave
   sre_apb u_apb (
-    .apb_clk       (apb_clk),
-    .rst_n         (apb_rst_sync_n),
-    .apb_psel      (apb_psel),
-    .apb_penable   (apb_penable),
-    .apb_pwrite    (apb_pwrite),
-    .apb_paddr     (apb_paddr),
-    .apb_pwdata    (apb_pwdata),
-    .apb_prdata    (apb_prdata),
-    .apb_pready    (apb_pready),
-    .apb_pslverr   (apb_pslverr),
-    .irq           (irq),
-    .req           (req),
-    .req_write     (req_write),
-    .req_addr      (req_addr),
-    .req_wdata     (req_wdata),
-    .ack           (ack),
-    .ack_rdata     (ack_rdata),
-    .ack_error     (ack_error),
-    .core_in_reset (core_in_reset),
-    .irq_core      (irq_core)
+    .apb_clk         (apb_clk),
+    .rst_n           (apb_rst_sync_n),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
+    .apb_pwrite      (apb_pwrite),
+    .apb_paddr       (apb_paddr),
+    .apb_pwdata      (apb_pwdata),
+    .apb_prdata      (apb_prdata),
+    .apb_pready      (apb_pready),
+    .apb_pslverr     (apb_pslverr),
+    .irq             (irq),
+    .req             (req),
+    .req_write       (req_write),
+    .req_addr        (req_addr),
+    .req_wdata       (req_wdata),
+    .ack             (ack),
+    .ack_rdata       (ack_rdata),
+    .ack_error       (ack_error),
+    .core_in_reset   (core_in_reset),
+    .irq_core        (irq_core),
+    .core_reset_sync (core_reset_sync)
   );
 
   // Tie off scan until the chains are stitched

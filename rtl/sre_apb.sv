@@ -25,7 +25,10 @@ module sre_apb (
   input  logic [31:0] ack_rdata,
   input  logic        ack_error,
   input  logic        core_in_reset,
-  input  logic        irq_core
+  input  logic        irq_core,
+
+  // view of the core reset state, back to the core domain
+  output logic        core_reset_sync
 );
 
   typedef enum logic [1:0] {
@@ -38,7 +41,6 @@ module sre_apb (
   logic [2:0]  settle_count;
   logic        settled;
   logic        ack_sync;
-  logic        core_reset_sync;
   logic        irq_sync;
   logic        start;
   logic        enable_unused;

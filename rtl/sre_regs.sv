@@ -13,6 +13,10 @@ module sre_regs (
   output logic             ack_error,
   output logic             irq_core,
 
+  // core reset state to the APB side, and its view of it
+  output logic             core_in_reset,
+  input  logic             core_reset_sync,
+
   // channel control
   output logic [1:0]       repair_en,
   output logic [1:0]       scrub_en,
@@ -86,6 +90,8 @@ module sre_regs (
 
   state_t                       state;
   logic                         req_sync;
+  logic                         core_reset_seen;
+  logic                         request_hold;
   logic                         req_last;
   logic                         req_stale;
   logic                         req_rise;
@@ -117,15 +123,38 @@ module sre_regs (
     .q   (req_sync)
   );
 
+  // Hand the core reset state to the APB side
+  // core_in_reset rises in the core reset and falls after it, each only once
+  // the APB side's view shows the opposite level, so a short reset is held
+  // until the APB side has seen it. It has no reset of its own, because a
+  // second core reset must not raise it before the APB side has seen it fall.
+  sre_sync2 #(.WIDTH(1)) u_core_reset_seen_sync (
+    .clk (clk),
+    .d   (core_reset_sync),
+    .q   (core_reset_seen)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n && !core_reset_seen) begin
+      core_in_reset <= 1'b1;
+    end else if (rst_n && core_reset_seen) begin
+      core_in_reset <= 1'b0;
+    end
+  end
+
+  // Hold requests until the APB side's view has cleared
+  // The APB side abandons a request while its view is set, so a request
+  // taken before then could be made and still end with pslverr.
+  assign request_hold = !rst_n || core_in_reset || core_reset_seen;
+
   // Detect a new request
-  // req_last resets to 1, so a request held high across a core reset is not
-  // taken as new. req_stale marks such a request until it falls. It is
-  // answered with an error and no effect, because the APB side may have
-  // missed a short core reset and would otherwise wait for ever.
+  // req_last is 1 in the hold, so a request held high across it is not
+  // taken as new. req_stale marks such a request until it falls, and it is
+  // answered with an error and no effect.
   assign req_rise = req_sync && !req_last;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (request_hold) begin
       req_last  <= 1'b1;
       req_stale <= 1'b1;
     end else begin

@@ -84,6 +84,8 @@ module apb_regs_tb;
   logic [31:0] ack_rdata;
   logic        ack_error;
   logic        irq_core;
+  logic        core_in_reset;
+  logic        core_reset_sync;
 
   // Channel side
   logic [1:0]       repair_en;
@@ -124,26 +126,27 @@ module apb_regs_tb;
   );
 
   sre_apb u_apb (
-    .apb_clk       (apb_clk),
-    .rst_n         (apb_sync_n),
-    .apb_psel      (psel),
-    .apb_penable   (penable),
-    .apb_pwrite    (pwrite),
-    .apb_paddr     (paddr),
-    .apb_pwdata    (pwdata),
-    .apb_prdata    (prdata),
-    .apb_pready    (pready),
-    .apb_pslverr   (pslverr),
-    .irq           (irq),
-    .req           (req),
-    .req_write     (req_write),
-    .req_addr      (req_addr),
-    .req_wdata     (req_wdata),
-    .ack           (ack),
-    .ack_rdata     (ack_rdata),
-    .ack_error     (ack_error),
-    .core_in_reset (!core_sync_n),
-    .irq_core      (irq_core)
+    .apb_clk         (apb_clk),
+    .rst_n           (apb_sync_n),
+    .apb_psel        (psel),
+    .apb_penable     (penable),
+    .apb_pwrite      (pwrite),
+    .apb_paddr       (paddr),
+    .apb_pwdata      (pwdata),
+    .apb_prdata      (prdata),
+    .apb_pready      (pready),
+    .apb_pslverr     (pslverr),
+    .irq             (irq),
+    .req             (req),
+    .req_write       (req_write),
+    .req_addr        (req_addr),
+    .req_wdata       (req_wdata),
+    .ack             (ack),
+    .ack_rdata       (ack_rdata),
+    .ack_error       (ack_error),
+    .core_in_reset   (core_in_reset),
+    .irq_core        (irq_core),
+    .core_reset_sync (core_reset_sync)
   );
 
   sre_regs u_regs (
@@ -157,6 +160,8 @@ module apb_regs_tb;
     .ack_rdata        (ack_rdata),
     .ack_error        (ack_error),
     .irq_core         (irq_core),
+    .core_in_reset    (core_in_reset),
+    .core_reset_sync  (core_reset_sync),
     .repair_en        (repair_en),
     .scrub_en         (scrub_en),
     .scrub_interval   (scrub_interval),
@@ -677,7 +682,7 @@ module apb_regs_tb;
         apb_access(1'b1, channel_addr(1, CTRL), 32'h0, result);
       end
       begin
-        // Reset the core just after req rises, too briefly for the slave to see it
+        // Reset the core just after req rises, for less than one APB cycle
         wait (req);
         #1;
         core_rst_n = 1'b0;
@@ -691,7 +696,7 @@ module apb_regs_tb;
         end
       end
     join
-    check(!reset_seen, "slave did not see the short core reset");
+    check(reset_seen, "slave saw the short core reset");
     check(!result.hung && result.error, $sformatf("short reset: hung %0d error %0d", result.hung, result.error));
     expect_read(channel_addr(1, CTRL), 32'h1);
 
@@ -749,6 +754,52 @@ module apb_regs_tb;
                       setup_edge));
     end
     $display("  refused up to edge %0d, served from edge %0d after the internal reset", last_refused, first_served);
+
+    $display("  two core resets in a row, then one access swept over the APB edges after the second");
+    last_refused = 0;
+    for (int step = 0; step < 120; step++) begin
+      int          setup_edge;
+      int          takes_before;
+      bit          took;
+      logic [15:0] written;
+
+      written = 16'(16'h0400 + step);
+      takes_before = core_take_count;
+      @(posedge apb_clk);
+      #(step * 541 % 10000);
+      core_rst_n = 1'b0;
+      #(300 + step * 797 % 20000);
+      core_rst_n = 1'b1;
+      #(5000 + step * 1543 % 40000);
+      core_rst_n = 1'b0;
+      #(300 + step * 379 % 3000);
+      core_rst_n = 1'b1;
+      #(step * 1931 % 30000);
+      fork
+        begin
+          apb_access(1'b1, channel_addr(0, SCRUB_INTERVAL), 32'(written), result);
+        end
+        begin
+          repeat (2) @(posedge apb_clk);
+          #1;
+          setup_edge = apb_edges_after_reset;
+        end
+      join
+      repeat (4) @(posedge apb_clk);
+      took = core_take_count != takes_before;
+      check(!result.hung, $sformatf("step %0d: write after two core resets hung", step));
+      if (result.error) begin
+        check(!took && scrub_interval[0] == 16'h0100,
+              $sformatf("step %0d: write set up on edge %0d after two core resets ended with pslverr, yet the core took it",
+                        step, setup_edge));
+        last_refused = (setup_edge > last_refused) ? setup_edge : last_refused;
+      end else begin
+        check(took && scrub_interval[0] == written, $sformatf("step %0d: write served without effect", step));
+      end
+      check(setup_edge < 5 || !result.error,
+            $sformatf("step %0d: write set up on edge %0d after two core resets ended with pslverr", step, setup_edge));
+    end
+    $display("  refused up to edge %0d after the second internal reset", last_refused);
 
     $display("  long core resets, one access swept over the APB edges after the internal reset begins");
     for (int step = 0; step < 24; step++) begin
