@@ -68,8 +68,13 @@ reason = "sre_apb takes an access from its setup phase (apb_psel) and holds apb_
 # clock-domain crossings: sre_apb (apb_clk) and sre_regs (core_clk) talk by a four-phase handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["req", "ack", "irq_core", "u_core_reset.stage4_q"]
-reason = "request and acknowledge levels of the APB handshake, the interrupt level, and the core reset state into the APB domain, each through a two-flop sre_sync2"
+from = ["req", "ack", "irq_core", "core_in_reset"]
+reason = "request and acknowledge levels of the APB handshake, the interrupt level, and the core reset state that sre_regs hands to the APB domain, each through a two-flop sre_sync2"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_reset_sync"]
+reason = "the APB side's view of the core reset state, back into the core domain through a two-flop sre_sync2; sre_regs holds requests and core_in_reset until it has followed"
 
 [[crossing]]
 scheme = "qualified"
