@@ -564,14 +564,37 @@ During the core reset and the shadow clear that follows it:
 * returns are dropped and not answered (a live return is lost, and the lookup pipeline must time it out);
 * ``lkN_rsp_valid`` is 0.
 
-During the core reset alone:
-
-* ``pt_out_valid`` is 0 (the pass-through has no clear phase);
-* an APB access to any register ends at once with ``apb_pslverr`` high and ``apb_prdata`` 0, without effect.
+During the core reset alone, ``pt_out_valid`` is 0 (the pass-through has no clear phase).
 
 The shadow clear writes all 128 sets of the four banks of each channel in parallel. It takes 128 cycles after the
 internal reset ends. ``lkN_req_ready`` rises in the cycle after the clear ends, and a request offered in that cycle is
-taken. APB accesses are served again from the end of the internal reset.
+taken.
+
+The APB slave sees the core reset through a synchronizer, and the core side takes no access until the slave has seen
+the reset end, however short the reset. The table counts rising edges of ``apb_clk`` after the ``core_clk`` edge on
+which the internal reset begins or ends, and the first row that applies gives the outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Outcome
+   * - In flight when the internal reset begins
+     - Served, or ends with ``apb_pslverr`` by the fourth edge after the internal reset begins
+   * - Setup phase sampled on the first three edges after the internal reset begins
+     - Ends with ``apb_pslverr`` by the fourth edge after the internal reset begins
+   * - Setup phase sampled from the fourth edge after the internal reset begins until it ends
+     - Ends at once with ``apb_pslverr``
+   * - Setup phase sampled on the first four edges after the internal reset ends
+     - Ends at once with ``apb_pslverr``, or served
+   * - Setup phase sampled from the fifth edge after the internal reset ends
+     - Served
+
+An access that ends with ``apb_pslverr`` has ``apb_prdata`` 0 and leaves no effect. Either it was not made, or the
+core side made it just before the internal reset began, which undoes it because the core reset clears every register
+and both log pointers. A write served just before the reset is undone in the same way. If the core reset begins
+again before the slave has seen the previous one end, the fourth edge in the table can become the sixth, and an
+access set up on the first edges of the new reset can also be served after it.
 
 Returns of requests issued before the core reset may arrive after it. A live return is answered as usual if it
 arrives after the clear. A repair or verify return is taken only by a hazard entry that is waiting for it, for the

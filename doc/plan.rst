@@ -394,11 +394,17 @@ Registers and APB
 ``sre_apb`` runs on ``apb_clk`` and turns each access into a four-phase request and acknowledge with ``sre_regs`` on
 ``core_clk``. The request carries the address, direction and write data, held stable while the request is high. Each
 side synchronizes the other's level through ``sre_sync2``. The core side acts on the rising edge of the synchronized
-request, holds the read data with its acknowledge, and drops the acknowledge when the request falls. The core side's
-record of the last request level resets to 1, so a request still high across a core reset is never taken as new.
+request, holds the read data with its acknowledge, and drops the acknowledge when the request falls.
 
-The core reset state (the synchronized internal reset, or the clear not yet done) is synchronized into the APB
-domain. An access that starts or waits while it is set ends with ``apb_pslverr``.
+The core reset state crosses into the APB domain as a four-phase handshake of its own. ``sre_regs`` raises
+``core_in_reset`` in the internal reset and drops it after the reset once the APB side's view of it
+(``core_reset_sync``), synchronized back, is set. It raises it again only once that view has cleared, so no reset
+is lost in a pulse too short for ``apb_clk``. ``sre_apb`` ends an access at once with ``apb_pslverr`` while its view is
+set, and abandons a request that waits when it becomes set. ``sre_regs`` holds its record of the last request level
+at 1 from the internal reset until the view it sees has cleared, so it never takes a request that the APB side may
+still abandon, and a request still high then is never taken as new. The view is set by the third ``apb_clk`` edge
+after the internal reset begins, so accesses sampled from the fourth end at once. It clears by the fourth edge after
+the internal reset ends, so accesses sampled from the fifth are served.
 
 After its own reset, ``sre_apb`` waits 4 cycles and then until the synchronized acknowledge is 0 before it takes an
 access.
@@ -408,7 +414,10 @@ Clocks and resets
 
 ``core_clk`` clocks both channels, the pass-through, ``sre_regs`` and the core side of the handshake. ``apb_clk``
 clocks ``sre_apb`` only. Every crossing is a ``sre_sync2`` or data held stable and qualified by one, bounded by
-``set_max_delay`` of 0.9 ns.
+``set_max_delay`` of 0.9 ns. The core reset reaches the APB domain only through the handshake of ``core_in_reset``
+and ``core_reset_sync`` (see Registers and APB), which refuses APB accesses from the fourth ``apb_clk`` edge after the
+internal reset begins and serves them again from the fifth edge after it ends. Section Resets of the interface
+document gives the accesses in between.
 
 Each reset passes through ``sre_reset_sync``: two flops with asynchronous clear (asynchronous assertion, synchronous
 release), then two flops with no reset, whose output is the synchronous reset of the domain. The extra flops make the
