@@ -592,9 +592,7 @@ which the internal reset begins or ends, and the first row that applies gives th
 
 An access that ends with ``apb_pslverr`` has ``apb_prdata`` 0 and leaves no effect. Either it was not made, or the
 core side made it just before the internal reset began, which undoes it because the core reset clears every register
-and both log pointers. A write served just before the reset is undone in the same way. If the core reset begins
-again before the slave has seen the previous one end, the fourth edge in the table can become the sixth, and an
-access set up on the first edges of the new reset can also be served after it.
+and both log pointers. A write served just before the reset is undone in the same way.
 
 Returns of requests issued before the core reset may arrive after it. A live return is answered as usual if it
 arrives after the clear. A repair or verify return is taken only by a hazard entry that is waiting for it, for the

@@ -396,15 +396,16 @@ Registers and APB
 side synchronizes the other's level through ``sre_sync2``. The core side acts on the rising edge of the synchronized
 request, holds the read data with its acknowledge, and drops the acknowledge when the request falls.
 
-The core reset state crosses into the APB domain as a four-phase handshake of its own. ``sre_regs`` raises
-``core_in_reset`` in the internal reset and drops it after the reset once the APB side's view of it
-(``core_reset_sync``), synchronized back, is set. It raises it again only once that view has cleared, so no reset
-is lost in a pulse too short for ``apb_clk``. ``sre_apb`` ends an access at once with ``apb_pslverr`` while its view is
-set, and abandons a request that waits when it becomes set. ``sre_regs`` holds its record of the last request level
-at 1 from the internal reset until the view it sees has cleared, so it never takes a request that the APB side may
-still abandon, and a request still high then is never taken as new. The view is set by the third ``apb_clk`` edge
-after the internal reset begins, so accesses sampled from the fourth end at once. It clears by the fourth edge after
-the internal reset ends, so accesses sampled from the fifth are served.
+The core reset state crosses into the APB domain as a four-phase handshake of its own. ``sre_regs`` sets
+``core_in_reset`` in the internal reset and clears it after the reset once the APB side's view of it
+(``core_reset_sync``), synchronized back, is set, so no reset is lost in a pulse too short for ``apb_clk``. ``sre_apb``
+ends an access at once with ``apb_pslverr`` while its view is set, and abandons a request that waits when it becomes
+set. ``sre_regs`` holds its record of the last request level at 1 from the internal reset until the view it sees has
+cleared, so it never takes a request that the APB side may still abandon, and a request still high then is never
+taken as new. ``sre_apb`` starts a request only when its view has been clear on two edges in a row, because a core
+reset that closely follows another can clear the view for a single cycle. The view is set by the third ``apb_clk``
+edge after the internal reset begins, so accesses sampled from the fourth end at once. It clears by the fourth edge
+after the internal reset ends, so accesses sampled from the fifth are served.
 
 After its own reset, ``sre_apb`` waits 4 cycles and then until the synchronized acknowledge is 0 before it takes an
 access.

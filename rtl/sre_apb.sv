@@ -41,6 +41,7 @@ module sre_apb (
   logic [2:0]  settle_count;
   logic        settled;
   logic        ack_sync;
+  logic        core_reset_last;
   logic        irq_sync;
   logic        start;
   logic        enable_unused;
@@ -64,6 +65,14 @@ module sre_apb (
     .q   (irq_sync)
   );
 
+  // Keep the last view of the core reset state
+  // A request starts only when two views in a row are clear. A core reset
+  // that closely follows another can clear the view for one cycle before
+  // the new reset shows, and the core side could take a request started then.
+  always_ff @(posedge apb_clk) begin
+    core_reset_last <= core_reset_sync;
+  end
+
   // Count the settle time
   // The count restarts after reset and after an abandoned handshake, so that
   // a late acknowledge of the old request has been seen and gone before the
@@ -72,7 +81,7 @@ module sre_apb (
 
   // Start a request in IDLE once the last acknowledge has gone
   // An access is taken from its setup phase, so penable is not needed.
-  assign start = (state == IDLE) && apb_psel && !core_reset_sync && settled && !ack_sync;
+  assign start = (state == IDLE) && apb_psel && !core_reset_sync && !core_reset_last && settled && !ack_sync;
   assign enable_unused = apb_penable;
 
   // Run the access state machine

@@ -124,10 +124,8 @@ module sre_regs (
   );
 
   // Hand the core reset state to the APB side
-  // core_in_reset rises in the core reset and falls after it, each only once
-  // the APB side's view shows the opposite level, so a short reset is held
-  // until the APB side has seen it. It has no reset of its own, because a
-  // second core reset must not raise it before the APB side has seen it fall.
+  // core_in_reset stays set after the core reset until the APB side's view
+  // of it is set, so that even a one-cycle reset reaches the APB side.
   sre_sync2 #(.WIDTH(1)) u_core_reset_seen_sync (
     .clk (clk),
     .d   (core_reset_sync),
@@ -135,9 +133,9 @@ module sre_regs (
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n && !core_reset_seen) begin
+    if (!rst_n) begin
       core_in_reset <= 1'b1;
-    end else if (rst_n && core_reset_seen) begin
+    end else if (core_reset_seen) begin
       core_in_reset <= 1'b0;
     end
   end
