@@ -84,6 +84,8 @@ module apb_regs_tb;
   logic [31:0] ack_rdata;
   logic        ack_error;
   logic        irq_core;
+  logic        core_in_reset;
+  logic        core_reset_sync;
 
   // Channel side
   logic [1:0]       repair_en;
@@ -124,26 +126,27 @@ module apb_regs_tb;
   );
 
   sre_apb u_apb (
-    .apb_clk       (apb_clk),
-    .rst_n         (apb_sync_n),
-    .apb_psel      (psel),
-    .apb_penable   (penable),
-    .apb_pwrite    (pwrite),
-    .apb_paddr     (paddr),
-    .apb_pwdata    (pwdata),
-    .apb_prdata    (prdata),
-    .apb_pready    (pready),
-    .apb_pslverr   (pslverr),
-    .irq           (irq),
-    .req           (req),
-    .req_write     (req_write),
-    .req_addr      (req_addr),
-    .req_wdata     (req_wdata),
-    .ack           (ack),
-    .ack_rdata     (ack_rdata),
-    .ack_error     (ack_error),
-    .core_in_reset (!core_sync_n),
-    .irq_core      (irq_core)
+    .apb_clk         (apb_clk),
+    .rst_n           (apb_sync_n),
+    .apb_psel        (psel),
+    .apb_penable     (penable),
+    .apb_pwrite      (pwrite),
+    .apb_paddr       (paddr),
+    .apb_pwdata      (pwdata),
+    .apb_prdata      (prdata),
+    .apb_pready      (pready),
+    .apb_pslverr     (pslverr),
+    .irq             (irq),
+    .req             (req),
+    .req_write       (req_write),
+    .req_addr        (req_addr),
+    .req_wdata       (req_wdata),
+    .ack             (ack),
+    .ack_rdata       (ack_rdata),
+    .ack_error       (ack_error),
+    .core_in_reset   (core_in_reset),
+    .irq_core        (irq_core),
+    .core_reset_sync (core_reset_sync)
   );
 
   sre_regs u_regs (
@@ -157,6 +160,8 @@ module apb_regs_tb;
     .ack_rdata        (ack_rdata),
     .ack_error        (ack_error),
     .irq_core         (irq_core),
+    .core_in_reset    (core_in_reset),
+    .core_reset_sync  (core_reset_sync),
     .repair_en        (repair_en),
     .scrub_en         (scrub_en),
     .scrub_interval   (scrub_interval),
@@ -251,6 +256,23 @@ module apb_regs_tb;
     last_core_release = $time;
   end
 
+  // Count APB edges since the internal core reset began and since it ended
+  int apb_edges_in_reset = 0;
+  int apb_edges_after_reset = 0;
+
+  always @(posedge apb_clk) begin
+    apb_edges_in_reset++;
+    apb_edges_after_reset++;
+  end
+
+  always @(negedge core_sync_n) begin
+    apb_edges_in_reset = 0;
+  end
+
+  always @(posedge core_sync_n) begin
+    apb_edges_after_reset = 0;
+  end
+
   always @(posedge core_clk) begin
     if (core_sync_n && u_regs.state == 2'd0 && u_regs.req_rise) begin
       core_take_count++;
@@ -298,9 +320,15 @@ module apb_regs_tb;
   // Run one access from the next APB edge; cycles counts setup and access
   task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                             output result_t result);
-    result = '{rdata: 32'h0, error: 1'b0, hung: 1'b0, aborted: 1'b0, cycles: 1};
     @(posedge apb_clk);
     #1;
+    apb_access_now(write, addr, wdata, result);
+  endtask
+
+  // Run one access whose setup phase the next APB edge samples
+  task automatic apb_access_now(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                                output result_t result);
+    result = '{rdata: 32'h0, error: 1'b0, hung: 1'b0, aborted: 1'b0, cycles: 1};
     psel    = 1'b1;
     penable = 1'b0;
     pwrite  = write;
@@ -585,6 +613,8 @@ module apb_regs_tb;
     int          errors_seen;
     int          scrub_writes;
     logic        reset_seen;
+    int          last_refused;
+    int          first_served;
 
     reset_all();
 
@@ -652,7 +682,7 @@ module apb_regs_tb;
         apb_access(1'b1, channel_addr(1, CTRL), 32'h0, result);
       end
       begin
-        // Reset the core just after req rises, too briefly for the slave to see it
+        // Reset the core just after req rises, for less than one APB cycle
         wait (req);
         #1;
         core_rst_n = 1'b0;
@@ -666,9 +696,139 @@ module apb_regs_tb;
         end
       end
     join
-    check(!reset_seen, "slave did not see the short core reset");
+    check(reset_seen, "slave saw the short core reset");
     check(!result.hung && result.error, $sformatf("short reset: hung %0d error %0d", result.hung, result.error));
     expect_read(channel_addr(1, CTRL), 32'h1);
+
+    $display("  short core resets, then one access swept over the APB edges after the internal reset");
+    last_refused = 0;
+    first_served = 100;
+    for (int step = 0; step < 120; step++) begin
+      int          width;
+      int          setup_edge;
+      int          takes_before;
+      int          advances_before;
+      bit          read_log;
+      bit          took;
+      bit          effect;
+      logic [15:0] written;
+      string       access;
+
+      width = (step % 6 == 0) ? 300 : 1250 * (step % 6) + 311 * (step % 5);
+      read_log = step % 2;
+      if (read_log) access = "LOG_DATA_HI read";
+      else access = "SCRUB_INTERVAL write";
+      written = 16'(16'h0200 + step);
+      takes_before = core_take_count;
+      advances_before = log_advance_count[0];
+      @(posedge apb_clk);
+      #(step * 733 % 10000);
+      core_rst_n = 1'b0;
+      #(width);
+      core_rst_n = 1'b1;
+      #(step * 1931 % 30000);
+      fork
+        begin
+          apb_access(!read_log, channel_addr(0, read_log ? LOG_DATA_HI : SCRUB_INTERVAL), 32'(written), result);
+        end
+        begin
+          repeat (2) @(posedge apb_clk);
+          #1;
+          setup_edge = apb_edges_after_reset;
+        end
+      join
+      repeat (4) @(posedge apb_clk);
+      took = core_take_count != takes_before;
+      effect = read_log ? (log_advance_count[0] != advances_before) : (scrub_interval[0] == written);
+      check(!result.hung, $sformatf("step %0d: %s after a core reset of %0d ps hung", step, access, width));
+      if (result.error) begin
+        check(!took && !effect, $sformatf("step %0d: %s set up on edge %0d after the internal reset ended with pslverr, yet the core took it (effect %0d)",
+                                          step, access, setup_edge, effect));
+        last_refused = (setup_edge > last_refused) ? setup_edge : last_refused;
+      end else begin
+        check(took && effect, $sformatf("step %0d: %s served without effect", step, access));
+        first_served = (setup_edge < first_served) ? setup_edge : first_served;
+      end
+      check(setup_edge < 5 || !result.error,
+            $sformatf("step %0d: %s set up on edge %0d after the internal reset ended with pslverr", step, access,
+                      setup_edge));
+    end
+    $display("  refused up to edge %0d, served from edge %0d after the internal reset", last_refused, first_served);
+
+    $display("  two core resets in a row, then one access swept over the APB edges after the second");
+    last_refused = 0;
+    for (int step = 0; step < 120; step++) begin
+      int          setup_edge;
+      int          takes_before;
+      bit          took;
+      logic [15:0] written;
+
+      written = 16'(16'h0400 + step);
+      takes_before = core_take_count;
+      @(posedge apb_clk);
+      #(step * 541 % 10000);
+      core_rst_n = 1'b0;
+      #(300 + step * 797 % 20000);
+      core_rst_n = 1'b1;
+      #(5000 + step * 1543 % 40000);
+      core_rst_n = 1'b0;
+      #(300 + step * 379 % 3000);
+      core_rst_n = 1'b1;
+      #(step * 1931 % 30000);
+      fork
+        begin
+          apb_access(1'b1, channel_addr(0, SCRUB_INTERVAL), 32'(written), result);
+        end
+        begin
+          repeat (2) @(posedge apb_clk);
+          #1;
+          setup_edge = apb_edges_after_reset;
+        end
+      join
+      repeat (4) @(posedge apb_clk);
+      took = core_take_count != takes_before;
+      check(!result.hung, $sformatf("step %0d: write after two core resets hung", step));
+      if (result.error) begin
+        check(!took && scrub_interval[0] == 16'h0100,
+              $sformatf("step %0d: write set up on edge %0d after two core resets ended with pslverr, yet the core took it",
+                        step, setup_edge));
+        last_refused = (setup_edge > last_refused) ? setup_edge : last_refused;
+      end else begin
+        check(took && scrub_interval[0] == written, $sformatf("step %0d: write served without effect", step));
+      end
+      check(setup_edge < 5 || !result.error,
+            $sformatf("step %0d: write set up on edge %0d after two core resets ended with pslverr", step, setup_edge));
+    end
+    $display("  refused up to edge %0d after the second internal reset", last_refused);
+
+    $display("  long core resets, one access swept over the APB edges after the internal reset begins");
+    for (int step = 0; step < 24; step++) begin
+      int setup_edge;
+      int takes_before;
+
+      takes_before = core_take_count;
+      setup_edge = 1 + step % 6;
+      @(posedge apb_clk);
+      #(step * 1913 % 10000);
+      core_rst_n = 1'b0;
+      @(negedge core_sync_n);
+      if (setup_edge > 1) begin
+        repeat (setup_edge - 1) @(posedge apb_clk);
+        #1;
+      end
+      apb_access_now(1'b1, channel_addr(0, SCRUB_INTERVAL), 32'h0333, result);
+      check(result.error && core_take_count == takes_before,
+            $sformatf("step %0d: write set up on edge %0d of the core reset: error %0d, taken %0d", step, setup_edge,
+                      result.error, core_take_count != takes_before));
+      check(setup_edge < 4 || result.cycles == 2,
+            $sformatf("step %0d: write set up on edge %0d of the core reset took %0d cycles", step, setup_edge,
+                      result.cycles));
+      #(40000);
+      core_rst_n = 1'b1;
+      repeat (8) @(posedge apb_clk);
+      check(scrub_interval[0] == 16'h0100, $sformatf("step %0d: SCRUB_INTERVAL 0x%04h after the core reset", step,
+                                                     scrub_interval[0]));
+    end
   endtask
 
   // Test: APB reset alone, with core traffic
