@@ -412,7 +412,11 @@ module sre_readcheck
   // -------------------------------------------------------------------------
 
   logic [CODEWORDS-1:0]      stale;
-  logic [CODEWORDS-1:0]      raw_only;
+  logic [CODEWORDS-1:0]      stale_old;
+  logic [CODEWORDS-1:0]      stale_drop;
+  logic [CODEWORDS-1:0]      severity_one;
+  logic [CODEWORDS-1:0]      severity_two;
+  logic [CODEWORDS-1:0]      choice_at_raw;
   logic [CODEWORDS-1:0]      by_patch;
   logic [CODEWORDS-1:0]      at_raw;
   logic [CODEWORDS-1:0]      second;
@@ -430,12 +434,24 @@ module sre_readcheck
   // pending patch is stale once an update of its set has been picked. Where it
   // equals the raw syndrome it names the decoder's own bit and is kept, except
   // on a read older than the update, so a stuck bit still fails its verify.
+  // Without a stale patch the second-upset row becomes uncorrectable and a
+  // read older than the update decodes the patched bit at its raw syndrome.
+  // The other rows keep their result, so only these two terms change.
   assign stale = {CODEWORDS{c2_updated | c2_before_update}} & c2_patch_nonzero & ~c2_failed;
-  assign raw_only = {CODEWORDS{c2_corrupt}} | (stale & ~(c2_by_patch & ~{CODEWORDS{c2_before_update}}));
-  assign by_patch = c2_by_patch & ~raw_only;
-  assign second = c2_second & ~raw_only;
-  assign at_raw = (raw_only & c2_raw_at_raw) | (~raw_only & c2_at_raw);
-  assign uncorrectable = (raw_only & c2_raw_uncorrectable) | (~raw_only & c2_uncorrectable);
+  assign stale_old = stale & {CODEWORDS{c2_before_update}};
+  assign stale_drop = stale & ~(c2_by_patch & ~{CODEWORDS{c2_before_update}});
+  assign by_patch = c2_by_patch & ~{CODEWORDS{c2_corrupt}} & ~stale_old;
+  assign second = c2_second & ~{CODEWORDS{c2_corrupt}} & ~stale;
+  assign at_raw = c2_corrupt ? c2_raw_at_raw : (c2_at_raw | (c2_by_patch & stale_old));
+  assign uncorrectable = c2_corrupt ? c2_raw_uncorrectable : (c2_uncorrectable | (c2_second & stale));
+
+  // Take the severities and the need for an entry from the choices as
+  // registered, which a stale patch does not change. A by-patch codeword has
+  // a hit entry, so it never allocates. This keeps the stale terms off the
+  // path that forwards the entry to a younger return.
+  assign severity_one = c2_corrupt ? c2_raw_at_raw : (c2_by_patch | c2_at_raw);
+  assign severity_two = c2_corrupt ? c2_raw_uncorrectable : (c2_second | c2_uncorrectable);
+  assign choice_at_raw = c2_corrupt ? c2_raw_at_raw : c2_at_raw;
   assign old_queued = c2_queued & ~c2_corrupt;
   assign old_pass = c2_pass & ~c2_corrupt;
   assign old_patch = c2_patch & ~{(8 * CODEWORDS){c2_corrupt}};
@@ -478,8 +494,6 @@ module sre_readcheck
   logic                      queued_now;
   logic [CODEWORDS-1:0]      verify_fail;
   logic [CODEWORDS-1:0]      keep_patch;
-  logic [CODEWORDS-1:0]      severity_one;
-  logic [CODEWORDS-1:0]      severity_two;
   logic [CODEWORDS-1:0]      new_condition;
   logic [CODEWORDS-1:0]      want_push;
   logic [CODEWORDS-1:0][7:0] new_patch;
@@ -517,7 +531,7 @@ module sre_readcheck
     for (int cw = 0; cw < CODEWORDS; cw++) begin
       verify_fail[cw] = source_verify & by_patch[cw] & ~old_failed[cw];
       new_failed[cw] = ~at_raw[cw] & (old_failed[cw] | verify_fail[cw]);
-      keep_patch[cw] = ~(c2_clean[cw] & ~old_failed[cw]) & ~raw_only[cw];
+      keep_patch[cw] = ~(c2_clean[cw] & ~old_failed[cw]) & ~stale_drop[cw];
       new_patch_nonzero[cw] = at_raw[cw] | (keep_patch[cw] & old_patch_nonzero[cw]);
       if (at_raw[cw]) begin
         new_patch[cw] = c2_raw_syndrome[cw];
@@ -526,8 +540,6 @@ module sre_readcheck
       end else begin
         new_patch[cw] = 8'd0;
       end
-      severity_one[cw] = by_patch[cw] | at_raw[cw];
-      severity_two[cw] = second[cw] | uncorrectable[cw];
       new_condition[cw] = (severity_two[cw] & ~old_level[cw][1]) | (severity_one[cw] & (old_level[cw] == 2'd0));
       if (c2_clean[cw]) begin
         new_level[cw] = 2'd0;
@@ -546,7 +558,7 @@ module sre_readcheck
   assign any_corrected = |(by_patch | at_raw | second);
 
   // Allocate the way chosen by the shadow for a patch or a new condition
-  assign need_entry = |at_raw | |new_condition;
+  assign need_entry = |choice_at_raw | |new_condition;
   assign allocate = ~c2_hit & need_entry & c2_free;
   assign set_full = ~c2_hit & need_entry & c2_full;
   assign entry_kept = c2_hit | allocate;
