@@ -419,6 +419,10 @@
     expect_read(c, addr, 0, 0, "stale patch word after its repair");
     case_verdict("stale patch", errors_before, "patch 07 replaced by 0B, the third upset corrected through it");
 
+    // Two stuck bits in one codeword, the first patch failed or still pending
+    stuck_pair(c, 1'b0);
+    stuck_pair(c, 1'b1);
+
     // Counters and interrupt
     check_counters(c, "errors");
     apb_read(REG_IRQ_STATUS, value);
@@ -441,6 +445,96 @@
     for (int channel = 0; channel < 2; channel++) check_counters(channel, "errors, codeword checks");
     queue_check_in_burst(1);
     damaged_shadow_entry(1);
+  endtask
+
+  // A second bit sticks in the codeword of a stuck bit, after its patch has
+  // failed or while it is still pending. The verify read that still needs
+  // the patch ends the repair round, and the channel then stays idle.
+  task automatic stuck_pair(int c, bit pending_first);
+    logic [19:0] addr;
+    logic [31:0] repaired [2];
+    logic [31:0] failed [2];
+    logic [31:0] pointer [2];
+    logic [31:0] value;
+    logic [63:0] entry;
+    longint      reads [2];
+    longint      writes [2];
+    longint      verifies [2];
+    int          errors_before;
+    int          x = 72 + 12;
+    int          y = 72 + 47;
+    string       name;
+    name = pending_first ? "second stuck bit beside a pending patch" : "second stuck bit beside a failed patch";
+    note($sformatf("errors: %s", name));
+    cycle_limit += 30000;
+    errors_before = error_count;
+    addr = fresh_address(c, 10 + pending_first);
+    write_word(c, addr, random_data());
+
+    // Patch the first stuck bit, and let its repair fail unless it stays pending
+    if (pending_first) set_repair(c, 1'b0);
+    stick_bit(c, addr, x, ~truth[c][addr][x]);
+    reg_read(c, CH_CNT_FAILED, failed[0]);
+    expect_read(c, addr, 1, 0, "first stuck bit");
+    if (!pending_first) begin
+      drain(c);
+      reg_read(c, CH_CNT_FAILED, failed[1]);
+      if (failed[1] != failed[0] + 1) fail($sformatf("%s: CNT_FAILED %0d after the first verify read, expected %0d",
+                                                     name, failed[1], failed[0] + 1));
+      reg_read(c, CH_LOG_WR_PTR, value);
+      reg_write(c, CH_LOG_RD_PTR, {24'h0, value[7:0] - 8'd1});
+      read_log_entry(c, entry);
+      expect_entry(entry, addr, 4'b0010, column_table[x - 72], KIND_VERIFY_FAILED, -1, {name, ", first verify read"});
+    end
+
+    // Stick the second bit, then start the round and leave the channel quiet
+    stick_bit(c, addr, y, ~truth[c][addr][y]);
+    reg_read(c, CH_CNT_REPAIRED, repaired[0]);
+    reg_read(c, CH_CNT_FAILED, failed[0]);
+    reg_read(c, CH_LOG_WR_PTR, pointer[0]);
+    reads[0] = internal_count[c][2];
+    writes[0] = internal_count[c][0];
+    verifies[0] = internal_count[c][3];
+    if (pending_first) set_repair(c, 1'b1);
+    else expect_read(c, addr, 1, 0, "second upset beyond the failed patch");
+    wait_cycles(20000);
+
+    // One repair round, ended by its verify read
+    reads[1] = internal_count[c][2];
+    writes[1] = internal_count[c][0];
+    verifies[1] = internal_count[c][3];
+    if ((reads[1] - reads[0] != 1) || (writes[1] - writes[0] != 1) || (verifies[1] - verifies[0] != 1)) begin
+      fail($sformatf("%s: %0d repair reads, %0d repair writes and %0d verify reads in 20000 cycles, expected one round",
+                     name, reads[1] - reads[0], writes[1] - writes[0], verifies[1] - verifies[0]));
+    end
+    reg_read(c, CH_CNT_REPAIRED, repaired[1]);
+    reg_read(c, CH_CNT_FAILED, failed[1]);
+    if ((repaired[1] - repaired[0] != (pending_first ? 0 : 1)) || (failed[1] - failed[0] != (pending_first ? 1 : 0))) begin
+      fail($sformatf("%s: CNT_REPAIRED went up by %0d and CNT_FAILED by %0d, expected %0d and %0d", name,
+                     repaired[1] - repaired[0], failed[1] - failed[0], pending_first ? 0 : 1, pending_first ? 1 : 0));
+    end
+    expect_register(c, CH_LEVELS, 32'h0, 32'h1F7F, {name, ": LEVELS after 20000 quiet cycles"});
+
+    // The lookup logs the second upset, and a pending patch is logged as failed
+    reg_read(c, CH_LOG_WR_PTR, pointer[1]);
+    if (pointer[1][7:0] != pointer[0][7:0] + 8'(pending_first ? 2 : 1)) begin
+      fail($sformatf("%s: %0d log entries, expected %0d", name, 8'(pointer[1][7:0] - pointer[0][7:0]),
+                     pending_first ? 2 : 1));
+    end
+    reg_write(c, CH_LOG_RD_PTR, {24'h0, pointer[1][7:0] - 8'd1});
+    read_log_entry(c, entry);
+    expect_entry(entry, addr, 4'b0010, column_table[x - 72] ^ column_table[y - 72],
+                 pending_first ? KIND_VERIFY_FAILED : KIND_SECOND_UPSET, -1, {name, ", last log entry"});
+
+    // Reads stay corrected through the failed patch
+    expect_read(c, addr, 1, 0, {name, ", read again"});
+    drain(c);
+    release_bit(c, addr, x);
+    release_bit(c, addr, y);
+    write_word(c, addr, random_data());
+    expect_read(c, addr, 0, 0, {name, ", bits released and rewritten"});
+    case_verdict(pending_first ? "stuck pair, pending patch" : "stuck pair, failed patch", errors_before,
+                 "the verify read that still needs a patch ends the repair round");
   endtask
 
   // A queue word check error while every cycle brings a log event: the
@@ -1078,8 +1172,61 @@
     write_word(c, set_words[4], random_data());
     expect_read(c, set_words[4], 0, 0, "uncorrectable word rewritten");
     drain(c);
+    refused_repush(c);
     check_counters(c, "full");
     stop_background(1);
+  endtask
+
+  // A scrub finds word 5 queued in the other pass while the queue is full.
+  // The refused re-push leaves the word queued, so lookups push nothing.
+  task automatic refused_repush(int c);
+    logic [19:0] scrubbed = 20'h00005;
+    logic [19:0] others [63];
+    logic [31:0] value;
+    int errors_before;
+    note("full: scrub re-push of a queued word refused by the full queue");
+    errors_before = error_count;
+    cycle_limit += 12000;
+    reg_write(c, CH_CTRL, 32'h0);
+    reg_write(c, CH_SCRUB_INTERVAL, 32'd1);
+    clear_register(c, CH_CNT_QUEUE_DROP);
+
+    // Word 5 queued in pass 0, then 63 more words
+    enqueue_write(c, scrubbed, random_data());
+    for (int index = 0; index < 63; index++) begin
+      others[index] = fresh_address(c, index);
+      enqueue_write(c, others[index], random_data());
+    end
+    wait_issued(c);
+    flip_bit(c, scrubbed, 72 + 21);
+    for (int index = 0; index < 63; index++) flip_bit(c, others[index], 72 * (index % 4) + (index * 5) % 72);
+    reg_read(c, CH_SCRUB_ADDR, value);
+    if (value[31]) fail($sformatf("full: SCRUB_ADDR %08h, expected pass 0 before the wrap", value));
+    expect_read(c, scrubbed, 1, 0, "word 5 queued in pass 0");
+    for (int index = 0; index < 63; index++) expect_read(c, others[index], 1, 0, "word queued behind word 5");
+    expect_register(c, CH_LEVELS, 32'h40, 32'h1F7F, "LEVELS with word 5 and 63 more queued");
+
+    // Scrub across the wrap into pass 1 and past word 5
+    reg_write(c, CH_SCRUB_ADDR, 32'hFFFFC);
+    reg_write(c, CH_CTRL, 32'h2);
+    wait_scrub_past(c, scrubbed, 1, "full: wrap into pass 1");
+    reg_write(c, CH_CTRL, 32'h0);
+    wait_cycles(20);
+    expect_register(c, CH_CNT_QUEUE_DROP, 32'd1, 32'hFFFF, "CNT_QUEUE_DROP after the scrub re-push of word 5");
+
+    // Four lookups of the queued word
+    for (int index = 0; index < 4; index++) expect_read(c, scrubbed, 1, 0, "lookup of word 5 after the refused re-push");
+    wait_cycles(10);
+    expect_register(c, CH_CNT_QUEUE_DROP, 32'd1, 32'hFFFF, "CNT_QUEUE_DROP after four lookups of word 5");
+    expect_register(c, CH_LEVELS, 32'h40, 32'h1F7F, "LEVELS after four lookups of word 5");
+
+    // Repair the backlog
+    set_repair(c, 1'b1);
+    drain(c);
+    expect_clean(c, scrubbed, "word 5");
+    for (int index = 0; index < 63; index++) expect_clean(c, others[index], "word queued behind word 5");
+    expect_register(c, CH_LEVELS, 32'h0, 32'h1F7F, "LEVELS after the backlog behind word 5");
+    case_verdict("refused re-push", errors_before, "word 5 stays queued after its scrub re-push is refused");
   endtask
 
   // ---------------------------------------------------------------------------

@@ -235,6 +235,81 @@ def test_scrub_pushes_again_from_an_earlier_pass():
     assert result.pushed and len(channel.queue) == 1
 
 
+def test_refused_scrub_repush_keeps_the_word_queued():
+    channel = new_channel()
+    channel.device.flip(ADDRESS, 30)
+    place(channel, patches=[COLUMN[30], 0, 0, 0], levels=[1, 0, 0, 0], queued=True, scrub_pass=0)
+    channel.queue.extend((0x80000 + k, True) for k in range(model.QUEUE_DEPTH))
+    channel.scrub_pass = 1
+    result = read(channel, source=model.SCRUB, return_pass=1)
+    entry = entry_of(channel)
+    assert result.refused and not result.pushed
+    assert entry.queued and entry.scrub_pass == 0
+
+    # The word is still queued, so lookups want no push
+    for _ in range(4):
+        assert not read(channel).refused
+    assert channel.counters["CNT_QUEUE_DROP"] == 1
+
+
+def stick_wrong(channel, bit):
+    channel.device.stick(ADDRESS, bit, ((model.encode_word(DATA) >> bit) & 1) ^ 1)
+
+
+def repair_rounds(channel, limit):
+    rounds = 0
+    while channel.queue and rounds < limit:
+        channel.repair_next()
+        rounds += 1
+    return rounds
+
+
+def test_verify_with_second_upset_beyond_a_pending_patch_fails_it():
+    channel = new_channel()
+    stick_wrong(channel, 72 + 12)
+    read(channel)
+    stick_wrong(channel, 72 + 47)
+    channel.control = 1
+    assert repair_rounds(channel, 4) == 1 and not channel.queue
+    entry = entry_of(channel)
+    assert entry.patches[1] == COLUMN[12] and entry.failed == [False, True, False, False] and not entry.queued
+    assert channel.counters["CNT_FAILED"] == 1 and channel.counters["CNT_REPAIRED"] == 0
+    assert channel.irq_failed
+    kinds = [(e["kind"], e["mask"], e["syndrome"]) for e in channel.log_trace]
+    assert kinds[-2:] == [(model.KIND_SECOND_UPSET, 0b0010, COLUMN[12] ^ COLUMN[47]),
+                          (model.KIND_VERIFY_FAILED, 0b0010, COLUMN[12] ^ COLUMN[47])]
+
+
+def test_verify_with_second_upset_beyond_a_failed_patch_ends_the_round():
+    channel = new_channel()
+    stick_wrong(channel, 72 + 12)
+    read(channel)
+    channel.control = 1
+    assert repair_rounds(channel, 4) == 1 and channel.counters["CNT_FAILED"] == 1
+    stick_wrong(channel, 72 + 47)
+    result = read(channel)
+    assert result.choices[1] == model.SECOND_UPSET and result.pushed and result.data == DATA
+    assert repair_rounds(channel, 4) == 1 and not channel.queue
+    assert channel.counters["CNT_REPAIRED"] == 1 and channel.counters["CNT_FAILED"] == 1
+    entry = entry_of(channel)
+    assert entry.failed[1] and not entry.queued
+    assert read(channel).data == DATA
+
+
+def test_verify_corrected_at_raw_pushes_for_one_more_round():
+    channel = new_channel()
+    stick_wrong(channel, 72 + 47)
+    place(channel, patches=[0, COLUMN[12], 0, 0], levels=[0, 1, 0, 0], queued=True)
+    result = read(channel, source=model.VERIFY)
+    entry = entry_of(channel)
+    assert result.choices[1] == model.AT_RAW and result.pushed and result.failed_mask == 0
+    assert entry.patches[1] == COLUMN[47] and not entry.failed[1]
+    assert channel.counters["CNT_REPAIRED"] == 1
+    channel.control = 1
+    assert repair_rounds(channel, 4) == 1 and not channel.queue
+    assert entry_of(channel).failed[1] and channel.counters["CNT_FAILED"] == 1
+
+
 def test_scrub_reads_only_while_enabled():
     channel = new_channel()
     assert channel.scrub(4) == [] and channel.scrub_address == 0

@@ -657,7 +657,7 @@ module return_tb;
     hz_verify_wait[3] = 1'b1;
     hz_addr[3] = addr;
 
-    $display("  verify with a second upset pushes again");
+    $display("  verify with a second upset fails the pending patch");
     send_wait(addr, live_tag(12'h1), flip(word, 0, 5), result);
     patch[0] = col(5);
     level[0] = 2'd1;
@@ -665,17 +665,33 @@ module return_tb;
     scrub_pass = 1'b1;
     send_wait(addr, internal_tag(SRC_VERIFY, 3, epoch), flip(flip(word, 0, 5), 0, 9), result);
     check(result.free && result.free_index == 4'd3 && !result.rsp, "second upset: entry freed, no response");
-    check(result.push && result.push_addr === addr, "second upset: pushed again");
-    expect_log(result, 1, expected_log(addr, 4'b0001, col(5) ^ col(9), 3'd1), "second upset");
+    check(!result.push, "second upset: no push");
+    expect_log(result, 1, expected_log(addr, 4'b0001, col(5) ^ col(9), 3'd3), "second upset");
+    failed[0] = 1'b1;
     level[0] = 2'd2;
-    expect_write(result, 1, make_entry(1, 1, 1, addr, patch, failed, level), "second upset");
-    expect_events(result, ev(EV_CORRECTED, EV_REPAIRED), "second upset");
+    expect_write(result, 1, make_entry(1, 0, 0, addr, patch, failed, level), "second upset");
+    expect_events(result, ev(EV_CORRECTED, EV_FAILED), "second upset");
+
+    $display("  verify with a second upset beyond a failed patch ends the round");
+    send_wait(addr, internal_tag(SRC_VERIFY, 3, epoch), flip(flip(word, 0, 5), 0, 9), result);
+    check(!result.push, "second beyond failed: no push");
+    expect_log(result, 0, '0, "second beyond failed");
+    expect_write(result, 0, '0, "second beyond failed");
+    expect_events(result, ev(EV_CORRECTED, EV_REPAIRED, EV_REPEAT), "second beyond failed");
+
+    $display("  live read with a second upset beyond a failed patch pushes");
+    send_wait(addr, live_tag(12'h4), flip(flip(word, 0, 5), 0, 9), result);
+    expect_rsp(result, data, 1, 0, "second beyond failed live");
+    check(result.push && result.push_addr === addr, "second beyond failed live: push");
+    expect_write(result, 1, make_entry(1, 1, 1, addr, patch, failed, level), "second beyond failed live");
+    expect_events(result, ev(EV_CORRECTED, EV_REPEAT), "second beyond failed live");
 
     $display("  verify corrected at r replaces the stale patch");
     send_wait(addr, internal_tag(SRC_VERIFY, 3, epoch), flip(word, 0, 9), result);
     check(result.push, "at r: pushed again");
     expect_log(result, 0, '0, "at r: no new condition");
     patch[0] = col(9);
+    failed[0] = 1'b0;
     expect_write(result, 1, make_entry(1, 1, 1, addr, patch, failed, level), "at r");
     expect_events(result, ev(EV_CORRECTED, EV_REPAIRED, EV_REPEAT), "at r");
 
@@ -1065,7 +1081,12 @@ module return_tb;
         SECOND: begin
           fixed[72*cw + bit_of(p)] ^= 1'b1;
           fixed[72*cw + bit_of(r ^ p)] ^= 1'b1;
-          push_wanted = 1'b1;
+          if (source != SRC_VERIFY) begin
+            push_wanted = 1'b1;
+          end else if (!failed[cw]) begin
+            failed[cw] = 1'b1;
+            fail_mask[cw] = 1'b1;
+          end
           severity = 2;
         end
         default: begin
@@ -1094,7 +1115,7 @@ module return_tb;
       end
     end
 
-    // push; a refused push leaves the queued bit clear
+    // push; a refused push leaves the queued bit as it was
     if (source == SRC_VERIFY) begin
       queued = 1'b0;
     end
@@ -1108,7 +1129,6 @@ module return_tb;
         pass = scrub_pass;
       end else begin
         refused = 1'b1;
-        queued = 1'b0;
       end
     end
 
@@ -1731,6 +1751,25 @@ module return_tb;
     send_wait(addr, live_tag(12'h3), flip(word, 0, 3), result);
     check(result.push, "room again: push");
     check(result.write && result.write_word[1] == 1'b1 && result.write_word[2] == 1'b1, "room again: queued, pass");
+
+    $display("  scrub re-push refused by a full queue");
+    q_count = 7'd64;
+    send_wait(addr, scrub_tag(1'b0), flip(word, 0, 3), result);
+    check(!result.push, "re-push full: no push");
+    expect_events(result, ev(EV_CORRECTED, EV_QUEUE_DROP, EV_REPEAT), "re-push full");
+    expect_log(result, 0, '0, "re-push full");
+    check(!result.write, $sformatf("re-push full: shadow written with queued %0b pass %0b, the entry must stay",
+                                   result.write_word[1], result.write_word[2]));
+    send_wait(addr, live_tag(12'h9), flip(word, 0, 3), result);
+    check(!result.push, "after refused re-push: no push");
+    expect_events(result, ev(EV_CORRECTED, EV_REPEAT), "after refused re-push: no refusal");
+    check(!result.write, "after refused re-push: no shadow write");
+    q_count = 7'd0;
+    scrub_pass = 1'b0;
+    send_wait(addr, scrub_tag(1'b0), flip(word, 0, 3), result);
+    check(result.push, "next pass: re-push taken");
+    check(result.write && result.write_word[1] == 1'b1 && result.write_word[2] == 1'b0, "next pass: queued, new pass");
+    scrub_pass = 1'b1;
 
     $display("  last free place taken by the push in flight");
     q_count = 7'd63;
