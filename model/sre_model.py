@@ -469,7 +469,12 @@ class Channel:
                 push_wanted = True
                 severity = 1
             elif choice == SECOND_UPSET:
-                push_wanted = True
+                # A verify read still needs the patch, so the round ends here
+                if source != VERIFY:
+                    push_wanted = True
+                elif not entry.failed[i]:
+                    entry.failed[i] = True
+                    failed_mask |= 1 << i
                 severity = 2
             else:
                 severity = 2

@@ -460,11 +460,12 @@ module sre_readcheck
   assign queued_now = old_queued & ~source_verify;
 
   // Decide each codeword
-  // A verify that is corrected by a pending patch marks it failed first, so
-  // the failed patch asks for no further push.
+  // A verify read that still needs a pending patch, alone or with a second
+  // bit, marks it failed. A verify read pushes nothing for a codeword that it
+  // decodes with a patch, so a stuck bit ends its repair there.
   always_comb begin
     for (int cw = 0; cw < CODEWORDS; cw++) begin
-      verify_fail[cw] = source_verify & by_patch[cw] & ~old_failed[cw];
+      verify_fail[cw] = source_verify & (by_patch[cw] | second[cw]) & ~old_failed[cw];
       new_failed[cw] = ~at_raw[cw] & (old_failed[cw] | verify_fail[cw]);
       keep_patch[cw] = ~(c2_clean[cw] & ~old_failed[cw]);
       new_patch_nonzero[cw] = at_raw[cw] | (keep_patch[cw] & old_patch_nonzero[cw]);
@@ -487,7 +488,7 @@ module sre_readcheck
       end else begin
         new_level[cw] = old_level[cw];
       end
-      want_push[cw] = at_raw[cw] | second[cw] | (by_patch[cw] & ~old_failed[cw] & ~source_verify);
+      want_push[cw] = at_raw[cw] | (~source_verify & (second[cw] | (by_patch[cw] & ~old_failed[cw])));
     end
   end
 
@@ -508,7 +509,9 @@ module sre_readcheck
   assign push_refuse = push & ~queue_room;
 
   // Build the new entry
-  assign new_queued = push ? push_accept : queued_now;
+  // A refused push keeps the queued bit, so a refused scrub re-push stays
+  // queued in its old pass and the next pass tries again.
+  assign new_queued = push_accept | queued_now;
   assign new_pass = push_accept ? scrub_pass : old_pass;
   assign new_valid = any_error | |new_patch_nonzero | new_queued;
   assign entry_changed = ~new_valid

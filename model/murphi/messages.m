@@ -257,7 +257,11 @@ begin
     entry.failed := false;
     wantPush := true;
   case SecondUpset:
-    wantPush := true;
+    if source != Verify then
+      wantPush := true;
+    elsif !entry.failed then
+      entry.failed := true;
+    end;
   case Uncorrectable:
   end;
 
