@@ -38,8 +38,9 @@ their record in ``runs/``.
      - A push refused by a full queue, or a queue word corrupted in the macro, leaves a word marked queued with nothing
        queued, so it is never repaired.
      - serious
-     - A refused push leaves the queued bit clear. Queue words carry check bits, and a failing word is dropped and
-       counted. A scrub read that finds a word queued in the previous pass pushes it again.
+     - A refused push of a word not yet queued leaves its queued bit clear. Queue words carry check bits, and a
+       failing word is dropped and counted. A scrub read that finds a word queued in the previous pass pushes it
+       again, and a refused re-push leaves the word queued for the next pass.
      - ``test=full`` (queue full with errors arriving), ``test=scrub`` (queue word corrupted through the macro model)
    * - R5
      - The single-port log cannot take a write every cycle and APB reads, and a 64-bit entry read as two words can

@@ -335,8 +335,17 @@ Scrub and repair
 When ``SCRUB_EN`` is set, the channel reads one word every ``SCRUB_INTERVAL`` cycles, at ascending addresses, wrapping
 at 2^20 and toggling the scrub pass bit at the wrap. A word with a correctable error is queued for repair. While
 ``REPAIR_EN`` is set, the channel reads each queued word again, writes back its corrected 288 bits (an uncorrectable
-codeword is written back exactly as it was read, so it stays uncorrectable), and reads it once more to verify. A
-word whose verify read still needs its patch keeps it as a failed patch, which is never cleared by the block.
+codeword is written back exactly as it was read, so it stays uncorrectable), and reads it once more to verify.
+
+A queued word is not pushed again by its reads until its verify read, except by a scrub read of a later pass. A push
+that finds the repair queue full is refused and leaves the word as it was. A word refused on its first push is
+pushed by its next read, and a word whose scrub re-push is refused stays queued until the scrub of the next pass tries
+again.
+
+The verify read ends the repair of the word. A pending patch that the verify read still needs, alone or together with
+a second corrected bit, becomes a failed patch, which is never cleared by the block. A verify read that needs only
+failed patches queues nothing. A verify read corrected at its raw syndrome stores that bit as a new pending patch and
+queues the word for one more repair.
 
 A live update to a word whose repair has not yet written it cancels the repair write. The word is still verified.
 
@@ -485,18 +494,18 @@ Channel registers (channel ``N`` at base ``0x100 + 0x100*N``)
      - 0
      - Returns with a nonzero raw syndrome in some codeword that start no new condition. In release 1.0 a failing
        verify read that starts none is counted here as well as in ``CNT_FAILED``. In the fix revision a failing
-       verify read is counted in ``CNT_FAILED`` alone, and every other such return, a verify read that needs no
-       patch included, is still counted here.
+       verify read is counted in ``CNT_FAILED`` alone, and every other such return, a verify read that marks no
+       patch failed included, is still counted here.
    * - ``0x2C``
      - ``CNT_REPAIRED``
      - RC
      - 0
-     - Verify reads that needed no patch.
+     - Verify reads that marked no patch failed, those that needed only failed patches included.
    * - ``0x30``
      - ``CNT_FAILED``
      - RC
      - 0
-     - Verify reads that still needed a patch.
+     - Verify reads that marked at least one pending patch failed.
    * - ``0x34``
      - ``CNT_CANCELLED``
      - RC

@@ -159,7 +159,7 @@ register. A popped word whose check bits do not match is dropped, counted in ``C
 
 Only the read-check pushes, at most one word per cycle. It decides a push in cycle 3 of a return from the registered
 count of queued words and the push still in flight, so a push that it decides is never refused later. A refused push
-leaves the entry's queued bit clear.
+leaves the entry's queued bit and pass bit as they were.
 
 Scrub
 ~~~~~
@@ -314,7 +314,7 @@ The decisions in cycle 3 apply to every return that is handled (live, scrub, rep
      - 0 (the log level is cleared)
    * - corrected by the patch
      - kept
-     - yes if the patch is pending (the word still needs its repair)
+     - yes if the patch is pending (the word still needs its repair), except on a verify read
      - 1
    * - corrected at ``r``, no patch
      - ``r`` is stored, pending
@@ -326,7 +326,7 @@ The decisions in cycle 3 apply to every return that is handled (live, scrub, rep
      - 1
    * - second upset
      - kept
-     - yes
+     - yes, except on a verify read
      - 2
    * - uncorrectable
      - kept, never stored new
@@ -335,7 +335,9 @@ The decisions in cycle 3 apply to every return that is handled (live, scrub, rep
 
 A push is made if any codeword wants one and the entry is not queued, or, on a scrub return, if the entry is queued
 with a pass bit other than the return's. An accepted push sets the queued bit and the pass bit to the current scrub
-pass. A refused push (full queue) leaves the queued bit clear and is counted.
+pass. A refused push (full queue) is counted. For a word not yet queued it leaves the queued bit clear, so the next
+read of the word pushes again. A refused scrub re-push leaves the queued bit set with the old pass bit, so the scrub of
+the next pass tries again.
 
 A codeword whose severity is above its log level starts a new condition: its bit is set in the event mask and its
 log level is raised to the severity. A return with an error in some codeword and no new condition is counted as a
@@ -346,14 +348,16 @@ free way. With no free way, nothing is stored, and the event is logged as shadow
 
 A few cases follow from these rules and are stated here so that the RTL, the reference model and the testbench
 agree. A return that finds a full set makes no push, because no entry can hold the queued bit. The scrub re-push of a
-word queued in an earlier pass needs no other reason to push. A verify return that sets a failed bit makes no push
-for that codeword, so a stuck bit is not repaired again and again. The log entry carries the raw syndrome of the
+word queued in an earlier pass needs no other reason to push. A verify return makes no push for a codeword that it
+decodes with a patch, so a stuck bit is not repaired again and again. The log entry carries the raw syndrome of the
 lowest codeword in its mask.
 
 Verify returns are decided as above with the queued bit taken as 0 (the repair round is over). In addition, a
-codeword with a pending patch whose verify read is corrected by the patch gets its failed bit set, and the event
-``verify failed`` is logged. A verify read with no such codeword counts as repaired. In both cases the hazard entry
-is freed.
+codeword with a pending patch whose verify read is corrected by the patch, or by the patch and a second bit, gets its
+failed bit set, and the event ``verify failed`` is logged. A verify read with no such codeword counts as repaired,
+also when it needs failed patches. In both cases the hazard entry is freed. A codeword that a verify read corrects at
+``r`` stores ``r`` as a pending patch and pushes the word, as on any other return. Unless the word changes in between,
+the verify read of that next round either reads the codeword clean or marks the new patch failed, and the repair ends.
 
 A repair read return stores its corrected 288 bits into its hazard entry. Each corrected codeword is the raw
 codeword with the patch bit and the decoded bit flipped, so its check bits stay those of the stored word, not a fresh

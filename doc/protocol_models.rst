@@ -145,6 +145,9 @@ review S1 and S2, which need three positions in one codeword, are left to the re
 The error log, the counters, parity errors, ``REPAIR_EN`` and ``SCRUB_EN`` cleared, and full shadow sets are not
 modelled.
 
+Neither model has stuck bits, so a verify read never finds an upset that the repair write could not remove. The
+repair of stuck bits, one or two in a codeword, is checked by the reference model and ``test=errors``.
+
 The message model does not repair word 1. With upsets in both words the state count passed 67 million
 without an end in 10 minutes. Word 1 still takes lookups, updates and scrub reads, so the scrub pass wraps.
 An upset flips a position that holds its written value, in both models.
@@ -244,6 +247,8 @@ Decisions taken in the models
 * The scrub re-push of a word queued in an earlier pass needs no other reason, as the plan states. A refused
   re-push leaves the queued bit set with the old pass bit, as in the reference model, so the next pass tries
   again.
+* A verify read with a second upset beyond a pending patch marks the patch failed and pushes nothing, as the plan
+  states. Only the message model has second upsets, and only a run with two upset positions reaches this case.
 * ``lkN_req_ready`` is the registered condition that the skid holds fewer than two requests. A request taken in
   cycle ``k`` is in the skid in ``k+1``, in E in ``k+2`` and at the port no earlier than ``k+3``.
 * A cancelled entry in data ready moves to verify due in the next cycle. The repair write cannot be picked in
