@@ -499,7 +499,7 @@
     else expect_read(c, addr, 1, 0, "second upset beyond the failed patch");
     wait_cycles(20000);
 
-    // One repair round, ended by its verify read
+    // Expect one repair round, ended by its verify read
     reads[1] = internal_count[c][2];
     writes[1] = internal_count[c][0];
     verifies[1] = internal_count[c][3];
@@ -515,7 +515,7 @@
     end
     expect_register(c, CH_LEVELS, 32'h0, 32'h1F7F, {name, ": LEVELS after 20000 quiet cycles"});
 
-    // The lookup logs the second upset, and a pending patch is logged as failed
+    // Check that the last entry logs the second upset, or the pending patch as failed
     reg_read(c, CH_LOG_WR_PTR, pointer[1]);
     if (pointer[1][7:0] != pointer[0][7:0] + 8'(pending_first ? 2 : 1)) begin
       fail($sformatf("%s: %0d log entries, expected %0d", name, 8'(pointer[1][7:0] - pointer[0][7:0]),
@@ -526,7 +526,7 @@
     expect_entry(entry, addr, 4'b0010, column_table[x - 72] ^ column_table[y - 72],
                  pending_first ? KIND_VERIFY_FAILED : KIND_SECOND_UPSET, -1, {name, ", last log entry"});
 
-    // Reads stay corrected through the failed patch
+    // Read through the failed patch again, then release the bits
     expect_read(c, addr, 1, 0, {name, ", read again"});
     drain(c);
     release_bit(c, addr, x);
@@ -1191,7 +1191,7 @@
     reg_write(c, CH_SCRUB_INTERVAL, 32'd1);
     clear_register(c, CH_CNT_QUEUE_DROP);
 
-    // Word 5 queued in pass 0, then 63 more words
+    // Queue word 5 in pass 0, then 63 more words
     enqueue_write(c, scrubbed, random_data());
     for (int index = 0; index < 63; index++) begin
       others[index] = fresh_address(c, index);
@@ -1214,7 +1214,7 @@
     wait_cycles(20);
     expect_register(c, CH_CNT_QUEUE_DROP, 32'd1, 32'hFFFF, "CNT_QUEUE_DROP after the scrub re-push of word 5");
 
-    // Four lookups of the queued word
+    // Look up the queued word four times
     for (int index = 0; index < 4; index++) expect_read(c, scrubbed, 1, 0, "lookup of word 5 after the refused re-push");
     wait_cycles(10);
     expect_register(c, CH_CNT_QUEUE_DROP, 32'd1, 32'hFFFF, "CNT_QUEUE_DROP after four lookups of word 5");
