@@ -356,8 +356,10 @@ The three SPEF files hold the same parasitics, because the PDK has one set of ex
 chip flat, read each instance's SPEF with ``read_spef -path`` and the instance name. The netlist leaves out fill
 and tap cells.
 
-The functional SDC selects its period from ``CORE_PERIOD`` (938 ps unless set) and sources the sign-off's SDC
-helper for ``at_mean_arrival``, so it needs both to be read outside the project's flow.
+Each revision's ``adrastea_sre.sdc`` holds the constraints that its sign-off timed, written out by the timer from
+its final database: the revision's own ``core_clk`` period, uncertainties, derates and port budgets as numbers. The
+port delays name the register nearest the mean clock arrival at SS, TT and FF as their reference pin, so the file
+reads on its own with the netlist and SPEF in any SDC reader, in ps and fF.
 
 ECO revision
 ------------

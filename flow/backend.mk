@@ -17,7 +17,7 @@ $(FLOW)/.route_eco.sum: $(FLOW)/5_2_route.odb flow/route_eco.tcl flow/router.tcl
   $(OR_SETUP)
 $(FLOW)/.finish.sum: $(FLOW)/5_3_eco.odb flow/finish.tcl flow/clock_tree.tcl constraints/func.sdc $(OR_SETUP)
 $(FLOW)/.gds.sum: $(FLOW)/6_final.def flow/gds.py $(GDS_INPUTS)
-$(FLOW)/.views.sum: $(FLOW)/6_final.odb $(FLOW)/6_final.v flow/views.tcl constraints/func.sdc $(OR_SETUP)
+$(FLOW)/.views.sum: $(FLOW)/6_final.odb $(FLOW)/6_final.v flow/views.tcl flow/views_sdc.tcl constraints/func.sdc $(OR_SETUP)
 
 $(FLOW)/4_1_cts.odb: $(FLOW)/.cts.sum
 	$(call openroad_stage,cts,4_1_cts)
@@ -45,8 +45,9 @@ $(FLOW)/6_final.gds: $(FLOW)/.gds.sum
 	echo "   6_final.gds done in $$(( $$(date +%s) - start )) s"
 
 # One OpenROAD session for each corner, since a session with several corners gives the fast model the slow
-# corner's clock-to-output. The netlist and SDC are copied with their old dates, so every view is touched at the end,
-# or make would build the views again on every call.
+# corner's clock-to-output. The netlist is copied with its old date, so every view is touched at the end,
+# or make would build the views again on every call. The constraints come last, from a session with every corner, so
+# that their reference pin is the register nearest the mean clock arrival at each.
 VIEW_FILES := $(VIEWS)/adrastea_sre.lef $(VIEWS)/adrastea_sre.v $(VIEWS)/adrastea_sre.sdc \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/adrastea_sre_$(corner).lib $(VIEWS)/adrastea_sre_$(corner).spef)
 $(VIEW_FILES) &: $(FLOW)/.views.sum
@@ -58,6 +59,10 @@ $(VIEW_FILES) &: $(FLOW)/.views.sum
 	    || { tail -n 40 $(FLOW)/logs/6_views_$$corner.log; echo "6_views_$$corner failed, log in $(FLOW)/logs/6_views_$$corner.log"; exit 1; }; \
 	  echo "   6_views_$$corner done in $$(( $$(date +%s) - start )) s"; \
 	done
+	@echo "== 6_views_sdc"; start=$$(date +%s); \
+	$(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/views_sdc.tcl > $(FLOW)/logs/6_views_sdc.log 2>&1 \
+	  || { tail -n 40 $(FLOW)/logs/6_views_sdc.log; echo "6_views_sdc failed, log in $(FLOW)/logs/6_views_sdc.log"; exit 1; }; \
+	echo "   6_views_sdc done in $$(( $$(date +%s) - start )) s"
 	@touch $(VIEW_FILES)
 
 .PHONY: cts route_global route_detail route_eco finish gds views final

@@ -118,7 +118,7 @@ $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/.gds.sum
 # Hand-off views by the base's step, one session a corner
 ECO_VIEW_FILES := $(ECO_VIEWS)/adrastea_sre.lef $(ECO_VIEWS)/adrastea_sre.v $(ECO_VIEWS)/adrastea_sre.sdc \
   $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/adrastea_sre_$(corner).lib $(ECO_VIEWS)/adrastea_sre_$(corner).spef)
-$(ECO_FLOW)/.views.sum: $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.v flow/views.tcl constraints/func.sdc $(OR_SETUP)
+$(ECO_FLOW)/.views.sum: $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/6_final.v flow/views.tcl flow/views_sdc.tcl constraints/func.sdc $(OR_SETUP)
 $(ECO_VIEW_FILES) &: $(ECO_FLOW)/.views.sum
 	@mkdir -p $(ECO_VIEWS)
 	@for corner in $(VIEW_CORNERS); do \
@@ -128,6 +128,10 @@ $(ECO_VIEW_FILES) &: $(ECO_FLOW)/.views.sum
 	    || { tail -n 40 $(ECO_FLOW)/logs/6_views_$$corner.log; echo "eco 6_views_$$corner failed"; exit 1; }; \
 	  echo "   eco 6_views_$$corner done in $$(( $$(date +%s) - start )) s"; \
 	done
+	@echo "== eco 6_views_sdc"; start=$$(date +%s); \
+	$(ECO_ENV) $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit flow/views_sdc.tcl > $(ECO_FLOW)/logs/6_views_sdc.log 2>&1 \
+	  || { tail -n 40 $(ECO_FLOW)/logs/6_views_sdc.log; echo "eco 6_views_sdc failed"; exit 1; }; \
+	echo "   eco 6_views_sdc done in $$(( $$(date +%s) - start )) s"
 
 .PHONY: eco-base eco-rounds eco-final eco-views eco-touched eco-touched-bad clean-eco
 eco-base: $(ECO_FLOW)/reports/0_base_timing.done

@@ -189,7 +189,7 @@ $(FIX_FLOW)/6_final.gds: $(FIX_FLOW)/.gds.sum
 # Hand-off views by the base's step, one session a corner
 FIX_VIEW_FILES := $(FIX_VIEWS)/adrastea_sre.lef $(FIX_VIEWS)/adrastea_sre.v $(FIX_VIEWS)/adrastea_sre.sdc \
   $(foreach corner,$(VIEW_CORNERS),$(FIX_VIEWS)/adrastea_sre_$(corner).lib $(FIX_VIEWS)/adrastea_sre_$(corner).spef)
-$(FIX_FLOW)/.views.sum: $(FIX_FLOW)/6_final.odb $(FIX_FLOW)/6_final.v flow/views.tcl constraints/func.sdc $(OR_SETUP)
+$(FIX_FLOW)/.views.sum: $(FIX_FLOW)/6_final.odb $(FIX_FLOW)/6_final.v flow/views.tcl flow/views_sdc.tcl constraints/func.sdc $(OR_SETUP)
 $(FIX_VIEW_FILES) &: $(FIX_FLOW)/.views.sum
 	@mkdir -p $(FIX_VIEWS)
 	@for corner in $(VIEW_CORNERS); do \
@@ -199,6 +199,10 @@ $(FIX_VIEW_FILES) &: $(FIX_FLOW)/.views.sum
 	    || { tail -n 40 $(FIX_FLOW)/logs/6_views_$$corner.log; echo "fix 6_views_$$corner failed"; exit 1; }; \
 	  echo "   fix 6_views_$$corner done in $$(( $$(date +%s) - start )) s"; \
 	done
+	@echo "== fix 6_views_sdc"; start=$$(date +%s); \
+	$(FIX_ENV) $(OPENROAD) -no_init -no_splash -threads $(FIX_THREADS) -exit flow/views_sdc.tcl > $(FIX_FLOW)/logs/6_views_sdc.log 2>&1 \
+	  || { tail -n 40 $(FIX_FLOW)/logs/6_views_sdc.log; echo "fix 6_views_sdc failed"; exit 1; }; \
+	echo "   fix 6_views_sdc done in $$(( $$(date +%s) - start )) s"
 	@touch $(FIX_VIEW_FILES)
 
 # Final layout with the spare groups marked

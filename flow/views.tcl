@@ -59,6 +59,5 @@ if {$view_corner eq "TT"} {
   puts -nonewline $handle $text
   close $handle
   file copy -force $flow_dir/6_final.v $views_dir/$top.v
-  file copy -force constraints/func.sdc $views_dir/$top.sdc
-  puts "Abstract, netlist and constraints in $views_dir"
+  puts "Abstract and netlist in $views_dir"
 }
