@@ -441,3 +441,14 @@ Each run has a short record beside this file.
      - 0 router markers; base and ECO SIGNOFF PASS with the release bars; fix SIGNOFF OPEN (equiv, 'tool:' row)
      - 10,063 cells (base, ECO), 10,157 (fix)
      - ``r13_release_run.rst``
+   * - M1
+     - 8c01dc1 (four RTL mends), and release 1.1's RTL under the same bench
+     - bench on both RTL versions; placement of the mended RTL
+     - 62,138 placed
+     - +50.1 (placement, SS)
+     - 0
+     -
+     -
+     - mended RTL: 11 of 11 bench runs pass; release 1.1's RTL: the four runs with the new cases fail on them
+     - 13,889 with macros
+     - ``m1_rtl_mends.rst``
