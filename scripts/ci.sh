@@ -42,8 +42,8 @@ flow_steps > "$LOGS/flow_steps.log" 2>&1 &
 flow_pid=$!
 
 # The fix revision's patched sources first, then its model tests and bench beside the other steps, and apart from
-# them its new cases failing on release 1.0's RTL. The fix revision's mutants and coverage repeat the base's on RTL
-# that differs in two lines and take most of an hour, so they run in its full sign-off under make signoff.
+# them its new cases failing on the base revision's RTL. The fix revision's mutants and coverage repeat the base's on
+# RTL that differs in two lines and take most of an hour, so they run in its full sign-off under make signoff.
 step fix-src make fix-src BUILD="$BUILD"
 fix_steps() {
   passed=0 failed=0 failures=""
@@ -54,13 +54,13 @@ fix_steps() {
 }
 fix_steps > "$LOGS/fix_steps.log" 2>&1 &
 fix_pid=$!
-fix_old_steps() {
+fix_base_steps() {
   passed=0 failed=0 failures=""
-  step fix-bench-1.0 make fix-bench-1.0 BUILD="$BUILD"
-  echo "$passed $failed $failures" > "$LOGS/fix_old.result"
+  step fix-bench-base make fix-bench-base BUILD="$BUILD"
+  echo "$passed $failed $failures" > "$LOGS/fix_base.result"
 }
-fix_old_steps > "$LOGS/fix_old_steps.log" 2>&1 &
-fix_old_pid=$!
+fix_base_steps > "$LOGS/fix_base_steps.log" 2>&1 &
+fix_base_pid=$!
 
 # Reference model and unit tests
 step model-tests python3 -m pytest -q model/tests
@@ -75,7 +75,7 @@ step signoff-function signoff run signoff/adrastea_sre.toml --only lock,design,b
 
 
 # Collect the steps that ran beside
-for group in flow fix fix_old; do
+for group in flow fix fix_base; do
   pid_name=${group}_pid
   wait "${!pid_name}"
   cat "$LOGS/${group}_steps.log"
