@@ -1170,9 +1170,10 @@
                  "patch stored by a read older than the update not applied after it");
   endtask
 
-  // Read a word through the pending patch of each codeword while an update
-  // of the word is picked 0 to 5 cycles after the read returns: every
-  // codeword corrected, whether the read counts as older than the update or not
+  // Read a word through the pending patch of one codeword while an update
+  // of the word is picked 0 to 5 cycles after the read returns: the codeword
+  // corrected, whether the read counts as older than the update or not. One
+  // codeword at a time, so that the response flag rests on it alone.
   task automatic stale_confirmed_in_readcheck(int c, int issue_latency);
     logic [19:0] addr;
     logic [11:0] tag;
@@ -1183,43 +1184,45 @@
     string what;
     errors_before = error_count;
     set_repair(c, 1'b0);
-    for (int ahead = 0; ahead <= 5; ahead++) begin
-      what = $sformatf("update picked %0d cycles after a read through the patches", ahead);
-      addr = fresh_address(c, 80 + ahead);
+    for (int cw = 0; cw < 4; cw++) begin
+      for (int ahead = 0; ahead <= 5; ahead++) begin
+        what = $sformatf("codeword %0d, update picked %0d cycles after a read through its patch", cw, ahead);
+        addr = fresh_address(c, 80 + ahead);
 
-      // store a pending patch at data bit 0 of every codeword
-      write_word(c, addr, random_data());
-      for (int cw = 0; cw < 4; cw++) flip_bit(c, addr, 72 * cw);
-      expect_read(c, addr, 1, 0, $sformatf("%s, upsets patched", what));
+        // store a pending patch at data bit 0 of the codeword
+        write_word(c, addr, random_data());
+        flip_bit(c, addr, 72 * cw);
+        expect_read(c, addr, 1, 0, $sformatf("%s, upset patched", what));
 
-      // read the word again and pick its update as the read leaves the read-check
-      hold_sources[c] = 4'b0001;
-      tag = enqueue_read(c, addr);
-      wait_pending(c, SRC_LIVE, addr, what);
-      hold_sources[c] = 4'b0000;
-      taken_at = cyc + 14;
-      return_at = taken_at + issue_latency - 1 - ahead;
-      release_at(c, find_pending(c, SRC_LIVE, addr, 1'b1), return_at);
-      wait_until_cycle(taken_at - 1);
-      enqueue_write(c, addr, random_data());
-      wait_response(c, tag, response);
-      if (!response.corrected || response.poisoned) begin
-        fail($sformatf("%s: the read through the patches gave corrected %0d poisoned %0d", what, response.corrected,
-                       response.poisoned));
+        // read the word again and pick its update as the read leaves the read-check
+        hold_sources[c] = 4'b0001;
+        tag = enqueue_read(c, addr);
+        wait_pending(c, SRC_LIVE, addr, what);
+        hold_sources[c] = 4'b0000;
+        taken_at = cyc + 14;
+        return_at = taken_at + issue_latency - 1 - ahead;
+        release_at(c, find_pending(c, SRC_LIVE, addr, 1'b1), return_at);
+        wait_until_cycle(taken_at - 1);
+        enqueue_write(c, addr, random_data());
+        wait_response(c, tag, response);
+        if (!response.corrected || response.poisoned) begin
+          fail($sformatf("%s: the read through the patch gave corrected %0d poisoned %0d", what, response.corrected,
+                         response.poisoned));
+        end
+        wait_issued(c);
+
+        // check that no patch outlives the update
+        flip_bit(c, addr, 1);
+        flip_bit(c, addr, 2);
+        expect_stale_read(c, addr, what);
+        write_word(c, addr, random_data());
+        expect_read(c, addr, 0, 0, $sformatf("%s, rewritten", what));
       end
-      wait_issued(c);
-
-      // check that no patch outlives the update
-      flip_bit(c, addr, 1);
-      flip_bit(c, addr, 2);
-      expect_stale_read(c, addr, what);
-      write_word(c, addr, random_data());
-      expect_read(c, addr, 0, 0, $sformatf("%s, rewritten", what));
     end
     set_repair(c, 1'b1);
     drain(c);
-    case_verdict("pending patches met in the read-check", errors_before,
-                 "every codeword corrected, no patch applied after the update");
+    case_verdict("pending patch met in the read-check", errors_before,
+                 "each codeword corrected and flagged, no patch applied after the update");
   endtask
 
   task automatic test_cancel();
