@@ -16,7 +16,9 @@ base and ECO revisions gave SIGNOFF PASS again; the fix revision is not signed o
 added the fix revision's spare cells on a copy of R12's build. Release run R13 rebuilt all three revisions of
 release 1.1 (commit 8c8a2f1, with the spare cells) the same way and reproduced R10 and F2 exactly: base and ECO
 SIGNOFF PASS with the release bars, the fix revision SIGNOFF OPEN on its one 'tool:' row, every own check passing.
-The open items are listed at the end.
+The open items are listed at the end. The design after release 1.1 mends four behaviours of the RTL, as the
+interface document now gives them, and writes the constraints view anew (section Views). Its layouts are not yet
+signed off, so every other figure here is release 1.1's.
 
 Outline and pins
 ----------------
@@ -134,8 +136,8 @@ Clocks
      - 909 ps
      - 27.3 ps (3%)
      - 10 ps
-     - the base's tree is kept; its models are not yet written
-     - as the base
+     - 234 to 468 / 178 to 362 / 145 to 305 ps, the base's tree
+     - 18.5 fF
    * - ``apb_clk``
      - 10 ns
      - 300 ps

@@ -452,3 +452,14 @@ Each run has a short record beside this file.
      - mended RTL: 11 of 11 bench runs pass; release 1.1's RTL: the four runs with the new cases fail on them
      - 13,889 with macros
      - ``m1_rtl_mends.rst``
+   * - R14
+     - e38aaa5 (mended RTL), ``make final``, ``signoff run --record``, ``make eco-final eco-views``
+     - base: GDS, views, sign-off; ECO revision: two Vt-swap rounds and two trial third rounds, views
+     - 54,743 synthesized, 62,138 placed, 68,450 in the final layout
+     - +5.8 (base, SS); -8.7 at 909 ps (ECO, SS)
+     - 0 (base); -8.7 (ECO)
+     - +3.0 (base, FF)
+     - 0
+     - 0 router markers; base sign-off fails clocks (139.29 ps clock-pin slew at TT on 7 pins, at most 60)
+     - 14,766 with macros (63%)
+     - ``r14_mended_rtl.rst``
