@@ -47,9 +47,12 @@ rebuilt, size, structure, placement, grid, design, crossings, lvs, equiv, rtl, p
 
 The seven pins are the loads of one leaf net of ``u_channel0.u_readcheck.c3_clk``: its buffer
 ``clkbuf_3_4__f_u_channel0.u_readcheck.c3_clk`` stands at (92.1, 53.2) um beside a balancing load, and the seven
-flops at x 112.0 to 114.9 um, y 46.2 to 50.8 um. The net spans 29 um, under the 30 um from which the clock tree
-step splits a leaf (``flow/cts.tcl``), so it was left whole. Why its route gives 139 ps was not read out in this
-run. The release 1.1 layout met this limit with 34.7 ps.
+flops at x 112.0 to 114.9 um, y 46.2 to 50.8 um, east of channel 0's fourth shadow bank (x 102.5 to 110.9 um, top
+at y 49.5 um) and of its error-log macro (bottom at y 50.6 um). Between the buffer and its flops the two macros leave
+a gap of 1.1 um, so the route goes through the gap or around one of them. The clock tree step splits a leaf net
+that spans more than 30 um or that a macro lies across (``flow/cts.tcl``), and both of its L-shaped runs here meet a
+macro, so the buffer was not where it is now when the tree was built. Which later step moved it was not read out
+in this run. The release 1.1 layout met this limit with 34.7 ps.
 
 ECO revision at 909 ps
 ----------------------
