@@ -196,10 +196,14 @@ module sre_shadow
     end
   end
 
-  // Load the write register only on a write
+  // Load the write register on every forwarded entry
+  // The gate takes the forward, a superset of the write that does not wait
+  // for the compare of the whole entry, because the gate's clock comes from
+  // early in the tree. write_valid still marks the entries written, and
+  // nothing reads the register without it.
   sre_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (sh_update_write),
+    .enable      (sh_update_forward),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
