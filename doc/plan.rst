@@ -416,6 +416,11 @@ younger return's choice is the longest of the forwarding paths, and is timed. To
 classifies the patch of each source (the bank word of each way and the three writes) against the younger return's
 raw syndromes before the forward mux, so the late forward select passes through the mux of the classes alone.
 
+The C3 write register loads with every forwarded entry, and a flag beside it marks the entries that are written. Only
+a changed entry is written to its bank, but the compare of the new entry with the old comes late in cycle 3, and the
+write register's clock gate takes its clock from early in the tree, so the gate is enabled by the forward and the
+compare only sets the flag.
+
 Shadow clear
 ~~~~~~~~~~~~
 
