@@ -35,9 +35,11 @@ Base revision at 938 ps
      - from -43.3 ps to +7.5 ps, hold +2.6 ps
 
 The hand-off abstract is unchanged (same outline, pins and blockages), and the timing models follow the new
-netlist (``views/adrastea_sre``, commit e27b7bd). The sign-off (``signoff run --record``, 7 cores) had passed lock,
-rebuilt, size, structure, placement, grid, design, crossings, lvs, equiv, rtl, parasitics, electrical, slack (39 of
-39), corners, bench, exceptions, constrained, sdc, macros and coverage after 6,141 s, and failed clocks:
+netlist (``views/adrastea_sre``, commit e27b7bd). The sign-off (``signoff run --record``, 7 cores, 7,158 s) ended
+``SIGNOFF FAIL adrastea_sre (not signed off): 28 passed; failed: clocks``. It measured setup +5.8 ps and hold
++3.0 ps on 57,672 timed endpoints, 54,731 synthesized cells, 10,492 um2 of cells and 94.4 mW at the workload (an
+estimate), passed ir, and its mutants left one survivor, ``u_apb.start`` without its idle term, as before. Its record
+was not kept, since the layout is not a release candidate. The one failure:
 
 .. code-block:: text
 

@@ -460,6 +460,6 @@ Each run has a short record beside this file.
      - 0 (base); -8.7 (ECO)
      - +3.0 (base, FF)
      - 0
-     - 0 router markers; base sign-off fails clocks (139.29 ps clock-pin slew at TT on 7 pins, at most 60)
+     - 0 router markers; base SIGNOFF FAIL on clocks alone (139.29 ps clock-pin slew at TT on 7 pins, at most 60)
      - 14,766 with macros (63%)
      - ``r14_mended_rtl.rst``
