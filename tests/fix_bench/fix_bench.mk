@@ -38,7 +38,7 @@ fix-bench-base: fix-src
 	  design = json.load(open("$(FIX_BENCH_SRC)/design.json")); base = json.load(open("design.json")); \
 	  design["files"], design["inc"] = base["files"], base["inc"]; \
 	  json.dump(design, sys.stdout, indent=2); sys.stdout.write("\n")' > $(FIX_BENCH_DESIGN)
-	@{ echo '# Fix revision bench on the base revision's RTL'; \
+	@{ echo '# Fix revision bench on the base revision RTL'; \
 	  echo 'include = "signoff/adrastea_sre_fix.limits.toml"'; \
 	  echo 'design = "$(FIX_BENCH_DESIGN)"'; \
 	  echo 'patience = 4'; \
