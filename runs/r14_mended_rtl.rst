@@ -109,5 +109,15 @@ The ECO's own timing also reads -4.7 ps of hold at FF in the shift mode, on four
 its own choice of reference register, passed shift hold at FF (slack 39 of 39).
 
 The ECO revision was built to its views from round 2 (-8.7 ps), without a sign-off. Run R15 rebuilds the base with
-that change. The fix revision was started on R14's ECO database to try the patch planner and the spare stage on
-the new netlist; R14 is not a release candidate.
+that change. R14 is not a release candidate.
+
+Fix revision on R14's ECO database
+----------------------------------
+
+To try the patch planner and the spare stage on the new netlist, the fix revision was built on R14's ECO database
+(``make fix-src fix-synth fix-final fix-views``), without a sign-off. The planner's plan has 37 new cells, 39 cut
+points and 16 dead cells (release 1.1: 24 added, 19 removed), and its self-checks passed. The patch rerouted 95 nets
+and the spare stage 67, both with 0 router markers. Timing at SS after the spares reads -8.8 ps: the ECO
+revision's -8.7 ps path, and -1.9 ps on ``u_channel0.u_readcheck.c2_uncorrectable[0]`` and -0.7 ps on
+``u_channel0.log_entry[26]``, which the patch's reroute slowed. On release 1.1's layout the patch met timing with
+26 ps to spare, so the revision has no repair round after the patch; on the new layout it may need one.
