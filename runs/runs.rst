@@ -463,3 +463,14 @@ Each run has a short record beside this file.
      - 0 router markers; base SIGNOFF FAIL on clocks alone (139.29 ps clock-pin slew at TT on 7 pins, at most 60)
      - 14,766 with macros (63%)
      - ``r14_mended_rtl.rst``
+   * - R15
+     - 2becd2a (write gate on the forward), ``make final``
+     - base through the routed repair and the final database; no sign-off
+     - as R14 within a few hundred cells
+     - +9.8 (base, SS)
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0 antenna violations; clock-pin slew 68.5 ps at TT on 9 pins by the project's own reading (at most 60)
+     -
+     - ``r15_write_gate.rst``
