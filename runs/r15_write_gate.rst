@@ -11,6 +11,9 @@ views were written, so no sign-off and no ECO round ran on it.
    * - Stage
      - R15
      - R14
+   * - Synthesis and detailed placement
+     - 54,513 and 61,846 cells
+     - 54,743 and 62,138
    * - Clock tree and hold repair
      - +14.5 ps at SS, hold +5.0 ps at FF
      - +13.2 ps, +4.2 ps
@@ -18,7 +21,7 @@ views were written, so no sign-off and no ECO round ran on it.
      - +4.6 ps at SS, hold +2.4 ps at FF
      - +6.0 ps, +2.8 ps
    * - Detailed route
-     - 0 antenna violations (1,952 s)
+     - 0 router markers, 0 antenna violations (1,952 s)
      - 0 router markers, 0 antenna violations
    * - Routed repair (extracted)
      - from +4.8 ps to +9.8 ps at SS, hold +14.2 (SS) and +3.0 ps (FF)

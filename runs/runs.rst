@@ -466,11 +466,12 @@ Each run has a short record beside this file.
    * - R15
      - 2becd2a (write gate on the forward), ``make final``
      - base through the routed repair and the final database; no sign-off
-     - as R14 within a few hundred cells
+     - 54,513 synthesized, 61,846 placed
      - +9.8 (base, SS)
      - 0
      - +3.0 (FF)
      - 0
-     - 0 antenna violations; clock-pin slew 68.5 ps at TT on 9 pins by the project's own reading (at most 60)
+     - 0 router markers, 0 antenna violations; clock-pin slew 68.5 ps at TT on 9 pins by the project's own reading
+       (at most 60)
      -
      - ``r15_write_gate.rst``
