@@ -131,11 +131,13 @@ proc tap_nets {{kind inner}} {
 }
 
 # The distance in database units from a point to a tap net's nearest pin, and that pin's arrival at each corner.
-# A load joined to the net near that pin sees about that arrival, wire included.
+# A load joined to the net near that pin sees about that arrival, wire included. A pin across a macro from the point
+# is not counted: in runs R14 and R15 registers moved so onto leaf nets spanning 79 and 106 um.
 proc nearest_pin {points x y} {
   set best ""
   foreach point $points {
     lassign $point px py name pin
+    if {[macro_between [list $px $py] [list $x $y]]} continue
     # a removal earlier in the round may have taken the pin's cell
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} continue

@@ -39,6 +39,47 @@ proc clock_gate {iterm} {
   return ""
 }
 
+# The macros' outlines with their halos, in database units, read once
+proc macro_outlines {} {
+  if {![info exists ::macro_boxes]} {
+    set block [ord::get_db_block]
+    set halo [expr {round($::macro_halo * [$block getDbUnitsPerMicron])}]
+    set ::macro_boxes {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend ::macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+          [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+      }
+    }
+  }
+  return $::macro_boxes
+}
+
+# Return 1 when both L-shaped routes between two points (database units) run across a macro in x. The macros block
+# M1 to M4, and the global router sent clock nets that cross the macro column around it, one of them up to the top
+# of the core. A macro that holds one of the points, as a macro clock pin does, is not counted.
+proc macro_between {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  foreach y [list $y0 $y1] {
+    set clear 1
+    foreach box [macro_outlines] {
+      lassign $box left bottom right top
+      if {($x0 >= $left && $x0 <= $right && $y0 >= $bottom && $y0 <= $top) ||
+          ($x1 >= $left && $x1 <= $right && $y1 >= $bottom && $y1 <= $top)} continue
+      if {$y > $bottom && $y < $top && max($x0, $x1) > $left && min($x0, $x1) < $right} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Registers whose data pin an input reaches or whose output reaches an output, clocks and the reset aside
 proc port_register_clock_pins {} {
   set inputs {}

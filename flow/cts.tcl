@@ -82,41 +82,6 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# note the macros' outlines with their halos
-set halo [expr {round($macro_halo * $dbu)}]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] \
-      [expr {[$box yMax] + $halo}]]
-  }
-}
-
-# Return 1 when both L-shaped routes between two points run across a macro in x. The macros block M1 to M4, and
-# the global router sent clock nets that cross the macro column around it, one of them up to the top of the core.
-# A macro that holds one of the points, as a macro clock pin does, is not counted.
-proc macro_between {from to} {
-  lassign $from x0 y0
-  lassign $to x1 y1
-  foreach y [list $y0 $y1] {
-    set clear 1
-    foreach box $::macro_boxes {
-      lassign $box left bottom right top
-      if {($x0 >= $left && $x0 <= $right && $y0 >= $bottom && $y0 <= $top) ||
-          ($x1 >= $left && $x1 <= $right && $y1 >= $bottom && $y1 <= $top)} continue
-      if {$y > $bottom && $y < $top && max($x0, $x1) > $left && min($x0, $x1) < $right} {
-        set clear 0
-        break
-      }
-    }
-    if {$clear} {
-      return 0
-    }
-  }
-  return 1
-}
-
 proc net_span {points} {
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
@@ -131,7 +96,7 @@ proc cluster_loads {loads limit} {
   if {[llength $loads] < 2} {
     return [list $loads]
   }
-  foreach box $::macro_boxes {
+  foreach box [macro_outlines] {
     lassign $box left bottom right top
     set west {}
     set east {}
@@ -183,52 +148,68 @@ proc place_at_centroid {inst loads} {
 # than 35 um then reached up to six times their estimated clock-pin slew (230 ps), while narrower ones stayed
 # within 1.45 times. Every leaf net that spans more than leaf_span, or crosses a macro, gets a copy of its driver
 # at the centroid of each cluster of its loads, fed from the same parent net, so the tree keeps its depth.
+# The tree builder may leave a buffer over a macro, where macro_between does not count that macro; legalisation then
+# moved it to the macro's far side from its loads (runs R14 and R15, 139 and 69 ps of clock-pin slew). So the check
+# runs on legal locations, and again after each legalisation until no leaf net is split.
 set leaf_span 30.0
-set split_nets 0
 set split_buffers 0
-foreach inst $tree_buffers {
-  set output [$inst findITerm Y]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-  set net [$output getNet]
-  set loads {}
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-      if {[[$iterm getMTerm] getName] eq "CLK"} {
-        set leaf 1
+proc split_leaves {} {
+  set block $::block
+  set dbu $::dbu
+  set split_nets 0
+  foreach inst $::tree_buffers {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    set loads {}
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          set leaf 1
+        }
       }
     }
-  }
-  if {!$leaf} continue
-  set groups [cluster_loads $loads [expr {$leaf_span * $dbu}]]
-  set location [pin_location $output]
-  set crossing 0
-  foreach iterm $loads {
-    set crossing [expr {$crossing || [macro_between $location [pin_location $iterm]]}]
-  }
-  if {[llength $groups] == 1 && !$crossing &&
-      [net_span [lmap iterm [concat $loads [list $output]] {pin_location $iterm}]] <= $leaf_span * $dbu} continue
-  set feed [[$inst findITerm A] getNet]
-  place_at_centroid $inst [lindex $groups 0]
-  foreach group [lrange $groups 1 end] {
-    set buffer [odb::dbInst_create $block [$inst getMaster] "clkbuf_split_$split_buffers"]
-    set leaf_net [odb::dbNet_create $block "clknet_split_$split_buffers"]
-    $leaf_net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $leaf_net
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $leaf_net
+    if {!$leaf} continue
+    set groups [cluster_loads $loads [expr {$::leaf_span * $dbu}]]
+    set location [pin_location $output]
+    set crossing 0
+    foreach iterm $loads {
+      set crossing [expr {$crossing || [macro_between $location [pin_location $iterm]]}]
     }
-    place_at_centroid $buffer $group
-    lappend tree_buffers $buffer
-    incr split_buffers
+    if {[llength $groups] == 1 && !$crossing &&
+        [net_span [lmap iterm [concat $loads [list $output]] {pin_location $iterm}]] <= $::leaf_span * $dbu} continue
+    set feed [[$inst findITerm A] getNet]
+    place_at_centroid $inst [lindex $groups 0]
+    foreach group [lrange $groups 1 end] {
+      set buffer [odb::dbInst_create $block [$inst getMaster] "clkbuf_split_$::split_buffers"]
+      set leaf_net [odb::dbNet_create $block "clknet_split_$::split_buffers"]
+      $leaf_net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $leaf_net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $leaf_net
+      }
+      place_at_centroid $buffer $group
+      lappend ::tree_buffers $buffer
+      incr ::split_buffers
+    }
+    incr split_nets
   }
-  incr split_nets
+  return $split_nets
 }
-puts "Leaf split: $split_nets nets over $leaf_span um, $split_buffers driver copies"
-detailed_placement
+for {set pass 1} {$pass <= 4} {incr pass} {
+  detailed_placement
+  set passes $pass
+  set split_nets [split_leaves]
+  puts "Leaf split pass $pass: $split_nets nets over $leaf_span um or across a macro, $split_buffers driver copies in all"
+  if {!$split_nets} break
+}
+if {$split_nets} {
+  error "leaf split: $split_nets leaf nets still span over $leaf_span um or cross a macro after $passes passes"
+}
 estimate_parasitics -placement
 
 # Delay each gated branch that arrives early against the free-running registers, one buffer ahead of its clock
