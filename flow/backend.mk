@@ -13,7 +13,8 @@ GDS_INPUTS := $(PLATFORM_DIR)/KLayout/asap7.lyt $(PLATFORM_DIR)/lef/asap7_tech_1
 $(FLOW)/.cts.sum: $(FLOW)/3_5_place_dp.odb flow/cts.tcl flow/clock_tree.tcl flow/scan_reorder.tcl constraints/func.sdc $(OR_SETUP)
 $(FLOW)/.route_global.sum: $(FLOW)/4_1_cts.odb flow/route_global.tcl flow/clock_tree.tcl flow/clock_balance.tcl constraints/func.sdc $(OR_SETUP)
 $(FLOW)/.route_detail.sum: $(FLOW)/5_1_grt.odb flow/route_detail.tcl flow/router.tcl $(OR_SETUP)
-$(FLOW)/.route_eco.sum: $(FLOW)/5_2_route.odb flow/route_eco.tcl flow/router.tcl flow/eco_route.tcl flow/extract.tcl constraints/func.sdc \
+$(FLOW)/.route_eco.sum: $(FLOW)/5_2_route.odb flow/route_eco.tcl flow/router.tcl flow/eco_route.tcl flow/extract.tcl \
+  flow/clock_tree.tcl flow/clock_balance.tcl constraints/func.sdc \
   $(OR_SETUP)
 $(FLOW)/.finish.sum: $(FLOW)/5_3_eco.odb flow/finish.tcl flow/clock_tree.tcl constraints/func.sdc $(OR_SETUP)
 $(FLOW)/.gds.sum: $(FLOW)/6_final.def flow/gds.py $(GDS_INPUTS)

@@ -5,11 +5,17 @@ source flow/eco_route.tcl
 set read_views 0
 set corners $flow_corners
 source flow/platform.tcl
+source flow/clock_tree.tcl
+source flow/clock_balance.tcl
 
 # slew and capacitance margins of the repair, in percent of the cells' limits
 set eco_slew_margin 15
 set eco_cap_margin 10
 set eco_slew_buffer BUFx4_ASAP7_75t_L
+
+# The routed balance moves each port register that stands more than the limit less this guard from the register
+# mean, in ps; 5 ps keeps the 1,100 MHz revision's limit (45.5 ps) with 3.6 ps to spare.
+set port_skew_routed_guard 5.0
 
 set report $flow_dir/reports/5_3_eco.txt
 set handle [open $report w]
@@ -20,6 +26,33 @@ extract_apart $flow_dir/5_2_route.odb $routed_spef $flow_dir/logs/5_3_eco_extrac
 open_stage 5_2_route.odb 1
 read_corner_spef $routed_spef
 report_slack "routed"
+
+# Move each port register that the extracted routes leave more than the limit less port_skew_routed_guard from the
+# register mean onto a nearby leaf net of the same clock gate that brings it within that goal, or failing that an
+# inner net (rehang_register, as the global route's balance does). The global route's balance may end with a few
+# registers out after its last round: in run R16 one stood +47.2 ps from the mean here, against the 46.9 ps limit.
+# The pass below routes the moved clock pins again with the repair's changes.
+proc rebalance_routed {handle} {
+  set period [sta::time_sta_ui [[sta::find_clock core_clk] period]]
+  set goal [expr {$::port_skew_pct / 100.0 * $period - $::port_skew_routed_guard}]
+  set offsets [clock_offsets]
+  set hangs [tap_nets leaf]
+  set taps [tap_nets]
+  set used [dict create]
+  set moved [dict create]
+  set out 0
+  set changed 0
+  foreach pin_name [port_register_clock_pins] {
+    if {![dict exists $offsets $pin_name] || ![out_of_goal $offsets $pin_name $goal]} continue
+    incr out
+    incr changed [rehang_register $handle 1 $pin_name $offsets $hangs $taps $goal used moved]
+  }
+  set line [format "routed balance: %d port registers over %.1f ps from the mean, %d moved" $out $goal $changed]
+  puts $line
+  puts $handle $line
+}
+set before_balance [eco_snapshot]
+rebalance_routed $handle
 
 # Buffer the loads that still break the slew limit, less the margin, by the extracted parasitics. repair_design
 # sizes its buffering from a Steiner estimate of each wire, so it passes nets whose routes detour around the
@@ -88,7 +121,7 @@ set eco_passes 2
 set total_rerouted 0
 for {set pass 1} {1} {incr pass} {
   # repair slew and capacitance, then setup, then hold
-  set before [eco_snapshot]
+  set before [expr {$pass == 1 ? $before_balance : [eco_snapshot]}]
   global_route -start_incremental
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   set slew_buffers [buffer_slew_misses $eco_slew_margin $eco_slew_buffer]
