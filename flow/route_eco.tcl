@@ -13,8 +13,8 @@ set eco_slew_margin 15
 set eco_cap_margin 10
 set eco_slew_buffer BUFx4_ASAP7_75t_L
 
-# The routed balance moves each port register that stands more than the limit less this guard from the register
-# mean, in ps; 5 ps keeps the 1,100 MHz revision's limit (45.5 ps) with 3.6 ps to spare.
+# The routed balance moves the leaves above port registers that stand more than the limit less this guard from the
+# register mean, in ps; 5 ps keeps the 1,100 MHz revision's limit (45.5 ps) with 3.6 ps to spare.
 set port_skew_routed_guard 5.0
 
 set report $flow_dir/reports/5_3_eco.txt
@@ -27,32 +27,133 @@ open_stage 5_2_route.odb 1
 read_corner_spef $routed_spef
 report_slack "routed"
 
-# Move each port register that the extracted routes leave more than the limit less port_skew_routed_guard from the
-# register mean onto a nearby leaf net of the same clock gate that brings it within that goal, or failing that an
-# inner net (rehang_register, as the global route's balance does). The global route's balance may end with a few
-# registers out after its last round: in run R16 one stood +47.2 ps from the mean here, against the 46.9 ps limit.
-# The pass below routes the moved clock pins again with the repair's changes.
+# Feed each leaf buffer above a port register that the extracted routes leave more than the limit less
+# port_skew_routed_guard from the register mean from another net of the same clock gate within tap_reach, the one
+# whose arrival brings every port register below the leaf nearest the mean and within that goal (pick_tap, as the
+# global route's balance does). The global route's balance may end with a few registers out after its last round:
+# in run R16 one stood +47.2 ps from the mean here, against the 46.9 ps limit. Registers move with their leaf and
+# keep its wiring: moved one by one onto other leaf nets, as that balance may do, 19 of them broke the clock-pin slew
+# limit at TT (up to 87 ps, at most 60). The pass below routes the moved leaf inputs again with the repair's changes.
 proc rebalance_routed {handle} {
   set period [sta::time_sta_ui [[sta::find_clock core_clk] period]]
   set goal [expr {$::port_skew_pct / 100.0 * $period - $::port_skew_routed_guard}]
   set offsets [clock_offsets]
-  set hangs [tap_nets leaf]
+  set block [ord::get_db_block]
+  # the port registers below each leaf buffer, and the leaves above one out of the goal
+  set below [dict create]
+  set leaves [dict create]
+  set out 0
+  foreach pin_name [port_register_clock_pins] {
+    if {![dict exists $offsets $pin_name]} continue
+    set leaf [leaf_buffer [sta::sta_to_db_pin [sta::find_pin $pin_name]]]
+    if {$leaf ne ""} {
+      dict lappend below [$leaf getName] $pin_name
+    }
+    if {![out_of_goal $offsets $pin_name $goal]} continue
+    incr out
+    if {$leaf eq ""} {
+      set line "routed balance: $pin_name is out, and no leaf buffer drives clock pins alone above it"
+      puts $line
+      puts $handle $line
+    } else {
+      dict set leaves [$leaf getName] 1
+    }
+  }
   set taps [tap_nets]
   set used [dict create]
-  set moved [dict create]
-  set out 0
-  set changed 0
-  foreach pin_name [port_register_clock_pins] {
-    if {![dict exists $offsets $pin_name] || ![out_of_goal $offsets $pin_name $goal]} continue
-    incr out
-    incr changed [rehang_register $handle 1 $pin_name $offsets $hangs $taps $goal used moved]
+  set moved 0
+  foreach name [dict keys $leaves] {
+    set inst [$block findInst $name]
+    set pin_names [dict get $below $name]
+    set pick [pick_tap $inst $offsets $pin_names $taps $goal $used]
+    if {$pick eq ""} {
+      set line [format "routed balance: retap %s above %d port registers: nothing fits" $name [llength $pin_names]]
+    } else {
+      lassign $pick target shifts worst
+      dict set used [$target getName] 1
+      set line [format "routed balance: retap %s above %d port registers: shift %s to %.1f ps at worst from %s" \
+        $name [llength $pin_names] [join [lmap {corner shift} $shifts {format "%s %+.1f" $corner $shift}] ", "] \
+        $worst [$target getName]]
+      global_route -start_incremental
+      set input [$inst findITerm A]
+      $input disconnect
+      $input connect $target
+      global_route -end_incremental
+      incr moved
+    }
+    puts $line
+    puts $handle $line
   }
-  set line [format "routed balance: %d port registers over %.1f ps from the mean, %d moved" $out $goal $changed]
+  set line [format "routed balance: %d port registers over %.1f ps from the mean below %d leaves, %d leaves moved" \
+    $out $goal [dict size $leaves] $moved]
   puts $line
   puts $handle $line
 }
+# Split each leaf net of the tree builder's buffers whose clock pins the extracted routes leave over
+# leaf_slew_limit: the loads farther from the buffer than the median get a copy of it at their centroid, fed from
+# the same net. The global route's balance hangs single registers on nearby leaf nets, which widens them: in run R16
+# five clock pins of such leaves read 60.3 to 63.0 ps at TT (sign-off's limit is 60 ps there, and 75.1 ps at SS
+# went with 63.0 at TT). The stage times SS and FF only, so the limit stands at SS.
+set leaf_slew_limit 60.0
+proc split_slow_leaves {handle} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    set leaf 1
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] ne "CLK" || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
+        break
+      }
+      lappend loads $iterm
+      set worst [expr {max($worst, [get_property [timing_pin $iterm] slew_max])}]
+    }
+    if {!$leaf || [llength $loads] < 2 || $worst <= $::leaf_slew_limit} continue
+    lassign [lrange [$output getAvgXY] 1 2] x y
+    set order [lsort -integer -index 1 [lmap iterm $loads {
+      lassign [lrange [$iterm getAvgXY] 1 2] px py
+      list $iterm [expr {abs($px - $x) + abs($py - $y)}]
+    }]]
+    set far [lmap pair [lrange $order [expr {[llength $order] / 2}] end] {lindex $pair 0}]
+    set points [lmap iterm $far {lrange [$iterm getAvgXY] 1 2}]
+    set cx [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    set master [$inst getMaster]
+    set buffer [odb::dbInst_create $block $master "clkbuf_slew_$split"]
+    set leaf_net [odb::dbNet_create $block "clknet_slew_$split"]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+    [$buffer findITerm Y] connect $leaf_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    $buffer setLocation [expr {int($cx - [$master getWidth] / 2)}] [expr {int($cy - [$master getHeight] / 2)}]
+    $buffer setPlacementStatus PLACED
+    set line [format "leaf split: %s, %.1f ps at worst, %d of %d loads onto clkbuf_slew_%d at (%.1f, %.1f)" \
+      [$inst getName] $worst [llength $far] [llength $loads] $split [expr {$cx / [$block getDbUnitsPerMicron]}] \
+      [expr {$cy / [$block getDbUnitsPerMicron]}]]
+    puts $line
+    puts $handle $line
+    incr split
+  }
+  set line "leaf split: $split leaf nets over $::leaf_slew_limit ps at SS"
+  puts $line
+  puts $handle $line
+}
+
 set before_balance [eco_snapshot]
 rebalance_routed $handle
+global_route -start_incremental
+split_slow_leaves $handle
+global_route -end_incremental
 
 # Buffer the loads that still break the slew limit, less the margin, by the extracted parasitics. repair_design
 # sizes its buffering from a Steiner estimate of each wire, so it passes nets whose routes detour around the
