@@ -35,3 +35,7 @@ buffer stands at (79.1, 106.4) um and its flops at x 59.1 to 65.5 um, y 103.7 to
 queue macro (x 69.6 to 77.9 um, y 93.7 to 121.7 um) between them. In both runs the leaf buffer ends on the far side
 of a macro from its flops, which the tree step's split check would not have allowed, so a step after the tree
 moves leaf buffers across macros. That step has not been found yet.
+
+Run R16 (``r16_leaf_split.rst``) found the cause: no later step moved the buffer. It already stood there in R15's
+``4_1_cts.odb``, since the clock tree stage split the leaf nets on the tree builder's unlegalised locations, and a
+buffer left over a macro was legalised to the macro's far side after the split.

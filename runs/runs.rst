@@ -475,3 +475,15 @@ Each run has a short record beside this file.
        (at most 60)
      -
      - ``r15_write_gate.rst``
+   * - R16
+     - 554ab11 (R15's RTL; leaf split on legal sites, routed port-register balance by leaf and slow-leaf split),
+       ``make final``, ``signoff run --record``, ``make eco-final eco-views``
+     - base: GDS, views, sign-off; ECO revision: two Vt-swap rounds, views
+     - 54,513 synthesized, 61,846 placed
+     - +8.5 (base, SS)
+     - 0
+     - +3.0 (base, FF)
+     - 0
+     - 0 router markers, 0 antenna violations; clock-pin slew 48.2 ps at TT by the project's own reading
+     -
+     - ``r16_leaf_split.rst``
