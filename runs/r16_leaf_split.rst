@@ -110,3 +110,32 @@ The own reading of the clock-pin slew is an OpenROAD session with the corner's L
 functional SDC, taking ``slew_max`` of every register clock pin; on R14's final database it gave R14's sign-off
 figure, 139.29 ps. At SS, 75.1 ps went with 63.0 ps at TT in attempt c, so the split's 60 ps at SS stands at about
 50 ps at TT. Attempt d is R16's layout; commits 4e4a9d9, fcc52a5 and the commit of this record hold its flow.
+
+Base sign-off
+-------------
+
+``signoff run signoff/adrastea_sre.toml --record`` on 7 cores (7,460 s) ended ``SIGNOFF FAIL adrastea_sre (not
+signed off): 28 passed; failed: clocks``. The one failed item is the pending row of R14's clock-pin slew miss, which
+``signoff/pending`` still listed: ``fail pending/*: nothing fails under the pending row adrastea_sre:clocks: remove
+the row``. The row was removed after the run (commit ea8a40a), and the base was not signed off again in this run.
+Every other item passed:
+
+.. code-block:: text
+
+   slew/func/TT pass 48.239 ps (at most 60), pt_out_data[346]$_DFF_P_/CLK; 0 of 13099 pins over
+   port_skew/func/SS/core_clk pass 0.035997 ns (at most 0.0469), pt_out_data[76]$_DFF_P_/CLK at 0.4192, mean 0.4552
+   setup +8.5 ps, hold +3.0 ps, 57,672 timed endpoints; 54,501 synthesized cells, 10,483 um2 of cells
+   94.7 mW at the workload (an estimate), ir passed, mutants 29 of 30 caught (20 of 20 in control logic)
+
+Its 16 figures are in ``runs/signoff.csv``.
+
+ECO revision
+------------
+
+On a copy of the base's final database at 909 ps (``make eco-final eco-views``, 8 threads) the base read -19.6 ps
+at SS on 21 endpoints by the revision's own timing. Round 1 swapped 18 cells to SLVT and resized one (19 cells,
+0.03% of the base's 68,446 instances): +4.1 ps. Round 2 swapped the cells of the paths that round 1 left nearest
+to failing: +5.7 ps at SS, hold +8.4 ps (SS) and +3.0 ps (FF), SLVT 0.04%, 0 router markers. The write-gate path of
+R14 (-8.7 ps) is gone. As in R14, the revision's own timing reads shift-mode hold at FF on input-port paths
+(-6.5 ps on 45 endpoints, ``pt_in_data`` and ``lkN_req_wdata``), while the base's sign-off times shift hold on the
+same paths at +3.0 ps; no round repairs it.
