@@ -139,3 +139,14 @@ to failing: +5.7 ps at SS, hold +8.4 ps (SS) and +3.0 ps (FF), SLVT 0.04%, 0 rou
 R14 (-8.7 ps) is gone. As in R14, the revision's own timing reads shift-mode hold at FF on input-port paths
 (-6.5 ps on 45 endpoints, ``pt_in_data`` and ``lkN_req_wdata``), while the base's sign-off times shift hold on the
 same paths at +3.0 ps; no round repairs it.
+
+Fix revision
+------------
+
+The fix revision was built on a copy of the ECO revision's final database (``make fix-src fix-synth fix-final
+fix-views``, 4 threads beside the two sign-offs); it was not signed off in this run. The planner copied 22 cells into
+the cones of the eight changed registers and removed 15 left without a load; its self-check proved each changed
+register's next state. After the patch: +5.0 ps at SS and hold +3.0 ps at FF at 909 ps, so no repair round follows
+it; after the 54 spare groups (702 cells): +4.9 ps and +3.0 ps, 0 router markers, no start cell moved. The
+revision's own timing reads the same shift-mode hold at FF on input-port paths as the ECO revision's (-6.4 ps) and
+-0.5 ps at SS on one such path after the spares.
