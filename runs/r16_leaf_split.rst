@@ -150,3 +150,10 @@ register's next state. After the patch: +5.0 ps at SS and hold +3.0 ps at FF at 
 it; after the 54 spare groups (702 cells): +4.9 ps and +3.0 ps, 0 router markers, no start cell moved. The
 revision's own timing reads the same shift-mode hold at FF on input-port paths as the ECO revision's (-6.4 ps) and
 -0.5 ps at SS on one such path after the spares.
+
+The ECO revision's sign-off (``signoff run signoff/adrastea_sre_eco.toml --record``, 7 cores) had not ended when
+this record was written. Every check that had ended passed (lock, rebuilt, size, structure, design, equiv,
+parasitics, electrical, placement, grid, corners, frozen, lvs, crossings, power, rtl) but slack, whose one failed
+item was the stale pending row of R14's ECO setup miss (``nothing fails under the pending row
+adrastea_sre_eco:slack: remove the row``); all 39 timing items passed. The row was removed in commit ea8a40a. The
+ECO rows of ``runs/signoff.csv`` are still release 1.1's.
