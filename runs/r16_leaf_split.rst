@@ -153,7 +153,8 @@ revision's own timing reads the same shift-mode hold at FF on input-port paths a
 
 The ECO revision's sign-off (``signoff run signoff/adrastea_sre_eco.toml --record``, 7 cores) had not ended when
 this record was written. Every check that had ended passed (lock, rebuilt, size, structure, design, equiv,
-parasitics, electrical, placement, grid, corners, frozen, lvs, crossings, power, rtl) but slack, whose one failed
+parasitics, electrical, placement, grid, corners, frozen, lvs, crossings, power, rtl, bench, exceptions, clocks,
+constrained, sdc, coverage, macros, gatesim, drc; ir, routing and mutants had not ended) but slack, whose one failed
 item was the stale pending row of R14's ECO setup miss (``nothing fails under the pending row
 adrastea_sre_eco:slack: remove the row``); all 39 timing items passed. The row was removed in commit ea8a40a. The
 ECO rows of ``runs/signoff.csv`` are still release 1.1's.
