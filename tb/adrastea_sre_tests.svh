@@ -313,6 +313,70 @@
     case_verdict("stale patch and repair", errors_before, "codeword with two upsets written back as read, still poisoned");
   endtask
 
+  // A pending patch at bit x of a codeword, then an update of another word
+  // of the same shadow set with no read outstanding, then a second upset at
+  // bit y of that codeword. The update changes nothing for the patched word:
+  // its next read, or the repair read of its queued word, is corrected at x
+  // and y through the patch. Each codeword in turn, each pair in a set of
+  // its own.
+  task automatic update_in_set(int c);
+    logic [19:0] addr;
+    logic [19:0] other;
+    logic [19:0] patched [$];
+    response_t response;
+    int errors_before;
+    int x;
+    int y;
+    string what;
+    string step;
+    cycle_limit += 12000;
+    errors_before = error_count;
+    set_repair(c, 1'b0);
+    for (int repair = 0; repair < 2; repair++) begin
+      step = "a lookup";
+      if (repair) step = "repair";
+      note($sformatf("errors: pending patch, update of another word of the set, second upset, then %s", step));
+      for (int cw = 0; cw < 4; cw++) begin
+        what = $sformatf("codeword %0d, update of another word of the set, then %s", cw, step);
+        x = 72 * cw + 5 + 9 * cw;
+        y = 72 * cw + 40 + 3 * cw;
+        addr = fresh_address(c, 12 + 4 * repair + cw);
+        other = fresh_address(c, 12 + 4 * repair + cw);
+        patched.push_back(addr);
+
+        // pending patch at x
+        write_word(c, addr, random_data());
+        flip_bit(c, addr, x);
+        expect_read(c, addr, 1, 0, $sformatf("%s, first upset", what));
+
+        // the update of the other word, taken with no read of the set outstanding
+        write_word(c, other, random_data());
+        flip_bit(c, addr, y);
+        if (repair == 0) begin
+          read_word(c, addr, response);
+          if (!response.corrected || response.poisoned || (response.data != word_data(truth[c][addr]))) begin
+            fail($sformatf("%s: read with upsets at bits %0d and %0d gave corrected %0d poisoned %0d data %064h, truth %064h",
+                           what, x, y, response.corrected, response.poisoned, response.data,
+                           word_data(truth[c][addr])));
+          end
+        end else begin
+          set_repair(c, 1'b1);
+          drain(c);
+          if (!repair_data[c].exists(addr)) fail($sformatf("%s: no repair write of %05h", what, addr));
+          expect_clean(c, addr, what);
+          set_repair(c, 1'b0);
+          expect_read(c, addr, 0, 0, $sformatf("%s, read after the repair", what));
+        end
+        expect_read(c, other, 0, 0, $sformatf("%s, the updated word", what));
+      end
+    end
+    set_repair(c, 1'b1);
+    drain(c);
+    foreach (patched[index]) expect_clean(c, patched[index], "word with a patch beside an update of its set");
+    case_verdict("update of another word of the set", errors_before,
+                 "patch applied after the update of another word: second upset corrected, repair writes the word clean");
+  endtask
+
   task automatic test_errors();
     int c = 0;
     logic [19:0] addr;
@@ -481,6 +545,7 @@
     expect_read(c, addr, 0, 0, "stale patch word after its repair");
     case_verdict("stale patch", errors_before, "patch 07 replaced by 0B, the third upset corrected through it");
     stale_after_update(c);
+    update_in_set(c);
 
     // Two stuck bits in one codeword, the first patch failed or still pending
     stuck_pair(c, 1'b0);
@@ -1225,6 +1290,306 @@
                  "each codeword corrected and flagged, no patch applied after the update");
   endtask
 
+  // Write a word, read it clean, so that the word holds neither a patch nor
+  // an update that a read has not yet met, then flip data bit 0 of codeword 0
+  // (column 07)
+  task automatic upset_after_clean_read(int c, logic [19:0] addr, string what);
+    write_word(c, addr, random_data());
+    expect_read(c, addr, 0, 0, $sformatf("%s, clean read after the write", what));
+    flip_bit(c, addr, 0);
+  endtask
+
+  // After a read older than an update, upsets at bits 1 and 2 of the new
+  // data (columns 0B and 0D): the patch 07 that the older read stored must
+  // not be applied, so the next read is poisoned with the data as read
+  task automatic double_after_older_read(int c, logic [19:0] addr, string what);
+    flip_bit(c, addr, 1);
+    flip_bit(c, addr, 2);
+    expect_stale_read(c, addr, $sformatf("%s, upsets at bits 1 and 2 of the new data", what));
+    write_word(c, addr, random_data());
+    expect_read(c, addr, 0, 0, $sformatf("%s, rewritten", what));
+  endtask
+
+  // A lookup taken at the controller in the cycle before an update of its
+  // word, returned 1, 2, 12 or 31 cycles after its take, so in the cycle of
+  // the update's take or later. It is decided with the data from before the
+  // update: corrected at bit 0, right, and the word queued. Then upsets at
+  // bits 1 and 2 of the new data, read by a lookup, or by the repair of the
+  // queued word, which writes codeword 0 back as read.
+  task automatic read_before_update(int c);
+    int delays [4] = '{1, 2, 12, 31};
+    logic [19:0] addr;
+    logic [11:0] tag;
+    logic [287:0] old_word;
+    logic [287:0] as_read;
+    logic [31:0] levels;
+    response_t response;
+    longint return_cycle;
+    int errors_before;
+    string what;
+    string step;
+    cycle_limit += 14000;
+    errors_before = error_count;
+    set_repair(c, 1'b0);
+    for (int repair = 0; repair < 2; repair++) begin
+      step = "a lookup";
+      if (repair) step = "repair";
+      note($sformatf("cancel: lookup taken in the cycle before an update of its word, returned after the update's take, then %s",
+                     step));
+      foreach (delays[index]) begin
+        what = $sformatf("lookup returned %0d cycles after its take, then %s", delays[index], step);
+        addr = fresh_address(c, 90 + 4 * repair + index);
+        upset_after_clean_read(c, addr, what);
+        old_word = truth[c][addr];
+        reg_read(c, CH_LEVELS, levels);
+
+        // the read and the update leave in consecutive cycles, the read returns after a fixed latency
+        latency_min[c] = delays[index] - 1;
+        latency_max[c] = delays[index] - 1;
+        tag = enqueue_read(c, addr);
+        enqueue_write(c, addr, random_data());
+        wait_response(c, tag, response);
+        wait_issued(c);
+        latency_min[c] = 4;
+        latency_max[c] = 4;
+        return_cycle = response.cycle - 5;
+        note($sformatf("cancel: %s, update taken in cycle %0d, read taken in cycle %0d and returned in cycle %0d", what,
+                       live_write_cycle[c][addr], return_cycle - delays[index], return_cycle));
+        if (return_cycle - live_write_cycle[c][addr] != delays[index] - 1) begin
+          fail($sformatf("%s: set-up missed, update taken in cycle %0d, read returned in cycle %0d", what,
+                         live_write_cycle[c][addr], return_cycle));
+        end
+        if (!response.corrected || response.poisoned || (response.data != word_data(old_word))) begin
+          fail($sformatf("%s: read older than the update gave corrected %0d poisoned %0d data %064h, expected the data before the update %064h",
+                         what, response.corrected, response.poisoned, response.data, word_data(old_word)));
+        end
+        expect_register(c, CH_LEVELS, levels + 32'd1, 32'h7F, {what, ": LEVELS after the read older than the update"});
+
+        if (repair) begin
+          flip_bit(c, addr, 1);
+          flip_bit(c, addr, 2);
+          as_read = device_read(c, addr);
+          set_repair(c, 1'b1);
+          drain(c);
+          if (!repair_data[c].exists(addr)) begin
+            fail($sformatf("%s: no repair write of the queued word %05h", what, addr));
+          end else if (repair_data[c][addr][0 +: 72] != as_read[0 +: 72]) begin
+            fail($sformatf("%s: codeword 0 with upsets at bits 1 and 2 written back as %018h (syndrome %02h), read as %018h, truth %018h",
+                           what, repair_data[c][addr][0 +: 72], syndrome(repair_data[c][addr][0 +: 72]), as_read[0 +: 72],
+                           truth[c][addr][0 +: 72]));
+          end
+          set_repair(c, 1'b0);
+          expect_stale_read(c, addr, $sformatf("%s, read after the repair", what));
+          write_word(c, addr, random_data());
+          expect_read(c, addr, 0, 0, $sformatf("%s, rewritten", what));
+        end else begin
+          double_after_older_read(c, addr, what);
+        end
+      end
+    end
+    set_repair(c, 1'b1);
+    drain(c);
+    case_verdict("lookup older than the update", errors_before,
+                 "read decided with the data before the update, no patch from that data applied after it");
+  endtask
+
+  // A scrub read of a word, taken before an update of the word and returned
+  // 0, 1, 2, 11 or 30 cycles after the update's take: it queues the word, and
+  // no patch from the data before the update is applied after it
+  task automatic scrub_before_update(int c, int issue_latency);
+    int after [5] = '{0, 1, 2, 11, 30};
+    logic [19:0] addr;
+    logic [31:0] levels;
+    longint taken_at;
+    longint update_at;
+    int errors_before;
+    string what;
+    note("cancel: scrub read taken before an update of its word, returned after the update's take");
+    cycle_limit += 10000;
+    errors_before = error_count;
+    set_repair(c, 1'b0);
+    foreach (after[index]) begin
+      what = $sformatf("scrub read returned %0d cycles after the update's take", after[index]);
+      addr = fresh_address(c, 100 + index);
+      upset_after_clean_read(c, addr, what);
+      reg_read(c, CH_LEVELS, levels);
+
+      // one scrub read of the word, held in the device, then scrub off
+      hold_sources[c] = 4'b0010;
+      reg_write(c, CH_SCRUB_ADDR, {12'h0, addr});
+      reg_write(c, CH_CTRL, 32'h2);
+      wait_pending(c, SRC_SCRUB, addr, what);
+      reg_write(c, CH_CTRL, 32'h0);
+      hold_sources[c] = 4'b0000;
+
+      // the update of the word, and the scrub read returned after its take
+      taken_at = cyc + 14;
+      update_at = taken_at + issue_latency;
+      release_at(c, find_pending(c, SRC_SCRUB, addr, 1'b1), update_at + after[index]);
+      wait_until_cycle(taken_at - 1);
+      enqueue_write(c, addr, random_data());
+      wait_issued(c);
+      wait_until_cycle(update_at + after[index] + 8);
+      release_held(c, SRC_SCRUB);
+      note($sformatf("cancel: %s, update taken in cycle %0d, scrub read returned in cycle %0d", what,
+                     live_write_cycle[c][addr], update_at + after[index]));
+      if (live_write_cycle[c][addr] != update_at) begin
+        fail($sformatf("%s: set-up missed, update taken in cycle %0d, expected %0d", what, live_write_cycle[c][addr],
+                       update_at));
+      end
+      expect_register(c, CH_LEVELS, levels + 32'd1, 32'h7F, {what, ": LEVELS after the scrub read"});
+      double_after_older_read(c, addr, what);
+    end
+    set_repair(c, 1'b1);
+    drain(c);
+    case_verdict("scrub read older than the update", errors_before,
+                 "word queued by the older scrub read, no patch from the data before the update applied after it");
+  endtask
+
+  // A verify read of a word, taken before an update of the word and returned
+  // 1, 2, 11 or 30 cycles after the update's take. A stuck bit 0 survives the
+  // repair write, so the verify read finds the upset through the pending
+  // patch 07, and the bit is released before the update. The verify read
+  // marks no patch failed, and no patch from the data before the update is
+  // applied after it.
+  task automatic verify_before_update(int c, int issue_latency);
+    int after [4] = '{1, 2, 11, 30};
+    logic [19:0] addr;
+    logic [31:0] repaired [2];
+    logic [31:0] failed [2];
+    longint taken_at;
+    longint update_at;
+    int errors_before;
+    string what;
+    note("cancel: verify read taken before an update of its word, returned after the update's take");
+    cycle_limit += 12000;
+    errors_before = error_count;
+    foreach (after[index]) begin
+      what = $sformatf("verify read returned %0d cycles after the update's take", after[index]);
+      addr = fresh_address(c, 105 + index);
+      write_word(c, addr, random_data());
+      expect_read(c, addr, 0, 0, $sformatf("%s, clean read after the write", what));
+
+      // the repair writes the word back, the stuck bit stays wrong for the verify read
+      stick_bit(c, addr, 0, ~truth[c][addr][0]);
+      set_repair(c, 1'b1);
+      hold_sources[c] = 4'b1000;
+      expect_read(c, addr, 1, 0, $sformatf("%s, stuck bit 0", what));
+      wait_pending(c, SRC_VERIFY, addr, what);
+      hold_sources[c] = 4'b0000;
+      release_bit(c, addr, 0);
+      set_repair(c, 1'b0);
+      reg_read(c, CH_CNT_REPAIRED, repaired[0]);
+      reg_read(c, CH_CNT_FAILED, failed[0]);
+
+      // the update of the word, and the verify read returned after its take
+      taken_at = cyc + 14;
+      update_at = taken_at + issue_latency;
+      release_at(c, find_pending(c, SRC_VERIFY, addr, 1'b1), update_at + after[index]);
+      wait_until_cycle(taken_at - 1);
+      enqueue_write(c, addr, random_data());
+      wait_issued(c);
+      wait_until_cycle(update_at + after[index] + 8);
+      note($sformatf("cancel: %s, update taken in cycle %0d, verify read returned in cycle %0d", what,
+                     live_write_cycle[c][addr], update_at + after[index]));
+      if (live_write_cycle[c][addr] != update_at) begin
+        fail($sformatf("%s: set-up missed, update taken in cycle %0d, expected %0d", what, live_write_cycle[c][addr],
+                       update_at));
+      end
+      reg_read(c, CH_CNT_REPAIRED, repaired[1]);
+      reg_read(c, CH_CNT_FAILED, failed[1]);
+      if ((repaired[1] - repaired[0] != 1) || (failed[1] != failed[0])) begin
+        fail($sformatf("%s: CNT_REPAIRED went up by %0d and CNT_FAILED by %0d, expected 1 and 0", what,
+                       repaired[1] - repaired[0], failed[1] - failed[0]));
+      end
+      double_after_older_read(c, addr, what);
+
+      // the word queued again by its verify read is repaired before the next one starts
+      set_repair(c, 1'b1);
+      drain(c);
+      expect_clean(c, addr, what);
+    end
+    case_verdict("verify read older than the update", errors_before,
+                 "no failed patch from the data before the update, double upset after it poisoned");
+  endtask
+
+  // A word never updated holds a pending patch at bit x and a second upset
+  // at bit y of codeword 1. Its lookup returns in the cycle in which the
+  // controller takes an update of another word of the set, or one or two
+  // cycles before that take: corrected at x and y, data right. The same with
+  // an update of the word itself: corrected, with the data from before the
+  // update.
+  task automatic return_at_update(int c, int issue_latency);
+    logic [19:0] addr;
+    logic [19:0] other;
+    logic [19:0] words [$];
+    logic [11:0] tag;
+    logic [287:0] old_word;
+    response_t response;
+    longint taken_at;
+    longint update_at;
+    int errors_before;
+    int x = 72 + 9;
+    int y = 72 + 44;
+    string what;
+    string target;
+    cycle_limit += 8000;
+    errors_before = error_count;
+    set_repair(c, 1'b0);
+    for (int self = 0; self < 2; self++) begin
+      target = "another word of the set";
+      if (self) target = "the word";
+      note($sformatf("cancel: patched word with a second upset returned at the take of an update of %s", target));
+      for (int ahead = 0; ahead <= 2; ahead++) begin
+        what = $sformatf("return %0d cycles before the take of an update of %s", ahead, target);
+        addr = fresh_address(c, 110 + 3 * self + ahead);
+        other = self ? addr : fresh_address(c, 110 + 3 * self + ahead);
+        if (!self) words.push_back(addr);
+
+        // pending patch at x, then the second upset
+        flip_bit(c, addr, x);
+        expect_read(c, addr, 1, 0, $sformatf("%s, first upset", what));
+        flip_bit(c, addr, y);
+        old_word = truth[c][addr];
+
+        hold_sources[c] = 4'b0001;
+        tag = enqueue_read(c, addr);
+        wait_pending(c, SRC_LIVE, addr, what);
+        hold_sources[c] = 4'b0000;
+        taken_at = cyc + 14;
+        update_at = taken_at + issue_latency;
+        release_at(c, find_pending(c, SRC_LIVE, addr, 1'b1), update_at - ahead);
+        wait_until_cycle(taken_at - 1);
+        enqueue_write(c, other, random_data());
+        wait_response(c, tag, response);
+        wait_issued(c);
+        note($sformatf("cancel: %s, update taken in cycle %0d, read returned in cycle %0d", what,
+                       live_write_cycle[c][other], response.cycle - 5));
+        if ((live_write_cycle[c][other] != update_at) || (response.cycle - 5 != update_at - ahead)) begin
+          fail($sformatf("%s: set-up missed, update taken in cycle %0d, read returned in cycle %0d, expected %0d and %0d",
+                         what, live_write_cycle[c][other], response.cycle - 5, update_at, update_at - ahead));
+        end
+        if (!response.corrected || response.poisoned || (response.data != word_data(old_word))) begin
+          fail($sformatf("%s: upsets at bits %0d and %0d gave corrected %0d poisoned %0d data %064h, expected %064h",
+                         what, x, y, response.corrected, response.poisoned, response.data, word_data(old_word)));
+        end
+
+        // the word after its own update reads clean, a patched word beside the update still corrects both bits
+        if (self) begin
+          expect_read(c, addr, 0, 0, $sformatf("%s, read after the update", what));
+        end else begin
+          expect_read(c, other, 0, 0, $sformatf("%s, the updated word", what));
+          expect_read(c, addr, 1, 0, $sformatf("%s, read again", what));
+        end
+      end
+    end
+    set_repair(c, 1'b1);
+    drain(c);
+    foreach (words[index]) expect_clean(c, words[index], "patched word beside an update");
+    case_verdict("return at the take of an update", errors_before,
+                 "second upset corrected through the patch, data from before the update");
+  endtask
+
   task automatic test_cancel();
     int c = 1;
     int issue_latency;
@@ -1238,6 +1603,10 @@
     stale_before_verify(c);
     stale_in_readcheck(c, issue_latency);
     stale_confirmed_in_readcheck(c, issue_latency);
+    read_before_update(c);
+    scrub_before_update(c, issue_latency);
+    verify_before_update(c, issue_latency);
+    return_at_update(c, issue_latency);
     expect_register(c, CH_LEVELS, 32'h0, 32'h1F7F, "LEVELS after the cancel runs");
     check_counters(c, "cancel");
     stop_background(0);
