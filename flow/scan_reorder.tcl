@@ -174,17 +174,65 @@ proc restitch {index old new} {
   }
 }
 
+# Registers at the block's functional ports, the scan ports aside
+proc functional_port_registers {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    set name [get_name $port]
+    if {$name in {core_rst_n apb_rst_n} || [string match "$::scan_in_port\\\[*" $name]} continue
+    lappend inputs $port
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match "$::scan_out_port\\\[*" [get_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set found [dict create]
+  foreach cell [sta::get_fanout -from $inputs -endpoints_only -only_cells -flat] {
+    dict set found [get_full_name $cell] 1
+  }
+  foreach cell [sta::get_fanin -to $outputs -startpoints_only -only_cells -flat] {
+    dict set found [get_full_name $cell] 1
+  }
+  return $found
+}
+
+# The timing engine's name of an instance, which has no escapes before brackets
+proc sta_name {inst} {
+  string map {\\ ""} [$inst getName]
+}
+
+# The chain's last flop: the stitched one if it is a port register, else the port register of the chain nearest
+# to it. The scan output then adds no register to the port registers' clock balance, which cannot move one behind a
+# clock gate. A synchronizer's first stage never ends a chain.
+proc chain_tail {chain} {
+  set old_tail [lindex $chain end]
+  if {[dict exists $::port_registers [sta_name $old_tail]]} {
+    return $old_tail
+  }
+  set tail $old_tail
+  set tail_distance inf
+  set position [reorder_location $old_tail]
+  foreach inst [lrange $chain 1 end] {
+    set name [$inst getName]
+    if {![dict exists $::port_registers [sta_name $inst]] || [string match $::scan_first_stage_pattern $name]} continue
+    set distance [reorder_distance $position [reorder_location $inst]]
+    if {$distance < $tail_distance} {
+      set tail_distance $distance
+      set tail $inst
+    }
+  }
+  return $tail
+}
+
+set port_registers [functional_port_registers]
 set reorder_before 0
 set reorder_after 0
 for {set index 0} {$index < $scan_chains_core + $scan_chains_apb} {incr index} {
   set old [trace_chain $index]
-  set new [leaf_order $old]
-
-  # keep a synchronizer's first stage off the chain end
-  set last [expr {[llength $new] - 1}]
-  if {[string match $scan_first_stage_pattern [[lindex $new $last] getName]]} {
-    set new [concat [lrange $new 0 [expr {$last - 2}]] [list [lindex $new $last] [lindex $new [expr {$last - 1}]]]]
-  }
+  set tail [chain_tail $old]
+  set new [concat [leaf_order [lsearch -all -inline -not -exact $old $tail]] [list $tail]]
 
   restitch $index $old $new
   set check [trace_chain $index]
@@ -195,6 +243,7 @@ for {set index 0} {$index < $scan_chains_core + $scan_chains_apb} {incr index} {
   set after [leaf_changes $check]
   incr reorder_before $before
   incr reorder_after $after
-  puts [format "chain %2d  %4d flops  clock leaf changes %4d -> %4d" $index [llength $check] $before $after]
+  puts [format "chain %2d  %4d flops  clock leaf changes %4d -> %4d, last %s" $index [llength $check] $before $after \
+    [[lindex $check end] getName]]
 }
 puts "scan hops between clock leaf nets: $reorder_before before reordering, $reorder_after after"
