@@ -30,13 +30,15 @@ their record in ``runs/``.
        them back as a clean codeword.
      - serious
      - A cancelled entry goes to verify due once its read has returned, so the word is read after the update and the
-       patch is settled. Each shadow set has an updated flag, set when a live update to the set is picked. While it
-       is set, a pending patch is stale and is decided without, except where it equals ``r``, and the flag clears
-       once no other way of the set holds a pending patch (plan, Stale patches). Known weakness: a read issued before
-       the update that returns after its pick can still store a patch from the old data.
+       patch is settled. Each channel records the words of the live updates that the controller takes and counts the
+       reads outstanding in each shadow set, so a return is placed before or after the updates of its own word. A
+       pending patch taken from data before an update is decided without, except where it equals ``r`` (plan, Stale
+       patches).
      - ``test=cancel`` (cancel in each hazard state, shadow settled, upsets read before the verify read of a
-       cancelled repair, update picked 0 to 5 cycles after the patch-storing return), ``test=errors`` (queued word,
-       repair after the upsets), ``test=full`` (refused word), ``messages.m``
+       cancelled repair, update picked 0 to 5 cycles after the patch-storing return, lookup, scrub and verify reads
+       taken before an update and returned 1 to 31 cycles after its take, returns in the cycle of an update's take),
+       ``test=errors`` (queued word, repair after the upsets, update of another word of the set), ``test=full``
+       (refused word), unit bench ``stale`` (records, buckets, marks, uncounted returns), ``messages.m``
    * - R3
      - Freeing an entry at the repair write loses the verify address when the window is full and the entry is reused.
      - serious

@@ -303,7 +303,7 @@ A return is answered with a fixed latency of 5 cycles: if ``mcN_rd_valid`` is hi
 ``lkN_rsp_valid`` is high in cycle ``k+5``. Responses leave in return order.
 
 Each codeword of a return is decoded with the shadow patch of its word, if any, unless a live update has made the
-patch stale (see below):
+patch stale (see Stale patches):
 
 .. list-table::
    :header-rows: 1
@@ -330,14 +330,55 @@ patch stale (see below):
 The response data is the corrected data of each codeword. ``lkN_rsp_corrected`` is 1 if any codeword was corrected,
 and ``lkN_rsp_poisoned`` is 1 if any codeword was uncorrectable. Both can be 1.
 
-A live update writes fresh codewords, so it makes the pending patches of its word stale. The block records updates
-for each shadow set, the words with the same ``addr[6:0]``. A live update is issued in the cycle before the block
-first presents it at ``mcN_req``. For a return in that cycle or later, and until the set is settled again, every
-pending patch of a word in the set is stale: the codeword is decoded as if it had no patch, and the patch is cleared.
-A stale patch equal to ``r`` names the bit that ``r`` names, so it still corrects that bit and is kept. A second
-upset in a codeword with a stale patch is therefore reported poisoned rather than corrected, in any word of the set.
-The set is settled by the first read of one of its words after which no other word of the set holds a pending patch.
-A patch stored by that read or a later one is applied as usual. Failed patches are always applied.
+Stale patches
+~~~~~~~~~~~~~
+
+A live update writes fresh codewords, so a pending patch of its word no longer names a wrong bit. The controller
+executes the requests to one address in the order in which it takes them, so a read holds the data from before an
+update when the controller takes the read first. Reads can return in any order, so each channel counts the reads of
+every source that the controller has taken and that have not returned, in 32 buckets by ``addr[4:0]``. In this
+section a request is taken in the cycle in which ``mcN_req_valid`` and ``mcN_req_ready`` are both high, and
+``count(c)`` is the number of reads of a bucket taken before cycle ``c`` that had not returned before cycle ``c``.
+Only reads taken since the last core reset are counted, but a return lowers its bucket's count whenever the count is
+above zero, so a read that the controller holds across a core reset is counted against a later read of its bucket.
+A count that reaches 31 stays at 31 until the next core reset.
+
+When the controller takes a live update in cycle ``u``, the block records its word. The record is open if
+``count(u+1)`` of the word's bucket is nonzero, and it closes in the first cycle ``c > u`` with ``count(c) = 0``. A
+further update of a recorded word renews its record. No record is made while the bucket has no read outstanding,
+the word's shadow set (the words with the same ``addr[6:0]``) has no return in the read-check and no pending patch,
+since nothing can be stale then. Each channel holds 8 records. An update that finds all 8 in use marks the word's
+set instead, and every word of a marked set is then treated as recorded. A mark is open or closed by the same rule,
+but its open state is kept for the bucket, so a mark also opens the other marked sets of its bucket until the count
+next reaches zero.
+
+A return in cycle ``k`` sees the records of the updates taken before cycle ``k``. Each of its codewords with a
+pending patch is decoded by the first row that applies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Decoding
+   * - The controller takes an update of the word in cycle ``k`` or ``k+1``, and the word had no record and its
+       set no mark before it
+     - With the patch, as in the table above, since the read holds the data that the patch was taken from
+   * - The controller takes an update of the word in cycle ``k`` or ``k+1`` and the word was already recorded, or
+       the word's record is open, or the return was not counted (``count(k) = 0``, a read taken before the last core
+       reset)
+     - As if the codeword had no patch. A patch equal to ``r`` is replaced by ``r`` as a new pending patch, so a
+       verify read sets no failed bit. The record stays.
+   * - The word's record is closed
+     - As if the codeword had no patch, and the patch is cleared. A patch equal to ``r`` names the bit that ``r``
+       names, so it is kept and the codeword counts as corrected by the patch. The record ends.
+   * - The word has no record
+     - With the patch
+
+A second upset in a codeword that is decoded as if it had no patch is reported poisoned. Failed patches are always
+applied. A return that was not counted also marks its set, closed. A closed record also ends at a return of its set
+after which no word of the set holds a pending patch and no other return of the set is in the read-check. A set's
+mark ends at a return of the set that finds the mark closed, after which no other word of the set holds a pending
+patch, unless an update marked the set again after the return arrived.
 
 Scrub and repair
 ~~~~~~~~~~~~~~~~
@@ -609,6 +650,9 @@ which the internal reset begins or ends, and the first row that applies gives th
    * - Setup phase sampled from the fifth edge after the internal reset ends
      - Served
 
+An access set up before the slave has left its own reset waits for it and is then decided as one set up on the edge
+on which the slave takes it.
+
 An access that ends with ``apb_pslverr`` has ``apb_prdata`` 0 and leaves no effect. Either it was not made, or the
 core side made it just before the internal reset began, which undoes it because the core reset clears every register
 and both log pointers. A write served just before the reset is undone in the same way.
@@ -653,19 +697,9 @@ patches, which the bench checks.
    * - Repair read return and live update to the same word in the same cycle
      - The cancel is kept in its own bit, so both take effect: the entry goes to data ready with the cancel set, and
        then to verify due.
-   * - Live update issued while a word of its shadow set has a pending patch (queued with ``REPAIR_EN`` 0, refused
-       by the full queue, or with its repair cancelled by the update)
-     - The next read of that word, a repair or verify read included, decodes the codeword without the stale patch
-       and clears it. A repair write of a codeword with two new upsets sends it back as read.
-   * - Live update issued in cycle ``p`` while a read of a word of the same shadow set returns in cycle ``p-3`` to
-       ``p``, or while a repair read of its word, whose repair it cancels, is outstanding
-     - The read is decided with the data from before the update and does not settle its set, so the patches that it
-       keeps or stores are stale at the next read. A stale patch equal to ``r`` is stored again as a new patch, so
-       such a verify read sets no failed bit.
-   * - Read issued before a live update of its word and returned after the cycle in which the update is issued
-       (other than a cancelled repair read)
-     - The read is decided as a read after the update. If it settles the set, a patch that it stores from the data
-       before the update is applied to later reads.
+   * - Live update of a word that holds a pending patch (queued with ``REPAIR_EN`` 0, refused by the full queue, or
+       with its repair cancelled by the update), or while a read of its shadow set is outstanding
+     - Decided as in Stale patches. A repair write of a codeword that is uncorrectable there sends it back as read.
    * - Two returns to one shadow set in consecutive cycles
      - The younger return sees the shadow state that the older return wrote, as if the returns were handled one at a
        time in return order.

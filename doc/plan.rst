@@ -184,9 +184,9 @@ Count cycle 0 as the cycle in which ``mcN_rd_valid`` is high at the port.
      - C0: valid, address, tag, 288 bits
    * - 1
      - Raw syndrome of each codeword from C0. Shadow banks take the read address ``addr[6:0]``. Hazard match of a
-       repair or verify return. Updated flag of the set.
-     - C1: C0 and the four raw syndromes, match and entry index, the updated flag, older than an update. Banks: the
-       set.
+       repair or verify return. Record compare, count and flags of the set.
+     - C1: C0 and the four raw syndromes, match and entry index, the record and set flags, older than an update.
+       Banks: the set.
    * - 2
      - Ways leave the banks. Tag compare, hit select, forwarding of older shadow writes. Patched syndrome ``r ^ p``
        and the choice of syndrome for each codeword. Parity check of each way, in parallel.
@@ -194,8 +194,8 @@ Count cycle 0 as the cycle in which ``mcN_rd_valid`` is high at the port.
        flags, which ways hold a pending patch
    * - 3
      - Correction of each codeword. Decisions: new shadow entry, queue push, hazard fill or free, log event,
-       counters, updated flag. The choices of a corrupt entry and of a stale patch are replaced by those without a
-       patch.
+       counters, end of a record or mark. The choices of a corrupt entry and of a stale patch are replaced by those
+       without a patch.
      - C3: corrected 288 bits, flags, shadow write, push, hazard command, log event
    * - 4
      - Shadow write, push and hazard update take effect at the end of this cycle. Data crosses to the west edge.
@@ -375,33 +375,61 @@ Stale patches
 
 A live update writes fresh codewords, so a pending patch of its word no longer names a wrong bit. Settling the
 word's entry at the update would need a bank read and write, and the bank read port serves a return in every cycle
-of the sustained workload. Each channel therefore keeps one updated flag for each of the 128 shadow sets instead.
-The flag of a set is set when a live update to a word of the set is picked, and cleared by the core reset.
+of the sustained workload. A read returns the data from before the update when the controller took it first, and
+reads can return in any order, while a live read's tag has no spare bit to carry its age. The read-check therefore
+decides each return against the updates of its own word from three pieces of state, all cleared by the core reset.
 
-A return samples its set's flag in cycle 1. It is marked older than an update when a live update to its set was
-picked in cycle 0, 1 or 2 of the return, or when it is a repair read whose hazard entry has its cancel bit set. A
-codeword whose pending patch (failed bit 0) meets a set flag or an older return is stale. Cycle 3 decides it with
-the choices without a patch, as for a corrupt entry, and the patch is written back cleared unless a new one is
-stored from ``r``. A stale patch equal to ``r`` is the one exception: it names the decoder's own bit, so it is kept
-as corrected by the patch, and a verify read of a stuck bit still marks it failed. Only on a return older than the
-update is that patch decided without it too. Failed patches are applied as before.
+* Outstanding reads. A 5-bit count of the reads that the controller has taken and that have not returned, for
+  each of 32 buckets of four sets (``addr[4:0]``). The request stage registers each take (``mcN_req_valid`` and
+  ``mcN_req_ready``) and the count rises in the next cycle. A return lowers it in C0. A count of 31 stays there
+  until the reset, so that it never counts too few, and its bucket's records then stay open. A count for each of
+  the 128 sets would cost about 6,000 more cells a channel, where the buckets only keep a record open a few
+  cycles longer under load.
+* Records. Eight entries of a word address and an open bit. A live update that the controller takes records its
+  word, or renews the word's record. The record is open while its bucket's count is above zero, since a read of
+  the word taken before the update may still return, and closes when the count first reaches zero. A closed record
+  means that every later return of the word is newer than the update. No record is made while the bucket has no
+  read outstanding and the set has no return in the read-check and no pending patch.
+* Set flags. A marked flag for each set, with an open flag for each bucket, takes an update that finds all eight
+  records in use. A pending flag for each set, written from each return's decision one cycle after it, says
+  whether any way of the set holds a pending patch.
 
-A return that is not older than an update clears its set's flag when no other way of the set holds a pending patch.
-It has settled its own word, and the shadow's cycle-2 view of the other ways, registered beside the choice, covers
-the older writes in flight. The younger returns of the set in C0 and C1 take the clear with the forwarded entry. A
-return older than an update leaves the flag as it is, and an update picked in the cycle of a clear wins, so the
-patches that such a return keeps or stores are stale at the next read. While its set
-is flagged, a word loses only the correction of a second upset through a pending patch, which is then reported
-poisoned.
+In C0 a return compares its address with the eight records and reads its bucket's count and its set's flags. An update taken in
+the return's cycle or the next one, seen in C0 or C1, makes it older than that update. Cycle 3 then places the
+return in one of three classes and decides a codeword with a pending patch accordingly:
 
-Two weaknesses remain:
+.. list-table::
+   :header-rows: 1
 
-* A live read carries the lookup's 12-bit tag, and the controller may return reads in any order, so a read issued
-  before an update of its word that returns after the cycle in which the update is picked is not marked older. If it
-  settles the set, a patch that it stores from the old data is used later. Scrub and verify reads are alike, since
-  only a repair read has a cancel bit.
-* While several words of one set hold pending patches, the set stays flagged until at most one of them does and that
-  word is read. With ``REPAIR_EN`` 0 their second upsets stay uncorrectable until then.
+   * - Class
+     - When
+     - Decision
+   * - older, first update
+     - Older than an update of a word that had no record and an unmarked set
+     - With the patch, since the read holds the data that the patch was taken from
+   * - maybe older
+     - Older than an update of a recorded word, an open record or mark, or a return that its set did not count (a
+       read taken before the reset)
+     - Without the patch. A patch equal to ``r`` is decided at ``r`` and stored again as a new patch. The record
+       stays, so what the return stores is stale for the next newer read. An uncounted return also marks its set.
+   * - newer
+     - A closed record or mark
+     - Without the patch, which is cleared, except that a patch equal to ``r`` names the decoder's own bit and is kept
+       as corrected by the patch, so a verify read of a stuck bit still marks it failed. The record ends.
+
+The decisions reuse the corrupt entry's choices without a patch, so only the second-upset row and a patch equal to
+``r`` change. Failed patches are applied as before. A newer return ends its word's record in cycle 3, and a newer
+return after which no other way of its set holds a pending patch ends the set's mark, unless an update marked the
+set again after the return's C0. An update taken in the same cycle keeps the record. The younger returns in C0 and
+C1 take the end with the forwarded entry. A closed record also ends once its set's pending flag falls and no return
+of the set is left in the read-check, which covers words that are never read again.
+
+The counts, records and flags cost about 650 flops and 3,500 other cells a channel. Besides an updated word's own
+reads, only the words of a marked set lose the correction of a second upset through a pending patch, which is then
+reported poisoned. One weakness remains. A read that the controller takes before a core reset and returns after the
+clear, while it holds reads of the same bucket taken after the reset, is counted as one of them. A record of that
+bucket can then close while an older read is still out, and a patch from that read's data is applied to later
+reads.
 
 Forwarding
 ~~~~~~~~~~

@@ -13,6 +13,7 @@ CODEWORD_MASK = (1 << CODEWORD_BITS) - 1
 
 SETS = 128
 WAYS = 4
+RECORDS = 8
 QUEUE_DEPTH = 64
 LOG_ENTRIES = 256
 COUNTER_LIMIT = 0xFFFF
@@ -338,7 +339,8 @@ class Channel:
         self.scrub_address = 0
         self.scrub_pass = 0
         self.shadow = [[None] * WAYS for _ in range(SETS)]
-        self.updated = [False] * SETS
+        self.records = []
+        self.marked = [False] * SETS
         self.queue = deque()
         self.log = [0] * LOG_ENTRIES
         self.log_write = 0
@@ -429,6 +431,28 @@ class Channel:
     def has_pending(self, entry):
         return isinstance(entry, ShadowEntry) and any(p and not f for p, f in zip(entry.patches, entry.failed))
 
+    def set_pending(self, address):
+        return any(self.has_pending(entry) for entry in self.shadow[address % SETS])
+
+    # Updated words
+    def is_recorded(self, address):
+        return address in self.records or self.marked[address % SETS]
+
+    def record_update(self, address, outstanding=False):
+        # An update with a read of its word outstanding needs a record even in a set without pending patches
+        if address in self.records:
+            return
+        if not outstanding and not self.set_pending(address):
+            return
+        if len(self.records) < RECORDS:
+            self.records.append(address)
+        else:
+            self.marked[address % SETS] = True
+
+    def end_settled_records(self, address):
+        if not self.set_pending(address):
+            self.records = [word for word in self.records if word % SETS != address % SETS]
+
     # Return decisions
     def handle_return(self, address, raw_word, source, return_pass=0, before_update=False):
         # A corrupt entry (a parity error, or the word in two ways) reads as a free way
@@ -439,8 +463,12 @@ class Channel:
         was_queued = entry.queued
         queued = was_queued and source != VERIFY
 
-        # After an update of the set every pending patch is stale, and so is any patch on a read older than the update
-        marked = self.updated[address % SETS] or before_update
+        # Place the return against the updates of its word
+        # A read older than an update of its own word was outstanding at the update, so the word is recorded here.
+        if before_update:
+            self.record_update(address, outstanding=True)
+        newer = self.is_recorded(address) and not before_update
+        stale = newer or before_update
         others_pending = any(self.has_pending(e) for w, e in enumerate(self.shadow[address % SETS]) if w != way)
 
         codewords = split_word(raw_word)
@@ -453,7 +481,7 @@ class Channel:
             patch = entry.patches[i]
 
             # Decide a stale patch's codeword without it, unless the patch names the raw syndrome's own bit
-            if marked and patch and not entry.failed[i] and (raw != patch or before_update):
+            if stale and patch and not entry.failed[i] and (raw != patch or before_update):
                 patch = 0
                 entry.patches[i] = 0
             choice, picked = choose(raw, patch)
@@ -530,9 +558,15 @@ class Channel:
         if found.multi_hit:
             self.shadow[address % SETS][found.target_way] = None
 
-        # The set is settled once no other way holds a pending patch
-        if not before_update and not others_pending:
-            self.updated[address % SETS] = False
+        # End the record or set mark of a newer return
+        if newer:
+            if address in self.records:
+                self.records.remove(address)
+            if not others_pending:
+                self.marked[address % SETS] = False
+
+        # End the set's records once no word of it holds a pending patch
+        self.end_settled_records(address)
 
         # Count the return
         corrected = any(choice in CORRECTED_CHOICES for choice in choices)
@@ -604,7 +638,7 @@ class Channel:
     def lookup_write(self, address, data):
         address &= ADDRESS_MASK
         self.device.write(address, encode_word(data))
-        self.updated[address % SETS] = True
+        self.record_update(address)
 
     def lookup_read(self, address, tag):
         address &= ADDRESS_MASK

@@ -82,6 +82,11 @@ module sre_channel #(
   logic                          pick_verify;
   logic                          pick_scrub;
 
+  // requests taken by the controller
+  logic                          take_read;
+  logic                          take_update;
+  logic [19:0]                   take_addr;
+
   // hazard window
   logic                          hz_write_valid;
   logic [3:0]                    hz_write_index;
@@ -94,7 +99,6 @@ module sre_channel #(
   logic [19:0]                   hz_verify_addr;
   logic [HAZARD_DEPTH-1:0]       hz_read_wait;
   logic [HAZARD_DEPTH-1:0]       hz_verify_wait;
-  logic [HAZARD_DEPTH-1:0]       hz_cancel;
   logic [HAZARD_DEPTH-1:0][19:0] hz_addr;
   logic                          hz_fill_valid;
   logic [3:0]                    hz_fill_index;
@@ -189,7 +193,10 @@ module sre_channel #(
     .pick_repair_read  (pick_repair_read),
     .pick_repair_write (pick_repair_write),
     .pick_verify       (pick_verify),
-    .pick_scrub        (pick_scrub)
+    .pick_scrub        (pick_scrub),
+    .take_read         (take_read),
+    .take_update       (take_update),
+    .take_addr         (take_addr)
   );
 
   // Hazard window
@@ -216,7 +223,6 @@ module sre_channel #(
     .hz_verify_addr    (hz_verify_addr),
     .hz_read_wait      (hz_read_wait),
     .hz_verify_wait    (hz_verify_wait),
-    .hz_cancel         (hz_cancel),
     .hz_addr           (hz_addr),
     .hz_fill_valid     (hz_fill_valid),
     .hz_fill_index     (hz_fill_index),
@@ -274,11 +280,11 @@ module sre_channel #(
     .lk_rsp_data       (lk_rsp_data),
     .lk_rsp_corrected  (lk_rsp_corrected),
     .lk_rsp_poisoned   (lk_rsp_poisoned),
-    .pick_live_write   (pick_live_write),
-    .pick_live_set     (pick_live_addr[6:0]),
+    .take_read         (take_read),
+    .take_update       (take_update),
+    .take_addr         (take_addr),
     .hz_read_wait      (hz_read_wait),
     .hz_verify_wait    (hz_verify_wait),
-    .hz_cancel         (hz_cancel),
     .hz_addr           (hz_addr),
     .hz_fill_valid     (hz_fill_valid),
     .hz_fill_index     (hz_fill_index),

@@ -28,7 +28,6 @@ module sre_hazard #(
   // return side
   output logic [HAZARD_DEPTH-1:0]       hz_read_wait,
   output logic [HAZARD_DEPTH-1:0]       hz_verify_wait,
-  output logic [HAZARD_DEPTH-1:0]       hz_cancel,
   output logic [HAZARD_DEPTH-1:0][19:0] hz_addr,
   input  logic                          hz_fill_valid,
   input  logic [3:0]                    hz_fill_index,
@@ -212,7 +211,6 @@ module sre_hazard #(
 
   assign hz_read_wait = read_wait;
   assign hz_verify_wait = verify_wait;
-  assign hz_cancel = cancel;
   assign hz_addr = entry_addr;
 
 endmodule

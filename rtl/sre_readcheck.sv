@@ -21,12 +21,12 @@ module sre_readcheck
   output logic                         lk_rsp_corrected,
   output logic                         lk_rsp_poisoned,
 
-  // live update picked, hazard window
-  input  logic                         pick_live_write,
-  input  logic [6:0]                   pick_live_set,
+  // requests taken by the controller, hazard window
+  input  logic                         take_read,
+  input  logic                         take_update,
+  input  logic [19:0]                  take_addr,
   input  logic [HAZARD_DEPTH-1:0]      hz_read_wait,
   input  logic [HAZARD_DEPTH-1:0]      hz_verify_wait,
-  input  logic [HAZARD_DEPTH-1:0]      hz_cancel,
   input  logic [HAZARD_DEPTH-1:0][19:0] hz_addr,
   output logic                         hz_fill_valid,
   output logic [3:0]                   hz_fill_index,
@@ -93,6 +93,10 @@ module sre_readcheck
 
   localparam int CODEWORDS = 4;
   localparam int WAYS = 4;
+  localparam int SETS = 128;
+  localparam int BUCKETS = 32;
+  localparam int RECORDS = 8;
+  localparam logic [4:0] COUNT_FULL = 5'd31;
 
   // log kinds
   localparam logic [2:0] KIND_CORRECTED = 3'd0;
@@ -151,6 +155,7 @@ module sre_readcheck
   // -------------------------------------------------------------------------
 
   logic         c0_valid;
+  logic         c0_arrived;
   logic         c0_clear_drop;
   logic [19:0]  c0_addr;
   logic [13:0]  c0_tag;
@@ -161,9 +166,11 @@ module sre_readcheck
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       c0_valid <= 1'b0;
+      c0_arrived <= 1'b0;
       c0_clear_drop <= 1'b0;
     end else begin
       c0_valid <= mc_rd_valid & ready;
+      c0_arrived <= mc_rd_valid;
       c0_clear_drop <= mc_rd_valid & ~ready & mc_rd_tag[13];
     end
   end
@@ -190,14 +197,7 @@ module sre_readcheck
   logic [CODEWORDS-1:0]      raw_column;
   logic [HAZARD_DEPTH-1:0]   hazard_waiting;
   logic                      hazard_match;
-  logic                      hazard_cancelled;
   logic                      c0_taken;
-  logic [127:0]              set_updated;
-  logic                      last_update_valid;
-  logic [6:0]                last_update_set;
-  logic                      c0_before_update;
-  logic                      updated_clear;
-  logic [6:0]                updated_clear_set;
 
   always_comb begin
     for (int cw = 0; cw < CODEWORDS; cw++) begin
@@ -212,51 +212,274 @@ module sre_readcheck
 
   always_comb begin
     hazard_match = 1'b0;
-    hazard_cancelled = 1'b0;
     for (int index = 0; index < HAZARD_DEPTH; index++) begin
       if (c0_tag[3:0] == 4'(index) && hazard_waiting[index] && hz_addr[index] == c0_addr) begin
         hazard_match = 1'b1;
-        hazard_cancelled = hz_cancel[index];
       end
     end
   end
 
   assign c0_taken = ~c0_tag[13] | (hazard_match & (c0_tag[4] == epoch));
 
-  // Keep the live update picked in the previous cycle
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_update_valid <= 1'b0;
-    end else begin
-      last_update_valid <= pick_live_write;
+  // -------------------------------------------------------------------------
+  // Reads outstanding at the controller
+  // -------------------------------------------------------------------------
+
+  logic [BUCKETS-1:0][4:0] outstanding;
+  logic [BUCKETS-1:0][4:0] outstanding_next;
+  logic [BUCKETS-1:0]      take_bucket_select;
+  logic [BUCKETS-1:0]      c0_bucket_select;
+  logic [4:0]              c0_count;
+  logic [6:0]              c0_set;
+  logic [6:0]              take_set;
+  logic                    c0_uncounted;
+  logic                    return_counted;
+  logic                    drain;
+
+  // Count the reads of each bucket of four sets (addr[4:0]) from the cycle
+  // after their take to their return
+  // A return that finds its bucket at zero was taken before the core reset.
+  // A count that reaches 31 stays there until the reset, so that it never
+  // undercounts, and the bucket's records then stay open.
+  assign c0_set = c0_addr[6:0];
+  assign take_set = take_addr[6:0];
+  assign take_bucket_select = BUCKETS'(1) << take_addr[4:0];
+  assign c0_bucket_select = BUCKETS'(1) << c0_addr[4:0];
+  assign c0_count = outstanding[c0_addr[4:0]];
+  assign c0_uncounted = c0_count == 5'd0;
+  assign return_counted = c0_arrived & ~c0_uncounted & (c0_count != COUNT_FULL);
+
+  always_comb begin
+    for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+      outstanding_next[bucket] = outstanding[bucket];
+      if (outstanding[bucket] != COUNT_FULL) begin
+        outstanding_next[bucket] = outstanding[bucket]
+                                 + 5'(take_read & take_bucket_select[bucket])
+                                 - 5'(return_counted & c0_bucket_select[bucket]);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    last_update_set <= pick_live_set;
+    if (!rst_n) begin
+      outstanding <= '0;
+    end else begin
+      outstanding <= outstanding_next;
+    end
   end
 
-  // Mark a return that was read before an update of its set
-  // An update picked since the return reached the port, or one that cancelled
-  // a repair read, was issued after the read. The cancel bit stays set through
-  // the verify read, which follows the update, so only a repair read uses it.
-  assign c0_before_update = (last_update_valid & (last_update_set == c0_addr[6:0]))
-                          | (pick_live_write & (pick_live_set == c0_addr[6:0]))
-                          | ((c0_tag[13:12] == SRC_REPAIR) & hazard_cancelled);
+  // The last outstanding read of its bucket has returned
+  assign drain = return_counted & (c0_count == 5'd1) & ~(take_read & (take_addr[4:0] == c0_addr[4:0]));
+
+  // -------------------------------------------------------------------------
+  // Updated words
+  // -------------------------------------------------------------------------
+
+  logic [RECORDS-1:0]       record_valid;
+  logic [RECORDS-1:0]       record_open;
+  logic [RECORDS-1:0][19:0] record_addr;
+  logic [SETS-1:0]          set_marked;
+  logic [SETS-1:0]          set_marked_next;
+  logic [BUCKETS-1:0]       bucket_mark_open;
+  logic [SETS-1:0]          set_pending;
+  logic [SETS-1:0]          set_pending_next;
+
+  logic [SETS-1:0]          take_set_select;
+  logic [SETS-1:0]          c2_set_select;
+  logic [SETS-1:0]          c3_set_select;
+  logic [RECORDS-1:0]       take_match;
+  logic                     take_known;
+  logic                     take_open;
+  logic                     take_busy;
+  logic                     take_need;
+  logic                     take_fresh;
+  logic [RECORDS-1:0]       take_place;
+  logic                     take_mark;
+  logic [RECORDS-1:0]       record_end;
+  logic                     new_end;
+  logic [2:0]               new_end_index;
+  logic                     pending_end;
+  logic                     mark_clear;
+  logic                     return_mark;
+  logic                     c1_valid;
+  logic [19:0]              c1_addr;
+  logic                     c2_valid;
+  logic [19:0]              c2_addr;
+  logic                     c3_pending_valid;
+  logic [6:0]               c3_pending_set;
+  logic                     c3_pending;
+
+  // Record the word of each live update that the controller takes
+  // A record is open while a read of the word taken before the update may
+  // still return, and closes when its bucket has no read outstanding. An
+  // update of a recorded word renews its record. A record is needed only while
+  // a read of the bucket is outstanding, a return of the set is in the
+  // read-check, or a word of the set holds a pending patch. With no record
+  // free, the update marks its whole set instead.
+  always_comb begin
+    take_match = '0;
+    for (int index = 0; index < RECORDS; index++) begin
+      take_match[index] = record_valid[index] & (record_addr[index] == take_addr);
+    end
+  end
+
+  assign take_known = |take_match;
+  assign take_open = (outstanding[take_addr[4:0]] != 5'd0) & ~(drain & (take_addr[4:0] == c0_addr[4:0]));
+  assign take_busy = (c0_arrived & (c0_set == take_set))
+                   | (c1_valid & (c1_addr[6:0] == take_set))
+                   | (c2_valid & (c2_addr[6:0] == take_set))
+                   | (c3_pending_valid & (c3_pending_set == take_set));
+  assign take_need = take_known | take_open | take_busy | set_pending[take_set];
+  assign take_fresh = ~take_known & ~set_marked[take_set];
+
+  // Load the first free record whether or not the update needs it, so that
+  // the need, which waits for the set's flags, sets only the valid bits
+  always_comb begin
+    take_place = '0;
+    for (int index = RECORDS - 1; index >= 0; index--) begin
+      if (!record_valid[index]) begin
+        take_place = RECORDS'(1) << index;
+      end
+    end
+    take_place = take_place & {RECORDS{take_update & ~take_known}};
+  end
+
+  assign take_mark = take_update & take_need & ~take_known & (&record_valid);
+
+  // End records
+  // A return that settles its word ends the word's record. A set whose
+  // pending patches are all gone ends its closed records, once no return of
+  // the set is left in the read-check to store a patch. A take of the same
+  // word in that cycle renews the record instead.
+  assign pending_end = c3_pending_valid & ~c3_pending
+                     & ~(c0_arrived & (c0_set == c3_pending_set))
+                     & ~(c1_valid & (c1_addr[6:0] == c3_pending_set))
+                     & ~(c2_valid & (c2_addr[6:0] == c3_pending_set));
+
+  always_comb begin
+    for (int index = 0; index < RECORDS; index++) begin
+      record_end[index] = ~(take_update & take_match[index])
+                        & ((new_end & (new_end_index == 3'(index)))
+                           | (pending_end & ~record_open[index] & (record_addr[index][6:0] == c3_pending_set)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_valid <= '0;
+      record_open <= '0;
+    end else begin
+      for (int index = 0; index < RECORDS; index++) begin
+        if (take_update & take_match[index]) begin
+          record_valid[index] <= 1'b1;
+          record_open[index] <= take_open;
+        end else if (take_place[index]) begin
+          record_valid[index] <= take_need;
+          record_open[index] <= take_open;
+        end else if (record_end[index]) begin
+          record_valid[index] <= 1'b0;
+          record_open[index] <= 1'b0;
+        end else if (drain && record_addr[index][4:0] == c0_addr[4:0]) begin
+          record_open[index] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < RECORDS; index++) begin
+      if (take_place[index]) begin
+        record_addr[index] <= take_addr;
+      end
+    end
+  end
+
+  // Mark sets
+  // A return that the block did not count marks its set closed, since its
+  // data may be older than any update since the reset. A mark is open while
+  // its bucket has a read outstanding from before the mark.
+  assign take_set_select = SETS'(1) << take_set;
+  assign c2_set_select = SETS'(1) << c2_addr[6:0];
+  assign c3_set_select = SETS'(1) << c3_pending_set;
+
+  assign set_marked_next = (set_marked & ~({SETS{mark_clear}} & c2_set_select))
+                         | ({SETS{take_mark}} & take_set_select)
+                         | ({SETS{return_mark}} & c2_set_select);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      set_marked <= '0;
+    end else begin
+      set_marked <= set_marked_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bucket_mark_open <= '0;
+    end else begin
+      bucket_mark_open <= (bucket_mark_open & ~({BUCKETS{drain}} & c0_bucket_select))
+                        | ({BUCKETS{take_mark & take_open}} & take_bucket_select);
+    end
+  end
+
+  // Note which sets hold a pending patch, after each return's decision
+  assign set_pending_next = (set_pending & ~({SETS{c3_pending_valid}} & c3_set_select))
+                          | ({SETS{c3_pending_valid & c3_pending}} & c3_set_select);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      set_pending <= '0;
+    end else begin
+      set_pending <= set_pending_next;
+    end
+  end
+
+  // Look up the return's word
+  logic [RECORDS-1:0] c0_match;
+  logic               c0_record_hit;
+  logic               c0_record_open;
+  logic [2:0]         c0_record_index;
+  logic               c0_older;
+  logic               c0_older_known;
+  logic               c0_renewed;
+
+  always_comb begin
+    c0_record_index = 3'd0;
+    for (int index = 0; index < RECORDS; index++) begin
+      c0_match[index] = record_valid[index] & (record_addr[index] == c0_addr);
+      if (c0_match[index]) begin
+        c0_record_index = 3'(index);
+      end
+    end
+  end
+
+  assign c0_record_hit = |c0_match;
+  assign c0_record_open = |(c0_match & record_open);
+
+  // An update taken in the return's cycle or the next is younger than its read
+  assign c0_older = take_update & (take_addr == c0_addr);
+  assign c0_older_known = c0_older & ~take_fresh;
+  assign c0_renewed = take_mark & (take_set == c0_set);
 
   // Read the set in every bank
   assign sh_lookup_valid = c0_valid;
   assign sh_lookup_set = c0_addr[6:0];
 
-  logic                      c1_valid;
-  logic [19:0]               c1_addr;
   logic [13:0]               c1_tag;
   logic [287:0]              c1_data;
   logic [CODEWORDS-1:0][7:0] c1_raw_syndrome;
   logic [CODEWORDS-1:0]      c1_raw_zero;
   logic [CODEWORDS-1:0]      c1_raw_column;
-  logic                      c1_updated;
-  logic                      c1_before_update;
+  logic                      c1_record_hit;
+  logic                      c1_record_open;
+  logic [2:0]                c1_record_index;
+  logic                      c1_marked;
+  logic                      c1_mark_open;
+  logic                      c1_uncounted;
+  logic                      c1_older;
+  logic                      c1_older_known;
+  logic                      c1_renewed;
   logic                      c1_clk;
 
   always_ff @(posedge clk) begin
@@ -283,8 +506,16 @@ module sre_readcheck
     c1_raw_syndrome <= raw_syndrome;
     c1_raw_zero <= raw_zero;
     c1_raw_column <= raw_column;
-    c1_updated <= set_updated[c0_addr[6:0]] & ~(updated_clear & (updated_clear_set == c0_addr[6:0]));
-    c1_before_update <= c0_before_update;
+    c1_record_hit <= c0_record_hit & ~record_end[c0_record_index];
+    c1_record_open <= c0_record_open;
+    c1_record_index <= c0_record_index;
+    c1_marked <= (set_marked[c0_set] | (return_mark & (c2_addr[6:0] == c0_set)))
+               & ~(mark_clear & (c2_addr[6:0] == c0_set));
+    c1_mark_open <= bucket_mark_open[c0_addr[4:0]];
+    c1_uncounted <= c0_uncounted;
+    c1_older <= c0_older;
+    c1_older_known <= c0_older_known;
+    c1_renewed <= c0_renewed;
   end
 
   // -------------------------------------------------------------------------
@@ -332,8 +563,6 @@ module sre_readcheck
   assign raw_only_at_raw = ~c1_raw_zero & c1_raw_column;
   assign raw_only_uncorrectable = ~c1_raw_zero & ~c1_raw_column;
 
-  logic                      c2_valid;
-  logic [19:0]               c2_addr;
   logic [13:0]               c2_tag;
   logic [287:0]              c2_data;
   logic [CODEWORDS-1:0][7:0] c2_raw_syndrome;
@@ -357,10 +586,43 @@ module sre_readcheck
   logic [CODEWORDS-1:0]      c2_patch_nonzero;
   logic [CODEWORDS-1:0]      c2_failed;
   logic [CODEWORDS-1:0][1:0] c2_level;
-  logic                      c2_updated;
-  logic                      c2_before_update;
+  logic                      c2_record_hit;
+  logic [2:0]                c2_record_index;
+  logic                      c2_marked;
+  logic                      c2_uncounted;
+  logic                      c2_maybe_older;
+  logic                      c2_newer;
+  logic                      c2_renewed;
   logic [WAYS-1:0]           c2_way_pending;
   logic                      c2_clk;
+  logic                      c1_take_older;
+  logic                      c1_older_next;
+  logic                      c1_older_known_next;
+  logic                      c1_record_hit_next;
+  logic                      c1_marked_next;
+  logic                      c1_older_fresh;
+  logic                      c1_maybe_older;
+  logic                      c1_newer;
+
+  // Place the return against the updates of its word
+  // A read older than an update of a word that had no record holds the data
+  // that the word's patches were taken from. A read that may be older, or is
+  // older than a second update, is decided without its pending patches and
+  // settles nothing. A read newer than every update finds the patches stale
+  // and settles the word. The class is registered, so that the decision of
+  // cycle 3 starts from it.
+  assign c1_take_older = take_update & (take_addr == c1_addr);
+  assign c1_older_next = c1_older | c1_take_older;
+  assign c1_older_known_next = c1_older_known | (c1_take_older & ~take_fresh);
+  assign c1_record_hit_next = c1_record_hit & ~record_end[c1_record_index];
+  assign c1_marked_next = (c1_marked | (return_mark & (c2_addr[6:0] == c1_addr[6:0])))
+                        & ~(mark_clear & (c2_addr[6:0] == c1_addr[6:0]));
+  assign c1_older_fresh = c1_older_next & ~c1_older_known_next & ~c1_record_hit_next & ~c1_marked_next
+                        & ~c1_uncounted;
+  assign c1_maybe_older = ~c1_older_fresh
+                        & (c1_older_next | c1_uncounted | (c1_record_hit_next & c1_record_open)
+                           | (c1_marked_next & c1_mark_open));
+  assign c1_newer = ~c1_older_fresh & ~c1_maybe_older & (c1_record_hit_next | c1_marked_next);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -402,8 +664,13 @@ module sre_readcheck
     c2_patch_nonzero <= select_nonzero;
     c2_failed <= sh_failed;
     c2_level <= sh_level;
-    c2_updated <= c1_updated & ~(updated_clear & (updated_clear_set == c1_addr[6:0]));
-    c2_before_update <= c1_before_update | (pick_live_write & (pick_live_set == c1_addr[6:0]));
+    c2_record_hit <= c1_record_hit_next;
+    c2_record_index <= c1_record_index;
+    c2_marked <= c1_marked_next;
+    c2_uncounted <= c1_uncounted;
+    c2_maybe_older <= c1_maybe_older;
+    c2_newer <= c1_newer;
+    c2_renewed <= c1_renewed | (take_mark & (take_set == c1_addr[6:0]));
     c2_way_pending <= sh_way_pending;
   end
 
@@ -430,16 +697,16 @@ module sre_readcheck
 
   // Decode without the patch for a corrupt entry or a stale patch
   // The parity check ends in the C2 flags rather than in the choice, which
-  // keeps it off the bank read path. The entry then reads as a free way. A
-  // pending patch is stale once an update of its set has been picked. Where it
-  // equals the raw syndrome it names the decoder's own bit and is kept, except
-  // on a read older than the update, so a stuck bit still fails its verify.
-  // Without a stale patch the second-upset row becomes uncorrectable and a
-  // read older than the update decodes the patched bit at its raw syndrome.
-  // The other rows keep their result, so only these two terms change.
-  assign stale = {CODEWORDS{c2_updated | c2_before_update}} & c2_patch_nonzero & ~c2_failed;
-  assign stale_old = stale & {CODEWORDS{c2_before_update}};
-  assign stale_drop = stale & ~(c2_by_patch & ~{CODEWORDS{c2_before_update}});
+  // keeps it off the bank read path. The entry then reads as a free way. Where
+  // a stale patch equals the raw syndrome it names the decoder's own bit and
+  // is kept, except on a read that may be older than the update, so a stuck
+  // bit still fails its verify. Without a stale patch the second-upset row
+  // becomes uncorrectable and a read that may be older decodes the patched
+  // bit at its raw syndrome. The other rows keep their result, so only these
+  // two terms change.
+  assign stale = {CODEWORDS{c2_newer | c2_maybe_older}} & c2_patch_nonzero & ~c2_failed;
+  assign stale_old = stale & {CODEWORDS{c2_maybe_older}};
+  assign stale_drop = stale & ~(c2_by_patch & ~{CODEWORDS{c2_maybe_older}});
   assign by_patch = c2_by_patch & ~{CODEWORDS{c2_corrupt}} & ~stale_old;
   assign second = c2_second & ~{CODEWORDS{c2_corrupt}} & ~stale;
   assign at_raw = c2_corrupt ? c2_raw_at_raw : (c2_at_raw | (c2_by_patch & stale_old));
@@ -601,34 +868,39 @@ module sre_readcheck
   assign sh_update_level = new_level;
 
   // -------------------------------------------------------------------------
-  // Cycle 3: updated sets
+  // Cycle 3: settled words and pending sets
   // -------------------------------------------------------------------------
 
   logic [WAYS-1:0] own_way;
   logic            others_pending;
+  logic            own_pending;
 
-  // Clear the flag once no other way of the set holds a pending patch
-  // The return has dropped or confirmed the stale patches of its own word. A
-  // return older than an update leaves the flag set, and an update picked in
-  // the same cycle wins over the clear. The younger returns of the set in C0
-  // and C1 take the clear as well, since they see this return's entry.
+  // End the record or the set mark of a settled word
+  // The set mark ends once no other way of the set holds a pending patch,
+  // unless an update has marked the set again since the return looked it up.
+  // The younger returns of the set in C0 and C1 take the end as well, since
+  // they see this return's entry.
   assign own_way = {WAYS{c2_hit}} & (WAYS'(1) << c2_way);
   assign others_pending = |(c2_way_pending & ~own_way);
-  assign updated_clear = c2_valid & ~c2_before_update & ~others_pending;
-  assign updated_clear_set = c2_addr[6:0];
+  assign new_end = c2_valid & c2_newer & c2_record_hit;
+  assign new_end_index = c2_record_index;
+  assign mark_clear = c2_valid & c2_newer & c2_marked & ~c2_renewed & ~others_pending;
+  assign return_mark = c2_valid & c2_uncounted;
+
+  // Pass on whether the set holds a pending patch after this return
+  assign own_pending = entry_kept & ~c2_multi_hit & |(new_patch_nonzero & ~new_failed);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      set_updated <= '0;
+      c3_pending_valid <= 1'b0;
     end else begin
-      for (int set = 0; set < 128; set++) begin
-        if (pick_live_write && pick_live_set == 7'(set)) begin
-          set_updated[set] <= 1'b1;
-        end else if (updated_clear && updated_clear_set == 7'(set)) begin
-          set_updated[set] <= 1'b0;
-        end
-      end
+      c3_pending_valid <= c2_valid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    c3_pending_set <= c2_addr[6:0];
+    c3_pending <= own_pending | others_pending;
   end
 
   // -------------------------------------------------------------------------

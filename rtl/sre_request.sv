@@ -50,7 +50,12 @@ module sre_request (
   output logic         pick_repair_read,
   output logic         pick_repair_write,
   output logic         pick_verify,
-  output logic         pick_scrub
+  output logic         pick_scrub,
+
+  // requests that the controller took in the previous cycle
+  output logic         take_read,
+  output logic         take_update,
+  output logic [19:0]  take_addr
 );
 
   import sre_pkg::*;
@@ -298,6 +303,21 @@ module sre_request (
     if (spare_fill & pick_write) begin
       spare_wdata <= pick_wdata;
     end
+  end
+
+  // Note each request that the controller takes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_read <= 1'b0;
+      take_update <= 1'b0;
+    end else begin
+      take_read <= out_valid & mc_req_ready & !out_write;
+      take_update <= out_valid & mc_req_ready & out_write & (out_tag[13:12] == SRC_LIVE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    take_addr <= out_addr;
   end
 
   assign mc_req_valid = out_valid;

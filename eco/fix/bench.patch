@@ -1,8 +1,7 @@
-diff --git a/model/sre_model.py b/model/sre_model.py
-index d84a8a5..e5983ed 100644
+diff -ruN a/model/sre_model.py b/model/sre_model.py
 --- a/model/sre_model.py
 +++ b/model/sre_model.py
-@@ -520,7 +520,8 @@ class Channel:
+@@ -576,7 +576,8 @@
          if poisoned:
              self.count("CNT_UNCORRECTABLE")
              self.irq_uncorrectable = True
@@ -12,7 +11,7 @@ index d84a8a5..e5983ed 100644
              self.count("CNT_REPEAT")
          if set_full:
              self.count("CNT_SET_DROP")
-@@ -667,7 +668,7 @@ class Block:
+@@ -725,7 +726,7 @@
  
      def __init__(self):
          self.channels = [Channel(0), Channel(1)]
@@ -21,11 +20,10 @@ index d84a8a5..e5983ed 100644
          self.timestamp = 0
  
      @property
-diff --git a/model/tests/test_decisions.py b/model/tests/test_decisions.py
-index 7cae564..eeec24b 100644
+diff -ruN a/model/tests/test_decisions.py b/model/tests/test_decisions.py
 --- a/model/tests/test_decisions.py
 +++ b/model/tests/test_decisions.py
-@@ -268,6 +268,9 @@ def test_repair_writes_corrected_bits_and_keeps_uncorrectable_codewords():
+@@ -346,6 +346,9 @@
      assert stored[0] == model.split_word(encoded)[0]
      assert stored[3] == model.split_word(encoded)[3] ^ (0b11 << 8)
      assert channel.counters["CNT_REPAIRED"] == 1
@@ -35,7 +33,7 @@ index 7cae564..eeec24b 100644
      assert read(channel).poisoned
  
  
-@@ -284,14 +287,29 @@ def test_verify_with_pending_patch_marks_it_failed():
+@@ -362,14 +365,29 @@
      assert channel.counters["CNT_FAILED"] == 1 and channel.counters["CNT_REPAIRED"] == 0
      assert channel.irq_failed
  
@@ -67,7 +65,7 @@ index 7cae564..eeec24b 100644
  def test_verify_clean_counts_repaired_and_frees_the_entry():
      channel = new_channel()
      channel.device.flip(ADDRESS, 200)
-@@ -329,7 +347,7 @@ def test_repair_waits_for_repair_enable():
+@@ -407,7 +425,7 @@
  def test_register_reset_values():
      block = model.Block()
      assert block.apb_read(0x000) == 0x53524501
@@ -76,7 +74,7 @@ index 7cae564..eeec24b 100644
      assert block.apb_read(0x100) == 0x1 and block.apb_read(0x200) == 0x1
      assert block.apb_read(0x104) == 0x100
      assert block.apb_read(0x0F0) == 0 and block.apb_read(0x360) == 0 and block.apb_read(0x160) == 0
-@@ -349,6 +367,7 @@ def test_irq_status_is_write_one_to_clear():
+@@ -427,6 +445,7 @@
      block = model.Block()
      block.channels[1].irq_uncorrectable = True
      block.channels[0].irq_failed = True
@@ -84,7 +82,7 @@ index 7cae564..eeec24b 100644
      assert block.apb_read(0x008) == 0x18 and block.irq
      block.apb_write(0x00C, 0x20)
      assert not block.irq
-@@ -356,6 +375,14 @@ def test_irq_status_is_write_one_to_clear():
+@@ -434,6 +453,14 @@
      assert block.apb_read(0x008) == 0x10
  
  
@@ -99,11 +97,10 @@ index 7cae564..eeec24b 100644
  def test_log_window_and_overflow():
      channel = model.Channel(0)
      for k in range(model.LOG_ENTRIES + 2):
-diff --git a/model/tests/test_murphi_cases.py b/model/tests/test_murphi_cases.py
-index 429d989..3d8ec7e 100644
+diff -ruN a/model/tests/test_murphi_cases.py b/model/tests/test_murphi_cases.py
 --- a/model/tests/test_murphi_cases.py
 +++ b/model/tests/test_murphi_cases.py
-@@ -6,7 +6,10 @@ import pytest
+@@ -6,7 +6,10 @@
  
  import sre_model as model
  
@@ -114,11 +111,10 @@ index 429d989..3d8ec7e 100644
  SCENARIOS = sorted(CASE_DIR.glob("murphi_*.scn"))
  
  
-diff --git a/tb/adrastea_sre_tb.sv b/tb/adrastea_sre_tb.sv
-index 3f8a809..e247147 100644
+diff -ruN a/tb/adrastea_sre_tb.sv b/tb/adrastea_sre_tb.sv
 --- a/tb/adrastea_sre_tb.sv
 +++ b/tb/adrastea_sre_tb.sv
-@@ -308,6 +308,9 @@ module adrastea_sre_tb;
+@@ -308,6 +308,9 @@
    bit apb_busy;
    longint apb_done_cycle;
  
@@ -128,7 +124,7 @@ index 3f8a809..e247147 100644
    // ---------------------------------------------------------------------------
    // Reporting
    // ---------------------------------------------------------------------------
-@@ -390,6 +393,7 @@ module adrastea_sre_tb;
+@@ -390,6 +393,7 @@
      reset_seen = 1'b1;
      core_quiet = 1'b1;
      channel_up = 2'b00;
@@ -136,7 +132,7 @@ index 3f8a809..e247147 100644
      for (int c = 0; c < 2; c++) begin
        epoch_before[c] = epoch_seen[c];
      end
-@@ -1277,6 +1281,7 @@ module adrastea_sre_tb;
+@@ -1277,6 +1281,7 @@
      bit aborted;
      apb_access(1'b1, addr, data, rdata, error, aborted);
      if (error || aborted) fail($sformatf("APB write of %08h to %03h: pslverr %0d aborted %0d", data, addr, error, aborted));
@@ -144,7 +140,7 @@ index 3f8a809..e247147 100644
    endtask
  
    task automatic apb_read(logic [11:0] addr, output logic [31:0] data);
-@@ -1293,6 +1298,26 @@ module adrastea_sre_tb;
+@@ -1293,6 +1298,26 @@
                                                          what, addr, data, want, mask));
    endtask
  
@@ -171,7 +167,7 @@ index 3f8a809..e247147 100644
    task automatic reg_read(int c, logic [11:0] offset, output logic [31:0] data);
      apb_read(channel_reg(c, offset), data);
    endtask
-@@ -1586,6 +1611,7 @@ module adrastea_sre_tb;
+@@ -1586,6 +1611,7 @@
      measuring = 1'b0;
      vector_mode = 1'b0;
      apb_busy = 1'b0;
@@ -179,7 +175,7 @@ index 3f8a809..e247147 100644
      pt_random = 1'b1;
      traffic_stop = 2'b00;
      for (int index = 0; index < 4; index++) begin
-@@ -1675,6 +1701,7 @@ module adrastea_sre_tb;
+@@ -1675,6 +1701,7 @@
      join
      wait_ready("initial reset");
      clear_latency = ready_cycle[0] - reset_release_cycle;
@@ -187,13 +183,12 @@ index 3f8a809..e247147 100644
      apb_expect(REG_STATUS, 32'h3, 32'hFFFF_FFFF, "STATUS after the shadow clear");
    endtask
  
-diff --git a/tb/adrastea_sre_tests.svh b/tb/adrastea_sre_tests.svh
-index 5ff9dd5..e5ddc7d 100644
+diff -ruN a/tb/adrastea_sre_tests.svh b/tb/adrastea_sre_tests.svh
 --- a/tb/adrastea_sre_tests.svh
 +++ b/tb/adrastea_sre_tests.svh
-@@ -251,6 +251,45 @@
-   // errors: injected upsets, doubles, stuck bits, stale patch
-   // ---------------------------------------------------------------------------
+@@ -377,6 +377,45 @@
+                  "patch applied after the update of another word: second upset corrected, repair writes the word clean");
+   endtask
  
 +  // A failing verify read that starts no new condition: the first read
 +  // patches and queues a word with a stuck bit, the repair writes it back,
@@ -237,7 +232,7 @@ index 5ff9dd5..e5ddc7d 100644
    task automatic test_errors();
      int c = 0;
      logic [19:0] addr;
-@@ -265,6 +304,7 @@
+@@ -391,6 +430,7 @@
      int z;
      cycle_limit = 90000;
      background(1);
@@ -245,7 +240,7 @@ index 5ff9dd5..e5ddc7d 100644
  
      // Single upsets in each codeword, the last in a check bit
      note("errors: single upsets in each codeword");
-@@ -425,7 +465,10 @@
+@@ -557,7 +597,10 @@
      if (value[5:0] != 6'b010100) fail($sformatf("errors: IRQ_STATUS %02h, expected uncorrectable and verify failed on channel 0",
                                                  value));
      wait_cycles(40);
@@ -257,7 +252,7 @@ index 5ff9dd5..e5ddc7d 100644
      apb_write(REG_IRQ_STATUS, 32'h3F);
      apb_expect(REG_IRQ_STATUS, 32'h0, 32'h3F, "IRQ_STATUS after write-one-to-clear");
      wait_cycles(40);
-@@ -1103,8 +1146,14 @@
+@@ -2001,8 +2044,14 @@
      logic [31:0] pointers;
      logic [63:0] entry;
      response_t response;
@@ -272,7 +267,7 @@ index 5ff9dd5..e5ddc7d 100644
      // Repair reads outstanding on channel 0, held in the device
      hold_sources[0] = 4'b0100;
      for (int word = 0; word < 4; word++) begin
-@@ -1150,8 +1199,9 @@
+@@ -2048,8 +2097,9 @@
                           apb_done_cycle - started));
          end
          wait (core_rst_n == 1'b1);
@@ -283,7 +278,7 @@ index 5ff9dd5..e5ddc7d 100644
          repeat (6) @(posedge apb_clk);
          apb_expect(REG_STATUS, 32'h0, 32'h0, "APB read during the shadow clear");
        end
-@@ -1192,6 +1242,34 @@
+@@ -2090,6 +2140,34 @@
        end
      end
  
@@ -318,7 +313,7 @@ index 5ff9dd5..e5ddc7d 100644
      // Registers came out of reset
      expect_register(1, CH_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after the core reset");
      reg_read(1, CH_SCRUB_INTERVAL, value);
-@@ -1274,7 +1352,6 @@
+@@ -2174,7 +2252,6 @@
      logic [31:0] data;
      bit error;
      bit aborted;
@@ -326,7 +321,7 @@ index 5ff9dd5..e5ddc7d 100644
      // the last round asserts apb_rst_n 3 ps before an apb_clk edge
      real phase [3] = '{12.0, 27.0, 39.997};
      cycle_limit = 9000;
-@@ -1282,7 +1359,7 @@
+@@ -2182,7 +2259,7 @@
      // Register reset values
      apb_expect(REG_ID, BLOCK_ID, 32'hFFFF_FFFF, "ID");
      apb_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS reset value");
@@ -335,7 +330,7 @@ index 5ff9dd5..e5ddc7d 100644
      for (int c = 0; c < 2; c++) begin
        expect_register(c, CH_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL reset value");
        expect_register(c, CH_SCRUB_INTERVAL, 32'h100, 32'hFFFF_FFFF, "SCRUB_INTERVAL reset value");
-@@ -1298,14 +1375,14 @@
+@@ -2198,14 +2275,14 @@
      apb_expect(REG_ID | 12'h3, BLOCK_ID, 32'hFFFF_FFFF, "ID with paddr[1:0] set");
      check_timestamp("apb_reset");
  
@@ -352,7 +347,7 @@ index 5ff9dd5..e5ddc7d 100644
  
      // Traffic on both channels through the APB resets
      traffic_stop = 2'b00;
-@@ -1333,23 +1410,29 @@
+@@ -2233,23 +2310,29 @@
        join
  
        // the first access after the reset, in its first cycle
@@ -388,7 +383,7 @@ index 5ff9dd5..e5ddc7d 100644
      end
  
      // Test mode: apb_rst_n drives the APB reset without the synchronizer
-@@ -1368,6 +1451,7 @@
+@@ -2268,6 +2351,7 @@
      #(3.1);
      apb_rst_n = 1'b1;
      apb_reset_release_cycle = apb_cyc;
@@ -396,7 +391,7 @@ index 5ff9dd5..e5ddc7d 100644
      apb_expect(REG_ID, BLOCK_ID, 32'hFFFF_FFFF, "ID after the APB reset in test mode");
      repeat (8) @(posedge apb_clk);
      #(2.0);
-@@ -1513,6 +1597,38 @@
+@@ -2413,6 +2497,38 @@
                   $sformatf("ch%0d entries at times 7FFFFFF and 8000000 read back in full", c));
    endtask
  
@@ -435,7 +430,7 @@ index 5ff9dd5..e5ddc7d 100644
    task automatic test_log();
      int c = 1;
      logic [19:0] w0;
-@@ -1535,6 +1651,11 @@
+@@ -2435,6 +2551,11 @@
      int low_reads;
      int high_reads;
      int unread_before;
@@ -447,7 +442,7 @@ index 5ff9dd5..e5ddc7d 100644
      longint events;
      longint written;
      longint last_stamp;
-@@ -1651,8 +1772,11 @@
+@@ -2551,8 +2672,11 @@
      clear_register(c, CH_CNT_LOG_OVERFLOW);
      clear_register(c, CH_CNT_SET_DROP);
      apb_write(REG_IRQ_STATUS, 32'h3F);
@@ -459,7 +454,7 @@ index 5ff9dd5..e5ddc7d 100644
  
      burst = 1100;
      issued = 0;
-@@ -1681,7 +1805,8 @@
+@@ -2581,7 +2705,8 @@
            low_reads++;
            reg_read(c, CH_LOG_DATA_LO, low);
            low_reads++;
@@ -469,7 +464,7 @@ index 5ff9dd5..e5ddc7d 100644
            high_reads++;
            entry = {high, low};
            if (!(((entry[34:32] == KIND_SET_FULL) && ((entry[19:0] == hot[0]) || (entry[19:0] == hot[1]))) ||
-@@ -1699,6 +1824,7 @@
+@@ -2599,6 +2724,7 @@
      reg_read(c, CH_CNT_LOG_OVERFLOW, overflow);
      reg_read(c, CH_LOG_WR_PTR, pointers);
      reg_read(c, CH_LOG_RD_PTR, read_pointer);
@@ -477,7 +472,7 @@ index 5ff9dd5..e5ddc7d 100644
      reg_read(c, CH_CNT_SET_DROP, set_drops);
      events = burst;
      written = longint'(pointers[16:8]) - unread_before + high_reads + overflow;
-@@ -1706,8 +1832,28 @@
+@@ -2606,8 +2732,28 @@
                     events, written, lost, overflow, low_reads, high_reads, pointers[16:8]));
      if (written + lost != events) fail($sformatf("log burst: %0d written and %0d lost for %0d events", written, lost, events));
      if ((low_reads >= 10) && (lost == 0)) fail("log burst: no entry lost although APB reads took the log port ten times");
@@ -508,7 +503,7 @@ index 5ff9dd5..e5ddc7d 100644
      end
      if (set_drops != events) fail($sformatf("log burst: CNT_SET_DROP %0d for %0d returns into a full set", set_drops, events));
      apb_read(REG_IRQ_STATUS, value);
-@@ -1742,6 +1888,17 @@
+@@ -2642,6 +2788,17 @@
    logic [319:0] vector_ops [0:4095];
    logic [271:0] vector_lines [0:4095];
  
@@ -526,7 +521,7 @@ index 5ff9dd5..e5ddc7d 100644
    task automatic replay(string name);
      logic [319:0] op;
      logic [7:0] opcode;
-@@ -1754,10 +1911,10 @@
+@@ -2654,10 +2811,10 @@
        vector_ops[index] = '1;
        vector_lines[index] = '1;
      end
@@ -540,7 +535,7 @@ index 5ff9dd5..e5ddc7d 100644
        return;
      end
      for (int ch = 0; ch < 2; ch++) vector_expect[ch].delete();
-@@ -1831,6 +1988,7 @@
+@@ -2731,6 +2888,7 @@
        if (scenario > 0) begin
          pulse_core_reset(8);
          wait_ready("vectors");
@@ -548,8 +543,7 @@ index 5ff9dd5..e5ddc7d 100644
          for (int c = 0; c < 2; c++) clear_device(c);
        end
        replay(names[scenario]);
-diff --git a/tb/models/fakeram_256x64.sv b/tb/models/fakeram_256x64.sv
-index 86d2d18..be0b94a 100644
+diff -ruN a/tb/models/fakeram_256x64.sv b/tb/models/fakeram_256x64.sv
 --- a/tb/models/fakeram_256x64.sv
 +++ b/tb/models/fakeram_256x64.sv
 @@ -9,6 +9,12 @@
@@ -565,7 +559,7 @@ index 86d2d18..be0b94a 100644
  /* verilator lint_off DECLFILENAME */
  package sre_log_hooks_pkg;
  
-@@ -17,6 +23,11 @@ package sre_log_hooks_pkg;
+@@ -17,6 +23,11 @@
    int          log_stamp_count = 0;
    string       log_stamp_path = "";
    logic [27:0] log_stamp_value = '0;
@@ -577,7 +571,7 @@ index 86d2d18..be0b94a 100644
    /* verilator lint_on PROCASSINIT */
  
    function automatic bit log_path_matches(string path, string part);
-@@ -43,6 +54,9 @@ module fakeram_256x64 (
+@@ -43,6 +54,9 @@
    import sre_log_hooks_pkg::log_stamp_path;
    import sre_log_hooks_pkg::log_stamp_value;
    import sre_log_hooks_pkg::log_path_matches;
@@ -587,7 +581,7 @@ index 86d2d18..be0b94a 100644
  
    // Not initialized, so the simulator sets the power-up contents
    logic [63:0] mem [256];
-@@ -70,6 +84,12 @@ module fakeram_256x64 (
+@@ -70,6 +84,12 @@
          log_stamp_count = log_stamp_count - 1;
          /* verilator lint_on BLKSEQ */
        end
@@ -600,8 +594,7 @@ index 86d2d18..be0b94a 100644
      end else if (ce_in) begin
        rd_out <= mem[addr_in];
      end
-diff --git a/tb/vectors/patch.ops.hex b/tb/vectors/patch.ops.hex
-index 8a3a4be..88414d3 100644
+diff -ruN a/tb/vectors/patch.ops.hex b/tb/vectors/patch.ops.hex
 --- a/tb/vectors/patch.ops.hex
 +++ b/tb/vectors/patch.ops.hex
 @@ -1,6 +1,6 @@
@@ -612,8 +605,7 @@ index 8a3a4be..88414d3 100644
  0800001000000000000000000000000000000000000000000000000000000000FFFFFFFF00000001
  0800001040000000000000000000000000000000000000000000000000000000FFFFFFFF00000100
  07000010000000000000000000000000000000000000000000000000000000000000000000000000
-diff --git a/tb/vectors/stuck.ops.hex b/tb/vectors/stuck.ops.hex
-index bf14432..ade7edc 100644
+diff -ruN a/tb/vectors/stuck.ops.hex b/tb/vectors/stuck.ops.hex
 --- a/tb/vectors/stuck.ops.hex
 +++ b/tb/vectors/stuck.ops.hex
 @@ -43,7 +43,7 @@

@@ -1,6 +1,7 @@
+diff -ruN a/rtl/sre_readcheck.sv b/rtl/sre_readcheck.sv
 --- a/rtl/sre_readcheck.sv
 +++ b/rtl/sre_readcheck.sv
-@@ -634,7 +634,7 @@
+@@ -1003,7 +1003,7 @@
        log_valid <= c2_valid & |event_mask;
        ev_corrected <= c2_valid & any_corrected;
        ev_uncorrectable <= c2_valid & |uncorrectable;
@@ -9,9 +10,10 @@
        ev_repaired <= c2_valid & source_verify & ~|verify_fail;
        ev_failed <= c2_valid & source_verify & |verify_fail;
        ev_queue_drop <= c2_valid & push_refuse;
+diff -ruN a/rtl/sre_regs.sv b/rtl/sre_regs.sv
 --- a/rtl/sre_regs.sv
 +++ b/rtl/sre_regs.sv
-@@ -240,7 +240,7 @@
+@@ -267,7 +267,7 @@
    // Write the global registers
    always_ff @(posedge clk) begin
      if (!rst_n) begin

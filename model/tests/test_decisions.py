@@ -20,14 +20,15 @@ def entry_of(channel, address=ADDRESS):
     return channel.find_entry(address)[1]
 
 
-# Place an entry as a read after the last update of its set leaves it
+# Place an entry as a read after the last update of its word leaves it
 def place(channel, address=ADDRESS, **fields):
     entry = model.ShadowEntry(address >> 7)
     for name, value in fields.items():
         setattr(entry, name, value)
     ways = channel.shadow[address % model.SETS]
     ways[ways.index(None)] = entry
-    channel.updated[address % model.SETS] = False
+    if address in channel.records:
+        channel.records.remove(address)
     return entry
 
 
@@ -468,7 +469,7 @@ def test_stale_patch_with_two_new_upsets_is_poisoned():
     assert result.choices[0] == model.UNCORRECTABLE and result.poisoned and not result.corrected
     assert result.data == model.word_data(raw_word)
     assert entry.patches == [0] * 4 and entry.levels[0] == 2 and entry.queued
-    assert not channel.updated[ADDRESS % model.SETS]
+    assert not channel.is_recorded(ADDRESS)
 
 
 # Pending patches made stale by a live update
@@ -476,9 +477,9 @@ def test_update_makes_the_pending_patch_of_its_word_stale():
     channel = new_channel()
     channel.device.flip(ADDRESS, 0)
     assert read(channel).choices[0] == model.AT_RAW
-    assert entry_of(channel).patches[0] == COLUMN[0] and not channel.updated[ADDRESS % model.SETS]
+    assert entry_of(channel).patches[0] == COLUMN[0] and not channel.is_recorded(ADDRESS)
     channel.lookup_write(ADDRESS, DATA ^ 0xFF)
-    assert channel.updated[ADDRESS % model.SETS]
+    assert channel.records == [ADDRESS]
     channel.device.flip(ADDRESS, 1)
     channel.device.flip(ADDRESS, 2)
     result = read(channel)
@@ -509,7 +510,7 @@ def test_patch_stored_after_an_update_corrects_a_second_upset():
     channel.device.flip(ADDRESS, 72 + 20)
     result = read(channel)
     assert result.choices[1] == model.AT_RAW and entry_of(channel).patches[1] == COLUMN[20]
-    assert not channel.updated[ADDRESS % model.SETS]
+    assert not channel.is_recorded(ADDRESS)
     channel.device.flip(ADDRESS, 72 + 30)
     result = read(channel)
     assert result.choices[1] == model.SECOND_UPSET and result.data == DATA
@@ -518,30 +519,33 @@ def test_patch_stored_after_an_update_corrects_a_second_upset():
 def test_stale_patch_equal_to_the_raw_syndrome_is_kept_and_fails_at_verify():
     # A stuck bit found after the update: its verify read marks the patch failed and asks for no further repair
     channel = new_channel()
-    place(channel, patches=[0, 0, COLUMN[7], 0], levels=[0, 0, 1, 0], queued=True)
     other = ADDRESS + model.SETS
     channel.lookup_write(other, DATA)
-    place_other = model.ShadowEntry(other >> 7, patches=[0, COLUMN[3], 0, 0], levels=[0, 1, 0, 0])
-    ways = channel.shadow[ADDRESS % model.SETS]
-    ways[ways.index(None)] = place_other
+    place(channel, patches=[0, 0, COLUMN[7], 0], levels=[0, 0, 1, 0], queued=True)
+    place(channel, address=other, patches=[0, COLUMN[3], 0, 0], levels=[0, 1, 0, 0])
+    channel.lookup_write(ADDRESS, DATA)
+    assert channel.records == [ADDRESS]
     channel.device.flip(ADDRESS, 2 * 72 + 7)
     result = read(channel, source=model.VERIFY)
     entry = entry_of(channel)
     assert result.choices[2] == model.BY_PATCH and result.failed_mask == 0b0100
     assert entry.failed[2] and not result.pushed
-    assert channel.updated[ADDRESS % model.SETS]
+
+    # The record ends although another word of the set still holds a pending patch
+    assert channel.records == [] and entry_of(channel, other).patches[1] == COLUMN[3]
 
 
-def test_read_older_than_the_update_leaves_the_set_updated():
+def test_read_older_than_the_update_leaves_the_record_in_place():
     channel = new_channel()
     channel.device.flip(ADDRESS, 0)
     result = channel.handle_return(ADDRESS, channel.device.read(ADDRESS), model.LIVE, before_update=True)
-    assert result.choices[0] == model.AT_RAW and channel.updated[ADDRESS % model.SETS]
+    assert result.choices[0] == model.AT_RAW and channel.records == [ADDRESS]
     channel.device.flip(ADDRESS, 1)
     channel.device.flip(ADDRESS, 0)
     channel.device.flip(ADDRESS, 2)
     result = read(channel)
     assert result.choices[0] == model.UNCORRECTABLE and entry_of(channel).patches[0] == 0
+    assert channel.records == []
 
 
 def test_older_read_decides_a_stale_patch_without_it():
@@ -553,16 +557,180 @@ def test_older_read_decides_a_stale_patch_without_it():
     entry = entry_of(channel)
     assert result.choices[0] == model.AT_RAW and result.failed_mask == 0
     assert entry.patches[0] == COLUMN[4] and not entry.failed[0] and result.pushed
+    assert channel.records == [ADDRESS]
 
 
-def test_pending_patch_in_another_way_keeps_the_set_updated():
+def test_read_older_than_the_update_keeps_the_record_of_the_update():
+    channel = new_channel()
+    other = ADDRESS + model.SETS
+    channel.lookup_write(other, DATA)
+    place(channel, address=other, patches=[COLUMN[5], 0, 0, 0], levels=[1, 0, 0, 0])
+    channel.lookup_write(ADDRESS, DATA)
+    assert channel.records == [ADDRESS]
+    result = channel.handle_return(ADDRESS, channel.device.read(ADDRESS), model.LIVE, before_update=True)
+    assert result.choices == [model.CLEAN] * 4 and channel.records == [ADDRESS]
+    read(channel)
+    assert channel.records == []
+
+
+def test_return_of_a_recorded_word_ends_only_its_own_record():
     channel = new_channel()
     other = ADDRESS + model.SETS
     channel.lookup_write(other, DATA)
     channel.device.flip(other, 5)
     read(channel, other)
     channel.lookup_write(ADDRESS, DATA)
+    assert channel.records == [ADDRESS]
     assert read(channel).choices == [model.CLEAN] * 4
-    assert channel.updated[ADDRESS % model.SETS]
+    assert channel.records == []
     assert read(channel, other).choices[0] == model.BY_PATCH
-    assert not channel.updated[ADDRESS % model.SETS]
+    assert entry_of(channel, other).patches[0] == COLUMN[5]
+
+
+# Records and set marks
+def test_update_of_another_word_leaves_the_pending_patch_in_use():
+    channel = new_channel()
+    other = ADDRESS + model.SETS
+    channel.lookup_write(other, DATA)
+    channel.device.flip(other, 72 + 5)
+    assert read(channel, other).choices[1] == model.AT_RAW
+    channel.lookup_write(ADDRESS, DATA ^ 0xFF)
+    assert channel.records == [ADDRESS] and not channel.is_recorded(other)
+    channel.device.flip(other, 72 + 6)
+    result = read(channel, other)
+    assert result.choices[1] == model.SECOND_UPSET
+    assert result.data == DATA and result.corrected and not result.poisoned
+    assert entry_of(channel, other).patches[1] == COLUMN[5] and channel.records == [ADDRESS]
+
+
+def test_update_of_the_word_makes_its_patch_stale_for_one_read():
+    channel = new_channel()
+    channel.device.flip(ADDRESS, 72 + 10)
+    read(channel)
+    channel.lookup_write(ADDRESS, DATA)
+    assert channel.records == [ADDRESS]
+
+    # Poison the double upset under the stale patch
+    channel.device.flip(ADDRESS, 72 + 20)
+    channel.device.flip(ADDRESS, 72 + 30)
+    result = read(channel)
+    assert result.choices[1] == model.UNCORRECTABLE and result.poisoned and not result.corrected
+    assert entry_of(channel).patches[1] == 0 and channel.records == []
+
+    # Apply a patch stored after the record ended
+    channel.lookup_write(ADDRESS, DATA)
+    assert channel.records == []
+    channel.device.flip(ADDRESS, 72 + 40)
+    assert read(channel).choices[1] == model.AT_RAW
+    channel.device.flip(ADDRESS, 72 + 50)
+    result = read(channel)
+    assert result.choices[1] == model.SECOND_UPSET and result.data == DATA and not result.poisoned
+
+
+def test_update_in_a_set_without_a_pending_patch_makes_no_record():
+    channel = new_channel()
+    place(channel, patches=[COLUMN[3], 0, 0, 0], failed=[True, False, False, False])
+    channel.lookup_write(ADDRESS + model.SETS, DATA)
+    channel.lookup_write(ADDRESS, DATA)
+    assert channel.records == [] and not any(channel.marked)
+
+
+def test_second_update_of_a_recorded_word_keeps_one_record():
+    channel = new_channel()
+    channel.device.flip(ADDRESS, 7)
+    read(channel)
+    channel.lookup_write(ADDRESS, DATA ^ 1)
+    channel.lookup_write(ADDRESS, DATA)
+    assert channel.records == [ADDRESS]
+    read(channel)
+    assert channel.records == []
+
+
+def test_record_ends_when_its_set_holds_no_pending_patch():
+    channel = new_channel()
+    other = ADDRESS + model.SETS
+    channel.lookup_write(other, DATA)
+    channel.device.flip(other, 3)
+    read(channel, other)
+    channel.lookup_write(ADDRESS, DATA)
+    assert channel.records == [ADDRESS]
+
+    # Clear the only pending patch of the set with a clean read of the other word
+    channel.device.flip(other, 3)
+    assert read(channel, other).choices == [model.CLEAN] * 4
+    assert channel.records == []
+
+    # Check that a new patch of the word is in use
+    channel.device.flip(ADDRESS, 2 * 72 + 11)
+    read(channel)
+    channel.device.flip(ADDRESS, 2 * 72 + 12)
+    assert read(channel).choices[2] == model.SECOND_UPSET
+
+
+def test_failed_patch_of_a_recorded_word_is_applied():
+    channel = new_channel()
+    place(channel, patches=[COLUMN[9], COLUMN[30], 0, 0], failed=[True, False, False, False], levels=[1, 1, 0, 0])
+    channel.lookup_write(ADDRESS, DATA)
+    assert channel.records == [ADDRESS]
+    channel.device.flip(ADDRESS, 9)
+    channel.device.flip(ADDRESS, 10)
+    result = read(channel)
+    assert result.choices[:2] == [model.SECOND_UPSET, model.CLEAN] and result.data == DATA
+    assert entry_of(channel).patches == [COLUMN[9], 0, 0, 0] and channel.records == []
+
+
+def test_ninth_recorded_word_marks_its_set():
+    channel = new_channel()
+    words = [0x23400 + k for k in range(model.RECORDS + 1)]
+    neighbour = words[-1] + model.SETS
+    for address in words + [neighbour]:
+        channel.lookup_write(address, DATA)
+    for address in words + [neighbour]:
+        channel.device.flip(address, 72 + 10)
+        assert read(channel, address).choices[1] == model.AT_RAW
+    assert channel.records == [] and not any(channel.marked)
+
+    # Update every word, the ninth finding all records in use
+    for address in words:
+        channel.lookup_write(address, DATA)
+    assert channel.records == words[:-1]
+    assert channel.marked[words[-1] % model.SETS] and channel.is_recorded(neighbour)
+
+    # Every pending patch of the marked set is stale, so a double upset of a word never updated is poisoned
+    channel.device.flip(neighbour, 72 + 20)
+    result = read(channel, neighbour)
+    assert result.choices[1] == model.UNCORRECTABLE and result.poisoned
+    assert entry_of(channel, neighbour).patches[1] == 0
+    assert channel.marked[words[-1] % model.SETS]
+
+    # End the mark at the read after which no other word of the set holds a pending patch
+    result = read(channel, words[-1])
+    assert result.choices == [model.CLEAN] * 4
+    assert not any(channel.marked) and channel.records == words[:-1]
+
+    # Free a record for the next update
+    assert read(channel, words[0]).choices == [model.CLEAN] * 4
+    channel.device.flip(words[-1], 5)
+    read(channel, words[-1])
+    channel.lookup_write(words[-1], DATA)
+    assert channel.records == words[1:] and not any(channel.marked)
+
+
+def test_mark_stays_while_another_word_of_the_set_holds_a_pending_patch():
+    channel = new_channel()
+    channel.records = [0x80000 + k for k in range(model.RECORDS)]
+    other = ADDRESS + model.SETS
+    channel.lookup_write(other, DATA)
+    channel.device.flip(other, 72 + 40)
+    read(channel, other)
+    channel.lookup_write(ADDRESS, DATA)
+    assert channel.marked[ADDRESS % model.SETS] and ADDRESS not in channel.records
+
+    # Leave the mark, since the other word's patch is still pending
+    assert read(channel).choices == [model.CLEAN] * 4
+    assert channel.marked[ADDRESS % model.SETS]
+
+    # End the mark at a read of the other word, which keeps its patch as equal to the raw syndrome
+    result = read(channel, other)
+    assert result.choices[1] == model.BY_PATCH and entry_of(channel, other).patches[1] == COLUMN[40]
+    assert not channel.marked[ADDRESS % model.SETS]

@@ -122,6 +122,9 @@ module tb_request #(
   logic         pick_repair_write;
   logic         pick_verify;
   logic         pick_scrub;
+  logic         take_read;
+  logic         take_update;
+  logic [19:0]  take_addr;
 
   sre_request u_request (
     .clk               (clk),
@@ -160,7 +163,10 @@ module tb_request #(
     .pick_repair_read  (pick_repair_read),
     .pick_repair_write (pick_repair_write),
     .pick_verify       (pick_verify),
-    .pick_scrub        (pick_scrub)
+    .pick_scrub        (pick_scrub),
+    .take_read         (take_read),
+    .take_update       (take_update),
+    .take_addr         (take_addr)
   );
 
   sre_hazard #(
@@ -727,6 +733,32 @@ module tb_request #(
     last_wdata = mc_req_wdata;
   end
 
+  // Check the takes reported to the read-check, one cycle after the controller took them
+  logic        took_read = 1'b0;
+  logic        took_update = 1'b0;
+  logic [19:0] took_addr = '0;
+  int          reads_reported = 0;
+  int          updates_reported = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      took_read = 1'b0;
+      took_update = 1'b0;
+    end else begin
+      if (take_read !== took_read || take_update !== took_update) begin
+        fail($sformatf("take_read %0b take_update %0b, expected %0b %0b", take_read, take_update, took_read,
+                       took_update));
+      end else if ((took_read || took_update) && take_addr !== took_addr) begin
+        fail($sformatf("take_addr %05h, expected %05h", take_addr, took_addr));
+      end
+      reads_reported += int'(take_read === 1'b1);
+      updates_reported += int'(take_update === 1'b1);
+      took_read = mc_req_valid && mc_req_ready && !mc_req_write;
+      took_update = mc_req_valid && mc_req_ready && mc_req_write && mc_req_tag[13:12] == SRC_LIVE;
+      took_addr = mc_req_addr;
+    end
+  end
+
   // Check the queue check-bit report and the macro ports
   always @(posedge clk) begin
     if (rst_n) begin
@@ -777,6 +809,8 @@ module tb_request #(
     mc_log.delete();
     pick_log.delete();
     take_log.delete();
+    reads_reported = 0;
+    updates_reported = 0;
   endtask
 
   function automatic void offer(logic write, logic [19:0] addr, logic [11:0] tag = 12'($urandom), logic [255:0] data = random_256());

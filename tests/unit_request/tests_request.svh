@@ -670,6 +670,54 @@
     next_cycle(4);
   endtask
 
+  // Takes reported to the read-check under random traffic of every source
+  task automatic test_takes();
+    int reads;
+    int updates;
+    int repair_writes;
+
+    reset_channel();
+    repair_en = 1'b1;
+    scrub_en = 1'b1;
+    scrub_interval = 16'd4;
+    auto_return = 1'b1;
+    return_min = 3;
+    return_max = 20;
+    lk_gap = 40;
+    mc_ready_percent = 60;
+
+    $display("  2000 cycles of live, repair, verify and scrub requests, controller ready 60%%");
+    for (int step = 0; step < 2000; step++) begin
+      if (lk_send.size() < 3) begin
+        offer(1'($urandom), 20'($urandom_range(31)), 12'($urandom));
+      end
+      if ($urandom_range(99) < 4) begin
+        push_now(20'($urandom_range(31)));
+      end
+      next_cycle();
+    end
+    lk_gap = 0;
+    mc_ready_percent = 100;
+    scrub_en = 1'b0;
+    wait_idle();
+
+    reads = 0;
+    foreach (mc_log[item]) begin
+      reads += int'(!mc_log[item].write);
+    end
+    updates = count_log(KIND_LIVE, -1, -1, 1);
+    repair_writes = count_log(KIND_WRITE);
+    $display("  %0d reads, %0d live writes and %0d repair writes taken; %0d reads and %0d updates reported",
+             reads, updates, repair_writes, reads_reported, updates_reported);
+    if (reads_reported != reads || updates_reported != updates) begin
+      fail("reported takes differ from the requests taken");
+    end
+    if (count_log(KIND_LIVE, -1, -1, 0) == 0 || updates == 0 || repair_writes == 0 || count_log(KIND_VERIFY) == 0
+        || count_log(KIND_READ) == 0 || count_log(KIND_SCRUB) == 0) begin
+      fail("some kind of request was never taken");
+    end
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "skid": test_skid();
@@ -683,6 +731,7 @@
       "check_drop": test_check_drop();
       "scrub": test_scrub();
       "reset": test_reset();
+      "takes": test_takes();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -4,7 +4,7 @@
 UNIT_REQUEST_BUILD ?= $(or $(BUILD),build)/unit_request
 VERILATOR ?= verilator
 DEPTHS ?= 8
-TESTS ?= skid throughput backpressure priority cancel_states cancel_sweep window queue check_drop scrub reset
+TESTS ?= skid throughput backpressure priority cancel_states cancel_sweep window queue check_drop scrub reset takes
 WINDOW_DEPTHS ?= 4 16
 
 UNIT_REQUEST_RTL ?= rtl/sre_pkg.sv rtl/sre_clock_gate.sv rtl/sre_sram_1r1w_64x64.sv \

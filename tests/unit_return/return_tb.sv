@@ -17,10 +17,10 @@ module return_tb;
 
   always #(PERIOD / 2) clk = ~clk;
 
-  logic         mc_rd_valid = 1'b0;
-  logic [19:0]  mc_rd_addr = '0;
-  logic [13:0]  mc_rd_tag = '0;
-  logic [287:0] mc_rd_data = '0;
+  logic         mc_rd_valid;
+  logic [19:0]  mc_rd_addr;
+  logic [13:0]  mc_rd_tag;
+  logic [287:0] mc_rd_data;
 
   logic         lk_rsp_valid;
   logic [11:0]  lk_rsp_tag;
@@ -28,11 +28,11 @@ module return_tb;
   logic         lk_rsp_corrected;
   logic         lk_rsp_poisoned;
 
-  logic                          pick_live_write = 1'b0;
-  logic [6:0]                    pick_live_set = '0;
+  logic                          take_read;
+  logic                          take_update;
+  logic [19:0]                   take_addr;
   logic [HAZARD_DEPTH-1:0]       hz_read_wait = '0;
   logic [HAZARD_DEPTH-1:0]       hz_verify_wait = '0;
-  logic [HAZARD_DEPTH-1:0]       hz_cancel = '0;
   logic [HAZARD_DEPTH-1:0][19:0] hz_addr = '0;
   logic         hz_fill_valid;
   logic [3:0]   hz_fill_index;
@@ -116,7 +116,7 @@ module return_tb;
     .clk, .rst_n, .scan_en,
     .mc_rd_valid, .mc_rd_addr, .mc_rd_tag, .mc_rd_data,
     .lk_rsp_valid, .lk_rsp_tag, .lk_rsp_data, .lk_rsp_corrected, .lk_rsp_poisoned,
-    .pick_live_write, .pick_live_set, .hz_read_wait, .hz_verify_wait, .hz_cancel, .hz_addr,
+    .take_read, .take_update, .take_addr, .hz_read_wait, .hz_verify_wait, .hz_addr,
     .hz_fill_valid, .hz_fill_index, .hz_fill_data, .hz_free_valid, .hz_free_index,
     .q_count, .q_push_valid, .q_push_addr, .scrub_pass, .timestamp,
     .ready, .epoch,
@@ -388,19 +388,60 @@ module return_tb;
     return {28'd0, 1'b0, kind, syndrome, mask, addr};
   endfunction
 
-  // Drive one return for one cycle; returns the cycle it was driven in
+  // Controller ports
+  // Each take and each return is high for the one cycle that it names, so a
+  // task can set it up and go on without having to lower it again. The
+  // address and data carry noise in the other cycles.
+  int           take_cycle = -1;
+  bit           take_write = 1'b0;
+  logic [19:0]  take_word = '0;
+  int           return_cycle = -1;
+  logic [19:0]  return_addr = '0;
+  logic [13:0]  return_tag = '0;
+  logic [287:0] return_data = '0;
+  logic [287:0] port_noise = '0;
+
+  always @(posedge clk) begin
+    for (int part = 0; part < 9; part++) begin
+      port_noise[32*part +: 32] <= $urandom;
+    end
+  end
+
+  assign take_read = take_cycle == cycle && !take_write;
+  assign take_update = take_cycle == cycle && take_write;
+  assign take_addr = (take_cycle == cycle) ? take_word : port_noise[19:0];
+  assign mc_rd_valid = return_cycle == cycle;
+  assign mc_rd_addr = mc_rd_valid ? return_addr : port_noise[39:20];
+  assign mc_rd_tag = mc_rd_valid ? return_tag : port_noise[53:40];
+  assign mc_rd_data = mc_rd_valid ? return_data : port_noise;
+
+  // Take a read or a live update in this cycle
+  task automatic take(input bit update, input logic [19:0] addr);
+    check(take_cycle != cycle, $sformatf("bench: second take in cycle %0d", cycle));
+    take_cycle = cycle;
+    take_write = update;
+    take_word = addr;
+  endtask
+
+  // Return a read in this cycle, without its take
+  task automatic arrive(input logic [19:0] addr, input logic [13:0] tag, input logic [287:0] data,
+                        output int start);
+    check(return_cycle != cycle, $sformatf("bench: second return in cycle %0d", cycle));
+    return_cycle = cycle;
+    return_addr = addr;
+    return_tag = tag;
+    return_data = data;
+    start = cycle;
+  endtask
+
+  // Take a read, then return it in the next cycle; returns that cycle
+  // The caller goes on in the cycle of the return, so back-to-back sends
+  // return in consecutive cycles.
   task automatic send(input logic [19:0] addr, input logic [13:0] tag, input logic [287:0] data,
                       output int start);
-    mc_rd_valid = 1'b1;
-    mc_rd_addr = addr;
-    mc_rd_tag = tag;
-    mc_rd_data = data;
-    start = cycle;
+    take(1'b0, addr);
     @(negedge clk);
-    mc_rd_valid = 1'b0;
-    mc_rd_addr = $urandom;
-    mc_rd_tag = $urandom;
-    mc_rd_data = {9{$urandom}};
+    arrive(addr, tag, data, start);
   endtask
 
   task automatic idle(input int cycles);
@@ -1850,12 +1891,16 @@ module return_tb;
         send(20'h0_0011, internal_tag(SRC_REPAIR, 0, epoch), word, start);
         during.push_back(start);
       end
+
+      // take the read early, so that it returns in the first ready cycle
+      if (count == 100) begin
+        take(1'b0, 20'h0_0012);
+      end
       if (ready === 1'b1 && ready_cycle < 0) begin
         ready_cycle = cycle;
-        send(20'h0_0012, live_tag(12'h2), flip(word, 0, 1), start);
-      end else begin
-        @(negedge clk);
+        arrive(20'h0_0012, live_tag(12'h2), flip(word, 0, 1), start);
       end
+      @(negedge clk);
     end
     check(ready_cycle - release_cycle == 128, $sformatf("ready after %0d cycles", ready_cycle - release_cycle));
     check(epoch === ~old_epoch, "epoch toggled once");
@@ -2051,140 +2096,685 @@ module return_tb;
   // Test: stale patches after a live update
   // -------------------------------------------------------------------------
 
-  // Send a return and pick a live update to its set in the given cycle of
-  // the return, 0 being the cycle in which it is at the port
+  function automatic logic [255:0] random_data();
+    return {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  function automatic logic [287:0] upset(input logic [287:0] word, input int cw, input int first, input int second);
+    return flip(flip(word, cw, first), cw, second);
+  endfunction
+
+  // Take a live update of a word in this cycle and go on in the next
+  task automatic update_word(input logic [19:0] addr);
+    take(1'b1, addr);
+    @(negedge clk);
+  endtask
+
+  // Return a read that was taken before an update of its word
+  // The read is taken in the first cycle and returns in cycle 7. The update
+  // is taken lead cycles before the return, so a lead of 0 or less takes it
+  // in the cycle of the return or later. The inputs show a take one cycle
+  // after the controller took it.
   task automatic send_with_update(input logic [19:0] addr, input logic [13:0] tag, input logic [287:0] data,
-                                  input int update_cycle, output result_t result);
+                                  input int lead, output result_t result);
     int start;
-    mc_rd_valid = 1'b1;
-    mc_rd_addr = addr;
-    mc_rd_tag = tag;
-    mc_rd_data = data;
-    start = cycle;
-    for (int step = 0; step < 7; step++) begin
-      pick_live_write = step == update_cycle;
-      pick_live_set = addr[6:0];
+    for (int offset = 0; offset <= 14; offset++) begin
+      if (offset == 0) begin
+        take(1'b0, addr);
+      end
+      if (offset == 8 - lead) begin
+        take(1'b1, addr);
+      end
+      if (offset == 7) begin
+        arrive(addr, tag, data, start);
+      end
       @(negedge clk);
-      mc_rd_valid = 1'b0;
     end
-    pick_live_write = 1'b0;
     result = result_of(start);
   endtask
 
-  task automatic pick_update(input logic [19:0] addr);
-    pick_live_write = 1'b1;
-    pick_live_set = addr[6:0];
-    @(negedge clk);
-    pick_live_write = 1'b0;
+  function automatic string cycles_text(input int count);
+    if (count == 1) begin
+      return "1 cycle";
+    end
+    return $sformatf("%0d cycles", count);
+  endfunction
+
+  function automatic string lead_text(input int lead);
+    if (lead > 0) begin
+      return {"return ", cycles_text(lead), " after the update"};
+    end
+    return {"update ", cycles_text(-lead), " after the return"};
+  endfunction
+
+  // Expect a second upset corrected through the patch, or poisoned without it
+  task automatic expect_patch_used(input result_t result, input logic [255:0] data, input string label);
+    expect_rsp(result, data, 1, 0, {label, ", patch used"});
   endtask
 
-  task automatic test_stale();
+  task automatic expect_patch_stale(input result_t result, input logic [287:0] read, input string label);
+    expect_rsp(result, data_of(read), 0, 1, {label, ", patch stale"});
+  endtask
+
+  // Expect a verify read of a stuck bit to fail it, or to take it as a new patch
+  task automatic expect_verify(input result_t result, input bit failed, input string label);
+    string outcome;
+    outcome = "taken as a new patch";
+    if (failed) begin
+      outcome = "failed";
+    end
+    check(result.free, {label, ": verify read not taken"});
+    check(result.events[EV_FAILED] === failed && result.events[EV_REPAIRED] === !failed,
+          $sformatf("%s: events %b, expected the stuck bit %s", label, result.events, outcome));
+  endtask
+
+  task automatic stale_settled();
     logic [19:0]     addr;
-    logic [19:0]     other;
     logic [255:0]    data;
     logic [287:0]    word;
     logic [287:0]    bad;
     logic [3:0][7:0] patch;
     logic [3:0][1:0] level;
     result_t         result;
-    int              start;
 
-    data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    data = random_data();
     word = encode_word(data);
-    bad = flip(flip(word, 0, 1), 0, 2);
+    reset_and_clear();
 
-    // Patch 07 pending, update, upsets at bits 1 and 2: 0B ^ 0D ^ 07 names check bit 0
+    // Patch 07 pending, upsets at bits 1 and 2: 0B ^ 0D ^ 07 names check bit 0
     $display("  pending patch after an update of its word");
     addr = 20'h2_3456;
+    bad = upset(word, 0, 1, 2);
     send_wait(addr, live_tag(12'h201), flip(word, 0, 0), result);
     expect_rsp(result, data, 1, 0, "patch 07");
-    pick_update(addr);
+    update_word(addr);
     send_wait(addr, live_tag(12'h202), bad, result);
-    expect_rsp(result, data_of(bad), 0, 1, "stale patch, two upsets");
-    expect_log(result, 1, expected_log(addr, 4'b0001, col(1) ^ col(2), 3'd2), "stale patch, two upsets");
+    expect_patch_stale(result, bad, "two upsets after the update");
+    expect_log(result, 1, expected_log(addr, 4'b0001, col(1) ^ col(2), 3'd2), "two upsets after the update");
     patch = '0;
     level = '0;
     level[0] = 2'd2;
     expect_write(result, 1, make_entry(1, 1, 0, addr, patch, '0, level), "stale patch cleared");
-    expect_events(result, ev(EV_UNCORRECTABLE), "stale patch, two upsets");
+    expect_events(result, ev(EV_UNCORRECTABLE), "two upsets after the update");
 
-    // The read settled the set, so a patch stored after it is applied
-    $display("  patch stored after the update corrects a second upset");
+    $display("  patch stored after the settling read corrects a second upset");
     send_wait(addr, live_tag(12'h203), flip(word, 0, 5), result);
     expect_rsp(result, data, 1, 0, "patch 5 after the update");
-    send_wait(addr, live_tag(12'h204), flip(flip(word, 0, 5), 0, 9), result);
-    expect_rsp(result, data, 1, 0, "second upset through the new patch");
+    send_wait(addr, live_tag(12'h204), upset(word, 0, 5, 9), result);
+    expect_patch_used(result, data, "second upset after the settling read");
     send_wait(addr, live_tag(12'h205), word, result);
     expect_rsp(result, data, 0, 0, "clean");
+  endtask
 
-    // A return one cycle behind the one that settles the set uses its patch
-    $display("  return one cycle behind the read that settles the set");
-    addr = 20'h2_3480;
-    pick_update(addr);
-    send(addr, live_tag(12'h215), flip(word, 3, 5), start);
-    send(addr, live_tag(12'h216), flip(flip(word, 3, 5), 3, 9), start);
-    idle(6);
-    result = result_of(start);
-    expect_rsp(result, data, 1, 0, "second upset one cycle behind the settling read");
-    send_wait(addr, live_tag(12'h217), word, result);
+  task automatic stale_verify();
+    logic [19:0]     addr;
+    logic [255:0]    data;
+    logic [287:0]    word;
+    logic [3:0][7:0] patch;
+    logic [3:0][1:0] level;
+    result_t         result;
 
-    // A stale patch equal to r is kept, and its verify read marks it failed
+    data = random_data();
+    word = encode_word(data);
+    reset_and_clear();
+
     $display("  stale patch equal to r fails its verify read");
     addr = 20'h2_3457;
     hz_verify_wait[1] = 1'b1;
     hz_addr[1] = addr;
     send_wait(addr, live_tag(12'h206), flip(word, 1, 7), result);
-    pick_update(addr);
+    update_word(addr);
     send_wait(addr, internal_tag(SRC_VERIFY, 1, epoch), flip(word, 1, 7), result);
-    check(result.events[EV_FAILED] && !result.push, "stale patch equal to r: verify failed and no push");
+    expect_verify(result, 1, "stale patch equal to r");
+    check(!result.push, "stale patch equal to r: no push");
     hz_verify_wait[1] = 1'b0;
     patch = '0;
     patch[1] = col(7);
     level = '0;
     level[1] = 2'd1;
     expect_write(result, 1, make_entry(1, 0, 0, addr, patch, 4'b0010, level), "failed patch kept");
+  endtask
 
-    // A pending patch in another way keeps the set flagged
-    $display("  pending patch of another word keeps the set flagged");
+  task automatic stale_other_word();
+    logic [19:0]  addr;
+    logic [19:0]  other;
+    logic [255:0] data;
+    logic [287:0] word;
+    result_t      result;
+
+    data = random_data();
+    word = encode_word(data);
+    reset_and_clear();
+
+    $display("  update of another word of the set leaves a patch in use");
     addr = 20'h2_3458;
     other = addr + 20'h80;
     send_wait(other, live_tag(12'h207), flip(word, 2, 3), result);
     send_wait(addr, live_tag(12'h208), flip(word, 0, 0), result);
-    pick_update(addr);
-    send_wait(addr, live_tag(12'h209), word, result);
-    expect_rsp(result, data, 0, 0, "clean read of the updated word");
-    send_wait(addr, live_tag(12'h20A), flip(word, 0, 0), result);
-    expect_rsp(result, data, 1, 0, "patch stored while another way is pending");
-    send_wait(addr, live_tag(12'h20B), flip(flip(word, 0, 0), 0, 5), result);
-    expect_rsp(result, data_of(flip(flip(word, 0, 0), 0, 5)), 0, 1, "second upset while another way is pending");
-    send_wait(other, live_tag(12'h20C), word, result);
-    send_wait(addr, live_tag(12'h20D), word, result);
+    update_word(addr);
+    send_wait(other, live_tag(12'h209), upset(word, 2, 3, 10), result);
+    expect_patch_used(result, data, "second upset of the other word");
 
-    // Update picked while the patch-storing read is in the read-check
-    for (int update_cycle = 0; update_cycle <= 4; update_cycle++) begin
-      $display("  update picked in cycle %0d of the patch-storing read", update_cycle);
-      addr = 20'h2_3460 + 20'(update_cycle);
-      send_with_update(addr, live_tag(12'h210), flip(word, 0, 0), update_cycle, result);
-      expect_rsp(result, data, 1, 0, $sformatf("update in cycle %0d: old data corrected", update_cycle));
+    // The record belongs to the word, so the other word's patch does not hold it
+    $display("  settling read of the updated word while another word is pending");
+    send_wait(addr, live_tag(12'h20A), word, result);
+    expect_rsp(result, data, 0, 0, "clean read of the updated word");
+    send_wait(addr, live_tag(12'h20B), flip(word, 0, 0), result);
+    expect_rsp(result, data, 1, 0, "patch stored while another word is pending");
+    send_wait(addr, live_tag(12'h20C), upset(word, 0, 0, 5), result);
+    expect_patch_used(result, data, "second upset while another word is pending");
+    send_wait(other, live_tag(12'h20D), word, result);
+    send_wait(addr, live_tag(12'h20E), word, result);
+  endtask
+
+  // A read taken before the update stores a patch that the next read finds stale
+  task automatic stale_read_across_update();
+    int              leads [8] = '{5, 2, 1, 0, -1, -2, -3, -4};
+    logic [19:0]     addr;
+    logic [255:0]    data;
+    logic [287:0]    word;
+    logic [287:0]    bad;
+    logic [3:0][7:0] patch;
+    logic [3:0][1:0] level;
+    result_t         result;
+    string           label;
+
+    data = random_data();
+    word = encode_word(data);
+    bad = upset(word, 0, 1, 2);
+    reset_and_clear();
+
+    foreach (leads[index]) begin
+      label = lead_text(leads[index]);
+      $display("  patch-storing read, %s", label);
+      addr = {13'(16 + index), 7'(7'h60 + index)};
+      send_with_update(addr, live_tag(12'h210), flip(word, 0, 0), leads[index], result);
+      expect_rsp(result, data, 1, 0, {label, ": corrected at r"});
+      patch = '0;
+      level = '0;
+      patch[0] = col(0);
+      level[0] = 2'd1;
+      expect_write(result, 1, make_entry(1, 1, 0, addr, patch, '0, level), {label, ": patch 07 stored"});
       send_wait(addr, live_tag(12'h211), bad, result);
-      expect_rsp(result, data_of(bad), 0, 1, $sformatf("update in cycle %0d: two upsets", update_cycle));
+      expect_patch_stale(result, bad, {label, ": next read, two upsets"});
+      patch = '0;
+      level[0] = 2'd2;
+      expect_write(result, 1, make_entry(1, 1, 0, addr, patch, '0, level), {label, ": stale patch cleared"});
       send_wait(addr, live_tag(12'h212), word, result);
     end
+  endtask
 
-    // Repair read of a cancelled entry: its data is older than the update
-    $display("  repair read whose repair the update cancelled");
+  // A read that returns in the cycle of the update or the cycle before it uses its patch
+  task automatic stale_older_return();
+    int           leads [6] = '{2, 1, 0, -1, -2, -3};
+    logic [19:0]  addr;
+    logic [255:0] data;
+    logic [287:0] word;
+    logic [287:0] bad;
+    result_t      result;
+    string        label;
+
+    data = random_data();
+    word = encode_word(data);
+    bad = upset(word, 0, 5, 9);
+    reset_and_clear();
+
+    foreach (leads[index]) begin
+      label = lead_text(leads[index]);
+      $display("  pending patch, second upset, %s", label);
+      addr = {13'(32 + index), 7'(7'h68 + index)};
+      send_wait(addr, live_tag(12'h220), flip(word, 0, 5), result);
+      send_with_update(addr, live_tag(12'h221), bad, leads[index], result);
+      if (leads[index] > 0) begin
+        expect_patch_stale(result, bad, {label, ": open record"});
+      end else begin
+        expect_patch_used(result, data, label);
+      end
+      send_wait(addr, live_tag(12'h222), bad, result);
+      expect_patch_stale(result, bad, {label, ": next read"});
+      send_wait(addr, live_tag(12'h223), word, result);
+    end
+  endtask
+
+  // An older read of a word that was recorded already is decided without its patch
+  task automatic stale_older_recorded();
+    logic [19:0]  addr;
+    logic [255:0] data;
+    logic [287:0] word;
+    logic [287:0] bad;
+    result_t      result;
+    string        label;
+
+    data = random_data();
+    word = encode_word(data);
+    bad = upset(word, 0, 5, 9);
+    reset_and_clear();
+
+    for (int lead = 0; lead >= -1; lead--) begin
+      label = {lead_text(lead), ", word recorded before"};
+      $display("  pending patch, second upset, %s", label);
+      addr = {13'(48 - lead), 7'(7'h70 - lead)};
+      send_wait(addr, live_tag(12'h230), flip(word, 0, 5), result);
+      update_word(addr);
+      send_with_update(addr, live_tag(12'h231), bad, lead, result);
+      expect_patch_stale(result, bad, label);
+
+      $display("  verify read of the stuck bit, %s", label);
+      addr = addr + 20'h1000;
+      hz_verify_wait[2] = 1'b1;
+      hz_addr[2] = addr;
+      send_wait(addr, live_tag(12'h232), flip(word, 0, 5), result);
+      update_word(addr);
+      send_with_update(addr, internal_tag(SRC_VERIFY, 2, epoch), flip(word, 0, 5), lead, result);
+      expect_verify(result, 0, label);
+      hz_verify_wait[2] = 1'b0;
+    end
+
+    // Without an earlier record the patch is used and fails the verify read
+    $display("  verify read of the stuck bit, %s, word not recorded before", lead_text(0));
+    addr = 20'h3_0072;
+    hz_verify_wait[2] = 1'b1;
+    hz_addr[2] = addr;
+    send_wait(addr, live_tag(12'h233), flip(word, 0, 5), result);
+    send_with_update(addr, internal_tag(SRC_VERIFY, 2, epoch), flip(word, 0, 5), 0, result);
+    expect_verify(result, 1, "word not recorded before");
+    hz_verify_wait[2] = 1'b0;
+  endtask
+
+  // An update taken while the settling read is in the read-check covers what it stores
+  task automatic stale_update_while_settling();
+    logic [19:0]  addr;
+    logic [255:0] data;
+    logic [287:0] word;
+    logic [287:0] bad;
+    result_t      result;
+    string        label;
+
+    data = random_data();
+    word = encode_word(data);
+    bad = upset(word, 0, 9, 20);
+    reset_and_clear();
+
+    for (int lead = 0; lead >= -4; lead--) begin
+      label = {lead_text(lead), ", word recorded before"};
+      $display("  settling read stores a new patch, %s", label);
+      addr = {13'(64 - lead), 7'(7'h78 - lead)};
+      send_wait(addr, live_tag(12'h240), flip(word, 0, 5), result);
+      update_word(addr);
+      idle(2);
+      send_with_update(addr, live_tag(12'h241), flip(word, 0, 9), lead, result);
+      expect_rsp(result, data, 1, 0, {label, ": corrected at r"});
+      send_wait(addr, live_tag(12'h242), bad, result);
+      expect_patch_stale(result, bad, {label, ": next read"});
+      send_wait(addr, live_tag(12'h243), word, result);
+    end
+  endtask
+
+  // The settling read ends the record, so younger returns use the patch it stores
+  task automatic stale_closed_record();
+    logic [19:0]  addr;
+    logic [19:0]  other;
+    logic [255:0] data;
+    logic [287:0] word;
+    logic [287:0] bad;
+    result_t      first;
+    result_t      second;
+    result_t      result;
+    int           start_first;
+    int           start_second;
+
+    data = random_data();
+    word = encode_word(data);
+    bad = upset(word, 3, 5, 9);
+    reset_and_clear();
+
+    for (int distance = 1; distance <= 4; distance++) begin
+      $display("  second upset %s behind the settling read", cycles_text(distance));
+      addr = {13'(80 + distance), 7'(7'h00 + distance)};
+      other = addr + 20'h80;
+      send_wait(other, live_tag(12'h250), flip(word, 2, 3), result);
+      update_word(addr);
+      idle(2);
+      send(addr, live_tag(12'h251), flip(word, 3, 5), start_first);
+      idle(distance - 1);
+      send(addr, live_tag(12'h252), bad, start_second);
+      idle(8);
+      first = result_of(start_first);
+      second = result_of(start_second);
+      expect_rsp(first, data, 1, 0, $sformatf("settling read %0d ahead: corrected at r", distance));
+      expect_patch_used(second, data, {cycles_text(distance), " behind the settling read"});
+      send_wait(addr, live_tag(12'h253), bad, result);
+      expect_patch_used(result, data, {cycles_text(distance), " behind, next read"});
+    end
+  endtask
+
+  task automatic stale_repair_read();
+    logic [19:0]  addr;
+    logic [255:0] data;
+    logic [287:0] word;
+    logic [287:0] bad;
+    result_t      result;
+    int           start;
+
+    data = random_data();
+    word = encode_word(data);
+    bad = upset(word, 0, 1, 2);
+    reset_and_clear();
+
+    $display("  repair read taken before the update and returned after it");
     addr = 20'h2_3470;
     send_wait(addr, live_tag(12'h213), flip(word, 0, 0), result);
     hz_read_wait[2] = 1'b1;
     hz_addr[2] = addr;
-    pick_update(addr);
-    hz_cancel[2] = 1'b1;
-    send_wait(addr, internal_tag(SRC_REPAIR, 2, epoch), flip(word, 0, 0), result);
+    take(1'b0, addr);
+    @(negedge clk);
+    update_word(addr);
+    arrive(addr, internal_tag(SRC_REPAIR, 2, epoch), flip(word, 0, 0), start);
+    idle(6);
+    result = result_of(start);
     hz_read_wait[2] = 1'b0;
-    hz_cancel[2] = 1'b0;
-    check(result.fill && result.fill_data === word, "cancelled repair read: corrected fill");
+    check(result.fill && result.fill_data === word, "repair read over the update: corrected fill");
     send_wait(addr, live_tag(12'h214), bad, result);
-    expect_rsp(result, data_of(bad), 0, 1, "between the cancelled repair and its verify read");
+    expect_patch_stale(result, bad, "live read after the repair read");
+  endtask
+
+  // A record stays open while a read of its bucket taken before the update is out
+  task automatic stale_open_record();
+    logic [19:0]  addr;
+    logic [19:0]  other;
+    logic [255:0] data;
+    logic [287:0] word;
+    result_t      result;
+    int           start;
+
+    data = random_data();
+    word = encode_word(data);
+    reset_and_clear();
+
+    $display("  newer read while a read of the bucket is outstanding");
+    addr = 20'h4_0113;
+    other = addr + 20'h80;
+    hz_verify_wait[3] = 1'b1;
+    hz_addr[3] = addr;
+    send_wait(addr, live_tag(12'h260), flip(word, 0, 5), result);
+    take(1'b0, other);
+    @(negedge clk);
+    update_word(addr);
+    idle(2);
+    send_wait(addr, internal_tag(SRC_VERIFY, 3, epoch), flip(word, 0, 5), result);
+    expect_verify(result, 0, "open record");
+    check(result.push, "open record: stuck bit queued again");
+
+    $display("  newer read once the outstanding read has returned");
+    arrive(other, live_tag(12'h261), word, start);
+    idle(6);
+    result = result_of(start);
+    expect_rsp(result, data, 0, 0, "outstanding read");
+    send_wait(addr, internal_tag(SRC_VERIFY, 3, epoch), flip(word, 0, 5), result);
+    expect_verify(result, 1, "closed record");
+
+    // Sets 7'h15 and 7'h35 share bucket 21
+    $display("  read of another set of the bucket outstanding over the update");
+    addr = 20'h4_0115;
+    other = 20'h4_0135;
+    hz_addr[3] = addr;
+    send_wait(addr, live_tag(12'h262), flip(word, 0, 5), result);
+    take(1'b0, other);
+    @(negedge clk);
+    update_word(addr);
+    idle(2);
+    send_wait(addr, internal_tag(SRC_VERIFY, 3, epoch), flip(word, 0, 5), result);
+    expect_verify(result, 0, "open record, read of another set of the bucket");
+    check(result.push, "open record, read of another set of the bucket: stuck bit queued again");
+
+    $display("  newer read once the other set's read has returned");
+    arrive(other, live_tag(12'h263), word, start);
+    idle(6);
+    result = result_of(start);
+    expect_rsp(result, data, 0, 0, "other set's read");
+    send_wait(addr, internal_tag(SRC_VERIFY, 3, epoch), flip(word, 0, 5), result);
+    expect_verify(result, 1, "closed record after the other set's read");
+
+    // Set 7'h16 is in bucket 22, set 7'h37 in bucket 23
+    $display("  read of another bucket outstanding over the update");
+    addr = 20'h4_0116;
+    other = 20'h4_0137;
+    hz_addr[3] = addr;
+    send_wait(addr, live_tag(12'h264), flip(word, 0, 5), result);
+    take(1'b0, other);
+    @(negedge clk);
+    update_word(addr);
+    idle(2);
+    send_wait(addr, internal_tag(SRC_VERIFY, 3, epoch), flip(word, 0, 5), result);
+    expect_verify(result, 1, "closed record, read of another bucket outstanding");
+    arrive(other, live_tag(12'h265), word, start);
+    idle(6);
+    result = result_of(start);
+    expect_rsp(result, data, 0, 0, "other bucket's read");
+    hz_verify_wait[3] = 1'b0;
+  endtask
+
+  // A return that was never counted marks its set
+  task automatic stale_uncounted();
+    int           distances [5] = '{1, 2, 3, 4, 6};
+    logic [19:0]  addr;
+    logic [19:0]  other;
+    logic [255:0] data;
+    logic [287:0] word;
+    logic [287:0] old_read;
+    logic [287:0] bad;
+    result_t      first;
+    result_t      second;
+    result_t      result;
+    int           start_first;
+    int           start_second;
+
+    data = random_data();
+    word = encode_word(data);
+    old_read = upset(word, 1, 7, 20);
+    bad = upset(word, 0, 5, 9);
+    reset_and_clear();
+
+    foreach (distances[index]) begin
+      int distance;
+      distance = distances[index];
+      $display("  uncounted return, counted read of another word %s later", cycles_text(distance));
+      addr = {13'(96 + index), 7'(7'h10 + index)};
+      other = addr + 20'h80;
+      send_wait(other, live_tag(12'h270), flip(word, 0, 5), result);
+      send_wait(addr, live_tag(12'h271), flip(word, 1, 7), result);
+      arrive(addr, live_tag(12'h272), old_read, start_first);
+      @(negedge clk);
+
+      // the shortest read returns in the cycle after its take
+      if (distance == 1) begin
+        take(1'b0, other);
+        arrive(other, live_tag(12'h273), bad, start_second);
+      end else begin
+        idle(distance - 2);
+        send(other, live_tag(12'h273), bad, start_second);
+      end
+      idle(8);
+      first = result_of(start_first);
+      second = result_of(start_second);
+      expect_patch_stale(first, old_read, "uncounted return");
+      expect_patch_stale(second, bad, {"counted read ", cycles_text(distance), " later"});
+
+      // Clear the uncounted word's patch with a clean read, in case the uncounted return kept it
+      $display("  mark ends once no word of the set holds a pending patch");
+      send_wait(addr, live_tag(12'h274), word, result);
+      expect_rsp(result, data, 0, 0, "clean read of the uncounted word");
+      send_wait(other, live_tag(12'h275), flip(word, 0, 5), result);
+      send_wait(other, live_tag(12'h276), bad, result);
+      expect_patch_used(result, data, "after the mark");
+    end
+
+    // A return without a take stands for a read held over the core reset.
+    // It lowers the count of bucket 23, so the read of the other set that is
+    // still out is then taken for one from before the reset. The case pins
+    // this known weakness of the count.
+    $display("  return without a take while a read of another set of the bucket is outstanding");
+    addr = 20'h6_0117;
+    other = 20'h6_0137;
+    send_wait(addr, live_tag(12'h277), flip(word, 1, 7), result);
+    send_wait(other, live_tag(12'h27A), flip(word, 0, 5), result);
+    send_wait(other + 20'h1000, live_tag(12'h27B), flip(word, 0, 5), result);
+    take(1'b0, other);
+    @(negedge clk);
+    arrive(addr, live_tag(12'h278), old_read, start_first);
+    idle(6);
+    first = result_of(start_first);
+    expect_patch_used(first, data, "return counted against the other set's read");
+
+    $display("  other set's read finds its bucket at zero");
+    arrive(other, live_tag(12'h279), bad, start_second);
+    idle(6);
+    second = result_of(start_second);
+    expect_patch_stale(second, bad, "other set's read uncounted");
+
+    // Read a second word of set 7'h37 to see the mark
+    send_wait(other + 20'h1000, live_tag(12'h27C), bad, result);
+    expect_patch_stale(result, bad, "marked set, second word");
+  endtask
+
+  // Eight records per channel, then the set is marked
+  task automatic stale_capacity();
+    logic [19:0]  patched [10];
+    logic [19:0]  updated [9];
+    logic [19:0]  second_patched;
+    logic [255:0] data;
+    logic [287:0] word;
+    logic [287:0] bad;
+    result_t      result;
+
+    data = random_data();
+    word = encode_word(data);
+    bad = upset(word, 0, 5, 9);
+    reset_and_clear();
+
+    $display("  pending patches in ten sets");
+    for (int index = 0; index < 10; index++) begin
+      patched[index] = {13'(1), 7'(7'h20 + index)};
+      send_wait(patched[index], live_tag(12'(index)), flip(word, 0, 5), result);
+    end
+    second_patched = {13'(2), 7'h28};
+    send_wait(second_patched, live_tag(12'h10), flip(word, 0, 5), result);
+
+    $display("  eight updates take the eight records");
+    for (int index = 0; index < 9; index++) begin
+      updated[index] = {13'(3), 7'(7'h20 + index)};
+    end
+    for (int index = 0; index < 8; index++) begin
+      update_word(updated[index]);
+    end
+
+    $display("  ninth update marks its set");
+    update_word(updated[8]);
+    idle(2);
+    send_wait(patched[8], live_tag(12'h11), bad, result);
+    expect_patch_stale(result, bad, "marked set, first word");
+    send_wait(second_patched, live_tag(12'h12), bad, result);
+    expect_patch_stale(result, bad, "marked set, second word");
+
+    $display("  sets with a record or without one keep their patches");
+    for (int index = 0; index < 8; index++) begin
+      send_wait(patched[index], live_tag(12'(32 + index)), bad, result);
+      expect_patch_used(result, data, $sformatf("recorded set %0d", index));
+    end
+    send_wait(patched[9], live_tag(12'h13), bad, result);
+    expect_patch_used(result, data, "set without a record");
+
+    $display("  mark ends once its set holds no pending patch");
+    send_wait(patched[8], live_tag(12'h14), flip(word, 0, 5), result);
+    send_wait(patched[8], live_tag(12'h15), bad, result);
+    expect_patch_used(result, data, "after the mark");
+
+    $display("  clean read of a recorded set frees its record");
+    send_wait(patched[0], live_tag(12'h16), word, result);
+    expect_rsp(result, data, 0, 0, "clean read");
+    update_word({13'(4), 7'h28});
+    idle(2);
+    send_wait(patched[8], live_tag(12'h17), bad, result);
+    expect_patch_used(result, data, "update given the freed record");
+  endtask
+
+  // A bucket whose count reaches 31 keeps its records open until the reset
+  task automatic stale_full_count();
+    logic [19:0]  addr;
+    logic [255:0] data;
+    logic [287:0] word;
+    logic [287:0] bad;
+    result_t      result;
+    result_t      verify;
+    int           start;
+
+    data = random_data();
+    word = encode_word(data);
+    bad = upset(word, 0, 5, 9);
+
+    for (int count = 30; count <= 31; count++) begin
+      reset_and_clear();
+      $display("  %0d reads of one bucket outstanding over an update", count);
+      addr = 20'h0_0177;
+      hz_verify_wait[4] = 1'b1;
+      hz_addr[4] = addr;
+      send_wait(addr, live_tag(12'h280), flip(word, 0, 5), result);
+
+      // Spread the reads over the four sets of bucket 23
+      for (int index = 0; index < count; index++) begin
+        take(1'b0, {13'(16 + index), 2'(index), 5'h17});
+        @(negedge clk);
+      end
+      update_word(addr);
+      for (int index = 0; index < count; index++) begin
+        arrive({13'(16 + index), 2'(index), 5'h17}, live_tag(12'(index)), word, start);
+        @(negedge clk);
+      end
+      idle(6);
+      send_wait(addr, internal_tag(SRC_VERIFY, 4, epoch), flip(word, 0, 5), verify);
+      send_wait(addr, live_tag(12'h281), bad, result);
+      if (count == 30) begin
+        expect_verify(verify, 1, "30 reads: closed record");
+        expect_patch_used(result, data, "30 reads: failed patch after the settling read");
+      end else begin
+        expect_verify(verify, 0, "31 reads: open record");
+        expect_patch_stale(result, bad, "31 reads: open record");
+        for (int round = 1; round <= 3; round++) begin
+          $display("  record still open after %0d more cycles", 100 * round);
+          idle(100);
+          send_wait(addr, live_tag(12'h282), flip(word, 0, 5), result);
+          send_wait(addr, internal_tag(SRC_VERIFY, 4, epoch), flip(word, 0, 5), verify);
+          expect_verify(verify, 0, $sformatf("31 reads, round %0d", round));
+          send_wait(addr, live_tag(12'h283), bad, result);
+          expect_patch_stale(result, bad, $sformatf("31 reads, round %0d", round));
+        end
+
+        $display("  core reset ends the record");
+        reset_and_clear();
+        send_wait(addr, live_tag(12'h284), flip(word, 0, 5), result);
+        send_wait(addr, live_tag(12'h285), bad, result);
+        expect_patch_used(result, data, "after the reset");
+      end
+      hz_verify_wait[4] = 1'b0;
+    end
+  endtask
+
+  task automatic test_stale();
+    scrub_pass = 1'b0;
+    q_count = '0;
+    stale_settled();
+    stale_verify();
+    stale_other_word();
+    stale_read_across_update();
+    stale_older_return();
+    stale_older_recorded();
+    stale_update_while_settling();
+    stale_closed_record();
+    stale_repair_read();
+    stale_open_record();
+    stale_uncounted();
+    stale_capacity();
+    stale_full_count();
   endtask
 
   // -------------------------------------------------------------------------
