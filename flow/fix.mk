@@ -10,8 +10,8 @@ FIX_SOURCES = $(sort $(shell find rtl tb model -type f -not -name '*.pyc' -not -
 FIX_RTL_FILES = $(shell $(PYTHON) -c 'import json; \
   print(" ".join(f for f in json.load(open("$(FIX_SRC)/design.json"))["files"] if "/rtl/" in f))')
 
-# Copy the RTL, bench and reference model, and apply the revision's patches to the copy. rtl/, tb/ and model/ keep
-# release 1.0's code.
+# Copy the RTL, bench and reference model, and apply the revision's patches to the copy. rtl/, tb/ and model/ hold
+# the base revision's code.
 $(FIX_FLOW)/.src.sum: FORCE
 	@mkdir -p $(FIX_FLOW)
 	@sha256sum $(FIX_SOURCES) $(FIX_PATCHES) eco/fix/design_json.py > $@.new
