@@ -549,7 +549,7 @@ the clock tree, hold buffers and the routed repair bring the final layout to abo
 the specified function at that size: no logic is added to reach an estimate or removed to meet one.
 
 The table gives each unit's cells from ``make size-by-unit``, which synthesizes the RTL as the flow does but keeps
-the hierarchy. The units then add up to 52,893 cells, against 51,142 for the flat synthesis of the same RTL, because
+the hierarchy. The units then add up to 63,386 cells, against 63,353 for the flat synthesis of the same RTL, because
 flat synthesis shares logic across unit boundaries. Every flop is mapped to ``DFFHQNx1``, whose only output is
 inverted, so most flops come with an inverter that the flat synthesis can fold into the logic it drives.
 
@@ -563,23 +563,24 @@ inverted, so most flops come with an inverter that the flat synthesis can fold i
      - Main content
    * - ``sre_request``
      - 2
-     - 1,551
-     - 5,671
+     - 1,573
+     - 5,700
      - Skid (578 flops), encoder of four codewords, encode stage, pick, spare and output register (about 640 flops)
    * - ``sre_readcheck``
      - 2
-     - 1,799
-     - 5,873
-     - Stages C0 to C3 with 288-bit data each, raw and patched syndromes, four decoders and correctors
+     - 2,457
+     - 10,304
+     - Stages C0 to C3 with 288-bit data each, raw and patched syndromes, four decoders and correctors, read counts
+       and mark-open flags of 32 buckets, 8 word records, and a marked and a pending flag per set
    * - ``sre_hazard``
      - 2
      - 1,272
-     - 1,241
+     - 1,189
      - Four entries of 288 data and 20 address bits, write-data and verify-address muxes, address compare
    * - ``sre_shadow``
      - 2
      - 150
-     - 3,303
+     - 3,490
      - Tag compare of four ways, hit select, entry update, forwarding of writes in flight, clear counter
    * - ``sre_errlog``
      - 2
@@ -603,18 +604,18 @@ inverted, so most flops come with an inverter that the flat synthesis can fold i
      - Two stages of 513 flops and their output inverters
    * - ``sre_regs``, ``sre_apb``, synchronizers
      - 1
-     - 769
-     - 3,143
+     - 773
+     - 3,085
      - Control and status registers, counters, log window, handshake
    * - Clock gates, macros
      -
      -
-     - 55
-     - 42 clock gates (21 per channel), 12 macros, one top-level cell
+     - 54
+     - 42 clock gates (21 per channel), 12 macros
    * - Total
      -
-     - 12,837
-     - 40,056
+     - 14,201
+     - 49,185
      -
 
 The datapath logic inside these units is dominated by a few structures, estimated from the H-matrix and the data
@@ -639,9 +640,10 @@ widths rather than counted, in two-input gate equivalents:
      - 288-bit skid, pick, spare and output selection
      - about 1,200
 
-Compared with the first estimate of 11,500 flops and 31,000 other cells, the flop count is 12% higher, mostly the
-pass-through (1,026 flops) and the 288-bit pipeline stages of the return path, and the other cells are 27% higher,
-mostly the flop output inverters and the muxes of the request and hazard paths.
+Compared with the first estimate of 11,500 flops and 31,000 other cells, the flop count is 23% higher, mostly the
+pass-through (1,026 flops), the 288-bit pipeline stages of the return path and the stale-patch state, and the other
+cells are 59% higher, mostly the flop output inverters, the muxes of the request and hazard paths, and the counts,
+records and set flags of the read-check (about 4,400 cells a channel).
 
 Floorplan
 ---------
