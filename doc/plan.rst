@@ -4,8 +4,9 @@ Adrastea-SRE plan
 Adrastea-SRE sits between the lookup pipeline and the memory controller of a router forwarding ASIC. It protects two
 external lookup SRAM devices with (72,64) SEC-DED, scrubs them in idle request slots, repairs correctable errors by
 read-modify-write, and patches words whose repair is pending or has failed. The 512-bit parser header bus passes
-through it on the way north. It is one flat ASAP7 block of about 47,000 placed cells and 12 SRAM macros, signed off at
-1,066 MHz (938 ps) and closed at 1,100 MHz (909 ps) by timing ECO on the routed database.
+through it on the way north. It is one flat ASAP7 block of about 70,400 placed cells (the requirements estimate
+47,000, see Size) and 12 SRAM macros, signed off at 1,066 MHz (938 ps) and closed at 1,100 MHz (909 ps) by timing ECO
+on the routed database.
 
 What you see at the ports and registers is specified in the interface document. This plan gives the design behind it.
 
@@ -540,13 +541,14 @@ Size
 ~~~~
 
 The requirements estimate about 47,000 placed cells. At ``HAZARD_DEPTH`` 4, the smallest depth that they accept, the
-design synthesizes to about 51,100 cells and is placed at about 58,200 (58,216 in run R5), so 58,200 placed cells
-is the planned size. Up to run R3 it was 57,000 (56,845 placed in R1, 56,974 in R3). The output register's next
-request has been kept as nets of its own since R5, so that the controller's ready reaches only the last gate in
-front of each register, and synthesis then maps the data mux apart from the enables (about 1,200 more cells). About 6,500 cells are added between synthesis and the end of placement (scan muxes do not add
-cells, since each flop is swapped for its scan twin, but port and repair buffers, taps and the tie cells do), and
-the clock tree, hold buffers and the routed repair bring the final layout to about 63,000. The design holds exactly
-the specified function at that size: no logic is added to reach an estimate or removed to meet one.
+design synthesizes to 63,353 cells and is placed at 70,352 (run R17), so 70,400 placed cells is the planned size.
+About 8,800 of the synthesized cells are the read-check's stale-patch state (bucket counts, word records and set
+flags), which decides each return against the updates of its own word. Without it the design synthesized to 54,513
+cells and placed at 61,846 (run R16), and up to run R3 it placed at about 57,000 (56,845 in R1, 56,974 in R3). About
+7,000 cells are added between synthesis and the end of placement (scan muxes do not add cells, since each flop is
+swapped for its scan twin, but port and repair buffers, taps and the tie cells do), and the clock tree, hold buffers
+and the routed repair bring the final layout to 75,674. The design holds exactly the specified function at that
+size: no logic is added to reach an estimate or removed to meet one.
 
 The table gives each unit's cells from ``make size-by-unit``, which synthesizes the RTL as the flow does but keeps
 the hierarchy. The units then add up to 63,386 cells, against 63,353 for the flat synthesis of the same RTL, because

@@ -1,0 +1,135 @@
+R17: the read-check with word records
+=====================================
+
+R17 lays out all three revisions for the RTL of commit 24f1532, in which the read-check decides each return against
+the updates of its own word: a read that the controller took before a live update of its word no longer stores a
+patch that is applied after the update, and an update of one word no longer makes the patches of the other words of
+its shadow set stale. The flow is R16's with two changes found in this run, and every stage ran from synthesis at
+``THREADS=8`` (``make final``) in an empty build folder.
+
+Synthesis
+---------
+
+The first form of the mend counted the reads outstanding at the controller for each of the 128 sets, with three
+flags for each set. Its synthesis gave 74,715 cells against 54,513 for R16's RTL: the per-set counters with their
+increment and decrement logic and the 128-to-1 reads of counts and flags came to about 10,000 cells a channel. The
+committed RTL counts in 32 buckets by ``addr[4:0]`` and keeps the open state of a set's mark per bucket, which only
+holds a record open a few cycles longer under load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Synthesized cells
+     - Cell area
+   * - R16 (before the mend)
+     - 54,513
+     - 8,010 um2
+   * - Counts and flags per set
+     - 74,715
+     - 10,400 um2
+   * - Counts per bucket (committed)
+     - 63,353
+     - 9,110 um2
+
+Two trial layouts
+-----------------
+
+The first trial (per-bucket counts, the class of a return computed in cycle 3) placed 70,405 cells at 64% with
++29.6 ps at SS. After the global route's balance and repair it read -36.4 ps at SS, on a path from
+``u_channel1.u_readcheck.c2_record_hit`` through the return's class and the new shadow entry into the parity bit
+``u_channel1.u_shadow.write_word[63]``. The launch clock arrived at 561.7 ps, behind the C2 clock gate, and the
+capture clock at 410.8 ps:
+
+.. code-block:: text
+
+   561.7  u_channel1.u_readcheck.c2_record_hit$_DFF_P_/CLK
+   729.9  _058914_/Y (OR2x2)            the class of the return
+   ...
+  1367.5  u_channel1.u_shadow.write_word[63]$_SDFF_PN0_/D    slack -36.4 ps
+
+Before the mend this path started from the updated flag and one OR gate. The class (older than a first update, maybe
+older, newer) is now computed in cycle 2 and registered in C2, so cycle 3 starts from two flags as it did.
+
+In the same trial the clock tree stage's scan reorder ended chain 8 on ``c2_record_index[0]``, behind the same clock
+gate, and the scan output made it a port register: +89.9 ps from the port registers' mean at SS after the global
+route, against a limit of 46.9 ps, where the balance cannot retap a gated leaf. Commit a228406 keeps each chain's
+stitched last flop when it is a functional port register and otherwise ends the chain on its port register nearest
+to it. A first form compared the database's instance names, which escape brackets, with the timing engine's, which
+do not, and so missed every port register with an index; the committed form maps the names.
+
+The second trial registered the class, and placed at +10.9 ps, with the records' open, valid and address bits as
+the worst endpoints (``u_channel1.u_readcheck.record_open[7]``). In that RTL the need for a record, which reads the
+set's pending flag through a 128-to-1 mux, enabled the load of every record bit; the paths themselves were not read
+before the run was stopped. The committed RTL loads the first free record's address and open bit at every take and
+lets the need set only the valid bit, which gives the same records, and placed at +36.4 ps.
+
+Layout of the base revision
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - R17
+     - R16
+   * - Placement
+     - 70,352 cells, 64% of the core, +36.4 ps at SS
+     - 61,846 cells, 59%, +51.4 ps
+   * - Clock tree and hold repair
+     - +6.0 ps at SS, hold +4.5 ps at FF, 2,449 hold buffers (530 s)
+     - +9.5 ps, hold +4.7 ps, 2,780 (476 s)
+   * - Global route, before its balance and repair
+     - -147.9 ps at SS, hold -37.9 ps at FF; core_clk insertion mean 432.9 ps at SS; port registers -35.1 to
+       +40.2 ps from the mean
+     - -102.0 ps, hold -69.7 ps; 478.3 ps
+   * - Global route, after balance (2 rounds, 58 and 15 changes) and repair
+     - +2.1 ps at SS, hold +2.7 ps at FF; port registers -30.7 to +20.3 ps at SS; no overflow (998 s)
+     - +2.7 ps, hold +2.8 ps (1,852 s)
+   * - Detailed route
+     - 0 router markers, 0 antenna violations, 67% of the core (2,329 s)
+     - 0, 0 (1,998 s)
+   * - Routed repair (two passes)
+     - -24.6 ps at SS and hold -10.2 ps at FF by the extracted routes, then +0.6 ps at SS and hold +3.2 ps at FF;
+       no port register over 41.9 ps from the mean, no leaf net over 60 ps at SS, 0 router markers (2,535 s)
+     - +8.5 ps at SS, hold +3.0 ps at FF (2,488 s)
+   * - Final database
+     - 75,674 instances, 67% of the core with fillers left out
+     - 68,446
+
+The base build took 2 h 8 min from synthesis to the views. Its layout picture (``make layout_image_final``) is
+``runs/img/r17_final.png`` and its placement by unit (``make floorplan_image``) ``runs/img/r17_floorplan.png``.
+The setup margin at 938 ps is 7.9 ps thinner than R16's, with 8,500 more placed cells in the same outline. The
+worst endpoints of the final database are channel 1's bucket counts (``outstanding[122]`` +0.6 ps, three more
+within 5 ps), whose decrement waits for the return's own count, read through a 32-to-1 mux to tell a counted
+return from an uncounted one; the bank-read paths into the C2 choice registers follow at +5.6 ps.
+
+ECO revision
+------------
+
+On a copy of the base's final database at 909 ps (``make eco-final eco-views``, 8 threads) the base read -27.5 ps
+at SS on 184 endpoints by the revision's own timing (R16: -19.6 ps on 21). The two rounds of R16 closed it
+unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Change
+     - SS setup
+     - FF hold
+   * - base at 909 ps
+     -
+     - -27.5 ps, 184 failing
+     - +3.2 ps
+   * - 1
+     - 68 cells swapped to SLVT, 1 resized
+     - -3.5 ps, 2 failing
+     - +3.2 ps
+   * - 2
+     - 43 cells swapped to SLVT
+     - +5.1 ps
+     - +3.2 ps
+
+The rounds touched 112 instances (0.15% of 75,674), SLVT stands at 0.25%, the port registers at -30.7 to +25.9 ps
+from the mean at SS (limit 45.4 ps), and the router left 0 markers.
