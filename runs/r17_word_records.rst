@@ -133,3 +133,29 @@ unchanged:
 
 The rounds touched 112 instances (0.15% of 75,674), SLVT stands at 0.25%, the port registers at -30.7 to +25.9 ps
 from the mean at SS (limit 45.4 ps), and the router left 0 markers.
+
+Base sign-off
+-------------
+
+``signoff run signoff/adrastea_sre.toml --record`` on 7 cores (8,770 s, beside the ECO build and, for 80 minutes, the
+ECO revision's sign-off) ended ``SIGNOFF PASS adrastea_sre: 29 passed; not applicable: frozen, antenna, levels,
+faults, record``:
+
+.. code-block:: text
+
+   setup +0.561 ps at SS, hold +3.174 ps at FF, 61,960 timed endpoints; 62,904 synthesized cells, 11,475 um2 of cells
+   slew/func/TT pass 38.956 ps (at most 60), u_channel1.u_request.skid1_wdata[233]$_DFFE_PP_/CLK; 0 of 14171 pins over
+   port_skew/func/SS/core_clk pass 0.030732 ns (at most 0.0469), mc0_req_wdata[161]$_DFFE_PP_/CLK, mean 0.4297
+   96.5 mW at the workload (an estimate); ir, drc, lvs, gatesim, coverage passed
+   survivor 29 (all): rtl/sre_readcheck.sv:406: u_channel1.u_readcheck.take_set_select[99] stuck at 1 in
+     '{SETS{take_mark}} & take_set_select', in the logic of u_channel1.u_readcheck.set_marked_next
+
+The mutants check passed with two survivors, the known one in ``u_apb.start`` and a new one in the read-check's set
+marks: a stuck bit of the take's set decoder would mark a second set at each update that finds the eight records
+in use. The top bench never fills the records (only the unit bench's stale case does), so the case that catches it
+is still to be written. Its 16 figures are in ``runs/signoff.csv``.
+
+The ECO revision's sign-off (``--record``) was stopped after 80 minutes to leave the cores to the base's. Every
+check that had ended passed: lock, rebuilt, placement, size, design, structure, equiv, crossings, parasitics,
+electrical, slack (its timing at 909 ps), corners, frozen, lvs and grid. Its record rows are still release 1.1's. The fix revision was not
+built on R17 in this run.

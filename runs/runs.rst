@@ -487,3 +487,15 @@ Each run has a short record beside this file.
      - 0 router markers, 0 antenna violations; clock-pin slew 48.2 ps at TT by the project's own reading
      -
      - ``r16_leaf_split.rst``
+   * - R17
+     - 24f1532 (RTL with word records), a228406 (scan chains end on port registers), ``make final``, ``make
+       eco-final eco-views``, ``signoff run --record``
+     - base: GDS, views, sign-off; ECO revision: two Vt-swap rounds, views
+     - 63,353 synthesized, 70,352 placed, 75,674 final
+     - +0.6 (base, SS); +5.1 (ECO, 909 ps)
+     - 0
+     - +3.2 (base, FF)
+     - 0
+     - 0 router markers, 0 antenna violations
+     -
+     - ``r17_word_records.rst``

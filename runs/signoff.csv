@@ -2,19 +2,19 @@ name,figure,value
 adrastea_sre,bench_cycles,2702
 adrastea_sre,bench_requests_per_cycle,1
 adrastea_sre,bench_returns_per_cycle,1
-adrastea_sre,cell_area_um2,10482.7
+adrastea_sre,cell_area_um2,11474.6
 adrastea_sre,core_area_um2,23427.4
 adrastea_sre,die_area_um2,24788.3
 adrastea_sre,excepted_endpoints,288
 adrastea_sre,exceptions,15
-adrastea_sre,hold_slack_ns,0.003047
+adrastea_sre,hold_slack_ns,0.003174
 adrastea_sre,max_delays_ns,0.9
 adrastea_sre,period_ns,0.938
-adrastea_sre,power_mw,94.6548
-adrastea_sre,setup_slack_ns,0.008511
-adrastea_sre,synth_cells,54501
-adrastea_sre,timed_endpoints,57672
-adrastea_sre,wire_length_um,688419
+adrastea_sre,power_mw,96.4621
+adrastea_sre,setup_slack_ns,0.000561
+adrastea_sre,synth_cells,62904
+adrastea_sre,timed_endpoints,61960
+adrastea_sre,wire_length_um,709286
 adrastea_sre_eco,bench_cycles,2702
 adrastea_sre_eco,bench_requests_per_cycle,1
 adrastea_sre_eco,bench_returns_per_cycle,1
