@@ -1590,6 +1590,44 @@
                  "second upset corrected through the patch, data from before the update");
   endtask
 
+  // Update 16 words beside pending patches in sets 0 to 15, so that the
+  // records run out and the later updates mark their own sets, then read a
+  // second upset in a patched word of every other set: each is corrected
+  task automatic marks_stay_in_their_sets(int c);
+    logic [19:0] patched [128];
+    logic [19:0] updated [16];
+    int errors_before;
+    errors_before = error_count;
+    cycle_limit += 30000;
+    set_repair(c, 1'b0);
+    note($sformatf("cancel: ch%0d, 16 updates beside pending patches, then a second upset in sets 16 to 127", c));
+    for (int set = 0; set < 128; set++) begin
+      patched[set] = {13'h1357, 7'(set)};
+      write_word(c, patched[set], random_data());
+      flip_bit(c, patched[set], 5);
+      expect_read(c, patched[set], 1, 0, $sformatf("set %0d, first upset", set));
+    end
+
+    // more updates than records
+    for (int set = 0; set < 16; set++) begin
+      updated[set] = {13'h1468, 7'(set)};
+      write_word(c, updated[set], random_data());
+    end
+
+    // second upsets outside the marked sets
+    for (int set = 16; set < 128; set++) begin
+      flip_bit(c, patched[set], 40);
+      expect_read(c, patched[set], 1, 0, $sformatf("set %0d, second upset after the marks of sets 0 to 15", set));
+    end
+
+    // rewrite the words and let the queued repairs end
+    for (int set = 0; set < 128; set++) write_word(c, patched[set], random_data());
+    set_repair(c, 1'b1);
+    drain(c);
+    case_verdict("marks stay in their sets", errors_before,
+                 "updates beyond the records mark only their own sets, second upsets elsewhere corrected");
+  endtask
+
   task automatic test_cancel();
     int c = 1;
     int issue_latency;
@@ -1607,6 +1645,7 @@
     scrub_before_update(c, issue_latency);
     verify_before_update(c, issue_latency);
     return_at_update(c, issue_latency);
+    marks_stay_in_their_sets(c);
     expect_register(c, CH_LEVELS, 32'h0, 32'h1F7F, "LEVELS after the cancel runs");
     check_counters(c, "cancel");
     stop_background(0);
