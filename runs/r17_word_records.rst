@@ -152,8 +152,10 @@ faults, record``:
 
 The mutants check passed with two survivors, the known one in ``u_apb.start`` and a new one in the read-check's set
 marks: a stuck bit of the take's set decoder would mark a second set at each update that finds the eight records
-in use. The top bench never fills the records (only the unit bench's stale case does), so the case that catches it
-is still to be written. Its 16 figures are in ``runs/signoff.csv``.
+in use. The top bench never filled the records (only the unit bench's stale case did). Commit 3b007ba adds a
+cancel-group case that fills them and reads a second upset in every other set; it fails on a copy of the RTL with
+that mutant (set 99 read poisoned) and passes on the design. The mutants check was not run again in this run. Its
+16 figures are in ``runs/signoff.csv``.
 
 The ECO revision's sign-off (``--record``) was stopped after 80 minutes to leave the cores to the base's. Every
 check that had ended passed: lock, rebuilt, placement, size, design, structure, equiv, crossings, parasitics,
