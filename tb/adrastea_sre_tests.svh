@@ -1791,12 +1791,60 @@
     expect_read(c, set_words[4], 0, 0, "uncorrectable word rewritten");
     drain(c);
     refused_repush(c);
+    saturated_buckets(c);
     check_counters(c, "full");
     stop_background(1);
+    saturated_buckets(1);
+    check_counters(1, "full, channel 1");
   endtask
 
   // A scrub finds word 5 queued in the other pass while the queue is full.
   // The refused re-push leaves the word queued, so lookups push nothing.
+  // Hold 32 lookups of one word at the controller, so that the count of
+  // the word's bucket saturates, then read a second upset in a patched word
+  // of the same set: it is corrected. Repeat for every bucket. The counts
+  // stay saturated until the next core reset.
+  task automatic saturated_buckets(int c);
+    logic [19:0] patched;
+    logic [19:0] held;
+    logic [11:0] tags [32];
+    response_t response;
+    int errors_before;
+    errors_before = error_count;
+    cycle_limit += 12000;
+    set_repair(c, 1'b0);
+    note($sformatf("full: ch%0d, 32 lookups held in each bucket, then a second upset in a patched word beside them", c));
+    for (int bucket = 0; bucket < 32; bucket++) begin
+      patched = fresh_address(c, 32 + bucket);
+      held = fresh_address(c, 32 + bucket);
+      write_word(c, patched, random_data());
+      write_word(c, held, random_data());
+      flip_bit(c, patched, 5);
+      expect_read(c, patched, 1, 0, $sformatf("bucket %0d, first upset", bucket));
+
+      // hold the lookups until all 32 are at the controller
+      return_pause[c] = 1'b1;
+      for (int index = 0; index < 32; index++) tags[index] = enqueue_read(c, held);
+      wait_issued(c);
+      return_pause[c] = 1'b0;
+      for (int index = 0; index < 32; index++) begin
+        wait_response(c, tags[index], response);
+        if (response.corrected || response.poisoned) begin
+          fail($sformatf("bucket %0d: held lookup %0d of %05h gave corrected %0d poisoned %0d, expected clean",
+                         bucket, index, held, response.corrected, response.poisoned));
+        end
+      end
+
+      flip_bit(c, patched, 40);
+      expect_read(c, patched, 1, 0, $sformatf("bucket %0d, second upset after 32 held lookups", bucket));
+      write_word(c, patched, random_data());
+    end
+    set_repair(c, 1'b1);
+    drain(c);
+    case_verdict("saturated buckets", errors_before,
+                 "32 lookups held in each bucket, second upsets beside them corrected");
+  endtask
+
   task automatic refused_repush(int c);
     logic [19:0] scrubbed = 20'h00005;
     logic [19:0] others [63];
