@@ -252,7 +252,7 @@ diff -ruN a/tb/adrastea_sre_tests.svh b/tb/adrastea_sre_tests.svh
      apb_write(REG_IRQ_STATUS, 32'h3F);
      apb_expect(REG_IRQ_STATUS, 32'h0, 32'h3F, "IRQ_STATUS after write-one-to-clear");
      wait_cycles(40);
-@@ -2040,8 +2083,14 @@
+@@ -2088,8 +2131,14 @@
      logic [31:0] pointers;
      logic [63:0] entry;
      response_t response;
@@ -267,7 +267,7 @@ diff -ruN a/tb/adrastea_sre_tests.svh b/tb/adrastea_sre_tests.svh
      // Repair reads outstanding on channel 0, held in the device
      hold_sources[0] = 4'b0100;
      for (int word = 0; word < 4; word++) begin
-@@ -2087,8 +2136,9 @@
+@@ -2135,8 +2184,9 @@
                           apb_done_cycle - started));
          end
          wait (core_rst_n == 1'b1);
@@ -278,7 +278,7 @@ diff -ruN a/tb/adrastea_sre_tests.svh b/tb/adrastea_sre_tests.svh
          repeat (6) @(posedge apb_clk);
          apb_expect(REG_STATUS, 32'h0, 32'h0, "APB read during the shadow clear");
        end
-@@ -2129,6 +2179,34 @@
+@@ -2177,6 +2227,34 @@
        end
      end
  
@@ -313,7 +313,7 @@ diff -ruN a/tb/adrastea_sre_tests.svh b/tb/adrastea_sre_tests.svh
      // Registers came out of reset
      expect_register(1, CH_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after the core reset");
      reg_read(1, CH_SCRUB_INTERVAL, value);
-@@ -2213,7 +2291,6 @@
+@@ -2261,7 +2339,6 @@
      logic [31:0] data;
      bit error;
      bit aborted;
@@ -321,7 +321,7 @@ diff -ruN a/tb/adrastea_sre_tests.svh b/tb/adrastea_sre_tests.svh
      // the last round asserts apb_rst_n 3 ps before an apb_clk edge
      real phase [3] = '{12.0, 27.0, 39.997};
      cycle_limit = 9000;
-@@ -2221,7 +2298,7 @@
+@@ -2269,7 +2346,7 @@
      // Register reset values
      apb_expect(REG_ID, BLOCK_ID, 32'hFFFF_FFFF, "ID");
      apb_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS reset value");
@@ -330,7 +330,7 @@ diff -ruN a/tb/adrastea_sre_tests.svh b/tb/adrastea_sre_tests.svh
      for (int c = 0; c < 2; c++) begin
        expect_register(c, CH_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL reset value");
        expect_register(c, CH_SCRUB_INTERVAL, 32'h100, 32'hFFFF_FFFF, "SCRUB_INTERVAL reset value");
-@@ -2237,14 +2314,14 @@
+@@ -2285,14 +2362,14 @@
      apb_expect(REG_ID | 12'h3, BLOCK_ID, 32'hFFFF_FFFF, "ID with paddr[1:0] set");
      check_timestamp("apb_reset");
  
@@ -347,7 +347,7 @@ diff -ruN a/tb/adrastea_sre_tests.svh b/tb/adrastea_sre_tests.svh
  
      // Traffic on both channels through the APB resets
      traffic_stop = 2'b00;
-@@ -2272,23 +2349,29 @@
+@@ -2320,23 +2397,29 @@
        join
  
        // the first access after the reset, in its first cycle
@@ -383,7 +383,7 @@ diff -ruN a/tb/adrastea_sre_tests.svh b/tb/adrastea_sre_tests.svh
      end
  
      // Test mode: apb_rst_n drives the APB reset without the synchronizer
-@@ -2307,6 +2390,7 @@
+@@ -2355,6 +2438,7 @@
      #(3.1);
      apb_rst_n = 1'b1;
      apb_reset_release_cycle = apb_cyc;
@@ -391,7 +391,7 @@ diff -ruN a/tb/adrastea_sre_tests.svh b/tb/adrastea_sre_tests.svh
      apb_expect(REG_ID, BLOCK_ID, 32'hFFFF_FFFF, "ID after the APB reset in test mode");
      repeat (8) @(posedge apb_clk);
      #(2.0);
-@@ -2452,6 +2536,38 @@
+@@ -2500,6 +2584,38 @@
                   $sformatf("ch%0d entries at times 7FFFFFF and 8000000 read back in full", c));
    endtask
  
@@ -430,7 +430,7 @@ diff -ruN a/tb/adrastea_sre_tests.svh b/tb/adrastea_sre_tests.svh
    task automatic test_log();
      int c = 1;
      logic [19:0] w0;
-@@ -2474,6 +2590,11 @@
+@@ -2522,6 +2638,11 @@
      int low_reads;
      int high_reads;
      int unread_before;
@@ -442,7 +442,7 @@ diff -ruN a/tb/adrastea_sre_tests.svh b/tb/adrastea_sre_tests.svh
      longint events;
      longint written;
      longint last_stamp;
-@@ -2590,8 +2711,11 @@
+@@ -2638,8 +2759,11 @@
      clear_register(c, CH_CNT_LOG_OVERFLOW);
      clear_register(c, CH_CNT_SET_DROP);
      apb_write(REG_IRQ_STATUS, 32'h3F);
@@ -454,7 +454,7 @@ diff -ruN a/tb/adrastea_sre_tests.svh b/tb/adrastea_sre_tests.svh
  
      burst = 1100;
      issued = 0;
-@@ -2620,7 +2744,8 @@
+@@ -2668,7 +2792,8 @@
            low_reads++;
            reg_read(c, CH_LOG_DATA_LO, low);
            low_reads++;
@@ -464,7 +464,7 @@ diff -ruN a/tb/adrastea_sre_tests.svh b/tb/adrastea_sre_tests.svh
            high_reads++;
            entry = {high, low};
            if (!(((entry[34:32] == KIND_SET_FULL) && ((entry[19:0] == hot[0]) || (entry[19:0] == hot[1]))) ||
-@@ -2638,6 +2763,7 @@
+@@ -2686,6 +2811,7 @@
      reg_read(c, CH_CNT_LOG_OVERFLOW, overflow);
      reg_read(c, CH_LOG_WR_PTR, pointers);
      reg_read(c, CH_LOG_RD_PTR, read_pointer);
@@ -472,7 +472,7 @@ diff -ruN a/tb/adrastea_sre_tests.svh b/tb/adrastea_sre_tests.svh
      reg_read(c, CH_CNT_SET_DROP, set_drops);
      events = burst;
      written = longint'(pointers[16:8]) - unread_before + high_reads + overflow;
-@@ -2645,8 +2771,28 @@
+@@ -2693,8 +2819,28 @@
                     events, written, lost, overflow, low_reads, high_reads, pointers[16:8]));
      if (written + lost != events) fail($sformatf("log burst: %0d written and %0d lost for %0d events", written, lost, events));
      if ((low_reads >= 10) && (lost == 0)) fail("log burst: no entry lost although APB reads took the log port ten times");
@@ -503,7 +503,7 @@ diff -ruN a/tb/adrastea_sre_tests.svh b/tb/adrastea_sre_tests.svh
      end
      if (set_drops != events) fail($sformatf("log burst: CNT_SET_DROP %0d for %0d returns into a full set", set_drops, events));
      apb_read(REG_IRQ_STATUS, value);
-@@ -2681,6 +2827,17 @@
+@@ -2729,6 +2875,17 @@
    logic [319:0] vector_ops [0:4095];
    logic [271:0] vector_lines [0:4095];
  
@@ -521,7 +521,7 @@ diff -ruN a/tb/adrastea_sre_tests.svh b/tb/adrastea_sre_tests.svh
    task automatic replay(string name);
      logic [319:0] op;
      logic [7:0] opcode;
-@@ -2693,10 +2850,10 @@
+@@ -2741,10 +2898,10 @@
        vector_ops[index] = '1;
        vector_lines[index] = '1;
      end
@@ -535,7 +535,7 @@ diff -ruN a/tb/adrastea_sre_tests.svh b/tb/adrastea_sre_tests.svh
        return;
      end
      for (int ch = 0; ch < 2; ch++) vector_expect[ch].delete();
-@@ -2770,6 +2927,7 @@
+@@ -2818,6 +2975,7 @@
        if (scenario > 0) begin
          pulse_core_reset(8);
          wait_ready("vectors");
