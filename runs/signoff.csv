@@ -18,19 +18,19 @@ adrastea_sre,wire_length_um,709286
 adrastea_sre_eco,bench_cycles,2702
 adrastea_sre_eco,bench_requests_per_cycle,1
 adrastea_sre_eco,bench_returns_per_cycle,1
-adrastea_sre_eco,cell_area_um2,10062.9
+adrastea_sre_eco,cell_area_um2,11474.6
 adrastea_sre_eco,core_area_um2,23427.4
 adrastea_sre_eco,die_area_um2,24788.3
-adrastea_sre_eco,excepted_endpoints,282
+adrastea_sre_eco,excepted_endpoints,288
 adrastea_sre_eco,exceptions,15
-adrastea_sre_eco,hold_slack_ns,0.001898
+adrastea_sre_eco,hold_slack_ns,0.003188
 adrastea_sre_eco,max_delays_ns,0.9
 adrastea_sre_eco,period_ns,0.909
-adrastea_sre_eco,power_mw,95.8546
-adrastea_sre_eco,setup_slack_ns,0.005061
-adrastea_sre_eco,synth_cells,64722
-adrastea_sre_eco,timed_endpoints,56503
-adrastea_sre_eco,wire_length_um,680030
+adrastea_sre_eco,power_mw,99.3314
+adrastea_sre_eco,setup_slack_ns,0.005076
+adrastea_sre_eco,synth_cells,75674
+adrastea_sre_eco,timed_endpoints,61960
+adrastea_sre_eco,wire_length_um,709277
 adrastea_sre_fix,bench_cycles,2821
 adrastea_sre_fix,bench_requests_per_cycle,1
 adrastea_sre_fix,bench_returns_per_cycle,1
