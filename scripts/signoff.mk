@@ -126,15 +126,16 @@ own-checks-bad:
 # --release to apply the release bars. The command refuses the two together (a release compares its figures with the
 # record), so make stops before the flow when both are given. The fix revision's sign-off takes SIGNOFF_FLAGS
 # without --release, since its equiv row in signoff/pending fails under the release bars.
-# Each sign-off runs in the background while the next revision is built, since none writes what another reads,
-# and starts once the sign-off before it has ended, so that two never share the cores. The fix build starts once
-# the 1,100 MHz revision's views are written, beside the base's sign-off. The own checks of a revision follow its
-# sign-off, as ir_macro_powers reads its power report. Every step runs even when an earlier one fails.
+# Each sign-off runs in the background as soon as its revision is built, since none writes what another reads, so
+# the three sign-offs overlap with each other and with the later builds. On R17's design the base and ECO sign-offs
+# took over two hours each beside other runs, so one after another the three would put the target past eight
+# hours. The fix build starts once the 1,100 MHz revision's views are written. The own checks of a revision follow
+# its sign-off, as ir_macro_powers reads its power report. Every step runs even when an earlier one fails.
 # make ends with status 0 only when each sign-off's verdict line matches its revision's expected verdict, and every
 # own check passes.
 # Each sub-make stands on a line of its own, so that make -n prints the other steps rather than running them.
-SIGNOFF_CORES ?= 7
-FIX_SIGNOFF_CORES ?= 10
+SIGNOFF_CORES ?= 5
+FIX_SIGNOFF_CORES ?= 5
 BASE_SIGNOFF := $(BUILD)/signoff/adrastea_sre
 ECO_SIGNOFF := $(BUILD)/signoff/adrastea_sre_eco
 FIX_SIGNOFF := $(BUILD)/signoff/adrastea_sre_fix
@@ -178,11 +179,11 @@ signoff:
 	$(MAKE) --no-print-directory clean-eco
 	$(MAKE) --no-print-directory eco-final eco-views || { echo "ERROR: the ECO stopped before its final database"; \
 	  touch $(OWN_DIR)/signoff.failed; }
-	$(call background_signoff,signoff/adrastea_sre_eco.toml,$(ECO_SIGNOFF),$(SIGNOFF_FLAGS),$(SIGNOFF_CORES),$(BASE_SIGNOFF).rc)
+	$(call background_signoff,signoff/adrastea_sre_eco.toml,$(ECO_SIGNOFF),$(SIGNOFF_FLAGS),$(SIGNOFF_CORES),)
 	$(MAKE) --no-print-directory clean-fix
 	$(MAKE) --no-print-directory fix-src fix-synth fix-final fix-views || { echo "ERROR: the functional ECO stopped \
 	  before its final database"; touch $(OWN_DIR)/signoff.failed; }
-	$(call background_signoff,signoff/adrastea_sre_fix.toml,$(FIX_SIGNOFF),$(FIX_SIGNOFF_FLAGS),$(FIX_SIGNOFF_CORES),$(ECO_SIGNOFF).rc)
+	$(call background_signoff,signoff/adrastea_sre_fix.toml,$(FIX_SIGNOFF),$(FIX_SIGNOFF_FLAGS),$(FIX_SIGNOFF_CORES),)
 	$(call await_signoff,signoff/adrastea_sre.toml,$(BASE_SIGNOFF),$(EXPECT_BASE))
 	$(MAKE) --no-print-directory own-checks OWN_DB=$(FLOW)/6_final.odb || touch $(OWN_DIR)/signoff.failed
 	$(call await_signoff,signoff/adrastea_sre_eco.toml,$(ECO_SIGNOFF),$(EXPECT_ECO))
