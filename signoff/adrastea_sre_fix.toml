@@ -20,7 +20,7 @@ gds = "build/adrastea_sre_fix/6_final.gds"
 [frozen]
 start = "build/adrastea_sre_fix/0_start.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_72361_", "_72365_", "_72366_", "_72368_", "_72369_", "_72371_", "_72372_", "_72374_", "_72375_", "_72377_", "_72378_", "_79363_", "_79364_", "_79365_", "_81553_", "_81554_", "_81619_", "_81620_", "_81621_", "spare_*"]
+except = ["_080123_", "_080127_", "_080128_", "_080130_", "_080131_", "_080133_", "_080134_", "_080136_", "_080137_", "_080139_", "_080140_", "_099772_", "_103103_", "_104928_", "_104929_", "spare_*"]
 reason = "gates of the old next-state logic, removed by the patch because nothing reads them any more, and the spare flops, added with their clock pins tied low and on no clock net"
 
 # scan chain ends in functional mode: half the period of each chain's clock, as in shift
