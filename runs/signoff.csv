@@ -34,16 +34,16 @@ adrastea_sre_eco,wire_length_um,709277
 adrastea_sre_fix,bench_cycles,2821
 adrastea_sre_fix,bench_requests_per_cycle,1
 adrastea_sre_fix,bench_returns_per_cycle,1
-adrastea_sre_fix,cell_area_um2,10156.7
+adrastea_sre_fix,cell_area_um2,11569.1
 adrastea_sre_fix,core_area_um2,23427.4
 adrastea_sre_fix,die_area_um2,24788.3
-adrastea_sre_fix,excepted_endpoints,282
+adrastea_sre_fix,excepted_endpoints,288
 adrastea_sre_fix,exceptions,15
-adrastea_sre_fix,hold_slack_ns,0.002921
+adrastea_sre_fix,hold_slack_ns,0.003182
 adrastea_sre_fix,max_delays_ns,0.9
 adrastea_sre_fix,period_ns,0.909
-adrastea_sre_fix,power_mw,95.7006
-adrastea_sre_fix,setup_slack_ns,0.005016
-adrastea_sre_fix,synth_cells,50864
-adrastea_sre_fix,timed_endpoints,56503
-adrastea_sre_fix,wire_length_um,680531
+adrastea_sre_fix,power_mw,99.1372
+adrastea_sre_fix,setup_slack_ns,0.005617
+adrastea_sre_fix,synth_cells,62963
+adrastea_sre_fix,timed_endpoints,61960
+adrastea_sre_fix,wire_length_um,709944
