@@ -7,25 +7,19 @@ Signal pins sit on M4 to M7 along all four edges, and the supplies come in on M9
 ``apb_clk`` at 10 ns. The fix revision runs at 909 ps too and changes two register behaviours (section Fix
 revision). This guide gives what you need to place, power, clock, time and test four instances in a chip.
 
-The figures come from run R10 (base flow of commit a681fba), its final database, its timing views and its
-sign-off, unless stated. Release run R11 rebuilt commit f9fce36 from an empty build folder and reproduced R10
-exactly (the same stage logs and views). Both revisions are signed off with the release bars (SIGNOFF PASS of
-``signoff run --release`` on R11's build). Release run R12 rebuilt all three revisions from a clean clone of commit
-25872f6 in one ``make signoff`` with the release bars and reproduced R10 and the fix revision's run F1 exactly: the
-base and ECO revisions gave SIGNOFF PASS again; the fix revision is not signed off (section Open items). Run F2
-added the fix revision's spare cells on a copy of R12's build. Release run R13 rebuilt all three revisions of
-release 1.1 (commit 8c8a2f1, with the spare cells) the same way and reproduced R10 and F2 exactly: base and ECO
-SIGNOFF PASS with the release bars, the fix revision SIGNOFF OPEN on its one 'tool:' row, every own check passing.
-The open items are listed at the end. The design after release 1.1 mends four behaviours of the RTL, as the
-interface document now gives them, and writes the constraints view anew (section Views). Its layouts are not yet
-signed off, so every other figure here is release 1.1's.
+The figures come from run R17 (``runs/r17_word_records.rst``), its final databases, timing views and sign-offs,
+unless stated. R17 lays out the RTL after release 1.1, which mends six behaviours as the interface document now
+gives them and writes each revision's constraints view with its own period and budgets (section Views). Its
+sign-offs ran without the release bars: the base and ECO revisions gave SIGNOFF PASS, and the fix revision is not
+signed off (section Open items). Release 1.1 (commit 8c8a2f1, release run R13) remains the released design until a
+release run has rebuilt and signed off this one.
 
 Outline and pins
 ----------------
 
 The origin is the lower-left corner of the die. Positions are pin centres, in um along the edge (y on the west and
-east edges, x on the south and north edges), as placed in the routed database (the pins are placed by ``flow/pins.tcl`` and have not moved since
-run R3).
+east edges, x on the south and north edges), as placed in run R17's routed database (the pins are placed by
+``flow/pins.tcl`` and have not moved since run R3).
 
 .. list-table::
    :header-rows: 1
@@ -130,20 +124,20 @@ Clocks
      - 938 ps
      - 28.2 ps (3%)
      - 10 ps
-     - 234 to 468 / 178 to 362 / 145 to 305 ps
-     - 18.5 fF
+     - 237 to 421 / 180 to 332 / 147 to 278 ps
+     - 27.7 fF
    * - ``core_clk``, ECO revision
      - 909 ps
      - 27.3 ps (3%)
      - 10 ps
-     - 234 to 468 / 178 to 362 / 145 to 305 ps, the base's tree
-     - 18.5 fF
+     - 237 to 421 / 180 to 332 / 147 to 278 ps, the base's tree
+     - 27.7 fF
    * - ``apb_clk``
      - 10 ns
      - 300 ps
      - 10 ps
-     - 76 to 105 / 59 to 83 / 49 to 71 ps
-     - 13.1 fF
+     - 74 to 103 / 56 to 81 / 47 to 69 ps
+     - 13.6 fF
 
 The two clocks are asynchronous to each other. Every crossing inside the block goes through a two-flop synchronizer
 or is held stable under one, and each crossing path is bounded by 900 ps with ``set_max_delay
@@ -157,10 +151,11 @@ Port budgets count from the mean clock arrival at the block's registers, not fro
 timing help describes. Balance your clock tree to the block's registers. ``core_clk`` must reach the block's clock
 pin earlier than the registers of the neighbouring blocks by the block's own insertion delay (the mean arrival in
 the table above), and the same holds for ``apb_clk``. The insertion delays were measured with
-``BUFx2_ASAP7_75t_R`` driving the clock pins. The mean ``core_clk`` arrival at the registers is 410.3 ps at SS and
-234.5 ps at FF by the flow's extraction of R10. The ``core_clk`` registers on port paths stand from -29.9 to
-+31.8 ps of the mean at SS and from -21.9 to +29.1 ps at FF (the limit is 46.9 ps), and the sign-off's clocks
-check passed at every corner.
+``BUFx2_ASAP7_75t_R`` driving the clock pins. The mean ``core_clk`` arrival at the registers is 429.7 ps at SS and
+239.9 ps at FF by the flow's extraction of R17. The ``core_clk`` registers on port paths stand from -30.7 to
++26.0 ps of the mean at SS and from -21.8 to +21.8 ps at FF (the limit is 46.9 ps). The base sign-off's clocks
+check of R17 read the same means and passed at every corner, with no port register more than 30.7 ps from the
+mean at SS, 24.1 ps at TT and 21.8 ps at FF.
 
 Resets and test pins
 --------------------
@@ -172,7 +167,7 @@ Every register of the domain sees the reset as a synchronous reset, so the clock
 asserted. The path from each reset pin to its synchronizer is bounded by 900 ps, and no hold check applies to it.
 
 The cycles that the core reset takes and what the block does in them are given in the interface document
-(Resets). In the sign-off bench (run R3), ``lkN_req_ready`` rose 132 cycles after ``core_rst_n`` was released,
+(Resets). In the sign-off bench of run R17, ``lkN_req_ready`` rose 132 cycles after ``core_rst_n`` was released,
 after the 128-cycle shadow clear. The memory controller must return or drop every read that it has taken before
 the end of the second core reset after the read's issue, as the same section explains.
 
@@ -264,31 +259,31 @@ two clocks, and none ends on a synchronizer's first stage.
 
    * - Chains
      - Clock
-     - Flops each (R10)
+     - Flops each (R17)
      - ``scan_out`` against ``scan_in``
-   * - 0 to 6, 8 to 14
+   * - 0 to 2, 4, 5, 7, 8, 10, 11, 13, 14
      - ``core_clk``
-     - 795
-     - inverted
-   * - 7, 15
-     - ``core_clk``
-     - 796
+     - 880
      - not inverted
+   * - 3, 6, 9, 12, 15
+     - ``core_clk``
+     - 881
+     - inverted
    * - 16
      - ``apb_clk``
-     - 81
-     - inverted
+     - 82
+     - not inverted
 
 ``SDFHx1`` has only an inverted output (``QN``), and each flop's ``QN`` feeds the next flop's scan input, so every
 cell of a chain inverts. A chain of odd length delivers its scan input inverted at its scan output, and your test
 patterns must carry the polarity of each cell.
 
 To shift, hold ``test_mode`` and ``scan_en`` at 1 and both resets released (high), and clock both domains at up to
-100 MHz. One tester clock can drive both clock pins. The longest chain needs 796 shift cycles to load. The chains
+100 MHz. One tester clock can drive both clock pins. The longest chain needs 881 shift cycles to load. The chains
 are stitched by location after global placement and reordered along the clock tree's leaf nets when the tree is
 built, so take the order of each chain from the final netlist. The project's scan shift simulation, which drives
 both clock pins from one 100 MHz clock, traces the chains in the final database and shifts a random stream through
-all 17. It passed on run R10's final database.
+all 17. It passed on run R17's final database.
 
 Only the functional and shift modes are constrained, and ``scan_en`` and ``test_mode`` are constants in both. No
 path from either pin is timed, and no capture at the functional clock is timed.
@@ -301,15 +296,16 @@ the fakeram and fakeregfile models that give it have a typical view only, which 
 drop that the macros cause. Every timing path through a macro rests on the same typical view, derated by 10% at
 the slow and fast corners, so the slack of those paths is an estimate too.
 
-The block draws 93.1 mW at the bench's workload in run R10 (typical corner, 938 ps). In run R3, of 93.4 mW,
-64.6 mW was the macros' Liberty power.
+The block draws 96.5 mW at the bench's workload in run R17 (typical corner, 938 ps), of which 64.6 mW is the
+macros' Liberty power.
 
-The specification allows a static drop of 2% of the 0.7 V supply (14 mV) on each rail inside the block. The
-sign-off of run R10 passed its ir check with every macro at its Liberty power (an estimate, as above) (run R3 measured 0.97% on VDD and
-0.99% on VSS), and the own check with the specification's 3 and 1.5 mW a macro read 1.22% on VDD (8.6 mV) and
-1.02% on VSS (7.1 mV). The analysis holds all 12 M9 straps of each net at the supply, so you must
-connect every strap to your grid, and the drop of your grid down to the straps comes on top of these figures. The
-plan (section Power grid) derives the grid and its drop.
+The specification allows a static drop of 2% of the 0.7 V supply (14 mV) on each rail inside the block. The base
+sign-off of run R17 passed its ir check with every macro at its Liberty power (an estimate, as above), with 0.97% on
+VDD (6.8 mV, at channel 0's repair queue) and 1.09% on VSS (7.6 mV). The own check with the specification's 3 and
+1.5 mW a macro read 0.79% on VDD (5.5 mV) and 1.09% on VSS (7.6 mV) on the same database. The
+analysis holds all 12 M9 straps of each net at the supply, so you must connect every strap to your grid, and the
+drop of your grid down to the straps comes on top of these figures. The plan (section Power grid) derives the grid
+and its drop.
 
 Views
 -----
@@ -368,14 +364,14 @@ ECO revision
 
 The ECO revision runs ``core_clk`` at 909 ps by timing ECO on a copy of the base's final database. It keeps the
 base's ports, logic, clock tree, pins, pin order and outline, so the pin tables, supply pins, scan chains and
-latencies above hold for it, and only the timing figures and the models change. Its two rounds swapped 54 cells to
-SLVT and nothing else. It draws 95.9 mW at the workload, and the sign-off read 1.26% of drop on VDD and 1.05% on
-VSS.
+latencies above hold for it, and only the timing figures and the models change. Its two rounds swapped 110 cells to
+SLVT and resized one, 111 instances in all (0.15%, own check ``eco_touched``). It draws 99.3 mW at the workload,
+and its sign-off of run R17 read 1.00% of drop on VDD and 1.12% on VSS.
 
 Fix revision
 ------------
 
-The fix revision (release 1.1) changes two behaviours of the 1,100 MHz revision, as the interface document gives
+The fix revision changes two behaviours of the 1,100 MHz revision, as the interface document gives
 them: ``CNT_REPEAT`` no longer counts a failing verify read, and ``IRQ_ENABLE`` resets to 0, so ``irq`` stays low
 after a core reset until your software writes ``IRQ_ENABLE``. Enable the interrupt sources that you use after every
 core reset. Nothing else changes at the ports: the pins, pin order, outline, clock tree, scan chains, latencies and
@@ -394,12 +390,12 @@ Spare cells
 The layouts of release 1.0 hold no spare cells, so a functional change of either of them adds cells in the rows and
 routes their nets on every layer, as the fix revision does, which needs new masks for every layer.
 
-The fix revision (release 1.1) carries 54 groups of spare cells, 702 cells in all, so that a later change of the
+The fix revision carries 54 groups of spare cells, 702 cells in all, so that a later change of the
 1,100 MHz stepping can be made in metal only, as long as the gates of the groups near the logic that it changes are
 enough for it. Each group holds two NAND2, two NOR2, two inverters, an AOI22, an OAI22, an XOR2, a buffer, two scan
 flip-flops and a tie cell, each of the LVT master of its function that the design uses most (the plan, section
 Spare cells). The groups stand on a grid of 6 by 9 points at a pitch of 21.456 by 20.220 um over the core, and
-every standard cell lies within 21.9 um (Manhattan) of a group's centre (own check ``spare_cells``, run F2).
+every standard cell lies within 21.97 um (Manhattan) of a group's centre (own check ``spare_cells``, run R17).
 
 Every name starts with ``spare_`` and gives the group's grid row and column, then the kind and its index, for
 example ``spare_r03c02_nand21``. The group's tie cell is ``spare_r03c02_tie_lo`` and drives the net
@@ -448,23 +444,23 @@ Open items
      - Figure
      - State
    * - ECO revision at 909 ps
-     - base at 909 ps: -20.6 ps on 44 endpoints at SS, hold met in both modes; after two Vt-swap rounds (54
-       instances), setup +5.1 ps at SS and hold +1.9 ps at FF by the ECO's own timing
-     - Closed: SIGNOFF PASS of ``adrastea_sre_eco`` (setup +5.1 ps, hold +1.9 ps, port skew 31.8 ps at SS),
-       views committed under ``views/adrastea_sre_eco``
+     - run R17: base at 909 ps -27.5 ps on 184 endpoints at SS, hold met in both modes; after two Vt-swap rounds
+       (111 instances), setup +5.1 ps at SS and hold +3.2 ps at FF by the ECO's own timing
+     - SIGNOFF PASS of ``adrastea_sre_eco`` on R17's build with ``--record`` (setup +5.1 ps, hold +3.2 ps, port
+       skew 30.7 ps at SS), views committed under ``views/adrastea_sre_eco``; not yet signed off with the release
+       bars
    * - Release 1.0
      - run R11: ``make signoff`` of f9fce36 from an empty build folder, then ``signoff run --release`` on both
        configurations
      - Closed: SIGNOFF PASS of both with the release bars; no row in ``signoff/pending``
    * - Fix revision at 909 ps
-     - run F1 on R11's database, reproduced by R12, and run F2 with the spare cells, reproduced by R13: setup +5.0
-       ps at SS and hold
-       +2.9 ps at FF by the flow's own timing, 43 instances touched by the fix (0.07%), every own check passes
-     - Open: the sign-off's equiv leaves 19 registers undecided ('tool:' row in ``signoff/pending``, the own check
-       ``fix_equiv`` proves them); not signed off
+     - run R17 on its ECO revision: setup +5.6 ps at SS and hold +3.2 ps at FF by the sign-off, 44 instances
+       touched by the fix (0.06%), every own check passes
+     - Open: the sign-off's equiv leaves 196 registers undecided and reports 8 in the logic of ``IRQ_ENABLE`` as
+       differing ('tool:' row in ``signoff/pending``; the own check ``fix_equiv`` proves all 17,587 points); its
+       frozen check passes alone after its list of removed gates was renewed; not signed off
    * - Spare cells of the fix revision
-     - runs F2 and R13: 54 groups, 702 cells (1.07%), every standard cell within 21.92 um of a group, 0 router
-       markers
+     - run R17: 54 groups, 702 cells (0.92%), every standard cell within 21.97 um of a group, 0 router markers
      - Closed: own check ``spare_cells`` passes; no metal-only change made yet
    * - Release 1.1
      - run R13: one ``make signoff SIGNOFF_FLAGS=--release`` of 8c8a2f1 from a clean clone, empty build folder,

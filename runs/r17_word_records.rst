@@ -131,7 +131,7 @@ unchanged:
      - +5.1 ps
      - +3.2 ps
 
-The rounds touched 112 instances (0.15% of 75,674), SLVT stands at 0.25%, the port registers at -30.7 to +25.9 ps
+The rounds made 112 changes on 111 instances (0.15% of 75,674; one cell was resized in the first round and swapped in the second), SLVT stands at 0.25%, the port registers at -30.7 to +25.9 ps
 from the mean at SS (limit 45.4 ps), and the router left 0 markers.
 
 Base sign-off
@@ -166,12 +166,72 @@ bucket's count; no top-bench case held more than a few reads of one bucket, and 
 bucket's sets on channel 0. The case ``saturated_buckets`` of test ``full`` holds 32 lookups of one word in each
 bucket and then reads a second upset in a patched word of the same set, on both channels. It passes on the design
 and fails on ``tests/cases/bench_bucket_count_stuck.patch`` and ``bench_bucket_count_wraps.patch`` (the second
-upset poisoned on both channels). The sign-off's 16 figures are in ``runs/signoff.csv``.
+upset poisoned on both channels). With both cases, the mutants check in the CI rehearsal of commit b1c8f2e (same
+RTL) caught 29 of 30 and 20 of 20 in control logic; only ``u_apb.start`` survived. The sign-off's 16
+figures are in ``runs/signoff.csv``.
 
-The ECO revision's sign-off (``--record``) was stopped after 80 minutes to leave the cores to the base's. Every
-check that had ended passed: lock, rebuilt, placement, size, design, structure, equiv, crossings, parasitics,
-electrical, slack (its timing at 909 ps), corners, frozen, lvs and grid. Its record rows are still release 1.1's. The fix revision was not
-built on R17 in this run.
+ECO and fix sign-offs
+---------------------
+
+The ECO revision's first sign-off was stopped after 80 minutes to leave the cores to the base's. The second,
+``signoff run signoff/adrastea_sre_eco.toml --record`` on 7 cores beside the fix build and the fix revision's
+sign-off (8,248 s), ended ``SIGNOFF PASS adrastea_sre_eco: 30 passed; not applicable: antenna, levels, faults,
+record``:
+
+.. code-block:: text
+
+   figures: ... power_mw=99.331 period_ns=0.909 setup_slack_ns=0.005076 hold_slack_ns=0.003188 timed_endpoints=61960
+   port_skew/func/SS/core_clk pass 0.030713 ns (at most 0.04545), mc0_req_wdata[161]$_DFFE_PP_/CLK at 0.3989, mean 0.4297
+   drop/VDD pass 1.0027 % (at most 2), 7.02 mV at u_channel0.u_queue.u_store.u_macro (73.732, 78.48)
+   drop/VSS pass 1.1204 % (at most 2), 7.84 mV at macro_clkbuf_4 (76.41, 47.52)
+   mutants: 29 of 30 caught (96.7%), 17 of 20 in control logic (85%)
+
+Its mutants check compiled the bench before the saturated buckets case was added, so the three bucket-count
+survivors stand there as in the base's; the set-mark survivor is caught by the cancel group's new case. Its own
+checks pass: ``eco_touched`` counts 111 changed instances (110 Vt swaps, 1 resize, 0.15% of 75,686 with the macros),
+SLVT 0.25% (188 cells), scan shift and reset checks pass. Its 16 record rows in ``runs/signoff.csv`` are renewed.
+
+The fix revision was built on R17's ECO database (``make fix-src fix-synth fix-final fix-views``, 43 minutes on 8
+threads): the same 8 registers change, 29 cells are added and 15 removed by the patch, and 702 spare cells follow.
+The revision's own timing at 909 ps:
+
+.. code-block:: text
+
+                                          0_start     1_patch    2_spares
+   func SS setup WNS ps                       5.1         5.0         5.6
+   func FF hold WNS ps                        3.2         3.2         3.2
+   shift FF hold WNS ps                       2.2         2.3         2.3
+   cells                                    75674       75688       76390
+
+The fix revision's sign-off (``--record``, 6 cores, about 9,960 s beside the ECO revision's sign-off and the CI
+rehearsal) ended ``SIGNOFF FAIL adrastea_sre_fix (not signed off): 28 passed; failed: frozen; open: equiv``:
+
+.. code-block:: text
+
+   FAIL  frozen  5 of 7 items passed
+         fail placement: 15 changes: _080123_ (removed), _080127_ (removed), _080128_ (removed), ... and 10 more
+         fail listed: 19 frozen.except names that match no change: _72361_, _72365_, _72366_, ... and 14 more
+   OPEN  equiv   5 of 6 items passed
+         fail registers: 10 of 14170 registers' next states differ from the synthesised netlist: ack_rdata[1],
+         ack_rdata[2], ack_rdata[3], irq_core, u_regs.irq_enable[1] and 5 more
+         note: 1 registers of the synthesised netlist have no partner: u_regs.irq_enable[4]
+         note: 1 registers of the final netlist have no partner: u_regs.irq_enable[0]
+   figures: power_mw=99.137 period_ns=0.909 setup_slack_ns=0.005617 hold_slack_ns=0.003182
+
+The configuration's ``frozen.except`` still named the gates that release 1.1's patch removed. R17's patch removes 15
+others, which ``plan.json`` lists as dead; with those names, ``signoff run --only lock,frozen`` passes (7 of 7). The
+whole fix sign-off was not run again. The equiv check now leaves 196 registers undecided, where release 1.1's
+layouts left 19, and reports eight registers as differing, all in the logic of ``IRQ_ENABLE``, whose reset value the
+patch changes while the layout keeps the six registers' old names. The own check ``fix_equiv`` proves all 17,587
+compare points of the final netlist equal to the synthesized patched RTL, and the sign-off's gate-level bench of the
+final netlist passes (22 of 22), so the row in ``signoff/pending`` stays a 'tool:' row, with R17's figures. The
+mutants check passed (28 of 30, 17 of 20 in control logic); its survivors are the three bucket-count mutants, since
+the fix sources were copied before the saturated buckets case was added, ``u_apb.start``, and
+``choice_at_raw[2]`` stuck at 0 in channel 0's read-check, which the base's and ECO revision's runs set aside
+(``sre_readcheck.sv:721``). Every own check of the fix revision passes: ``fix_equiv``, ``fix_touched`` (44
+instances, 0.06%), ``eco_touched`` (857 since the base with the spares, 1.13%), ``spare_cells`` (54 groups, farthest
+cell 21.97 um), scan shift, reset, ``placed_figures`` (SLVT 0.25%) and ``ir_macro_powers`` (0.82% on VDD, 1.11% on
+VSS).
 
 Floorplan check in CI
 ---------------------
