@@ -227,8 +227,11 @@ compare points of the final netlist equal to the synthesized patched RTL, and th
 final netlist passes (22 of 22), so the row in ``signoff/pending`` stays a 'tool:' row, with R17's figures. The
 mutants check passed (28 of 30, 17 of 20 in control logic); its survivors are the three bucket-count mutants, since
 the fix sources were copied before the saturated buckets case was added, ``u_apb.start``, and
-``choice_at_raw[2]`` stuck at 0 in channel 0's read-check, which the base's and ECO revision's runs set aside
-(``sre_readcheck.sv:721``). Every own check of the fix revision passes: ``fix_equiv``, ``fix_touched`` (44
+``choice_at_raw[2]`` stuck at 0 in channel 0's read-check (``sre_readcheck.sv:721``), which the base's and ECO
+revision's runs set aside. That signal only feeds ``need_entry = |choice_at_raw | |new_condition``, which matters
+only for a return without a hit entry, whose level is 0, and there a codeword corrected at its raw syndrome always
+starts a new condition, so the mutant looks equivalent by reading. A copy of the RTL with bit 2 held at 0 in both
+channels passed every test of the top bench (the ten directed groups and random seeds 1 and 2). Every own check of the fix revision passes: ``fix_equiv``, ``fix_touched`` (44
 instances, 0.06%), ``eco_touched`` (857 since the base with the spares, 1.13%), ``spare_cells`` (54 groups, farthest
 cell 21.97 um), scan shift, reset, ``placed_figures`` (SLVT 0.25%) and ``ir_macro_powers`` (0.82% on VDD, 1.11% on
 VSS).
