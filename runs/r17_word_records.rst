@@ -224,7 +224,10 @@ whole fix sign-off was not run again. The equiv check now leaves 196 registers u
 layouts left 19, and reports eight registers as differing, all in the logic of ``IRQ_ENABLE``, whose reset value the
 patch changes while the layout keeps the six registers' old names. The own check ``fix_equiv`` proves all 17,587
 compare points of the final netlist equal to the synthesized patched RTL, and the sign-off's gate-level bench of the
-final netlist passes (22 of 22), so the row in ``signoff/pending`` stays a 'tool:' row, with R17's figures. The
+final netlist passes (22 of 22), so the row in ``signoff/pending`` stays a 'tool:' row, with R17's figures. In a
+scratch copy of the final database with the six ``irq_enable`` registers renamed from ``$_SDFFE_PN1P_`` to the
+synthesized ``$_SDFFE_PN0P_``, ``signoff run --only equiv`` paired every register and left 28 undecided and none
+differing (594 s). The fix revision's layout was not changed. The
 mutants check passed (28 of 30, 17 of 20 in control logic); its survivors are the three bucket-count mutants, since
 the fix sources were copied before the saturated buckets case was added, ``u_apb.start``, and
 ``choice_at_raw[2]`` stuck at 0 in channel 0's read-check (``sre_readcheck.sv:721``), which the base's and ECO
