@@ -457,8 +457,8 @@ Open items
      - run R17 on its ECO revision: setup +5.6 ps at SS and hold +3.2 ps at FF by the sign-off, 44 instances
        touched by the fix (0.06%), every own check passes
      - Open: the sign-off's equiv leaves 196 registers undecided and reports 8 in the logic of ``IRQ_ENABLE`` as
-       differing ('tool:' row in ``signoff/pending``; the own check ``fix_equiv`` proves all 17,587 points); its
-       frozen check passes alone after its list of removed gates was renewed; not signed off
+       differing ('tool:' row in ``signoff/pending``; the own check ``fix_equiv`` proves all 17,587 points);
+       SIGNOFF OPEN with equiv its only open item; not signed off
    * - Spare cells of the fix revision
      - run R17: 54 groups, 702 cells (0.92%), every standard cell within 21.97 um of a group, 0 router markers
      - Closed: own check ``spare_cells`` passes; no metal-only change made yet

@@ -219,8 +219,10 @@ rehearsal) ended ``SIGNOFF FAIL adrastea_sre_fix (not signed off): 28 passed; fa
    figures: power_mw=99.137 period_ns=0.909 setup_slack_ns=0.005617 hold_slack_ns=0.003182
 
 The configuration's ``frozen.except`` still named the gates that release 1.1's patch removed. R17's patch removes 15
-others, which ``plan.json`` lists as dead; with those names, ``signoff run --only lock,frozen`` passes (7 of 7). The
-whole fix sign-off was not run again. The equiv check now leaves 196 registers undecided, where release 1.1's
+others, which ``plan.json`` lists as dead; with those names, ``signoff run --only lock,frozen`` passes (7 of 7).
+The second whole sign-off (``--record``, 10 cores, 8,359 s on an otherwise quiet machine, with the fix sources
+copied again so that its bench holds the saturated buckets case) ended ``SIGNOFF OPEN adrastea_sre_fix (not signed
+off): 29 passed; open: equiv``, with the same figures, the same equiv result, and mutants survivors 4 and 18 only. The equiv check now leaves 196 registers undecided, where release 1.1's
 layouts left 19, and reports eight registers as differing, all in the logic of ``IRQ_ENABLE``, whose reset value the
 patch changes while the layout keeps the six registers' old names. The own check ``fix_equiv`` proves all 17,587
 compare points of the final netlist equal to the synthesized patched RTL, and the sign-off's gate-level bench of the
