@@ -168,8 +168,9 @@ asserted. The path from each reset pin to its synchronizer is bounded by 900 ps,
 
 The cycles that the core reset takes and what the block does in them are given in the interface document
 (Resets). In the sign-off bench of run R17, ``lkN_req_ready`` rose 132 cycles after ``core_rst_n`` was released,
-after the 128-cycle shadow clear. The memory controller must return or drop every read that it has taken before
-the end of the second core reset after the read's issue, as the same section explains.
+after the 128-cycle shadow clear. The memory controller must return every read that it takes, and may drop a read
+only if a core reset has come since the read was issued. A read held across a core reset must be returned or dropped
+before the end of the second core reset after its issue. The same section gives the reasons.
 
 ``scan_en`` and ``test_mode`` must be held at 0 in functional operation, where the constraints set both by case
 analysis. ``scan_en`` is also the test enable of every clock gate. While ``test_mode`` is high, each reset pin
@@ -244,8 +245,9 @@ Cycles count rising edges of ``core_clk``. The interface document gives the beha
      - at least 3 cycles
    * - ``pt_in`` to ``pt_out``
      - 2 cycles
-   * - APB access
-     - 4 to about 8 ``apb_clk`` cycles
+   * - APB access, from the setup phase to the cycle with ``apb_pready`` high
+     - 5 ``apb_clk`` cycles, 6 with no idle cycle after the previous access, up to 8 around a core reset, 12 when
+       set up in the first cycle after ``apb_rst_n`` rises
 
 Scan
 ----

@@ -183,7 +183,7 @@ Memory controller request (per channel, east edge)
      - out
      - 288
      - Four codewords. Codeword ``i`` occupies bits ``72*i+71:72*i``, with its data in the low 64 bits and its check
-       bits in the high 8 bits. Changes only when a write request is presented.
+       bits in the high 8 bits. Changes only when a write request is presented, or during the core reset.
 
 The request fields are stable while ``mcN_req_valid`` is high and ``mcN_req_ready`` is low. The controller must execute
 the requests of one channel to one address in the order in which it takes them. It may return reads in any order.
@@ -242,11 +242,19 @@ APB and interrupt (north edge)
 
 The APB port is an APB3 slave on ``apb_clk`` with ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
 ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready`` and ``apb_pslverr``. ``apb_paddr[1:0]`` are ignored. Every
-register lies in the ``core_clk`` domain, so an access waits in the access phase until the core side has answered. An
-access takes from 4 to about 8 ``apb_clk`` cycles. ``apb_prdata`` is 0 except in the last cycle of a read.
+register lies in the ``core_clk`` domain, so an access waits in the access phase until the core side has answered.
+``apb_prdata`` is 0 except in the last cycle of a read.
+
+The slave takes an access on the rising edge of ``apb_clk`` that samples its setup phase. Counting rising edges after
+that one, it raises ``apb_pready`` on the third edge, and the master samples it on the fourth. An access therefore
+takes 5 ``apb_clk`` cycles, from its setup phase to the cycle in which ``apb_pready`` is high. An access that follows
+the previous one with no idle cycle between them is taken one edge later and takes 6 cycles. With the clocks at the
+frequencies given above, these are the only lengths outside resets. Around a core reset an access takes up to 8
+cycles. An access set up in the first cycle after ``apb_rst_n`` rises waits for the slave (see APB reset) and takes
+12 cycles.
 
 A read of ``LOG_DATA_HI`` advances ``LOG_RD_PTR`` on the fifth rising edge of ``core_clk`` after the rising edge of
-``apb_clk`` that samples ``apb_psel`` of that access, when the access is answered within 4 ``apb_clk`` cycles. A log
+``apb_clk`` that samples ``apb_psel`` of that access, when the access takes 5 ``apb_clk`` cycles. A log
 write on the same edge takes the place that the advance frees, so the log stays full. A log write on a later edge
 into a full log overwrites the oldest entry.
 
@@ -416,7 +424,7 @@ first uncorrectable read are logged. Further reads of the same condition are not
    * - 19:0
      - Word address
    * - 23:20
-     - Mask of the codewords that the event concerns
+     - Mask of the codewords that start a new condition, and of those whose verify read failed
    * - 31:24
      - Raw syndrome of the lowest codeword in the mask (0 for kind 6)
    * - 34:32
@@ -429,15 +437,15 @@ first uncorrectable read are logged. Further reads of the same condition are not
 
 One return gives at most one entry. Its kind is the highest of the kinds above that it shows, in the order 6, 2, 3, 5,
 4, 1, 0. A return whose push into the full repair queue is refused shows kind 4 only if it also starts a new
-condition. A shadow set full event is logged once for each address in a row: a repeat for the address of the last
-such entry is only counted.
+condition. A return that finds its shadow set full is logged once for each address in a row, whatever its kind. A
+repeat for the address of the last such return is counted in ``CNT_SET_DROP`` but not logged.
 
 Registers
 ---------
 
-Registers are 32 bits wide. An unmapped address reads 0 and ignores writes. All registers are reset by the core
-reset, except ``IRQ_ENABLE``, which is also in the core domain and reset by it. Counters are 16 bits, saturate at
-``0xFFFF``, and are cleared by a write of any value.
+Registers are 32 bits wide. An unmapped address reads 0 and ignores writes, and so do the bits that a register does
+not name. All registers are reset by the core reset, except ``IRQ_ENABLE``, which is also in the core domain and
+reset by it. Counters are 16 bits, saturate at ``0xFFFF``, and are cleared by a write of any value.
 
 Global registers
 ~~~~~~~~~~~~~~~~
@@ -464,8 +472,8 @@ Global registers
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - Sticky. Bit ``N``: channel ``N`` lost a log entry. Bit ``2+N``: uncorrectable codeword on channel ``N``.
-       Bit ``4+N``: verify failed on channel ``N``.
+     - Sticky. Bit ``N``: channel ``N`` lost a log entry that the write FIFO could not take (``CNT_LOG_LOST``).
+       Bit ``2+N``: uncorrectable codeword on channel ``N``. Bit ``4+N``: verify failed on channel ``N``.
    * - ``0x00C``
      - ``IRQ_ENABLE``
      - RW
@@ -475,7 +483,8 @@ Global registers
      - ``TIMESTAMP``
      - RO
      - 0
-     - Core cycle counter, bits 31:0, counting from the end of the core reset.
+     - Core cycle counter, bits 31:0. It is 0 in the fourth cycle after ``core_rst_n`` rises, the first cycle
+       after the core reset (see Resets), and counts up by one in every cycle after that.
 
 Channel registers (channel ``N`` at base ``0x100 + 0x100*N``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -492,12 +501,14 @@ Channel registers (channel ``N`` at base ``0x100 + 0x100*N``)
      - ``CTRL``
      - RW
      - ``0x1``
-     - Bit 0: ``REPAIR_EN``. Bit 1: ``SCRUB_EN``.
+     - Bit 0: ``REPAIR_EN``. Bit 1: ``SCRUB_EN``. Clearing ``SCRUB_EN`` withdraws a scrub read that has not been
+       issued.
    * - ``0x04``
      - ``SCRUB_INTERVAL``
      - RW
      - ``0x0100``
-     - Bits 15:0: cycles from one scrub read to the next. 0 and 1 both mean every cycle.
+     - Bits 15:0: cycles from one scrub read to the next. 0 and 1 both mean every cycle. A written interval counts
+       from the last scrub read.
    * - ``0x08``
      - ``SCRUB_ADDR``
      - RW
@@ -561,7 +572,7 @@ Channel registers (channel ``N`` at base ``0x100 + 0x100*N``)
      - ``CNT_CANCELLED``
      - RC
      - 0
-     - Repairs cancelled by a live update.
+     - Live updates that cancel at least one repair not already cancelled, one count for each update.
    * - ``0x38``
      - ``CNT_QUEUE_DROP``
      - RC
@@ -581,12 +592,14 @@ Channel registers (channel ``N`` at base ``0x100 + 0x100*N``)
      - ``CNT_RETURN_DROP``
      - RC
      - 0
-     - Repair or verify returns that no hazard entry was waiting for.
+     - Repair or verify returns that no hazard entry was waiting for. A repair or verify return during the shadow
+       clear is dropped and counted here. One during the core reset is not counted.
    * - ``0x48``
      - ``CNT_LOG_LOST``
      - RC
      - 0
-     - Log entries refused by the full write FIFO.
+     - Log entries that the write FIFO could not take: events that found it full, and queue word check events
+       (kind 6) that arrived while the previous one still waited to enter it.
    * - ``0x4C``
      - ``CNT_LOG_OVERFLOW``
      - RC
@@ -603,7 +616,7 @@ RC means read-only, cleared by a write of any value. The error counters and the 
 every return that the read-check handles: live, scrub, repair and verify. Writing ``LOG_RD_PTR`` leaves the count of
 unread entries unchanged.
 
-When the log holds 256 unread entries, a new entry overwrites the oldest one, ``LOG_RD_PTR`` advances past it, and
+When the log holds 256 unread entries, a new entry overwrites the oldest one, ``LOG_RD_PTR`` advances by one, and
 ``CNT_LOG_OVERFLOW`` counts it.
 
 Resets
@@ -663,18 +676,28 @@ same address, with the reset epoch in ``tag[4]`` equal to the current one. The e
 late return is never taken by an entry allocated after the reset. Any other repair or verify return is dropped and
 counted in ``CNT_RETURN_DROP``.
 
-The epoch is one bit, so it tells apart only the requests of the current reset period and of the one before. The
-memory controller must return or drop every read that it has taken before the end of the second core reset after
-its issue. A repair read held across two resets could otherwise be taken by a new entry of the same index and
+The memory controller must return every read that it takes. It may drop a read only if a core reset has come since
+the read was issued, because a hazard entry waits for its read until the read returns or a core reset. The epoch is
+one bit, so it tells apart only the requests of the current reset period and of the one before. A read that the
+controller holds across a core reset must therefore be returned or dropped before the end of the second core reset
+after its issue. A repair read held across two resets could otherwise be taken by a new entry of the same index and
 address, and its old data written back over a later update.
 
 APB reset
 ~~~~~~~~~
 
-``apb_rst_n`` resets only the APB slave. The core keeps running. An access in flight is abandoned. A register write
-that had already reached the core side completes there, and one that had not is never made. The slave accepts a new
-access no earlier than 4 ``apb_clk`` cycles after ``apb_rst_n`` rises, and only once the core side has dropped its
-answer to the abandoned access. ``irq`` is 0 during the APB reset.
+``apb_rst_n`` resets only the APB slave, and the core keeps running. Here cycles and edges count rising edges of
+``apb_clk`` after the change of ``apb_rst_n``. The reset reaches the slave through a synchronizer of its own, as the
+core reset reaches the core, so the slave is in reset from 2 or 3 cycles after ``apb_rst_n`` falls until 3 cycles
+after it rises, however short the pulse.
+
+An access in flight is abandoned. A register write that had already reached the core side completes there, and one
+that had not is never made. The slave takes no access before the ninth edge after ``apb_rst_n`` rises, nor before the
+core side has dropped its answer to the abandoned access.
+
+``irq`` falls on the third or fourth edge after ``apb_rst_n`` falls, when the reset reaches the slave, and follows
+``IRQ_STATUS`` again from the fifth edge after ``apb_rst_n`` rises. A pulse that falls and rises between two edges
+therefore still holds ``irq`` low for two cycles.
 
 Requests that meet
 ------------------
