@@ -351,7 +351,8 @@ log level is raised to the severity. A return with an error in some codeword and
 repeat.
 
 A return that needs an entry (a patch to store, or a new condition to record) and finds no hit allocates the lowest
-free way. With no free way, nothing is stored, and the event is logged as shadow set full.
+free way. With no free way, nothing is stored, and the return counts as a shadow set full event. Section Error log
+of the interface document gives how such returns are logged.
 
 A few cases follow from these rules and are stated here so that the RTL, the reference model and the testbench
 agree. A return that finds a full set makes no push, because no entry can hold the queued bit. The scrub re-push of a
@@ -361,10 +362,11 @@ lowest codeword in its mask.
 
 Verify returns are decided as above with the queued bit taken as 0 (the repair round is over). In addition, a
 codeword with a pending patch whose verify read is corrected by the patch, or by the patch and a second bit, gets its
-failed bit set, and the event ``verify failed`` is logged. A verify read with no such codeword counts as repaired,
-also when it needs failed patches. In both cases the hazard entry is freed. A codeword that a verify read corrects at
-``r`` stores ``r`` as a pending patch and pushes the word, as on any other return. Unless the word changes in between,
-the verify read of that next round either reads the codeword clean or marks the new patch failed, and the repair ends.
+failed bit set and is added to the event mask, and the event ``verify failed`` is logged. A verify read with no such
+codeword counts as repaired, also when it needs failed patches. In both cases the hazard entry is freed. A codeword
+that a verify read corrects at ``r`` stores ``r`` as a pending patch and pushes the word, as on any other return.
+Unless the word changes in between, the verify read of that next round either reads the codeword clean or marks the
+new patch failed, and the repair ends.
 
 A repair read return stores its corrected 288 bits into its hazard entry. Each corrected codeword is the raw
 codeword with the patch bit and the decoded bit flipped, so its check bits stay those of the stored word, not a fresh
@@ -462,8 +464,10 @@ Error log
 
 The read-check sends at most one event per return to ``sre_errlog``, with the entry already built. Events wait in an
 8-entry FIFO. The log memory is single port. An APB read of the log, requested by ``sre_regs``, gets the port in the
-core cycle after it is asked for, and the FIFO writes in every other cycle. An event that finds the FIFO full is
-counted in ``CNT_LOG_LOST`` and sets the lost bit of ``IRQ_STATUS``.
+core cycle after it is asked for, and the FIFO writes in all other cycles. A queue word check event of the repair
+queue waits in a holding register for a cycle in which the read-check sends no event and the FIFO has room. An event
+that finds the FIFO full, or a queue word check event that arrives while the previous one still waits, is counted in
+``CNT_LOG_LOST`` and sets the lost bit of ``IRQ_STATUS``.
 
 Registers and APB
 -----------------
