@@ -351,8 +351,8 @@ log level is raised to the severity. A return with an error in some codeword and
 repeat.
 
 A return that needs an entry (a patch to store, or a new condition to record) and finds no hit allocates the lowest
-free way. With no free way, nothing is stored, and the return counts as a shadow set full event. Section Error log
-of the interface document gives how such returns are logged.
+free way. With no free way, nothing is stored, and the return counts as a shadow set full event, logged as the
+interface document's Error log section states.
 
 A few cases follow from these rules and are stated here so that the RTL, the reference model and the testbench
 agree. A return that finds a full set makes no push, because no entry can hold the queued bit. The scrub re-push of a
