@@ -100,6 +100,7 @@ module sre_channel #(
   logic [HAZARD_DEPTH-1:0]       hz_read_wait;
   logic [HAZARD_DEPTH-1:0]       hz_verify_wait;
   logic [HAZARD_DEPTH-1:0][19:0] hz_addr;
+  logic [HAZARD_DEPTH-1:0]       hz_updated;
   logic                          hz_fill_valid;
   logic [3:0]                    hz_fill_index;
   logic [287:0]                  hz_fill_data;
@@ -224,6 +225,7 @@ module sre_channel #(
     .hz_read_wait      (hz_read_wait),
     .hz_verify_wait    (hz_verify_wait),
     .hz_addr           (hz_addr),
+    .hz_updated        (hz_updated),
     .hz_fill_valid     (hz_fill_valid),
     .hz_fill_index     (hz_fill_index),
     .hz_fill_data      (hz_fill_data),
@@ -286,6 +288,7 @@ module sre_channel #(
     .hz_read_wait      (hz_read_wait),
     .hz_verify_wait    (hz_verify_wait),
     .hz_addr           (hz_addr),
+    .hz_updated        (hz_updated),
     .hz_fill_valid     (hz_fill_valid),
     .hz_fill_index     (hz_fill_index),
     .hz_fill_data      (hz_fill_data),

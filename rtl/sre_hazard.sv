@@ -29,6 +29,7 @@ module sre_hazard #(
   output logic [HAZARD_DEPTH-1:0]       hz_read_wait,
   output logic [HAZARD_DEPTH-1:0]       hz_verify_wait,
   output logic [HAZARD_DEPTH-1:0][19:0] hz_addr,
+  output logic [HAZARD_DEPTH-1:0]       hz_updated,
   input  logic                          hz_fill_valid,
   input  logic [3:0]                    hz_fill_index,
   input  logic [287:0]                  hz_fill_data,
@@ -48,6 +49,7 @@ module sre_hazard #(
   logic [D-1:0]         verify_due;
   logic [D-1:0]         verify_wait;
   logic [D-1:0]         cancel;
+  logic [D-1:0]         updated;
   logic [D-1:0][19:0]   entry_addr;
   logic [D-1:0][287:0]  entry_data;
 
@@ -66,6 +68,7 @@ module sre_hazard #(
   logic [D-1:0]         verify_due_next;
   logic [D-1:0]         verify_wait_next;
   logic [D-1:0]         cancel_next;
+  logic [D-1:0]         updated_next;
   logic [D-1:0]         write_candidates;
   logic [D-1:0]         free_candidates;
   logic [4:0]           busy_next;
@@ -120,6 +123,10 @@ module sre_hazard #(
   assign verify_wait_next = verify_hit | (verify_wait & ~free_hit);
   assign cancel_next = ~alloc_hit & (cancel | cancel_hit);
 
+  // Note a live update picked after the entry's repair or verify read
+  assign updated_next = ~alloc_hit & ~verify_hit
+                      & (updated | ({D{pick_live_write}} & addr_match & (read_wait | verify_wait)));
+
   // Choose from the next state, so the next pick sees every change of this cycle
   assign write_candidates = data_ready_next & ~cancel_next;
   assign free_candidates = ~(read_wait_next | data_ready_next | verify_due_next | verify_wait_next);
@@ -137,6 +144,7 @@ module sre_hazard #(
       verify_due <= '0;
       verify_wait <= '0;
       cancel <= '0;
+      updated <= '0;
       write_select <= '0;
       verify_select_high <= '0;
       alloc_select <= D'(1);
@@ -151,6 +159,7 @@ module sre_hazard #(
       verify_due <= verify_due_next;
       verify_wait <= verify_wait_next;
       cancel <= cancel_next;
+      updated <= updated_next;
       write_select <= lowest(write_candidates);
       verify_select_high <= verify_lowest[D-1:1];
       alloc_select <= lowest(free_candidates);
@@ -212,5 +221,6 @@ module sre_hazard #(
   assign hz_read_wait = read_wait;
   assign hz_verify_wait = verify_wait;
   assign hz_addr = entry_addr;
+  assign hz_updated = updated;
 
 endmodule

@@ -8,11 +8,30 @@ package sre_pkg;
   localparam int CW_W     = 288;
   localparam int CW_COUNT = 4;
 
-  // controller tag source field, bits 13:12
+  // request sources
   localparam logic [1:0] SRC_LIVE   = 2'b00;
   localparam logic [1:0] SRC_SCRUB  = 2'b01;
   localparam logic [1:0] SRC_REPAIR = 2'b10;
   localparam logic [1:0] SRC_VERIFY = 2'b11;
+
+  // Source of a controller tag
+  // Bit 13 is 0 for a live request, whose reset epoch is bit 12. The block's
+  // own requests have 10 for a repair, 10 with bit 11 set for a scrub and 11
+  // for a verify, with the reset epoch in bit 4.
+  function automatic logic [1:0] tag_source(input logic [13:0] tag);
+    if (!tag[13]) begin
+      return SRC_LIVE;
+    end else if (tag[12]) begin
+      return SRC_VERIFY;
+    end else if (tag[11]) begin
+      return SRC_SCRUB;
+    end
+    return SRC_REPAIR;
+  endfunction
+
+  function automatic logic tag_epoch(input logic [13:0] tag);
+    return tag[13] ? tag[4] : tag[12];
+  endfunction
 
   // H-matrix column of codeword bit pos (0 to 63 data, 64 to 71 check).
   // Data columns are the 56 weight-3 bytes in ascending order, then the

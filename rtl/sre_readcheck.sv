@@ -28,6 +28,7 @@ module sre_readcheck
   input  logic [HAZARD_DEPTH-1:0]      hz_read_wait,
   input  logic [HAZARD_DEPTH-1:0]      hz_verify_wait,
   input  logic [HAZARD_DEPTH-1:0][19:0] hz_addr,
+  input  logic [HAZARD_DEPTH-1:0]      hz_updated,
   output logic                         hz_fill_valid,
   output logic [3:0]                   hz_fill_index,
   output logic [287:0]                 hz_fill_data,
@@ -157,21 +158,28 @@ module sre_readcheck
   logic         c0_valid;
   logic         c0_arrived;
   logic         c0_clear_drop;
+  logic         c0_settle;
   logic [19:0]  c0_addr;
   logic [13:0]  c0_tag;
   logic [287:0] c0_data;
   logic         c0_clk;
+  logic         c0_addr_clk;
+  logic         settle_go;
+  logic [19:0]  settle_addr;
 
   // Drop returns while the shadow is not ready
+  // A cycle without a return carries a settle of a closed record instead.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       c0_valid <= 1'b0;
       c0_arrived <= 1'b0;
       c0_clear_drop <= 1'b0;
+      c0_settle <= 1'b0;
     end else begin
-      c0_valid <= mc_rd_valid & ready;
+      c0_valid <= (mc_rd_valid & ready) | settle_go;
       c0_arrived <= mc_rd_valid;
-      c0_clear_drop <= mc_rd_valid & ~ready & mc_rd_tag[13];
+      c0_clear_drop <= mc_rd_valid & ~ready & mc_rd_tag[13] & (mc_rd_tag[12] | ~mc_rd_tag[11]);
+      c0_settle <= settle_go;
     end
   end
 
@@ -183,9 +191,19 @@ module sre_readcheck
   );
 
   always_ff @(posedge c0_clk) begin
-    c0_addr <= mc_rd_addr;
     c0_tag <= mc_rd_tag;
     c0_data <= mc_rd_data;
+  end
+
+  sre_clock_gate u_c0_addr_gate (
+    .clk         (clk),
+    .enable      (mc_rd_valid | settle_go),
+    .test_enable (scan_en),
+    .gated_clk   (c0_addr_clk)
+  );
+
+  always_ff @(posedge c0_addr_clk) begin
+    c0_addr <= mc_rd_valid ? mc_rd_addr : settle_addr;
   end
 
   // -------------------------------------------------------------------------
@@ -197,6 +215,9 @@ module sre_readcheck
   logic [CODEWORDS-1:0]      raw_column;
   logic [HAZARD_DEPTH-1:0]   hazard_waiting;
   logic                      hazard_match;
+  logic                      hazard_fresh;
+  logic                      c0_hazard;
+  logic                      c0_current;
   logic                      c0_taken;
 
   always_comb begin
@@ -208,18 +229,24 @@ module sre_readcheck
   end
 
   // Match a repair or verify return with the entry that waits for it
+  // A read with no live update of its word picked after it holds the word's
+  // current data.
+  assign c0_hazard = c0_tag[13] & (c0_tag[12] | ~c0_tag[11]);
   assign hazard_waiting = c0_tag[12] ? hz_verify_wait : hz_read_wait;
 
   always_comb begin
     hazard_match = 1'b0;
+    hazard_fresh = 1'b0;
     for (int index = 0; index < HAZARD_DEPTH; index++) begin
       if (c0_tag[3:0] == 4'(index) && hazard_waiting[index] && hz_addr[index] == c0_addr) begin
         hazard_match = 1'b1;
+        hazard_fresh = ~hz_updated[index];
       end
     end
   end
 
-  assign c0_taken = ~c0_tag[13] | (hazard_match & (c0_tag[4] == epoch));
+  assign c0_taken = c0_settle | ~c0_hazard | (hazard_match & (c0_tag[4] == epoch));
+  assign c0_current = ~c0_settle & c0_hazard & hazard_fresh;
 
   // -------------------------------------------------------------------------
   // Reads outstanding at the controller
@@ -232,22 +259,23 @@ module sre_readcheck
   logic [4:0]              c0_count;
   logic [6:0]              c0_set;
   logic [6:0]              take_set;
-  logic                    c0_uncounted;
+  logic                    c0_early;
   logic                    return_counted;
   logic                    drain;
 
   // Count the reads of each bucket of four sets (addr[4:0]) from the cycle
   // after their take to their return
-  // A return that finds its bucket at zero was taken before the core reset.
-  // A count that reaches 31 stays there until the reset, so that it never
-  // undercounts, and the bucket's records then stay open.
+  // A return whose tag holds the other reset epoch was taken before the core
+  // reset and is not counted. A count that reaches 31 stays there until the
+  // reset, so that it never undercounts, and the bucket's records then stay
+  // open.
   assign c0_set = c0_addr[6:0];
   assign take_set = take_addr[6:0];
   assign take_bucket_select = BUCKETS'(1) << take_addr[4:0];
   assign c0_bucket_select = BUCKETS'(1) << c0_addr[4:0];
   assign c0_count = outstanding[c0_addr[4:0]];
-  assign c0_uncounted = c0_count == 5'd0;
-  assign return_counted = c0_arrived & ~c0_uncounted & (c0_count != COUNT_FULL);
+  assign c0_early = c0_arrived & (tag_epoch(c0_tag) != epoch);
+  assign return_counted = c0_arrived & ~c0_early & (c0_count != 5'd0) & (c0_count != COUNT_FULL);
 
   always_comb begin
     for (int bucket = 0; bucket < BUCKETS; bucket++) begin
@@ -300,7 +328,9 @@ module sre_readcheck
   logic [2:0]               new_end_index;
   logic                     pending_end;
   logic                     mark_clear;
-  logic                     return_mark;
+  logic [RECORDS-1:0]       settle_ready;
+  logic [RECORDS-1:0]       settle_pick;
+  logic                     settle_busy;
   logic                     c1_valid;
   logic [19:0]              c1_addr;
   logic                     c2_valid;
@@ -394,17 +424,40 @@ module sre_readcheck
     end
   end
 
+  // Settle closed records
+  // A closed record waits only for its word's stale patches to be cleared. In
+  // a cycle without a return, the word is passed down the pipeline as a clean
+  // read that answers nothing and keeps the logged conditions, which clears
+  // the patches and ends the record. One settle is in the pipeline at a time.
+  assign settle_ready = record_valid & ~record_open;
+
+  always_comb begin
+    settle_pick = '0;
+    for (int index = RECORDS - 1; index >= 0; index--) begin
+      if (settle_ready[index]) begin
+        settle_pick = RECORDS'(1) << index;
+      end
+    end
+  end
+
+  always_comb begin
+    settle_addr = '0;
+    for (int index = 0; index < RECORDS; index++) begin
+      settle_addr = settle_addr | ({20{settle_pick[index]}} & record_addr[index]);
+    end
+  end
+
+  assign settle_go = ~mc_rd_valid & ready & |settle_ready & ~settle_busy;
+
   // Mark sets
-  // A return that the block did not count marks its set closed, since its
-  // data may be older than any update since the reset. A mark is open while
-  // its bucket has a read outstanding from before the mark.
+  // A mark is open while its bucket has a read outstanding from before the
+  // mark.
   assign take_set_select = SETS'(1) << take_set;
   assign c2_set_select = SETS'(1) << c2_addr[6:0];
   assign c3_set_select = SETS'(1) << c3_pending_set;
 
   assign set_marked_next = (set_marked & ~({SETS{mark_clear}} & c2_set_select))
-                         | ({SETS{take_mark}} & take_set_select)
-                         | ({SETS{return_mark}} & c2_set_select);
+                         | ({SETS{take_mark}} & take_set_select);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -476,7 +529,9 @@ module sre_readcheck
   logic [2:0]                c1_record_index;
   logic                      c1_marked;
   logic                      c1_mark_open;
-  logic                      c1_uncounted;
+  logic                      c1_early;
+  logic                      c1_settle;
+  logic                      c1_current;
   logic                      c1_older;
   logic                      c1_older_known;
   logic                      c1_renewed;
@@ -485,9 +540,11 @@ module sre_readcheck
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       c1_valid <= 1'b0;
+      c1_settle <= 1'b0;
       ev_return_drop <= 1'b0;
     end else begin
       c1_valid <= c0_valid & c0_taken;
+      c1_settle <= c0_settle;
       ev_return_drop <= (c0_valid & ~c0_taken) | c0_clear_drop;
     end
   end
@@ -503,16 +560,16 @@ module sre_readcheck
     c1_addr <= c0_addr;
     c1_tag <= c0_tag;
     c1_data <= c0_data;
-    c1_raw_syndrome <= raw_syndrome;
-    c1_raw_zero <= raw_zero;
-    c1_raw_column <= raw_column;
+    c1_raw_syndrome <= raw_syndrome & ~{(8 * CODEWORDS){c0_settle}};
+    c1_raw_zero <= raw_zero | {CODEWORDS{c0_settle}};
+    c1_raw_column <= raw_column & ~{CODEWORDS{c0_settle}};
     c1_record_hit <= c0_record_hit & ~record_end[c0_record_index];
     c1_record_open <= c0_record_open;
     c1_record_index <= c0_record_index;
-    c1_marked <= (set_marked[c0_set] | (return_mark & (c2_addr[6:0] == c0_set)))
-               & ~(mark_clear & (c2_addr[6:0] == c0_set));
+    c1_marked <= set_marked[c0_set] & ~(mark_clear & (c2_addr[6:0] == c0_set));
     c1_mark_open <= bucket_mark_open[c0_addr[4:0]];
-    c1_uncounted <= c0_uncounted;
+    c1_early <= c0_early;
+    c1_current <= c0_current;
     c1_older <= c0_older;
     c1_older_known <= c0_older_known;
     c1_renewed <= c0_renewed;
@@ -589,9 +646,11 @@ module sre_readcheck
   logic                      c2_record_hit;
   logic [2:0]                c2_record_index;
   logic                      c2_marked;
-  logic                      c2_uncounted;
+  logic                      c2_early;
+  logic                      c2_settle;
   logic                      c2_maybe_older;
   logic                      c2_newer;
+  logic                      c2_ends;
   logic                      c2_renewed;
   logic [WAYS-1:0]           c2_way_pending;
   logic                      c2_clk;
@@ -603,32 +662,39 @@ module sre_readcheck
   logic                      c1_older_fresh;
   logic                      c1_maybe_older;
   logic                      c1_newer;
+  logic                      c1_current_next;
+  logic                      c1_open_kept;
 
   // Place the return against the updates of its word
   // A read older than an update of a word that had no record holds the data
   // that the word's patches were taken from. A read that may be older, or is
   // older than a second update, is decided without its pending patches and
   // settles nothing. A read newer than every update finds the patches stale
-  // and settles the word. The class is registered, so that the decision of
-  // cycle 3 starts from it.
+  // and settles the word. A repair or verify read with no update picked after
+  // it is newer as well, but leaves an open record or mark open. The class is
+  // registered, so that the decision of cycle 3 starts from it.
   assign c1_take_older = take_update & (take_addr == c1_addr);
   assign c1_older_next = c1_older | c1_take_older;
   assign c1_older_known_next = c1_older_known | (c1_take_older & ~take_fresh);
   assign c1_record_hit_next = c1_record_hit & ~record_end[c1_record_index];
-  assign c1_marked_next = (c1_marked | (return_mark & (c2_addr[6:0] == c1_addr[6:0])))
-                        & ~(mark_clear & (c2_addr[6:0] == c1_addr[6:0]));
+  assign c1_marked_next = c1_marked & ~(mark_clear & (c2_addr[6:0] == c1_addr[6:0]));
+  assign c1_current_next = c1_current & ~c1_older_next;
   assign c1_older_fresh = c1_older_next & ~c1_older_known_next & ~c1_record_hit_next & ~c1_marked_next
-                        & ~c1_uncounted;
-  assign c1_maybe_older = ~c1_older_fresh
-                        & (c1_older_next | c1_uncounted | (c1_record_hit_next & c1_record_open)
+                        & ~c1_early;
+  assign c1_maybe_older = ~c1_older_fresh & ~c1_current_next
+                        & (c1_older_next | c1_early | (c1_record_hit_next & c1_record_open)
                            | (c1_marked_next & c1_mark_open));
   assign c1_newer = ~c1_older_fresh & ~c1_maybe_older & (c1_record_hit_next | c1_marked_next);
+  assign c1_open_kept = c1_current_next
+                      & ((c1_record_hit_next & c1_record_open) | (c1_marked_next & c1_mark_open));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       c2_valid <= 1'b0;
+      c2_settle <= 1'b0;
     end else begin
       c2_valid <= c1_valid;
+      c2_settle <= c1_settle;
     end
   end
 
@@ -667,12 +733,16 @@ module sre_readcheck
     c2_record_hit <= c1_record_hit_next;
     c2_record_index <= c1_record_index;
     c2_marked <= c1_marked_next;
-    c2_uncounted <= c1_uncounted;
+    c2_early <= c1_early;
     c2_maybe_older <= c1_maybe_older;
     c2_newer <= c1_newer;
+    c2_ends <= c1_newer & ~c1_open_kept;
     c2_renewed <= c1_renewed | (take_mark & (take_set == c1_addr[6:0]));
     c2_way_pending <= sh_way_pending;
   end
+
+  // Keep one settle in the pipeline
+  assign settle_busy = c0_settle | c1_settle | c2_settle;
 
   // -------------------------------------------------------------------------
   // Cycle 3: corrupt entry and stale patches
@@ -758,6 +828,7 @@ module sre_readcheck
   logic                      source_scrub;
   logic                      source_repair;
   logic                      source_verify;
+  logic                      store;
   logic                      queued_now;
   logic [CODEWORDS-1:0]      verify_fail;
   logic [CODEWORDS-1:0]      keep_patch;
@@ -783,10 +854,17 @@ module sre_readcheck
   logic                      new_valid;
   logic                      entry_changed;
 
-  assign source_live = c2_tag[13:12] == SRC_LIVE;
-  assign source_scrub = c2_tag[13:12] == SRC_SCRUB;
-  assign source_repair = c2_tag[13:12] == SRC_REPAIR;
-  assign source_verify = c2_tag[13:12] == SRC_VERIFY;
+  // Decide a settle as a clean read of no source
+  assign source_live = ~c2_settle & (tag_source(c2_tag) == SRC_LIVE);
+  assign source_scrub = ~c2_settle & (tag_source(c2_tag) == SRC_SCRUB);
+  assign source_repair = ~c2_settle & (tag_source(c2_tag) == SRC_REPAIR);
+  assign source_verify = ~c2_settle & (tag_source(c2_tag) == SRC_VERIFY);
+
+  // Store only what a counted return or an effective settle decides
+  // A read taken before the core reset may hold data older than any update
+  // since, and a settle whose record has ended or been renewed on its way
+  // must not clear patches that are no longer stale.
+  assign store = ~c2_early & ~(c2_settle & ~(c2_ends & c2_record_hit));
 
   // Take the queued bit as 0 on a verify return
   assign queued_now = old_queued & ~source_verify;
@@ -809,7 +887,9 @@ module sre_readcheck
         new_patch[cw] = 8'd0;
       end
       new_condition[cw] = (severity_two[cw] & ~old_level[cw][1]) | (severity_one[cw] & (old_level[cw] == 2'd0));
-      if (c2_clean[cw]) begin
+      if (c2_settle) begin
+        new_level[cw] = old_level[cw];
+      end else if (c2_clean[cw]) begin
         new_level[cw] = 2'd0;
       end else if (severity_two[cw]) begin
         new_level[cw] = 2'd2;
@@ -826,14 +906,14 @@ module sre_readcheck
   assign any_corrected = |(by_patch | at_raw | second);
 
   // Allocate the way chosen by the shadow for a patch or a new condition
-  assign need_entry = |choice_at_raw | |new_condition;
+  assign need_entry = store & (|choice_at_raw | |new_condition);
   assign allocate = ~c2_hit & need_entry & c2_free;
   assign set_full = ~c2_hit & need_entry & c2_full;
   assign entry_kept = c2_hit | allocate;
 
   // Push unless queued, or again if a scrub finds it queued in another pass
   assign repush = source_scrub & old_queued & (old_pass != c2_tag[0]);
-  assign push = entry_kept & ((|want_push & ~queued_now) | repush);
+  assign push = store & entry_kept & ((|want_push & ~queued_now) | repush);
   assign queue_room = q_push_valid ? (q_count < 7'd63) : (q_count < 7'd64);
   assign push_accept = push & queue_room;
   assign push_refuse = push & ~queue_room;
@@ -843,7 +923,7 @@ module sre_readcheck
   // queued in its old pass and the next pass tries again.
   assign new_queued = push_accept | queued_now;
   assign new_pass = push_accept ? scrub_pass : old_pass;
-  assign new_valid = any_error | |new_patch_nonzero | new_queued;
+  assign new_valid = any_error | |new_patch_nonzero | new_queued | (c2_settle & |old_level);
   assign entry_changed = ~new_valid
                        | (new_queued != old_queued)
                        | (new_pass != old_pass)
@@ -856,8 +936,8 @@ module sre_readcheck
   // and the older writes give it, so the compare stays off the forward path.
   // A word found in two ways keeps no entry and clears one of them, the
   // matching way with a parity error if there is one.
-  assign sh_update_forward = c2_valid & (entry_kept | c2_multi_hit);
-  assign sh_update_write = c2_valid & (allocate | (c2_hit & entry_changed) | c2_multi_hit);
+  assign sh_update_forward = c2_valid & store & (entry_kept | c2_multi_hit);
+  assign sh_update_write = c2_valid & store & (allocate | (c2_hit & entry_changed) | c2_multi_hit);
   assign sh_update_way = c2_way;
   assign sh_update_addr = c2_addr;
   assign sh_update_valid = new_valid & ~c2_multi_hit;
@@ -882,10 +962,9 @@ module sre_readcheck
   // they see this return's entry.
   assign own_way = {WAYS{c2_hit}} & (WAYS'(1) << c2_way);
   assign others_pending = |(c2_way_pending & ~own_way);
-  assign new_end = c2_valid & c2_newer & c2_record_hit;
+  assign new_end = c2_valid & c2_ends & c2_record_hit;
   assign new_end_index = c2_record_index;
-  assign mark_clear = c2_valid & c2_newer & c2_marked & ~c2_renewed & ~others_pending;
-  assign return_mark = c2_valid & c2_uncounted;
+  assign mark_clear = c2_valid & c2_ends & c2_marked & ~c2_renewed & ~others_pending;
 
   // Pass on whether the set holds a pending patch after this return
   assign own_pending = entry_kept & ~c2_multi_hit & |(new_patch_nonzero & ~new_failed);
@@ -894,7 +973,7 @@ module sre_readcheck
     if (!rst_n) begin
       c3_pending_valid <= 1'b0;
     end else begin
-      c3_pending_valid <= c2_valid;
+      c3_pending_valid <= c2_valid & store;
     end
   end
 
@@ -1000,7 +1079,7 @@ module sre_readcheck
       hz_fill_valid <= c2_valid & source_repair;
       hz_free_valid <= c2_valid & source_verify;
       q_push_valid <= c2_valid & push_accept;
-      log_valid <= c2_valid & |event_mask;
+      log_valid <= c2_valid & ~c2_settle & |event_mask;
       ev_corrected <= c2_valid & any_corrected;
       ev_uncorrectable <= c2_valid & |uncorrectable;
       ev_repeat <= c2_valid & any_error & ~|new_condition;
@@ -1008,7 +1087,7 @@ module sre_readcheck
       ev_failed <= c2_valid & source_verify & |verify_fail;
       ev_queue_drop <= c2_valid & push_refuse;
       ev_set_drop <= c2_valid & set_full;
-      ev_parity <= c2_valid & c2_parity_error;
+      ev_parity <= c2_valid & ~c2_settle & c2_parity_error;
     end
   end
 

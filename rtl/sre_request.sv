@@ -238,11 +238,11 @@ module sre_request (
   end
 
   always_comb begin
-    pick_tag = ({14{select_live}} & {SRC_LIVE, encode_tag})
-             | ({14{select_write}} & {SRC_REPAIR, 7'd0, epoch, hz_write_index})
-             | ({14{select_read}} & {SRC_REPAIR, 7'd0, epoch, hz_alloc_index})
-             | ({14{select_verify}} & {SRC_VERIFY, 7'd0, epoch, hz_verify_index})
-             | ({14{select_scrub}} & {SRC_SCRUB, 11'd0, scrub_pass});
+    pick_tag = ({14{select_live}} & {1'b0, epoch, encode_tag})
+             | ({14{select_write}} & {2'b10, 7'd0, epoch, hz_write_index})
+             | ({14{select_read}} & {2'b10, 7'd0, epoch, hz_alloc_index})
+             | ({14{select_verify}} & {2'b11, 7'd0, epoch, hz_verify_index})
+             | ({14{select_scrub}} & {3'b101, 6'd0, epoch, 3'd0, scrub_pass});
   end
 
   // Advance the output register
@@ -312,7 +312,7 @@ module sre_request (
       take_update <= 1'b0;
     end else begin
       take_read <= out_valid & mc_req_ready & !out_write;
-      take_update <= out_valid & mc_req_ready & out_write & (out_tag[13:12] == SRC_LIVE);
+      take_update <= out_valid & mc_req_ready & out_write & ~out_tag[13];
     end
   end
 

@@ -562,7 +562,7 @@ module adrastea_sre_tb;
     item.truth = word_truth;
     item.due = cyc + 1 + $urandom_range(latency_max[c], latency_min[c]);
     item.release_at = -1;
-    item.held = hold_sources[c][tag[13:12]];
+    item.held = hold_sources[c][source_of(tag)];
     pending[c].push_back(item);
   endfunction
 
@@ -570,6 +570,7 @@ module adrastea_sre_tb;
     taken_t item;
     bit any_entry;
     bit fresh_entry;
+    note_epoch(c, tag[12]);
     if (taken[c].size() == 0) begin
       fail($sformatf("ch%0d: live %s of %05h at the controller was never taken from the lookup port",
                      c, write ? "write" : "read", addr));
@@ -619,7 +620,8 @@ module adrastea_sre_tb;
   function automatic void scrub_request(int c, bit write, logic [19:0] addr, logic [13:0] tag);
     internal_count[c][1]++;
     if (write) fail($sformatf("ch%0d: scrub write to %05h", c, addr));
-    if (tag[11:1] != 0) fail($sformatf("ch%0d: scrub tag %04h has bits 11:1 set", c, tag));
+    if ((tag[10:5] != 0) || (tag[3:1] != 0)) fail($sformatf("ch%0d: scrub tag %04h has bits 10:5 or 3:1 set", c, tag));
+    note_epoch(c, tag[4]);
     if (!scrub_enabled[c] && (ready_mode[c] == 0) && (cyc > scrub_stop_cycle[c] + 8)) begin
       fail($sformatf("ch%0d: scrub read of %05h while SCRUB_EN is clear", c, addr));
     end
@@ -753,9 +755,9 @@ module adrastea_sre_tb;
 
   function automatic void controller_request(int c, bit write, logic [19:0] addr, logic [13:0] tag, logic [287:0] wdata);
     ensure_word(c, addr);
-    if (trace) note($sformatf("ch%0d request %s %s %05h tag %04h", c, source_name(tag[13:12]), write ? "write" : "read",
+    if (trace) note($sformatf("ch%0d request %s %s %05h tag %04h", c, source_name(source_of(tag)), write ? "write" : "read",
                               addr, tag));
-    case (tag[13:12])
+    case (source_of(tag))
       SRC_LIVE:   live_request(c, write, addr, tag, wdata);
       SRC_SCRUB:  scrub_request(c, write, addr, tag);
       SRC_REPAIR: repair_request(c, write, addr, tag, wdata);
@@ -789,7 +791,7 @@ module adrastea_sre_tb;
     returned_t entry;
     int index;
     bit epoch;
-    if (trace) note($sformatf("ch%0d return %s %05h tag %04h in cycle %0d", c, source_name(item.tag[13:12]), item.addr,
+    if (trace) note($sformatf("ch%0d return %s %05h tag %04h in cycle %0d", c, source_name(source_of(item.tag)), item.addr,
                               item.tag, cyc + 1));
     entry.cycle = cyc + 1;
     entry.addr = item.addr;
@@ -799,7 +801,7 @@ module adrastea_sre_tb;
     entry.internal_drop = 1'b0;
     index = item.tag[3:0];
     epoch = item.tag[4];
-    if (item.tag[13:12] == SRC_REPAIR) begin
+    if (source_of(item.tag) == SRC_REPAIR) begin
       if (entries[c][epoch][index].active && !entries[c][epoch][index].stale &&
           !entries[c][epoch][index].read_returned && (entries[c][epoch][index].addr == item.addr)) begin
         entries[c][epoch][index].read_returned = 1'b1;
@@ -807,7 +809,7 @@ module adrastea_sre_tb;
       end else begin
         entry.internal_drop = 1'b1;
       end
-    end else if (item.tag[13:12] == SRC_VERIFY) begin
+    end else if (source_of(item.tag) == SRC_VERIFY) begin
       if (entries[c][epoch][index].active && !entries[c][epoch][index].stale &&
           entries[c][epoch][index].verify_issued && (entries[c][epoch][index].addr == item.addr)) begin
         entries[c][epoch][index].active = 1'b0;
@@ -938,7 +940,7 @@ module adrastea_sre_tb;
     tally[c].corrected_min += any_single;
     tally[c].corrected_max += (any_single || any_multiple);
     tally[c].uncorrectable_max += any_multiple;
-    if (entry.tag[13:12] == SRC_VERIFY) begin
+    if (source_of(entry.tag) == SRC_VERIFY) begin
       tally[c].verify_total++;
       if (!any_single && !any_multiple) tally[c].verify_clean++;
     end
@@ -1025,7 +1027,7 @@ module adrastea_sre_tb;
         transfer = 1'b1;
         controller_request(c, mc_req_write[c], mc_req_addr[c], mc_req_tag[c], mc_req_wdata[c]);
       end
-      if (mc_req_valid[c] && (mc_req_tag[c][13:12] != SRC_SCRUB)) idle_count[c] = 0;
+      if (mc_req_valid[c] && (source_of(mc_req_tag[c]) != SRC_SCRUB)) idle_count[c] = 0;
       else idle_count[c]++;
       last_valid[c] = mc_req_valid[c];
       last_transfer[c] = transfer;
@@ -1036,7 +1038,7 @@ module adrastea_sre_tb;
     if ((returned[c].size() > 0) && (returned[c][0].cycle + 5 == cyc)) begin
       entry = returned[c].pop_front();
       kind = classify_return(c, entry.cycle);
-      if (entry.tag[13:12] == SRC_LIVE) begin
+      if (source_of(entry.tag) == SRC_LIVE) begin
         if (lk_rsp_valid[c]) begin
           if (kind == RETURN_DROPPED) begin
             fail($sformatf("ch%0d: response to a return in cycle %0d, during the core reset or shadow clear",
@@ -1054,7 +1056,7 @@ module adrastea_sre_tb;
         end
       end else begin
         if (lk_rsp_valid[c]) begin
-          fail($sformatf("ch%0d: response to a %s return in cycle %0d", c, source_name(entry.tag[13:12]), entry.cycle));
+          fail($sformatf("ch%0d: response to a %s return in cycle %0d", c, source_name(source_of(entry.tag)), entry.cycle));
         end
         if (kind == RETURN_MANDATORY) tally_internal(c, entry);
         else if (kind == RETURN_OPTIONAL) begin
@@ -1104,7 +1106,7 @@ module adrastea_sre_tb;
       mc_rd_tag[c] <= pending[c][pick].tag;
       mc_rd_data[c] <= pending[c][pick].raw;
       note_return(c, pending[c][pick]);
-      if (pending[c][pick].tag[13:12] != SRC_SCRUB) idle_count[c] = 0;
+      if (source_of(pending[c][pick].tag) != SRC_SCRUB) idle_count[c] = 0;
       pending[c].delete(pick);
       if (measuring) window_returns[c]++;
     end else begin
@@ -1199,12 +1201,12 @@ module adrastea_sre_tb;
 
     // fixed latency of five cycles, both ways
     response_latency: assert property (@(posedge core_clk) disable iff (!checks_on[channel] || core_quiet)
-        $past(mc_rd_valid[channel] && (mc_rd_tag[channel][13:12] == SRC_LIVE), 5) |->
+        $past(mc_rd_valid[channel] && (source_of(mc_rd_tag[channel]) == SRC_LIVE), 5) |->
           lk_rsp_valid[channel] && (lk_rsp_tag[channel] == $past(mc_rd_tag[channel][11:0], 5)))
       else fail($sformatf("ch%0d: live return not answered exactly 5 cycles later", channel));
 
     response_source: assert property (@(posedge core_clk) disable iff (!checks_on[channel] || core_quiet)
-        lk_rsp_valid[channel] |-> $past(mc_rd_valid[channel] && (mc_rd_tag[channel][13:12] == SRC_LIVE), 5))
+        lk_rsp_valid[channel] |-> $past(mc_rd_valid[channel] && (source_of(mc_rd_tag[channel]) == SRC_LIVE), 5))
       else fail($sformatf("ch%0d: response without a live return 5 cycles before", channel));
   end
 

@@ -6,7 +6,7 @@
 
   function automatic int find_pending(int c, logic [1:0] source, logic [19:0] addr, bit held_only);
     foreach (pending[c][index]) begin
-      if ((pending[c][index].tag[13:12] == source) && (pending[c][index].addr == addr) &&
+      if ((source_of(pending[c][index].tag) == source) && (pending[c][index].addr == addr) &&
           (!held_only || pending[c][index].held)) return index;
     end
     return -1;
@@ -26,7 +26,7 @@
   // held repair read of one word in one reset epoch
   function automatic int find_epoch_read(int c, logic [19:0] addr, bit epoch);
     foreach (pending[c][index]) begin
-      if ((pending[c][index].tag[13:12] == SRC_REPAIR) && (pending[c][index].addr == addr) &&
+      if ((source_of(pending[c][index].tag) == SRC_REPAIR) && (pending[c][index].addr == addr) &&
           pending[c][index].held && (pending[c][index].tag[4] == epoch)) return index;
     end
     return -1;
@@ -66,7 +66,7 @@
   function automatic int pending_count(int c, logic [1:0] source, logic [19:0] addr);
     int count = 0;
     foreach (pending[c][index]) begin
-      if ((pending[c][index].tag[13:12] == source) && (pending[c][index].addr == addr) && pending[c][index].held) count++;
+      if ((source_of(pending[c][index].tag) == source) && (pending[c][index].addr == addr) && pending[c][index].held) count++;
     end
     return count;
   endfunction
@@ -79,7 +79,7 @@
 
   function automatic void release_held(int c, logic [1:0] source);
     foreach (pending[c][index]) begin
-      if (pending[c][index].held && (pending[c][index].tag[13:12] == source)) begin
+      if (pending[c][index].held && (source_of(pending[c][index].tag) == source)) begin
         pending[c][index].held = 1'b0;
         pending[c][index].due = cyc + 1;
       end
@@ -2150,10 +2150,10 @@
     // return arrives in the first cycle after the clear
     wait_cycles(20);
     held_live = 0;
-    foreach (pending[0][slot]) if (pending[0][slot].held && (pending[0][slot].tag[13:12] == SRC_LIVE)) held_live++;
+    foreach (pending[0][slot]) if (pending[0][slot].held && (source_of(pending[0][slot].tag) == SRC_LIVE)) held_live++;
     released = 0;
     foreach (pending[0][slot]) begin
-      if (pending[0][slot].held && (pending[0][slot].tag[13:12] == SRC_LIVE)) begin
+      if (pending[0][slot].held && (source_of(pending[0][slot].tag) == SRC_LIVE)) begin
         if (released < held_live / 2) begin
           release_at(0, slot, cyc + 2 + released);
           released++;
@@ -2203,7 +2203,7 @@
     end
     for (int word = 0; word < 4; word++) begin
       foreach (pending[0][slot]) begin
-        if (pending[0][slot].held && (pending[0][slot].tag[13:12] == SRC_REPAIR) &&
+        if (pending[0][slot].held && (source_of(pending[0][slot].tag) == SRC_REPAIR) &&
             (pending[0][slot].addr == words[word]) && (pending[0][slot].tag[4] == old_epoch)) begin
           release_at(0, slot, cyc + 2 + word);
           break;

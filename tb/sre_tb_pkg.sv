@@ -123,6 +123,14 @@ package sre_tb_pkg;
     return $countones(raw[72*index +: 72] ^ truth[72*index +: 72]);
   endfunction
 
+  // Source of a controller tag: bit 13 clear for live, else 10 repair, 10 with bit 11 set scrub, 11 verify
+  function automatic logic [1:0] source_of(input logic [13:0] tag);
+    if (!tag[13]) return SRC_LIVE;
+    if (tag[12]) return SRC_VERIFY;
+    if (tag[11]) return SRC_SCRUB;
+    return SRC_REPAIR;
+  endfunction
+
   function automatic string source_name(input logic [1:0] source);
     case (source)
       SRC_LIVE:   return "live";
