@@ -264,19 +264,20 @@ Controller tag format
      - ``tag[13:12]``
      - ``tag[11:0]``
    * - Live (lookup or update)
-     - 00
+     - 00 or 01, with the reset epoch in bit 12
      - ``lkN_req_tag``
    * - Scrub read
-     - 01
-     - bit 0: scrub pass bit, bits 11:1: 0
+     - 10
+     - bit 11: 1, bit 4: reset epoch, bit 0: scrub pass bit, other bits 0
    * - Repair read or repair write
      - 10
-     - bits 3:0: hazard entry index, bit 4: reset epoch, bits 11:5: 0
+     - bit 11: 0, bits 3:0: hazard entry index, bit 4: reset epoch, other bits 0
    * - Verify read
      - 11
      - bits 3:0: hazard entry index, bit 4: reset epoch, bits 11:5: 0
 
-Writes return nothing. The block answers a lookup pipeline only for returns with source 00.
+Writes return nothing. The block answers a lookup pipeline only for live returns. The reset epoch toggles at each
+core reset, in the first cycle of the shadow clear.
 
 (72,64) code
 ------------
@@ -336,12 +337,12 @@ Stale patches
 A live update writes fresh codewords, so a pending patch of its word no longer names a wrong bit. The controller
 executes the requests to one address in the order in which it takes them, so a read holds the data from before an
 update when the controller takes the read first. Reads can return in any order, so each channel counts the reads of
-every source that the controller has taken and that have not returned, in 32 buckets by ``addr[4:0]``. In this
-section a request is taken in the cycle in which ``mcN_req_valid`` and ``mcN_req_ready`` are both high, and
-``count(c)`` is the number of reads of a bucket taken before cycle ``c`` that had not returned before cycle ``c``.
-Only reads taken since the last core reset are counted, but a return lowers its bucket's count whenever the count is
-above zero, so a read that the controller holds across a core reset is counted against a later read of its bucket.
-A count that reaches 31 stays at 31 until the next core reset.
+every source that the controller has taken since the last core reset and that have not returned, in 32 buckets by
+``addr[4:0]``. In this section a request is taken in the cycle in which ``mcN_req_valid`` and ``mcN_req_ready`` are
+both high, and ``count(c)`` is the number of reads of a bucket taken before cycle ``c`` that had not returned before
+cycle ``c``. Every request carries the reset epoch in its tag (see Controller tag format), so a read taken before the
+last core reset is known when it returns and is not counted. A count that reaches 31 stays at 31 until the next core
+reset.
 
 When the controller takes a live update in cycle ``u``, the block records its word. The record is open if
 ``count(u+1)`` of the word's bucket is nonzero, and it closes in the first cycle ``c > u`` with ``count(c) = 0``. A
@@ -352,6 +353,13 @@ set instead, and every word of a marked set is then treated as recorded. A mark 
 but its open state is kept for the bucket, so a mark also opens the other marked sets of its bucket until the count
 next reaches zero.
 
+A closed record is settled in a cycle with no return at ``mcN_rd_valid``, one record at a time: the block passes its
+word through the read-check as a clean read that answers, logs and counts nothing. This clears the word's pending
+patches and ends the record, so a closed record stays only while returns arrive in every cycle.
+
+A repair or verify read is current if no live update of its word was taken after it and none is waiting to be
+issued when it returns. It then holds the word's current data.
+
 A return in cycle ``k`` sees the records of the updates taken before cycle ``k``. Each of its codewords with a
 pending patch is decoded by the first row that applies:
 
@@ -360,25 +368,27 @@ pending patch is decoded by the first row that applies:
 
    * - Case
      - Decoding
+   * - The read was taken before the last core reset
+     - As if the codeword had no patch. The return changes no shadow entry and pushes nothing.
    * - The controller takes an update of the word in cycle ``k`` or ``k+1``, and the word had no record and its
        set no mark before it
      - With the patch, as in the table above, since the read holds the data that the patch was taken from
    * - The controller takes an update of the word in cycle ``k`` or ``k+1`` and the word was already recorded, or
-       the word's record is open, or the return was not counted (``count(k) = 0``, a read taken before the last core
-       reset)
+       the read is not current and the word's record is open
      - As if the codeword had no patch. A patch equal to ``r`` is replaced by ``r`` as a new pending patch, so a
        verify read sets no failed bit. The record stays.
-   * - The word's record is closed
+   * - The read is current, or the word's record is closed
      - As if the codeword had no patch, and the patch is cleared. A patch equal to ``r`` names the bit that ``r``
-       names, so it is kept and the codeword counts as corrected by the patch. The record ends.
+       names, so it is kept and the codeword counts as corrected by the patch. A closed record ends, and an open
+       one stays.
    * - The word has no record
      - With the patch
 
 A second upset in a codeword that is decoded as if it had no patch is reported poisoned. Failed patches are always
-applied. A return that was not counted also marks its set, closed. A closed record also ends at a return of its set
-after which no word of the set holds a pending patch and no other return of the set is in the read-check. A set's
-mark ends at a return of the set that finds the mark closed, after which no other word of the set holds a pending
-patch, unless an update marked the set again after the return arrived.
+applied. A closed record also ends at a return of its set after which no word of the set holds a pending patch and
+no other return of the set is in the read-check. A set's mark ends at a return of the set that finds the mark
+closed, after which no other word of the set holds a pending patch, unless an update marked the set again after the
+return arrived.
 
 Scrub and repair
 ~~~~~~~~~~~~~~~~
@@ -657,8 +667,9 @@ An access that ends with ``apb_pslverr`` has ``apb_prdata`` 0 and leaves no effe
 core side made it just before the internal reset began, which undoes it because the core reset clears every register
 and both log pointers. A write served just before the reset is undone in the same way.
 
-Returns of requests issued before the core reset may arrive after it. A live return is answered as usual if it
-arrives after the clear. A repair or verify return is taken only by a hazard entry that is waiting for it, for the
+Returns of requests issued before the core reset may arrive after it. A live or scrub return that arrives after the
+clear is handled as usual, and a live one is answered, but its codewords are decoded without pending patches and it
+changes neither the shadow nor the repair queue (see Stale patches). A repair or verify return is taken only by a hazard entry that is waiting for it, for the
 same address, with the reset epoch in ``tag[4]`` equal to the current one. The epoch toggles at each core reset, so a
 late return is never taken by an entry allocated after the reset. Any other repair or verify return is dropped and
 counted in ``CNT_RETURN_DROP``.

@@ -377,14 +377,16 @@ Stale patches
 A live update writes fresh codewords, so a pending patch of its word no longer names a wrong bit. Settling the
 word's entry at the update would need a bank read and write, and the bank read port serves a return in every cycle
 of the sustained workload. A read returns the data from before the update when the controller took it first, and
-reads can return in any order, while a live read's tag has no spare bit to carry its age. The read-check therefore
-decides each return against the updates of its own word from three pieces of state, all cleared by the core reset.
+reads can return in any order, while a live read's tag has room only for the reset epoch, not for its age. The
+read-check therefore decides each return against the updates of its own word from three pieces of state, all
+cleared by the core reset.
 
 * Outstanding reads. A 5-bit count of the reads that the controller has taken and that have not returned, for
   each of 32 buckets of four sets (``addr[4:0]``). The request stage registers each take (``mcN_req_valid`` and
-  ``mcN_req_ready``) and the count rises in the next cycle. A return lowers it in C0. A count of 31 stays there
-  until the reset, so that it never counts too few, and its bucket's records then stay open. A count for each of
-  the 128 sets would cost about 6,000 more cells a channel, where the buckets only keep a record open a few
+  ``mcN_req_ready``) and the count rises in the next cycle. A return lowers it in C0, unless its tag holds the
+  other reset epoch: that read was taken before the core reset, whose count the reset cleared. A count of 31 stays
+  there until the reset, so that it never counts too few, and its bucket's records then stay open. A count for each
+  of the 128 sets would cost about 6,000 more cells a channel, where the buckets only keep a record open a few
   cycles longer under load.
 * Records. Eight entries of a word address and an open bit. A live update that the controller takes records its
   word, or renews the word's record. The record is open while its bucket's count is above zero, since a read of
@@ -395,9 +397,12 @@ decides each return against the updates of its own word from three pieces of sta
   records in use. A pending flag for each set, written from each return's decision one cycle after it, says
   whether any way of the set holds a pending patch.
 
-In C0 a return compares its address with the eight records and reads its bucket's count and its set's flags. An update taken in
-the return's cycle or the next one, seen in C0 or C1, makes it older than that update. Cycle 3 then places the
-return in one of three classes and decides a codeword with a pending patch accordingly:
+In C0 a return compares its address with the eight records and reads its bucket's count and its set's flags. A repair
+or verify return also reads the updated bit of its hazard entry, which a live update of the entry's word picked after
+the entry's repair or verify read sets, and which that read's pick clears. Picks reach the controller in order, so a
+return whose bit is clear holds the word's current data. An update taken in the return's cycle or the next one, seen
+in C0 or C1, makes it older than that update. Cycle 3 then places the return in one of five classes and decides a
+codeword with a pending patch accordingly:
 
 .. list-table::
    :header-rows: 1
@@ -405,14 +410,20 @@ return in one of three classes and decides a codeword with a pending patch accor
    * - Class
      - When
      - Decision
+   * - early
+     - A read taken before the core reset (the other epoch)
+     - Without the patch. The return writes no entry, pushes nothing and leaves the pending flags as they are. It is
+       answered and logged as usual.
    * - older, first update
      - Older than an update of a word that had no record and an unmarked set
      - With the patch, since the read holds the data that the patch was taken from
    * - maybe older
-     - Older than an update of a recorded word, an open record or mark, or a return that its set did not count (a
-       read taken before the reset)
+     - Older than an update of a recorded word, or an open record or mark, for a return that is not current
      - Without the patch. A patch equal to ``r`` is decided at ``r`` and stored again as a new patch. The record
-       stays, so what the return stores is stale for the next newer read. An uncounted return also marks its set.
+       stays, so what the return stores is stale for the next newer read.
+   * - current
+     - A repair or verify return with its updated bit clear, not older
+     - As newer, but an open record or mark stays open, since older live reads may still return.
    * - newer
      - A closed record or mark
      - Without the patch, which is cleared, except that a patch equal to ``r`` names the decoder's own bit and is kept
@@ -423,14 +434,19 @@ The decisions reuse the corrupt entry's choices without a patch, so only the sec
 return after which no other way of its set holds a pending patch ends the set's mark, unless an update marked the
 set again after the return's C0. An update taken in the same cycle keeps the record. The younger returns in C0 and
 C1 take the end with the forwarded entry. A closed record also ends once its set's pending flag falls and no return
-of the set is left in the read-check, which covers words that are never read again.
+of the set is left in the read-check.
+
+A closed record is settled without waiting for a read of its word. In a cycle in which ``mcN_rd_valid`` is low, C0
+loads the address of the lowest closed record instead of a return, flagged as a settle, and C1 loads zero raw
+syndromes for it. Cycle 3 decides it as a clean newer read that keeps the levels: the word's pending patches are
+cleared, failed patches, levels and the queued bit stay, and the record ends. A settle sends no response, no event,
+no push and no hazard fill. It writes only if its record is still closed and valid in cycle 3, so a record renewed
+or ended on the way is left alone. One settle is in the pipeline at a time, and a return always takes C0 first.
 
 The counts, records and flags cost about 650 flops and 3,500 other cells a channel. Besides an updated word's own
 reads, only the words of a marked set lose the correction of a second upset through a pending patch, which is then
-reported poisoned. One weakness remains. A read that the controller takes before a core reset and returns after the
-clear, while it holds reads of the same bucket taken after the reset, is counted as one of them. A record of that
-bucket can then close while an older read is still out, and a patch from that read's data is applied to later
-reads.
+reported poisoned. A set is marked only when eight records are in use, either open, or closed and waiting for a
+cycle without a return, as in a burst in which the controller returns a read in every cycle.
 
 Forwarding
 ~~~~~~~~~~

@@ -1079,7 +1079,7 @@ module sre_readcheck
       hz_fill_valid <= c2_valid & source_repair;
       hz_free_valid <= c2_valid & source_verify;
       q_push_valid <= c2_valid & push_accept;
-      log_valid <= c2_valid & ~c2_settle & |event_mask;
+      log_valid <= c2_valid & |event_mask;
       ev_corrected <= c2_valid & any_corrected;
       ev_uncorrectable <= c2_valid & |uncorrectable;
       ev_repeat <= c2_valid & any_error & ~|new_condition;

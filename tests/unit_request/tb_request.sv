@@ -539,7 +539,7 @@ module tb_request #(
             live = live_taken.pop_front();
             request.write = live.write;
             request.addr = live.addr;
-            request.tag = {SRC_LIVE, live.tag};
+            request.tag = {1'b0, epoch, live.tag};
             request.wdata = live.write ? encode(live.data) : 'x;
             if (cycle - live.cycle < 2) begin
               fail($sformatf("live request taken in cycle %0d picked in cycle %0d", live.cycle, cycle));
@@ -591,7 +591,7 @@ module tb_request #(
         KIND_SCRUB: begin
           request.write = 1'b0;
           request.addr = ref_scrub_addr;
-          request.tag = {SRC_SCRUB, 11'd0, ref_scrub_pass};
+          request.tag = {3'b101, 6'd0, epoch, 3'd0, ref_scrub_pass};
         end
         default: begin
         end
@@ -716,10 +716,10 @@ module tb_request #(
           end
         end
         mc_log.push_back(seen);
-        if (auto_return && !mc_req_write && mc_req_tag[13:12] == SRC_REPAIR) begin
+        if (auto_return && !mc_req_write && mc_req_tag[13:11] == 3'b100) begin
           fill_plan.push_back('{cycle + $urandom_range(return_max, return_min), int'(mc_req_tag[3:0]), random_288()});
         end
-        if (auto_return && !mc_req_write && mc_req_tag[13:12] == SRC_VERIFY) begin
+        if (auto_return && !mc_req_write && mc_req_tag[13:12] == 2'b11) begin
           free_plan.push_back('{cycle + $urandom_range(return_max, return_min), int'(mc_req_tag[3:0]), '0});
         end
       end
@@ -754,7 +754,7 @@ module tb_request #(
       reads_reported += int'(take_read === 1'b1);
       updates_reported += int'(take_update === 1'b1);
       took_read = mc_req_valid && mc_req_ready && !mc_req_write;
-      took_update = mc_req_valid && mc_req_ready && mc_req_write && mc_req_tag[13:12] == SRC_LIVE;
+      took_update = mc_req_valid && mc_req_ready && mc_req_write && !mc_req_tag[13];
       took_addr = mc_req_addr;
     end
   end
