@@ -14,6 +14,7 @@ CODEWORD_MASK = (1 << CODEWORD_BITS) - 1
 SETS = 128
 WAYS = 4
 RECORDS = 8
+BUCKETS = 32
 QUEUE_DEPTH = 64
 LOG_ENTRIES = 256
 COUNTER_LIMIT = 0xFFFF
@@ -341,6 +342,8 @@ class Channel:
         self.shadow = [[None] * WAYS for _ in range(SETS)]
         self.records = []
         self.marked = [False] * SETS
+        self.mark_open = [False] * BUCKETS
+        self.outstanding = [0] * BUCKETS
         self.queue = deque()
         self.log = [0] * LOG_ENTRIES
         self.log_write = 0
@@ -435,26 +438,65 @@ class Channel:
         return any(self.has_pending(entry) for entry in self.shadow[address % SETS])
 
     # Updated words
+    # A record closes when its bucket has no read outstanding and is settled in the next cycle without a return.
+    # Reads return at once here, so every record held is open and a closed one is settled at the update.
     def is_recorded(self, address):
         return address in self.records or self.marked[address % SETS]
 
-    def record_update(self, address, outstanding=False):
-        # An update with a read of its word outstanding needs a record even in a set without pending patches
+    def is_open(self, address):
+        return address in self.records or (self.marked[address % SETS] and self.mark_open[address % BUCKETS])
+
+    def record_update(self, address):
+        bucket = address % BUCKETS
         if address in self.records:
             return
-        if not outstanding and not self.set_pending(address):
+
+        # Settle a closed record at once
+        # With every record open, the update marks its set closed instead.
+        if not self.outstanding[bucket]:
+            if not self.set_pending(address):
+                return
+            if len(self.records) < RECORDS:
+                self.settle(address)
+            else:
+                self.marked[address % SETS] = True
             return
+
         if len(self.records) < RECORDS:
             self.records.append(address)
         else:
             self.marked[address % SETS] = True
+            self.mark_open[bucket] = True
 
-    def end_settled_records(self, address):
-        if not self.set_pending(address):
-            self.records = [word for word in self.records if word % SETS != address % SETS]
+    def settle(self, address):
+        # Pass the word as a clean read that answers, logs and counts nothing
+        found = self.look_up(address)
+        ways = self.shadow[address % SETS]
+        if found.hit_way is not None:
+            entry = ways[found.hit_way].copy()
+            entry.patches = [patch if failed else 0 for patch, failed in zip(entry.patches, entry.failed)]
+            ways[found.hit_way] = None if entry.is_empty() else entry
+        if found.multi_hit:
+            ways[found.target_way] = None
+
+        # End a closed mark once no word of the set holds a pending patch
+        if self.marked[address % SETS] and not self.mark_open[address % BUCKETS] and not self.set_pending(address):
+            self.marked[address % SETS] = False
+
+    def close_bucket(self, bucket):
+        self.outstanding[bucket] = 0
+        self.mark_open[bucket] = False
+        for address in [word for word in self.records if word % BUCKETS == bucket]:
+            self.records.remove(address)
+            self.settle(address)
 
     # Return decisions
-    def handle_return(self, address, raw_word, source, return_pass=0, before_update=False):
+    def handle_return(self, address, raw_word, source, return_pass=0, before_update=False, before_reset=False):
+        # Drop a repair or verify read taken before the last core reset, as no hazard entry waits for it
+        if before_reset and source in (REPAIR, VERIFY):
+            self.count("CNT_RETURN_DROP")
+            return None
+
         # A corrupt entry (a parity error, or the word in two ways) reads as a free way
         found = self.look_up(address)
         way = found.hit_way
@@ -465,10 +507,18 @@ class Channel:
 
         # Place the return against the updates of its word
         # A read older than an update of its own word was outstanding at the update, so the word is recorded here.
-        if before_update:
-            self.record_update(address, outstanding=True)
-        newer = self.is_recorded(address) and not before_update
-        stale = newer or before_update
+        # A read taken before the last core reset is not counted and may hold data older than any later update.
+        bucket = address % BUCKETS
+        was_outstanding = before_update and not before_reset
+        if was_outstanding:
+            self.outstanding[bucket] = max(self.outstanding[bucket], 1)
+            self.record_update(address)
+        current = source in (REPAIR, VERIFY) and not before_update
+        recorded = self.is_recorded(address)
+        still_open = self.is_open(address)
+        older = before_reset or before_update or (still_open and not current)
+        newer = recorded and not older
+        store = not before_reset
         others_pending = any(self.has_pending(e) for w, e in enumerate(self.shadow[address % SETS]) if w != way)
 
         codewords = split_word(raw_word)
@@ -480,8 +530,8 @@ class Channel:
             raw = syndrome(codeword)
             patch = entry.patches[i]
 
-            # Decide a stale patch's codeword without it, unless the patch names the raw syndrome's own bit
-            if stale and patch and not entry.failed[i] and (raw != patch or before_update):
+            # Decide a stale patch's codeword without it, unless a newer return finds the raw syndrome's own bit
+            if (older or newer) and patch and not entry.failed[i] and (raw != patch or older):
                 patch = 0
                 entry.patches[i] = 0
             choice, picked = choose(raw, patch)
@@ -529,7 +579,7 @@ class Channel:
         # Find or allocate the way
         # A word found in two ways keeps no entry, so neither allocates nor fills the set.
         set_full = False
-        if way is None and (patch_stored or new_mask) and not found.multi_hit:
+        if store and way is None and (patch_stored or new_mask) and not found.multi_hit:
             if found.free:
                 way = found.target_way
                 self.allocation_trace.append((address, way))
@@ -540,7 +590,7 @@ class Channel:
         # A word in a full set is not pushed, because it has no entry to hold the queued bit
         pushed = refused = False
         repush = source == SCRUB and was_queued and entry.scrub_pass != return_pass
-        if way is not None and ((push_wanted and not queued) or repush):
+        if store and way is not None and ((push_wanted and not queued) or repush):
             if len(self.queue) < QUEUE_DEPTH:
                 self.queue.append((address, True))
                 queued = True
@@ -551,22 +601,23 @@ class Channel:
                 self.count("CNT_QUEUE_DROP")
         entry.queued = queued
 
-        if way is not None:
+        if store and way is not None:
             self.shadow[address % SETS][way] = None if entry.is_empty() else entry
 
         # Clear one way of a word found twice, a damaged one first
-        if found.multi_hit:
+        if store and found.multi_hit:
             self.shadow[address % SETS][found.target_way] = None
 
-        # End the record or set mark of a newer return
-        if newer:
-            if address in self.records:
-                self.records.remove(address)
-            if not others_pending:
-                self.marked[address % SETS] = False
+        # End the closed mark of a newer return
+        # A repair or verify read with no update after it is newer, but leaves an open record or mark open.
+        if newer and not still_open and not others_pending:
+            self.marked[address % SETS] = False
 
-        # End the set's records once no word of it holds a pending patch
-        self.end_settled_records(address)
+        # Close the bucket at the return of its last outstanding read
+        if was_outstanding:
+            self.outstanding[bucket] -= 1
+            if not self.outstanding[bucket]:
+                self.close_bucket(bucket)
 
         # Count the return
         corrected = any(choice in CORRECTED_CHOICES for choice in choices)
@@ -635,8 +686,11 @@ class Channel:
         )
 
     # Lookup requests
-    def lookup_write(self, address, data):
+    def lookup_write(self, address, data, outstanding=0):
+        # Hold the bucket open for the reads taken before the update that have not returned
         address &= ADDRESS_MASK
+        bucket = address % BUCKETS
+        self.outstanding[bucket] = max(self.outstanding[bucket], int(outstanding))
         self.device.write(address, encode_word(data))
         self.record_update(address)
 

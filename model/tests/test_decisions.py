@@ -36,6 +36,13 @@ def read(channel, address=ADDRESS, source=model.LIVE, return_pass=0):
     return channel.handle_return(address, channel.device.read(address), source, return_pass)
 
 
+# Return a read that was outstanding at the last update of its word
+def older_read(channel, address=ADDRESS, source=model.LIVE, raw_word=None):
+    if raw_word is None:
+        raw_word = channel.device.read(address)
+    return channel.handle_return(address, raw_word, source, before_update=True)
+
+
 # Choice order
 @pytest.mark.parametrize(
     "raw, patch, choice",
@@ -479,12 +486,40 @@ def test_update_makes_the_pending_patch_of_its_word_stale():
     assert read(channel).choices[0] == model.AT_RAW
     assert entry_of(channel).patches[0] == COLUMN[0] and not channel.is_recorded(ADDRESS)
     channel.lookup_write(ADDRESS, DATA ^ 0xFF)
-    assert channel.records == [ADDRESS]
+    assert channel.records == [] and entry_of(channel).patches[0] == 0
     channel.device.flip(ADDRESS, 1)
     channel.device.flip(ADDRESS, 2)
     result = read(channel)
     assert result.choices[0] == model.UNCORRECTABLE and result.poisoned and not result.corrected
     assert result.data & model.DATA_MASK == (DATA ^ 0xFF ^ 0b110) & model.DATA_MASK
+
+
+def test_closed_record_is_settled_at_the_update():
+    channel = new_channel()
+    other = ADDRESS + model.SETS
+    channel.lookup_write(other, DATA)
+    place(channel, address=other, patches=[0, COLUMN[5], 0, 0], levels=[0, 1, 0, 0])
+    place(channel, patches=[COLUMN[9], COLUMN[0], 0, 0], failed=[True, False, False, False], levels=[1, 1, 0, 0],
+          queued=True, scrub_pass=1)
+    channel.lookup_write(ADDRESS, DATA)
+    entry = entry_of(channel)
+    assert channel.records == [] and not any(channel.marked)
+    assert entry.patches == [COLUMN[9], 0, 0, 0] and entry.failed == [True, False, False, False]
+    assert entry.levels == [1, 1, 0, 0] and entry.queued and entry.scrub_pass == 1
+    assert channel.log_trace == [] and not any(channel.counters.values())
+
+    # Keep the pending patch of the other word in use
+    channel.device.flip(other, 72 + 5)
+    channel.device.flip(other, 72 + 6)
+    result = read(channel, other)
+    assert result.choices[1] == model.SECOND_UPSET and result.data == DATA
+
+    # Poison the upsets at bits 1 and 2, which the stale patch at bit 0 would take for check bit 0
+    channel.device.flip(ADDRESS, 72 + 1)
+    channel.device.flip(ADDRESS, 72 + 2)
+    result = read(channel)
+    assert result.choices[:2] == [model.CLEAN, model.UNCORRECTABLE] and result.poisoned
+    assert entry_of(channel).patches == [COLUMN[9], 0, 0, 0] and entry_of(channel).levels == [0, 2, 0, 0]
 
 
 def test_repair_after_an_update_writes_the_double_upset_back_as_read():
@@ -523,7 +558,7 @@ def test_stale_patch_equal_to_the_raw_syndrome_is_kept_and_fails_at_verify():
     channel.lookup_write(other, DATA)
     place(channel, patches=[0, 0, COLUMN[7], 0], levels=[0, 0, 1, 0], queued=True)
     place(channel, address=other, patches=[0, COLUMN[3], 0, 0], levels=[0, 1, 0, 0])
-    channel.lookup_write(ADDRESS, DATA)
+    channel.lookup_write(ADDRESS, DATA, outstanding=True)
     assert channel.records == [ADDRESS]
     channel.device.flip(ADDRESS, 2 * 72 + 7)
     result = read(channel, source=model.VERIFY)
@@ -531,29 +566,68 @@ def test_stale_patch_equal_to_the_raw_syndrome_is_kept_and_fails_at_verify():
     assert result.choices[2] == model.BY_PATCH and result.failed_mask == 0b0100
     assert entry.failed[2] and not result.pushed
 
-    # The record ends although another word of the set still holds a pending patch
-    assert channel.records == [] and entry_of(channel, other).patches[1] == COLUMN[3]
+    # Leave the open record open and the other word's pending patch in place
+    assert channel.records == [ADDRESS] and entry_of(channel, other).patches[1] == COLUMN[3]
+
+
+def test_current_verify_read_of_a_stuck_bit_fails_the_patch_while_the_record_is_open():
+    # The repair and verify reads follow the update, so they are decided as newer although the record stays open
+    channel = new_channel()
+    stick_wrong(channel, 72 + 40)
+    read(channel)
+    channel.lookup_write(ADDRESS, DATA, outstanding=True)
+    assert channel.records == [ADDRESS]
+    channel.control = 1
+    assert repair_rounds(channel, 4) == 1 and not channel.queue
+    entry = entry_of(channel)
+    assert entry.patches[1] == COLUMN[40] and entry.failed == [False, True, False, False] and not entry.queued
+    assert channel.counters["CNT_FAILED"] == 1 and channel.counters["CNT_REPAIRED"] == 0
+    assert channel.records == [ADDRESS]
+
+
+def test_current_verify_read_leaves_an_open_mark_open():
+    channel = new_channel()
+    stick_wrong(channel, 72 + 40)
+    read(channel)
+    for k in range(model.RECORDS):
+        channel.lookup_write(0x40000 + k, DATA, outstanding=True)
+    channel.lookup_write(ADDRESS, DATA, outstanding=True)
+    assert ADDRESS not in channel.records and channel.is_open(ADDRESS)
+    channel.control = 1
+    assert repair_rounds(channel, 4) == 1 and not channel.queue
+    assert entry_of(channel).failed[1] and channel.counters["CNT_FAILED"] == 1
+    assert channel.marked[ADDRESS % model.SETS] and channel.is_open(ADDRESS)
 
 
 def test_read_older_than_the_update_leaves_the_record_in_place():
+    # Two reads taken before the update are outstanding at it
     channel = new_channel()
+    channel.lookup_write(ADDRESS, DATA, outstanding=2)
     channel.device.flip(ADDRESS, 0)
-    result = channel.handle_return(ADDRESS, channel.device.read(ADDRESS), model.LIVE, before_update=True)
+    result = older_read(channel)
     assert result.choices[0] == model.AT_RAW and channel.records == [ADDRESS]
+
+    # Decide the next read without the patch that the older read stored
     channel.device.flip(ADDRESS, 1)
     channel.device.flip(ADDRESS, 0)
     channel.device.flip(ADDRESS, 2)
     result = read(channel)
     assert result.choices[0] == model.UNCORRECTABLE and entry_of(channel).patches[0] == 0
+    assert channel.records == [ADDRESS]
+
+    # End the record at the return of the last read outstanding
+    older_read(channel)
     assert channel.records == []
 
 
 def test_older_read_decides_a_stale_patch_without_it():
     # A verify read older than the update sets no failed bit, even where the patch names the raw syndrome's bit
+    # A second read of the bucket is still outstanding, so the record stays open after the verify read
     channel = new_channel()
     place(channel, patches=[COLUMN[4], 0, 0, 0], levels=[1, 0, 0, 0])
+    channel.lookup_write(ADDRESS, DATA, outstanding=2)
     channel.device.flip(ADDRESS, 4)
-    result = channel.handle_return(ADDRESS, channel.device.read(ADDRESS), model.VERIFY, before_update=True)
+    result = older_read(channel, source=model.VERIFY)
     entry = entry_of(channel)
     assert result.choices[0] == model.AT_RAW and result.failed_mask == 0
     assert entry.patches[0] == COLUMN[4] and not entry.failed[0] and result.pushed
@@ -565,12 +639,12 @@ def test_read_older_than_the_update_keeps_the_record_of_the_update():
     other = ADDRESS + model.SETS
     channel.lookup_write(other, DATA)
     place(channel, address=other, patches=[COLUMN[5], 0, 0, 0], levels=[1, 0, 0, 0])
-    channel.lookup_write(ADDRESS, DATA)
+    channel.lookup_write(ADDRESS, DATA, outstanding=2)
     assert channel.records == [ADDRESS]
-    result = channel.handle_return(ADDRESS, channel.device.read(ADDRESS), model.LIVE, before_update=True)
+    result = older_read(channel)
     assert result.choices == [model.CLEAN] * 4 and channel.records == [ADDRESS]
-    read(channel)
-    assert channel.records == []
+    older_read(channel)
+    assert channel.records == [] and entry_of(channel, other).patches[0] == COLUMN[5]
 
 
 def test_return_of_a_recorded_word_ends_only_its_own_record():
@@ -579,9 +653,9 @@ def test_return_of_a_recorded_word_ends_only_its_own_record():
     channel.lookup_write(other, DATA)
     channel.device.flip(other, 5)
     read(channel, other)
-    channel.lookup_write(ADDRESS, DATA)
+    channel.lookup_write(ADDRESS, DATA, outstanding=True)
     assert channel.records == [ADDRESS]
-    assert read(channel).choices == [model.CLEAN] * 4
+    assert older_read(channel).choices == [model.CLEAN] * 4
     assert channel.records == []
     assert read(channel, other).choices[0] == model.BY_PATCH
     assert entry_of(channel, other).patches[0] == COLUMN[5]
@@ -594,7 +668,7 @@ def test_update_of_another_word_leaves_the_pending_patch_in_use():
     channel.lookup_write(other, DATA)
     channel.device.flip(other, 72 + 5)
     assert read(channel, other).choices[1] == model.AT_RAW
-    channel.lookup_write(ADDRESS, DATA ^ 0xFF)
+    channel.lookup_write(ADDRESS, DATA ^ 0xFF, outstanding=True)
     assert channel.records == [ADDRESS] and not channel.is_recorded(other)
     channel.device.flip(other, 72 + 6)
     result = read(channel, other)
@@ -608,16 +682,16 @@ def test_update_of_the_word_makes_its_patch_stale_for_one_read():
     channel.device.flip(ADDRESS, 72 + 10)
     read(channel)
     channel.lookup_write(ADDRESS, DATA)
-    assert channel.records == [ADDRESS]
+    assert channel.records == [] and entry_of(channel).patches[1] == 0 and entry_of(channel).levels[1] == 1
 
-    # Poison the double upset under the stale patch
+    # Poison the double upset that the stale patch would have miscorrected
     channel.device.flip(ADDRESS, 72 + 20)
     channel.device.flip(ADDRESS, 72 + 30)
     result = read(channel)
     assert result.choices[1] == model.UNCORRECTABLE and result.poisoned and not result.corrected
     assert entry_of(channel).patches[1] == 0 and channel.records == []
 
-    # Apply a patch stored after the record ended
+    # Apply a patch stored after the update
     channel.lookup_write(ADDRESS, DATA)
     assert channel.records == []
     channel.device.flip(ADDRESS, 72 + 40)
@@ -639,25 +713,29 @@ def test_second_update_of_a_recorded_word_keeps_one_record():
     channel = new_channel()
     channel.device.flip(ADDRESS, 7)
     read(channel)
-    channel.lookup_write(ADDRESS, DATA ^ 1)
-    channel.lookup_write(ADDRESS, DATA)
+    channel.lookup_write(ADDRESS, DATA ^ 1, outstanding=True)
+    channel.lookup_write(ADDRESS, DATA, outstanding=True)
     assert channel.records == [ADDRESS]
-    read(channel)
+    older_read(channel)
     assert channel.records == []
 
 
-def test_record_ends_when_its_set_holds_no_pending_patch():
+def test_open_record_outlasts_the_pending_patches_of_its_set():
     channel = new_channel()
     other = ADDRESS + model.SETS
     channel.lookup_write(other, DATA)
     channel.device.flip(other, 3)
     read(channel, other)
-    channel.lookup_write(ADDRESS, DATA)
+    channel.lookup_write(ADDRESS, DATA, outstanding=True)
     assert channel.records == [ADDRESS]
 
     # Clear the only pending patch of the set with a clean read of the other word
     channel.device.flip(other, 3)
     assert read(channel, other).choices == [model.CLEAN] * 4
+    assert channel.records == [ADDRESS]
+
+    # End the record at the return of the read outstanding
+    older_read(channel)
     assert channel.records == []
 
     # Check that a new patch of the word is in use
@@ -670,13 +748,13 @@ def test_record_ends_when_its_set_holds_no_pending_patch():
 def test_failed_patch_of_a_recorded_word_is_applied():
     channel = new_channel()
     place(channel, patches=[COLUMN[9], COLUMN[30], 0, 0], failed=[True, False, False, False], levels=[1, 1, 0, 0])
-    channel.lookup_write(ADDRESS, DATA)
+    channel.lookup_write(ADDRESS, DATA, outstanding=True)
     assert channel.records == [ADDRESS]
     channel.device.flip(ADDRESS, 9)
     channel.device.flip(ADDRESS, 10)
     result = read(channel)
     assert result.choices[:2] == [model.SECOND_UPSET, model.CLEAN] and result.data == DATA
-    assert entry_of(channel).patches == [COLUMN[9], 0, 0, 0] and channel.records == []
+    assert entry_of(channel).patches == [COLUMN[9], 0, 0, 0] and channel.records == [ADDRESS]
 
 
 def test_ninth_recorded_word_marks_its_set():
@@ -690,9 +768,10 @@ def test_ninth_recorded_word_marks_its_set():
         assert read(channel, address).choices[1] == model.AT_RAW
     assert channel.records == [] and not any(channel.marked)
 
-    # Update every word, the ninth finding all records in use
+    # Update every word with a read of its bucket outstanding, the ninth finding all records in use
+    stale_word = channel.device.read(words[-1])
     for address in words:
-        channel.lookup_write(address, DATA)
+        channel.lookup_write(address, DATA, outstanding=True)
     assert channel.records == words[:-1]
     assert channel.marked[words[-1] % model.SETS] and channel.is_recorded(neighbour)
 
@@ -703,16 +782,19 @@ def test_ninth_recorded_word_marks_its_set():
     assert entry_of(channel, neighbour).patches[1] == 0
     assert channel.marked[words[-1] % model.SETS]
 
+    # Close the mark at the return of the read outstanding, which stores its own bit again as a pending patch
+    result = older_read(channel, words[-1], raw_word=stale_word)
+    assert result.choices[1] == model.AT_RAW and entry_of(channel, words[-1]).patches[1] == COLUMN[10]
+    assert channel.marked[words[-1] % model.SETS] and not channel.is_open(words[-1])
+
     # End the mark at the read after which no other word of the set holds a pending patch
     result = read(channel, words[-1])
     assert result.choices == [model.CLEAN] * 4
     assert not any(channel.marked) and channel.records == words[:-1]
 
     # Free a record for the next update
-    assert read(channel, words[0]).choices == [model.CLEAN] * 4
-    channel.device.flip(words[-1], 5)
-    read(channel, words[-1])
-    channel.lookup_write(words[-1], DATA)
+    assert older_read(channel, words[0]).choices == [model.CLEAN] * 4
+    channel.lookup_write(words[-1], DATA, outstanding=True)
     assert channel.records == words[1:] and not any(channel.marked)
 
 
@@ -734,3 +816,48 @@ def test_mark_stays_while_another_word_of_the_set_holds_a_pending_patch():
     result = read(channel, other)
     assert result.choices[1] == model.BY_PATCH and entry_of(channel, other).patches[1] == COLUMN[40]
     assert not channel.marked[ADDRESS % model.SETS]
+
+
+# Reads taken before the last core reset
+def test_read_taken_before_the_core_reset_is_decoded_without_pending_patches_and_stores_nothing():
+    # The pending patch at bit 0 would take the upsets at bits 1 and 2 for check bit 0
+    channel = new_channel()
+    place(channel, patches=[COLUMN[0], COLUMN[30], 0, 0], failed=[False, True, False, False], levels=[1, 1, 0, 0])
+    kept = entry_of(channel).copy()
+    channel.device.flip(ADDRESS, 1)
+    channel.device.flip(ADDRESS, 2)
+    channel.device.flip(ADDRESS, 72 + 30)
+    channel.device.flip(ADDRESS, 2 * 72 + 50)
+    result = channel.handle_return(ADDRESS, channel.device.read(ADDRESS), model.LIVE, before_reset=True)
+    assert result.choices == [model.UNCORRECTABLE, model.BY_PATCH, model.AT_RAW, model.CLEAN]
+    assert result.poisoned and result.corrected and not result.pushed
+    assert result.data >> 64 == DATA >> 64
+    fields = model.unpack_log_entry(result.log_entry)
+    assert (fields["kind"], fields["mask"]) == (model.KIND_UNCORRECTABLE, 0b0101)
+
+    # Leave the shadow, the queue and the set as they were
+    assert entry_of(channel) == kept and not channel.queue
+    assert channel.records == [] and not any(channel.marked)
+    assert channel.counters["CNT_CORRECTED"] == 1 and channel.counters["CNT_UNCORRECTABLE"] == 1
+
+
+def test_read_taken_before_the_core_reset_is_not_counted():
+    # The update sees only the read taken after the reset, whose return closes the record
+    channel = new_channel()
+    channel.device.flip(ADDRESS, 72 + 10)
+    read(channel)
+    channel.lookup_write(ADDRESS, DATA, outstanding=True)
+    channel.handle_return(ADDRESS, channel.device.read(ADDRESS), model.LIVE, before_update=True, before_reset=True)
+    assert channel.records == [ADDRESS]
+    older_read(channel)
+    assert channel.records == []
+
+
+def test_repair_read_taken_before_the_core_reset_is_dropped():
+    channel = new_channel()
+    channel.device.flip(ADDRESS, 72 + 10)
+    read(channel)
+    kept = entry_of(channel).copy()
+    for source in (model.REPAIR, model.VERIFY):
+        assert channel.handle_return(ADDRESS, channel.device.read(ADDRESS), source, before_reset=True) is None
+    assert channel.counters["CNT_RETURN_DROP"] == 2 and entry_of(channel) == kept
