@@ -353,9 +353,10 @@ set instead, and every word of a marked set is then treated as recorded. A mark 
 but its open state is kept for the bucket, so a mark also opens the other marked sets of its bucket until the count
 next reaches zero.
 
-A closed record is settled in a cycle with no return at ``mcN_rd_valid``, one record at a time: the block passes its
-word through the read-check as a clean read that answers, logs and counts nothing. This clears the word's pending
-patches and ends the record, so a closed record stays only while returns arrive in every cycle.
+A closed record is settled in a cycle in which ``mcN_rd_valid`` is low, one record at a time. The block passes its
+word through the read-check as a clean read that answers, logs and counts nothing and keeps the word's logged
+conditions. This clears the word's pending patches and ends the record, so a closed record stays only while returns
+arrive in every cycle.
 
 A repair or verify read is current if no live update of its word was taken after it and none is waiting to be
 issued when it returns. It then holds the word's current data.
@@ -377,7 +378,7 @@ pending patch is decoded by the first row that applies:
        the read is not current and the word's record is open
      - As if the codeword had no patch. A patch equal to ``r`` is replaced by ``r`` as a new pending patch, so a
        verify read sets no failed bit. The record stays.
-   * - The read is current, or the word's record is closed
+   * - The word is recorded and the read is current, or the word's record is closed
      - As if the codeword had no patch, and the patch is cleared. A patch equal to ``r`` names the bit that ``r``
        names, so it is kept and the codeword counts as corrected by the patch. A closed record ends, and an open
        one stays.
