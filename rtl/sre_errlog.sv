@@ -50,7 +50,7 @@ module sre_errlog (
     end
   end
 
-  // Write the FIFO head in every other cycle
+  // Write the FIFO head in all other cycles
   assign fifo_pop = ~read_pending & (fifo_count != 4'd0);
 
   // -------------------------------------------------------------------------
