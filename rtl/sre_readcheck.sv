@@ -646,11 +646,11 @@ module sre_readcheck
   logic                      c2_record_hit;
   logic [2:0]                c2_record_index;
   logic                      c2_marked;
-  logic                      c2_early;
   logic                      c2_settle;
   logic                      c2_maybe_older;
   logic                      c2_newer;
   logic                      c2_ends;
+  logic                      c2_store;
   logic                      c2_renewed;
   logic [WAYS-1:0]           c2_way_pending;
   logic                      c2_clk;
@@ -733,10 +733,10 @@ module sre_readcheck
     c2_record_hit <= c1_record_hit_next;
     c2_record_index <= c1_record_index;
     c2_marked <= c1_marked_next;
-    c2_early <= c1_early;
     c2_maybe_older <= c1_maybe_older;
     c2_newer <= c1_newer;
     c2_ends <= c1_newer & ~c1_open_kept;
+    c2_store <= ~c1_early & ~(c1_settle & ~(c1_newer & ~c1_open_kept & c1_record_hit_next));
     c2_renewed <= c1_renewed | (take_mark & (take_set == c1_addr[6:0]));
     c2_way_pending <= sh_way_pending;
   end
@@ -863,8 +863,9 @@ module sre_readcheck
   // Store only what a counted return or an effective settle decides
   // A read taken before the core reset may hold data older than any update
   // since, and a settle whose record has ended or been renewed on its way
-  // must not clear patches that are no longer stale.
-  assign store = ~c2_early & ~(c2_settle & ~(c2_ends & c2_record_hit));
+  // must not clear patches that are no longer stale. The term is registered,
+  // since it gates the forward to a younger return.
+  assign store = c2_store;
 
   // Take the queued bit as 0 on a verify return
   assign queued_now = old_queued & ~source_verify;
