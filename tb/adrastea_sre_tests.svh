@@ -550,6 +550,7 @@
     // Two stuck bits in one codeword, the first patch failed or still pending
     stuck_pair(c, 1'b0);
     stuck_pair(c, 1'b1);
+    updates_beside_patches(c);
 
     // Counters and interrupt
     check_counters(c, "errors");
@@ -663,6 +664,92 @@
     expect_read(c, addr, 0, 0, {name, ", bits released and rewritten"});
     case_verdict(pending_first ? "stuck pair, pending patch" : "stuck pair, failed patch", errors_before,
                  "the verify read that still needs a patch ends the repair round");
+  endtask
+
+  // Words P1 to P10, each in a shadow set of its own, hold a pending patch.
+  // Ten other words O1 to O10, one in each of these sets, are updated one
+  // every 18 cycles with no read between the updates. No update rewrites a
+  // patched word, so a second upset in P9 is corrected through its patch,
+  // and the repair of P10 after a second upset writes it back clean. Every
+  // read returns 2 cycles after its take.
+  task automatic updates_beside_patches(int c);
+    localparam int WORDS = 10;
+    localparam int SPACING = 18;
+    logic [19:0] patched [WORDS];
+    logic [19:0] updated [WORDS];
+    int first_bit [WORDS];
+    int second_bit [2];
+    longint gap_min;
+    longint gap_max;
+    response_t response;
+    int errors_before;
+    note($sformatf("errors: %0d updates beside pending patches, one every %0d cycles, then second upsets in P9 and P10",
+                   WORDS, SPACING));
+    cycle_limit += 8000;
+    errors_before = error_count;
+    set_repair(c, 1'b0);
+    latency_min[c] = 1;
+    latency_max[c] = 1;
+
+    // Patch one data bit of codeword i mod 4 in each word
+    for (int index = 0; index < WORDS; index++) begin
+      patched[index] = fresh_address(c, 100 + index);
+      updated[index] = fresh_address(c, 100 + index);
+      first_bit[index] = 72 * (index % 4) + 3 + 5 * index;
+      write_word(c, patched[index], random_data());
+      flip_bit(c, patched[index], first_bit[index]);
+      expect_read(c, patched[index], 1, 0, $sformatf("P%0d, first upset at bit %0d", index + 1, first_bit[index]));
+    end
+
+    // Update the other word of each set
+    for (int index = 0; index < WORDS; index++) begin
+      enqueue_write(c, updated[index], random_data());
+      wait_cycles(SPACING);
+    end
+    wait_issued(c);
+    gap_min = -1;
+    gap_max = -1;
+    for (int index = 1; index < WORDS; index++) begin
+      longint gap = live_write_cycle[c][updated[index]] - live_write_cycle[c][updated[index - 1]];
+      if ((gap_min < 0) || (gap < gap_min)) gap_min = gap;
+      if (gap > gap_max) gap_max = gap;
+    end
+    note($sformatf("errors: updates of O1 to O%0d taken from cycle %0d to %0d, %0d to %0d cycles apart", WORDS,
+                   live_write_cycle[c][updated[0]], live_write_cycle[c][updated[WORDS - 1]], gap_min, gap_max));
+    if ((gap_min != SPACING) || (gap_max != SPACING)) begin
+      fail($sformatf("updates beside patches: set-up missed, updates %0d to %0d cycles apart, expected %0d", gap_min,
+                     gap_max, SPACING));
+    end
+
+    // Read a second upset in P9
+    second_bit[0] = 72 * (8 % 4) + 50;
+    flip_bit(c, patched[8], second_bit[0]);
+    read_word(c, patched[8], response);
+    if (!response.corrected || response.poisoned || (response.data != word_data(truth[c][patched[8]]))) begin
+      fail($sformatf("P9 with upsets at bits %0d and %0d after the updates: corrected %0d poisoned %0d data %064h, truth %064h",
+                     first_bit[8], second_bit[0], response.corrected, response.poisoned, response.data,
+                     word_data(truth[c][patched[8]])));
+    end
+
+    // Repair P10 after a second upset
+    second_bit[1] = 72 * (9 % 4) + 55;
+    flip_bit(c, patched[9], second_bit[1]);
+    set_repair(c, 1'b1);
+    drain(c);
+    if (!repair_data[c].exists(patched[9])) begin
+      fail($sformatf("P10 with upsets at bits %0d and %0d: no repair write", first_bit[9], second_bit[1]));
+    end else if (repair_data[c][patched[9]] != truth[c][patched[9]]) begin
+      fail($sformatf("P10 with upsets at bits %0d and %0d: codeword %0d written back as %018h (syndrome %02h), truth %018h",
+                     first_bit[9], second_bit[1], 9 % 4, repair_data[c][patched[9]][72 * (9 % 4) +: 72],
+                     syndrome(repair_data[c][patched[9]][72 * (9 % 4) +: 72]), truth[c][patched[9]][72 * (9 % 4) +: 72]));
+    end
+    for (int index = 0; index < WORDS; index++) expect_clean(c, patched[index], $sformatf("P%0d after the repairs", index + 1));
+    expect_read(c, patched[9], 0, 0, "P10 after its repair");
+    latency_min[c] = 4;
+    latency_max[c] = 4;
+    case_verdict("updates beside pending patches", errors_before,
+                 $sformatf("%0d updates %0d cycles apart, P9 corrected at word bits %0d and %0d, P10 written back clean",
+                           WORDS, SPACING, first_bit[8], second_bit[0]));
   endtask
 
   // A queue word check error while every cycle brings a log event: the
@@ -1791,10 +1878,12 @@
     expect_read(c, set_words[4], 0, 0, "uncorrectable word rewritten");
     drain(c);
     refused_repush(c);
+    stuck_bit_busy_bucket(c, 4000);
     saturated_buckets(c);
     check_counters(c, "full");
     stop_background(1);
     saturated_buckets(1);
+    stuck_bit_saturated_bucket(1, 4000);
     check_counters(1, "full, channel 1");
   endtask
 
@@ -1843,6 +1932,163 @@
     drain(c);
     case_verdict("saturated buckets", errors_before,
                  "32 lookups held in each bucket, second upsets beside them corrected");
+  endtask
+
+  // Stop flag of the busy-bucket lookups, static because they run in a
+  // join_none branch
+  bit busy_bucket_stop;
+
+  // Stick a bit of an updated word whose record stays open, turn repair on,
+  // look the word up once and leave it for the given cycles. The word is
+  // repaired once, its verify read still needs the patch, which becomes
+  // failed, and the word is not queued again. Gives the fewest reads of
+  // the word's bucket held at the controller in that time.
+  task automatic stuck_bit_rounds(int c, logic [19:0] addr, int position, int cycles, string name,
+                                  output int bucket_low);
+    logic [31:0] repaired [2];
+    logic [31:0] failed [2];
+    longint      reads [2];
+    longint      writes [2];
+    longint      verifies [2];
+    longint      started;
+    int          held;
+    response_t   response;
+
+    // Stick the bit and count from here
+    stick_bit(c, addr, position, ~truth[c][addr][position]);
+    reg_read(c, CH_CNT_REPAIRED, repaired[0]);
+    reg_read(c, CH_CNT_FAILED, failed[0]);
+    reads[0] = internal_count[c][2];
+    writes[0] = internal_count[c][0];
+    verifies[0] = internal_count[c][3];
+    started = cyc;
+
+    // Look the word up once with repair on
+    set_repair(c, 1'b1);
+    read_word(c, addr, response);
+    if (!response.corrected || response.poisoned) begin
+      fail($sformatf("%s: lookup with a stuck bit %0d gave corrected %0d poisoned %0d", name, position,
+                     response.corrected, response.poisoned));
+    end
+
+    // Watch the bucket while the repair runs
+    bucket_low = -1;
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      @(negedge core_clk);
+      held = 0;
+      foreach (pending[c][index]) if (pending[c][index].addr[4:0] == addr[4:0]) held++;
+      if ((bucket_low < 0) || (held < bucket_low)) bucket_low = held;
+    end
+
+    // Stop the busy-bucket lookups, if any
+    busy_bucket_stop = 1'b1;
+    drain(c);
+
+    // Expect one repair round, ended by a failing verify read
+    reads[1] = internal_count[c][2];
+    writes[1] = internal_count[c][0];
+    verifies[1] = internal_count[c][3];
+    reg_read(c, CH_CNT_REPAIRED, repaired[1]);
+    reg_read(c, CH_CNT_FAILED, failed[1]);
+    note($sformatf("full: %s, %0d repair reads, %0d repair writes and %0d verify reads in %0d cycles, CNT_FAILED up by %0d",
+                   name, reads[1] - reads[0], writes[1] - writes[0], verifies[1] - verifies[0], cyc - started,
+                   failed[1] - failed[0]));
+    if ((reads[1] - reads[0] != 1) || (writes[1] - writes[0] != 1) || (verifies[1] - verifies[0] != 1)) begin
+      fail($sformatf("%s: %0d repair reads, %0d repair writes and %0d verify reads in %0d cycles, expected one round",
+                     name, reads[1] - reads[0], writes[1] - writes[0], verifies[1] - verifies[0], cyc - started));
+    end
+    if ((repaired[1] != repaired[0]) || (failed[1] - failed[0] != 1)) begin
+      fail($sformatf("%s: CNT_REPAIRED went up by %0d and CNT_FAILED by %0d, expected 0 and 1", name,
+                     repaired[1] - repaired[0], failed[1] - failed[0]));
+    end
+    expect_register(c, CH_LEVELS, 32'h0, 32'h1F7F, {name, ": LEVELS after the repair round"});
+
+    // Read through the failed patch, then release the bit
+    expect_read(c, addr, 1, 0, {name, ", read through the failed patch"});
+    release_bit(c, addr, position);
+    write_word(c, addr, random_data());
+    expect_read(c, addr, 0, 0, {name, ", bit released and rewritten"});
+    drain(c);
+  endtask
+
+  // Hold 31 lookups of one bucket at the controller and return them, so
+  // that the bucket's count stays at 31 until the next core reset. Then
+  // update a word of the bucket and stick one of its bits.
+  task automatic stuck_bit_saturated_bucket(int c, int cycles);
+    logic [19:0] held;
+    logic [19:0] addr;
+    logic [11:0] tags [31];
+    response_t response;
+    int errors_before;
+    int bucket_low;
+    int position = 72 * 2 + 33;
+    note($sformatf("full: ch%0d, 31 lookups held in one bucket, then a stuck bit in an updated word of the bucket", c));
+    cycle_limit += cycles + 4000;
+    errors_before = error_count;
+    set_repair(c, 1'b0);
+    held = fresh_address(c, 51);
+    addr = fresh_address(c, 83);
+    write_word(c, held, random_data());
+
+    // Hold the lookups until all 31 are at the controller
+    return_pause[c] = 1'b1;
+    for (int index = 0; index < 31; index++) tags[index] = enqueue_read(c, held);
+    wait_issued(c);
+    return_pause[c] = 1'b0;
+    for (int index = 0; index < 31; index++) wait_response(c, tags[index], response);
+
+    // Update the word with the count at 31
+    write_word(c, addr, random_data());
+    stuck_bit_rounds(c, addr, position, cycles, "stuck bit in a saturated bucket", bucket_low);
+    case_verdict("stuck bit in a saturated bucket", errors_before,
+                 $sformatf("31 lookups held, stuck bit %0d repaired once in a wait of %0d cycles, its patch failed", position,
+                           cycles));
+  endtask
+
+  // Look up another word of one bucket every third cycle, each returned 24
+  // cycles after its take, so that the bucket always has a read
+  // outstanding. Update a word of the bucket and stick one of its bits.
+  task automatic stuck_bit_busy_bucket(int c, int cycles);
+    logic [19:0] other;
+    logic [19:0] addr;
+    longint updated_at;
+    int errors_before;
+    int bucket_low;
+    int position = 72 + 21;
+    note($sformatf("full: ch%0d, lookups of one bucket every third cycle, then a stuck bit in an updated word of it", c));
+    cycle_limit += cycles + 4000;
+    errors_before = error_count;
+    set_repair(c, 1'b0);
+    other = fresh_address(c, 46);
+    addr = fresh_address(c, 110);
+    write_word(c, other, random_data());
+    write_word(c, addr, random_data());
+
+    // Keep the bucket busy
+    latency_min[c] = 23;
+    latency_max[c] = 23;
+    busy_bucket_stop = 1'b0;
+    fork
+      while (!busy_bucket_stop) begin
+        void'(enqueue_read(c, other));
+        wait_cycles(3);
+      end
+    join_none
+    wait_cycles(60);
+
+    // Update the word while reads of its bucket are outstanding
+    // The lookups never leave the request queues empty, so wait for the
+    // update's take instead of an empty queue.
+    updated_at = live_write_cycle[c][addr];
+    enqueue_write(c, addr, random_data());
+    while (live_write_cycle[c][addr] == updated_at) @(negedge core_clk);
+    stuck_bit_rounds(c, addr, position, cycles, "stuck bit in a busy bucket", bucket_low);
+    latency_min[c] = 4;
+    latency_max[c] = 4;
+    if (bucket_low < 1) fail($sformatf("stuck bit in a busy bucket: set-up missed, the bucket had %0d reads held", bucket_low));
+    case_verdict("stuck bit in a busy bucket", errors_before,
+                 $sformatf("at least %0d reads of the bucket held, stuck bit %0d repaired once in a wait of %0d cycles, its patch failed",
+                           bucket_low, position, cycles));
   endtask
 
   task automatic refused_repush(int c);
@@ -2071,6 +2317,135 @@
     wait_ready("core reset sweep");
   endtask
 
+  // A lookup of word R is held at the controller across a short core reset.
+  // After the reset a read of word A, a lookup or a scrub read, is taken
+  // before an update of A, R returns 6 cycles after the update's take, a
+  // lookup of word Y is taken, A's read returns 20 cycles after the update's
+  // take and Y's 29. R, A and Y share addr[4:0]. A's read holds the old data
+  // with an upset at bit 0 (column 07), so no patch from it may be applied
+  // to the new data: upsets at bits 1 and 2 of the new data (0B and 0D)
+  // read poisoned, and with repair on codeword 0 is written back as read.
+  // Variants: 0 lookup, 1 lookup then repair, 2 scrub read.
+  task automatic read_across_reset(int c, int variant);
+    logic [19:0] held;
+    logic [19:0] addr;
+    logic [19:0] other;
+    logic [1:0] source;
+    logic [11:0] tags [3];
+    logic [287:0] old_word;
+    logic [287:0] as_read;
+    longint update_at;
+    longint returned_at [3];
+    response_t response;
+    int errors_before;
+    string what;
+    string name;
+    string outcome;
+    case (variant)
+      0: name = "lookup";
+      1: name = "lookup then repair";
+      default: name = "scrub read";
+    endcase
+    what = $sformatf("read across a core reset, %s", name);
+    note($sformatf("core_reset: %s", what));
+    cycle_limit += 6000;
+    errors_before = error_count;
+    source = (variant == 2) ? SRC_SCRUB : SRC_LIVE;
+    held = fresh_address(c, 24 + variant);
+    addr = fresh_address(c, 56 + variant);
+    other = fresh_address(c, 88 + variant);
+    write_word(c, held, random_data());
+    write_word(c, addr, random_data());
+    write_word(c, other, random_data());
+    flip_bit(c, addr, 0);
+    old_word = truth[c][addr];
+
+    // Hold the lookup of R across the core reset
+    hold_sources[c] = 4'b0001;
+    tags[0] = enqueue_read(c, held);
+    wait_pending(c, SRC_LIVE, held, what);
+    hold_sources[c] = 4'b0000;
+    pulse_core_reset(3);
+    wait_ready(what);
+    set_repair(c, 1'b0);
+
+    // Take the read of A, then the update of A
+    if (variant == 2) begin
+      hold_sources[c] = 4'b0010;
+      reg_write(c, CH_SCRUB_ADDR, {12'h0, addr});
+      reg_write(c, CH_CTRL, 32'h2);
+      wait_pending(c, SRC_SCRUB, addr, what);
+      reg_write(c, CH_CTRL, 32'h0);
+      hold_sources[c] = 4'b0001;
+    end else begin
+      hold_sources[c] = 4'b0001;
+      tags[1] = enqueue_read(c, addr);
+    end
+    enqueue_write(c, addr, random_data());
+    wait_issued(c);
+    update_at = live_write_cycle[c][addr];
+    returned_at = '{update_at + 6, update_at + 20, update_at + 29};
+    release_at(c, find_pending(c, SRC_LIVE, held, 1'b1), returned_at[0]);
+    release_at(c, find_pending(c, source, addr, 1'b1), returned_at[1]);
+
+    // Take the lookup of Y between the returns of R and A
+    wait_until_cycle(update_at + 10);
+    tags[2] = enqueue_read(c, other);
+    wait_pending(c, SRC_LIVE, other, what);
+    hold_sources[c] = 4'b0000;
+    if (cyc >= returned_at[1]) fail($sformatf("%s: set-up missed, lookup of Y taken after cycle %0d", what, returned_at[1]));
+    release_at(c, find_pending(c, SRC_LIVE, other, 1'b1), returned_at[2]);
+    if (variant == 2) release_held(c, SRC_SCRUB);
+
+    // Check the set-up and A's read, which holds the data before the update
+    wait_response(c, tags[0], response);
+    if (response.cycle - 5 != returned_at[0]) fail($sformatf("%s: set-up missed, R returned in cycle %0d, expected %0d",
+                                                            what, response.cycle - 5, returned_at[0]));
+    if (variant != 2) begin
+      wait_response(c, tags[1], response);
+      if (response.cycle - 5 != returned_at[1]) begin
+        fail($sformatf("%s: set-up missed, A returned in cycle %0d, expected %0d", what, response.cycle - 5,
+                       returned_at[1]));
+      end
+      if (!response.corrected || response.poisoned || (response.data != word_data(old_word))) begin
+        fail($sformatf("%s: lookup of A older than the update gave corrected %0d poisoned %0d data %064h, expected %064h",
+                       what, response.corrected, response.poisoned, response.data, word_data(old_word)));
+      end
+    end
+    wait_response(c, tags[2], response);
+    if (response.cycle - 5 != returned_at[2]) fail($sformatf("%s: set-up missed, Y returned in cycle %0d, expected %0d",
+                                                            what, response.cycle - 5, returned_at[2]));
+    note($sformatf("core_reset: %s, update of A taken in cycle %0d, R, A and Y returned in cycles %0d, %0d and %0d",
+                   what, update_at, returned_at[0], returned_at[1], returned_at[2]));
+    wait_cycles(20);
+
+    // Read, or repair, upsets at bits 1 and 2 of the new data
+    flip_bit(c, addr, 1);
+    flip_bit(c, addr, 2);
+    if (variant == 1) begin
+      as_read = device_read(c, addr);
+      set_repair(c, 1'b1);
+      drain(c);
+      if (!repair_data[c].exists(addr)) begin
+        fail($sformatf("%s: no repair write of A (%05h)", what, addr));
+      end else if (repair_data[c][addr][0 +: 72] != as_read[0 +: 72]) begin
+        fail($sformatf("%s: codeword 0 with upsets at bits 1 and 2 written back as %018h (syndrome %02h), read as %018h, truth %018h",
+                       what, repair_data[c][addr][0 +: 72], syndrome(repair_data[c][addr][0 +: 72]), as_read[0 +: 72],
+                       truth[c][addr][0 +: 72]));
+      end
+    end
+    expect_stale_read(c, addr, {what, ", upsets at bits 1 and 2 of the new data"});
+    write_word(c, addr, random_data());
+    expect_read(c, addr, 0, 0, {what, ", A rewritten"});
+    set_repair(c, 1'b1);
+    drain(c);
+    outcome = "upsets at bits 1 and 2 of A poisoned";
+    if (variant == 1) outcome = {outcome, ", codeword 0 written back as read"};
+    case_verdict(what, errors_before, $sformatf("R returned %0d cycles after the update of A, A %0d, Y %0d, then %s",
+                                                returned_at[0] - update_at, returned_at[1] - update_at,
+                                                returned_at[2] - update_at, outcome));
+  endtask
+
   task automatic test_core_reset();
     logic [19:0] words [4];
     int index;
@@ -2247,6 +2622,7 @@
     if (tally[1].drop_min < 1) fail("core_reset: the old repair return of channel 1 did not reach the block");
 
     core_reset_sweep();
+    for (int variant = 0; variant < 3; variant++) read_across_reset(0, variant);
   endtask
 
   // ---------------------------------------------------------------------------
