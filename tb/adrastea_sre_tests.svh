@@ -1880,6 +1880,7 @@
     refused_repush(c);
     stuck_bit_busy_bucket(c, 4000);
     saturated_buckets(c);
+    lookups_across_update(c);
     check_counters(c, "full");
     stop_background(1);
     saturated_buckets(1);
@@ -1932,6 +1933,50 @@
     drain(c);
     case_verdict("saturated buckets", errors_before,
                  "32 lookups held in each bucket, second upsets beside them corrected");
+  endtask
+
+  // In every bucket, hold 32 lookups of one word at the controller, take an
+  // update of the word behind them, then return them. The lookups hold the
+  // data before the update, with an upset at bit 0 (column 07), so no patch
+  // from them may be applied to the new data: upsets at bits 1 and 2 of the
+  // new data (0B and 0D) read poisoned. A bucket count that misses a held
+  // read closes the word's record before the lookups return.
+  task automatic lookups_across_update(int c);
+    logic [19:0] addr;
+    logic [287:0] old_word;
+    logic [11:0] tags [32];
+    response_t response;
+    int errors_before;
+    errors_before = error_count;
+    cycle_limit += 12000;
+    set_repair(c, 1'b0);
+    note($sformatf("full: ch%0d, 32 lookups held across an update of their word in each bucket", c));
+    for (int bucket = 0; bucket < 32; bucket++) begin
+      addr = fresh_address(c, 64 + bucket);
+      write_word(c, addr, random_data());
+      flip_bit(c, addr, 0);
+      old_word = truth[c][addr];
+
+      // hold the lookups until the update behind them is taken
+      return_pause[c] = 1'b1;
+      for (int index = 0; index < 32; index++) tags[index] = enqueue_read(c, addr);
+      enqueue_write(c, addr, random_data());
+      wait_issued(c);
+      return_pause[c] = 1'b0;
+      for (int index = 0; index < 32; index++) begin
+        wait_response(c, tags[index], response);
+        if (!response.corrected || response.poisoned || (response.data != word_data(old_word))) begin
+          fail($sformatf("bucket %0d: held lookup %0d of %05h gave corrected %0d poisoned %0d data %064h, expected %064h",
+                         bucket, index, addr, response.corrected, response.poisoned, response.data,
+                         word_data(old_word)));
+        end
+      end
+      double_after_older_read(c, addr, $sformatf("bucket %0d, lookups held across the update", bucket));
+    end
+    set_repair(c, 1'b1);
+    drain(c);
+    case_verdict("lookups across an update", errors_before,
+                 "32 lookups held across the update of their word in each bucket, upsets after it poisoned");
   endtask
 
   // Stop flag of the busy-bucket lookups, static because they run in a
