@@ -499,3 +499,14 @@ Each run has a short record beside this file.
      - 0 router markers, 0 antenna violations
      -
      - ``r17_word_records.rst``
+   * - M2
+     - cae0dc6 (three stale-patch mends), and 0f6e50d's RTL with the new cases in a scratch copy
+     - bench on both; placement of a943644
+     - 63,077 synthesized, 70,394 placed
+     - +24.6 (placement, SS)
+     - 0
+     -
+     -
+     - mended RTL: 11 of 11 bench runs pass; 0f6e50d: the three runs with the new cases fail on them
+     -
+     - ``m2_stale_mends.rst``
