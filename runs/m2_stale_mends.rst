@@ -107,5 +107,7 @@ Placement
 ``make place_dp`` of commit a943644 (before the store term was registered): 63,077 synthesized cells, 70,394
 placed at 64% of the core, worst setup slack +24.6 ps at SS against +36.4 ps in R17's placement. The worst path
 runs from ``u_channel0.u_readcheck.c2_corrupt`` through the decision and the forward into the younger return's
-``c2_parity_error``. The floorplan check passes with its one listed miss. The clock tree, routing and sign-off
-have not run on the mended RTL.
+``c2_parity_error``, and the settle's store term was one more gate on it. With that term registered in C2
+(commit 724b279), ``make place_dp`` gave 63,043 synthesized cells, 70,286 placed at 64%, and +36.9 ps at SS. The
+floorplan check passes with its one listed miss. The clock tree, routing and sign-off have not run on the mended
+RTL.

@@ -501,9 +501,9 @@ Each run has a short record beside this file.
      - ``r17_word_records.rst``
    * - M2
      - cae0dc6 (three stale-patch mends), and 0f6e50d's RTL with the new cases in a scratch copy
-     - bench on both; placement of a943644
-     - 63,077 synthesized, 70,394 placed
-     - +24.6 (placement, SS)
+     - bench on both; placement of a943644 and of 724b279
+     - 63,043 synthesized, 70,286 placed (724b279)
+     - +24.6 (a943644), +36.9 (724b279), placement, SS
      - 0
      -
      -
