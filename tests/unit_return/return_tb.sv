@@ -34,6 +34,7 @@ module return_tb;
   logic [HAZARD_DEPTH-1:0]       hz_read_wait = '0;
   logic [HAZARD_DEPTH-1:0]       hz_verify_wait = '0;
   logic [HAZARD_DEPTH-1:0][19:0] hz_addr = '0;
+  logic [HAZARD_DEPTH-1:0]       hz_updated = '0;
   logic         hz_fill_valid;
   logic [3:0]   hz_fill_index;
   logic [287:0] hz_fill_data;
@@ -116,7 +117,7 @@ module return_tb;
     .clk, .rst_n, .scan_en,
     .mc_rd_valid, .mc_rd_addr, .mc_rd_tag, .mc_rd_data,
     .lk_rsp_valid, .lk_rsp_tag, .lk_rsp_data, .lk_rsp_corrected, .lk_rsp_poisoned,
-    .take_read, .take_update, .take_addr, .hz_read_wait, .hz_verify_wait, .hz_addr,
+    .take_read, .take_update, .take_addr, .hz_read_wait, .hz_verify_wait, .hz_addr, .hz_updated,
     .hz_fill_valid, .hz_fill_index, .hz_fill_data, .hz_free_valid, .hz_free_index,
     .q_count, .q_push_valid, .q_push_addr, .scrub_pass, .timestamp,
     .ready, .epoch,
@@ -355,16 +356,29 @@ module return_tb;
     return result;
   endfunction
 
+  // Controller tags of the current reset epoch
   function automatic logic [13:0] live_tag(input logic [11:0] tag);
-    return {SRC_LIVE, tag};
+    return {1'b0, epoch, tag};
   endfunction
 
   function automatic logic [13:0] scrub_tag(input logic pass);
-    return {SRC_SCRUB, 11'd0, pass};
+    return {3'b101, 6'd0, epoch, 3'd0, pass};
   endfunction
 
   function automatic logic [13:0] internal_tag(input logic [1:0] source, input int index, input logic epoch_bit);
-    return {source, 7'd0, epoch_bit, 4'(index)};
+    return {1'b1, source == SRC_VERIFY, 7'd0, epoch_bit, 4'(index)};
+  endfunction
+
+  // Move a tag to the given reset epoch
+  function automatic logic [13:0] in_epoch(input logic [13:0] tag, input logic epoch_bit);
+    logic [13:0] moved;
+    moved = tag;
+    if (tag[13]) begin
+      moved[4] = epoch_bit;
+    end else begin
+      moved[12] = epoch_bit;
+    end
+    return moved;
   endfunction
 
   function automatic logic [63:0] make_entry(input bit valid, input bit queued, input bit pass,
@@ -407,20 +421,65 @@ module return_tb;
     end
   end
 
-  assign take_read = take_cycle == cycle && !take_write;
+  // Return port held busy
+  // While the port is held, the bench takes reads of a word that no test
+  // uses and returns them in every cycle without a test return, so that no
+  // closed record is settled. The reads are taken ahead, up to 24 of them, to
+  // cover a run of test takes.
+  localparam logic [19:0] FILLER_WORD = 20'h7_FFDF;
+  bit   hold_takes = 1'b0;
+  bit   hold_returns = 1'b0;
+  int   filler_outstanding = 0;
+  logic filler_take;
+  logic filler_return;
+
+  assign filler_take = hold_takes && take_cycle != cycle && filler_outstanding < 24;
+  assign filler_return = hold_returns && filler_outstanding > 0 && return_cycle != cycle;
+
+  always @(posedge clk) begin
+    filler_outstanding <= filler_outstanding + int'(filler_take) - int'(filler_return);
+  end
+
+  assign take_read = (take_cycle == cycle && !take_write) || filler_take;
   assign take_update = take_cycle == cycle && take_write;
-  assign take_addr = (take_cycle == cycle) ? take_word : port_noise[19:0];
-  assign mc_rd_valid = return_cycle == cycle;
-  assign mc_rd_addr = mc_rd_valid ? return_addr : port_noise[39:20];
-  assign mc_rd_tag = mc_rd_valid ? return_tag : port_noise[53:40];
-  assign mc_rd_data = mc_rd_valid ? return_data : port_noise;
+  assign take_addr = (take_cycle == cycle) ? take_word : (filler_take ? FILLER_WORD : port_noise[19:0]);
+  assign mc_rd_valid = return_cycle == cycle || filler_return;
+  assign mc_rd_addr = (return_cycle == cycle) ? return_addr : (filler_return ? FILLER_WORD : port_noise[39:20]);
+  assign mc_rd_tag = (return_cycle == cycle) ? return_tag
+                   : (filler_return ? {1'b0, epoch, 12'hFFF} : port_noise[53:40]);
+  assign mc_rd_data = (return_cycle == cycle) ? return_data : (filler_return ? '0 : port_noise);
+
+  // Note the cycles with a return, as the read-check sees them
+  bit returned [int];
+
+  always @(posedge clk) begin
+    returned[cycle] = mc_rd_valid;
+  end
 
   // Take a read or a live update in this cycle
+  // A live update of a word that a hazard entry waits for sets the entry's
+  // updated bit, as the hazard window does when it picks the update. The
+  // window does that a cycle or more before the take, so the bench is late,
+  // which the read-check covers by watching the takes in C0 and C1.
   task automatic take(input bit update, input logic [19:0] addr);
     check(take_cycle != cycle, $sformatf("bench: second take in cycle %0d", cycle));
     take_cycle = cycle;
     take_write = update;
     take_word = addr;
+    for (int index = 0; index < HAZARD_DEPTH; index++) begin
+      if (update && (hz_read_wait[index] || hz_verify_wait[index]) && hz_addr[index] == addr) begin
+        hz_updated[index] = 1'b1;
+      end
+    end
+  endtask
+
+  // Take the read of a return in this cycle
+  // A repair or verify read clears its entry's updated bit, as its pick does.
+  task automatic take_read_of(input logic [19:0] addr, input logic [13:0] tag);
+    take(1'b0, addr);
+    if (tag[13] && (tag[12] || !tag[11]) && int'(tag[3:0]) < HAZARD_DEPTH) begin
+      hz_updated[tag[3:0]] = 1'b0;
+    end
   endtask
 
   // Return a read in this cycle, without its take
@@ -439,13 +498,28 @@ module return_tb;
   // return in consecutive cycles.
   task automatic send(input logic [19:0] addr, input logic [13:0] tag, input logic [287:0] data,
                       output int start);
-    take(1'b0, addr);
+    take_read_of(addr, tag);
     @(negedge clk);
     arrive(addr, tag, data, start);
   endtask
 
   task automatic idle(input int cycles);
     repeat (cycles) @(negedge clk);
+  endtask
+
+  // Hold the return port, then release it once the held reads are back
+  task automatic hold_port();
+    hold_takes = 1'b1;
+    idle(16);
+    hold_returns = 1'b1;
+  endtask
+
+  task automatic release_port();
+    hold_takes = 1'b0;
+    while (filler_outstanding != 0) begin
+      @(negedge clk);
+    end
+    hold_returns = 1'b0;
   endtask
 
   // Send one return and wait until all its outputs are out
@@ -460,6 +534,7 @@ module return_tb;
   task automatic reset_and_clear();
     @(negedge clk);
     rst_n = 1'b0;
+    hz_updated = '0;
     idle(4);
     rst_n = 1'b1;
     wait (ready === 1'b1);
@@ -988,6 +1063,8 @@ module return_tb;
     logic [3:0][1:0] level;
     logic [3:0][7:0] raw;
     choice_t         choice [4];
+    choice_t         decided [4];
+    bit              early;
     logic [287:0]    fixed;
     logic [3:0]      new_mask;
     logic [3:0]      fail_mask;
@@ -1008,10 +1085,11 @@ module return_tb;
     logic [2:0]      kind;
 
     expected = '{default: '0};
-    source = tag[13:12];
+    source = tag_source(tag);
+    early = (source == SRC_LIVE || source == SRC_SCRUB) && tag_epoch(tag) != epoch;
 
-    // drop an internal return that no entry waits for
-    if (tag[13]) begin
+    // drop a repair or verify return that no entry waits for
+    if (source == SRC_REPAIR || source == SRC_VERIFY) begin
       bit taken;
       taken = 1'b0;
       if (int'(tag[3:0]) < HAZARD_DEPTH) begin
@@ -1096,6 +1174,16 @@ module return_tb;
       if (r != 0) begin
         any_error = 1'b1;
       end
+
+      // Decide a read from before the reset without its pending patches
+      decided[cw] = choice[cw];
+      if (early && p != 0 && !failed[cw]) begin
+        if (choice[cw] == BY_PATCH) begin
+          decided[cw] = AT_RAW;
+        end else if (choice[cw] == SECOND) begin
+          decided[cw] = UNCORRECTABLE;
+        end
+      end
       case (choice[cw])
         CLEAN: begin
           if (!failed[cw]) begin
@@ -1124,8 +1212,10 @@ module return_tb;
           severity = 1;
         end
         SECOND: begin
-          fixed[72*cw + bit_of(p)] ^= 1'b1;
-          fixed[72*cw + bit_of(r ^ p)] ^= 1'b1;
+          if (decided[cw] == SECOND) begin
+            fixed[72*cw + bit_of(p)] ^= 1'b1;
+            fixed[72*cw + bit_of(r ^ p)] ^= 1'b1;
+          end
           if (source != SRC_VERIFY) begin
             push_wanted = 1'b1;
           end else if (!failed[cw]) begin
@@ -1146,12 +1236,12 @@ module return_tb;
       end
     end
 
-    // find or allocate the way
-    kept = hit;
+    // find or allocate the way, never for a read from before the reset
+    kept = hit && !early;
     way = target_way;
     allocate = 1'b0;
     set_full = 1'b0;
-    if (!hit && (patch_stored || new_mask != 0)) begin
+    if (!hit && !early && (patch_stored || new_mask != 0)) begin
       if (free) begin
         kept = 1'b1;
         allocate = 1'b1;
@@ -1198,7 +1288,7 @@ module return_tb;
     end
 
     // clear one way of a word found twice
-    if (multi_hit) begin
+    if (multi_hit && !early) begin
       expected.write = 1'b1;
       expected.write_way = 2'(way);
       expected.write_set = set;
@@ -1216,10 +1306,10 @@ module return_tb;
       new_uncorrectable = 1'b0;
       new_second = 1'b0;
       for (int cw = 0; cw < 4; cw++) begin
-        if (new_mask[cw] && choice[cw] == UNCORRECTABLE) begin
+        if (new_mask[cw] && decided[cw] == UNCORRECTABLE) begin
           new_uncorrectable = 1'b1;
         end
-        if (new_mask[cw] && choice[cw] == SECOND) begin
+        if (new_mask[cw] && decided[cw] == SECOND) begin
           new_second = 1'b1;
         end
       end
@@ -1247,8 +1337,8 @@ module return_tb;
     end
 
     // counters
-    expected.events[EV_CORRECTED] = choice.or() with (item == BY_PATCH || item == AT_RAW || item == SECOND);
-    expected.events[EV_UNCORRECTABLE] = choice.or() with (item == UNCORRECTABLE);
+    expected.events[EV_CORRECTED] = decided.or() with (item == BY_PATCH || item == AT_RAW || item == SECOND);
+    expected.events[EV_UNCORRECTABLE] = decided.or() with (item == UNCORRECTABLE);
     expected.events[EV_REPEAT] = any_error && new_mask == 0;
     expected.events[EV_REPAIRED] = source == SRC_VERIFY && fail_mask == 0;
     expected.events[EV_FAILED] = source == SRC_VERIFY && fail_mask != 0;
@@ -1302,10 +1392,12 @@ module return_tb;
   // Test: random returns against the model, spaced and back to back
   // -------------------------------------------------------------------------
 
+  // A read taken before the core reset returns with the other epoch and without a take
   typedef struct {
     logic [19:0]  addr;
     logic [13:0]  tag;
     logic [287:0] data;
+    bit           early;
   } return_t;
 
   function automatic bit same_result(input result_t a, input result_t b);
@@ -1336,6 +1428,7 @@ module return_tb;
     int      writes;
     int      logs;
     int      full;
+    int      early;
     int      near [4];
 
     reset_and_clear();
@@ -1347,11 +1440,16 @@ module return_tb;
     foreach (returns[index]) begin
       return_t item;
       item = returns[index];
-      if (item.tag[13] && item.tag[3:0] != 4'd9) begin
-        item.tag[4] = epoch;
+      if (!item.tag[13] || item.tag[3:0] != 4'd9) begin
+        item.tag = in_epoch(item.tag, epoch ^ item.early);
       end
       returns[index] = item;
-      send(item.addr, item.tag, item.data, start);
+      if (item.early) begin
+        @(negedge clk);
+        arrive(item.addr, item.tag, item.data, start);
+      end else begin
+        send(item.addr, item.tag, item.data, start);
+      end
       starts.push_back(start);
       if (gap_mode == 1) begin
         idle(4);
@@ -1363,6 +1461,7 @@ module return_tb;
     writes = 0;
     logs = 0;
     full = 0;
+    early = 0;
     near = '{default: 0};
     foreach (returns[index]) begin
       model_return(returns[index].addr, returns[index].tag, returns[index].data, expected);
@@ -1370,14 +1469,15 @@ module return_tb;
       writes += int'(expected.write);
       logs += int'(expected.log);
       full += int'(expected.events[EV_SET_DROP]);
+      early += int'(returns[index].early);
       for (int back = 1; back <= 3 && back <= index; back++) begin
         if (starts[index] - starts[index - back] <= 3 && returns[index - back].addr[6:0] == returns[index].addr[6:0]) begin
           near[starts[index] - starts[index - back]]++;
         end
       end
     end
-    $display("    %0d shadow writes, %0d log entries, %0d full sets, same set 1/2/3 cycles apart %0d/%0d/%0d",
-             writes, logs, full, near[1], near[2], near[3]);
+    $display("    %0d shadow writes, %0d log entries, %0d full sets, %0d from before the reset, same set 1/2/3 cycles apart %0d/%0d/%0d",
+             writes, logs, full, early, near[1], near[2], near[3]);
     for (int way = 0; way < 4; way++) begin
       for (int set = 0; set < 128; set++) begin
         check(bank_word(way, set) === model_bank[way][set],
@@ -1434,8 +1534,10 @@ module return_tb;
           end
         end
         source = $urandom_range(0, 9);
+        item.early = 1'b0;
         if (source < 5 || pick >= 4) begin
           item.tag = (source >= 8) ? scrub_tag(1'($urandom)) : live_tag(12'($urandom));
+          item.early = $urandom_range(0, 7) == 0;
         end else if (source < 7) begin
           item.tag = internal_tag(SRC_REPAIR, pick, 1'b0);
         end else if (source < 9) begin
@@ -1646,6 +1748,7 @@ module return_tb;
         end
       end
       item.tag = ($urandom_range(0, 3) == 0) ? scrub_tag(1'($urandom)) : live_tag(12'($urandom));
+      item.early = $urandom_range(0, 7) == 0;
       returns.push_back(item);
     end
     q_count = 7'd0;
@@ -1675,7 +1778,7 @@ module return_tb;
         logic [13:0] tag;
         tag = ($urandom_range(0, 3) == 0) ? scrub_tag(1'b0) : live_tag(12'(count));
         send(20'($urandom_range(0, 255)), tag, flip(word, $urandom_range(0, 3), $urandom_range(0, 71)), start);
-        if (tag[13:12] == SRC_LIVE) begin
+        if (tag_source(tag) == SRC_LIVE) begin
           sent[start] = count;
         end
       end else begin
@@ -2120,7 +2223,7 @@ module return_tb;
     int start;
     for (int offset = 0; offset <= 14; offset++) begin
       if (offset == 0) begin
-        take(1'b0, addr);
+        take_read_of(addr, tag);
       end
       if (offset == 8 - lead) begin
         take(1'b1, addr);
@@ -2168,6 +2271,24 @@ module return_tb;
           $sformatf("%s: events %b, expected the stuck bit %s", label, result.events, outcome));
   endtask
 
+  // Tell an open record of a word from a closed or ended one
+  // While the record is open, a live read stores a patch at r and the next
+  // read decides it stale. Otherwise the next read corrects a second upset
+  // through it. Codeword 1 carries the probe, and a clean read ends it.
+  task automatic expect_record_open(input logic [19:0] addr, input logic [287:0] word, input bit open,
+                                    input string label);
+    result_t result;
+    send_wait(addr, live_tag(12'h3F0), flip(word, 1, 7), result);
+    expect_rsp(result, data_of(word), 1, 0, {label, ": probe corrected at r"});
+    send_wait(addr, live_tag(12'h3F1), upset(word, 1, 7, 20), result);
+    if (open) begin
+      expect_patch_stale(result, upset(word, 1, 7, 20), {label, ": record open"});
+    end else begin
+      expect_patch_used(result, data_of(word), {label, ": record not open"});
+    end
+    send_wait(addr, live_tag(12'h3F2), word, result);
+  endtask
+
   task automatic stale_settled();
     logic [19:0]     addr;
     logic [255:0]    data;
@@ -2187,6 +2308,9 @@ module return_tb;
     bad = upset(word, 0, 1, 2);
     send_wait(addr, live_tag(12'h201), flip(word, 0, 0), result);
     expect_rsp(result, data, 1, 0, "patch 07");
+
+    // Hold the port, so that the read finds the patch stale before a settle can
+    hold_port();
     update_word(addr);
     send_wait(addr, live_tag(12'h202), bad, result);
     expect_patch_stale(result, bad, "two upsets after the update");
@@ -2196,6 +2320,7 @@ module return_tb;
     level[0] = 2'd2;
     expect_write(result, 1, make_entry(1, 1, 0, addr, patch, '0, level), "stale patch cleared");
     expect_events(result, ev(EV_UNCORRECTABLE), "two upsets after the update");
+    release_port();
 
     $display("  patch stored after the settling read corrects a second upset");
     send_wait(addr, live_tag(12'h203), flip(word, 0, 5), result);
@@ -2223,8 +2348,10 @@ module return_tb;
     hz_verify_wait[1] = 1'b1;
     hz_addr[1] = addr;
     send_wait(addr, live_tag(12'h206), flip(word, 1, 7), result);
+    hold_port();
     update_word(addr);
     send_wait(addr, internal_tag(SRC_VERIFY, 1, epoch), flip(word, 1, 7), result);
+    release_port();
     expect_verify(result, 1, "stale patch equal to r");
     check(!result.push, "stale patch equal to r: no push");
     hz_verify_wait[1] = 1'b0;
@@ -2251,6 +2378,7 @@ module return_tb;
     other = addr + 20'h80;
     send_wait(other, live_tag(12'h207), flip(word, 2, 3), result);
     send_wait(addr, live_tag(12'h208), flip(word, 0, 0), result);
+    hold_port();
     update_word(addr);
     send_wait(other, live_tag(12'h209), upset(word, 2, 3, 10), result);
     expect_patch_used(result, data, "second upset of the other word");
@@ -2259,6 +2387,7 @@ module return_tb;
     $display("  settling read of the updated word while another word is pending");
     send_wait(addr, live_tag(12'h20A), word, result);
     expect_rsp(result, data, 0, 0, "clean read of the updated word");
+    release_port();
     send_wait(addr, live_tag(12'h20B), flip(word, 0, 0), result);
     expect_rsp(result, data, 1, 0, "patch stored while another word is pending");
     send_wait(addr, live_tag(12'h20C), upset(word, 0, 0, 5), result);
@@ -2288,6 +2417,7 @@ module return_tb;
       label = lead_text(leads[index]);
       $display("  patch-storing read, %s", label);
       addr = {13'(16 + index), 7'(7'h60 + index)};
+      hold_port();
       send_with_update(addr, live_tag(12'h210), flip(word, 0, 0), leads[index], result);
       expect_rsp(result, data, 1, 0, {label, ": corrected at r"});
       patch = '0;
@@ -2300,6 +2430,7 @@ module return_tb;
       patch = '0;
       level[0] = 2'd2;
       expect_write(result, 1, make_entry(1, 1, 0, addr, patch, '0, level), {label, ": stale patch cleared"});
+      release_port();
       send_wait(addr, live_tag(12'h212), word, result);
     end
   endtask
@@ -2324,6 +2455,7 @@ module return_tb;
       $display("  pending patch, second upset, %s", label);
       addr = {13'(32 + index), 7'(7'h68 + index)};
       send_wait(addr, live_tag(12'h220), flip(word, 0, 5), result);
+      hold_port();
       send_with_update(addr, live_tag(12'h221), bad, leads[index], result);
       if (leads[index] > 0) begin
         expect_patch_stale(result, bad, {label, ": open record"});
@@ -2332,6 +2464,7 @@ module return_tb;
       end
       send_wait(addr, live_tag(12'h222), bad, result);
       expect_patch_stale(result, bad, {label, ": next read"});
+      release_port();
       send_wait(addr, live_tag(12'h223), word, result);
     end
   endtask
@@ -2355,18 +2488,22 @@ module return_tb;
       $display("  pending patch, second upset, %s", label);
       addr = {13'(48 - lead), 7'(7'h70 - lead)};
       send_wait(addr, live_tag(12'h230), flip(word, 0, 5), result);
+      hold_port();
       update_word(addr);
       send_with_update(addr, live_tag(12'h231), bad, lead, result);
       expect_patch_stale(result, bad, label);
+      release_port();
 
       $display("  verify read of the stuck bit, %s", label);
       addr = addr + 20'h1000;
       hz_verify_wait[2] = 1'b1;
       hz_addr[2] = addr;
       send_wait(addr, live_tag(12'h232), flip(word, 0, 5), result);
+      hold_port();
       update_word(addr);
       send_with_update(addr, internal_tag(SRC_VERIFY, 2, epoch), flip(word, 0, 5), lead, result);
       expect_verify(result, 0, label);
+      release_port();
       hz_verify_wait[2] = 1'b0;
     end
 
@@ -2400,12 +2537,14 @@ module return_tb;
       $display("  settling read stores a new patch, %s", label);
       addr = {13'(64 - lead), 7'(7'h78 - lead)};
       send_wait(addr, live_tag(12'h240), flip(word, 0, 5), result);
+      hold_port();
       update_word(addr);
       idle(2);
       send_with_update(addr, live_tag(12'h241), flip(word, 0, 9), lead, result);
       expect_rsp(result, data, 1, 0, {label, ": corrected at r"});
       send_wait(addr, live_tag(12'h242), bad, result);
       expect_patch_stale(result, bad, {label, ": next read"});
+      release_port();
       send_wait(addr, live_tag(12'h243), word, result);
     end
   endtask
@@ -2433,6 +2572,7 @@ module return_tb;
       addr = {13'(80 + distance), 7'(7'h00 + distance)};
       other = addr + 20'h80;
       send_wait(other, live_tag(12'h250), flip(word, 2, 3), result);
+      hold_port();
       update_word(addr);
       idle(2);
       send(addr, live_tag(12'h251), flip(word, 3, 5), start_first);
@@ -2445,6 +2585,7 @@ module return_tb;
       expect_patch_used(second, data, {cycles_text(distance), " behind the settling read"});
       send_wait(addr, live_tag(12'h253), bad, result);
       expect_patch_used(result, data, {cycles_text(distance), " behind, next read"});
+      release_port();
     end
   endtask
 
@@ -2466,7 +2607,7 @@ module return_tb;
     send_wait(addr, live_tag(12'h213), flip(word, 0, 0), result);
     hz_read_wait[2] = 1'b1;
     hz_addr[2] = addr;
-    take(1'b0, addr);
+    take_read_of(addr, internal_tag(SRC_REPAIR, 2, epoch));
     @(negedge clk);
     update_word(addr);
     arrive(addr, internal_tag(SRC_REPAIR, 2, epoch), flip(word, 0, 0), start);
@@ -2494,150 +2635,57 @@ module return_tb;
     $display("  newer read while a read of the bucket is outstanding");
     addr = 20'h4_0113;
     other = addr + 20'h80;
-    hz_verify_wait[3] = 1'b1;
-    hz_addr[3] = addr;
     send_wait(addr, live_tag(12'h260), flip(word, 0, 5), result);
     take(1'b0, other);
     @(negedge clk);
     update_word(addr);
     idle(2);
-    send_wait(addr, internal_tag(SRC_VERIFY, 3, epoch), flip(word, 0, 5), result);
-    expect_verify(result, 0, "open record");
-    check(result.push, "open record: stuck bit queued again");
+    expect_record_open(addr, word, 1, "read of the set outstanding");
 
     $display("  newer read once the outstanding read has returned");
     arrive(other, live_tag(12'h261), word, start);
     idle(6);
     result = result_of(start);
     expect_rsp(result, data, 0, 0, "outstanding read");
-    send_wait(addr, internal_tag(SRC_VERIFY, 3, epoch), flip(word, 0, 5), result);
-    expect_verify(result, 1, "closed record");
+    expect_record_open(addr, word, 0, "read of the set returned");
 
     // Sets 7'h15 and 7'h35 share bucket 21
     $display("  read of another set of the bucket outstanding over the update");
     addr = 20'h4_0115;
     other = 20'h4_0135;
-    hz_addr[3] = addr;
     send_wait(addr, live_tag(12'h262), flip(word, 0, 5), result);
     take(1'b0, other);
     @(negedge clk);
     update_word(addr);
     idle(2);
-    send_wait(addr, internal_tag(SRC_VERIFY, 3, epoch), flip(word, 0, 5), result);
-    expect_verify(result, 0, "open record, read of another set of the bucket");
-    check(result.push, "open record, read of another set of the bucket: stuck bit queued again");
+    expect_record_open(addr, word, 1, "read of another set of the bucket outstanding");
 
     $display("  newer read once the other set's read has returned");
     arrive(other, live_tag(12'h263), word, start);
     idle(6);
     result = result_of(start);
     expect_rsp(result, data, 0, 0, "other set's read");
-    send_wait(addr, internal_tag(SRC_VERIFY, 3, epoch), flip(word, 0, 5), result);
-    expect_verify(result, 1, "closed record after the other set's read");
+    expect_record_open(addr, word, 0, "other set's read returned");
 
     // Set 7'h16 is in bucket 22, set 7'h37 in bucket 23
     $display("  read of another bucket outstanding over the update");
     addr = 20'h4_0116;
     other = 20'h4_0137;
-    hz_addr[3] = addr;
     send_wait(addr, live_tag(12'h264), flip(word, 0, 5), result);
     take(1'b0, other);
     @(negedge clk);
     update_word(addr);
     idle(2);
-    send_wait(addr, internal_tag(SRC_VERIFY, 3, epoch), flip(word, 0, 5), result);
-    expect_verify(result, 1, "closed record, read of another bucket outstanding");
+    expect_record_open(addr, word, 0, "read of another bucket outstanding");
     arrive(other, live_tag(12'h265), word, start);
     idle(6);
     result = result_of(start);
     expect_rsp(result, data, 0, 0, "other bucket's read");
-    hz_verify_wait[3] = 1'b0;
-  endtask
-
-  // A return that was never counted marks its set
-  task automatic stale_uncounted();
-    int           distances [5] = '{1, 2, 3, 4, 6};
-    logic [19:0]  addr;
-    logic [19:0]  other;
-    logic [255:0] data;
-    logic [287:0] word;
-    logic [287:0] old_read;
-    logic [287:0] bad;
-    result_t      first;
-    result_t      second;
-    result_t      result;
-    int           start_first;
-    int           start_second;
-
-    data = random_data();
-    word = encode_word(data);
-    old_read = upset(word, 1, 7, 20);
-    bad = upset(word, 0, 5, 9);
-    reset_and_clear();
-
-    foreach (distances[index]) begin
-      int distance;
-      distance = distances[index];
-      $display("  uncounted return, counted read of another word %s later", cycles_text(distance));
-      addr = {13'(96 + index), 7'(7'h10 + index)};
-      other = addr + 20'h80;
-      send_wait(other, live_tag(12'h270), flip(word, 0, 5), result);
-      send_wait(addr, live_tag(12'h271), flip(word, 1, 7), result);
-      arrive(addr, live_tag(12'h272), old_read, start_first);
-      @(negedge clk);
-
-      // the shortest read returns in the cycle after its take
-      if (distance == 1) begin
-        take(1'b0, other);
-        arrive(other, live_tag(12'h273), bad, start_second);
-      end else begin
-        idle(distance - 2);
-        send(other, live_tag(12'h273), bad, start_second);
-      end
-      idle(8);
-      first = result_of(start_first);
-      second = result_of(start_second);
-      expect_patch_stale(first, old_read, "uncounted return");
-      expect_patch_stale(second, bad, {"counted read ", cycles_text(distance), " later"});
-
-      // Clear the uncounted word's patch with a clean read, in case the uncounted return kept it
-      $display("  mark ends once no word of the set holds a pending patch");
-      send_wait(addr, live_tag(12'h274), word, result);
-      expect_rsp(result, data, 0, 0, "clean read of the uncounted word");
-      send_wait(other, live_tag(12'h275), flip(word, 0, 5), result);
-      send_wait(other, live_tag(12'h276), bad, result);
-      expect_patch_used(result, data, "after the mark");
-    end
-
-    // A return without a take stands for a read held over the core reset.
-    // It lowers the count of bucket 23, so the read of the other set that is
-    // still out is then taken for one from before the reset. The case pins
-    // this known weakness of the count.
-    $display("  return without a take while a read of another set of the bucket is outstanding");
-    addr = 20'h6_0117;
-    other = 20'h6_0137;
-    send_wait(addr, live_tag(12'h277), flip(word, 1, 7), result);
-    send_wait(other, live_tag(12'h27A), flip(word, 0, 5), result);
-    send_wait(other + 20'h1000, live_tag(12'h27B), flip(word, 0, 5), result);
-    take(1'b0, other);
-    @(negedge clk);
-    arrive(addr, live_tag(12'h278), old_read, start_first);
-    idle(6);
-    first = result_of(start_first);
-    expect_patch_used(first, data, "return counted against the other set's read");
-
-    $display("  other set's read finds its bucket at zero");
-    arrive(other, live_tag(12'h279), bad, start_second);
-    idle(6);
-    second = result_of(start_second);
-    expect_patch_stale(second, bad, "other set's read uncounted");
-
-    // Read a second word of set 7'h37 to see the mark
-    send_wait(other + 20'h1000, live_tag(12'h27C), bad, result);
-    expect_patch_stale(result, bad, "marked set, second word");
   endtask
 
   // Eight records per channel, then the set is marked
+  // Closed records are settled in any cycle without a return, so the port is
+  // held while the records are to stay.
   task automatic stale_capacity();
     logic [19:0]  patched [10];
     logic [19:0]  updated [9];
@@ -2660,10 +2708,11 @@ module return_tb;
     second_patched = {13'(2), 7'h28};
     send_wait(second_patched, live_tag(12'h10), flip(word, 0, 5), result);
 
-    $display("  eight updates take the eight records");
+    $display("  eight updates take the eight records while a read returns in every cycle");
     for (int index = 0; index < 9; index++) begin
       updated[index] = {13'(3), 7'(7'h20 + index)};
     end
+    hold_port();
     for (int index = 0; index < 8; index++) begin
       update_word(updated[index]);
     end
@@ -2675,6 +2724,7 @@ module return_tb;
     expect_patch_stale(result, bad, "marked set, first word");
     send_wait(second_patched, live_tag(12'h12), bad, result);
     expect_patch_stale(result, bad, "marked set, second word");
+    release_port();
 
     $display("  sets with a record or without one keep their patches");
     for (int index = 0; index < 8; index++) begin
@@ -2690,27 +2740,38 @@ module return_tb;
     expect_patch_used(result, data, "after the mark");
 
     $display("  clean read of a recorded set frees its record");
+    hold_port();
+    for (int index = 0; index < 8; index++) begin
+      update_word({13'(5), 7'(7'h20 + index)});
+    end
     send_wait(patched[0], live_tag(12'h16), word, result);
     expect_rsp(result, data, 0, 0, "clean read");
     update_word({13'(4), 7'h28});
     idle(2);
     send_wait(patched[8], live_tag(12'h17), bad, result);
     expect_patch_used(result, data, "update given the freed record");
+    release_port();
   endtask
 
   // A bucket whose count reaches 31 keeps its records open until the reset
   task automatic stale_full_count();
-    logic [19:0]  addr;
-    logic [255:0] data;
-    logic [287:0] word;
-    logic [287:0] bad;
-    result_t      result;
-    result_t      verify;
-    int           start;
+    logic [19:0]     addr;
+    logic [255:0]    data;
+    logic [287:0]    word;
+    logic [287:0]    bad;
+    logic [3:0][7:0] patch;
+    logic [3:0][1:0] level;
+    result_t         result;
+    result_t         verify;
+    int              start;
 
     data = random_data();
     word = encode_word(data);
     bad = upset(word, 0, 5, 9);
+    patch = '0;
+    patch[0] = col(5);
+    level = '0;
+    level[0] = 2'd1;
 
     for (int count = 30; count <= 31; count++) begin
       reset_and_clear();
@@ -2726,27 +2787,30 @@ module return_tb;
         @(negedge clk);
       end
       update_word(addr);
+      hold_port();
       for (int index = 0; index < count; index++) begin
         arrive({13'(16 + index), 2'(index), 5'h17}, live_tag(12'(index)), word, start);
         @(negedge clk);
       end
       idle(6);
+
+      // The verify read is taken after the update, so it is current either way
       send_wait(addr, internal_tag(SRC_VERIFY, 4, epoch), flip(word, 0, 5), verify);
+      expect_verify(verify, 1, $sformatf("%0d reads: current verify read", count));
+      expect_write(verify, 1, make_entry(1, 0, 0, addr, patch, 4'b0001, level),
+                   $sformatf("%0d reads: stuck bit failed", count));
       send_wait(addr, live_tag(12'h281), bad, result);
+      expect_patch_used(result, data, $sformatf("%0d reads: failed patch", count));
       if (count == 30) begin
-        expect_verify(verify, 1, "30 reads: closed record");
-        expect_patch_used(result, data, "30 reads: failed patch after the settling read");
+        expect_record_open(addr, word, 0, "30 reads: closed record");
+        release_port();
       end else begin
-        expect_verify(verify, 0, "31 reads: open record");
-        expect_patch_stale(result, bad, "31 reads: open record");
+        expect_record_open(addr, word, 1, "31 reads: open record");
+        release_port();
         for (int round = 1; round <= 3; round++) begin
           $display("  record still open after %0d more cycles", 100 * round);
           idle(100);
-          send_wait(addr, live_tag(12'h282), flip(word, 0, 5), result);
-          send_wait(addr, internal_tag(SRC_VERIFY, 4, epoch), flip(word, 0, 5), verify);
-          expect_verify(verify, 0, $sformatf("31 reads, round %0d", round));
-          send_wait(addr, live_tag(12'h283), bad, result);
-          expect_patch_stale(result, bad, $sformatf("31 reads, round %0d", round));
+          expect_record_open(addr, word, 1, $sformatf("31 reads, round %0d", round));
         end
 
         $display("  core reset ends the record");
@@ -2754,6 +2818,7 @@ module return_tb;
         send_wait(addr, live_tag(12'h284), flip(word, 0, 5), result);
         send_wait(addr, live_tag(12'h285), bad, result);
         expect_patch_used(result, data, "after the reset");
+        expect_record_open(addr, word, 0, "after the reset");
       end
       hz_verify_wait[4] = 1'b0;
     end
@@ -2772,9 +2837,385 @@ module return_tb;
     stale_closed_record();
     stale_repair_read();
     stale_open_record();
-    stale_uncounted();
     stale_capacity();
     stale_full_count();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Test: reads taken before a core reset
+  // -------------------------------------------------------------------------
+
+  // Entry of a word in the banks, zero when no way holds it
+  function automatic logic [63:0] entry_of(input logic [19:0] addr);
+    logic [63:0] word;
+    for (int way = 0; way < 4; way++) begin
+      word = bank_word(way, addr[6:0]);
+      if (word[0] && word[15:3] == addr[19:7]) begin
+        return word;
+      end
+    end
+    return '0;
+  endfunction
+
+  task automatic test_early();
+    logic [19:0]     addr;
+    logic [19:0]     other;
+    logic [19:0]     early;
+    logic [255:0]    data;
+    logic [287:0]    word;
+    logic [287:0]    read;
+    logic [13:0]     old_tag;
+    logic [3:0][7:0] patch;
+    logic [3:0]      failed;
+    logic [3:0][1:0] level;
+    logic [63:0]     entry;
+    result_t         result;
+    int              start;
+
+    data = random_data();
+    word = encode_word(data);
+    scrub_pass = 1'b0;
+    q_count = '0;
+
+    $display("  live read taken before the core reset returns after the clear");
+    addr = 20'h5_0142;
+    take(1'b0, addr);
+    old_tag = live_tag(12'h501);
+    @(negedge clk);
+    reset_and_clear();
+    check(tag_epoch(old_tag) !== epoch, "reset epoch toggled");
+
+    // Load a failed patch in codeword 0 and a pending one in codeword 1
+    patch = '0;
+    failed = '0;
+    level = '0;
+    patch[0] = col(5);
+    failed[0] = 1'b1;
+    level[0] = 2'd1;
+    patch[1] = col(7);
+    level[1] = 2'd1;
+    entry = make_entry(1, 0, 0, addr, patch, failed, level);
+    set_bank_word(0, addr[6:0], entry);
+
+    // Stuck bit in codeword 0, second upset in codeword 1, new bit in codeword 2
+    read = flip(upset(flip(word, 0, 5), 1, 7, 20), 2, 30);
+    arrive(addr, old_tag, read, start);
+    idle(6);
+    result = result_of(start);
+    check(result.rsp && result.rsp_tag === 12'h501, "early live read: answered with its tag");
+    expect_rsp(result, data_of(upset(word, 1, 7, 20)), 1, 1, "early live read, failed patch only");
+    expect_log(result, 1, expected_log(addr, 4'b0110, col(7) ^ col(20), 3'd2), "early live read");
+    expect_events(result, ev(EV_CORRECTED, EV_UNCORRECTABLE), "early live read");
+    check(!result.push, "early live read: no push");
+    expect_write(result, 0, '0, "early live read");
+    check(bank_word(0, addr[6:0]) === entry, "early live read: entry unchanged");
+
+    $display("  same read in the current epoch");
+    send_wait(addr, live_tag(12'h502), read, result);
+    expect_rsp(result, data, 1, 0, "current live read, pending patch used");
+    check(result.push, "current live read: push");
+    check(result.write, "current live read: patch stored");
+
+    // Sets 7'h43, 7'h63 and 7'h23 share bucket 3
+    $display("  early return while a read of its bucket is outstanding");
+    addr = 20'h5_0143;
+    other = 20'h5_0163;
+    early = 20'h5_0123;
+    send_wait(addr, live_tag(12'h503), flip(word, 0, 5), result);
+    take(1'b0, other);
+    @(negedge clk);
+    update_word(addr);
+    arrive(early, in_epoch(live_tag(12'h504), ~epoch), word, start);
+    idle(6);
+    result = result_of(start);
+    expect_rsp(result, data, 0, 0, "early return of the bucket");
+    expect_write(result, 0, '0, "early return of the bucket");
+    idle(4);
+    entry = entry_of(addr);
+    check(entry[23:16] === col(5), $sformatf("count kept, record open: pending patch %h kept", entry[23:16]));
+    expect_record_open(addr, word, 1, "early return not counted");
+
+    $display("  record closes once the counted read returns");
+    arrive(other, live_tag(12'h505), word, start);
+    idle(6);
+    expect_record_open(addr, word, 0, "counted read returned");
+
+    $display("  early return does not mark its set");
+    addr = 20'h5_0144;
+    other = 20'h6_0144;
+    send_wait(other, live_tag(12'h506), flip(word, 0, 5), result);
+    arrive(addr, in_epoch(live_tag(12'h507), ~epoch), flip(word, 2, 9), start);
+    idle(6);
+    result = result_of(start);
+    expect_rsp(result, data, 1, 0, "early read of a word without an entry");
+    expect_log(result, 1, expected_log(addr, 4'b0100, col(9), 3'd0), "early read of a word without an entry");
+    check(!result.push && !result.write, "early read of a word without an entry: no push, no entry");
+    send_wait(other, live_tag(12'h508), upset(word, 0, 5, 9), result);
+    expect_patch_used(result, data, "other word of the set after the early return");
+
+    $display("  early scrub return");
+    arrive(addr, in_epoch(scrub_tag(1'b1), ~epoch), flip(word, 2, 9), start);
+    idle(6);
+    result = result_of(start);
+    check(!result.rsp && !result.push && !result.write, "early scrub return: no response, push or entry");
+    expect_events(result, ev(EV_CORRECTED), "early scrub return");
+
+    // Sets 7'h45 and 7'h65 share bucket 5
+    $display("  return of the current epoch that finds its bucket at zero");
+    addr = 20'h6_0165;
+    other = 20'h5_0145;
+    send_wait(addr, live_tag(12'h509), flip(word, 0, 5), result);
+    send_wait(other + 20'h1000, live_tag(12'h50A), flip(word, 0, 5), result);
+    arrive(other, live_tag(12'h50B), word, start);
+    idle(6);
+    result = result_of(start);
+    expect_rsp(result, data, 0, 0, "return without a take");
+    update_word(addr);
+    idle(6);
+    entry = entry_of(addr);
+    check(entry[23:16] === 8'd0, $sformatf("count left at zero, closed record settled: patch %h", entry[23:16]));
+    expect_record_open(addr, word, 0, "count left at zero");
+    send_wait(other + 20'h1000, live_tag(12'h50C), upset(word, 0, 5, 9), result);
+    expect_patch_used(result, data, "set of the return without a take not marked");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Test: settles of closed records
+  // -------------------------------------------------------------------------
+
+  // Expect no response, log, push, event, fill, free or drop in some cycles
+  task automatic expect_quiet(input int first, input int last, input string label);
+    for (int at = first; at <= last; at++) begin
+      check(!record[at].rsp && !record[at].log && !record[at].push && record[at].events == '0
+            && !record[at].fill && !record[at].free && !record[at].drop,
+            $sformatf("%s: output in cycle %0d", label, at));
+    end
+  endtask
+
+  function automatic int writes_between(input int first, input int last);
+    int count;
+    count = 0;
+    for (int at = first; at <= last; at++) begin
+      count += int'(record[at].write);
+    end
+    return count;
+  endfunction
+
+  task automatic test_settle();
+    logic [19:0]     addr;
+    logic [19:0]     other;
+    logic [19:0]     second;
+    logic [255:0]    data;
+    logic [287:0]    word;
+    logic [287:0]    bad;
+    logic [3:0][7:0] patch;
+    logic [3:0]      failed;
+    logic [3:0][1:0] level;
+    logic [63:0]     entry;
+    result_t         result;
+    int              start;
+    int              settle;
+    int              hold_start;
+    int              first_write;
+    int              second_write;
+
+    data = random_data();
+    word = encode_word(data);
+    bad = upset(word, 0, 5, 9);
+    scrub_pass = 1'b1;
+    q_count = '0;
+
+    $display("  closed record settled in the first cycle without a return");
+    addr = 20'h5_0246;
+
+    // Load a failed patch in codeword 1 and an uncorrectable codeword 2
+    patch = '0;
+    failed = '0;
+    level = '0;
+    patch[1] = col(7);
+    failed[1] = 1'b1;
+    level[1] = 2'd1;
+    level[2] = 2'd2;
+    set_bank_word(0, addr[6:0], make_entry(1, 1, 1, addr, patch, failed, level));
+    send_wait(addr, live_tag(12'h601), flip(flip(upset(word, 2, 3, 40), 0, 5), 1, 7), result);
+    patch[0] = col(5);
+    level[0] = 2'd1;
+    expect_write(result, 1, make_entry(1, 1, 1, addr, patch, failed, level), "pending patch in codeword 0");
+    update_word(addr);
+    settle = cycle;
+    idle(8);
+    result = result_of(settle);
+    patch[0] = 8'd0;
+    expect_write(result, 1, make_entry(1, 1, 1, addr, patch, failed, level),
+                 "settle: pending patch cleared, failed patch, levels, queued and pass kept");
+    check(writes_between(settle, settle + 7) == 1, "settle: one write");
+    expect_quiet(settle - 1, settle + 7, "settle");
+    send_wait(addr, live_tag(12'h602), bad, result);
+    expect_patch_stale(result, bad, "read after the settle");
+    send_wait(addr, live_tag(12'h603), flip(word, 0, 5), result);
+    send_wait(addr, live_tag(12'h604), bad, result);
+    expect_patch_used(result, data, "record ended by the settle");
+
+    // Sets 7'h47 and 7'h67 share bucket 7
+    for (int offset = 1; offset <= 2; offset++) begin
+      $display("  record renewed in cycle C%0d of its settle", offset - 1);
+      addr = {13'(16 + offset), 7'h47};
+      other = {13'(16 + offset), 7'h67};
+      send_wait(addr, live_tag(12'h610), flip(word, 0, 5), result);
+      update_word(addr);
+      settle = cycle;
+
+      // Take a read of the bucket, so that the renewal opens the record
+      take(1'b0, other);
+      idle(offset);
+      update_word(addr);
+      idle(8);
+      result = result_of(settle);
+      expect_write(result, 0, '0, $sformatf("renewal in C%0d: settle", offset - 1));
+      check(writes_between(settle, cycle - 1) == 0, $sformatf("renewal in C%0d: no write", offset - 1));
+      entry = entry_of(addr);
+      check(entry[23:16] === col(5), $sformatf("renewal in C%0d: pending patch kept", offset - 1));
+
+      $display("  renewed record settled once the read of its bucket returns");
+      arrive(other, live_tag(12'h611), word, start);
+      idle(8);
+      result = result_of(start + 2);
+      check(result.write && result.write_word[23:16] === 8'd0,
+            $sformatf("renewal in C%0d: patch cleared by the next settle", offset - 1));
+      expect_quiet(start + 6, start + 7, "next settle");
+    end
+
+    $display("  closed record waits while a read returns in every cycle");
+    addr = 20'h5_0248;
+    send_wait(addr, live_tag(12'h620), flip(word, 0, 5), result);
+    hold_port();
+    hold_start = cycle;
+    update_word(addr);
+    idle(24);
+    release_port();
+    settle = cycle;
+    idle(8);
+    for (int at = hold_start; at < settle; at++) begin
+      check(returned[at], $sformatf("held port: return in cycle %0d", at));
+      check(record[at + 5].rsp && record[at + 5].rsp_tag === 12'hFFF,
+            $sformatf("held port: return of cycle %0d answered", at));
+    end
+    check(writes_between(hold_start, settle + 3) == 0, "held port: no write before the port is free");
+    result = result_of(settle);
+    check(result.write && result.write_word[23:16] === 8'd0, "first free cycle: settled");
+
+    $display("  two closed records settled one after the other");
+    addr = 20'h5_0249;
+    second = 20'h5_024A;
+    send_wait(addr, live_tag(12'h630), flip(word, 0, 5), result);
+    send_wait(second, live_tag(12'h631), flip(word, 0, 5), result);
+    start = cycle;
+    update_word(addr);
+    update_word(second);
+    idle(14);
+    first_write = -1;
+    second_write = -1;
+    for (int at = start; at < cycle; at++) begin
+      if (record[at].write && record[at].write_set == addr[6:0]) begin
+        first_write = at;
+      end
+      if (record[at].write && record[at].write_set == second[6:0]) begin
+        second_write = at;
+      end
+    end
+    check(writes_between(start, cycle - 1) == 2, "two settles: two writes");
+    check(first_write >= 0 && second_write >= first_write + 4,
+          $sformatf("two settles: written in cycles %0d and %0d, one settle in the pipeline", first_write,
+                    second_write));
+    check(entry_of(addr)[23:16] === 8'd0 && entry_of(second)[23:16] === 8'd0, "two settles: both patches cleared");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Test: current repair and verify reads
+  // -------------------------------------------------------------------------
+
+  task automatic test_current();
+    logic [19:0]     addr;
+    logic [19:0]     other;
+    logic [255:0]    data;
+    logic [287:0]    word;
+    logic [3:0][7:0] patch;
+    logic [3:0][1:0] level;
+    logic [63:0]     entry;
+    result_t         result;
+    int              start;
+
+    data = random_data();
+    word = encode_word(data);
+    scrub_pass = 1'b0;
+    q_count = '0;
+    patch = '0;
+    patch[0] = col(5);
+    level = '0;
+    level[0] = 2'd1;
+
+    // Sets 7'h53 and 7'h73 share bucket 19
+    $display("  verify read taken after the update, read of the bucket outstanding");
+    addr = 20'h4_0153;
+    other = 20'h4_0173;
+    hz_verify_wait[3] = 1'b1;
+    hz_addr[3] = addr;
+    send_wait(addr, live_tag(12'h700), flip(word, 0, 5), result);
+    take(1'b0, other);
+    @(negedge clk);
+    update_word(addr);
+    idle(2);
+    check(hz_updated[3], "bench: update of the waiting entry's word noted");
+    send_wait(addr, internal_tag(SRC_VERIFY, 3, epoch), flip(word, 0, 5), result);
+    expect_verify(result, 1, "current verify read, open record");
+    check(!result.push, "current verify read: no push");
+    expect_write(result, 1, make_entry(1, 0, 0, addr, patch, 4'b0001, level), "current verify read: stuck bit failed");
+    hz_verify_wait[3] = 1'b0;
+    expect_record_open(addr, word, 1, "current verify read");
+
+    $display("  record closes once the outstanding read returns");
+    arrive(other, live_tag(12'h701), word, start);
+    idle(6);
+    expect_record_open(addr, word, 0, "outstanding read returned");
+
+    $display("  verify read with an update picked after it");
+    addr = 20'h4_0154;
+    hz_verify_wait[4] = 1'b1;
+    hz_addr[4] = addr;
+    send_wait(addr, live_tag(12'h702), flip(word, 0, 5), result);
+    take_read_of(addr, internal_tag(SRC_VERIFY, 4, epoch));
+    @(negedge clk);
+    update_word(addr);
+    idle(2);
+    arrive(addr, internal_tag(SRC_VERIFY, 4, epoch), flip(word, 0, 5), start);
+    idle(6);
+    result = result_of(start);
+    expect_verify(result, 0, "verify read older than the update, open record");
+    check(result.push, "verify read older than the update: stuck bit queued again");
+    expect_write(result, 0, '0, "verify read older than the update: patch at r kept pending");
+    hz_verify_wait[4] = 1'b0;
+    idle(4);
+    entry = entry_of(addr);
+    check(entry[23:16] === 8'd0 && entry[48] === 1'b0, "record closed by the verify read and settled");
+
+    // Sets 7'h55 and 7'h75 share bucket 21
+    $display("  repair read taken after the update, read of the bucket outstanding");
+    addr = 20'h4_0155;
+    other = 20'h4_0175;
+    hz_read_wait[5] = 1'b1;
+    hz_addr[5] = addr;
+    send_wait(addr, live_tag(12'h703), flip(word, 0, 5), result);
+    take(1'b0, other);
+    @(negedge clk);
+    update_word(addr);
+    idle(2);
+    send_wait(addr, internal_tag(SRC_REPAIR, 5, epoch), flip(word, 2, 9), result);
+    check(result.fill && result.fill_index == 4'd5 && result.fill_data === word, "current repair read: corrected fill");
+    hz_read_wait[5] = 1'b0;
+    expect_record_open(addr, word, 1, "current repair read");
+    arrive(other, live_tag(12'h704), word, start);
+    idle(6);
+    expect_record_open(addr, word, 0, "outstanding read returned after the repair read");
   endtask
 
   // -------------------------------------------------------------------------
@@ -2800,6 +3241,9 @@ module return_tb;
       "logfifo":  test_logfifo();
       "logread":  test_logread();
       "stale":    test_stale();
+      "early":    test_early();
+      "settle":   test_settle();
+      "current":  test_current();
       default: begin
         error_count++;
         $display("  FAIL: unknown test %s", test_name);
