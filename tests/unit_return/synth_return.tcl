@@ -7,7 +7,7 @@ set out $::env(RETURN_OUT)
 set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # read the clock gate cell and the macros as black boxes
-read_liberty -lib $nldm/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+read_liberty -lib $nldm/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 foreach macro {fakeregfile_128x64 fakeram_256x64} {
   read_liberty -lib $nldm/$macro.lib
 }
