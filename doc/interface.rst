@@ -683,8 +683,9 @@ and both log pointers. A write served just before the reset is undone in the sam
 
 Returns of requests issued before the core reset may arrive after it. A live or scrub return that arrives after the
 clear is handled as usual, and a live one is answered, but its codewords are decoded without pending patches and it
-changes neither the shadow nor the repair queue (see Stale patches). A repair or verify return is taken only by a hazard entry that is waiting for it, for the
-same address, with the reset epoch in ``tag[4]`` equal to the current one. The epoch toggles at each core reset, so a
+changes neither the shadow nor the repair queue (see Stale patches). A repair or verify return is taken only by a
+hazard entry that is waiting for it, for the same address, with the reset epoch in ``tag[4]`` equal to the current
+one. The epoch toggles at each core reset, so a
 late return is never taken by an entry allocated after the reset. Any other repair or verify return is dropped and
 counted in ``CNT_RETURN_DROP``.
 
@@ -693,7 +694,8 @@ the read was issued, because a hazard entry waits for its read until the read re
 one bit, so it tells apart only the requests of the current reset period and of the one before. A read that the
 controller holds across a core reset must therefore be returned or dropped before the end of the second core reset
 after its issue. A repair read held across two resets could otherwise be taken by a new entry of the same index and
-address, and its old data written back over a later update.
+address, and its old data written back over a later update, and a live or scrub read would be counted against the
+reads of its bucket.
 
 APB reset
 ~~~~~~~~~
