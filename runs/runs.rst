@@ -510,3 +510,14 @@ Each run has a short record beside this file.
      - mended RTL: 11 of 11 bench runs pass; 0f6e50d: the three runs with the new cases fail on them
      -
      - ``m2_stale_mends.rst``
+   * - R18
+     - 0f6e50d, clean clone, ``make signoff SIGNOFF_FLAGS=--release THREADS=8``
+     - base to views and part of its sign-off; stopped in the ECO revision's first round
+     - same netlist as R17 (views equal)
+     -
+     -
+     -
+     -
+     - no verdict; base views equal R17's committed views
+     -
+     - ``r18_release_attempt.rst``
