@@ -31,14 +31,16 @@ their record in ``runs/``.
      - serious
      - A cancelled entry goes to verify due once its read has returned, so the word is read after the update and the
        patch is settled. Each channel records the words of the live updates that the controller takes and counts the
-       reads outstanding in each shadow set, so a return is placed before or after the updates of its own word. A
-       pending patch taken from data before an update is decided without, except where it equals ``r`` (plan, Stale
-       patches).
+       reads outstanding in each bucket of four sets, so a return is placed before or after the updates of its own
+       word. A pending patch taken from data before an update is decided without, except where it equals ``r`` (plan,
+       Stale patches). Tags carry the reset epoch, closed records are settled in cycles without a return, and repair
+       and verify reads with no later update are current.
      - ``test=cancel`` (cancel in each hazard state, shadow settled, upsets read before the verify read of a
        cancelled repair, update picked 0 to 5 cycles after the patch-storing return, lookup, scrub and verify reads
        taken before an update and returned 1 to 31 cycles after its take, returns in the cycle of an update's take),
        ``test=errors`` (queued word, repair after the upsets, update of another word of the set), ``test=full``
-       (refused word), unit bench ``stale`` (records, buckets, marks, uncounted returns), ``messages.m``
+       (refused word, stuck bit in a busy or saturated bucket, lookups across an update), ``test=core_reset`` (read
+       across a core reset), unit benches ``stale``, ``early``, ``settle`` and ``current``, ``messages.m``
    * - R3
      - Freeing an entry at the repair write loses the verify address when the window is full and the entry is reused.
      - serious
