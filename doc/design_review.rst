@@ -38,7 +38,8 @@ their record in ``runs/``.
      - ``test=cancel`` (cancel in each hazard state, shadow settled, upsets read before the verify read of a
        cancelled repair, update picked 0 to 5 cycles after the patch-storing return, lookup, scrub and verify reads
        taken before an update and returned 1 to 31 cycles after its take, returns in the cycle of an update's take),
-       ``test=errors`` (queued word, repair after the upsets, update of another word of the set), ``test=full``
+       ``test=errors`` (queued word, repair after the upsets, update of another word of the set, updates beside pending
+       patches), ``test=full``
        (refused word, stuck bit in a busy or saturated bucket, lookups across an update), ``test=core_reset`` (read
        across a core reset), unit benches ``stale``, ``early``, ``settle`` and ``current``, ``messages.m``
    * - R3
