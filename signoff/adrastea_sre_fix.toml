@@ -13,14 +13,17 @@ gds = "build/adrastea_sre_fix/6_final.gds"
 # Ports, pins, pin order, outline, clock tree and placement are frozen against the copy of the 1,100 MHz revision's
 # final database that the patch starts from. Netlist and logic are left out, since the function of eight registers
 # changes, and base_layers too, since the patch's nets are routed again and the fill is placed again. The
-# exceptions are the gates that the patch left without a load and removed (the old next-state logic of
-# u_channel0.ev_repeat, u_channel1.ev_repeat and u_regs.irq_enable[5:0]), as eco/fix/plan.py lists them, and the
-# spare cells (spare_*). The spares are added on free sites, which placement allows, but clock_tree counts each
-# spare flop as an added flop, although its clock pin is tied low and no clock net reaches it.
+# exceptions are the gates that the patch leaves without a load and removes (the old next-state logic of
+# u_channel0.ev_repeat, u_channel1.ev_repeat and u_regs.irq_enable[5:0]), and the spare cells (spare_*). The
+# spares are added on free sites, which placement allows, but clock_tree counts each spare flop as an added flop,
+# although its clock pin is tied low and no clock net reaches it. The removed gates are named as in the layout of
+# run R19, whose plan (build/adrastea_sre_fix/plan/plan.json, key dead) lists these 14 and eco/fix/patch.tcl
+# removes exactly those. The names are the base layout's gate names, so a change of the RTL or of the base's flow
+# renames them, and this list must then be taken again from the new layout's plan.json.
 [frozen]
 start = "build/adrastea_sre_fix/0_start.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_080123_", "_080127_", "_080128_", "_080130_", "_080131_", "_080133_", "_080134_", "_080136_", "_080137_", "_080139_", "_080140_", "_099772_", "_103103_", "_104928_", "_104929_", "spare_*"]
+except = ["_099756_", "_099757_", "_099759_", "_099760_", "_099762_", "_099763_", "_099765_", "_099766_", "_099768_", "_099769_", "_099904_", "_099905_", "_100532_", "_103563_", "spare_*"]
 reason = "gates of the old next-state logic, removed by the patch because nothing reads them any more, and the spare flops, added with their clock pins tied low and on no clock net"
 
 # scan chain ends in functional mode: half the period of each chain's clock, as in shift
