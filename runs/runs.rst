@@ -521,3 +521,15 @@ Each run has a short record beside this file.
      - no verdict; base views equal R17's committed views
      -
      - ``r18_release_attempt.rst``
+   * - R19
+     - db79ee3, clean clone, ``make signoff THREADS=8``
+     - all three revisions to views; sign-offs in the background; ``rebuilt`` failed on the stale committed views;
+       the fix revision's ``frozen`` passes with the new list (``--only``)
+     - 63,043 synthesized, 70,286 placed, 76,144 final
+     - +6.1 (base, SS, flow); +5.2 (ECO, 909 ps, flow)
+     - 0
+     - +3.1 (base, FF, flow)
+     - 0
+     - 0 router markers, 0 antenna violations
+     -
+     - ``r19_mended_layout.rst``
