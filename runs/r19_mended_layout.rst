@@ -72,7 +72,7 @@ been run.
 Sign-off results
 ----------------
 
-At 00:53, 2 h 28 min into the base's sign-off, these checks had ended; the others had not:
+At 01:23, 2 h 58 min into the base's sign-off, these checks had ended; the others had not:
 
 .. list-table::
    :header-rows: 1
@@ -88,5 +88,6 @@ At 00:53, 2 h 28 min into the base's sign-off, these checks had ended; the other
      - placement, size, structure, grid, equiv (6 of 6), design, frozen (6 of 6), lvs
      - rebuilt (as above); lock and antenna N/A
    * - Fix revision
-     - none yet
-     - rebuilt (as above); lock N/A
+     - size, structure, design, placement, grid, frozen (7 of 7, with the new list), crossings, parasitics,
+       electrical, slack (39 of 39), corners, lvs
+     - rebuilt (as above); lock and antenna N/A
