@@ -143,27 +143,6 @@ proc place_at_centroid {inst loads} {
   $inst setPlacementStatus PLACED
 }
 
-proc nearest_load {loads} {
-  lassign [centroid $loads] x y
-  set best {}
-  foreach iterm $loads {
-    lassign [pin_location $iterm] load_x load_y
-    set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
-    if {$best eq {} || $distance < $best} {
-      set best $distance
-      set nearest $iterm
-    }
-  }
-  return $nearest
-}
-
-proc place_at_load {inst loads} {
-  lassign [pin_location [nearest_load $loads]] x y
-  set master [$inst getMaster]
-  $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
-  $inst setPlacementStatus PLACED
-}
-
 # Split the wide leaf nets
 # The global router routes a net that reaches a clock pin as a signal net, mostly on M2 and M3. Leaf nets wider
 # than 35 um then reached up to six times their estimated clock-pin slew (230 ps), while narrower ones stayed
@@ -201,31 +180,8 @@ proc split_leaves {} {
     }
     if {[llength $groups] == 1 && !$crossing &&
         [net_span [lmap iterm [concat $loads [list $output]] {pin_location $iterm}]] <= $::leaf_span * $dbu} continue
-
-    # Part the loads that a macro hides from the load nearest the centroid
-    # The test between two loads parts them only across a macro's middle, so a load beside a macro's end can stay
-    # in the group while the route from the driver still runs across the macro, and legalisation can move a driver
-    # placed over a macro's halo to its far side (run R20). Such a net's drivers go to their nearest loads instead,
-    # since a load is never placed over a macro.
-    set place place_at_centroid
-    if {[llength $groups] == 1 && $crossing} {
-      set anchor [pin_location [nearest_load $loads]]
-      set near {}
-      set far {}
-      foreach iterm $loads {
-        if {[macro_between $anchor [pin_location $iterm]]} {
-          lappend far $iterm
-        } else {
-          lappend near $iterm
-        }
-      }
-      if {[llength $far]} {
-        set groups [list $near $far]
-      }
-      set place place_at_load
-    }
     set feed [[$inst findITerm A] getNet]
-    $place $inst [lindex $groups 0]
+    place_at_centroid $inst [lindex $groups 0]
     foreach group [lrange $groups 1 end] {
       set buffer [odb::dbInst_create $block [$inst getMaster] "clkbuf_split_$::split_buffers"]
       set leaf_net [odb::dbNet_create $block "clknet_split_$::split_buffers"]
@@ -236,7 +192,7 @@ proc split_leaves {} {
         $iterm disconnect
         $iterm connect $leaf_net
       }
-      $place $buffer $group
+      place_at_centroid $buffer $group
       lappend ::tree_buffers $buffer
       incr ::split_buffers
     }
