@@ -306,20 +306,28 @@ module sre_readcheck
   logic [RECORDS-1:0]       record_valid;
   logic [RECORDS-1:0]       record_open;
   logic [RECORDS-1:0][19:0] record_addr;
+  logic [SETS-1:0]          set_marked;
+  logic [SETS-1:0]          set_marked_next;
+  logic [BUCKETS-1:0]       bucket_mark_open;
   logic [SETS-1:0]          set_pending;
   logic [SETS-1:0]          set_pending_next;
 
+  logic [SETS-1:0]          take_set_select;
+  logic [SETS-1:0]          c2_set_select;
   logic [SETS-1:0]          c3_set_select;
   logic [RECORDS-1:0]       take_match;
   logic                     take_known;
   logic                     take_open;
   logic                     take_busy;
   logic                     take_need;
+  logic                     take_fresh;
   logic [RECORDS-1:0]       take_place;
+  logic                     take_mark;
   logic [RECORDS-1:0]       record_end;
   logic                     new_end;
   logic [2:0]               new_end_index;
   logic                     pending_end;
+  logic                     mark_clear;
   logic [RECORDS-1:0]       settle_ready;
   logic [RECORDS-1:0]       settle_pick;
   logic                     settle_busy;
@@ -336,9 +344,8 @@ module sre_readcheck
   // still return, and closes when its bucket has no read outstanding. An
   // update of a recorded word renews its record. A record is needed only while
   // a read of the bucket is outstanding, a return of the set is in the
-  // read-check, or a word of the set holds a pending patch. An update that
-  // finds no record free is not recorded, so the patches of the other words of
-  // its set stay in use.
+  // read-check, or a word of the set holds a pending patch. With no record
+  // free, the update marks its whole set instead.
   always_comb begin
     take_match = '0;
     for (int index = 0; index < RECORDS; index++) begin
@@ -353,6 +360,7 @@ module sre_readcheck
                    | (c2_valid & (c2_addr[6:0] == take_set))
                    | (c3_pending_valid & (c3_pending_set == take_set));
   assign take_need = take_known | take_open | take_busy | set_pending[take_set];
+  assign take_fresh = ~take_known & ~set_marked[take_set];
 
   // Load the first free record whether or not the update needs it, so that
   // the need, which waits for the set's flags, sets only the valid bits
@@ -365,6 +373,8 @@ module sre_readcheck
     end
     take_place = take_place & {RECORDS{take_update & ~take_known}};
   end
+
+  assign take_mark = take_update & take_need & ~take_known & (&record_valid);
 
   // End records
   // A return that settles its word ends the word's record. A set whose
@@ -439,9 +449,34 @@ module sre_readcheck
 
   assign settle_go = ~mc_rd_valid & ready & |settle_ready & ~settle_busy;
 
-  // Note which sets hold a pending patch, after each return's decision
+  // Mark sets
+  // A mark is open while its bucket has a read outstanding from before the
+  // mark.
+  assign take_set_select = SETS'(1) << take_set;
+  assign c2_set_select = SETS'(1) << c2_addr[6:0];
   assign c3_set_select = SETS'(1) << c3_pending_set;
 
+  assign set_marked_next = (set_marked & ~({SETS{mark_clear}} & c2_set_select))
+                         | ({SETS{take_mark}} & take_set_select);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      set_marked <= '0;
+    end else begin
+      set_marked <= set_marked_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bucket_mark_open <= '0;
+    end else begin
+      bucket_mark_open <= (bucket_mark_open & ~({BUCKETS{drain}} & c0_bucket_select))
+                        | ({BUCKETS{take_mark & take_open}} & take_bucket_select);
+    end
+  end
+
+  // Note which sets hold a pending patch, after each return's decision
   assign set_pending_next = (set_pending & ~({SETS{c3_pending_valid}} & c3_set_select))
                           | ({SETS{c3_pending_valid & c3_pending}} & c3_set_select);
 
@@ -460,6 +495,7 @@ module sre_readcheck
   logic [2:0]         c0_record_index;
   logic               c0_older;
   logic               c0_older_known;
+  logic               c0_renewed;
 
   always_comb begin
     c0_record_index = 3'd0;
@@ -476,7 +512,8 @@ module sre_readcheck
 
   // An update taken in the return's cycle or the next is younger than its read
   assign c0_older = take_update & (take_addr == c0_addr);
-  assign c0_older_known = c0_older & take_known;
+  assign c0_older_known = c0_older & ~take_fresh;
+  assign c0_renewed = take_mark & (take_set == c0_set);
 
   // Read the set in every bank
   assign sh_lookup_valid = c0_valid;
@@ -490,11 +527,14 @@ module sre_readcheck
   logic                      c1_record_hit;
   logic                      c1_record_open;
   logic [2:0]                c1_record_index;
+  logic                      c1_marked;
+  logic                      c1_mark_open;
   logic                      c1_early;
   logic                      c1_settle;
   logic                      c1_current;
   logic                      c1_older;
   logic                      c1_older_known;
+  logic                      c1_renewed;
   logic                      c1_clk;
 
   always_ff @(posedge clk) begin
@@ -526,10 +566,13 @@ module sre_readcheck
     c1_record_hit <= c0_record_hit & ~record_end[c0_record_index];
     c1_record_open <= c0_record_open;
     c1_record_index <= c0_record_index;
+    c1_marked <= set_marked[c0_set] & ~(mark_clear & (c2_addr[6:0] == c0_set));
+    c1_mark_open <= bucket_mark_open[c0_addr[4:0]];
     c1_early <= c0_early;
     c1_current <= c0_current;
     c1_older <= c0_older;
     c1_older_known <= c0_older_known;
+    c1_renewed <= c0_renewed;
   end
 
   // -------------------------------------------------------------------------
@@ -602,17 +645,20 @@ module sre_readcheck
   logic [CODEWORDS-1:0][1:0] c2_level;
   logic                      c2_record_hit;
   logic [2:0]                c2_record_index;
+  logic                      c2_marked;
   logic                      c2_settle;
   logic                      c2_maybe_older;
   logic                      c2_newer;
   logic                      c2_ends;
   logic                      c2_store;
+  logic                      c2_renewed;
   logic [WAYS-1:0]           c2_way_pending;
   logic                      c2_clk;
   logic                      c1_take_older;
   logic                      c1_older_next;
   logic                      c1_older_known_next;
   logic                      c1_record_hit_next;
+  logic                      c1_marked_next;
   logic                      c1_older_fresh;
   logic                      c1_maybe_older;
   logic                      c1_newer;
@@ -625,18 +671,22 @@ module sre_readcheck
   // older than a second update, is decided without its pending patches and
   // settles nothing. A read newer than every update finds the patches stale
   // and settles the word. A repair or verify read with no update picked after
-  // it is newer as well, but leaves an open record open. The class is
+  // it is newer as well, but leaves an open record or mark open. The class is
   // registered, so that the decision of cycle 3 starts from it.
   assign c1_take_older = take_update & (take_addr == c1_addr);
   assign c1_older_next = c1_older | c1_take_older;
-  assign c1_older_known_next = c1_older_known | (c1_take_older & take_known);
+  assign c1_older_known_next = c1_older_known | (c1_take_older & ~take_fresh);
   assign c1_record_hit_next = c1_record_hit & ~record_end[c1_record_index];
+  assign c1_marked_next = c1_marked & ~(mark_clear & (c2_addr[6:0] == c1_addr[6:0]));
   assign c1_current_next = c1_current & ~c1_older_next;
-  assign c1_older_fresh = c1_older_next & ~c1_older_known_next & ~c1_record_hit_next & ~c1_early;
+  assign c1_older_fresh = c1_older_next & ~c1_older_known_next & ~c1_record_hit_next & ~c1_marked_next
+                        & ~c1_early;
   assign c1_maybe_older = ~c1_older_fresh & ~c1_current_next
-                        & (c1_older_next | c1_early | (c1_record_hit_next & c1_record_open));
-  assign c1_newer = ~c1_older_fresh & ~c1_maybe_older & c1_record_hit_next;
-  assign c1_open_kept = c1_current_next & c1_record_hit_next & c1_record_open;
+                        & (c1_older_next | c1_early | (c1_record_hit_next & c1_record_open)
+                           | (c1_marked_next & c1_mark_open));
+  assign c1_newer = ~c1_older_fresh & ~c1_maybe_older & (c1_record_hit_next | c1_marked_next);
+  assign c1_open_kept = c1_current_next
+                      & ((c1_record_hit_next & c1_record_open) | (c1_marked_next & c1_mark_open));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -682,10 +732,12 @@ module sre_readcheck
     c2_level <= sh_level;
     c2_record_hit <= c1_record_hit_next;
     c2_record_index <= c1_record_index;
+    c2_marked <= c1_marked_next;
     c2_maybe_older <= c1_maybe_older;
     c2_newer <= c1_newer;
     c2_ends <= c1_newer & ~c1_open_kept;
     c2_store <= ~c1_early & ~(c1_settle & ~(c1_newer & ~c1_open_kept & c1_record_hit_next));
+    c2_renewed <= c1_renewed | (take_mark & (take_set == c1_addr[6:0]));
     c2_way_pending <= sh_way_pending;
   end
 
@@ -904,13 +956,16 @@ module sre_readcheck
   logic            others_pending;
   logic            own_pending;
 
-  // End the record of a settled word
-  // The younger returns of the word in C0 and C1 take the end as well, since
+  // End the record or the set mark of a settled word
+  // The set mark ends once no other way of the set holds a pending patch,
+  // unless an update has marked the set again since the return looked it up.
+  // The younger returns of the set in C0 and C1 take the end as well, since
   // they see this return's entry.
   assign own_way = {WAYS{c2_hit}} & (WAYS'(1) << c2_way);
   assign others_pending = |(c2_way_pending & ~own_way);
   assign new_end = c2_valid & c2_ends & c2_record_hit;
   assign new_end_index = c2_record_index;
+  assign mark_clear = c2_valid & c2_ends & c2_marked & ~c2_renewed & ~others_pending;
 
   // Pass on whether the set holds a pending patch after this return
   assign own_pending = entry_kept & ~c2_multi_hit & |(new_patch_nonzero & ~new_failed);

@@ -2683,7 +2683,7 @@ module return_tb;
     expect_rsp(result, data, 0, 0, "other bucket's read");
   endtask
 
-  // Eight records per channel, then an update goes unrecorded
+  // Eight records per channel, then the set is marked
   // Closed records are settled in any cycle without a return, so the port is
   // held while the records are to stay.
   task automatic stale_capacity();
@@ -2707,7 +2707,6 @@ module return_tb;
     end
     second_patched = {13'(2), 7'h28};
     send_wait(second_patched, live_tag(12'h10), flip(word, 0, 5), result);
-    send_wait({13'(3), 7'h28}, live_tag(12'h18), flip(word, 0, 5), result);
 
     $display("  eight updates take the eight records while a read returns in every cycle");
     for (int index = 0; index < 9; index++) begin
@@ -2718,19 +2717,13 @@ module return_tb;
       update_word(updated[index]);
     end
 
-    $display("  ninth update finds no record, and the other words of its set keep their patches");
+    $display("  ninth update marks its set");
     update_word(updated[8]);
     idle(2);
     send_wait(patched[8], live_tag(12'h11), bad, result);
-    expect_patch_used(result, data, "set of the unrecorded update, first word");
+    expect_patch_stale(result, bad, "marked set, first word");
     send_wait(second_patched, live_tag(12'h12), bad, result);
-    expect_patch_used(result, data, "set of the unrecorded update, second word");
-
-    $display("  next read of the unrecorded word replaces its patch at one new upset");
-    send_wait(updated[8], live_tag(12'h19), flip(word, 0, 20), result);
-    expect_rsp(result, data, 1, 0, "unrecorded word, one new upset");
-    send_wait(updated[8], live_tag(12'h1A), upset(word, 0, 20, 9), result);
-    expect_patch_used(result, data, "unrecorded word, second upset beside the new patch");
+    expect_patch_stale(result, bad, "marked set, second word");
     release_port();
 
     $display("  sets with a record or without one keep their patches");
@@ -2741,6 +2734,10 @@ module return_tb;
     send_wait(patched[9], live_tag(12'h13), bad, result);
     expect_patch_used(result, data, "set without a record");
 
+    $display("  mark ends once its set holds no pending patch");
+    send_wait(patched[8], live_tag(12'h14), flip(word, 0, 5), result);
+    send_wait(patched[8], live_tag(12'h15), bad, result);
+    expect_patch_used(result, data, "after the mark");
 
     $display("  clean read of a recorded set frees its record");
     hold_port();
@@ -2943,7 +2940,7 @@ module return_tb;
     idle(6);
     expect_record_open(addr, word, 0, "counted read returned");
 
-    $display("  early return leaves the patches of its set in use");
+    $display("  early return does not mark its set");
     addr = 20'h5_0144;
     other = 20'h6_0144;
     send_wait(other, live_tag(12'h506), flip(word, 0, 5), result);
@@ -2979,7 +2976,7 @@ module return_tb;
     check(entry[23:16] === 8'd0, $sformatf("count left at zero, closed record settled: patch %h", entry[23:16]));
     expect_record_open(addr, word, 0, "count left at zero");
     send_wait(other + 20'h1000, live_tag(12'h50C), upset(word, 0, 5, 9), result);
-    expect_patch_used(result, data, "set of the return without a take keeps its patches");
+    expect_patch_used(result, data, "set of the return without a take not marked");
   endtask
 
   // -------------------------------------------------------------------------
