@@ -450,6 +450,13 @@ reads, only the words of a marked set lose the correction of a second upset thro
 reported poisoned. A set is marked only when eight records are in use, either open, or closed and waiting for a
 cycle without a return, as in a burst in which the controller returns a read in every cycle.
 
+The mark cannot be narrowed to the updated word with this state. At a return, a word without a record cannot be
+told from the other words of its set, so an update left unrecorded would let a stale patch of that word turn two
+new upsets into a wrong correction, which the bench's ``test=full`` catches (run R20). Telling the words apart at
+the update would take a copy of the tag of every shadow way in flops (512 ways of 13 bits, about 6,700 flops a
+channel), and holding updates back while the records are in use would take the live stream below one request a
+cycle.
+
 Forwarding
 ~~~~~~~~~~
 

@@ -533,3 +533,15 @@ Each run has a short record beside this file.
      - 0 router markers, 0 antenna violations
      -
      - ``r19_mended_layout.rst``
+   * - R20
+     - 54b42d2 (RTL of fb3ed51, withdrawn), clean clone, ``make signoff THREADS=8``
+     - base to views; first attempt stopped in the clock tree (leaf split, mended by 54b42d2, taken back by e2a76ab);
+       stopped in the ECO revision's first round
+     - 60,792 synthesized, 68,021 placed
+     - -14.5 (base, SS, flow)
+     - -26.7
+     - +1.1 (base, FF, flow)
+     - 0
+     - 0 router markers
+     -
+     - ``r20_unmarked_sets.rst``
