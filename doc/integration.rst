@@ -13,8 +13,9 @@ gives them and writes each revision's constraints view with its own period and b
 sign-offs ran without the release bars: the base and ECO revisions gave SIGNOFF PASS, and the fix revision is not
 signed off (section Open items). Release 1.1 (commit 8c8a2f1, release run R13) remains the released design until a
 release run has rebuilt and signed off this one. The views committed under ``views/`` are those of run R19
-(``runs/r19_mended_layout.rst``), the first layout of the RTL with the stale-patch mends of run M2; the figures in
-this guide were not measured again on them.
+(``runs/r19_mended_layout.rst``), the layout of the current RTL with the stale-patch mends of run M2. R19's
+sign-offs with these views had not ended when this was written, and the figures in this guide were not measured
+again on R19.
 
 Outline and pins
 ----------------

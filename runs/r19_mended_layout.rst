@@ -91,3 +91,37 @@ At 01:23, 2 h 58 min into the base's sign-off, these checks had ended; the other
      - size, structure, design, placement, grid, frozen (7 of 7, with the new list), crossings, parasitics,
        electrical, slack (39 of 39), corners, lvs
      - rebuilt (as above); lock and antenna N/A
+
+Sign-off with the committed views and list
+------------------------------------------
+
+Commit edfd6d7 returns the RTL and flow to those of db79ee3, so R19's databases are the layout of that tree. Its
+three sign-offs were run again on R19's build from a clone of edfd6d7, whose views and ``frozen.except`` list are
+R19's, started together at 15:56 on 5 cores each with ``--record``. No ``make`` step ran, so nothing was rebuilt,
+and no lock copy stood beside the clone (lock N/A). ``make signoff`` of this commit from an empty build folder has
+not been run.
+
+At 19:50, 3 h 54 min in, no check had failed and none of the three had given a verdict. These had ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Passed
+     - Not applicable
+   * - Base
+     - rebuilt (4 of 4), size, placement, structure, design, grid, equiv (6 of 6), lvs, parasitics, electrical,
+       slack (39 of 39), corners, power
+     - frozen, lock, antenna
+   * - ECO revision
+     - rebuilt (4 of 4), size, placement, structure, design, equiv (6 of 6), frozen (6 of 6), lvs, crossings,
+       grid, parasitics, electrical, corners, slack (39 of 39)
+     - lock, antenna
+   * - Fix revision
+     - rebuilt (4 of 4), size, placement, structure, design, crossings, frozen (7 of 7), grid, parasitics,
+       electrical, corners, slack (39 of 39), lvs
+     - lock, antenna
+
+The bench, mutants, coverage and gate-level builds of all three were still compiling, and the remaining checks
+had not ended, when the runs were left. The fix revision's equiv had not ended either, so the 'tool:' row of
+``signoff/pending`` still gives R17's figures. No verdict of these runs is recorded.
